@@ -41,7 +41,8 @@ Ports and budgets
 =================
 
 Budgets are shares of the ``func`` period (1.0 ns on ASAP7, 5.0 ns on IHP)
-taken outside the block. In ``shift`` every port has 50%. Minimum delays are
+taken outside the block. In ``shift`` every port keeps its share of the
+slower period. Minimum delays are
 zero, and every port is specified with the kit's two-times buffer as driver
 and a load of 4 fF (ASAP7) or 15 fF (IHP).
 
@@ -65,10 +66,13 @@ and a load of 4 fF (ASAP7) or 15 fF (IHP).
      - input 50%
      - East edge below the notch
    * - ``clk``, ``rst_n``
-     - clock, input 50%
+     - clock, input 40%
      - South edge
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 50%
+   * - ``scan_en``
+     - input 40%
+     - South and west edges
+   * - ``scan_in``, ``scan_out``
+     - input and output 50%
      - South and west edges
 
 The pin order of the module is that of the interface's port table.

@@ -105,22 +105,28 @@ with 4 fF on ASAP7 and 15 fF on IHP.
      - ``shift``
    * - ``tower_valid``, ``tower_start``, ``tower_config``, ``tower_data``
      - input 40%
-     - input 50%
+     - input 40%
    * - ``tower_ready``
      - output 45%
-     - output 50%
+     - output 45%
    * - ``result_stall``
      - input 50%
      - input 50%
    * - ``result_valid``, ``result_readback``, ``result_data``
      - output 55%
-     - output 50%
-   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - output 55%
+   * - ``rst_n``, ``scan_en``
+     - input 40%
+     - input 40%
+   * - ``scan_in``
      - input 50%
      - input 50%
    * - ``scan_out``
      - output 50%
      - output 50%
+
+In ``shift`` the ports keep their ``func`` shares of the slower period, since
+the neighbours shift on the same clock.
 
 The ``func`` period is 1.0 ns on ASAP7 and 5.0 ns on IHP. The ``shift``
 period is 10 ns (100 MHz) on ASAP7 and 20 ns (50 MHz) on IHP.

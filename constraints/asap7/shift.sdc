@@ -1,0 +1,12 @@
+# Bruchsal-MET on ASAP7, scan shift mode
+
+# clk at 100 MHz
+set clock_period 10000
+
+# scan
+# scan_en is held at 1 because it stays high through a shift: every register takes its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Every port keeps its func share of the period, because the neighbours shift on the same clock.
+source [file join [file dirname [info script]] flow.sdc]
