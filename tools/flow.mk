@@ -1,0 +1,183 @@
+# Command lines of the team's tools: gatesyn (synthesis), laypnr (the stages of
+# OpenROAD-flow-scripts, layout checks and reports) and eqcheck (equivalence). Included by the top Makefile, which
+# sets LEVEL, TOP, KIT, PLATFORM, RTL_FILES, FLOW_SDC, FLOW_CONFIG, BUILD and NUM_CORES.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACE_DIR := $(BUILD)/place
+PLACED_DEF := $(PLACE_DIR)/$(TOP).def
+WORK_HOME := $(abspath $(BUILD)/flow)
+RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(TOP)/base
+STAMPS := $(BUILD)/stamps
+
+# Content stamps
+# A stage restarts when the content of its inputs or settings changes, not their dates, so a
+# build folder kept from another checkout stays valid. A stamp holds the hash of its inputs
+# and is rewritten only when that hash changes; the stage depends on the stamp.
+LAYOUT_SETTINGS := $(filter-out LEVEL=% NUM_CORES=%,$(MAKEOVERRIDES))
+
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call write_stamp,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,$(subst NUM_CORES=$(NUM_CORES),,$(SYNTH_COMMAND)))
+
+$(STAMPS)/floorplan.sha: FORCE
+	$(call write_stamp,$(FLOW_CONFIG) $(wildcard flow/$(KIT)/*.tcl) $(wildcard flow/common/floorplan.tcl \
+	  flow/common/post_floorplan.tcl flow/common/pins.tcl flow/common/scan_swap.tcl),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/global_place.sha: FORCE
+	$(call write_stamp,$(wildcard flow/common/placement_guides.tcl flow/common/post_global_place.tcl \
+	  flow/common/scan_stitch.tcl),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/eqcheck.sha: FORCE
+	$(call write_stamp,tools/eqcheck_netlist.tcl tools/flow.mk,)
+
+$(STAMPS)/place_reports.sha: FORCE
+	$(call write_stamp,$(FLOW_SDC) flow/common/write_def.tcl flow/common/check_place.tcl \
+	  flow/common/report_timing.tcl,)
+
+# Synthesis
+SYNTH_COMMAND = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(TOP) NUM_CORES=$(NUM_CORES) \
+  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_NETLIST=$(NETLIST) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+  $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# OpenROAD-flow-scripts, stage by stage, on laypnr
+# The netlist and the SDC are copied in here, and only when their content changed, rather than
+# by the flow's own synthesis step, which copies them on every call and so restarts every
+# stage. For the same reason the flow does not see the dates of these two files and of the
+# grid script, whose content the floorplan stamp covers.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(WORK_HOME) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc -o $(abspath flow/$(KIT)/pdn.tcl)
+
+define copy_if_changed
+	@mkdir -p $(@D)
+	@if cmp -s $< $@; then touch $@; else cp $< $@; rm -f $(RESULTS)/1_synth.odb; echo "$(notdir $@): new content"; fi
+endef
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	$(copy_if_changed)
+
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	$(copy_if_changed)
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
+	rm -f $@
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
+	rm -f $@
+
+ORFS_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(ORFS_INPUTS) FORCE
+	$(ORFS) floorplan
+
+$(RESULTS)/3_place.odb: $(ORFS_INPUTS) $(RESULTS)/3_3_place_gp.odb FORCE
+	$(ORFS) place
+
+# The flow's variables, as a make call prints them
+orfs_variable = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+# Slow corner: the first of the flow's CORNERS
+SLOW_CORNER = $(shell echo $(firstword $(call orfs_variable,CORNERS)) | tr a-z A-Z)
+
+# Placed DEF for the early sign-off run and for pictures
+$(PLACED_DEF): $(RESULTS)/3_place.odb $(STAMPS)/place_reports.sha
+	@mkdir -p $(@D)
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit -threads $(NUM_CORES) flow/common/write_def.tcl \
+	  > $(PLACE_DIR)/write_def.log 2>&1 || { tail -20 $(PLACE_DIR)/write_def.log; rm -f $@; exit 1; }
+
+# Checks of the placed design
+# An SDC object that matches nothing is only a warning of the timer (STA-0349 instance,
+# STA-0363 pin, STA-0366 port, and STA-047x for an exception left empty), so the log is
+# searched for those.
+PLACE_CHECK := $(PLACE_DIR)/checks.log
+
+$(PLACE_CHECK): $(RESULTS)/3_place.odb $(STAMPS)/place_reports.sha
+	@mkdir -p $(@D)
+	LAYOUT_DB=$< TIMING_SDC=$(FLOW_SDC) LIB_FILES="$(call orfs_variable,$(SLOW_CORNER)_LIB_FILES)" \
+	$(LAYPNR) -exit -threads $(NUM_CORES) flow/common/check_place.tcl > $@.tmp 2>&1 \
+	  || { grep -v "^read " $@.tmp | tail -40; exit 1; }
+	@if grep -E "STA-03(49|63|66)|STA-047[0-9]" $@.tmp; then \
+	  echo "Constraints name objects that the netlist lacks"; exit 1; fi
+	@mv $@.tmp $@
+	@grep "^Checks passed" $@
+
+# Setup and hold after placement at the slow corner
+PLACE_TIMING := $(PLACE_DIR)/timing_slow.rpt
+
+$(PLACE_TIMING): $(RESULTS)/3_place.odb $(STAMPS)/place_reports.sha
+	@mkdir -p $(@D)
+	LAYOUT_DB=$< TIMING_SDC=$(FLOW_SDC) SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	LIB_FILES="$(call orfs_variable,$(SLOW_CORNER)_LIB_FILES)" \
+	$(LAYPNR) -exit -threads $(NUM_CORES) flow/common/report_timing.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	@grep -v "^read " $@.log > $@
+	@grep -h "^tns\|^wns\|^worst slack" $@
+
+# Equivalence of the placed netlist to the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the build
+# folder's real path with its inputs one folder below. The reference is gatesyn's word-level
+# reading of the RTL; synthesis's stages guide the search. Scan is held off, and the scan
+# outputs, which the chains drive and the RTL ties low, are taken off both sides.
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+EQUIVALENCE_VERDICT := $(BUILD)/eqcheck/verdict.txt
+define EQCHECK_JOB_TEXT
+input_paths:
+  - [inputs/reference.v, inputs/reference.v.boxes]
+  - [inputs/placed.v, inputs/reference.v.boxes]
+verilog_design1_top: $(TOP)
+verilog_design2_top: $(TOP)
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk]
+constants: {scan_en: 0}
+hints: [inputs/stages]
+threads: $(NUM_CORES)
+budget_wall_s: 1800
+report_json: report.json
+log_file: eqcheck.log
+endef
+comma := ,
+space := $(subst ,, )
+EQCHECK_LIBS = $(call orfs_variable,$(SLOW_CORNER)_LIB_FILES)
+
+$(EQUIVALENCE_VERDICT): private export EQCHECK_JOB = $(EQCHECK_JOB_TEXT)
+
+$(EQUIVALENCE_VERDICT): $(RESULTS)/3_place.odb $(NETLIST) $(STAMPS)/eqcheck.sha
+	@rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/inputs
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	  -o $(EQCHECK_DIR)/inputs/reference.v --findings $(EQCHECK_DIR)/inputs/reference.findings $(RTL_FILES) \
+	  > $(BUILD)/eqcheck/reference.log 2>&1 || { tail -20 $(BUILD)/eqcheck/reference.log; exit 1; }
+	LAYOUT_DB=$< NETLIST_OUT=$(EQCHECK_DIR)/inputs/placed.v \
+	$(LAYPNR) -exit tools/eqcheck_netlist.tcl > $(BUILD)/eqcheck/netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/eqcheck/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/inputs/stages
+	@printf '%s\n' "$$EQCHECK_JOB" > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep -o "Verdict: .*" $(EQCHECK_DIR)/run.log | tee $@
+
+.PHONY: FORCE
+FORCE:
