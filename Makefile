@@ -1,0 +1,44 @@
+# Bruchsal-MET: synthesis and layout of one level, for example
+#   make place LEVEL=met_asap7
+
+LEVEL ?= met_asap7
+NUM_CORES ?= 4
+OPENROAD ?= openroad
+
+design_field = $(shell python3 -c 'import json; d = json.load(open("designs/$(LEVEL).json")); print($(1))')
+
+TOP := $(call design_field,d["top"])
+PLATFORM := $(call design_field,d["platform"])
+RTL_FILES := $(call design_field," ".join(d["files"]))
+FLOW_SDC := $(call design_field," ".join(d["flow"]["sdc"]))
+FLOW_CONFIG := $(call design_field,d["flow"]["config"])
+KIT := $(notdir $(patsubst %/,%,$(dir $(FLOW_CONFIG))))
+BUILD := build/$(LEVEL)
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place timing equivalence images
+.DEFAULT_GOAL := place
+
+synth: $(NETLIST)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+place: $(PLACED_DEF) $(PLACE_CHECK)
+
+timing: $(PLACE_TIMING)
+
+equivalence: $(EQUIVALENCE_VERDICT)
+
+# Pictures
+images: doc/images/$(LEVEL)_placed.png
+
+$(STAMPS)/images.sha: FORCE
+	$(call write_stamp,flow/common/layout_image.tcl,)
+
+doc/images/$(LEVEL)_placed.png: $(PLACED_DEF) $(STAMPS)/images.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=600 \
+	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
+	$(OPENROAD) -no_splash -exit flow/common/layout_image.tcl > $(PLACE_DIR)/layout_image.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/layout_image.log; exit 1; }

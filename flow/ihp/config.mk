@@ -1,0 +1,54 @@
+# Layout settings for the IHP SG13G2 product (200 MHz at slow)
+
+export FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG))..)
+
+export DESIGN_NAME = bruchsal_met
+export DESIGN_NICKNAME = bruchsal_met
+export PLATFORM = ihp-sg13g2
+
+# Libraries
+# The slow corner times every step, the fast one joins for hold.
+export CORNERS = slow fast
+
+# Floorplan
+# Synthesis leaves few buffers, and timing-driven placement removes them all before it starts,
+# so they go at the floorplan already, in place of a setup repair on an unplaced netlist.
+export REMOVE_ABC_BUFFERS = 1
+# The core keeps 10 um to every die edge, the notch's two included, for the pins and the
+# wires that leave them. The grid has no ring, so it needs no more.
+export FLOORPLAN_UTILIZATION = 58
+export FLOORPLAN_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/post_floorplan.tcl
+export PIN_HORIZONTAL_LAYER = Metal3
+export PIN_VERTICAL_LAYER = Metal2
+export IO_PLACER_H = $(PIN_HORIZONTAL_LAYER)
+export IO_PLACER_V = $(PIN_VERTICAL_LAYER)
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/ihp/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/ihp/global_route.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/ihp/pdn.tcl
+
+# Placement
+# The scan flops are 30% larger than the plain ones, and each flop's unused reset pin has a
+# tie cell of its own until repair merges them, so global placement sees 74% of the core filled.
+# A target just above that spreads the cells evenly.
+export PLACE_DENSITY = 0.75
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/placement_guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
+export SCAN_CHAINS_FILE = $(abspath $(WORK_HOME)/../scan/chains.txt)
+
+# Clock tree
+# Liberty allows a fanout of 8 on every net, the clock's included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Fill
+# Decap cells break Metal1 spacing (M1.b) next to some cells, so only fillers are placed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
