@@ -1,0 +1,151 @@
+# Checks of what sign-off does not measure, on the final layout once it exists and on the
+# placed one until then (make checks LEVEL=met_ihp)
+
+POPPY ?= poppy
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+CHECK_THREADS ?= 4
+
+CHECKS_DIR = build/checks/$(LEVEL)
+FINAL_DIR ?= $(BUILD)/final
+CHAINS_FILE = $(BUILD)/scan/chains.txt
+
+CHECK_DEF = $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(PLACED_DEF))
+CHECK_SPEF = $(wildcard $(FINAL_DIR)/$(TOP).spef)
+CHECK_GDS = $(wildcard $(FINAL_DIR)/$(TOP).gds)
+CHECK_FINAL_NETLIST = $(wildcard $(FINAL_DIR)/$(TOP).v)
+CHECK_LEFS = $(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)
+CHECK_FAST_CORNER = $(shell echo $(lastword $(call orfs_variable,CORNERS)) | tr a-z A-Z)
+
+# Cell models
+# The ASAP7 platform ships behavioural models of its RVT cells only. LVT and SLVT cells do the
+# same, so the simulated copy of a netlist names each cell by its RVT twin. Fill, tap and decap
+# cells have no ports and some have no model, so the copy leaves them out. dff.v repeats
+# models of the sequential file and is left out too.
+CELL_MODELS_asap7 = $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
+CELL_MODELS_ihp = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
+CELL_MODELS = $(CELL_MODELS_$(KIT))
+sim_copy = sed -E -e 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' -e '/^\s*\S+\s+\S+\s*\(\);$$/d' $(1) > $(2)
+
+# Bars of sign-off's clock check for port registers: a share of the period or a time from the
+# mean arrival, whichever is larger
+SKEW_PERCENT_asap7 = 5
+SKEW_LIMIT_NS_asap7 = 0.030
+SKEW_PERCENT_ihp = 2
+SKEW_LIMIT_NS_ihp = 0.300
+SLVT_LIMIT_PERCENT = 25
+
+CHECKS_asap7 = check-scan check-xcheck check-slvt check-skew
+CHECKS_ihp = check-scan check-xcheck check-tm2 check-skew
+
+.PHONY: checks check-scan check-xcheck check-slvt check-tm2 check-skew checks-demo
+
+# Every check of the level runs before the verdict.
+checks:
+	@failed=""; for check in $(CHECKS_$(KIT)); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS: $(CHECKS_$(KIT))"
+
+# Simulator run that must end on its PASS line: bench, files, log, plusargs
+define simulate
+	@mkdir -p $(dir $(3))
+	$(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top $(1) tests/$(1).sv $(2) $(4) > $(3) 2>&1 \
+	  || { grep -v "warning:" $(3) | tail -20; echo "FAIL: $(1), see $(3)"; exit 1; }
+	@grep -H " PASS: " $(3)
+endef
+
+# Scan shift through every chain
+# The chains are stitched after global placement, so the synthesized netlist has none. Until
+# the final netlist exists, one is written from the layout's DEF.
+SCAN_LAYOUT = $(firstword $(CHECK_FINAL_NETLIST) $(CHECK_DEF))
+
+# A placement run rewrites the chain table before the layout is written again, so a table
+# newer than the layout belongs to another layout.
+check-scan:
+	@mkdir -p $(CHECKS_DIR)/scan
+	@test -f $(CHAINS_FILE) || { echo "SCAN SHIFT FAIL: no chain table $(CHAINS_FILE)"; exit 1; }
+	@test -f $(SCAN_LAYOUT) || { echo "SCAN SHIFT FAIL: no layout $(SCAN_LAYOUT)"; exit 1; }
+	@test ! $(CHAINS_FILE) -nt $(SCAN_LAYOUT) \
+	  || { echo "SCAN SHIFT FAIL: $(CHAINS_FILE) is newer than $(SCAN_LAYOUT), which is out of date"; exit 1; }
+	@if [ -n "$(CHECK_FINAL_NETLIST)" ]; then cp $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/scan/layout.v; else \
+	  LEF_FILES="$(CHECK_LEFS)" LAYOUT_DEF=$(CHECK_DEF) NETLIST_OUT=$(CHECKS_DIR)/scan/layout.v \
+	  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/write_netlist.tcl \
+	    > $(CHECKS_DIR)/scan/write_netlist.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/scan/write_netlist.log; echo "SCAN SHIFT FAIL: no netlist"; exit 1; }; fi
+	$(call sim_copy,$(CHECKS_DIR)/scan/layout.v,$(CHECKS_DIR)/scan/simulated.v)
+	$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan/simulated.v $(CELL_MODELS),$(CHECKS_DIR)/scan/sim.log,+chains=$(CHAINS_FILE))
+
+# Four-state run from power-up on the RTL, the synthesized netlist and the final netlist
+check-xcheck:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	$(call simulate,xcheck_tb,$(RTL_FILES) $(CELL_MODELS),$(CHECKS_DIR)/xcheck/rtl.log,)
+	$(call sim_copy,$(NETLIST),$(CHECKS_DIR)/xcheck/synth.v)
+	$(call simulate,xcheck_tb,$(CHECKS_DIR)/xcheck/synth.v $(CELL_MODELS),$(CHECKS_DIR)/xcheck/synth.log,)
+	$(if $(CHECK_FINAL_NETLIST),$(call sim_copy,$(CHECK_FINAL_NETLIST),$(CHECKS_DIR)/xcheck/final.v))
+	$(if $(CHECK_FINAL_NETLIST),$(call simulate,xcheck_tb,$(CHECKS_DIR)/xcheck/final.v $(CELL_MODELS),$(CHECKS_DIR)/xcheck/final.log,))
+
+# SLVT share of the placed cells (ASAP7)
+check-slvt:
+	@test "$(KIT)" = asap7 || { echo "SLVT SHARE FAIL: $(LEVEL) is not an ASAP7 level"; exit 1; }
+	tclsh checks/slvt_share.tcl $(CHECK_DEF) $(SLVT_LIMIT_PERCENT)
+
+# TopMetal2 spacing (IHP), on the GDS once it exists
+check-tm2:
+	@test "$(KIT)" = ihp || { echo "TM2 SPACING FAIL: $(LEVEL) is not an IHP level"; exit 1; }
+	$(PYTHON_EXE) checks/tm2_spacing.py $(firstword $(CHECK_GDS) $(CHECK_DEF)) \
+	  $(addprefix --lef ,$(CHECK_LEFS))
+
+# Clock skew at the port registers, at the slow and the fast corner: corner, SDC, SPEF, log
+define skew_run
+	( echo "Corner $(1)"; LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(call orfs_variable,$(1)_LIB_FILES)" \
+	  LAYOUT=$(CHECK_DEF) SPEF=$(3) TIMING_SDC=$(2) \
+	  SKEW_PERCENT=$(SKEW_PERCENT_$(KIT)) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS_$(KIT)) \
+	  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/port_clock_skew.tcl > $(4) 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^\[WARNING" $(4); exit $$status )
+endef
+
+# Both corners run before the verdict.
+check-skew:
+	@mkdir -p $(CHECKS_DIR)/skew
+	@$(call skew_run,$(SLOW_CORNER),constraints/$(KIT)/func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(SLOW_CORNER).log); \
+	  slow=$$?; \
+	  $(call skew_run,$(CHECK_FAST_CORNER),constraints/$(KIT)/func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(CHECK_FAST_CORNER).log); \
+	  test $$slow -eq 0 -a $$? -eq 0
+
+# Failure demonstrations
+# Each check runs on a broken input and must fail with its FAIL line. A latency set on one
+# register pin acts on ideal clocks only, so the skew demonstration reads no parasitics.
+DEMO_DIR = build/checks/demo/$(LEVEL)
+chain_flop = $(shell awk '$$1 == "flop" && $$2 == $(1) && $$3 == $(2) { print $$4 }' $(CHAINS_FILE))
+scan_in_pin = $(shell awk '$$1 == "flop" { print $$6; exit }' $(CHAINS_FILE))
+expect_fail = grep -h "FAIL" $(1) || { echo "$(1): the broken input was not caught"; exit 1; }
+
+checks-demo: check-scan
+	@mkdir -p $(DEMO_DIR)
+	@echo "Scan: two scan inputs crossed between chains 1 and 3"
+	tclsh tests/cases/bad_netlist.tcl swap $(CHECKS_DIR)/scan/simulated.v $(DEMO_DIR)/bad_scan.v $(scan_in_pin) \
+	  '$(call chain_flop,1,100)' '$(call chain_flop,3,100)'
+	! $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top scan_shift_tb tests/scan_shift_tb.sv \
+	  $(DEMO_DIR)/bad_scan.v $(CELL_MODELS) +chains=$(CHAINS_FILE) > $(DEMO_DIR)/scan.log 2>&1
+	@$(call expect_fail,$(DEMO_DIR)/scan.log)
+	@echo "Four-state: the reset of the tower_ready register cut"
+	$(call sim_copy,$(NETLIST),$(DEMO_DIR)/synth.v)
+	tclsh tests/cases/bad_netlist.tcl hold $(DEMO_DIR)/synth.v $(DEMO_DIR)/bad_ready.v 'u_stream_input.ready_q$$_SDFF_PP0_'
+	! $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top xcheck_tb tests/xcheck_tb.sv \
+	  $(DEMO_DIR)/bad_ready.v $(CELL_MODELS) > $(DEMO_DIR)/xcheck.log 2>&1
+	@$(call expect_fail,$(DEMO_DIR)/xcheck.log)
+	@echo "Port clock skew: one port register clocked late"
+	@! $(call skew_run,$(SLOW_CORNER),tests/cases/bad_skew_$(KIT).sdc,,$(DEMO_DIR)/skew_openroad.log) \
+	  > $(DEMO_DIR)/skew.log 2>&1
+	@grep -h "^  .* from the mean$$" $(DEMO_DIR)/skew.log
+	@$(call expect_fail,$(DEMO_DIR)/skew.log)
+ifeq ($(KIT),asap7)
+	@echo "SLVT share: two of six cells SLVT"
+	! tclsh checks/slvt_share.tcl tests/cases/bad_slvt_share.def $(SLVT_LIMIT_PERCENT) > $(DEMO_DIR)/slvt.log 2>&1
+	@$(call expect_fail,$(DEMO_DIR)/slvt.log)
+else
+	@echo "TopMetal2 spacing: wide lines 3 um apart"
+	$(PYTHON_EXE) tests/cases/bad_tm2_lines.py $(DEMO_DIR)/bad_tm2_lines.gds
+	! $(PYTHON_EXE) checks/tm2_spacing.py $(DEMO_DIR)/bad_tm2_lines.gds > $(DEMO_DIR)/tm2.log 2>&1
+	@$(call expect_fail,$(DEMO_DIR)/tm2.log)
+endif
