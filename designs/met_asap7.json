@@ -38,8 +38,20 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=directed"
-    ]
+      "+test=directed",
+      "+test=threshold",
+      "+test=random",
+      "+test=random_stalls",
+      "+test=random_gaps",
+      "+test=workload",
+      "+test=stalls",
+      "+test=stall_patterns",
+      "+test=config",
+      "+test=reset",
+      "+test=reset_stall",
+      "+test=framing"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/met_model.py",
