@@ -47,6 +47,7 @@ module stream_input
   logic [SLOT_BITS-1:0] column_count;
   logic held_valid;
   logic held_config;
+  logic column_stalled;
   logic header0_q;
   logic header1_q;
   logic header0_token;
@@ -54,6 +55,7 @@ module stream_input
   logic heading0;
   logic heading1;
   logic [1:0] pending;
+  logic readback_due;
 
   logic take_config;
   logic take_header0;
@@ -159,7 +161,9 @@ module stream_input
   assign in_slots = !heading0 & !heading1;
   assign replay = replay_first[0] | replay_second[0];
   assign column_wanted = in_slots & (phase == 2'd0) & !replay;
-  assign column_present = held_valid & !held_config;
+  // A column taken in a stalled cycle while its slot already waits is held back for one unstalled
+  // cycle, because the cycle it was taken in does not count towards the three of the slot.
+  assign column_present = held_valid & !held_config & !column_stalled;
   assign sequencer_wait = (heading0 & !header0_token) | (heading1 & !header1_token) | (column_wanted & !column_present);
   assign step = run & !sequencer_wait;
   assign advance = step & in_slots;
@@ -201,8 +205,9 @@ module stream_input
   // offered counts as taken.
   assign owed_more = (column_wanted & column_present & (slot == '0)) | (config_due & config_q[READ_FLAG]);
 
-  // ready for the cycle after this one, which the stall clears at the end
-  assign held_free_next = take ? !(take_config | take_column) : (!held_valid | (column_wanted & column_present) | config_due);
+  // Ready for the cycle after this one, which the stall clears at the end. A read keeps the input
+  // closed until its word reaches the result register, so no later word overtakes it.
+  assign held_free_next = take ? !(take_config | take_column) : ((!held_valid | (column_wanted & column_present) | config_write) & !readback_due);
 
   // the step after the next one takes a word
   always_comb begin
@@ -229,6 +234,7 @@ module stream_input
       column_count <= '0;
       held_valid <= 1'b0;
       held_config <= 1'b0;
+      column_stalled <= 1'b0;
       header0_q <= 1'b0;
       header1_q <= 1'b0;
       header0_token <= 1'b0;
@@ -244,6 +250,7 @@ module stream_input
         column_count <= column_count + SLOT_BITS'(1);
       end
       held_valid <= take_config | take_column | (held_valid & !consume);
+      column_stalled <= !run & (take_column | column_stalled);
       if (take) begin
         held_config <= framer_between;
       end
@@ -288,7 +295,7 @@ module stream_input
     end
   end
 
-  // words owed
+  // words owed and the read in flight
   assign control_enable = run | reset_active;
 
   clock_gate u_control_gate (
@@ -301,8 +308,10 @@ module stream_input
   always_ff @(posedge control_clk) begin
     if (reset_active) begin
       pending <= 2'd0;
+      readback_due <= 1'b0;
     end else begin
       pending <= pending + 2'(owed_more) - 2'(result_offered);
+      readback_due <= config_read;
     end
   end
 
