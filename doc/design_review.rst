@@ -6,7 +6,12 @@ The plan was reviewed before any design work, against the requirements
 alone. Concrete cases were worked through it step by step, and its budgets
 were recomputed. Each finding below comes with the case that fails, and the
 plan was fixed before the RTL was written. The last column names the
-testbench run or sign-off item that must show the fix at work.
+testbench runs or sign-off items that show the fix at work. A testbench run
+is selected with ``+test=NAME``, and the runs are ``directed``,
+``threshold``, ``random``, ``random_stalls``, ``random_gaps``,
+``workload``, ``stalls``, ``stall_patterns``, ``config``, ``reset``,
+``reset_stall`` and ``framing``. Every run compares each result and
+read-back word with the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +30,16 @@ testbench run or sign-off item that must show the fix at work.
      - serious
      - A word is taken when ``result_valid`` is high and ``result_stall``
        low. The stall reaches every pipeline clock gate's enable through
-       buffers, with no register. The input, ``tower_ready`` and reset
-       registers stay outside the freeze.
-     - ``+test=stalls``, whose result-port monitor counts every word taken,
-       checks that a word offered under stall is offered again unchanged, and
-       raises the stall in the cycle each result first appears. Signed-off
-       timing of ``result_stall`` to every gate enable in ``func`` at the
-       slow corner, on both kits.
+       buffers, with no register. The input side, ``tower_ready`` and the
+       reset registers stay outside the freeze.
+     - ``stalls`` and ``reset_stall``, with the stall raised in the cycle
+       each result first appears. The result-port monitor of every run counts
+       each word taken and checks that a word offered under a stall is
+       offered again unchanged. ``stall_patterns`` stalls over the header
+       words, the end of an event and a configuration write, and
+       ``random_stalls`` a fifth of all cycles. Sign-off setup in ``func``
+       at the slow corner on the paths from ``result_stall`` to the clock
+       gate enables, on both kits.
    * - 2
      - The plan let trial synthesis choose L = 12. Then P = 2 and an event
        takes 2 + 74 x 2 = 150 cycles, which misses the throughput target of
@@ -39,17 +47,20 @@ testbench run or sign-off item that must show the fix at work.
      - serious
      - L is fixed at 8. A cell count off the plan corrects the planned size,
        never L.
-     - ``+test=workload``, with random stalls on a tenth of cycles. The
-       largest and smallest event cycles, net of stalls, are both 224.
+     - ``workload``, with random stalls on a tenth of cycles:
+       ``bench_event_cycles_max`` and ``bench_event_cycles_min`` are both 224.
+       ``random_stalls``, ``stalls`` and ``stall_patterns`` check 224 cycles,
+       net of stalls, on every pair of back-to-back events.
    * - 3
      - Event n+1's H0 is taken in cycle 224 and event n's result is formed
        around cycle 237. With one tag register, every result carries the
        next event's tag.
      - serious
-     - The tag travels with the event, beside the start bit, to
-       ``result_output``.
-     - ``+test=random``, back-to-back events with distinct tags checked
-       against the reference model, and ``+test=workload``.
+     - The tag goes with the event. The projection copies it from the next
+       header bank when the event's first column reaches the accumulators,
+       long before the next H0 can arrive.
+     - ``random``, ``random_stalls`` and ``workload``, back-to-back events
+       with distinct tags checked against the reference model.
    * - 4
      - Reset forced every clock gate open. The table and settings have no
        reset, so a two-cycle reset in mid-run loaded all 72 entries, the mask
@@ -58,11 +69,10 @@ testbench run or sign-off item that must show the fix at work.
      - serious
      - Reset forces open only the gates of registers with a reset value. The
        table and settings gates open on their write strobe alone, which reset
-       forces off. The reset register is outside the freeze.
-     - ``+test=reset``, a reset in mid-traffic with the table loaded, then a
-       full read-back of the table and settings and an event checked against
-       the model. ``+test=reset_stall``, a reset while ``result_stall`` is
-       held high.
+       forces off. The reset registers are outside the freeze.
+     - ``reset``, a reset in mid-traffic with the table loaded, then a full
+       read-back of the table and settings and an event checked against the
+       model. ``reset_stall``, a reset while ``result_stall`` is held high.
    * - 5
      - The stream had no event marker. A reset while the source is at column
        32 makes the block take column 32 as H0, and every later event is
@@ -71,18 +81,19 @@ testbench run or sign-off item that must show the fix at work.
      - The new input ``tower_start`` marks H0. Between events a word with
        neither ``tower_start`` nor ``tower_config`` is dropped, so the block
        finds the next event by itself.
-     - ``+test=framing``, a reset in mid-event with the source going on. The
-       broken event gives no result, and the next complete event matches the
-       model.
+     - ``framing`` and ``reset``, a reset in mid-event with the source going
+       on. The broken event gives no result, and the next complete event
+       matches the model. ``config`` and ``random_gaps`` send words with
+       neither flag between events, which are dropped.
    * - 6
      - The threshold field has 16 bits and the lane copies 14. A threshold of
        16,384 becomes 0 and every tower turns hard, where every tower should
        be soft (no block sum exceeds 9,207).
      - serious
      - The threshold is limited to 16,383 as it enters the next bank.
-     - ``+test=threshold``, with thresholds of 0, 9,207, 9,208, 16,384 and
-       65,535 and random 16-bit values. The reference model's own check of
-       the same cases.
+     - ``threshold``, with thresholds of 0, 9,207, 9,208, 16,384 and 65,535
+       and random 16-bit values. The reference model's own check of the same
+       cases.
    * - 7
      - The plan held ``scan_en`` by case analysis in the flow. On ASAP7 the
        timer passes no clock edge through a gate whose test enable is 1, so
@@ -90,9 +101,11 @@ testbench run or sign-off item that must show the fix at work.
        sign-off failed hold in ``shift`` at the fast corner.
      - serious
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
-       modes set it. The hold buffers count in the cell estimate.
-     - Sign-off slack in ``shift`` at the fast corner on both kits, and the
-       flow's hold-repair report on the shift paths.
+       modes set it. The hold buffers are placed in the room that the
+       starting utilization of 58% leaves.
+     - Sign-off hold in ``shift`` at the fast corner on both kits, and the
+       flow's hold-repair report on the shift paths. No testbench run, since
+       the testbench holds ``scan_en`` low.
    * - 8
      - The latency budget was counted from lanes that start in cycle 223.
        Column 71 passes the input register and the vertical sums first, so
@@ -101,8 +114,9 @@ testbench run or sign-off item that must show the fix at work.
      - minor
      - At most 14 register stages from the lane input to the result
        register, aiming at 12.
-     - The latency figure of every run in which the source is always valid,
-       held to at most 240 cycles.
+     - Every run measures the latency, net of stalls, of each event whose
+       source stays valid, and fails one over 240 cycles.
+       ``bench_max_latency_cycles`` is 235, from 11 register stages.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

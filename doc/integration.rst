@@ -9,6 +9,50 @@ notch in both products. The result goes to the merger across the die. The
 ports and their behaviour are defined in the Bruchsal-MET interface, and the
 floorplan in the Bruchsal-MET specification, section Floorplan.
 
+Size and outline
+================
+
+The figures come from the trial synthesis and the floorplan of the RTL at
+commit a38516e, and the layout runs (see Layout runs) start from this
+outline. The outline holds the synthesized cells at 58% of the L-shaped
+core, and the box is the L's bounding box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ASAP7
+     - IHP SG13G2
+   * - Cells after synthesis
+     - 18,282
+     - about 24,600
+   * - Registers
+     - 6,762
+     - 6,762
+   * - Clock gates
+     - 180
+     - 180
+   * - Cell area
+     - 3,237 um²
+     - about 504,000 um²
+   * - Bounding box
+     - 89.208 x 89.208 um
+     - 1,106.88 x 1,106.88 um
+   * - Die area (L)
+     - 5,968.6 um²
+     - 918,887 um²
+   * - Core area (L)
+     - 5,580.8 um²
+     - 871,415 um²
+   * - Placed utilization of the core
+     - about 69%
+     - about 72%
+
+The placed utilization includes the scan registers, the buffers and the tap
+cells. How the outline follows from the cell area is shown in the
+specification, section Sizes and margins.
+
 Neighbours
 ==========
 
@@ -31,20 +75,21 @@ Neighbours
        ``result_stall`` from a register, arriving by 50% of the period.
 
 The merger has no skid buffer, so the block freezes in the same cycle as the
-stall. Inside the block the stall runs through a buffer tree to every
-pipeline clock gate with no register on the way. The block's share of the
-period for that net is about 350 ps on ASAP7 and about 2,000 ps on IHP. The
-50% input budget is therefore binding on the chip, and the route from the
-merger's stall register to the pin must be met at the slow corner.
+stall. Inside the block the stall runs through a buffer tree to the enables
+of 80 of its 180 clock gates, every one that feeds a pipeline register, with
+no register on the way. The block's share of the period for that net is
+about 350 ps on ASAP7 and about 2,000 ps on IHP. The 50% input budget is
+therefore binding on the chip, and the route from the merger's stall
+register to the pin must be met at the slow corner.
 
 Ports and budgets
 =================
 
 Budgets are shares of the ``func`` period (1.0 ns on ASAP7, 5.0 ns on IHP)
 taken outside the block. In ``shift`` every port keeps its share of the
-slower period. Minimum delays are
-zero, and every port is specified with the kit's two-times buffer as driver
-and a load of 4 fF (ASAP7) or 15 fF (IHP).
+slower period. Minimum delays are zero, and every port is specified with
+the kit's two-times buffer as driver and a load of 4 fF (ASAP7) or 15 fF
+(IHP).
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +175,7 @@ Scan
 
 Every register is a scan register, in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by location after placement. A chain holds about
-340 registers, so one load takes about 3.4 us on ASAP7 and 6.8 us on IHP.
+423 registers, so one load takes about 4.2 us on ASAP7 and 8.5 us on IHP.
 ``scan_en`` drives the test enable of all clock gates and the scan select of
 every register, through a buffer tree inside the block. The chain lengths
 and order are part of the netlist delivered.

@@ -288,8 +288,9 @@ a reset can withdraw it.
 In a stalled cycle t no pipeline register of the block changes at the end of
 t, whether ``result_valid`` is high or not. The block therefore shows in
 cycle t+1 what it showed in t, and every stalled cycle adds exactly one cycle
-to everything that follows. The merger needs no skid buffer. The tower input
-register and ``tower_ready`` are the exceptions (see Schedule).
+to everything that follows. The merger needs no skid buffer. The input side,
+which takes tower words and passes header words on to the next header bank,
+and ``tower_ready`` are the exceptions (see Schedule).
 
 ``result_data`` and ``result_readback`` come from registers. They are zero
 after reset, and they keep the last word offered while ``result_valid`` is
@@ -453,14 +454,14 @@ their contents. A write known to have executed, because ``tower_ready`` was
 high after it in cycle a or earlier, has taken effect. For a write still
 pending in cycle a the outcome is free, so a test must read the address back.
 
-The block needs ``rst_n`` low at one clock edge. The reset register takes it
+The block needs ``rst_n`` low at one clock edge. The reset registers take it
 at the end of cycle a, and every register with a reset value takes that value
-at the end of cycle a+1, through a clock gate that reset holds open. There is
-one clock, no reset sequence and no handshake that spans more than one cycle,
-so one such edge clears everything that has a reset value. Registers without
-a reset value hold data whose meaning is decided by registers with one. The
-minimum of two cycles leaves one cycle of margin, and the reset tests apply
-exactly two.
+at the end of cycle a+1, on the plain clock or through a clock gate that
+reset holds open. There is one clock, no reset sequence and no handshake
+that spans more than one cycle, so one such edge clears everything that has
+a reset value. Registers without a reset value hold data whose meaning is
+decided by registers with one. The minimum of two cycles leaves one cycle of
+margin, and the reset tests apply exactly two.
 
 Contention
 ==========
@@ -512,6 +513,6 @@ Scan
 
 ``scan_en`` high shifts all 16 chains by one register a cycle, from
 ``scan_in[i]`` to ``scan_out[i]``. Every register of the block is on one of
-the chains, which are stitched by location and hold about 340 registers each.
+the chains, which are stitched by location and hold about 423 registers each.
 ``scan_en`` also opens every clock gate. It must be low in functional
 operation, and ``scan_in`` is ignored there.

@@ -32,9 +32,9 @@ One RTL is hardened twice, as a flat logic-only macro without SRAMs.
    * - Event rate needed
      - one per 225 ns (225 cycles)
      - up to 850 kHz (235 cycles)
-   * - Planned placed cells
-     - 45,000
-     - 33,000
+   * - Cells after trial synthesis
+     - 18,282
+     - about 24,600
 
 An event takes 224 cycles, so both products keep at least one spare cycle
 for each event. On IHP, 224 cycles at 200 MHz allow 893 kHz.
@@ -78,25 +78,8 @@ stream and 2 replayed, so it takes 2 + 74P cycles. P must be whole, so L can
 only be 8 or 12 in the accepted range. L = 12 gives 150 cycles and misses the
 throughput target of exactly 224, so L is 8.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - Slot
-     - What enters
-     - Cycle at the pins
-   * - header
-     - H0, H1
-     - 0, 1
-   * - 0 to 71
-     - column 0 to 71
-     - 2 + 3c
-   * - 72, 73
-     - columns 0 and 1, replayed from registers
-     - 218, 221
-   * - next event
-     - H0
-     - 224
+The cycles in which the words are taken from the stream are given in the
+interface, section Schedule.
 
 A block sum needs the columns on both sides of its centre, so in slot c the
 lanes take centre column c-1 with its neighbours c-2 and c. The lanes run in
@@ -104,10 +87,39 @@ slots 2 to 73, and the centre columns are 1 to 71 and then 0. Column 0 needs
 column 71, which is why columns 0 and 1 are kept and replayed at the end.
 Every column is a centre exactly once.
 
-The input register and the vertical sums lie between the pins and the lanes
-(k = 2 registers). The last row of slot 73 therefore reaches the lanes in
-cycle 223 + k = 225. The stream input takes one column a slot and is idle in
-the other two cycles of the slot and during the replay.
+Inside the block a sequencer runs two header steps and then 74 slots of three
+phases each, so it repeats every 224 cycles. The table below counts from
+cycle 0, in which H0 is taken, with the source always valid and no stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Sequencer step
+     - Cycle
+     - Work
+   * - header 0, header 1
+     - 1, 2
+     - H0 and H1 leave the input register for the next header bank.
+   * - slot c, phase 0 (c = 0 to 71)
+     - 3 + 3c
+     - Column c, taken in cycle 2 + 3c, is in the input register and passes
+       through the vertical adders into the window registers.
+   * - slots 72 and 73, phase 0
+     - 219, 222
+     - Columns 0 and 1 pass the vertical adders again from the kept
+       registers.
+   * - slot c, phase p (c = 2 to 73)
+     - 3 + 3c + p
+     - Row control for row p of centre column c-1. The lanes compute that
+       row in the next cycle, 4 + 3c + p.
+   * - header 0 of the next event
+     - 225
+     - H0 of the next event, taken in cycle 224.
+
+The last block sums (phase 2 of slot 73, centre column 0) are therefore
+computed in cycle 225. The stream input takes one column a slot and is idle
+in the other two cycles of the slot and during the replay.
 
 Arithmetic
 ==========
@@ -194,17 +206,24 @@ No block sum exceeds 9,207, so every threshold from 9,208 up means that no
 tower is hard. The lanes keep 14-bit copies of the threshold. Cutting the
 16-bit header field to its low 14 bits would turn 16,384 into 0 and make
 every tower hard, so the field is limited to 16,383 as it enters the next
-bank. The 14-bit comparison is then exact.
+bank. The 14-bit comparison is then exact. The lanes compare by the sign of
+B - T, which needs 15 bits.
 
 Rounding and saturation
 -----------------------
 
 For a product v the rounded value is (v + 2^15) >> 16 when v >= 0, and
--((-v + 2^15) >> 16) when v < 0. In hardware this is
-(v + 2^15 - s) >> 16 with an arithmetic shift, where s is the sign bit of v.
-For example, with W = 32 and a cosine of 1,024, X = 32,768 is exactly half a
-step and rounds to 1, and with a cosine of -1,024 it rounds to -1. A plain
-arithmetic shift after adding 2^15 would give 0 for the negative tie.
+-((-v + 2^15) >> 16) when v < 0. For example, with W = 32 and a cosine of
+1,024, X = 32,768 is exactly half a step and rounds to 1, and with a cosine
+of -1,024 it rounds to -1. A plain arithmetic shift after adding 2^15 would
+give 0 for the negative tie.
+
+In hardware the rounded value is v >> 16 (arithmetic shift) plus a carry.
+The carry is bit 15 of v, except for a negative v whose bits 14 to 0 are all
+zero, which is the negative tie. W is never negative, so the sign of v is
+that of the table value, and a zero W rounds to zero either way. The carry
+is found from the low 16 bits in the stage after the multiply and enters the
+accumulator as its carry-in, so rounding needs no adder of its own.
 
 The x and y results saturate to -131,072 and 131,071, and the sums to
 262,143. A physical event stays far below these limits (131,071 steps are
@@ -222,30 +241,32 @@ The units, in data-flow order, are each one module in a file of their own.
    * - Unit
      - Job
    * - ``stream_input``
-     - The input register, the word kinds, the slot and phase counters, the
-       ``tower_ready`` register, and holding a configuration word until it may
-       execute.
+     - The input register with a cut flag a row (masked or below the floor),
+       a copy of the configuration word, the framing state, the sequencer
+       and the ``tower_ready`` register.
    * - ``column_history``
-     - Row mask and floor, the vertical 3-sums of each new column, the
-       vertical sums of the two previous columns, the centre column's ET, and
-       the stored columns 0 and 1 for the replay.
+     - The vertical 3-sums of each new column, the window registers, the
+       kept columns 0 and 1 for the replay, and the row control of the lanes.
    * - ``event_header``
-     - A next bank and an active bank of weights and threshold in each lane,
-       and the threshold limit.
+     - A next bank of weights, threshold and tag, an active bank of weights
+       and threshold in each lane, and the threshold limit.
    * - ``window_lane`` (8 copies)
-     - Block sum, classification, weight selection and product of one row a
-       cycle.
+     - Classification, weight selection and product of one row a cycle, in
+       four stages.
    * - ``column_reduce``
-     - Sums over the 8 lanes and the 3 phases into W, H and S of a column.
+     - The row control beside the lanes, and the sums over the 8 lanes and
+       the 3 phases into W, H and S of a column.
    * - ``projection``
-     - Table read, multiply, rounding, accumulators, negation and saturation.
+     - Multiply, rounding carry, accumulators, the event's tag, negation and
+       saturation.
    * - ``config_store``
-     - The 72-entry table, the mask, the floor and the read-back.
+     - The 72-entry table, the mask, the floor, the two-step table read and
+       the read-back.
    * - ``result_output``
      - The result register, read-back words and the valid/stall handshake.
    * - ``freeze_control``
-     - The reset register, the stall's buffer tree and the enables of the
-       clock gates.
+     - The two reset registers, and the inverted stall that every gated group
+       ANDs into its enable.
    * - ``clock_gate``
      - Wrapper of the kit's integrated clock gate with test enable, one file
        per kit.
@@ -253,85 +274,112 @@ The units, in data-flow order, are each one module in a file of their own.
 Column history and lanes
 ------------------------
 
-``column_history`` applies the mask and the floor to each new column, then
-forms the vertical sum of every row (a row and its two neighbours). A block
-sum is the sum of the vertical sums of the same row in three neighbouring
-columns. The history keeps the vertical sums of the two previous columns and
-the centre column's ET. The masked ETs of columns 0 and 1 (480 bits) are kept
-as well and pass the same vertical adders again in slots 72 and 73.
+The mask and the floor are applied as a word is taken. The input register
+keeps one cut flag a row beside the word, which keeps the floor's comparators
+out of the next stage. ``column_history`` zeroes the cut towers of each new
+column, or selects a kept column in slots 72 and 73, and forms the vertical
+sum of every row (a row and its two neighbours). A block sum is the sum of
+the vertical sums of the same row in three neighbouring columns. The window
+registers hold the vertical sums of three columns and the ETs of the newest
+two, so the centre column's ET is at hand. The cut ETs of columns 0 and 1
+(480 bits) are kept as well and pass the same vertical adders again in slots
+72 and 73.
 
 Each lane takes, in each cycle of a slot, one of its three rows. It adds the
-three vertical sums, compares the block sum with its threshold copy, selects
-the weight and forms the product. Vertical sums at the lane boundaries use
+three vertical sums and the negated threshold in one adder and keeps only
+the sign, so the block sum itself is never formed. The later stages select
+the weight and form the product. Vertical sums at the lane boundaries use
 rows of the neighbouring lanes, which ties each lane's placement to its
 neighbours and to the history of its rows.
 
 Event boundary
 --------------
 
-The header words of event n+1 arrive in cycles 224 and 225 of event n, while
-event n is still in the lanes until cycle 225 and in the projection after
-that. They go to the next bank. The active bank in each lane loads from the
-next bank when the first block sum of event n+1 reaches the lane (slot 2, in
-cycle 10 of the new event), marked by a start bit that travels with the data.
-The event tag travels with the start bit to ``result_output``, because event
-n's result is formed after event n+1's header has arrived. The start bit and
-the threshold copies of all eight lanes form the second block-wide net.
+The header words of event n+1 are taken in cycles 224 and 225 of event n,
+while event n is still in the lanes until cycle 225 and in the projection
+after that. Each header word moves to the next bank in the cycle after it is
+taken, whatever the stall, because H0 and H1 arrive back to back and the
+input register would otherwise have to hold both. The gates of the next bank
+open on its load strobes alone and are forced off in reset, like those of
+the table.
+
+The active bank in each lane loads from the next bank at the end of slot 2's
+phase 0 (cycle 9 of the new event), so the event's first row, computed in
+cycle 10, sees its own weights and threshold. A first-column bit travels
+with the row control. When it reaches the accumulators (cycle 20), the
+projection copies the tag from the next bank into a register of its own,
+which stays with the event to the result register. The next bank holds the
+event's header until the next H0 is taken, in cycle 224 at the earliest, so
+event n's result carries event n's tag. The bank load strobe and the
+threshold copies of all eight lanes form the second block-wide net.
 
 Register stages
 ---------------
 
-The stages from the lane input to the result register are planned as
-follows. The budget for them is derived in Latency, below.
+The stages from the lane input to the result register are listed below,
+each with the cycle in which it holds the last row of an event and the logic
+in front of it. The budget for them is derived in Latency, below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 68
+   :widths: 7 30 9 54
 
    * - Stage
-     - Unit
-     - Register contents
+     - Registers
+     - Cycle
+     - Logic in front
    * - 1
-     - ``window_lane``
-     - Block sum of the row, centre ET, start bit
+     - Window registers: vertical sums, towers, lane control
+     - 225
+     - Drop the cut towers, select a replayed column, 3-row sums
    * - 2
-     - ``window_lane``
-     - Hard flag, selected weight, ET
+     - Lane stage 1
+     - 226
+     - Row select, block sum minus threshold, keep the sign
    * - 3
-     - ``window_lane``
-     - Product p, hard and soft ET
+     - Lane stage 2
+     - 227
+     - Hard or soft weight
    * - 4
-     - ``column_reduce``
-     - Eight lane values reduced to two
+     - Lane stage 3
+     - 228
+     - Two 10 x 4 products, one for each nibble of the weight
    * - 5
-     - ``column_reduce``
-     - Sum of the lanes for this phase
+     - Lane stage 4
+     - 229
+     - 18-bit product, split of the ET into hard and soft
    * - 6
-     - ``column_reduce``
-     - W, H and S of the column, over the three phases
+     - Partial sums
+     - 230
+     - Two sums of four lanes
    * - 7
-     - ``projection``
-     - Partial products of W x cos and W x sin
+     - Column W, H and S
+     - 231
+     - Three-input add, restarted on phase 0. The column's table entry,
+       read over two steps, arrives here too.
    * - 8
-     - ``projection``
-     - 35-bit products
+     - Slices
+     - 232
+     - W times 4 table bits, three slices for each axis
    * - 9
-     - ``projection``
-     - Rounded products
+     - Kept bits and rounding carry
+     - 233
+     - Slice sum, carry from the low 16 bits
    * - 10
-     - ``projection``
-     - Accumulators x, y, H and S
+     - Event accumulators
+     - 234
+     - Add with the rounding carry as carry-in
    * - 11
-     - ``projection``
-     - Negated and saturated results with the tag
-   * - 12
-     - ``result_output``
      - Result register
+     - 235
+     - Negate, saturate, add the tag
 
-The projection gets a new W only every third cycle, so one multiplier can
-serve both the cosine and the sine. The table entry of the next centre
-column is known a slot ahead, so the 72-way table read is not on the latency
-path.
+Stage 1 is in ``column_history``, stages 2 to 5 in ``window_lane``, 6 and 7
+in ``column_reduce``, 8 to 10 in ``projection`` and 11 in
+``result_output``. The table read starts from the row control two stages
+ahead of the column sums. The first step picks one entry of eight in each of
+nine groups, and the second picks the group, so the 72-way read is not on
+the path of the column sums.
 
 Configuration
 -------------
@@ -339,8 +387,16 @@ Configuration
 A configuration word waits in the input register, with ``tower_ready`` low,
 until every earlier result has been taken. The pipeline is then empty, so the
 table never changes under a running projection, and results and read-back
-words leave in the order of their requests. The table and the settings are
-registers without reset. Their clock gates open on the write strobe alone.
+words leave in the order of their requests. A copy of the word's low 33 bits
+is kept in a register of its own, which spares the input register the load
+of the 74 table and setting registers.
+
+The table and the settings are registers without reset. Their clock gates
+open on the write strobe alone, which doesn't see the stall, so a write can
+execute in a stalled cycle. Nothing depends on that, because a write only
+executes when no result is owed. A read passes the two table read steps
+while the pipeline is empty, and keeps the input register closed until its
+read-back word is offered, so no later word overtakes it.
 
 Stall and ready
 ===============
@@ -355,7 +411,7 @@ of every clock gate that feeds a pipeline register. Each gated group has an
 enable of its own, ANDed with the inverted stall. This is the first
 block-wide net.
 
-Three registers stay outside the freeze:
+The input side and the reset stay outside the freeze:
 
 * The input register. ``tower_ready`` comes from a register and can't see the
   stall of the same cycle, because an input delay of 50% and an output delay
@@ -363,7 +419,17 @@ Three registers stay outside the freeze:
   input register.
 * The ``tower_ready`` register. Its next value is low whenever the stall is
   high, so ``tower_ready`` is low in every cycle after a stalled one.
-* The reset register, so that a reset acts under a held stall.
+* The input side's state: the framing state, the column count, the header
+  tokens, the input flags, the copy of the configuration word, and the
+  ``column_stalled`` flag.
+* The next header bank, whose gates open on the header load strobes alone
+  (see Event boundary).
+* The two reset registers, so that a reset acts under a held stall.
+
+A column taken in a stalled cycle while the sequencer waits for it is hidden
+from the sequencer by ``column_stalled`` until the next unstalled cycle. The
+stalled cycle therefore costs exactly one cycle, as it does for the rest of
+the pipeline.
 
 Timing budget of the stall net
 ------------------------------
@@ -392,38 +458,43 @@ Timing budget of the stall net
      - about 350 ps
      - about 2,000 ps
    * - Longest route, from the east edge to the far end of the NW band
-     - up to 200 um
-     - up to 2 mm
+       (about 1.6a)
+     - about 145 um
+     - about 1.8 mm
 
-About 72 gates take the stall (all except the 74 of the table and the
-settings). With a fanout of at most 8, the tree has three levels. If the leaf
-gates can't close, one gate at the root of the pipeline's branch of the
-clock tree takes the stall instead, and its clock latency is then counted
-against the same budget.
+The stall reaches the enables of 80 of the 180 clock gates, all except the
+74 of the table and the settings, the 17 of the next header bank and the 9
+of the input register and the configuration copy. It also reaches a few
+registers of the input side, ``tower_ready``'s among them. With a fanout of
+at most 8, the tree has three levels.
 
 Latency
 =======
 
 An event's result must be taken within 240 cycles of its H0, without stalls.
 Column 71 is at the pins in cycle 215, and the last block sum (centre column
-0, from the replay of slot 73) reaches the lanes in cycle 225. If the n-th
-register from the lane input holds its share of that sum in cycle 225 + n,
-the result register, as register N, offers the word in cycle 225 + N. The
-limit allows N = 15. We allow at most 14, which keeps one cycle in reserve,
-and aim at the 12 of the stage plan above, so the result is taken in cycle
-237 when there is no stall. The testbench measures the latency, net of
-stalled cycles, on every event.
+0, from the replay of slot 73) is computed from the window registers in
+cycle 225. With the window registers as stage 1, stage n holds its share of
+that sum in cycle 224 + n, and a result register at stage N offers the word
+in cycle 224 + N. We allow at most 14 stages and aim at 12, which keeps at
+least two cycles in reserve. The block has 11, so the result word is offered
+235 cycles after H0 is taken and, without a stall, taken in that cycle. The
+testbench measures the latency, net of stalled cycles, on every event.
 
 Reset
 =====
 
-``rst_n`` is registered once at its pin, and the reset register is outside
-the freeze. Reset forces open the clock gates of every register that has a
-reset value, so a reset acts the same under a held stall. The gates of the
-table and the settings open only on their write strobe, which reset forces
+``rst_n`` is registered once at its pin, by two registers in parallel, both
+outside the freeze. One drives the resets of the block and forces its clock
+gates open. The other drives only the AND on ``tower_ready`` and
+``result_valid``, which keeps those two outputs off the reset's large
+fan-out. Reset forces open the clock gates of every register that has a
+reset value, so a reset acts the same under a held stall. The input side's
+state registers have no clock gate. The gates of the table, the settings and
+the next header bank open only on their load strobes, which reset forces
 off, so a reset leaves the calibration as it was. ``tower_ready`` and
-``result_valid`` are each the AND of their register and the inverted reset
-register, which makes both streams idle from the first cycle after
+``result_valid`` are each the AND of their register and the inverted second
+reset register, which makes both streams idle from the first cycle after
 ``rst_n`` is sampled low. The rules seen at the ports, and the minimum length
 of two cycles with its reason, are in the Bruchsal-MET interface, section
 Reset.
@@ -431,50 +502,57 @@ Reset.
 Clocking and scan
 =================
 
-One clock drives every register. About 150 integrated clock gates from the
-kit (``ICGx1_ASAP7_75t_R``, ``sg13g2_slgcp_1``) sit behind the ``clock_gate``
+One clock drives every register. 180 integrated clock gates from the kit
+(``ICGx1_ASAP7_75t_R``, ``sg13g2_slgcp_1``) sit behind the ``clock_gate``
 wrapper, and ``scan_en`` drives the test enable of every one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 12 48
 
    * - Group
      - Gates
      - Enable
    * - Table entries, mask, floor
      - 74
-     - write strobe
-   * - Next and active header banks
-     - 16
-     - H0, H1, start bit
+     - Write strobe
+   * - Next header bank
+     - 17
+     - H0 or H1 load strobe
+   * - Input register slices and the configuration copy
+     - 9
+     - Word taken, configuration word taken
+   * - Active header banks
+     - 8
+     - Bank load, and not stalled
    * - Lane stages
+     - 32
+     - Row valid, and not stalled
+   * - Window registers and kept columns
      - 24
-     - slot valid
-   * - Column history
-     - 12
-     - new column, replay
-   * - Column reduce, projection, result
-     - 16
-     - stage valid
-   * - Stream input and counters
-     - 4
-     - word taken
+     - Column load, and not stalled
+   * - Partial sums, column sums, table read steps, projection stages
+     - 8
+     - Stage valid, and not stalled
+   * - Row control, read control, sequencer, words owed, result register
+     - 8
+     - Not stalled, or reset
    * - Total
-     - about 146
+     - 180
      -
 
 Every register is a scan register, in 16 chains stitched by location after
-global placement. With about 5,400 registers a chain holds about 338, so one
-load takes 3.4 us at 100 MHz on ASAP7 and 6.8 us at 50 MHz on IHP. ASAP7's
-scan registers have no asynchronous reset while IHP's all have one, so the
-RTL uses a synchronous reset only.
+global placement. With 6,762 registers a chain holds about 423, so one load
+takes 4.2 us at 100 MHz on ASAP7 and 8.5 us at 50 MHz on IHP. ASAP7's scan
+registers have no asynchronous reset while IHP's all have one, so the RTL
+uses a synchronous reset only.
 
 The sign-off modes hold ``scan_en`` at 1 in ``shift`` and at 0 in ``func``.
 The flow's own constraints leave it free, so that repair sees the shift
 paths. Those paths need hold buffers at the fast corner, and on ASAP7 the
 timer passes no clock edge through a gate whose test enable is held at 1,
-which would hide them. The hold buffers count in the cell estimate.
+which would hide them. The hold buffers are placed in the room that the
+starting utilization of 58% leaves.
 
 Power grid
 ==========
@@ -593,9 +671,19 @@ script that finds them by name.
 Sizes and margins
 =================
 
-The figures below are plan values. Trial synthesis replaces them, and the
-outline is fixed at RTL freeze from the 58% starting utilization, measured on
-the L's core.
+The figures below come from the trial synthesis and the floorplan of the
+RTL at commit a38516e, and the layout runs (see Layout runs) start from this
+outline. They replace the estimates of 45,000 and 33,000 placed cells. L
+stays 8, and the design is neither padded nor cut.
+
+The core is the cell area divided by the starting utilization of 0.58. The L
+is three quarters of its bounding box, so the box side is about
+sqrt(core / 0.75) plus the margins between core and die (1.08 um on ASAP7,
+10 um on IHP). The floorplan script widens the box in steps of two sites
+until the L-shaped core, snapped to sites and rows, holds the cell area at
+58%. On ASAP7, for example, a core of about 5,580 um² (3,237 um² / 0.58)
+gives sqrt(5,580 / 0.75) = 86.3 um, and the margins and the snapping bring
+the side to 89.208 um.
 
 .. list-table::
    :header-rows: 1
@@ -604,32 +692,41 @@ the L's core.
    * -
      - ASAP7
      - IHP SG13G2
-   * - Placed cells
-     - 45,000
-     - 33,000
+   * - Cells after synthesis
+     - 18,282
+     - about 24,600
+   * - Registers
+     - 6,762
+     - 6,762
+   * - Clock gates
+     - 180 (``ICGx1_ASAP7_75t_R``)
+     - 180 (``sg13g2_slgcp_1``)
    * - Cell area
-     - about 5,700 um²
-     - about 680,000 um²
-   * - Core at 58%
-     - about 9,800 um²
-     - about 1.17 mm²
-   * - Bounding box side a (core is 3/4 of a²)
-     - about 115 um
-     - about 1,250 um
+     - 3,237 um²
+     - about 504,000 um²
+   * - L-shaped core at 58%
+     - 5,580.8 um²
+     - 871,415 um²
+   * - Bounding box side a
+     - 89.208 um
+     - 1,106.88 um
+   * - Die (3/4 of a²)
+     - 5,968.6 um²
+     - 918,887 um²
+   * - Placed utilization of the core, with scan registers, buffers and taps
+     - about 69%
+     - about 72%
    * - Notch edges for 244 stream pins
-     - 115 um, 0.47 um a pin
-     - 1,250 um, 5.1 um a pin
+     - 89.2 um, 0.37 um a pin
+     - 1,107 um, 4.5 um a pin
    * - East edge below the notch for 83 result pins
-     - 57 um, 0.69 um a pin
-     - 625 um, 7.5 um a pin
+     - 44.6 um, 0.54 um a pin
+     - 553 um, 6.7 um a pin
 
-About 5,400 registers are expected. Of these, 1,728 hold the table (72
-entries of 24 bits), and about 900 the header banks (a next bank of 24 x 16
-weight bits, the threshold and the tag, and in each of the 8 lanes an active
-copy of its 3 rows' weights and a 14-bit threshold). If trial synthesis
-counts far from the planned cells, hold buffers for the shift paths
-included, the planned size is corrected. L stays 8, and the design is
-neither padded nor cut.
+Of the 6,762 registers, 1,728 hold the table (72 entries of 24 bits) and 34
+the mask and the floor. The header banks hold 902: a next bank of 24 x 16
+weight bits, a 14-bit threshold and the tag, and in each of the 8 lanes an
+active copy of its 3 rows' weights and a 14-bit threshold.
 
 Reference model
 ===============
