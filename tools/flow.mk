@@ -32,12 +32,26 @@ $(STAMPS)/synth.sha: FORCE
 	$(call write_stamp,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,$(subst NUM_CORES=$(NUM_CORES),,$(SYNTH_COMMAND)))
 
 $(STAMPS)/floorplan.sha: FORCE
-	$(call write_stamp,$(FLOW_CONFIG) $(wildcard flow/$(KIT)/*.tcl) $(wildcard flow/common/floorplan.tcl \
-	  flow/common/post_floorplan.tcl flow/common/pins.tcl flow/common/scan_swap.tcl),$(LAYOUT_SETTINGS))
+	$(call write_stamp,$(FLOW_CONFIG) $(wildcard flow/$(KIT)/pdn.tcl flow/$(KIT)/tracks.tcl \
+	  flow/$(KIT)/global_route.tcl flow/common/floorplan.tcl flow/common/post_floorplan.tcl \
+	  flow/common/pins.tcl flow/common/scan_swap.tcl),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/global_place.sha: FORCE
 	$(call write_stamp,$(wildcard flow/common/placement_guides.tcl flow/common/post_global_place.tcl \
 	  flow/common/scan_stitch.tcl),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/cts.sha: FORCE
+	$(call write_stamp,flow/$(KIT)/route.mk $(FLOW_SDC) $(wildcard flow/common/pre_cts.tcl \
+	  flow/common/post_cts.tcl),$(LAYOUT_SETTINGS))
+
+$(STAMPS)/route.sha: FORCE
+	$(call write_stamp,$(wildcard flow/common/pre_global_route.tcl flow/$(KIT)/pre_detail_route.tcl),)
+
+$(STAMPS)/eco.sha: FORCE
+	$(call write_stamp,$(FLOW_SDC) $(wildcard flow/eco/*.tcl flow/$(KIT)/layer_rc.tcl),)
+
+$(STAMPS)/final_reports.sha: FORCE
+	$(call write_stamp,$(MODE_SDCS) $(FLOW_SDC) flow/common/report_final_timing.tcl,)
 
 $(STAMPS)/eqcheck.sha: FORCE
 	$(call write_stamp,tools/eqcheck_netlist.tcl tools/flow.mk,)
@@ -66,7 +80,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(WORK_HOME) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
-  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc -o $(abspath flow/$(KIT)/pdn.tcl)
 
@@ -94,6 +108,80 @@ $(RESULTS)/2_floorplan.odb: $(ORFS_INPUTS) FORCE
 
 $(RESULTS)/3_place.odb: $(ORFS_INPUTS) $(RESULTS)/3_3_place_gp.odb FORCE
 	$(ORFS) place
+
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.sha
+	rm -f $@
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha
+	rm -f $@
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/4_1_cts.odb FORCE
+	$(ORFS) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb FORCE
+	$(ORFS) route
+
+# ECO and final views
+# The ECO reads the routed database and writes the flow's last input, 6_1_fill.odb, of a
+# variant of its own; the flow's final report then extracts it and writes DEF, netlist and
+# SPEF, and KLayout merges the GDS. Both run with the flow's settings through its make file.
+ECO_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(TOP)/eco
+ECO_LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(TOP)/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+	@mkdir -p $(@D)
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ROUTED_DB=$< \
+	  > /dev/null || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
+	@grep "^ECO " $(ECO_LOGS)/5_4_eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_final.log 2>&1 || { tail -20 $(ECO_LOGS)/6_final.log; exit 1; }
+
+FINAL_DIR := $(BUILD)/final
+FINAL_VIEWS := odb def gds v spef sdc
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+
+$(FINAL_DEF): $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	for view in $(FINAL_VIEWS); do cp $(ECO_RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
+
+# Setup and hold of the final layout, one session for each mode, both corners in each
+MODE_SDCS = $(wildcard $(dir $(FLOW_SDC))func.sdc $(dir $(FLOW_SDC))shift.sdc)
+FINAL_TIMING := $(FINAL_DIR)/timing.txt
+
+$(FINAL_TIMING): $(FINAL_DEF) $(STAMPS)/final_reports.sha
+	@rm -f $@.tmp
+	for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/report_final_timing.tcl) \
+	    RUN_LOG_NAME_STEM=timing_$$mode MODE=$$mode MODE_SDC=$(abspath $$sdc) \
+	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) LAYOUT_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) \
+	    > $(FINAL_DIR)/timing_$$mode.rpt 2>&1 || { tail -20 $(FINAL_DIR)/timing_$$mode.rpt; exit 1; }; \
+	  grep "^mode " $(FINAL_DIR)/timing_$$mode.rpt >> $@.tmp; done
+	@mv $@.tmp $@
+	@cat $@
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own. The netlist takes the RTL's port
+# order from the synthesized netlist, the final one having its ports sorted by name.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef .sdc _slow.lib _fast.lib)
+
+$(STAMPS)/handoff.sha: FORCE
+	$(call write_stamp,$(FLOW_SDC) flow/common/write_views.tcl flow/common/order_ports.tcl,)
+
+$(HANDOFF_VIEWS) &: $(FINAL_DEF) $(STAMPS)/handoff.sha
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
+	tclsh flow/common/order_ports.tcl $(NETLIST) $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).v
+	corners="$(call orfs_variable,CORNERS)"; set -- $$corners; \
+	for view in slow:$$1 fast:$$2; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$${view%%:*} \
+	    VIEW_NAME=$${view%%:*} VIEW_CORNER=$${view#*:} VIEW_DIR=$(abspath $(HANDOFF_DIR)) \
+	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) LAYOUT_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) \
+	    > $(HANDOFF_DIR)/views_$${view%%:*}.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$${view%%:*}.log; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_VIEWS)
 
 # The flow's variables, as a make call prints them
 orfs_variable = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
