@@ -17,7 +17,7 @@ BUILD := build/$(LEVEL)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place timing equivalence images
+.PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -26,12 +26,22 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(PLACED_DEF) $(PLACE_CHECK)
 
+cts: $(RESULTS)/4_cts.odb
+
+route: $(RESULTS)/5_route.odb
+
+final: $(FINAL_DEF)
+
+final_timing: $(FINAL_TIMING)
+
+handoff: $(HANDOFF_VIEWS)
+
 timing: $(PLACE_TIMING)
 
 equivalence: $(EQUIVALENCE_VERDICT)
 
 # Pictures
-images: doc/images/$(LEVEL)_placed.png
+images: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png
 
 $(STAMPS)/images.sha: FORCE
 	$(call write_stamp,flow/common/layout_image.tcl,)
@@ -42,3 +52,10 @@ doc/images/$(LEVEL)_placed.png: $(PLACED_DEF) $(STAMPS)/images.sha
 	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
 	$(OPENROAD) -no_splash -exit flow/common/layout_image.tcl > $(PLACE_DIR)/layout_image.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/layout_image.log; exit 1; }
+
+doc/images/$(LEVEL)_routed.png: $(FINAL_DEF) $(STAMPS)/images.sha
+	@mkdir -p $(@D) $(FINAL_DIR)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=400 LAYOUT_VIEW=wires \
+	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
+	$(OPENROAD) -no_splash -exit flow/common/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/layout_image.log; exit 1; }

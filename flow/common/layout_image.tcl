@@ -1,4 +1,4 @@
-# Picture of a placed or routed DEF, its cells coloured by unit
+# Picture of a placed or routed DEF: cells coloured by unit, or the signal wiring
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -16,17 +16,24 @@ set units {
   4 {u_column_reduce*}
   5 {u_result_output*}
 }
+set view [expr {[info exists ::env(LAYOUT_VIEW)] ? $::env(LAYOUT_VIEW) : "units"}]
 
 # save_image needs the viewer's display controls, which exist once the viewer has started.
 gui::show {
   gui::fit
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Misc/Scale bar" visible true
-  foreach {group patterns} $units {
-    foreach pattern $patterns {
-      select -type Inst -name $pattern -highlight $group
+  if {$view eq "wires"} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+  } else {
+    gui::set_display_controls "*" visible false
+    foreach {group patterns} $units {
+      foreach pattern $patterns {
+        select -type Inst -name $pattern -highlight $group
+      }
     }
+    gui::clear_selections
   }
-  gui::clear_selections
+  gui::set_display_controls "Misc/Scale bar" visible true
   save_image -width $::env(LAYOUT_IMAGE_WIDTH) $::env(LAYOUT_IMAGE)
 } false

@@ -45,14 +45,20 @@ puts [format "Pins: inner corner at (%.3f, %.3f), centroid at x = %.3f" $corner_
 # Pins on one straight stretch of an edge
 # The ports are spread evenly from the first point to the second, in the order given, on
 # the router's layer for that edge. Each pin reaches from the edge into the die, towards
-# the side named; on the notch's edges that points away from the notch.
-proc place_pins_along {ports x0 y0 x1 y1 inward} {
+# the side named; on the notch's edges that points away from the notch. Each pin is centred
+# on the nearest free track of its layer, so the router can reach it and its shape stays on
+# the manufacturing grid. Pins on the notch's edges stand back from it by the inset: the
+# router takes the notch for an obstruction, and a pin that touches it counts as a short.
+proc place_pins_along {ports x0 y0 x1 y1 inward {inset 0.0}} {
+  set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dbu [$block getDbUnitsPerMicron]
   if {$x0 == $x1} {
     set layer [$tech findLayer $::env(PIN_HORIZONTAL_LAYER)]
+    set tracks [[$block findTrackGrid $layer] getGridY]
   } else {
     set layer [$tech findLayer $::env(PIN_VERTICAL_LAYER)]
+    set tracks [[$block findTrackGrid $layer] getGridX]
   }
   set width [expr {double([$layer getWidth]) / $dbu}]
   set depth [expr {max(2 * ceil(0.5 * [$layer getArea] / [$layer getWidth]) / $dbu, $width)}]
@@ -62,16 +68,37 @@ proc place_pins_along {ports x0 y0 x1 y1 inward} {
   } else {
     set size [list $width $depth]
   }
+  set reach [expr {$inset + $depth / 2.0}]
 
   set count [llength $ports]
   set index 0
   foreach port $ports {
     set share [expr {($index + 0.5) / $count}]
-    set x [expr {$x0 + $share * ($x1 - $x0) + $step_x * $depth / 2.0}]
-    set y [expr {$y0 + $share * ($y1 - $y0) + $step_y * $depth / 2.0}]
+    set x [expr {$x0 + $share * ($x1 - $x0) + $step_x * $reach}]
+    set y [expr {$y0 + $share * ($y1 - $y0) + $step_y * $reach}]
+    if {$x0 == $x1} {
+      set y [nearest_free_track $tracks $y $dbu]
+    } else {
+      set x [nearest_free_track $tracks $x $dbu]
+    }
     place_pin -pin_name $port -layer [$layer getName] -location [list $x $y] -pin_size $size
     incr index
   }
+}
+
+# Track nearest to a place along an edge that no earlier pin holds
+proc nearest_free_track {tracks place dbu} {
+  upvar #0 taken_tracks taken_tracks
+  set target [expr {round($place * $dbu)}]
+  set best {}
+  foreach track $tracks {
+    if {[info exists taken_tracks($track)]} continue
+    if {$best eq {} || abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  set taken_tracks($best) 1
+  return [expr {double($best) / $dbu}]
 }
 
 proc bus_bits {name first last} {
@@ -84,6 +111,15 @@ proc bus_bits {name first last} {
 
 set edge_clearance 1.0
 set corner_stretch 2.0
+array unset ::taken_tracks
+
+# Inset from the notch: two pitches of the edge's pin layer
+proc notch_inset {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  expr {2.0 * [$layer getPitch] / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+set west_inset [notch_inset $::env(PIN_HORIZONTAL_LAYER)]
+set south_inset [notch_inset $::env(PIN_VERTICAL_LAYER)]
 
 # Tower stream
 # Bits run in order from the north end of the notch's west edge down to the inner corner,
@@ -92,13 +128,13 @@ set corner_stretch 2.0
 set tower_bits [llength [get_ports {tower_data[*]}]]
 set half_bits [expr {$tower_bits / 2}]
 place_pins_along [bus_bits tower_data 0 [expr {$half_bits - 1}]] \
-  $corner_x [expr {$die_top - $edge_clearance}] $corner_x [expr {$corner_y + $corner_stretch}] west
+  $corner_x [expr {$die_top - $edge_clearance}] $corner_x [expr {$corner_y + $corner_stretch}] west $west_inset
 place_pins_along {tower_valid tower_start} \
-  $corner_x [expr {$corner_y + $corner_stretch}] $corner_x $corner_y west
+  $corner_x [expr {$corner_y + $corner_stretch}] $corner_x $corner_y west $west_inset
 place_pins_along {tower_config tower_ready} \
-  $corner_x $corner_y [expr {$corner_x + $corner_stretch}] $corner_y south
+  $corner_x $corner_y [expr {$corner_x + $corner_stretch}] $corner_y south $south_inset
 place_pins_along [bus_bits tower_data $half_bits [expr {$tower_bits - 1}]] \
-  [expr {$corner_x + $corner_stretch}] $corner_y [expr {$die_right - $edge_clearance}] $corner_y south
+  [expr {$corner_x + $corner_stretch}] $corner_y [expr {$die_right - $edge_clearance}] $corner_y south $south_inset
 
 # Result stream, on the east edge below the notch
 set result_ports [concat {result_stall result_valid result_readback} \

@@ -39,16 +39,9 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/placement_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
 export SCAN_CHAINS_FILE = $(abspath $(WORK_HOME)/../scan/chains.txt)
 
-# Clock tree
-# Liberty allows a fanout of 8 on every net, the clock's included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
-
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Fill
-# Decap cells break Metal1 spacing (M1.b) next to some cells, so only fillers are placed.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Clock tree, routing and finish
+include $(FLOW_SCRIPTS)/ihp/route.mk

@@ -1,0 +1,3 @@
+# Fillers before detailed routing
+filler_placement $::env(FILL_CELLS)
+check_placement
