@@ -1,0 +1,45 @@
+Layout runs
+===========
+
+Every run from the placed design onwards, with its figures after the last stage
+it reached. Setup is the worst slack at the slow corner and hold at the fast
+corner, from the flow's report on extracted wires once routed, and from the
+placement estimates after the clock tree otherwise. Area is the cell area
+without fill and taps, and n/a marks a stage that was not reached. Runs that
+decided something have a record of their own.
+
+===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+Run  Level      Stage reached           Setup       TNS     Hold        Overflow  Router DRC             Area (um2)    Record
+===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+1    met_asap7  clock tree; global      +41.8 ps    0       +10.0 ps    n/a       n/a                    3,893         route_pins.rst
+                route stopped at pins
+1    met_ihp    detailed route          +0.31 ns    0       +0.05 ns    0         1,836                  653,396       route_pins.rst
+2    met_asap7  final views             +46.7 ps    0       +6.7 ps     0         0                      4,082         route_clean.rst
+2    met_ihp    final views             +0.464 ns   0       +0.055 ns   0         0                      654,810       route_clean.rst
+3    met_asap7  final views             +52.0 ps    0       +8.6 ps     0         0                      4,074         asap7_grid.rst
+T    met_asap7  ECO trial on run 2      +46.6 ps    0       +12.0 ps    0         0                      4,164         eco_trial.rst
+4    met_asap7  final views             +39.5 ps    0       +8.0 ps     0         0                      4,094
+4    met_ihp    final views             +0.291 ns   0       +0.048 ns   0         0                      651,987
+===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+
+Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
+RTL that holds a column taken in a stalled cycle back for one cycle and keeps
+the input closed behind a read. It is the current layout of both levels.
+
+Sign-off figures on the final DEF and GDS (setup at the slow corner, hold at the
+fast one, clock slew at the typical one):
+
+=========  ===  =========  =========  ==========  =========  ===========
+Level      Run  Setup      Hold       Clock slew  Port skew  Checks
+=========  ===  =========  =========  ==========  =========  ===========
+met_asap7  2    +52.0 ps   +6.3 ps    41 ps       7.0 ps     drc fails
+met_ihp    2    +0.299 ns  +0.046 ns  79 ps       79 ps      items pass
+met_asap7  3    +60.9 ps   +7.8 ps    42 ps       11.2 ps    items pass
+met_asap7  4    +44.1 ps   +7.6 ps    42 ps       8.0 ps     items pass
+met_ihp    4    +0.224 ns  +0.040 ns  75 ps       98 ps      items pass
+=========  ===  =========  =========  ==========  =========  ===========
+
+The checks run were slack, electrical, clocks, placement, routing, antenna,
+grid, drc and lvs. "Items pass" means that every item of every one of them
+passed, and each failed only because signoff/pending still lists it. The power
+and ir checks were not run, because the testbench has no workload run yet.
