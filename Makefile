@@ -1,5 +1,6 @@
 # Bruchsal-MET: synthesis and layout of one level, for example
 #   make place LEVEL=met_asap7
+# and, over both levels, the checks of every landing (make ci) and the sign-off (make signoff).
 
 LEVEL ?= met_asap7
 NUM_CORES ?= 4
@@ -16,8 +17,9 @@ KIT := $(notdir $(patsubst %/,%,$(dir $(FLOW_CONFIG))))
 BUILD := build/$(LEVEL)
 
 include tools/flow.mk
+include tools/checks.mk
 
-.PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images
+.PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -59,3 +61,28 @@ doc/images/$(LEVEL)_routed.png: $(FINAL_DEF) $(STAMPS)/images.sha
 	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
 	$(OPENROAD) -no_splash -exit flow/common/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/layout_image.log; exit 1; }
+
+# Checks of every landing: bench, mutants and coverage, the flow through placement with
+# equivalence, the early sign-off and the floorplan targets, on both levels.
+ci:
+	.ci/checks.sh
+
+# Sign-off of both levels from a clean build: layout to GDS with the ECO stage, the whole
+# sign-off run, then the project's own checks. Every step runs; the target fails unless each
+# level ends with SIGNOFF PASS and every check passes.
+LEVELS := met_asap7 met_ihp
+SIGNOFF_CORES ?= 12
+
+signoff:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory final handoff images LEVEL=$$level || failed="$$failed $$level:layout"; \
+	done; \
+	for level in $(LEVELS); do \
+	  mkdir -p build/$$level; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) | tee build/$$level/signoff.log; \
+	  tail -1 build/$$level/signoff.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level:signoff"; \
+	  $(MAKE) --no-print-directory checks LEVEL=$$level || failed="$$failed $$level:checks"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"

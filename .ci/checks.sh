@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# The checks of every landing, on both levels. Each step logs to build/ci/STEP.log and
+# leaves its verdict in build/ci/STEP.status; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+rm -rf build/ci
+mkdir -p build/ci
+levels="met_asap7 met_ihp"
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        echo PASS > "build/ci/$name.status"
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        echo FAIL > "build/ci/$name.status"
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -30 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# reference model and generated cases
+step model python3 model/test_met_model.py
+step cases sh -c "python3 tests/gen_cases.py && git diff --exit-code -- tests/cases"
+
+# bench, mutants and coverage under sign-off, beside the flow through placement
+for level in $levels; do
+    step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
+        -j 3 --out "build/ci/signoff_$level" &
+    step "place_$level" make place equivalence "LEVEL=$level" NUM_CORES=3 &
+done
+wait
+
+# constraints on the placed layout, and the floorplan and scan targets
+for level in $levels; do
+    step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/place/bruchsal_met.def" \
+        --out "build/ci/early_$level" &
+    step "floorplan_$level" python3 checks/floorplan.py "$level" &
+done
+wait
+
+passed=$(grep -l PASS build/ci/*.status | wc -l)
+failed=$(grep -l FAIL build/ci/*.status | wc -l)
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
