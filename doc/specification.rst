@@ -568,7 +568,7 @@ Power grid
      - M1 and M2
      - Metal1
    * - Straps
-     - M5 and M6
+     - M5, M6 and M7
      - Metal5
    * - Mesh and supply pins
      - M8 and M9
@@ -579,6 +579,11 @@ Power grid
    * - Left to the chip
      - none
      - TopMetal2
+
+On ASAP7, M6 and M8 both run across the die, so pairs of M7 straps every
+10.8 um carry the mesh down to M6 and every via joins two adjacent layers. A
+direct stack from M5 to M8 leaves M6 pads wider than that layer allows.
+Signals still use M7 between the straps.
 
 The static drop limit is 3% on each rail, for example 19 mV at ASAP7's slow
 corner (0.63 V) and 32 mV at IHP's (1.08 V). This is the block's share, and
