@@ -26,7 +26,7 @@ core, and the box is the L's bounding box.
      - IHP SG13G2
    * - Cells after synthesis
      - 18,282
-     - about 24,600
+     - 24,722
    * - Registers
      - 6,762
      - 6,762
@@ -35,16 +35,16 @@ core, and the box is the L's bounding box.
      - 180
    * - Cell area
      - 3,237 um²
-     - about 504,000 um²
+     - 505,595 um²
    * - Bounding box
-     - 89.208 x 89.208 um
-     - 1,106.88 x 1,106.88 um
+     - 89.316 x 89.316 um
+     - 1,107.84 x 1,107.84 um
    * - Die area (L)
-     - 5,968.6 um²
-     - 918,887 um²
+     - 5,983.0 um²
+     - 920,482 um²
    * - Core area (L)
-     - 5,580.8 um²
-     - 871,415 um²
+     - 5,587.8 um²
+     - 872,189 um²
    * - Placed utilization of the core
      - about 69%
      - about 72%

@@ -676,9 +676,10 @@ script that finds them by name.
 Sizes and margins
 =================
 
-The figures below come from the trial synthesis and the floorplan of the
-RTL at commit a38516e, and the layout runs (see Layout runs) start from this
-outline. They replace the estimates of 45,000 and 33,000 placed cells. L
+The figures below come from the synthesis and the floorplan of the RTL at
+commit a38516e, at which the RTL is frozen, and the outline is fixed from
+them (layout run 4). An RTL change from here on needs a reason from a report,
+a review finding or a failing test. They replace the estimates of 45,000 and 33,000 placed cells. L
 stays 8, and the design is neither padded nor cut.
 
 The core is the cell area divided by the starting utilization of 0.58. The L
@@ -688,7 +689,7 @@ sqrt(core / 0.75) plus the margins between core and die (1.08 um on ASAP7,
 until the L-shaped core, snapped to sites and rows, holds the cell area at
 58%. On ASAP7, for example, a core of about 5,580 um² (3,237 um² / 0.58)
 gives sqrt(5,580 / 0.75) = 86.3 um, and the margins and the snapping bring
-the side to 89.208 um.
+the side to 89.316 um.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +700,7 @@ the side to 89.208 um.
      - IHP SG13G2
    * - Cells after synthesis
      - 18,282
-     - about 24,600
+     - 24,722
    * - Registers
      - 6,762
      - 6,762
@@ -708,16 +709,16 @@ the side to 89.208 um.
      - 180 (``sg13g2_slgcp_1``)
    * - Cell area
      - 3,237 um²
-     - about 504,000 um²
+     - 505,595 um²
    * - L-shaped core at 58%
-     - 5,580.8 um²
-     - 871,415 um²
+     - 5,587.8 um² (57.94%)
+     - 872,189 um² (57.97%)
    * - Bounding box side a
-     - 89.208 um
-     - 1,106.88 um
+     - 89.316 um
+     - 1,107.84 um
    * - Die (3/4 of a²)
-     - 5,968.6 um²
-     - 918,887 um²
+     - 5,983.0 um²
+     - 920,482 um²
    * - Placed utilization of the core, with scan registers, buffers and taps
      - about 69%
      - about 72%

@@ -1,8 +1,9 @@
 Layout runs
 ===========
 
-Every run from the placed design onwards, with its figures after the last stage
-it reached. Setup is the worst slack at the slow corner and hold at the fast
+Every run from the placed design onwards, with its figures after the last
+stage it reached. Runs P1 to P3 are placement trials, timed before the clock
+tree. Setup is the worst slack at the slow corner and hold at the fast
 corner, from the flow's report on extracted wires once routed, and from the
 placement estimates after the clock tree otherwise. Area is the cell area
 without fill and taps, and n/a marks a stage that was not reached. Runs that
@@ -11,6 +12,9 @@ decided something have a record of their own.
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 Run  Level      Stage reached           Setup       TNS     Hold        Overflow  Router DRC             Area (um2)    Record
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+P1   met_ihp    detailed placement      -2.11 ns    -224    n/a         n/a       n/a                    n/a           placement_guides.rst
+P2   met_ihp    detailed placement      +0.13 ns    0       n/a         n/a       n/a                    n/a           placement_guides.rst
+P3   met_asap7  detailed placement      +72.4 ps    0       +13.4 ps    n/a       n/a                    n/a           placement_guides.rst
 1    met_asap7  clock tree; global      +41.8 ps    0       +10.0 ps    n/a       n/a                    3,893         route_pins.rst
                 route stopped at pins
 1    met_ihp    detailed route          +0.31 ns    0       +0.05 ns    0         1,836                  653,396       route_pins.rst
@@ -18,8 +22,8 @@ Run  Level      Stage reached           Setup       TNS     Hold        Overflow
 2    met_ihp    final views             +0.464 ns   0       +0.055 ns   0         0                      654,810       route_clean.rst
 3    met_asap7  final views             +52.0 ps    0       +8.6 ps     0         0                      4,074         asap7_grid.rst
 T    met_asap7  ECO trial on run 2      +46.6 ps    0       +12.0 ps    0         0                      4,164         eco_trial.rst
-4    met_asap7  final views             +39.5 ps    0       +8.0 ps     0         0                      4,094
-4    met_ihp    final views             +0.291 ns   0       +0.048 ns   0         0                      651,987
+4    met_asap7  final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run4.rst
+4    met_ihp    final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run4.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
@@ -41,5 +45,5 @@ met_ihp    4    +0.224 ns  +0.040 ns  75 ps       98 ps      items pass
 
 The checks run were slack, electrical, clocks, placement, routing, antenna,
 grid, drc and lvs. "Items pass" means that every item of every one of them
-passed, and each failed only because signoff/pending still lists it. The power
-and ir checks were not run, because the testbench has no workload run yet.
+passed, and each failed only because the open-items list still named it.
+The whole sign-off of run 4 then passed on both levels (signoff_run4.rst).

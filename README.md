@@ -1,0 +1,109 @@
+# Bruchsal-MET
+
+Bruchsal-MET is the missing-energy unit of a Level-1 calorimeter trigger. It
+takes one event at a time, a 72-column φ ring of 24 η towers on a 240-bit
+valid/ready stream, weights every tower by the jets-without-jets method,
+projects the column sums with a 72-entry sine and cosine table, and returns
+one 80-bit word per event (missing-energy vector, hard and soft scalar sums,
+event tag) on a valid/stall stream. One SystemVerilog RTL is hardened as a
+flat macro on ASAP7 at 1.0 GHz (level `met_asap7`) and on IHP SG13G2 at
+200 MHz (level `met_ihp`). The die is an L: the north-east quarter of its
+bounding box is left to the link receiver.
+
+<img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
+
+## Targets and results
+
+Figures come from the whole sign-off run of each level on the layouts of
+layout run 4 (RTL at commit a38516e, flow at commit d4791fb), recorded in
+`runs/signoff.csv`, unless the last column names another source.
+
+| Target | Specification | met_asap7 | met_ihp | Source |
+|---|---|---|---|---|
+| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +44.1 ps | +0.224 ns | sign-off slack |
+| Hold at the fast corner, func | not negative | +7.6 ps | +0.040 ns | sign-off slack |
+| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.24 ns / +7.6 ps | +7.44 ns / +0.040 ns | sign-off slack |
+| Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met | sign-off sdc |
+| Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | bench, workload run |
+| Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | bench, every run |
+| Static IR drop, each rail | at most 3% | 0.31% | 0.09% | sign-off ir (block pins as sources) |
+| SLVT share | at most 25% of cells | 0% | not applicable | `checks/slvt_share.tcl` |
+| Starting utilization of the L core | 58% | 57.94% | 57.97% | floorplan script, `checks/floorplan.py` |
+| Pins | tower stream on the notch edges, result stream on the east edge below it | met | met | `checks/floorplan.py` |
+| Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | sign-off routing, `checks/tm2_spacing.py` |
+| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 8 ps | 98 ps | sign-off clocks |
+| Placed cells | planned 45,000 and 33,000, corrected after trial synthesis | 22,132 | 29,433 | sign-off placement |
+| DRC and LVS | clean | clean | clean | sign-off drc, lvs |
+| Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
+
+The planned sizes were estimates. Trial synthesis gave 18,282 cells on ASAP7
+and 24,722 on IHP with 6,762 registers (`runs/synthesis.rst`), and the
+outline follows from those at 58%: a box of 89.3 um on ASAP7 and 1,107 um on
+IHP.
+
+## Status
+
+Both levels are signed off: the whole sign-off run gives SIGNOFF PASS on
+`met_asap7` and on `met_ihp` (`runs/signoff_run4.rst`), and the project's own
+checks (`make checks LEVEL=...`: scan shift through all 16 chains, four-state
+reset, SLVT share, TopMetal2 spacing, port-register skew) pass on both. No
+item is open, so there is no `signoff/pending`.
+
+The RTL is frozen at commit a38516e. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, and goes through
+the same review as the plan.
+
+What the checks leave out or what is thin, in short:
+
+- Three mutants survive (two on both levels, one more on IHP). Our reading
+  is that none changes an output, but that is not proved. The mutant bars
+  are met.
+- ASAP7 has no LVS deck, and its DRC deck judges 36 of 81 windows and leaves
+  out the rule classes that stock blocks break.
+- The IR drop is fed at the block's supply pins, so it is the block's share
+  only; the chip's grid drop adds to it.
+- Hold at the fast corner has 7.6 ps to spare on ASAP7.
+- The Liberty views are written for the slow and fast corners only.
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the reference model's checks, the bench with mutants and coverage
+under the sign-off command, the flow through placement with an equivalence
+proof of the placed netlist, the early sign-off on the placed layout and the
+floorplan and scan targets, on both levels, and ends with a count of passed
+and failed steps.
+
+    make place LEVEL=met_asap7        # synthesis to detailed placement (or met_ihp)
+    make final LEVEL=met_asap7        # clock tree, routing, ECO stage, GDS
+    make handoff LEVEL=met_asap7      # GDS, LEF, netlist, Liberty per corner, SPEF, SDC
+    make signoff                      # both levels from scratch, whole sign-off and own checks
+
+The sign-off command `signoff` is a tool the project needs: it is installed
+on the design machines and configured in `signoff/`. Only its SIGNOFF PASS
+counts as signed off. The synthesis, place-and-route, simulation and
+equivalence tools and their versions are listed in `tools/README.rst`, which
+also says which tool runs each step. The flow is OpenROAD-flow-scripts in
+`$FLOW_HOME` with the project's own hooks, and the ASAP7 and IHP SG13G2 kits
+in `$PDK_ROOT`.
+
+## Contents
+
+| Folder | What it holds |
+|---|---|
+| `rtl/` | the RTL, one module a file; `rtl/asap7/` and `rtl/ihp/` hold the clock-gate wrapper of each kit |
+| `tb/` | the self-checking testbench (twelve runs) |
+| `model/` | the reference model and its checks |
+| `tests/` | the case generator, the cases, and the benches of the own checks |
+| `constraints/` | the SDC of each kit: the flow's, and one for each mode (`func`, `shift`) |
+| `flow/` | floorplan, pins, power grid, scan, placement guidance, clock tree, routing and ECO scripts and settings |
+| `checks/` | the project's own checks of what the sign-off command does not measure |
+| `signoff/` | the sign-off configuration of each level, its locked limits and the open items |
+| `designs/` | the design description of each level |
+| `doc/` | specification, interface, design review, integration notes, layout pictures |
+| `runs/` | the table of layout runs and a record of each run that decided something |
+| `tools/` | everything that names the team's tools |
