@@ -453,8 +453,8 @@ Timing budget of the stall net
    * - Left before the gates
      - 470 ps
      - 2,350 ps
-   * - Left for buffers and wire, after the gate's setup and the lead of its
-       clock pin over the registers it feeds
+   * - Left for buffers and wire, after the gate's setup and the earlier
+       arrival of its clock pin than of the registers it feeds
      - about 350 ps
      - about 2,000 ps
    * - Longest route, from the east edge to the far end of the NW band
