@@ -255,16 +255,19 @@ def main():
                  f"placed utilization {100 * placed_area / core_area:.1f} %")
 
     # Pin sides
+    # Pins on the notch's edges stand back from it by two pitches of their layer (under 1 um on
+    # both kits), since the router takes the notch for an obstruction; the outer edges hold theirs.
     near = units // 100
+    notch_near = units
 
-    def at(value, edge):
-        return abs(value - edge) <= near
+    def at(value, edge, within=near):
+        return abs(value - edge) <= within
 
     edges = {
         "south": lambda box: at(box[1], bottom) and box[0] >= left and box[2] <= right,
         "east": lambda box: at(box[2], right) and box[1] >= bottom and box[3] <= mid_y,
-        "notch_south": lambda box: at(box[3], mid_y) and box[0] >= mid_x and box[2] <= right,
-        "notch_west": lambda box: at(box[2], mid_x) and box[1] >= mid_y and box[3] <= top_edge,
+        "notch_south": lambda box: at(box[3], mid_y, notch_near) and box[0] >= mid_x and box[2] <= right,
+        "notch_west": lambda box: at(box[2], mid_x, notch_near) and box[1] >= mid_y and box[3] <= top_edge,
         "north": lambda box: at(box[3], top_edge) and box[0] >= left and box[2] <= mid_x,
         "west": lambda box: at(box[0], left) and box[1] >= bottom and box[3] <= top_edge,
     }
