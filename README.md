@@ -65,6 +65,9 @@ What the checks leave out or what is thin, in short:
   only; the chip's grid drop adds to it.
 - Hold at the fast corner has 7.6 ps to spare on ASAP7.
 - The Liberty views are written for the slow and fast corners only.
+- The block is flat, so flat timing across a hierarchy does not apply. The
+  constraints set no clock-path slew limit, so the clock-pin slew is judged
+  by the sign-off command alone (42 ps and 75 ps at the typical corner).
 
 ## Using the repository
 
