@@ -165,7 +165,7 @@ $(FINAL_TIMING): $(FINAL_DEF) $(STAMPS)/final_reports.sha
 # Each corner's Liberty is written in a session of its own. The netlist takes the RTL's port
 # order from the synthesized netlist, the final one having its ports sorted by name.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef .sdc _slow.lib _fast.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib)
 
 $(STAMPS)/handoff.sha: FORCE
 	$(call write_stamp,$(FLOW_SDC) flow/common/write_views.tcl flow/common/order_ports.tcl,)
@@ -175,7 +175,7 @@ $(HANDOFF_VIEWS) &: $(FINAL_DEF) $(STAMPS)/handoff.sha
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
 	tclsh flow/common/order_ports.tcl $(NETLIST) $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).v
 	corners="$(call orfs_variable,CORNERS)"; set -- $$corners; \
-	for view in slow:$$1 fast:$$2; do \
+	for view in slow:$$1 typical:$(call orfs_variable,TYPICAL_CORNER) fast:$$2; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$${view%%:*} \
 	    VIEW_NAME=$${view%%:*} VIEW_CORNER=$${view#*:} VIEW_DIR=$(abspath $(HANDOFF_DIR)) \
 	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) LAYOUT_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) \
