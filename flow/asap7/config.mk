@@ -15,6 +15,10 @@ export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# The typical corner only gives the hand-off its third Liberty view.
+export TYPICAL_CORNER = TC
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # The platform sets its own list after this file, so ours overrides it. Besides the platform's
 # small cells: every flop without a plain scan twin and every LVT flop. Scan flops stay free,
 # so that repair may size those of the RVT twin.

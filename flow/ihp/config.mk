@@ -10,6 +10,9 @@ export PLATFORM = ihp-sg13g2
 # The slow corner times every step, the fast one joins for hold.
 export CORNERS = slow fast
 
+# The typical corner only gives the hand-off its third Liberty view.
+export TYPICAL_CORNER = typ
+
 # Floorplan
 # Synthesis leaves few buffers, and timing-driven placement removes them all before it starts,
 # so they go at the floorplan already, in place of a setup repair on an unplaced netlist.

@@ -64,7 +64,6 @@ What the checks leave out or what is thin, in short:
 - The IR drop is fed at the block's supply pins, so it is the block's share
   only; the chip's grid drop adds to it.
 - Hold at the fast corner has 7.6 ps to spare on ASAP7.
-- The Liberty views are written for the slow and fast corners only.
 - The block is flat, so flat timing across a hierarchy does not apply. The
   constraints set no clock-path slew limit, so the clock-pin slew is judged
   by the sign-off command alone (42 ps and 75 ps at the typical corner).
