@@ -16,7 +16,9 @@ bounding box is left to the link receiver.
 
 Figures come from the whole sign-off run of each level on the layouts of
 layout run 4 (RTL at commit a38516e, flow at commit d4791fb), recorded in
-`runs/signoff.csv`, unless the last column names another source.
+`runs/signoff.csv`, unless the last column names another source. `make
+signoff` in a clean clone of commit 8914962 rebuilt the same layouts and
+gave the same figures (`runs/signoff_run4.rst`).
 
 | Target | Specification | met_asap7 | met_ihp | Source |
 |---|---|---|---|---|
