@@ -43,6 +43,7 @@ module met_tb;
   localparam int SINK_BURSTS = 6;
   localparam int SINK_ON_TAKE = 7;
   localparam int SINK_PATTERN = 8;
+  localparam int SINK_HEADER_PATTERN = 9;
 
   localparam int WAIT_NONE = 0;
   localparam int WAIT_DRAIN = 1;
@@ -123,6 +124,8 @@ module met_tb;
   bit reset_on_take_armed;
   int reset_on_take_length;
   bit [7:0] reset_on_take_flags;
+  bit reset_offer_armed;
+  int withdraw_cycle;
 
   // reset
   int reset_first;
@@ -274,6 +277,7 @@ module met_tb;
     reset_first = first;
     reset_last = first + length - 1;
     reset_flags = flags;
+    reset_offer_armed = flags[3];
     if (!flags[0])
       wait_kind = WAIT_RESET;
   endfunction
@@ -294,6 +298,21 @@ module met_tb;
         busy = 1;
       end else if (wait_kind == WAIT_RESULT && result_valid_now != 1'b1) begin
         busy = 1;
+      end else if (wait_kind == WAIT_RESET && reset_offer_armed && cycle == reset_first + 1) begin
+        // The word is offered in the second reset cycle and held until the block could take it.
+        reset_offer_armed = 0;
+        index = next_line();
+        if (index < 0 || script_op[index] > 4'h3) begin
+          fail("no word to offer during the reset");
+          script_done = 1;
+          continue;
+        end
+        offering = 1;
+        offer_start = script_op[index][0];
+        offer_config = script_op[index][1];
+        offer_data = script_data[index];
+        offer_since = cycle;
+        withdraw_cycle = reset_last + 3;
       end else if (wait_kind == WAIT_RESET && cycle <= reset_last) begin
         busy = 1;
       end else if (script_done) begin
@@ -368,6 +387,10 @@ module met_tb;
 
   // sink
 
+  function automatic bit takes_header0();
+    return tower_take && !in_event && offer_start && !offer_config && !(!rst_now && reset_history[1]);
+  endfunction
+
   function automatic bit sink_stall();
     bit appear;
     appear = result_valid_now && !(previous_result_valid && previous_stall);
@@ -393,8 +416,8 @@ module met_tb;
       end
       SINK_ON_TAKE:
         return tower_take && $urandom_range(999, 0) < sink_param;
-      SINK_PATTERN: begin
-        if (tower_take && pattern_armed) begin
+      SINK_PATTERN, SINK_HEADER_PATTERN: begin
+        if (tower_take && pattern_armed && (sink_mode == SINK_PATTERN || takes_header0())) begin
           pattern_armed = 0;
           pattern_start = cycle + sink_param2;
         end
@@ -678,6 +701,10 @@ module met_tb;
     result_now = {result_readback, result_data};
     check_outputs();
 
+    if (offering && cycle == withdraw_cycle) begin
+      offering = 0;
+      withdraw_cycle = -1;
+    end
     run_script();
     valid_in = offering;
     scrambled = offering && !ready_now && $urandom_range(999, 0) < scramble_permille;
@@ -723,6 +750,10 @@ module met_tb;
     if (result_take)
       take_result();
     if (tower_take) begin
+      if (withdraw_cycle >= 0) begin
+        fail($sformatf("word offered in the second reset cycle %0d taken", reset_first + 1));
+        withdraw_cycle = -1;
+      end
       take_tower_word();
       offering = 0;
     end
@@ -802,6 +833,8 @@ module met_tb;
     reset_on_take_armed = 0;
     reset_on_take_length = 0;
     reset_on_take_flags = 0;
+    reset_offer_armed = 0;
+    withdraw_cycle = -1;
     reset_first = 0;
     reset_last = INITIAL_RESET - 1;
     reset_flags = 8'h02;

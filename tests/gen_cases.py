@@ -38,6 +38,7 @@ OPTIONAL = 1 << 81
 GOES_ON = 1
 FIRST_ACCESS = 2
 RELEASE_STALL = 4
+OFFERED_IN_RESET = 8
 
 # sink modes
 SINK_NONE = 0
@@ -49,6 +50,7 @@ SINK_HOLD_ON_APPEAR = 5
 SINK_BURSTS = 6
 SINK_ON_TAKE = 7
 SINK_PATTERN = 8
+SINK_HEADER_PATTERN = 9
 
 MASK_ADDRESS = 72
 FLOOR_ADDRESS = 73
@@ -286,10 +288,16 @@ class Case:
         assert 2 <= length < 256 and delay < 256
         return length | (delay << 8) | (flags << 16)
 
-    def reset(self, length=2, delay=0, goes_on=False, first_access=True, release=False):
+    def reset(self, length=2, delay=0, goes_on=False, first_access=True, release=False, offered=False):
         flags = (GOES_ON if goes_on else 0) | (FIRST_ACCESS if first_access else 0) | (RELEASE_STALL if release else 0)
+        flags |= OFFERED_IN_RESET if offered else 0
         self.close_segment()
         self.line(OP_RESET, self.reset_value(length, delay, flags))
+
+    def reset_against_word(self, start, config, data, length=2, delay=0, release=False):
+        """The word is offered from the second reset cycle and withdrawn, never taken, when the block opens."""
+        self.reset(length, delay, release=release, offered=True)
+        self.line((config << 1) | start, data)
 
     def reset_on_take(self, start, config, data, length=2, first_access=True, release=False):
         """The word is taken in the first cycle of the reset, so the block drops it."""
@@ -603,13 +611,28 @@ def stalls():
     case.finish()
 
 
+HEADER_STALLS = (0b10, 0b100, 0b1000, 0b110, 0b1110, 0b1)
+
+
+def header_stalls(case, grids):
+    """Back-to-back events with the stall timed from the cycle H0 is taken (bit 0 of the pattern):
+    one cycle after H0, after H1 and after column 0, two and three cycles after H0, and with H0 itself."""
+    case.sink(SINK_NONE)
+    case.event(*physics_headers(case), grid_columns(grids[0]))
+    for index, pattern in enumerate(HEADER_STALLS):
+        case.sink(SINK_HEADER_PATTERN, pattern)
+        case.event(*physics_headers(case), grid_columns(grids[(index + 1) % len(grids)]))
+
+
 def stall_patterns():
     """Stall patterns from the word taken after each pattern is set: over the header words and
     column 0, over the end of an event, and from a configuration write through the next event's start."""
     case = standard_case("stall_patterns", 73)
     rng = case.rng
     grids = [jet_grid(rng, 4) for _ in range(3)]
-    for offset, patterns in ((0, range(64)), (213, range(0, 1024, 33))):
+    header_stalls(case, grids)
+    sweep = [pattern for pattern in range(64) if pattern not in HEADER_STALLS]
+    for offset, patterns in ((0, sweep), (213, range(0, 1024, 33))):
         for index, pattern in enumerate(patterns):
             case.sink(SINK_PATTERN, pattern, offset)
             case.event(*physics_headers(case), grid_columns(grids[index % 3]))
@@ -692,6 +715,29 @@ def config():
     case.finish()
 
 
+def reset_against_writes(case, grids):
+    """Minimum resets with a write offered from their second cycle on. The block must not take it, so the
+    source withdraws it when tower_ready rises and reads the old value instead."""
+
+    # tower_ready high up to the reset
+    case.drain()
+    entry = case.settings[40]
+    case.reset_against_word(0, 1, met_model.config_word(40, entry ^ 0xFFFFFF, 0), delay=12)
+    case.read(40)
+    case.event(*physics_headers(case), grid_columns(grids[0]))
+
+    # with a result offered under the stall in the first reset cycle
+    case.drain()
+    case.sink(SINK_HOLD_ON_APPEAR)
+    case.event(*physics_headers(case), grid_columns(grids[1]), outcome="lost")
+    case.wait_result()
+    case.idle(3)
+    mask = case.settings[MASK_ADDRESS]
+    case.reset_against_word(0, 1, met_model.config_word(MASK_ADDRESS, mask ^ 0xFFFFFF, 0), release=True)
+    case.read(MASK_ADDRESS)
+    case.event(*physics_headers(case), grid_columns(grids[2]))
+
+
 def reset():
     case = standard_case("reset", 83, mask=1 << 6, floor=4)
     rng = case.rng
@@ -725,6 +771,8 @@ def reset():
     h0, h1 = physics_headers(case)
     case.broken_event(h0, h1, grid_columns(grids[0]), cut=2 + 3, length=6, delay=2)
     case.event(*physics_headers(case), grid_columns(grids[1]))
+
+    reset_against_writes(case, grids)
 
     # H0 taken in the first reset cycle: the event is dropped whole
     h0, h1 = physics_headers(case)
