@@ -117,6 +117,48 @@ read-back word with the reference model.
      - Every run measures the latency, net of stalls, of each event whose
        source stays valid, and fails one over 240 cycles.
        ``bench_max_latency_cycles`` is 235, from 11 register stages.
+   * - 9
+     - H0, H1 and column 0 are on the pins in cycles 0, 1 and 2, so
+       ``tower_ready`` is high in all three. With the stall rising in cycle
+       1, H0 still waits in the one input register when H1 is taken, and one
+       of the two words is lost.
+     - serious
+     - Header words go to the next header bank in the cycle after they are
+       taken, whatever the stall; that bank's gate opens on its load strobe
+       alone. ``tower_ready`` is low after every stalled cycle, and a column
+       taken in a stalled cycle is hidden until the next unstalled one.
+     - ``stall_patterns`` runs events with the stall starting in the cycle
+       H0 is taken, one cycle after H0, H1 and column 0, and for two and
+       three cycles after H0, each checked against the model and for 224
+       cycles plus stalls.
+   * - 10
+     - With ``scan_en`` held at 1 in ``shift``, the timer on ASAP7 passes no
+       clock edge through a clock gate, so the registers behind the gates
+       would have no clock and their scan-input hold would go unchecked.
+     - serious
+     - The sign-off timing of ``shift`` clocks the registers behind the
+       gates; a register without a clock, or a scan input without a check,
+       fails its constrained check.
+     - Sign-off hold in ``shift`` at the fast corner: on ASAP7 the worst
+       path ends at a scan input behind a lane's clock gate, +7.6 ps (layout
+       run 4), and the constrained check passes in ``shift``.
+   * - 11
+     - ``tower_ready`` and ``result_valid`` are registers, which the reset
+       register clears only at the end of the second reset cycle. A
+       configuration write offered then is taken while the logic behind the
+       port is in reset, and dropped.
+     - serious
+     - Both outputs are their register ANDed with the inverted reset
+       register, so they are low from the second reset cycle through the
+       first cycle after reset.
+     - ``reset`` offers a configuration write from the second cycle of a
+       two-cycle reset, with and without a result held by the stall, and
+       checks that it is not taken and that a read-back shows the old value.
+       Every run checks both outputs low over the reset.
+
+Findings 9 to 11 come from a second review of the same plan, made the same
+way. The design already answered all three; the directed tests named above
+were added to show it.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

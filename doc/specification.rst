@@ -551,7 +551,12 @@ The sign-off modes hold ``scan_en`` at 1 in ``shift`` and at 0 in ``func``.
 The flow's own constraints leave it free, so that repair sees the shift
 paths. Those paths need hold buffers at the fast corner, and on ASAP7 the
 timer passes no clock edge through a gate whose test enable is held at 1,
-which would hide them. The hold buffers are placed in the room that the
+which would hide them. The sign-off timing of ``shift`` does clock the registers
+behind the gates: every scan input is a timed endpoint there, and the worst
+hold path of the ASAP7 shift report at the fast corner ends at the scan
+input of a register behind a lane's gate, with 7.6 ps to spare (layout
+run 4). A register without a clock, or a scan input without a check, would
+fail the sign-off's constrained check in that mode. The hold buffers are placed in the room that the
 starting utilization of 58% leaves.
 
 Power grid
