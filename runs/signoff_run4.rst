@@ -75,3 +75,8 @@ routed pictures were identical to the byte::
     SIGNOFF PASS met_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     CHECKS PASS: check-scan check-xcheck check-tm2 check-skew
     make signoff: every level and check passed
+
+After the directed tests for the second review's cases were added to the
+bench, the checks that run it (bench, gatesim, power, ir, goals, record) ran
+again on both levels on the same layouts and passed, with the figures still
+within the recorded ones.
