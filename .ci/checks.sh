@@ -41,7 +41,9 @@ for level in $levels; do
 done
 wait
 
+# Two steps, then four for each level; a step that left no verdict counts as failed.
+expected=$((2 + 4 * $(echo $levels | wc -w)))
 passed=$(grep -l PASS build/ci/*.status | wc -l)
-failed=$(grep -l FAIL build/ci/*.status | wc -l)
+failed=$((expected - passed))
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
