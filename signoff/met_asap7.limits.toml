@@ -1,7 +1,7 @@
 # Bruchsal-MET, ASAP7 product: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 90000                  # ceiling: twice the planned 45,000 placed cells
+cells = 24400                  # planned size after trial synthesis (18,282 cells); the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail
@@ -67,3 +67,9 @@ min = 224
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 240
+
+# outline fixed at RTL freeze: 58% of the L-shaped core, bounding box 89.316 um square
+[[goal]]
+figure = "die_area_um2"
+min = 7977.0
+max = 7978.0

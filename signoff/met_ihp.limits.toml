@@ -1,7 +1,7 @@
 # Bruchsal-MET, IHP SG13G2 product: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                  # ceiling: twice the planned 33,000 placed cells
+cells = 33000                  # planned size (trial synthesis gave 24,722 cells); the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail
@@ -67,3 +67,9 @@ min = 224
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 240
+
+# outline fixed at RTL freeze: 58% of the L-shaped core, bounding box 1,107.84 um square
+[[goal]]
+figure = "die_area_um2"
+min = 1227000.0
+max = 1227600.0
