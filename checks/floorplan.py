@@ -13,10 +13,10 @@ import tomllib
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
-# The specification's starting utilization, in percent of the L-shaped core. The outline is
-# snapped to whole sites and rows, which moves the figure by under 0.2 point. The tolerance of
-# one point takes that and a netlist change of up to 1.7% of cell area after the outline is
-# frozen; a larger change means the outline must be derived again.
+# The specification's starting utilization, in percent of the L-shaped core. The box side is
+# fixed at RTL freeze and the outline is snapped to whole sites and rows, which moves the figure
+# by under 0.2 point. The tolerance of one point takes that and a netlist change of up to 1.7%
+# of cell area after the freeze; a larger change means the outline must be derived again.
 STARTING_UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 1.0
 
@@ -175,7 +175,7 @@ def main():
     top = design_json["top"]
     build = os.path.join(ROOT, "build", arguments.level)
     settings = flow_settings(os.path.join(ROOT, design_json["flow"]["config"]), os.path.join(build, "flow"),
-                             ["MAX_ROUTING_LAYER", "FLOORPLAN_UTILIZATION", "TECH_LEF", "SC_LEF",
+                             ["MAX_ROUTING_LAYER", "FLOORPLAN_BOX_SIDE", "TECH_LEF", "SC_LEF",
                               "ADDITIONAL_LEFS", "LIB_FILES", "SCAN_CHAINS_FILE", "RESULTS_DIR"])
     def_path = arguments.def_file or os.path.join(build, "place", f"{top}.def")
     netlist_path = arguments.netlist or os.path.join(settings["RESULTS_DIR"], "1_2_yosys.v")
@@ -198,10 +198,14 @@ def main():
     expected = {(left, bottom), (right, bottom), (right, mid_y), (mid_x, mid_y), (mid_x, top_edge),
                 (left, top_edge)}
     side = (right - left) / units
+    fixed_side = float(settings["FLOORPLAN_BOX_SIDE"])
     l_shaped = len(die) == 6 and set(die) == expected \
         and abs(2 * mid_x - left - right) <= 2 and abs(2 * mid_y - bottom - top_edge) <= 2
     check.report(l_shaped, "die", f"box {side:.3f} x {(top_edge - bottom) / units:.3f} um, "
                  f"{len(die)} vertices, north-east quarter cut out: {l_shaped}")
+    on_box = (left, bottom) == (0, 0) and right == top_edge == round(fixed_side * units)
+    check.report(on_box, "outline", f"box corners ({left / units:g}, {bottom / units:g}) and "
+                 f"({right / units:g}, {top_edge / units:g}) um, fixed side {fixed_side:g} um")
     die_area = 0.75 * (right - left) * (top_edge - bottom) / units ** 2
 
     # Core, from the rows
@@ -230,10 +234,9 @@ def main():
         cells = re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", netlist.read(), re.M)
     cell_area = sum(macros[cell]["size"][0] * macros[cell]["size"][1] for cell in cells if cell in macros)
     utilization = 100 * cell_area / core_area
-    setting = float(settings["FLOORPLAN_UTILIZATION"])
-    check.report(setting == STARTING_UTILIZATION and abs(utilization - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check.report(abs(utilization - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
                  "utilization", f"synthesized {cell_area:.1f} um2 is {utilization:.2f} % of the core "
-                 f"(setting {setting:g} %, target {STARTING_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g})")
+                 f"(target {STARTING_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g})")
 
     # Placed cells inside the L
     placed_area = 0.0

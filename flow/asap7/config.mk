@@ -26,8 +26,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DF
   DFFHQN*_ASAP7_75t_L SDFH*_ASAP7_75t_L
 
 # Floorplan
+# The box side, fixed at RTL freeze, gives the trial synthesis 58% of the L-shaped core
+export FLOORPLAN_BOX_SIDE = 89.316
 # Four rows between core and die on every edge, the notch's two included
-export FLOORPLAN_UTILIZATION = 58
 export FLOORPLAN_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/post_floorplan.tcl

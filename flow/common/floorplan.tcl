@@ -1,4 +1,4 @@
-# L-shaped outline sized from the synthesized cell area
+# L-shaped outline of a fixed box side
 
 # The flow's floorplan step repairs timing without reading the barred cells.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -25,30 +25,20 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is a square box of side S with its north-east quarter cut out. The core keeps the
-# margin to every die edge, the notch's two edges included, and its corners snap to sites
-# and rows. S grows from the estimate without snapping until the L-shaped core holds the
-# cells at the target utilization.
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+# The die is a square box of side S with its north-east quarter cut out. S is fixed at RTL
+# freeze, so that a later netlist or an ECO cannot move the notch that the link receiver sits
+# in. The core keeps the margin to every die edge, the notch's two edges included, and its
+# corners snap to sites and rows.
+set side $::env(FLOORPLAN_BOX_SIDE)
 set margin $::env(FLOORPLAN_MARGIN)
-set target_area [expr {$cell_area / $utilization}]
-
-set side [expr {(4.0 * $margin + sqrt(4.0 * $margin * $margin + 3.0 * $target_area)) / 1.5}]
-set side_step [expr {2.0 * $site_width}]
-set side [expr {floor($side / $side_step) * $side_step}]
-
-while {1} {
-  set core_left [expr {ceil($margin / $site_width) * $site_width}]
-  set core_bottom [expr {ceil($margin / $row_height) * $row_height}]
-  set core_right [expr {floor(($side - $margin) / $site_width) * $site_width}]
-  set core_top [expr {floor(($side - $margin) / $row_height) * $row_height}]
-  set notch_x [expr {floor(($side / 2.0 - $margin) / $site_width) * $site_width}]
-  set notch_y [expr {floor(($side / 2.0 - $margin) / $row_height) * $row_height}]
-  set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) \
-    - ($core_right - $notch_x) * ($core_top - $notch_y)}]
-  if {$core_area >= $target_area} break
-  set side [expr {$side + $side_step}]
-}
+set core_left [expr {ceil($margin / $site_width) * $site_width}]
+set core_bottom [expr {ceil($margin / $row_height) * $row_height}]
+set core_right [expr {floor(($side - $margin) / $site_width) * $site_width}]
+set core_top [expr {floor(($side - $margin) / $row_height) * $row_height}]
+set notch_x [expr {floor(($side / 2.0 - $margin) / $site_width) * $site_width}]
+set notch_y [expr {floor(($side / 2.0 - $margin) / $row_height) * $row_height}]
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) \
+  - ($core_right - $notch_x) * ($core_top - $notch_y)}]
 
 set half [expr {$side / 2.0}]
 set die_area [expr {0.75 * $side * $side}]
@@ -66,6 +56,11 @@ puts [format "Outline: cell area %.1f um2, utilization %.2f %% of the core" $cel
   [expr {100.0 * $cell_area / $core_area}]]
 puts "Outline: die polygon {$die_polygon}"
 puts "Outline: core polygon {$core_polygon}"
+
+if {$cell_area > $core_area} {
+  error [format "the netlist's %.1f um2 of cells do not fit the %.1f um2 core of a %.3f um box" \
+    $cell_area $core_area $side]
+}
 
 # The flow's floorplan step makes the rows from these two polygons.
 set ::env(DIE_AREA) $die_polygon

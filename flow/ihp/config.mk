@@ -17,9 +17,10 @@ export TYPICAL_CORNER = typ
 # Synthesis leaves few buffers, and timing-driven placement removes them all before it starts,
 # so they go at the floorplan already, in place of a setup repair on an unplaced netlist.
 export REMOVE_ABC_BUFFERS = 1
+# The box side, fixed at RTL freeze, gives the trial synthesis 58% of the L-shaped core
+export FLOORPLAN_BOX_SIDE = 1107.84
 # The core keeps 10 um to every die edge, the notch's two included, for the pins and the
 # wires that leave them. The grid has no ring, so it needs no more.
-export FLOORPLAN_UTILIZATION = 58
 export FLOORPLAN_MARGIN = 10
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/post_floorplan.tcl
