@@ -2,20 +2,62 @@
 Bruchsal-MET integration notes
 ==============================
 
-Bruchsal-MET is delivered as a flat, logic-only hard macro for each kit, on
-one clock and without SRAMs. Its outline is an L, the bounding box with the
-north-east quarter cut out, and the link receiver that feeds it sits in that
-notch in both products. The result goes to the merger across the die. The
-ports and their behaviour are defined in the Bruchsal-MET interface, and the
-floorplan in the Bruchsal-MET specification, section Floorplan.
+Bruchsal-MET is delivered as a flat, logic-only hard macro for each kit, with
+one clock, one synchronous reset and no SRAMs. Its outline is an L, the
+bounding box with the north-east quarter cut out, and the link receiver that
+feeds it sits in that notch in both products. The result goes to the merger
+across the die. What the ports do, cycle by cycle, is defined in the
+Bruchsal-MET interface, and the floorplan in the Bruchsal-MET specification,
+section Floorplan.
 
-Size and outline
-================
+The figures here come from layout run 4, the current layout of both levels,
+and from its whole sign-off (run records Layout runs and Sign-off of layout
+run 4). The budgets come from the constraints of each kit, ``func`` and
+``shift``.
 
-The figures come from the trial synthesis and the floorplan of the RTL at
-commit a38516e, and the layout runs (see Layout runs) start from this
-outline. The outline holds the synthesized cells at 58% of the L-shaped
-core, and the box is the L's bounding box.
+Products
+========
+
+ASAP7 collider trigger
+----------------------
+
+The chip carries nine instances. Each takes one of nine successive 40 MHz
+crossings in turn, so crossing n goes to instance n mod 9, and every
+instance receives one event each 225 ns, which is 225 cycles of its 1.0 GHz
+clock. An event takes 224 cycles without stalls, so each instance has one
+cycle to spare per event.
+
+For example, instance 0 takes H0 of crossing 0 in cycle 0 and is ready for
+H0 of crossing 9 in cycle 224, one cycle before that crossing's data is
+due. The spare cycle is also all that the merger may take by stalling. On
+average an instance can be stalled for at most one cycle per event, or it
+falls behind, and ``tower_ready`` then holds the link receiver off. Each
+result is offered 235 cycles (235 ns) after its H0 is taken, net of stalls,
+against a limit of 240.
+
+IHP fixed-target trigger
+------------------------
+
+The chip carries one instance. At the highest readout rate of 850 kHz an
+event arrives every 1.18 us, which is 235 cycles of the 200 MHz clock. The
+block needs 224, so it keeps 11 cycles per event for stalls, and it would
+keep up with events up to 893 kHz. Each result is offered 235 cycles
+(1.18 us) after its H0 is taken, net of stalls.
+
+Configuration
+-------------
+
+The 72 table entries, the row mask and the floor have no reset. They are
+undefined after power-up and must be written over the tower stream before
+the first event, and a reset leaves them as they are. Each write is done
+within 8 unstalled cycles once earlier results have left, so loading all 74
+registers takes under 600 cycles (0.6 us on ASAP7, 3.0 us on IHP).
+
+Outline and neighbours
+======================
+
+The outline is fixed at RTL freeze, and no later netlist change or ECO moves
+it or the notch (specification, section Sizes and margins).
 
 .. list-table::
    :header-rows: 1
@@ -24,111 +66,90 @@ core, and the box is the L's bounding box.
    * -
      - ASAP7
      - IHP SG13G2
-   * - Cells after synthesis
-     - 18,282
-     - 24,722
-   * - Registers
-     - 6,762
-     - 6,762
-   * - Clock gates
-     - 180
-     - 180
-   * - Cell area
-     - 3,237 um²
-     - 505,595 um²
    * - Bounding box
      - 89.316 x 89.316 um
      - 1,107.84 x 1,107.84 um
-   * - Die area (L)
+   * - Area of the bounding box
+     - 7,977.35 um²
+     - 1,227,309 um²
+   * - Area of the L
      - 5,983.0 um²
      - 920,482 um²
-   * - Core area (L)
-     - 5,587.8 um²
-     - 872,189 um²
-   * - Placed utilization of the core
-     - about 69%
-     - about 72%
+   * - Notch for the link receiver, from the box centre to its north-east
+       corner
+     - 44.658 x 44.658 um
+     - 553.92 x 553.92 um
+   * - Placed cells, without fill and taps
+     - 22,132
+     - 29,433
 
-The placed utilization includes the scan registers, the buffers and the tap
-cells. How the outline follows from the cell area is shown in the
-specification, section Sizes and margins.
-
-Neighbours
-==========
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - Neighbour
-     - Ports
-     - What it must provide
-   * - Link receiver, in the notch
-     - ``tower_*``
-     - Drive the stream by 40% of the period and take ``tower_ready`` with
-       45% of the period left. The 240 data pins run in bit order along the
-       notch's two inner edges, from its north end to the east edge, and the
-       flags and ``tower_ready`` sit at the inner corner.
-   * - Merger, across the die
-     - ``result_*``
-     - Take the result word with 55% of the period for the route and drive
-       ``result_stall`` from a register, arriving by 50% of the period.
-
-The merger has no skid buffer, so the block freezes in the same cycle as the
-stall. Inside the block the stall runs through a buffer tree to the enables
-of 80 of its 180 clock gates, every one that feeds a pipeline register, with
-no register on the way. The block's share of the period for that net is
-about 350 ps on ASAP7 and about 2,000 ps on IHP. The 50% input budget is
-therefore binding on the chip, and the route from the merger's stall
-register to the pin must be met at the slow corner.
-
-Ports and budgets
-=================
-
-Budgets are shares of the ``func`` period (1.0 ns on ASAP7, 5.0 ns on IHP)
-taken outside the block. In ``shift`` every port keeps its share of the
-slower period. Minimum delays are zero, and every port is specified with
-the kit's two-times buffer as driver and a load of 4 fF (ASAP7) or 15 fF
-(IHP).
+The pins are placed in the order of the table below, each centred on a
+routing track. Pins on the notch's edges stand back from the notch by
+two track pitches, inside the block (0.096 um on ASAP7, 0.84 um on Metal3
+and 0.96 um on Metal2 on IHP).
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 20 36
+   :widths: 28 30 21 21
 
-   * - Ports
-     - ``func`` budget
-     - Edge
-   * - ``tower_valid``, ``tower_start``, ``tower_config``, ``tower_data``
-     - input 40%
-     - Notch edges
-   * - ``tower_ready``
-     - output 45%
-     - Inner corner of the notch
-   * - ``result_valid``, ``result_readback``, ``result_data``
-     - output 55%
-     - East edge below the notch
-   * - ``result_stall``
-     - input 50%
-     - East edge below the notch
-   * - ``clk``, ``rst_n``
-     - clock, input 40%
-     - South edge
-   * - ``scan_en``
-     - input 40%
-     - South and west edges
-   * - ``scan_in``, ``scan_out``
-     - input and output 50%
-     - South and west edges
+   * - Edge
+     - Pins
+     - ASAP7
+     - IHP SG13G2
+   * - Notch, west edge, from its north end down to the inner corner
+     - ``tower_data[0]`` to ``[119]``, then ``tower_valid`` and
+       ``tower_start``
+     - M4, 0.34 um apart
+     - Metal3, 4.6 um apart
+   * - Notch, south edge, from the inner corner east
+     - ``tower_config``, ``tower_ready``, then ``tower_data[120]`` to
+       ``[239]``
+     - M5, 0.35 um apart
+     - Metal2, 4.6 um apart
+   * - East edge below the notch, from the notch down
+     - ``result_stall``, ``result_valid``, ``result_readback``, then
+       ``result_data[0]`` to ``[79]``
+     - M4, 0.51 um apart
+     - Metal3, 6.7 um apart
+   * - South edge, under the L's centroid
+     - ``scan_en``, ``clk``, ``rst_n``
+     - M5
+     - Metal2
+   * - West edge and south edge
+     - ``scan_in[0]`` to ``[15]`` on the west, ``scan_out[0]`` to ``[15]``
+       on the south
+     - M4, M5
+     - Metal3, Metal2
 
-The pin order of the module is that of the interface's port table.
+Link receiver
+-------------
 
-Clocks and modes
-================
+The link receiver is placed in the notch and drives the tower stream into
+the notch's two inner edges. Row r's towers (bits 10r to 10r+9) enter beside the lane that
+computes them, so the receiver should put its output registers along the
+same edges in the same bit order. For example, on ASAP7 ``tower_data[0]``
+is near the notch's north-west corner at y = 88.14 um, ``tower_data[119]``
+is at y = 46.81 um next to the inner corner, and ``tower_data[239]`` is at
+x = 88.19 um next to the east edge.
 
-``clk`` is the only clock, derived from the 40 MHz machine clock at 25 times
-(ASAP7) or 5 times (IHP). Every port is timed against it, so the link
-receiver and the merger must run on the same clock, or on its phase at the
-block's boundary.
+Merger
+------
+
+The merger sits across the die and takes the result stream from the east
+edge below the notch. It drives ``result_stall`` from a register and has no
+skid buffer, so the block freezes in the same cycle as the stall. Inside
+the block the stall runs through a buffer tree, with no register, to the
+enables of 80 of its 180 clock gates, which takes the block's half of the
+period. The route from the merger's stall register across the die to the
+pin must therefore fit in the other half at the slow corner.
+
+Clock
+=====
+
+``clk`` is the only clock, and every register takes its rising edge. It is
+derived from the 40 MHz machine clock, at 25 times on ASAP7 (1.0 GHz) and
+5 times on IHP (200 MHz). The link receiver and the merger must run on the
+same clock, or on its phase at the block's boundary.
 
 .. list-table::
    :header-rows: 1
@@ -155,30 +176,154 @@ block's boundary.
    * - Fast corner (hold)
      - FF, 0.77 V, 0 C
      - fast, 1.32 V, -40 C
+   * - Mean clock arrival at the registers, slow, typical and fast
+     - 237 ps, 163 ps, 122 ps
+     - 1.32 ns, 0.85 ns, 0.58 ns
 
-In ``func`` ``scan_en`` is held low. In ``shift`` it is held high, which
-opens every clock gate.
+The port budgets count from the clock edge as it reaches the block's
+registers, not from the ``clk`` pin. The chip's tree should therefore reach
+the registers of the link receiver and the merger later than the block's
+``clk`` pin by the mean arrival in the table, and any difference counts
+against the budgets. The Liberty views carry the tree's shortest and
+longest path from ``clk`` to the registers, so the chip's timer accounts for
+it. The registers on port paths lie within 8 ps (ASAP7) and 98 ps (IHP) of
+the mean at the slow corner.
+
+Port budgets
+============
+
+Each budget is the share of the period that the chip's side of an interface
+may use. An input share is the latest arrival at the pin after the clock
+edge, and an output share is the time from the pin to the capturing
+register outside. Minimum delays are zero, so an input may change at the
+clock edge, and an output never changes before it. Every port is specified
+with the kit's two-times buffer as driver (``BUFx2_ASAP7_75t_R``,
+``sg13g2_buf_2``) and a load of 4 fF on ASAP7 or 15 fF on IHP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Share outside
+     - ASAP7, ``func``
+     - IHP, ``func``
+   * - ``tower_valid``, ``tower_start``, ``tower_config``, ``tower_data``
+     - input 40%
+     - arrive by 400 ps
+     - arrive by 2.0 ns
+   * - ``tower_ready``
+     - output 45%
+     - 450 ps outside
+     - 2.25 ns outside
+   * - ``result_stall``
+     - input 50%
+     - arrive by 500 ps
+     - arrive by 2.5 ns
+   * - ``result_valid``, ``result_readback``, ``result_data``
+     - output 55%
+     - 550 ps outside
+     - 2.75 ns outside
+   * - ``rst_n``, ``scan_en``
+     - input 40%
+     - arrive by 400 ps
+     - arrive by 2.0 ns
+   * - ``scan_in``
+     - input 50%
+     - arrive by 500 ps
+     - arrive by 2.5 ns
+   * - ``scan_out``
+     - output 50%
+     - 500 ps outside
+     - 2.5 ns outside
+
+For example, the ASAP7 link receiver has 400 ps from the clock edge at its
+register for its clock-to-output delay and the wire to ``tower_data``, and
+450 ps from ``tower_ready`` at the pin to the register that it enables. In
+``shift`` every port keeps its share of the slower period (10 ns on ASAP7,
+20 ns on IHP).
 
 Reset
 =====
 
-``rst_n`` is active low, synchronous to ``clk``, and must be low for at least
-two cycles. It is registered once at its pin, so the chip's reset needs only
-to meet the pin budget. Both streams are idle during reset and in the first
-cycle after it. Results not yet taken are lost, and an event broken by the
-reset gives no result. The φ table, the row mask and the floor have no reset
-and keep their contents. They are undefined after power-up and must be
-written over the tower stream before the first event.
+``rst_n`` is active low and synchronous to ``clk``. It must be low for at
+least two cycles. The block registers it once at its pin, so the chip's
+reset needs only to meet the 40% input budget, and it can be asserted in
+any cycle, also under a held stall. No sequence is needed. With ``rst_n``
+low in cycles a to b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - What the chip sees
+   * - a
+     - A transfer in this cycle completes. A result word taken here has
+       been delivered. A tower word taken here is dropped.
+   * - a+1 to b+1
+     - ``tower_ready`` and ``result_valid`` are low.
+   * - b+2
+     - Both streams are still idle, and ``result_data`` and
+       ``result_readback`` are zero.
+   * - b+3 on
+     - The block is between events, and ``tower_ready`` is high until a
+       word is taken.
+
+For example, with ``rst_n`` low in cycles 10 and 11, a word taken in cycle
+10 is dropped, both streams are idle from cycle 11 to 13, and the first
+word can be taken in cycle 14. A result not taken by cycle a is lost, and
+an event broken by the reset gives no result. The block drops the rest of
+its words by itself and starts again at the next H0 or configuration word.
 
 Scan
 ====
 
-Every register is a scan register, in 16 chains from ``scan_in[i]`` to
-``scan_out[i]``, stitched by location after placement. A chain holds about
-423 registers, so one load takes about 4.2 us on ASAP7 and 8.5 us on IHP.
-``scan_en`` drives the test enable of all clock gates and the scan select of
-every register, through a buffer tree inside the block. The chain lengths
-and order are part of the netlist delivered.
+Every register is a scan register, and the 16 chains run from
+``scan_in[i]`` to ``scan_out[i]``. They are stitched by location after
+placement, so their lengths and contents are fixed by the delivered
+netlist and listed in the hand-off's chain file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ASAP7
+     - IHP SG13G2
+   * - Chains of 423 registers
+     - 0, 1, 3 to 6, 9 to 11, 14
+     - 0 to 2, 5, 6, 9, 11 to 14
+   * - Chains of 422 registers
+     - 2, 7, 8, 12, 13, 15
+     - 3, 4, 7, 8, 10, 15
+   * - Registers that invert the shifted bit
+     - every one
+     - none
+   * - Shift clock, one load
+     - 100 MHz, 4.23 us
+     - 50 MHz, 8.46 us
+
+On ASAP7 every scan register shifts through its inverting output, so a chain
+of 423 registers returns its pattern inverted and a chain of 422 does not.
+
+``scan_en`` high selects the scan input of every register and opens every
+clock gate, whatever ``result_stall`` does. It must be low in functional
+operation. In shift it stays high at every edge, and for capture it is low
+at the capture edge. The sign-off holds ``scan_en`` at 1 in ``shift`` and
+at 0 in ``func``, so it does not time a change of ``scan_en``. The flow's
+own constraints leave ``scan_en`` free and time it as an input that arrives
+by 40% of the ``func`` period, and the flow's final report meets that
+together with every other path (worst setup +39.5 ps on ASAP7 and +0.29 ns
+on IHP, layout run 4, on the flow's own parasitics). By that report, a
+change of ``scan_en`` up to 400 ps (ASAP7) or 2.0 ns (IHP) after a clock
+edge at the block's registers reaches every register and clock gate before
+the next edge, even at the functional clock. At the shift clock the chip has
+far more room.
+
+The project's own scan check shifts 416 bits through each chain of the
+final netlist, with ``result_stall`` held high. No test patterns have been
+generated for the block.
 
 Power
 =====
@@ -191,43 +336,123 @@ Power
      - ASAP7
      - IHP SG13G2
    * - Supply pins
-     - M8 and M9 mesh
-     - TopMetal1 mesh
+     - ``VDD`` and ``VSS``, 8 vertical straps each on M9 and 8
+       horizontal on M8, 1.6 um wide, every 10.8 um for each net
+     - ``VDD`` 14 and ``VSS`` 15 vertical straps on TopMetal1, 2.2 um
+       wide, every 75.6 um for each net
    * - Signal routing in the block
      - M1 to M7
      - Metal1 to Metal5
    * - Free for the chip over the block
      - none
      - TopMetal2
+   * - Power of the workload run, typical corner
+     - 5.68 mW (8.1 mA)
+     - 33.8 mW (28 mA)
 
-The block holds its static IR drop to 3% on each rail, measured from its own
-supply pins. The chip's grid drop adds to that figure and needs its own
-share of the chip's budget.
+The straps stop short of the notch. The workload's power leaves out glitch
+power, because it comes from a simulation without cell delays. The nine
+ASAP7 instances together draw about 51 mW.
 
-Hand-off views
-==============
+Static IR drop
+--------------
 
-Each kit's hand-off holds the following views, built by the repository's
-Makefile from a clean checkout.
+The specification allows 3% of the supply on each rail, from the chip's
+supply to the cells. The block's own drop, fed at its supply pins at the
+typical corner with the workload's power, is small, and the chip's grid may
+use the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 40 30 30
 
-   * - View
+   * -
+     - ASAP7, 0.70 V
+     - IHP SG13G2, 1.20 V
+   * - Budget, 3% of the supply
+     - 21.0 mV
+     - 36.0 mV
+   * - Block's drop, ``VDD``
+     - 2.2 mV (0.31%)
+     - 1.1 mV (0.09%)
+   * - Block's drop, ``VSS``
+     - 1.9 mV (0.27%)
+     - 1.1 mV (0.09%)
+   * - Left to the chip's grid, worst rail
+     - 18.8 mV (2.69%)
+     - 34.9 mV (2.91%)
+
+TopMetal2
+---------
+
+The IHP block draws no shape on TopMetal2, so the chip can route over the
+whole L on that layer, for example with power straps that drop onto the
+block's TopMetal1 pins. The kit's TM2.bR rule (5 um between TopMetal2 lines
+where one is wider than 5 um and they run side by side for over 50 um)
+applies only among the chip's own lines there.
+
+Hand-off set
+============
+
+``make handoff LEVEL=met_asap7`` (or ``met_ihp``) builds each kit's set in
+``build/LEVEL/handoff/`` from the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - File
      - Contents
-   * - GDS
-     - The routed layout with the L outline.
-   * - LEF
-     - Abstract with the L outline, pins, blockages and supply pins.
-   * - Netlist
-     - Verilog after scan stitching, with the module's port order.
-   * - Liberty
-     - One timing model for each corner in the table of Clocks and modes.
-   * - SPEF
-     - Extracted parasitics of the routed block for each corner.
-   * - SDC
-     - The block's constraints for ``func`` and ``shift``.
+     - Corner and mode
+   * - ``bruchsal_met.gds``
+     - The routed block with the L outline.
+     -
+   * - ``bruchsal_met.lef``
+     - Abstract with the L outline, as an OVERLAP polygon beside the SIZE
+       of the box, with pins, blockages and supply pins.
+     -
+   * - ``bruchsal_met.v``
+     - Netlist after scan stitching, in the RTL's port order.
+     -
+   * - ``bruchsal_met_slow.lib``
+     - Timing model, written in a session of its own.
+     - slow, ``func``
+   * - ``bruchsal_met_typical.lib``
+     - Timing model, written in a session of its own.
+     - typical, ``func``
+   * - ``bruchsal_met_fast.lib``
+     - Timing model, written in a session of its own.
+     - fast, ``func``
+   * - ``bruchsal_met.spef`` (ASAP7)
+     - Parasitics of the routed block, from the kit's one set of
+       extraction rules.
+     - every corner
+   * - ``bruchsal_met_rcmax.spef`` (IHP)
+     - Parasitics, capacitance scaled by 1.12.
+     - slow
+   * - ``bruchsal_met_rcnom.spef`` (IHP)
+     - Parasitics, unscaled.
+     - typical
+   * - ``bruchsal_met_rcmin.spef`` (IHP)
+     - Parasitics, capacitance scaled by 0.88.
+     - fast
+   * - ``bruchsal_met_func.sdc``
+     - Constraints with ``scan_en`` held at 0.
+     - ``func``
+   * - ``bruchsal_met_shift.sdc``
+     - Constraints with ``scan_en`` held at 1.
+     - ``shift``
+   * - ``bruchsal_met_pins.tcl``
+     - Pin order from the final DEF (edge, layer, position and order along
+       the edge), in a form that can be read back.
+     -
+   * - ``bruchsal_met_scan_chains.txt``
+     - Each chain's ``scan_in``, ``scan_out``, length and inverting
+       registers.
+     -
+
+Each Liberty view is written from the SPEF of its own corner. The IHP
+parasitics are extracted with the kit's pattern rules, which are nominal.
 
 The README's table of targets against measured results states whether
 each kit is signed off.

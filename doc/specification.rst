@@ -34,7 +34,10 @@ One RTL is hardened twice, as a flat logic-only macro without SRAMs.
      - up to 850 kHz (235 cycles)
    * - Cells after trial synthesis
      - 18,282
-     - about 24,600
+     - 24,722
+   * - Planned size (``cells`` in the specification's limits)
+     - 24,400
+     - 33,000
 
 An event takes 224 cycles, so both products keep at least one spare cycle
 for each event. On IHP, 224 cycles at 200 MHz allow 893 kHz.
@@ -459,7 +462,7 @@ Timing budget of the stall net
      - about 2,000 ps
    * - Longest route, from the east edge to the far end of the NW band
        (about 1.6a)
-     - about 145 um
+     - about 143 um
      - about 1.8 mm
 
 The stall reaches the enables of 80 of the 180 clock gates, all except the
@@ -542,21 +545,23 @@ wrapper, and ``scan_en`` drives the test enable of every one.
      -
 
 Every register is a scan register, in 16 chains stitched by location after
-global placement. With 6,762 registers a chain holds about 423, so one load
-takes 4.2 us at 100 MHz on ASAP7 and 8.5 us at 50 MHz on IHP. ASAP7's scan
-registers have no asynchronous reset while IHP's all have one, so the RTL
-uses a synchronous reset only.
+global placement. With 6,762 registers ten chains hold 423 and six hold
+422, so one load takes 4.2 us at 100 MHz on ASAP7 and 8.5 us at 50 MHz on
+IHP. ASAP7's scan registers have no asynchronous reset while IHP's all have
+one, so the RTL uses a synchronous reset only.
 
 The sign-off modes hold ``scan_en`` at 1 in ``shift`` and at 0 in ``func``.
 The flow's own constraints leave it free, so that repair sees the shift
 paths. Those paths need hold buffers at the fast corner, and on ASAP7 the
 timer passes no clock edge through a gate whose test enable is held at 1,
-which would hide them. The sign-off timing of ``shift`` does clock the registers
-behind the gates: every scan input is a timed endpoint there, and the worst
-hold path of the ASAP7 shift report at the fast corner ends at the scan
-input of a register behind a lane's gate, with 7.6 ps to spare (layout
-run 4). A register without a clock, or a scan input without a check, would
-fail the sign-off's constrained check in that mode. The hold buffers are placed in the room that the
+which would hide them. The sign-off timing of ``shift`` does clock the
+registers behind the gates, and every scan input is a timed endpoint there.
+A register without a clock, or a scan input without a check, would fail the
+sign-off's constrained check in that mode. In layout run 4 the worst hold
+path of ASAP7 at the fast corner, in both modes, runs from a soft-weight
+register of lane 1's active header bank to the scan input of one of that
+lane's window registers (``u_column_history.g_lane[1].energy_newer_q[7]``),
+with 7.6 ps to spare. The hold buffers are placed in the room that the
 starting utilization of 58% leaves.
 
 Power grid
@@ -590,10 +595,14 @@ On ASAP7, M6 and M8 both run across the die, so pairs of M7 straps every
 direct stack from M5 to M8 leaves M6 pads wider than that layer allows.
 Signals still use M7 between the straps.
 
-The static drop limit is 3% on each rail, for example 19 mV at ASAP7's slow
-corner (0.63 V) and 32 mV at IHP's (1.08 V). This is the block's share, and
-the chip's own grid drop adds to it. Because TopMetal2 stays empty, the
-block draws nothing that its wide-metal spacing rule could catch.
+The static drop limit is 3% on each rail. The sign-off measures the block's
+own drop, fed at its supply pins, at the typical corner with the power of
+the workload run, where 3% is 21 mV of ASAP7's 0.70 V and 36 mV of IHP's
+1.20 V. In layout run 4 the worst rail drops 0.31% (2.2 mV) on ASAP7 and
+0.09% (1.1 mV) on IHP. The chip's grid drop adds to this, so the chip may
+use the rest of the 3% (Bruchsal-MET integration notes, section Power).
+Because TopMetal2 stays empty, the block draws nothing that its wide-metal
+spacing rule could catch.
 
 ASAP7 maps registers and the clock tree to RVT and logic to RVT and LVT, and
 admits SLVT only where repair needs it, up to 25% of cells.
@@ -681,20 +690,60 @@ script that finds them by name.
 Sizes and margins
 =================
 
-The figures below come from the synthesis and the floorplan of the RTL at
-commit a38516e, at which the RTL is frozen, and the outline is fixed from
-them (layout run 4). An RTL change from here on needs a reason from a report,
-a review finding or a failing test. They replace the estimates of 45,000 and 33,000 placed cells. L
-stays 8, and the design is neither padded nor cut.
+The figures here come from the trial synthesis and the floorplan of the RTL
+at commit a38516e, at which the RTL is frozen, and from layout run 4 where a
+row says so. An RTL change from here on needs a reason from a report, a
+review finding or a failing test.
 
-The core is the cell area divided by the starting utilization of 0.58. The L
-is three quarters of its bounding box, so the box side is about
-sqrt(core / 0.75) plus the margins between core and die (1.08 um on ASAP7,
-10 um on IHP). The floorplan script widens the box in steps of two sites
-until the L-shaped core, snapped to sites and rows, holds the cell area at
-58%. On ASAP7, for example, a core of about 5,580 um² (3,237 um² / 0.58)
-gives sqrt(5,580 / 0.75) = 86.3 um, and the margins and the snapping bring
-the side to 89.316 um.
+Planned size
+------------
+
+Trial synthesis gave 18,282 cells on ASAP7 and 24,722 on IHP, far fewer
+than the requirements' estimates of 45,000 and 33,000 placed cells, because
+the design holds much less logic than the estimates assumed. L stays 8, and
+the design is neither padded nor cut. The specification's planned size (the
+``cells`` of its limits) is therefore 24,400 cells on ASAP7 and 33,000 on
+IHP. That is a third above the trial synthesis, and above the 22,132 and
+29,433 cells that layout run 4 places with its scan registers, clock tree
+and repair buffers. The sign-off's size check holds the synthesized netlist,
+buffers and ties aside, to 1.5 times the planned size: at most 36,600 cells
+on ASAP7 and 49,500 on IHP, against 18,265 and 23,881 in trial synthesis.
+
+Outline
+-------
+
+The outline is fixed at RTL freeze. The side a of the bounding box is a
+flow setting, ``FLOORPLAN_BOX_SIDE`` (89.316 um on ASAP7, 1,107.84 um on
+IHP), and the floorplan builds the L from it in every run. A later netlist
+change or an ECO therefore cannot move the outline, or the notch that the
+link receiver needs. The floorplan script reports the utilization of the
+L-shaped core that the netlist gives, and stops with an error when the cell
+area exceeds the core area. ``checks/floorplan.py`` holds the placed layout
+to this outline and still checks the starting utilization against 58%,
+within one point.
+
+The specification's goal on the die area also holds the outline. Its figure
+is the area of the L's bounding box, a², which must lie between 7,977 and
+7,978 um² on ASAP7 (89.316² = 7,977.35) and between 1,227,000 and
+1,227,600 um² on IHP (1,107.84² = 1,227,309). The sign-off of layout run 4
+reports exactly these two areas.
+
+Derivation of the side
+----------------------
+
+The side was derived once, from the cell area A of the trial synthesis at
+58% of the L-shaped core. The core keeps a margin m to every die edge, the
+notch's two edges included, for the pins and the wires that leave them:
+four rows (1.08 um) on ASAP7 and 10 um on IHP. Before snapping, the core of
+a box of side a is (a - 2m)² less the notch's (a/2)², and it must reach
+A / 0.58::
+
+    (a - 2m)² - a²/4 = A / 0.58
+    a = (4m + sqrt(4m² + 3A / 0.58)) / 1.5
+
+That side is rounded down to a step of two sites, and then widened by one
+step at a time until the core, with its corners snapped to sites and rows,
+reaches A / 0.58.
 
 .. list-table::
    :header-rows: 1
@@ -703,36 +752,92 @@ the side to 89.316 um.
    * -
      - ASAP7
      - IHP SG13G2
-   * - Cells after synthesis
+   * - Cell area A, as the floorplan sums it
+     - 3,237.4 um²
+     - 505,595 um²
+   * - Core needed, A / 0.58
+     - 5,581.7 um²
+     - 871,716 um²
+   * - Side from the formula
+     - 89.160 um
+     - 1,104.84 um
+   * - Site width and row height
+     - 0.054 um, 0.27 um
+     - 0.48 um, 3.78 um
+   * - Rounded down to two sites
+     - 89.100 um
+     - 1,104.00 um
+   * - Steps of two sites to reach the core
+     - 2
+     - 4
+   * - Box side a
+     - 89.316 um
+     - 1,107.84 um
+   * - L-shaped core, snapped
+     - 5,587.8 um²
+     - 872,189 um²
+   * - Starting utilization
+     - 57.94%
+     - 57.97%
+
+The floorplan sums the cells' footprints from the LEF. On IHP that gives
+84 um² more than the 505,511 um² of the synthesis report, because the
+Liberty area of ``sg13g2_a22oi_1`` (2,220 instances) is 0.04 um² below its
+footprint.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ASAP7
+     - IHP SG13G2
+   * - Cells after trial synthesis
      - 18,282
      - 24,722
+   * - Planned size
+     - 24,400
+     - 33,000
    * - Registers
      - 6,762
      - 6,762
    * - Clock gates
      - 180 (``ICGx1_ASAP7_75t_R``)
      - 180 (``sg13g2_slgcp_1``)
-   * - Cell area
+   * - Cell area after trial synthesis
      - 3,237 um²
-     - 505,595 um²
-   * - L-shaped core at 58%
-     - 5,587.8 um² (57.94%)
-     - 872,189 um² (57.97%)
-   * - Bounding box side a
+     - 505,511 um²
+   * - Box side a
      - 89.316 um
      - 1,107.84 um
-   * - Die (3/4 of a²)
+   * - Bounding box, a²
+     - 7,977.35 um²
+     - 1,227,309 um²
+   * - Die, the L (3/4 of a²)
      - 5,983.0 um²
      - 920,482 um²
-   * - Placed utilization of the core, with scan registers, buffers and taps
-     - about 69%
-     - about 72%
+   * - Notch, the north-east quarter
+     - 44.658 um square
+     - 553.92 um square
+   * - L-shaped core
+     - 5,587.8 um² (57.94%)
+     - 872,189 um² (57.97%)
+   * - Utilization of the core after detailed placement, with scan
+       registers, buffers and taps (layout run 4)
+     - 69%
+     - 72%
+   * - Final layout, cells without fill and taps (layout run 4)
+     - 22,132 cells, 4,094 um² (73% of the core)
+     - 29,433 cells, 651,986 um² (75% of the core)
    * - Notch edges for 244 stream pins
-     - 89.2 um, 0.37 um a pin
-     - 1,107 um, 4.5 um a pin
+     - 89.3 um, 0.37 um a pin
+     - 1,107.8 um, 4.5 um a pin
    * - East edge below the notch for 83 result pins
-     - 44.6 um, 0.54 um a pin
-     - 553 um, 6.7 um a pin
+     - 44.7 um, 0.54 um a pin
+     - 553.9 um, 6.7 um a pin
 
 Of the 6,762 registers, 1,728 hold the table (72 entries of 24 bits) and 34
 the mask and the floor. The header banks hold 902: a next bank of 24 x 16
@@ -748,3 +853,128 @@ column words, holds the table and settings, and turns a stream of tower
 words into the expected result and read-back words. It uses integers only.
 The testbench compares every word on the result stream with it. Its own
 checks are hand-worked cases in ``model/test_met_model.py``.
+
+Test plan
+=========
+
+The self-checking testbench (``tb/met_tb.sv``) has twelve runs, each played
+from a script that ``tests/gen_cases.py`` writes with the reference model.
+In every run the testbench compares each result and read-back word with the
+model, checks ``tower_ready`` against the schedule after every word taken,
+checks that a word offered under a stall is offered again unchanged, and
+fails an event sent without gaps whose latency, net of stalls, exceeds 240
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it sends
+   * - ``directed``
+     - The interface's example, the η edges, the φ wrap and the replayed
+       columns, single towers, uniform rings, mask and floor, saturation,
+       full-scale accumulators and rounding ties.
+   * - ``threshold``
+     - Thresholds of 0, 9,207, 9,208, 16,383 to 16,385, 65,535 and random
+       values.
+   * - ``random``
+     - 20 events with random towers, weights, thresholds, tables and
+       settings, and random flags on the words inside events.
+   * - ``random_stalls``
+     - 30 events with the stall high on a fifth of cycles.
+   * - ``random_gaps``
+     - Idle cycles, words changed or withdrawn before they are taken,
+       dropped words, and writes and reads between events, with the stall
+       high on 15% of cycles.
+   * - ``workload``
+     - 26 back-to-back events with the stall high on a tenth of cycles. It
+       measures the cycles per event and gives the activity for power.
+   * - ``stalls``
+     - Stall bursts, a stall in every other cycle, a stall as each result
+       appears, stalls in the cycles that take tower words, and read-back
+       words under stalls.
+   * - ``stall_patterns``
+     - Stall patterns over the header words and column 0, over the end of
+       an event, and from a configuration write into the next event.
+   * - ``config``
+     - Writes and reads of every address, unused addresses, reads right
+       after writes, and flags on words between and inside events.
+   * - ``reset``, ``reset_stall``, ``framing``
+     - Resets, as listed below.
+
+The sign-off command runs all twelve on the RTL, starting from the
+simulator's initial values, and on the synthesized and the final netlist
+from three random start states and from all ones. Each run begins with the
+testbench's own reset of four cycles.
+
+Reset cases
+-----------
+
+The block has one clock and one reset, so every reset is a reset of the
+whole block, and there is no transfer between clocks to reset in. Besides
+the first reset of each run, the three reset runs hold 25 scripted resets:
+11 in ``reset``, 5 in ``reset_stall`` and 9 in ``framing``. The cycles a and
+b are the first and the last with ``rst_n`` low, as in the interface's
+section Reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Where it is tested
+   * - Reset in mid-traffic
+     - ``reset``: a two-cycle reset after H0, H1 and 21 columns, with the
+       source going on, then a read-back of the whole table and settings
+       and another event. Also a reset in the replay of an event whose
+       result has not left, and a six-cycle reset early in the next event.
+       ``framing``: resets after H0, after H1, in each of the three cycles
+       of a column slot, before the last column and in the replay, each
+       followed by an event. ``reset_stall``: resets while the stall holds a
+       result, while the next event arrives, while a read waits behind a
+       result, while a read-back word is held, and with the stall held from
+       mid-event through the reset. In each, the broken event gives no
+       result, a result not yet taken is lost, and the next words match the
+       model.
+   * - No transfer while in reset
+     - Every run checks that ``tower_ready`` and ``result_valid`` are low
+       from a+1 to b+2 and that ``result_data`` and ``result_readback`` are
+       zero in b+2. ``reset`` offers a configuration write from a+1 to b+2
+       twice, once with a result held by the stall, and checks that it is
+       not taken and that a read shows the old value. Four resets of
+       ``reset`` start in the cycle that takes a word (a table write, a mask
+       write, a floor write and an H0), which must be dropped.
+   * - Access in the first cycle after the reset
+     - b+3 is the first cycle that can take a word. In 21 of the 25 resets
+       (9 in ``reset``, 3 in ``reset_stall``, 9 in ``framing``) the source
+       has a word on the stream in b+3, and the testbench fails unless the
+       first word taken after the reset is taken in exactly that cycle. The
+       word is an H0, a configuration read, or a word of the broken event,
+       which is dropped.
+   * - Minimum length, two cycles
+     - 18 of the 25 resets last two cycles (7 in ``reset``, 4 in
+       ``reset_stall``, 7 in ``framing``), the others 3, 4, 5 or 6. The
+       four-state run of the own checks (``tests/xcheck_tb.sv``) starts
+       from power-up with every register and input unknown, applies two
+       cycles, and checks that ``tower_ready`` and ``result_valid`` are low
+       from a+1 to b+2 and known after, that ``result_readback`` is known
+       from b+2, and that six configuration words are taken and three
+       read-back words return without unknown bits. It runs on the RTL, the
+       synthesized and the final netlist.
+   * - Resets close together
+     - ``reset``: a second reset starts in b+2 of a two-cycle reset, the
+       first cycle after it, while both streams are still idle.
+   * - Reset under a held stall
+     - ``reset_stall``, whose last case holds the stall from mid-event
+       through the reset and for 12 cycles after it.
+   * - Start from a random state
+     - Only the sign-off's own netlist simulations, which run every testbench
+       run from three random start states and from all ones. The first
+       reset there lasts four cycles, and the scripted resets of the three
+       reset runs follow from a known state.
+
+One case is missed. No run applies the minimum reset of two cycles to a
+random start state and then compares the results with the model. The
+netlist runs from random starts apply four cycles first, and the four-state
+run applies two but compares no word with the model.

@@ -5,7 +5,10 @@ The whole sign-off ran on both levels on the layouts of layout run 4 (RTL at
 commit a38516e), one level at a time with 10 and 12 cores. Its first ASAP7
 run failed only on rows of the old open-items list under which nothing failed
 any more; with the list removed both levels pass. The figures were recorded
-into ``runs/signoff.csv``.
+into ``runs/signoff.csv``. The limits of that time planned 90,000 and 66,000
+cells and had no goal on the outline. The planned sizes of 24,400 and 33,000
+cells and the goal on the bounding box came later, and the figures below lie
+within them.
 
 Verdict lines::
 
@@ -36,9 +39,10 @@ What the checks left out, from their notes:
   pins and no device was extracted. Its DRC deck ran on 36 of the die's 81
   windows of 10 um, and 30,934 markers in 14 rules that stock blocks also
   break were not judged.
-- The static drop is fed at the block's own supply pins (8 shapes each on M9
-  and on TopMetal1). It is the block's share of the 3% only: the chip's grid
-  drop adds to it.
+- The static drop is fed at the block's own supply pins on their top layer
+  (on ASAP7 8 shapes each of VDD and VSS on M9, on IHP 14 of VDD and 15 of
+  VSS on TopMetal1). It is the block's share of the 3% only, and the chip's
+  grid drop adds to it.
 - Power comes from a simulation without cell delays, so glitch power is left
   out. One set of RC rules serves both ASAP7 corners.
 - Equivalence and the netlist simulations compare with ``scan_en`` low and

@@ -23,9 +23,12 @@ cell area       3,237 um2    505,511 um2
 The plan expected about 45,000 and 33,000 placed cells and about 5,400
 registers. The RTL holds more registers (the window registers, a fourth lane
 stage, the input flags and the two-step table read) but far less logic than
-the estimate, so the planned size is corrected to the counts above. L stays 8
-and nothing is padded. Registers are 37% of the ASAP7 cells and 27% of the
-IHP cells, and 61% of the ASAP7 cell area.
+the estimate, so the planned size is corrected after this synthesis, to
+24,400 cells on ASAP7 and 33,000 on IHP (specification, section Sizes and
+margins). L stays 8 and nothing is padded. The outline was derived from the
+cell areas above at 58% of the L-shaped core and is fixed from here on.
+Registers are 37% of the ASAP7 cells and 27% of the IHP cells, and 61% of
+the ASAP7 cell area.
 
 After placement, scan, the clock tree, repair and routing (run 4 in the
 layout runs) the counts are 22,132 cells on ASAP7 (874 buffers, 322 clock

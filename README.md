@@ -18,7 +18,7 @@ Figures come from the whole sign-off run of each level on the layouts of
 layout run 4 (RTL at commit a38516e, flow at commit d4791fb), recorded in
 `runs/signoff.csv`, unless the last column names another source. `make
 signoff` in a clean clone of commit 8914962 rebuilt the same layouts and
-gave the same figures (`runs/signoff_run4.rst`).
+gave the same figures (run record Sign-off of layout run 4).
 
 | Target | Specification | met_asap7 | met_ihp | Source |
 |---|---|---|---|---|
@@ -34,23 +34,34 @@ gave the same figures (`runs/signoff_run4.rst`).
 | Pins | tower stream on the notch edges, result stream on the east edge below it | met | met | `checks/floorplan.py` |
 | Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | sign-off routing, `checks/tm2_spacing.py` |
 | Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 8 ps | 98 ps | sign-off clocks |
-| Placed cells | planned 45,000 and 33,000, corrected after trial synthesis | 22,132 | 29,433 | sign-off placement |
+| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,265 synthesized, 22,132 placed | 23,881 synthesized, 29,433 placed | sign-off size, placement |
+| Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | 1,107.84 um square, 1,227,309 um² | sign-off placement |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
 | Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
 
-The planned sizes were estimates. Trial synthesis gave 18,282 cells on ASAP7
-and 24,722 on IHP with 6,762 registers (`runs/synthesis.rst`), and the
-outline follows from those at 58%: a box of 89.3 um on ASAP7 and 1,107 um on
-IHP.
+The requirements' sizes of 45,000 and 33,000 placed cells were estimates.
+Trial synthesis gave 18,282 cells on ASAP7 and 24,722 on IHP, with 6,762
+registers (run record Trial synthesis), and the specification now plans
+24,400 and 33,000 cells. The outline was derived from the trial synthesis at
+58% of the L-shaped core, and it is fixed from RTL freeze on. The flow
+builds the L from a box of 89.316 um on ASAP7 and 1,107.84 um on IHP,
+whatever the netlist, and stops when the cells do not fit (specification,
+section Sizes and margins).
 
 ## Status
 
 Both levels are signed off: the whole sign-off run gives SIGNOFF PASS on
-`met_asap7` and on `met_ihp` (`runs/signoff_run4.rst`), and the project's own
-checks (`make checks LEVEL=...`: scan shift through all 16 chains, four-state
-reset, SLVT share, TopMetal2 spacing, port-register skew) pass on both. No
-item is open, so there is no `signoff/pending`.
+`met_asap7` and on `met_ihp` (run record Sign-off of layout run 4), and the
+project's own checks (`make checks LEVEL=...`: scan shift through all 16
+chains, four-state reset, SLVT share, TopMetal2 spacing, port-register skew)
+pass on both. No item is open, so there is no `signoff/pending`.
+
+That run was made under the earlier limits, which planned 90,000 and 66,000
+cells and had no goal on the outline. Its figures lie within the present
+limits (18,265 and 23,881 synthesized cells against at most 36,600 and
+49,500, and the two boxes above), but the whole sign-off has not been run
+with the present limits.
 
 The RTL is frozen at commit a38516e. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, and goes through
@@ -90,10 +101,10 @@ and failed steps.
 The sign-off command `signoff` is a tool the project needs: it is installed
 on the design machines and configured in `signoff/`. Only its SIGNOFF PASS
 counts as signed off. The synthesis, place-and-route, simulation and
-equivalence tools and their versions are listed in `tools/README.rst`, which
-also says which tool runs each step. The flow is OpenROAD-flow-scripts in
-`$FLOW_HOME` with the project's own hooks, and the ASAP7 and IHP SG13G2 kits
-in `$PDK_ROOT`.
+equivalence tools and their versions are listed in the Tools page in
+`tools/`, which also says which tool runs each step. The flow is
+OpenROAD-flow-scripts in `$FLOW_HOME` with the project's own hooks, and the
+ASAP7 and IHP SG13G2 kits in `$PDK_ROOT`.
 
 ## Contents
 
