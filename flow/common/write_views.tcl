@@ -7,7 +7,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $library
 }
 read_db $::env(LAYOUT_DB)
-read_spef -corner $corner $::env(LAYOUT_SPEF)
+read_spef -corner $corner $::env(VIEW_SPEF)
 
 # Functional constraints without the port drivers
 # A driving cell on the clock port would be counted into every arc of the model, so the
@@ -29,9 +29,8 @@ file delete $copy
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_NAME) \
   [file join $::env(VIEW_DIR) $::env(DESIGN_NAME)_$::env(VIEW_NAME).lib]
 
-if {$::env(VIEW_NAME) eq "slow"} {
-  # Shapes grown together rather than whole layers blocked, so the notch stays free for the
-  # neighbour that sits in it.
-  write_abstract_lef [file join $::env(VIEW_DIR) $::env(DESIGN_NAME).lef]
-  write_sdc -no_timestamp [file join $::env(VIEW_DIR) $::env(DESIGN_NAME).sdc]
+# Shapes grown together rather than whole layers blocked. The abstract still blocks the notch,
+# which lef_outline.tcl then clears.
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  write_abstract_lef $::env(ABSTRACT_LEF)
 }
