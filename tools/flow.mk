@@ -75,14 +75,15 @@ $(NETLIST): $(STAMPS)/synth.sha
 # OpenROAD-flow-scripts, stage by stage, on laypnr
 # The netlist and the SDC are copied in here, and only when their content changed, rather than
 # by the flow's own synthesis step, which copies them on every call and so restarts every
-# stage. For the same reason the flow does not see the dates of these two files and of the
-# grid script, whose content the floorplan stamp covers.
+# stage. For the same reason the flow does not see the dates of these two files, of the grid
+# script and of the global-route hooks, whose content the floorplan and route stamps cover.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(WORK_HOME) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
-  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc -o $(abspath flow/$(KIT)/pdn.tcl)
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc -o $(abspath flow/$(KIT)/pdn.tcl) \
+  -o $(abspath flow/$(KIT)/global_route.tcl) -o $(abspath flow/common/pre_global_route.tcl)
 
 define copy_if_changed
 	@mkdir -p $(@D)
@@ -162,25 +163,69 @@ $(FINAL_TIMING): $(FINAL_DEF) $(STAMPS)/final_reports.sha
 	@cat $@
 
 # Hand-off views
-# Each corner's Liberty is written in a session of its own. The netlist takes the RTL's port
-# order from the synthesized netlist, the final one having its ports sorted by name.
+# The netlist takes the RTL's port order from the synthesized netlist, the final one having
+# its ports sorted by name. The SPEF files are extracted again by OpenROAD, as sign-off does,
+# since laypnr has no adjust_rc to scale capacitance and its own extraction reads more
+# capacitance than the sign-off's on both kits. Each corner's Liberty is written in a
+# session of its own, on the SPEF of its corner, and the slow session also writes the
+# abstract. The mode constraints are resolved on the layout, so that they read on their own.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef .sdc _slow.lib _typical.lib _fast.lib)
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+SCAN_CHAINS := $(BUILD)/scan/chains.txt
+
+# Extraction rules, the SPEF files with the factor on their capacitance, and the SPEF that
+# each Liberty view reads. ASAP7 has one set of rules, which serves every corner.
+EXTRACTION_RULES_asap7 = $(PLATFORM_DIR)/rcx_patterns.rules
+SPEF_SCALES_asap7 = $(TOP).spef 1.0
+VIEW_SPEFS_asap7 = slow:$(TOP).spef typical:$(TOP).spef fast:$(TOP).spef
+
+EXTRACTION_RULES_ihp = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+SPEF_SCALES_ihp = $(TOP)_rcmax.spef 1.12 $(TOP)_rcnom.spef 1.0 $(TOP)_rcmin.spef 0.88
+VIEW_SPEFS_ihp = slow:$(TOP)_rcmax.spef typical:$(TOP)_rcnom.spef fast:$(TOP)_rcmin.spef
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _slow.lib _typical.lib _fast.lib \
+  _func.sdc _shift.sdc _pins.tcl _scan_chains.txt) $(addprefix $(HANDOFF_DIR)/,$(filter %.spef,$(SPEF_SCALES_$(KIT))))
+HANDOFF_SCRIPTS := $(addprefix flow/common/,order_ports.tcl extract_spef.tcl write_views.tcl lef_outline.tcl \
+  write_mode_sdc.tcl write_pins.tcl scan_chain_table.tcl)
+HANDOFF_LEFS = $(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)
+HANDOFF_PATH = $(abspath $(HANDOFF_DIR))
 
 $(STAMPS)/handoff.sha: FORCE
-	$(call write_stamp,$(FLOW_SDC) flow/common/write_views.tcl flow/common/order_ports.tcl,)
+	$(call write_stamp,$(FLOW_SDC) $(MODE_SDCS) $(HANDOFF_SCRIPTS),$(EXTRACTION_RULES_$(KIT)) $(SPEF_SCALES_$(KIT)) $(VIEW_SPEFS_$(KIT)))
 
-$(HANDOFF_VIEWS) &: $(FINAL_DEF) $(STAMPS)/handoff.sha
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
+$(HANDOFF_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) $(STAMPS)/handoff.sha
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
 	tclsh flow/common/order_ports.tcl $(NETLIST) $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).v
-	corners="$(call orfs_variable,CORNERS)"; set -- $$corners; \
+	LEF_FILES="$(HANDOFF_LEFS)" LAYOUT_DEF=$(FINAL_DEF) EXTRACTION_RULES=$(EXTRACTION_RULES_$(KIT)) \
+	SPEF_SCALES="$(SPEF_SCALES_$(KIT))" SPEF_DIR=$(HANDOFF_DIR) \
+	$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/common/extract_spef.tcl \
+	  > $(HANDOFF_LOGS)/extract.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
+	@grep "^SPEF: " $(HANDOFF_LOGS)/extract.log
+	corners="$(call orfs_variable,CORNERS)"; set -- $$corners; corner_spefs=""; \
 	for view in slow:$$1 typical:$(call orfs_variable,TYPICAL_CORNER) fast:$$2; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$${view%%:*} \
-	    VIEW_NAME=$${view%%:*} VIEW_CORNER=$${view#*:} VIEW_DIR=$(abspath $(HANDOFF_DIR)) \
-	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) LAYOUT_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) \
-	    > $(HANDOFF_DIR)/views_$${view%%:*}.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$${view%%:*}.log; exit 1; }; \
+	  name=$${view%%:*}; corner=$${view#*:}; \
+	  for pair in $(VIEW_SPEFS_$(KIT)); do test $${pair%%:*} = $$name && spef=$(HANDOFF_PATH)/$${pair#*:}; done; \
+	  corner_spefs="$$corner_spefs $$corner $$spef"; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$name \
+	    VIEW_NAME=$$name VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_PATH) VIEW_SPEF=$$spef \
+	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) \
+	    $$(test $$name = slow && echo ABSTRACT_LEF=$(abspath $(HANDOFF_LOGS))/abstract.lef) \
+	    > $(HANDOFF_LOGS)/views_$$name.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$$name.log; exit 1; }; \
+	done; \
+	for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$$mode \
+	    MODE_SDC=$(abspath $$sdc) PROJECT_ROOT=$(CURDIR) CORNER_SPEFS="$$corner_spefs" \
+	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) SDC_OUT=$(HANDOFF_PATH)/$(TOP)_$$mode.sdc \
+	    > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
+	  grep -h "^Constraints: " $(HANDOFF_LOGS)/sdc_$$mode.log; \
 	done
+	tclsh flow/common/lef_outline.tcl $(HANDOFF_LOGS)/abstract.lef $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).lef
+	LEF_FILES="$(HANDOFF_LEFS)" LAYOUT_DEF=$(FINAL_DEF) PINS_OUT=$(HANDOFF_DIR)/$(TOP)_pins.tcl \
+	$(LAYPNR) -exit -threads $(NUM_CORES) flow/common/write_pins.tcl > $(HANDOFF_LOGS)/pins.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/pins.log; exit 1; }
+	@grep "^Pins: " $(HANDOFF_LOGS)/pins.log
+	tclsh flow/common/scan_chain_table.tcl $(SCAN_CHAINS) $(TOP) $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
 	@ls -l $(HANDOFF_VIEWS)
 
 # The flow's variables, as a make call prints them
