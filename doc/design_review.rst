@@ -163,3 +163,43 @@ were added to show it.
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times
 were recomputed and found consistent.
+
+Hazards as sign-off faults
+--------------------------
+
+Five of the design's hazards are also planted as faults in the sign-off
+configuration of each level (``[[fault]]`` in ``signoff/``). Each is a patch
+in ``tests/faults/`` that the sign-off applies to a copy of the project, and
+each must fail the testbench there. The runs below failed when each patch
+was tried on the RTL alone, with the same result on both kits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Patch
+     - Hazard
+     - Runs that fail
+   * - ``late_stall``
+     - The stall registered once more before it freezes the pipeline
+       (finding 1).
+     - ``random_stalls``, ``random_gaps``, ``workload``, ``stalls``,
+       ``stall_patterns``, ``config``, ``reset`` and ``reset_stall``, first
+       with ``tower_ready`` high after a stalled cycle or a stalled result
+       word withdrawn.
+   * - ``ready_without_reset``
+     - ``tower_ready`` without its reset term (finding 11).
+     - All twelve, at the opening reset.
+   * - ``stale_lane_bank``
+     - The lanes take the header bank one cycle late, so they keep the
+       previous event's weights and threshold at an event boundary.
+     - All twelve, with results that differ from the model.
+   * - ``next_event_tag``
+     - The result takes its tag from the next event's header bank
+       (finding 3).
+     - Ten runs; ``reset_stall`` and ``framing`` pass.
+   * - ``write_in_reset``
+     - A configuration word held in the input register is written while the
+       block is in reset (finding 4).
+     - ``reset``, where an entry written in the first reset cycle changes the
+       next result.

@@ -71,3 +71,60 @@ reason = "the flow swaps the registers for scan registers after the floorplan an
 
 [power]
 workload = "test=workload"
+
+# design hazards, each caught by the testbench
+[[fault]]
+patch = "tests/faults/late_stall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ready_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stale_lane_bank.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/next_event_tag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_in_reset.patch"
+fails = "bench"
+
+# broken inputs of the own checks
+[[fault]]
+name = "crossed_scan_inputs"
+build = "sh tests/faults/cross_scan_inputs.sh met_asap7"
+command = "make check-scan LEVEL=met_asap7 CHECK_THREADS=1"
+says = "SCAN SHIFT FAIL"
+needs = ["build/met_asap7/final/bruchsal_met.v"]
+
+[[fault]]
+name = "ready_reset_cut"
+build = "tclsh tests/cases/bad_netlist.tcl hold build/met_asap7/synth/bruchsal_met.v build/met_asap7/synth/bruchsal_met.v 'u_stream_input.ready_q$_SDFF_PP0_'"
+command = "make check-xcheck LEVEL=met_asap7 CHECK_THREADS=1"
+says = "XCHECK FAIL"
+needs = ["build/met_asap7/synth/bruchsal_met.v", "build/met_asap7/final/bruchsal_met.v"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "cp tests/cases/bad_slvt_share.def build/met_asap7/final/bruchsal_met.def"
+command = "make check-slvt LEVEL=met_asap7 CHECK_THREADS=1"
+says = "SLVT SHARE FAIL"
+needs = ["build/met_asap7/final/bruchsal_met.def"]
+
+[[fault]]
+name = "late_port_clock"
+build = "python3 tests/faults/slow_clock_pin.py build/met_asap7/final/bruchsal_met.spef 'u_stream_input.ready_q$_SDFF_PP0_' CLK 1e6"
+command = "make check-skew LEVEL=met_asap7 CHECK_THREADS=1"
+says = "PORT CLOCK SKEW FAIL"
+needs = ["build/met_asap7/final/bruchsal_met.def", "build/met_asap7/final/bruchsal_met.spef"]
+
+[[fault]]
+name = "result_pin_west"
+build = "python3 tests/faults/move_pin.py build/met_asap7/place/bruchsal_met.def 'result_data[0]'"
+command = "python3 checks/floorplan.py met_asap7"
+says = "FAIL pin sides"
+needs = ["build/met_asap7/place/bruchsal_met.def", "build/met_asap7/flow/results/asap7/bruchsal_met/base/1_2_yosys.v"]
