@@ -451,8 +451,27 @@ Hand-off set
        registers.
      -
 
-Each Liberty view is written from the SPEF of its own corner. The IHP
-parasitics are extracted with the kit's pattern rules, which are nominal.
+Each Liberty view is written from the SPEF of its own corner, from
+constraints without the port driving cells, so that the chip's own drivers
+count once. The IHP parasitics are extracted with the kit's pattern rules,
+which are nominal, and the maximum and minimum files scale their
+capacitance by the same factors as the sign-off's slow and fast corners.
+The SPEF files are extracted again from the final DEF with those rules, so
+they agree with the sign-off's own extraction.
+
+The LEF's OVERLAP polygon is honoured only where the chip's technology LEF
+defines a layer of type OVERLAP. IHP's does. ASAP7's technology LEF in the
+flow's platform has that layer commented out, so a chip on ASAP7 must use a
+technology LEF with the layer, or its placer sees the plain rectangle of
+SIZE and keeps the link receiver out of the notch. Outside the notch the
+obstructions are unchanged.
+
+The two SDC files read on their own in a chip's timer: the files that the
+mode constraints source are copied in, and the port budgets count from a
+named register clock pin, the one nearest the mean clock arrival over the
+three corners. ``bruchsal_met_pins.tcl`` holds one ``place_pin`` command a
+pin, with its edge and its place along that edge in a comment, and was read
+back onto the final layout with every pin returning to its shape.
 
 The README's table of targets against measured results states whether
 each kit is signed off.

@@ -461,7 +461,7 @@ reset holds open. There is one clock, no reset sequence and no handshake
 that spans more than one cycle, so one such edge clears everything that has
 a reset value. Registers without a reset value hold data whose meaning is
 decided by registers with one. The minimum of two cycles leaves one cycle of
-margin, and the reset tests apply exactly two.
+margin, and most of the scripted resets of the tests apply exactly two.
 
 Contention
 ==========

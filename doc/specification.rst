@@ -969,12 +969,31 @@ section Reset.
      - ``reset_stall``, whose last case holds the stall from mid-event
        through the reset and for 12 cycles after it.
    * - Start from a random state
-     - Only the sign-off's own netlist simulations, which run every testbench
-       run from three random start states and from all ones. The first
-       reset there lasts four cycles, and the scripted resets of the three
-       reset runs follow from a known state.
+     - The own check ``check-random-start`` runs ``reset``, ``reset_stall``
+       and ``framing`` on the RTL from three random start states of every
+       register of the block, with a first reset of the minimum two cycles,
+       and the testbench compares every word with the model as usual. The
+       sign-off's own netlist simulations also run every testbench run from
+       three random start states and from all ones, after the testbench's
+       default first reset of four cycles.
 
-One case is missed. No run applies the minimum reset of two cycles to a
-random start state and then compares the results with the model. The
-netlist runs from random starts apply four cycles first, and the four-state
-run applies two but compares no word with the model.
+No reset case is left without a run. The simulator draws the random start
+states of the own check for the RTL only, so the netlists are run from
+random starts by the sign-off alone, after four reset cycles.
+
+Timing views
+============
+
+Each corner's Liberty view in the hand-off set must reproduce the block's
+own flat timing of the same port arcs at that corner, with the same
+parasitics and constraints: setup and hold at the ``tower_*`` inputs and
+``result_stall``, and clock-to-output at ``tower_ready`` and the
+``result_*`` outputs. A view may differ from the flat timing by 2% of the
+flat value or by 5 ps on ASAP7 and 20 ps on IHP, whichever is larger. A
+view is a set of tables at a few slews and loads, and the timer interpolates
+in them, while the flat timing follows each cell's own slew and load. The
+floors are a fraction of one gate delay of each kit at the slow corner, so
+an arc that is wrong by a gate or more still fails. The own check
+``check-views`` measures this at the slow, typical and fast corners. On the
+layouts of run 4 the largest difference was 0.5 ps on ASAP7 and 6.4 ps on
+IHP.

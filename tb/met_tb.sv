@@ -16,7 +16,6 @@ module met_tb;
 
   localparam int EVENT_CYCLES = 224;
   localparam int LATENCY_LIMIT = 240;
-  localparam int INITIAL_RESET = 4;
   localparam int DRAIN_CYCLES = 400;
   localparam int QUIET_LIMIT = 3000;
   localparam int CYCLE_LIMIT = 60000;
@@ -101,6 +100,7 @@ module met_tb;
   real period_ns;
   string test_name;
   int unsigned seed;
+  int initial_reset;
   bit verbose;
 
   // script
@@ -835,8 +835,10 @@ module met_tb;
     reset_on_take_flags = 0;
     reset_offer_armed = 0;
     withdraw_cycle = -1;
+    initial_reset = 4;
+    void'($value$plusargs("initial_reset=%d", initial_reset));
     reset_first = 0;
-    reset_last = INITIAL_RESET - 1;
+    reset_last = initial_reset - 1;
     reset_flags = 8'h02;
     reset_history = 2'b10;
     first_access_cycle = -1;

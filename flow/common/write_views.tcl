@@ -26,6 +26,11 @@ set_case_analysis 0 [get_ports scan_en]
 source $copy
 file delete $copy
 
+# Settings of the timer that writes the model
+if {[info exists ::env(VIEW_TIMER_SETTINGS)]} {
+  source $::env(VIEW_TIMER_SETTINGS)
+}
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_NAME) \
   [file join $::env(VIEW_DIR) $::env(DESIGN_NAME)_$::env(VIEW_NAME).lib]
 
