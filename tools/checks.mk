@@ -3,6 +3,7 @@
 
 POPPY ?= poppy
 OPENROAD ?= openroad
+STA ?= sta
 PYTHON_EXE ?= python3
 CHECK_THREADS ?= 4
 
@@ -35,10 +36,10 @@ SKEW_PERCENT_ihp = 2
 SKEW_LIMIT_NS_ihp = 0.300
 SLVT_LIMIT_PERCENT = 25
 
-CHECKS_asap7 = check-scan check-xcheck check-slvt check-skew
-CHECKS_ihp = check-scan check-xcheck check-tm2 check-skew
+CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef
+CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef
 
-.PHONY: checks check-scan check-xcheck check-slvt check-tm2 check-skew checks-demo
+.PHONY: checks check-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo
 
 # Every check of the level runs before the verdict.
 checks:
@@ -84,6 +85,27 @@ check-xcheck:
 	$(if $(CHECK_FINAL_NETLIST),$(call sim_copy,$(CHECK_FINAL_NETLIST),$(CHECKS_DIR)/xcheck/final.v))
 	$(if $(CHECK_FINAL_NETLIST),$(call simulate,xcheck_tb,$(CHECKS_DIR)/xcheck/final.v $(CELL_MODELS),$(CHECKS_DIR)/xcheck/final.log,))
 
+# Reset runs from random start states
+# The testbench's reset runs on the RTL, with every register of the block drawn at random
+# before a first reset of the minimum two cycles: RTL files, log folder, start states
+RANDOM_STARTS = 1 2 3
+RANDOM_START_RUNS = reset reset_stall framing
+
+define random_start_runs
+	@mkdir -p $(2)
+	@failed=""; for start in $(3); do for run in $(RANDOM_START_RUNS); do \
+	  log=$(2)/$$run.$$start.log; \
+	  $(POPPY) sim --threads $(CHECK_THREADS) --top met_tb --two-state=random:$$start --two-state-module $(TOP) \
+	    $(1) $(CELL_MODELS) tb/met_tb.sv +test=$$run +initial_reset=2 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "$$run from start $$start: pass"; \
+	  else echo "$$run from start $$start: fail, see $$log"; failed="$$failed $$run/$$start"; fi; done; done; \
+	if [ -n "$$failed" ]; then echo "RANDOM START FAIL:$$failed"; exit 1; fi; \
+	echo "RANDOM START PASS: $(words $(RANDOM_START_RUNS)) reset runs from $(words $(3)) random start states"
+endef
+
+check-random-start:
+	$(call random_start_runs,$(RTL_FILES),$(CHECKS_DIR)/random_start,$(RANDOM_STARTS))
+
 # SLVT share of the placed cells (ASAP7)
 check-slvt:
 	@test "$(KIT)" = asap7 || { echo "SLVT SHARE FAIL: $(LEVEL) is not an ASAP7 level"; exit 1; }
@@ -112,6 +134,48 @@ check-skew:
 	  $(call skew_run,$(CHECK_FAST_CORNER),constraints/$(KIT)/func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(CHECK_FAST_CORNER).log); \
 	  test $$slow -eq 0 -a $$? -eq 0
 
+# Liberty views against the flat layout
+# Each hand-off view is timed at its own corner beside the final netlist with its SPEF, both
+# from the flow SDC without port drivers, as the views are written. The bars leave room for
+# the timers' own table lookups.
+VIEW_BAR_PERCENT = 2
+VIEW_BAR_PS_asap7 = 5
+VIEW_BAR_PS_ihp = 20
+VIEW_LIBRARY_CORNER_slow = $(SLOW_CORNER)
+VIEW_LIBRARY_CORNER_typical = $(shell echo $(call orfs_variable,TYPICAL_CORNER) | tr a-z A-Z)
+VIEW_LIBRARY_CORNER_fast = $(CHECK_FAST_CORNER)
+
+# SPEF of each view: the hand-off set's file of its corner, or the final SPEF for every
+# corner while the hand-off set has none
+CHECK_VIEW_SPEFS_asap7 = slow:$(TOP).spef typical:$(TOP).spef fast:$(TOP).spef
+CHECK_VIEW_SPEFS_ihp = slow:$(TOP)_rcmax.spef typical:$(TOP)_rcnom.spef fast:$(TOP)_rcmin.spef
+HANDOFF_SPEFS = $(wildcard $(addprefix $(HANDOFF_DIR)/,$(sort $(foreach pair,$(CHECK_VIEW_SPEFS_$(KIT)),$(lastword $(subst :, ,$(pair)))))))
+view_spef = $(if $(HANDOFF_SPEFS),$(HANDOFF_DIR)/$(patsubst $(1):%,%,$(filter $(1):%,$(CHECK_VIEW_SPEFS_$(KIT)))),$(FINAL_DIR)/$(TOP).spef)
+
+# One view: its name, its Liberty, the log, whose folder takes the timer's files too
+define view_run
+	( LIB_FILES="$(call orfs_variable,$(VIEW_LIBRARY_CORNER_$(1))_LIB_FILES)" VIEW_LIB=$(2) VIEW_NAME=$(1) \
+	  NETLIST=$(FINAL_DIR)/$(TOP).v SPEF=$(call view_spef,$(1)) TIMING_SDC=$(FLOW_SDC) WORK_DIR=$(dir $(3)) \
+	  BAR_PERCENT=$(VIEW_BAR_PERCENT) BAR_PS=$(VIEW_BAR_PS_$(KIT)) \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit checks/view_timing.tcl > $(3) 2>&1; \
+	  status=$$?; grep "^Corner \|^Bar: " $(3); grep " over$$" $(3) | head -20; \
+	  grep "^TIMING VIEW" $(3) || echo "TIMING VIEW FAIL: $(1): no verdict, see $(3)"; exit $$status )
+endef
+
+# All three corners run before the verdict.
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views
+	@failed=""; \
+	  $(call view_run,slow,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(CHECKS_DIR)/views/slow.log) || failed="$$failed slow"; \
+	  $(call view_run,typical,$(HANDOFF_DIR)/$(TOP)_typical.lib,$(CHECKS_DIR)/views/typical.log) || failed="$$failed typical"; \
+	  $(call view_run,fast,$(HANDOFF_DIR)/$(TOP)_fast.lib,$(CHECKS_DIR)/views/fast.log) || failed="$$failed fast"; \
+	  if [ -n "$$failed" ]; then echo "TIMING VIEW FAIL:$$failed, see $(CHECKS_DIR)/views"; exit 1; fi; \
+	  echo "TIMING VIEW PASS: slow, typical and fast"
+
+# L outline of the hand-off LEF
+check-lef:
+	$(PYTHON_EXE) checks/lef_outline.py $(HANDOFF_DIR)/$(TOP).lef
+
 # Failure demonstrations
 # Each check runs on a broken input and must fail with its FAIL line. A latency set on one
 # register pin acts on ideal clocks only, so the skew demonstration reads no parasitics.
@@ -121,7 +185,7 @@ scan_in_pin = $(shell awk '$$1 == "flop" { print $$6; exit }' $(CHAINS_FILE))
 expect_fail = grep -h "FAIL" $(1) || { echo "$(1): the broken input was not caught"; exit 1; }
 
 checks-demo: check-scan
-	@mkdir -p $(DEMO_DIR)
+	@mkdir -p $(DEMO_DIR)/views
 	@echo "Scan: two scan inputs crossed between chains 1 and 3"
 	tclsh tests/cases/bad_netlist.tcl swap $(CHECKS_DIR)/scan/simulated.v $(DEMO_DIR)/bad_scan.v $(scan_in_pin) \
 	  '$(call chain_flop,1,100)' '$(call chain_flop,3,100)'
@@ -149,3 +213,22 @@ else
 	! $(PYTHON_EXE) checks/tm2_spacing.py $(DEMO_DIR)/bad_tm2_lines.gds > $(DEMO_DIR)/tm2.log 2>&1
 	@$(call expect_fail,$(DEMO_DIR)/tm2.log)
 endif
+	@echo "Random start: the reset of the input register's valid flag lost"
+	@rm -rf $(DEMO_DIR)/rtl && mkdir -p $(DEMO_DIR)/rtl && cp -r rtl/* $(DEMO_DIR)/rtl/
+	sed -i "/held_valid <= 1'b0;/d" $(DEMO_DIR)/rtl/stream_input.sv
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) random-start-demo > $(DEMO_DIR)/random_start.log 2>&1
+	@$(call expect_fail,$(DEMO_DIR)/random_start.log)
+	@echo "Timing view: the setup arc of tower_valid 100 ps later in a copy of the slow view"
+	tclsh tests/cases/bad_view.tcl $(HANDOFF_DIR)/$(TOP)_slow.lib $(DEMO_DIR)/views/bad_slow.lib tower_valid setup_rising 100
+	@! $(call view_run,slow,$(DEMO_DIR)/views/bad_slow.lib,$(DEMO_DIR)/views/slow.log) > $(DEMO_DIR)/views.log 2>&1
+	@grep -h "^tower_valid  *setup  *\(rise\|fall\) .* over$$" $(DEMO_DIR)/views/slow.log \
+	  || { echo "$(DEMO_DIR)/views/slow.log: the moved arc was not caught"; exit 1; }
+	@$(call expect_fail,$(DEMO_DIR)/views.log)
+	@echo "LEF outline: a pin, an obstruction in the notch, and the outline cut to a rectangle"
+	@for fault in pin obstruction rectangle; do \
+	  $(PYTHON_EXE) tests/cases/bad_lef.py $$fault $(HANDOFF_DIR)/$(TOP).lef $(DEMO_DIR)/bad_lef_$$fault.lef || exit 1; \
+	  ! $(PYTHON_EXE) checks/lef_outline.py $(DEMO_DIR)/bad_lef_$$fault.lef > $(DEMO_DIR)/lef_$$fault.log 2>&1 || exit 1; \
+	  $(call expect_fail,$(DEMO_DIR)/lef_$$fault.log); done
+
+random-start-demo:
+	$(call random_start_runs,$(patsubst rtl/%,$(DEMO_DIR)/rtl/%,$(RTL_FILES)),$(DEMO_DIR)/random_start,1)

@@ -186,7 +186,7 @@ VIEW_SPEFS_ihp = slow:$(TOP)_rcmax.spef typical:$(TOP)_rcnom.spef fast:$(TOP)_rc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _slow.lib _typical.lib _fast.lib \
   _func.sdc _shift.sdc _pins.tcl _scan_chains.txt) $(addprefix $(HANDOFF_DIR)/,$(filter %.spef,$(SPEF_SCALES_$(KIT))))
 HANDOFF_SCRIPTS := $(addprefix flow/common/,order_ports.tcl extract_spef.tcl write_views.tcl lef_outline.tcl \
-  write_mode_sdc.tcl write_pins.tcl scan_chain_table.tcl)
+  write_mode_sdc.tcl write_pins.tcl scan_chain_table.tcl) tools/view_timer.tcl
 HANDOFF_LEFS = $(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)
 HANDOFF_PATH = $(abspath $(HANDOFF_DIR))
 
@@ -209,6 +209,7 @@ $(HANDOFF_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) $(STAMPS)/handoff.sha
 	  corner_spefs="$$corner_spefs $$corner $$spef"; \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$name \
 	    VIEW_NAME=$$name VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_PATH) VIEW_SPEF=$$spef \
+	    VIEW_TIMER_SETTINGS=$(abspath tools/view_timer.tcl) \
 	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) \
 	    $$(test $$name = slow && echo ABSTRACT_LEF=$(abspath $(HANDOFF_LOGS))/abstract.lef) \
 	    > $(HANDOFF_LOGS)/views_$$name.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$$name.log; exit 1; }; \
