@@ -128,3 +128,22 @@ build = "python3 tests/faults/move_pin.py build/met_ihp/place/bruchsal_met.def '
 command = "python3 checks/floorplan.py met_ihp"
 says = "FAIL pin sides"
 needs = ["build/met_ihp/place/bruchsal_met.def", "build/met_ihp/flow/results/ihp-sg13g2/bruchsal_met/base/1_2_yosys.v"]
+
+[[fault]]
+name = "notch_pin_in_lef"
+build = "python3 tests/cases/bad_lef.py pin build/met_ihp/handoff/bruchsal_met.lef build/met_ihp/handoff/bruchsal_met.lef"
+command = "make check-lef LEVEL=met_ihp"
+says = "LEF OUTLINE FAIL"
+
+[[fault]]
+name = "moved_view_arc"
+build = "tclsh tests/cases/bad_view.tcl build/met_ihp/handoff/bruchsal_met_slow.lib build/met_ihp/handoff/bruchsal_met_slow.lib tower_valid setup_rising 100"
+command = "make check-views LEVEL=met_ihp CHECK_THREADS=1"
+says = "TIMING VIEW FAIL"
+needs = ["build/met_ihp/final/bruchsal_met.v", "build/met_ihp/final/bruchsal_met.spef", "build/met_ihp/handoff/bruchsal_met_rcmax.spef", "build/met_ihp/handoff/bruchsal_met_rcnom.spef", "build/met_ihp/handoff/bruchsal_met_rcmin.spef", "build/met_ihp/handoff/bruchsal_met_slow.lib", "build/met_ihp/handoff/bruchsal_met_typical.lib", "build/met_ihp/handoff/bruchsal_met_fast.lib"]
+
+[[fault]]
+name = "lost_valid_reset"
+build = "sed -i \"/held_valid <= 1'b0;/d\" rtl/stream_input.sv"
+command = "make check-random-start LEVEL=met_ihp CHECK_THREADS=1"
+says = "RANDOM START FAIL"
