@@ -24,11 +24,15 @@ P3   met_asap7  detailed placement      +72.4 ps    0       +13.4 ps    n/a     
 T    met_asap7  ECO trial on run 2      +46.6 ps    0       +12.0 ps    0         0                      4,164         eco_trial.rst
 4    met_asap7  final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run4.rst
 4    met_ihp    final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run4.rst
+5    met_asap7  final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run5.rst
+5    met_ihp    final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run5.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
-the input closed behind a read. It is the current layout of both levels.
+the input closed behind a read. Run 5 is run 4 with the box side of the
+outline fixed as a setting of the flow. Its DEF, netlist and SPEF equal run
+4's on both levels, and it is the current layout.
 
 Sign-off figures on the final DEF and GDS (setup at the slow corner, hold at the
 fast one, clock slew at the typical one):
@@ -41,9 +45,12 @@ met_ihp    2    +0.299 ns  +0.046 ns  79 ps       79 ps      items pass
 met_asap7  3    +60.9 ps   +7.8 ps    42 ps       11.2 ps    items pass
 met_asap7  4    +44.1 ps   +7.6 ps    42 ps       8.0 ps     items pass
 met_ihp    4    +0.224 ns  +0.040 ns  75 ps       98 ps      items pass
+met_asap7  5    +44.1 ps   +7.6 ps    42 ps       8.0 ps     SIGNOFF PASS
+met_ihp    5    +0.224 ns  +0.040 ns  75 ps       98 ps      SIGNOFF PASS
 =========  ===  =========  =========  ==========  =========  ===========
 
 The checks run were slack, electrical, clocks, placement, routing, antenna,
 grid, drc and lvs. "Items pass" means that every item of every one of them
 passed, and each failed only because the open-items list still named it.
-The whole sign-off of run 4 then passed on both levels (signoff_run4.rst).
+The whole sign-off of run 4 then passed on both levels (signoff_run4.rst),
+and that of run 5 passed again under the final limits (signoff_run5.rst).
