@@ -19,7 +19,7 @@ BUILD := build/$(LEVEL)
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff
+.PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -62,14 +62,21 @@ doc/images/$(LEVEL)_routed.png: $(FINAL_DEF) $(STAMPS)/images.sha
 	$(OPENROAD) -no_splash -exit flow/common/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/layout_image.log; exit 1; }
 
+# Proofs that the mutants which survive the bench change no output, then the changes beside
+# them that do, each of which the same proof must reject
+mutant-proofs:
+	python3 tests/formal/mutant_equivalence.py --jobs 3
+	python3 tests/formal/mutant_equivalence.py --controls --jobs 3
+
 # Checks of every landing: bench, mutants and coverage, the flow through placement with
 # equivalence, the early sign-off and the floorplan targets, on both levels.
 ci:
 	.ci/checks.sh
 
 # Sign-off of both levels from a clean build: layout to GDS with the ECO stage, the whole
-# sign-off run, then the project's own checks. Every step runs; the target fails unless each
-# level ends with SIGNOFF PASS and every check passes.
+# sign-off run, then the project's own checks, and once the proofs of the surviving mutants.
+# Every step runs; the target fails unless each level ends with SIGNOFF PASS and every check
+# and proof passes.
 LEVELS := met_asap7 met_ihp
 SIGNOFF_CORES ?= 12
 
@@ -84,5 +91,6 @@ signoff:
 	  tail -1 build/$$level/signoff.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level:signoff"; \
 	  $(MAKE) --no-print-directory checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
+	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"

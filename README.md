@@ -69,9 +69,10 @@ the same review as the plan.
 
 What the checks leave out or what is thin, in short:
 
-- Three mutants survive (two on both levels, one more on IHP). Our reading
-  is that none changes an output, but that is not proved. The mutant bars
-  are met.
+- Three mutants survive the bench (two on both levels, one more on IHP).
+  A proof shows that none of them changes an output in functional operation
+  (run record Mutants that survive the bench, `make mutant-proofs`), but the sign-off
+  command still counts them as survivors. The mutant bars are met.
 - ASAP7 has no LVS deck, and its DRC deck judges 36 of 81 windows and leaves
   out the rule classes that stock blocks break.
 - The IR drop is fed at the block's supply pins, so it is the block's share
@@ -97,6 +98,7 @@ and failed steps.
     make final LEVEL=met_asap7        # clock tree, routing, ECO stage, GDS
     make handoff LEVEL=met_asap7      # GDS, LEF, netlist, Liberty per corner, SPEF, SDC
     make signoff                      # both levels from scratch, whole sign-off and own checks
+    make mutant-proofs                # proofs that the surviving mutants change no output
 
 The sign-off command `signoff` is a tool the project needs: it is installed
 on the design machines and configured in `signoff/`. Only its SIGNOFF PASS
@@ -113,7 +115,7 @@ ASAP7 and IHP SG13G2 kits in `$PDK_ROOT`.
 | `rtl/` | the RTL, one module a file; `rtl/asap7/` and `rtl/ihp/` hold the clock-gate wrapper of each kit |
 | `tb/` | the self-checking testbench (twelve runs) |
 | `model/` | the reference model and its checks |
-| `tests/` | the case generator, the cases, and the benches of the own checks |
+| `tests/` | the case generator, the cases, the benches of the own checks, and the mutant proofs in `tests/formal/` |
 | `constraints/` | the SDC of each kit: the flow's, and one for each mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement guidance, clock tree, routing and ECO scripts and settings |
 | `checks/` | the project's own checks of what the sign-off command does not measure |
