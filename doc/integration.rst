@@ -10,10 +10,12 @@ across the die. What the ports do, cycle by cycle, is defined in the
 Bruchsal-MET interface, and the floorplan in the Bruchsal-MET specification,
 section Floorplan.
 
-The figures here come from layout run 4, the current layout of both levels,
-and from its whole sign-off (run records Layout runs and Sign-off of layout
-run 4). The budgets come from the constraints of each kit, ``func`` and
-``shift``.
+The figures here come from layout run 4 and from its whole sign-off (run
+records Layout runs and Sign-off of layout run 4). Layout run 5, the current
+layout and the one released, has the same DEF, netlist and SPEF, and its
+sign-off under the final limits gave the same figures (run record Sign-off
+of layout run 5 under the final limits). The budgets come from the
+constraints of each kit, ``func`` and ``shift``.
 
 Products
 ========
