@@ -1,0 +1,172 @@
+============================
+Bruchsal-MET release 1.0
+============================
+
+Release 1.0 hands Bruchsal-MET to chip integration as a flat hard macro for
+each product: ``met_asap7`` for the collider global-trigger ASIC on ASAP7 at
+1.0 GHz and ``met_ihp`` for the fixed-target trigger processor on IHP SG13G2
+at 200 MHz. Both come from one RTL, frozen at commit a38516e, and from
+layout run 5. The release sign-off (``signoff run signoff/LEVEL.toml
+--release -j 12``) was run at commit 51b314c, and the release commit that
+carries these notes changes only them and the README. It gave, in 6.4 and
+5.4 minutes::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+
+Every figure equals that of the whole sign-off of layout run 5, and the
+record check passed 17 of 17 items on both levels.
+
+``make signoff`` in a clean clone of the release commit rebuilt both levels
+to GDS and hand-off views and passed (run record Clean rebuild of release
+1.0).
+
+Views delivered
+===============
+
+``make handoff LEVEL=met_asap7`` (or ``met_ihp``) writes each set into
+``build/LEVEL/handoff/``. The integration notes, section Hand-off set, give
+the corner and mode of each file and what the chip's side must provide
+(a technology LEF with an OVERLAP layer on ASAP7). Sizes in bytes, from the
+release commit:
+
+================================  ============  ============
+File                              met_asap7     met_ihp
+================================  ============  ============
+``bruchsal_met.gds``                28,335,890    36,213,188
+``bruchsal_met.lef``                   481,692       383,857
+``bruchsal_met.v``                   4,332,260     5,837,713
+``bruchsal_met_slow.lib``              960,056     1,201,580
+``bruchsal_met_typical.lib``           945,624     1,207,014
+``bruchsal_met_fast.lib``              936,475     1,217,743
+``bruchsal_met.spef``               28,369,062
+``bruchsal_met_rcmax.spef``                       31,451,174
+``bruchsal_met_rcnom.spef``                       31,458,462
+``bruchsal_met_rcmin.spef``                       31,468,272
+``bruchsal_met_func.sdc``                3,137         3,147
+``bruchsal_met_shift.sdc``               3,253         3,261
+``bruchsal_met_pins.tcl``               41,417        42,012
+``bruchsal_met_scan_chains.txt``         1,234         1,234
+================================  ============  ============
+
+Figures
+=======
+
+From the release sign-off of each level, with the specification's targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Figure
+     - Specification
+     - met_asap7
+     - met_ihp
+   * - Setup, ``func``, slow corner
+     - 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C
+     - +44.1 ps
+     - +0.224 ns
+   * - Hold, ``func``, fast corner
+     - not negative
+     - +7.6 ps
+     - +0.040 ns
+   * - Setup, ``shift``, slow corner
+     - 100 MHz; 50 MHz
+     - +4.24 ns
+     - +7.44 ns
+   * - Cycles per event, workload run
+     - 224 plus the stalled cycles
+     - 224 to 224
+     - 224 to 224
+   * - Latency, H0 to result, net of stalls
+     - at most 240 cycles
+     - 235
+     - 235
+   * - Cells after synthesis (logic cells)
+     - planned 24,400; 33,000
+     - 18,282 (18,265)
+     - 24,722 (23,881)
+   * - Placed cells
+     -
+     - 22,132
+     - 29,433
+   * - Bounding box of the L
+     - 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um²
+     - 7,977.35 um²
+     - 1,227,309 um²
+   * - Static IR drop, worst rail
+     - at most 3%
+     - 0.31%
+     - 0.09%
+   * - Power, workload run
+     -
+     - 5.68 mW
+     - 33.8 mW
+   * - Clock slew, typical corner
+     -
+     - 42 ps
+     - 75 ps
+   * - Port-register clock skew
+     - 5% or 30 ps; 2% or 300 ps
+     - 8.0 ps
+     - 98 ps
+   * - Coverage, lines and branches
+     - 90%
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Faults caught
+     - every one
+     - 13 of 13
+     - 13 of 13
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+
+Known limits
+============
+
+- ASAP7 has no LVS deck. The sign-off traces the GDS's metal and vias to the
+  cells' pins but extracts no device. Its DRC deck runs on 36 of the die's
+  81 windows, and the markers of the 14 rule classes that stock blocks break
+  too are not judged (30,934 of them).
+- The static IR drop is fed at the block's own supply pins, so it is the
+  block's share only. The chip's grid drop comes on top, and the integration
+  notes give the share of the 3% budget that is left to it.
+- Hold at the fast corner has 7.6 ps to spare on ASAP7, on a scan-input path
+  whose margin is set by the skew between two clock-gate branches. Flat
+  timing inside a chip can read a few ps worse than the block alone.
+- Three mutants survive the testbench, draws 10 and 102 at
+  ``rtl/column_history.sv:136`` on both levels and draw 29 at
+  ``rtl/stream_input.sv:260`` on IHP. A model-checking proof shows that none
+  of them changes an output with ``scan_en`` low (run record Mutants that
+  survive the bench), but scan mode is outside that proof, and the sign-off
+  command, whose own proof does not decide them, still counts them as
+  survivors.
+- The ASAP7 technology LEF of the flow's platform has its OVERLAP layer
+  commented out, so a chip placer on ASAP7 sees the L outline only with a
+  technology LEF that defines it.
+- The worst setup paths leave 44 ps on ASAP7 (the projection's rounding
+  add) and 0.224 ns on IHP (the projection's table read), so neither kit has
+  5% of frequency in hand (run record Sign-off of layout run 5 under the
+  final limits).
+
+Not run
+=======
+
+- No silicon, and no timing of the block inside a chip: flat timing across
+  a hierarchy does not apply to a flat block, and the views were compared
+  with the block's own timing only (``check-views``).
+- No ATPG and no fault coverage figure for the scan chains. The chains are
+  shifted in simulation through every register (``check-scan``).
+- The netlists are run from random start states only by the sign-off's own
+  simulations, after a four-cycle reset. The two-cycle reset from random
+  starts runs on the RTL (``check-random-start``).
+- The IHP kit's extra DRC rules are left out by the release sign-off, as it
+  does for a block of over 10,000 cells. They passed in the whole sign-off
+  of layout run 5. Neither run checked metal density, which is left to the
+  chip's fill.

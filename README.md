@@ -12,13 +12,24 @@ bounding box is left to the link receiver.
 
 <img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
 
+## Release 1.0
+
+This is release 1.0 of both products. Both levels are signed off: the
+release sign-off (`signoff run signoff/LEVEL.toml --release`), run at commit
+51b314c, gives SIGNOFF PASS on `met_asap7` and on `met_ihp`, and every own
+check of `make checks` passes on both. The release commit adds only the
+release notes and this README to that commit. No item is open, so there is no `signoff/pending`. The
+release notes (Bruchsal-MET release 1.0, in `doc/`) list the views handed to
+chip integration per kit, the figures of the release run, the known limits
+and what was not run.
+
 ## Targets and results
 
-Figures come from the whole sign-off run of each level on the layouts of
-layout run 4 (RTL at commit a38516e, flow at commit d4791fb), recorded in
-`runs/signoff.csv`, unless the last column names another source. `make
-signoff` in a clean clone of commit 8914962 rebuilt the same layouts and
-gave the same figures (run record Sign-off of layout run 4).
+Figures come from the whole sign-off of layout run 5 under the final limits,
+made at commit 33d4205 (RTL frozen at commit a38516e) and recorded in
+`runs/signoff.csv`, unless the last column names another source. Layout run
+5 has the same DEF, netlist and SPEF as layout run 4. The release sign-off
+gave the same figures.
 
 | Target | Specification | met_asap7 | met_ihp | Source |
 |---|---|---|---|---|
@@ -31,53 +42,52 @@ gave the same figures (run record Sign-off of layout run 4).
 | Static IR drop, each rail | at most 3% | 0.31% | 0.09% | sign-off ir (block pins as sources) |
 | SLVT share | at most 25% of cells | 0% | not applicable | `checks/slvt_share.tcl` |
 | Starting utilization of the L core | 58% | 57.94% | 57.97% | floorplan script, `checks/floorplan.py` |
+| Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | 1,107.84 um square, 1,227,309 um² | sign-off goals |
 | Pins | tower stream on the notch edges, result stream on the east edge below it | met | met | `checks/floorplan.py` |
 | Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | sign-off routing, `checks/tm2_spacing.py` |
 | Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 8 ps | 98 ps | sign-off clocks |
 | Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,265 synthesized, 22,132 placed | 23,881 synthesized, 29,433 placed | sign-off size, placement |
-| Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | 1,107.84 um square, 1,227,309 um² | sign-off placement |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
 | Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
+| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 6.4 ps | `checks/view_timing.tcl` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` |
 
 The requirements' sizes of 45,000 and 33,000 placed cells were estimates.
 Trial synthesis gave 18,282 cells on ASAP7 and 24,722 on IHP, with 6,762
-registers (run record Trial synthesis), and the specification now plans
-24,400 and 33,000 cells. The outline was derived from the trial synthesis at
-58% of the L-shaped core, and it is fixed from RTL freeze on. The flow
-builds the L from a box of 89.316 um on ASAP7 and 1,107.84 um on IHP,
-whatever the netlist, and stops when the cells do not fit (specification,
-section Sizes and margins).
+registers (run record Trial synthesis), and the specification plans 24,400
+and 33,000 cells. The outline was derived from the trial synthesis at 58%
+of the L-shaped core, and it is fixed from RTL freeze on. The flow builds
+the L from a box of 89.316 um on ASAP7 and 1,107.84 um on IHP, whatever the
+netlist, and stops when the cells do not fit (specification, section Sizes
+and margins).
 
 ## Status
 
-Both levels are signed off: the whole sign-off run gives SIGNOFF PASS on
-`met_asap7` and on `met_ihp` (run record Sign-off of layout run 4), and the
-project's own checks (`make checks LEVEL=...`: scan shift through all 16
-chains, four-state reset, SLVT share, TopMetal2 spacing, port-register skew)
-pass on both. No item is open, so there is no `signoff/pending`.
-
-That run was made under the earlier limits, which planned 90,000 and 66,000
-cells and had no goal on the outline. Its figures lie within the present
-limits (18,265 and 23,881 synthesized cells against at most 36,600 and
-49,500, and the two boxes above), but the whole sign-off has not been run
-with the present limits.
+Closed: both levels sign off at every target of the specification, in the
+whole sign-off run and in the release run, with the design's hazards and
+the own checks' broken inputs planted as faults and caught. The hand-off set
+of each kit (GDS, LEF with the L outline, netlist, Liberty for three
+corners, SPEF for each extraction corner, SDC for `func` and `shift`, pin
+order and scan chain table) is built by `make handoff` and checked against
+the layout (`check-views`, `check-lef`).
 
 The RTL is frozen at commit a38516e. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, and goes through
 the same review as the plan.
 
-What the checks leave out or what is thin, in short:
+Open, or thin, in short:
 
 - Three mutants survive the bench (two on both levels, one more on IHP).
   A proof shows that none of them changes an output in functional operation
-  (run record Mutants that survive the bench, `make mutant-proofs`), but the sign-off
-  command still counts them as survivors. The mutant bars are met.
+  (run record Mutants that survive the bench, `make mutant-proofs`), but the
+  sign-off command still counts them as survivors. The mutant bars are met.
 - ASAP7 has no LVS deck, and its DRC deck judges 36 of 81 windows and leaves
   out the rule classes that stock blocks break.
 - The IR drop is fed at the block's supply pins, so it is the block's share
   only; the chip's grid drop adds to it.
 - Hold at the fast corner has 7.6 ps to spare on ASAP7.
+- The ASAP7 LEF's L outline needs a technology LEF with an OVERLAP layer,
+  which the flow's platform has commented out.
 - The block is flat, so flat timing across a hierarchy does not apply. The
   constraints set no clock-path slew limit, so the clock-pin slew is judged
   by the sign-off command alone (42 ps and 75 ps at the typical corner).
@@ -96,7 +106,8 @@ and failed steps.
 
     make place LEVEL=met_asap7        # synthesis to detailed placement (or met_ihp)
     make final LEVEL=met_asap7        # clock tree, routing, ECO stage, GDS
-    make handoff LEVEL=met_asap7      # GDS, LEF, netlist, Liberty per corner, SPEF, SDC
+    make handoff LEVEL=met_asap7      # GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains
+    make checks LEVEL=met_asap7       # the own checks on the final layout and hand-off set
     make signoff                      # both levels from scratch, whole sign-off and own checks
     make mutant-proofs                # proofs that the surviving mutants change no output
 
@@ -115,12 +126,12 @@ ASAP7 and IHP SG13G2 kits in `$PDK_ROOT`.
 | `rtl/` | the RTL, one module a file; `rtl/asap7/` and `rtl/ihp/` hold the clock-gate wrapper of each kit |
 | `tb/` | the self-checking testbench (twelve runs) |
 | `model/` | the reference model and its checks |
-| `tests/` | the case generator, the cases, the benches of the own checks, and the mutant proofs in `tests/formal/` |
+| `tests/` | the case generator, the cases, the benches of the own checks, the sign-off faults in `tests/faults/` and the mutant proofs in `tests/formal/` |
 | `constraints/` | the SDC of each kit: the flow's, and one for each mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement guidance, clock tree, routing and ECO scripts and settings |
 | `checks/` | the project's own checks of what the sign-off command does not measure |
 | `signoff/` | the sign-off configuration of each level, its locked limits and the open items |
 | `designs/` | the design description of each level |
-| `doc/` | specification, interface, design review, integration notes, layout pictures |
+| `doc/` | specification, interface, design review, integration notes, release notes, layout pictures |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
