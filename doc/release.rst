@@ -18,8 +18,9 @@ Every figure equals that of the whole sign-off of layout run 5, and the
 record check passed 17 of 17 items on both levels.
 
 ``make signoff`` in a clean clone of the release commit rebuilt both levels
-to GDS and hand-off views and passed (run record Clean rebuild of release
-1.0).
+to GDS and hand-off views and passed in 33.6 minutes, and the release
+sign-off run again in that clone, on the release commit itself, passed too
+(run record Release 1.0).
 
 Views delivered
 ===============
@@ -147,6 +148,11 @@ Known limits
   survive the bench), but scan mode is outside that proof, and the sign-off
   command, whose own proof does not decide them, still counts them as
   survivors.
+- On IHP, the sign-off's comparison of the RTL with the synthesized netlist
+  (``rtl``) proves all but 5 of its 20,369 compare points. The five, the
+  ``stage1_hard`` registers of five lanes, rest on 20,000 random cycles. Its
+  equivalence check (``equiv``) and the project's own equivalence proof of
+  the placed netlist both pass without such a note.
 - The ASAP7 technology LEF of the flow's platform has its OVERLAP layer
   commented out, so a chip placer on ASAP7 sees the L outline only with a
   technology LEF that defines it.

@@ -18,7 +18,11 @@ This is release 1.0 of both products. Both levels are signed off: the
 release sign-off (`signoff run signoff/LEVEL.toml --release`), run at commit
 51b314c, gives SIGNOFF PASS on `met_asap7` and on `met_ihp`, and every own
 check of `make checks` passes on both. The release commit adds only the
-release notes and this README to that commit. No item is open, so there is no `signoff/pending`. The
+release notes and this README to that commit. `make signoff` in a clean
+clone of the release commit, de2414b, rebuilt both levels and passed in
+33.6 minutes, with the same figures and hand-off files. The release
+sign-off, run again in that clone on the release commit itself, passed on
+both levels (run record Release 1.0). No item is open, so there is no `signoff/pending`. The
 release notes (Bruchsal-MET release 1.0, in `doc/`) list the views handed to
 chip integration per kit, the figures of the release run, the known limits
 and what was not run.
@@ -86,6 +90,9 @@ Open, or thin, in short:
 - The IR drop is fed at the block's supply pins, so it is the block's share
   only; the chip's grid drop adds to it.
 - Hold at the fast corner has 7.6 ps to spare on ASAP7.
+- On IHP the sign-off's RTL-to-netlist comparison rests 5 of its 20,369
+  compare points on random cycles instead of a proof; its equivalence check
+  and the project's own proof pass in full.
 - The ASAP7 LEF's L outline needs a technology LEF with an OVERLAP layer,
   which the flow's platform has commented out.
 - The block is flat, so flat timing across a hierarchy does not apply. The
