@@ -19,10 +19,10 @@ release sign-off (`signoff run signoff/LEVEL.toml --release`), run at commit
 51b314c, gives SIGNOFF PASS on `met_asap7` and on `met_ihp`, and every own
 check of `make checks` passes on both. The release commit adds only the
 release notes and this README to that commit. `make signoff` in a clean
-clone of the release commit, de2414b, rebuilt both levels and passed in
-33.6 minutes, with the same figures and hand-off files. The release
-sign-off, run again in that clone on the release commit itself, passed on
-both levels (run record Release 1.0). No item is open, so there is no `signoff/pending`. The
+clone of the release commit, de2414b, rebuilt both levels and passed in 33.6
+minutes, with the same figures and hand-off files. The release sign-off, run
+again in that clone on the release commit itself, passed on both levels (run
+record Release 1.0). No item is open, so there is no `signoff/pending`. The
 release notes (Bruchsal-MET release 1.0, in `doc/`) list the views handed to
 chip integration per kit, the figures of the release run, the known limits
 and what was not run.
