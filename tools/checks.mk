@@ -39,7 +39,7 @@ SLVT_LIMIT_PERCENT = 25
 CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef
 CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef
 
-.PHONY: checks check-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo
+.PHONY: checks check-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo random-start-demo
 
 # Every check of the level runs before the verdict.
 checks:
