@@ -55,5 +55,5 @@ passed, and each failed only because the open-items list still named it.
 The whole sign-off of run 4 then passed on both levels (signoff_run4.rst),
 and that of run 5 passed again under the final limits (signoff_run5.rst).
 The release sign-off of run 5 passed on both levels too (release_1_0.rst).
-`make signoff` in a clean clone of the release commit rebuilt run 5 with the
+``make signoff`` in a clean clone of the release commit rebuilt run 5 with the
 same hand-off files and figures, and passed (release_1_0.rst).
