@@ -17,6 +17,13 @@ carries these notes changes only them and the README. It gave, in 6.4 and
 Every figure equals that of the whole sign-off of layout run 5, and the
 record check passed 17 of 17 items on both levels.
 
+The counts of 29 and 30 include the lock check, which compares the locked
+files of the specification with their copies and passes only where those
+files stand beside the checkout, as they did for every run quoted here. In a
+clone with nothing beside it the lock check is not applicable, so the same
+layouts give 28 and 29 passed items with ``lock`` among the not applicable
+ones. Both are a SIGNOFF PASS over the same checks of the design.
+
 ``make signoff`` in a clean clone of the release commit rebuilt both levels
 to GDS and hand-off views and passed in 33.6 minutes, and the release
 sign-off run again in that clone, on the release commit itself, passed too

@@ -24,6 +24,13 @@ the other with ``-j 12``::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
 
+Each count includes the lock check (2 items), which passes here because the
+locked files stand beside the checkout. Run from a clone with no locked
+files beside it, the lock check is not applicable, and the same layouts give
+``SIGNOFF PASS met_asap7: 28 passed`` and ``SIGNOFF PASS met_ihp: 29
+passed``, with ``lock`` added to the not applicable ones. The clean rebuild
+below had the locked files beside it, so it counts 29 and 30.
+
 They took 385 s and 323 s. Every figure equals that of the whole sign-off of
 layout run 5 (setup +44.1 ps and +0.224 ns, hold +7.6 ps and +0.040 ns, 235
 cycles of latency, 224 cycles an event). The release bars differ from the
