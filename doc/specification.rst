@@ -465,11 +465,13 @@ Timing budget of the stall net
      - about 143 um
      - about 1.8 mm
 
-The stall reaches the enables of 80 of the 180 clock gates, all except the
+The stall reaches the enables of 87 of the 187 clock gates, all except the
 74 of the table and the settings, the 17 of the next header bank and the 9
 of the input register and the configuration copy. It also reaches a few
 registers of the input side, ``tower_ready``'s among them. With a fanout of
-at most 8, the tree has three levels.
+at most 8, the tree has three levels. The other terms of these enables come
+from registers, so the stall, which arrives last, only has to pass the final
+gate in front of each clock gate.
 
 Latency
 =======
@@ -492,10 +494,15 @@ outside the freeze. One drives the resets of the block and forces its clock
 gates open. The other drives only the AND on ``tower_ready`` and
 ``result_valid``, which keeps those two outputs off the reset's large
 fan-out. Reset forces open the clock gates of every register that has a
-reset value, so a reset acts the same under a held stall. The input side's
-state registers have no clock gate. The gates of the table, the settings and
-the next header bank open only on their load strobes, which reset forces
-off, so a reset leaves the calibration as it was. ``tower_ready`` and
+reset value, so a reset acts the same under a held stall. These are the nine
+gates whose enable ends in "or reset" in the table of Clocking and scan. The
+input side's state registers have no clock gate. The column fields of the
+row control (first, last and index) have no reset value, like the data
+registers. The valid bit of each row, which has one, decides whether they
+mean anything, and each copy loads them again with the first row that
+reaches it after the reset. The gates of the table, the settings and the
+next header bank open only on their load strobes, which reset forces off,
+so a reset leaves the calibration as it was. ``tower_ready`` and
 ``result_valid`` are each the AND of their register and the inverted second
 reset register, which makes both streams idle from the first cycle after
 ``rst_n`` is sampled low. The rules seen at the ports, and the minimum length
@@ -505,44 +512,175 @@ Reset.
 Clocking and scan
 =================
 
-One clock drives every register. 180 integrated clock gates from the kit
+One clock drives every register. 187 integrated clock gates from the kit
 (``ICGx1_ASAP7_75t_R``, ``sg13g2_slgcp_1``) sit behind the ``clock_gate``
-wrapper, and ``scan_en`` drives the test enable of every one.
+wrapper, and ``scan_en`` drives the test enable of every one. A gate opens
+only in the cycles in which its registers can take a new value. The 18
+registers of the input side's state, ``tower_ready``'s among them, and the
+two reset registers have no gate, because they stay outside the freeze (see
+Stall and ready).
+
+The last column counts the cycles in which a gate is open in one event of
+224 cycles, with events back to back and no stall. Register counts are those
+of synthesis, which drops the bits that nothing reads: the middle phase bit
+of the five row control copies beside the lanes, and the low three index
+bits of the copy at the partial sums.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 27 8 10 43 12
 
    * - Group
      - Gates
+     - Registers
      - Enable
+     - Open in an event
    * - Table entries, mask, floor
      - 74
-     - Write strobe
+     - 1,762
+     - Write strobe of the entry or setting
+     - 0
    * - Next header bank
      - 17
-     - H0 or H1 load strobe
-   * - Input register slices and the configuration copy
+     - 406
+     - H0 load strobe (threshold, tag, hard weights), H1 load strobe (soft
+       weights)
+     - 1
+   * - Input register slices, configuration copy
      - 9
+     - 297
      - Word taken, configuration word taken
+     - 74, 0
    * - Active header banks
      - 8
+     - 496
      - Bank load, and not stalled
+     - 1
+   * - Window registers, kept columns
+     - 24
+     - 1,824
+     - Column load (the sequencer advances in phase 0), in slot 0 or 1 for
+       the kept columns
+     - 74, 1
    * - Lane stages
      - 32
-     - Row valid, and not stalled
-   * - Window registers and kept columns
-     - 24
-     - Column load, and not stalled
-   * - Partial sums, column sums, table read steps, projection stages
-     - 8
-     - Stage valid, and not stalled
-   * - Row control, read control, sequencer, words owed, result register
-     - 8
+     - 984
+     - Row valid in the stage in front, and not stalled
+     - 216
+   * - Partial sums, column sums
+     - 2
+     - 141
+     - Row valid in the stage in front, and not stalled
+     - 216
+   * - Multiply, rounding and accumulator stages, event tag
+     - 4
+     - 372
+     - Column complete in the stage in front, and not stalled, for the tag
+       only on the event's first column
+     - 72, 1
+   * - Table read steps
+     - 2
+     - 240
+     - First row of a column in the stage in front, or a configuration read
+       step, and not stalled
+     - 72
+   * - Header steps and phase of the sequencer
+     - 1
+     - 4
+     - Sequencer step, or reset
+     - 224
+   * - Slot and column source
+     - 1
+     - 31
+     - Sequencer step out of phase 2, or reset
+     - 74
+   * - Row valid and phase, column and projection flags
+     - 3
+     - 31
      - Not stalled, or reset
+     - 224
+   * - Column fields of the row control
+     - 6
+     - 51
+     - Column load in the history, elsewhere first row of a column in the
+       stage in front, and not stalled
+     - 74, 72
+   * - Words owed, read-back due
+     - 1
+     - 3
+     - Word owed or offered, or read-back due, and not stalled, or reset
+     - 2
+   * - Table read requests
+     - 1
+     - 18
+     - Read in step 0, 1 or 2, and not stalled, or reset
+     - 0
+   * - Result word
+     - 1
+     - 81
+     - Result or read-back word loaded, and not stalled, or reset
+     - 1
+   * - Result valid
+     - 1
+     - 1
+     - Word loaded or offered, and not stalled, or reset
+     - 2
    * - Total
-     - 180
+     - 187
+     - 6,742
      -
+     -
+
+The RTL frozen at commit a38516e has 180 gates. There, the slot and the
+column source share the sequencer's gate, each row control copy is one
+register on its unit's common gate, and the table read steps open on every
+valid row. The read requests, the words owed and the result valid bit open
+in every unstalled cycle. The result word already loads only with its word.
+The groups that now load less often are the following. In each, a register
+whose gate stays shut would only have taken the value it already holds, or
+a value that nothing reads.
+
+* Table read steps. The column index is the same in the three rows of a
+  column, and the table never changes while a projection runs, so the first
+  step would take the same picks in phases 1 and 2 as in phase 0. The
+  second step loads one cycle later from the first, and its entry stays
+  until the multiply takes it with the column's last row. A configuration
+  read opens both steps as before, while the pipeline is empty.
+* Slot and column source. The slot and the three copies of the column
+  source change only in the step out of phase 2, so they have a gate of
+  their own that opens on that step. The header steps and the phase change
+  in every step and keep the sequencer's gate.
+* Column fields of the row control. First, last and index are the same in
+  the three rows of a slot. Each copy loads them with the first row of a
+  column in the stage in front (in the history, with the column load) and
+  holds them for the other two rows. The valid bit and the phase change from
+  row to row and stay on the common gates.
+* Words owed and read-back due. The count of words owed changes only when a
+  word becomes owed or one is offered. The read-back flag is set by a read
+  and cleared in the next unstalled cycle.
+* Table read requests. The valid bits of the two read steps are low except
+  while a read passes, and an address is read only with its valid bit.
+* Result valid. The bit changes only when a word is loaded and while one is
+  offered.
+
+Every enable in the table, except those of the first three groups, holds the
+inverted stall, either directly or through the sequencer's step or the
+configuration read, which both need an unstalled cycle. No pipeline register
+therefore changes in a stalled cycle, and the result word and its valid bit
+offer the same word again in the next cycle. The rules of section Reset
+hold as well, because the nine gates that hold every gated register with a
+reset value open in reset, and reset forces the strobe-only gates off.
+
+The other groups stay as they are, because their registers take a new value
+in nearly every cycle in which the gate is open. The first three groups open
+only on their own strobes and take the word each time. The lane stages and
+the partial and column sums take a new row in each of 216 cycles, the window
+registers a new column in each slot, and the projection stages a new column.
+The banks, the kept columns and the tag load once an event. The row valid
+and phase bits and the projection's valid flags change in most cycles. The
+first and last flags of the column and of the projection (6 registers)
+change only a few times an event, but they share a gate with valid flags
+that move every third cycle, and a gate of their own would save too little.
 
 Every register is a scan register, in 16 chains stitched by location after
 global placement. With 6,762 registers ten chains hold 423 and six hold
