@@ -19,7 +19,8 @@ BUILD := build/$(LEVEL)
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs
+.PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
+  power-breakdown
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -61,6 +62,17 @@ doc/images/$(LEVEL)_routed.png: $(FINAL_DEF) $(STAMPS)/images.sha
 	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
 	$(OPENROAD) -no_splash -exit flow/common/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/layout_image.log; exit 1; }
+
+# Workload power by clock-gate group, unit and cell class, the hold buffers by the path they
+# repair and the routed clock wire, from a sign-off run's power and activity and the final DEF
+POWER_SIGNOFF ?= build/signoff/$(LEVEL)
+POWER_LAYOUT ?= $(BUILD)/final
+POWER_OUT ?= build/power_breakdown/$(LEVEL)
+CLOCK_PORT := $(call design_field,d["clocks"][0]["port"])
+
+power-breakdown:
+	python3 runs/power_breakdown.py --signoff $(POWER_SIGNOFF) --def $(POWER_LAYOUT)/$(TOP).def \
+	  --lef $(CHECK_LEFS) --clock $(CLOCK_PORT) --out $(POWER_OUT)
 
 # Proofs that the mutants which survive the bench change no output, then the changes beside
 # them that do, each of which the same proof must reject
