@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  power-breakdown
+  power-breakdown check-hold-buffers
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -73,6 +73,15 @@ CLOCK_PORT := $(call design_field,d["clocks"][0]["port"])
 power-breakdown:
 	python3 runs/power_breakdown.py --signoff $(POWER_SIGNOFF) --def $(POWER_LAYOUT)/$(TOP).def \
 	  --lef $(CHECK_LEFS) --clock $(CLOCK_PORT) --out $(POWER_OUT)
+
+# Hold buffers on scan links, against the bar of release 1.1: a quarter of release 1.0's 1,480
+# on ASAP7 (record Power and hold buffers of release 1.0). IHP needed none there.
+HOLD_SCAN_MAX_asap7 = 370
+HOLD_SCAN_MAX_ihp = 0
+
+check-hold-buffers:
+	python3 checks/hold_buffers.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --clock $(CLOCK_PORT) \
+	  --scan-max $(HOLD_SCAN_MAX_$(KIT))
 
 # Proofs that the mutants which survive the bench change no output, then the changes beside
 # them that do, each of which the same proof must reject

@@ -69,6 +69,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the registers for scan registers after the floorplan and stitches the chains after global placement"
 
+# Targets of release 1.1, measured as release 1.0's figures were: the workload run at the typical
+# corner in func for power, and 1.0's hold slack at the fast corner as the floor of both modes
+[[goal]]
+figure = "power_mw"
+max = 5.39
+
+# 22,132 placed cells in release 1.0, less the 1,110 hold buffers that a quarter of its 1,480 on
+# scan links removes
+[[goal]]
+figure = "placed_cells"
+max = 21022
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.03
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.00755
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.00755
+
 [power]
 workload = "test=workload"
 

@@ -69,6 +69,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the registers for scan registers after the floorplan and stitches the chains after global placement"
 
+# Targets of release 1.1, measured as release 1.0's figures were: the workload run at the typical
+# corner in func for power, and 1.0's hold slack at the fast corner as the floor of both modes
+[[goal]]
+figure = "power_mw"
+max = 30.38
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.0403
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.0403
+
 [power]
 workload = "test=workload"
 
