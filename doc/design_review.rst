@@ -155,9 +155,84 @@ read-back word with the reference model.
        two-cycle reset, with and without a result held by the stall, and
        checks that it is not taken and that a read-back shows the old value.
        Every run checks both outputs low over the reset.
+   * - 12
+     - A power or cell goal of release 1.1 still missed after three attempts
+       was to be released as listed, but the release sign-off fails with
+       anything open, so 1.1 would not be signed off.
+     - serious
+     - 1.1 is cut only when the release sign-off passes on both levels. A
+       goal still missed stays in the pending list on main with its best
+       figure, and 1.0 stays the release.
+     - ``signoff run --release`` on both levels (run record Release 1.1).
+   * - 13
+     - A shorter IHP tree or rebalanced ASAP7 gate branches move the mean
+       clock arrival (237 ps, 1.32 ns at slow) that the port budgets and the
+       integration notes count from, so the link receiver and the merger
+       lose setup or hold in a chip timed on release 1.0.
+     - serious
+     - The arrival is held within the port-skew bar, or its change is
+       stated as a change of the timing interface, with the arrival of both
+       releases at every corner.
+     - Port paths re-timed in both modes by the sign-off; the arrival table
+       in the integration notes, section Clock.
+   * - 14
+     - Scan chains cannot be ordered by clock arrival where they are
+       stitched (after global placement, before the tree), and a re-stitch
+       after the tree would rewire scan inputs after hold repair and part the
+       placed chains from the final ones.
+     - serious
+     - Chains are ordered by clock-gate group, then by location, inside the
+       existing stitch, with each chain's length and index kept.
+     - Scan shift check on the final netlist (``make check-scan``); the
+       chain table; ``make check-hold-buffers``.
+   * - 15
+     - Narrowed gating on the registers outside the freeze (the input side's
+       state, ``tower_ready``'s register, the reset registers) loses a word
+       taken in a stalled cycle and stops reset under a held stall. The
+       equivalence checks compare the RTL only with its own netlist.
+     - serious
+     - Those registers and the strobe-only gates stay as they are. The new
+       gate table was written into the specification and reviewed first,
+       and the new RTL is proved equal to the frozen RTL at every output
+       with ``scan_en`` low.
+     - The twelve testbench runs; the unbounded proof against commit
+       a38516e (``make gating-proof``).
+   * - 16
+     - The ASAP7 cell target assumed that most of the 2,556 hold buffers sit
+       on scan links across gate branches, which no record counted.
+     - serious
+     - The hold buffers are counted by the path they repair first, and the
+       cell goal is set from that count.
+     - Run record Power and hold buffers of release 1.0: 1,477 across
+       branches, 3 within one, 770 on input ports, 306 functional.
+   * - 17
+     - With the stall ANDed after the reset term, as the ``freeze_control``
+       row once read, a reset under a held stall leaves the result valid
+       gate shut. The bit keeps its 1 and the old word, so
+       ``result_valid`` is high in the first cycle after reset.
+     - minor
+     - Reset is ORed in after the stall in every enable that has it, and
+       the specification says so in Stall and ready.
+     - ``reset_stall``; the reset cases of the second testbench
+       (``reset_stall_tb``); the proof against commit a38516e.
+   * - 18
+     - The narrowed enable of the words owed did not name what sets the
+       read-back flag. If a read set it in a step in which no term of the
+       enable is true, the flag would never be set, the read-back word never
+       loaded and the input register closed for good.
+     - minor
+     - A read makes its read-back word owed in the step that sets the flag,
+       so the gate is open then; the specification says so.
+     - ``config`` read-backs against the model; the proof against commit
+       a38516e.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
-way. The design already answered all three; the directed tests named above
+way. Findings 12 to 16 come from the review of the
+plan for release 1.1 (power and area recovery), and 17 and 18 from the
+review of its new clock-gate table against the stall freeze and reset
+rules, made before the RTL was changed. That review also found the sizes
+table still at 180 gates and the configuration copy named both ungated and
+gated, which were corrected in the specification. The design already answered all three; the directed tests named above
 were added to show it.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,

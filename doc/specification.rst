@@ -268,8 +268,8 @@ The units, in data-flow order, are each one module in a file of their own.
    * - ``result_output``
      - The result register, read-back words and the valid/stall handshake.
    * - ``freeze_control``
-     - The two reset registers, and the inverted stall that every gated group
-       ANDs into its enable.
+     - The two reset registers, and the inverted stall that the stalled
+       groups take into their enables.
    * - ``clock_gate``
      - Wrapper of the kit's integrated clock gate with test enable, one file
        per kit.
@@ -411,7 +411,8 @@ register changes at the end of t, and the word is offered again in t+1.
 
 ``result_stall`` goes through a buffer tree, with no register, to the enable
 of every clock gate that feeds a pipeline register. Each gated group has an
-enable of its own, ANDed with the inverted stall. This is the first
+enable of its own, ANDed with the inverted stall. Reset is ORed in after the
+stall, so it opens its gates under a held stall. This is the first
 block-wide net.
 
 The input side and the reset stay outside the freeze:
@@ -423,8 +424,9 @@ The input side and the reset stay outside the freeze:
 * The ``tower_ready`` register. Its next value is low whenever the stall is
   high, so ``tower_ready`` is low in every cycle after a stalled one.
 * The input side's state: the framing state, the column count, the header
-  tokens, the input flags, the copy of the configuration word, and the
-  ``column_stalled`` flag.
+  tokens, the input flags and the ``column_stalled`` flag.
+* The copy of the configuration word, whose gate opens when a configuration
+  word is taken.
 * The next header bank, whose gates open on the header load strobes alone
   (see Event boundary).
 * The two reset registers, so that a reset acts under a held stall.
@@ -496,7 +498,7 @@ gates open. The other drives only the AND on ``tower_ready`` and
 fan-out. Reset forces open the clock gates of every register that has a
 reset value, so a reset acts the same under a held stall. These are the nine
 gates whose enable ends in "or reset" in the table of Clocking and scan. The
-input side's state registers have no clock gate. The column fields of the
+18 state registers of the input side have no clock gate. The column fields of the
 row control (first, last and index) have no reset value, like the data
 registers. The valid bit of each row, which has one, decides whether they
 mean anything, and each copy loads them again with the first row that
@@ -631,7 +633,10 @@ bits of the copy at the partial sums.
      -
      -
 
-The RTL frozen at commit a38516e has 180 gates. There, the slot and the
+The narrowing follows the workload power of release 1.0 by gate group (run
+record Power and hold buffers of release 1.0), which showed, for example,
+the 216 registers of the table read's first step clocked in 80% of cycles
+for one new entry a column. The RTL frozen at commit a38516e has 180 gates. There, the slot and the
 column source share the sequencer's gate, each row control copy is one
 register on its unit's common gate, and the table read steps open on every
 valid row. The read requests, the words owed and the result valid bit open
@@ -656,8 +661,9 @@ a value that nothing reads.
   holds them for the other two rows. The valid bit and the phase change from
   row to row and stay on the common gates.
 * Words owed and read-back due. The count of words owed changes only when a
-  word becomes owed or one is offered. The read-back flag is set by a read
-  and cleared in the next unstalled cycle.
+  word becomes owed or one is offered. A read makes its read-back word owed
+  in the same step that sets the read-back flag, so the gate is open then,
+  and the flag is cleared in the next unstalled cycle.
 * Table read requests. The valid bits of the two read steps are low except
   while a read passes, and an address is read only with its valid bit.
 * Result valid. The bit changes only when a word is loaded and while one is
@@ -943,8 +949,8 @@ Sizes
      - 6,762
      - 6,762
    * - Clock gates
-     - 180 (``ICGx1_ASAP7_75t_R``)
-     - 180 (``sg13g2_slgcp_1``)
+     - 187 (``ICGx1_ASAP7_75t_R``), 180 at commit a38516e
+     - 187 (``sg13g2_slgcp_1``), 180 at commit a38516e
    * - Cell area after trial synthesis
      - 3,237 um²
      - 505,511 um²
