@@ -282,8 +282,8 @@ Scan
 ====
 
 Every register is a scan register, and the 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``. They are stitched by location after
-placement, so their lengths and contents are fixed by the delivered
+``scan_in[i]`` to ``scan_out[i]``. They are stitched after placement, by clock gate and
+location on ASAP7 and by location on IHP, so their lengths and contents are fixed by the delivered
 netlist and listed in the hand-off's chain file.
 
 .. list-table::

@@ -513,6 +513,7 @@ Scan
 
 ``scan_en`` high shifts all 16 chains by one register a cycle, from
 ``scan_in[i]`` to ``scan_out[i]``. Every register of the block is on one of
-the chains, which are stitched by location and hold about 423 registers each.
+the chains, which are stitched by location (on ASAP7 by clock gate first)
+and hold about 423 registers each.
 ``scan_en`` also opens every clock gate. It must be low in functional
 operation, and ``scan_in`` is ignored there.

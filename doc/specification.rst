@@ -688,9 +688,17 @@ first and last flags of the column and of the projection (6 registers)
 change only a few times an event, but they share a gate with valid flags
 that move every third cycle, and a gate of their own would save too little.
 
-Every register is a scan register, in 16 chains stitched by location after
-global placement. With 6,762 registers ten chains hold 423 and six hold
-422, so one load takes 4.2 us at 100 MHz on ASAP7 and 8.5 us at 50 MHz on
+Every register is a scan register, in 16 chains stitched after global
+placement. A scan link between the registers of two clock gates sees the
+skew between their branches of the tree, which hold repair pays for with
+buffers on ASAP7, so there the stitch keeps the registers of each gate
+together. The groups of the gates are put in order along a curve through
+the die, each chain takes a run of whole groups near its ports, and inside a
+chain the groups follow one another along its path. Only a group that lies
+where one chain ends and the next begins is split between them. IHP's scan
+registers hold their scan input across that skew, so its chains follow
+location alone, which takes less wire. With 6,762 registers ten chains hold
+423 and six hold 422, so one load takes 4.2 us at 100 MHz on ASAP7 and 8.5 us at 50 MHz on
 IHP. ASAP7's scan registers have no asynchronous reset while IHP's all have
 one, so the RTL uses a synchronous reset only.
 

@@ -43,6 +43,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/asap7/layer_rc.tcl
 
 # Scan chains, as the stitch after global placement writes them
 export SCAN_CHAINS_FILE = $(abspath $(WORK_HOME)/../scan/chains.txt)
+# A scan link between the registers of two clock gates sees the skew between their branches,
+# and on ASAP7 hold repair paid 1,477 buffers for such links in release 1.0, so the stitch
+# keeps each gate's registers together.
+export SCAN_GROUP_BY_GATE = 1
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.2

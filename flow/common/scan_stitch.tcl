@@ -1,4 +1,4 @@
-# Scan chain stitch by location, sourced after global placement
+# Scan chain stitch by clock-gate group and location, sourced after global placement
 
 # Position along a Hilbert curve of 2^order cells a side
 proc scan_hilbert_index { order x y } {
@@ -40,10 +40,18 @@ proc scan_pin_cost { pins segment } {
 }
 
 # Windowed 2-opt on a chain whose ends are fixed at its pins
-proc scan_untangle { points pins members window } {
+#
+# Each point carries its clock-gate group as a third field. A link between two groups costs
+# the penalty on top of its length, so no move adds one when the penalty exceeds what any
+# move can save in wire.
+proc scan_link_cost { a b penalty } {
+  expr { [scan_distance $a $b] + ([lindex $a 2] ne [lindex $b 2]) * $penalty }
+}
+
+proc scan_untangle { points groups pins members window penalty } {
   set path [list [lindex $pins 0]]
   foreach inst $members {
-    lappend path [dict get $points $inst]
+    lappend path [list {*}[dict get $points $inst] [dict get $groups $inst]]
   }
   lappend path [lindex $pins 1]
   set last [expr { [llength $path] - 2 }]
@@ -53,17 +61,18 @@ proc scan_untangle { points pins members window } {
     for { set i 0 } { $i < $last } { incr i } {
       set a [lindex $path $i]
       set b [lindex $path [expr { $i + 1 }]]
-      set ab [scan_distance $a $b]
+      set ab [scan_link_cost $a $b $penalty]
       set end [expr { min($last, $i + $window) }]
       for { set j [expr { $i + 2 }] } { $j <= $end } { incr j } {
         set c [lindex $path $j]
         set d [lindex $path [expr { $j + 1 }]]
-        if { [scan_distance $a $c] + [scan_distance $b $d] < $ab + [scan_distance $c $d] } {
+        if { [scan_link_cost $a $c $penalty] + [scan_link_cost $b $d $penalty] \
+               < $ab + [scan_link_cost $c $d $penalty] } {
           set path [lreplace $path [expr { $i + 1 }] $j {*}[lreverse [lrange $path [expr { $i + 1 }] $j]]]
           set members [lreplace $members $i [expr { $j - 1 }] \
                          {*}[lreverse [lrange $members $i [expr { $j - 1 }]]]]
           set b [lindex $path [expr { $i + 1 }]]
-          set ab [scan_distance $a $b]
+          set ab [scan_link_cost $a $b $penalty]
           set improved 1
         }
       }
@@ -138,6 +147,45 @@ proc scan_remove_dead { net } {
     set net [expr { $inputs eq {} ? "NULL" : [[lindex $inputs 0] getNet] }]
     odb::dbInst_destroy $inst
   }
+}
+
+# Segments of balanced length, the longer ones first
+proc scan_segments { ordered count } {
+  set base [expr { [llength $ordered] / $count }]
+  set extra [expr { [llength $ordered] % $count }]
+  set segments {}
+  set start 0
+  for { set segment 0 } { $segment < $count } { incr segment } {
+    set length [expr { $base + ($segment < $extra) }]
+    lappend segments [lrange $ordered $start [expr { $start + $length - 1 }]]
+    incr start $length
+  }
+  return $segments
+}
+
+proc scan_segment_ends { segments points } {
+  set ends {}
+  foreach segment $segments {
+    lappend ends [list [dict get $points [lindex $segment 0]] [dict get $points [lindex $segment end]]]
+  }
+  return $ends
+}
+
+# Cell or port that drives a clock net through buffers
+proc scan_clock_source { net } {
+  while { $net ne "NULL" } {
+    set driver [scan_output_iterm $net]
+    if { $driver eq "NULL" } {
+      set ports [$net getBTerms]
+      return [expr { [llength $ports] > 0 ? [[lindex $ports 0] getName] : [$net getName] }]
+    }
+    set inst [$driver getInst]
+    if { ![scan_is_buffer $inst] } {
+      return [$inst getName]
+    }
+    set net [[scan_inst_iterm $inst Input] getNet]
+  }
+  return ""
 }
 
 set block [ord::get_db_block]
@@ -240,24 +288,12 @@ foreach item [lsort -integer -index 0 $keyed] {
 }
 
 # Balanced segments
-set base [expr { [llength $ordered] / $chain_count }]
-set extra [expr { [llength $ordered] % $chain_count }]
-set segments {}
-set start 0
-for { set segment 0 } { $segment < $chain_count } { incr segment } {
-  set length [expr { $base + ($segment < $extra) }]
-  lappend segments [lrange $ordered $start [expr { $start + $length - 1 }]]
-  incr start $length
-}
+set segments [scan_segments $ordered $chain_count]
 
 # Chains to segments
 #
 # Two chains swap their segments while that shortens the wires to their pins.
-set segment_ends {}
-foreach segment $segments {
-  lappend segment_ends [list [dict get $points [lindex $segment 0]] \
-                          [dict get $points [lindex $segment end]]]
-}
+set segment_ends [scan_segment_ends $segments $points]
 set assigned {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lappend assigned $chain
@@ -280,6 +316,70 @@ while { $improved } {
       }
     }
   }
+}
+
+# Clock-gate groups
+#
+# The group of a register is the clock gate that drives its clock pin, through the buffers
+# that placement may have put on the net, and the registers on the ungated clock form one
+# group of their own. A scan link between two groups is timed across the skew between their
+# branches of the tree, which hold repair pays for with buffers.
+set clock_pins [dict create]
+set net_groups [dict create]
+set groups [dict create]
+foreach inst $flops {
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $clock_pins $master] } {
+    set clock_pin ""
+    foreach pin [get_lib_pins -quiet */$master/*] {
+      if { [get_property $pin is_register_clock] } {
+        set clock_pin [get_property $pin name]
+      }
+    }
+    if { $clock_pin eq "" } {
+      utl::error FLW 915 "Scan stitch: no clock pin on $master."
+    }
+    dict set clock_pins $master $clock_pin
+  }
+  set net [[$inst findITerm [dict get $clock_pins $master]] getNet]
+  if { $net eq "NULL" } {
+    utl::error FLW 916 "Scan stitch: no clock on [$inst getName]."
+  }
+  if { ![dict exists $net_groups [$net getName]] } {
+    dict set net_groups [$net getName] [scan_clock_source $net]
+  }
+  dict set groups $inst [dict get $net_groups [$net getName]]
+}
+
+# Groups along the curve
+#
+# Each group takes the place on the curve of its middle register, and its registers keep
+# their order on the curve. The segments are cut again from that order, with the lengths and
+# chains as before, so only the groups at the cuts are split between two chains. A kit whose
+# scan registers hold their scan input across the skew between branches keeps the chains by
+# location alone (SCAN_GROUP_BY_GATE = 0), which needs less wire.
+set group_by_gate [expr { [info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE) }]
+if { $group_by_gate } {
+  set group_members [dict create]
+  set group_ranks [dict create]
+  set rank 0
+  foreach inst $ordered {
+    set group [dict get $groups $inst]
+    dict lappend group_members $group $inst
+    dict lappend group_ranks $group $rank
+    incr rank
+  }
+  set keyed {}
+  dict for {group ranks} $group_ranks {
+    lappend keyed [list [lindex $ranks [expr { [llength $ranks] / 2 }]] $group]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[dict get $group_members [lindex $item 1]]
+  }
+  set segments [scan_segments $ordered $chain_count]
+  set segment_ends [scan_segment_ends $segments $points]
+  puts "Scan stitch: [dict size $group_members] clock-gate groups"
 }
 
 # Stitch
@@ -308,8 +408,10 @@ puts $report "# Scan chains of [$block getName], written by scan_stitch.tcl afte
 puts $report "# chain INDEX SCAN_IN SCAN_OUT LENGTH INVERSIONS"
 puts $report "# flop INDEX POSITION INSTANCE CELL SCAN_IN_PIN SCAN_OUT_PIN INVERTING"
 puts $report "# Positions count from scan_in. Instances are named as in the netlist, without escapes."
+set penalty [expr { $group_by_gate ? 2 * ($width + $height) : 0 }]
 set total_wire 0
 set pin_wire 0
+set group_links 0
 set dead_nets {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lassign [scan_pin_cost [lindex $pins $chain] [lindex $segment_ends [lindex $assigned $chain]]] \
@@ -318,7 +420,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   if { $backwards } {
     set members [lreverse $members]
   }
-  set members [scan_untangle $points [lindex $pins $chain] $members 60]
+  set members [scan_untangle $points $groups [lindex $pins $chain] $members 60 $penalty]
 
   # scan input, through its port buffer if there is one
   set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -357,7 +459,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set inversions 0
   set previous [lindex [lindex $pins $chain] 0]
   set position 0
+  set chain_links 0
+  set previous_group ""
   foreach inst $members {
+    set group [dict get $groups $inst]
+    if { $position > 0 && $group ne $previous_group } {
+      incr chain_links
+    }
+    set previous_group $group
     lassign [dict get $scan_cells [[$inst getMaster] getName]] enable scan_in scan_out inverting
     set scan_in_iterm [$inst findITerm $scan_in]
     if { [$scan_in_iterm getNet] ne "NULL" } {
@@ -412,7 +521,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 
   puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members] $inversions"
   puts $report [join $lines "\n"]
-  puts "Scan chain $chain: [llength $members] flops, $inversions inverting"
+  puts "Scan chain $chain: [llength $members] flops, $inversions inverting, $chain_links links between groups"
+  incr group_links $chain_links
 }
 close $report
 
@@ -422,3 +532,4 @@ foreach name [lsort -unique $dead_nets] {
 set dbu [$block getDbUnitsPerMicron]
 puts [format "Scan stitch: %d chains, %d flops, about %.0f um of chain wire, %.0f um of it to the pins" \
         $chain_count [llength $flops] [expr { $total_wire / double($dbu) }] [expr { $pin_wire / double($dbu) }]]
+puts "Scan stitch: $group_links links between clock-gate groups"

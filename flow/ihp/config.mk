@@ -42,6 +42,10 @@ export PLACE_DENSITY = 0.75
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/placement_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
 export SCAN_CHAINS_FILE = $(abspath $(WORK_HOME)/../scan/chains.txt)
+# IHP's scan registers hold their scan input across the skew between gate branches (no scan
+# link needed a hold buffer in release 1.0), so the chains follow location alone, which takes
+# less wire.
+export SCAN_GROUP_BY_GATE = 0
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
