@@ -23,7 +23,7 @@ step() {
 
 # reference model and generated cases
 step model python3 model/test_met_model.py
-step cases sh -c "python3 tests/gen_cases.py && git diff --exit-code -- tests/cases"
+step cases sh -c "python3 tests/gen_cases.py && python3 tests/gen_reset_stall_vectors.py && git diff --exit-code -- tests/cases"
 
 # bench, mutants and coverage under sign-off, beside the flow through placement
 for level in $levels; do

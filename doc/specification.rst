@@ -1119,7 +1119,8 @@ section Reset.
        first cycle after it, while both streams are still idle.
    * - Reset under a held stall
      - ``reset_stall``, whose last case holds the stall from mid-event
-       through the reset and for 12 cycles after it.
+       through the reset and for 12 cycles after it, and the second
+       testbench (Resets under a held stall, below).
    * - Start from a random state
      - The own check ``check-random-start`` runs ``reset``, ``reset_stall``
        and ``framing`` on the RTL from three random start states of every
@@ -1132,6 +1133,46 @@ section Reset.
 No reset case is left without a run. The simulator draws the random start
 states of the own check for the RTL only, so the netlists are run from
 random starts by the sign-off alone, after four reset cycles.
+
+Resets under a held stall
+-------------------------
+
+A second testbench, ``tests/reset_stall_tb.sv``, is written from the
+interface alone. It resets the block where none of the twelve runs does:
+with the stall high from before the reset through its last cycle b+1, while
+a configuration read is on its way to the result stream, and while a result
+word is held. Every reset lasts the minimum two cycles. The testbench checks
+that both streams are idle from a+1 to b+2, that no word is offered from a+1
+until the result of the next event, and that this result and a read after it
+match the model. The stall falls in b+13, or in b+2 with ``+release=1``,
+and the next event's H0 must then be taken in b+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What is reset
+   * - ``+case=read``
+     - A read taken in cycle t, with the stall raised in t+k for k = 0 to 8,
+       which spans the bound of 8 unstalled cycles for its word, and the
+       reset from the next cycle on. In the RTL, k = 2 and 3 hold the read
+       in its first and second table read step, k = 4 holds its read-back
+       word, and smaller k hold the configuration word in the input
+       register.
+   * - ``+case=result``
+     - An event's result, held from the cycle it appears, with the reset
+       starting 1, 4 and 12 cycles later.
+
+Both run again with ``+release=1``. The words come from the model through
+``tests/gen_reset_stall_vectors.py``. The sign-off command counts the four
+runs for coverage and mutants, but not at a release, and its bench check runs
+the twelve runs of the main testbench alone. ``make check-reset-stall`` runs
+the four in the simulator. ``make reset-stall-demo`` runs them on two broken
+copies of the RTL, each of which the twelve runs pass. Without the reset term
+in the enable of the read-request clock gate (``config_store``), the lost
+read's word is offered after the reset, and without it in the enable of the
+result-valid gate (``result_output``), the held word is offered again in b+2.
 
 Timing views
 ============

@@ -96,6 +96,13 @@ min = 0.00755
 [power]
 workload = "test=workload"
 
+# resets under a held stall, from the interface alone
+[[extra_bench]]
+top = "reset_stall_tb"
+files = ["tests/cases/reset_stall_vectors.sv", "tests/reset_stall_tb.sv"]
+plusargs = ["+case=read", "+case=read +release=1", "+case=result", "+case=result +release=1"]
+timescale = "1ns/1ps"
+
 # design hazards, each caught by the testbench
 [[fault]]
 patch = "tests/faults/late_stall.patch"
