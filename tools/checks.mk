@@ -39,7 +39,8 @@ SLVT_LIMIT_PERCENT = 25
 CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers
 CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef check-hold-buffers
 
-.PHONY: checks check-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo random-start-demo
+.PHONY: checks check-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo random-start-demo \
+  check-reset-stall reset-stall-demo reset-stall-demo-run
 
 # Every check of the level runs before the verdict.
 checks:
@@ -105,6 +106,27 @@ endef
 
 check-random-start:
 	$(call random_start_runs,$(RTL_FILES),$(CHECKS_DIR)/random_start,$(RANDOM_STARTS))
+
+# Resets under a held stall
+# The second testbench on the RTL, one run for each plusargs entry of its sign-off
+# configuration, commas standing for spaces: RTL files, log folder
+RESET_STALL_RUNS = case=read case=read,release=1 case=result case=result,release=1
+
+define reset_stall_runs
+	@mkdir -p $(2)
+	@failed=""; for run in $(RESET_STALL_RUNS); do \
+	  log=$(2)/$$run.log; \
+	  $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top reset_stall_tb $(1) $(CELL_MODELS) \
+	    tests/cases/reset_stall_vectors.sv tests/reset_stall_tb.sv +$$(echo $$run | sed 's/,/ +/g') > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "$$run: pass"; \
+	  else grep -h "BENCH FAIL" $$log; echo "$$run: fail, see $$log"; failed="$$failed $$run"; fi; done; \
+	if [ -n "$$failed" ]; then echo "RESET STALL FAIL:$$failed"; exit 1; fi; \
+	echo "RESET STALL PASS: $(words $(RESET_STALL_RUNS)) runs"
+endef
+
+check-reset-stall:
+	$(call reset_stall_runs,$(RTL_FILES),$(CHECKS_DIR)/reset_stall)
 
 # SLVT share of the placed cells (ASAP7)
 check-slvt:
@@ -232,3 +254,29 @@ endif
 
 random-start-demo:
 	$(call random_start_runs,$(patsubst rtl/%,$(DEMO_DIR)/rtl/%,$(RTL_FILES)),$(DEMO_DIR)/random_start,1)
+
+# The reset term taken out of the enable of the read-request gate, and out of that of the
+# result-valid gate, in two copies of the RTL. The testbench must fail on each.
+RESET_STALL_DEMO_DIR = $(DEMO_DIR)/reset_stall
+
+reset-stall-demo:
+	@rm -rf $(RESET_STALL_DEMO_DIR)
+	@for fault in read_request result_valid; do mkdir -p $(RESET_STALL_DEMO_DIR)/$$fault && \
+	  cp -r rtl $(RESET_STALL_DEMO_DIR)/$$fault/; done
+	sed -i 's/^  assign control_enable = run | reset_active;$$/  assign control_enable = run;/' \
+	  $(RESET_STALL_DEMO_DIR)/read_request/rtl/config_store.sv
+	sed -i 's/^  assign valid_enable = run | reset_active;$$/  assign valid_enable = run;/' \
+	  $(RESET_STALL_DEMO_DIR)/result_valid/rtl/result_output.sv
+	@for fault in read_request result_valid; do \
+	  ! diff -r rtl $(RESET_STALL_DEMO_DIR)/$$fault/rtl || { echo "$$fault: the copy is unchanged"; exit 1; }; done
+	@echo "Read-request gate without reset"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-stall-demo-run \
+	  RESET_STALL_FAULT=read_request > $(RESET_STALL_DEMO_DIR)/read_request.log 2>&1
+	@$(call expect_fail,$(RESET_STALL_DEMO_DIR)/read_request.log)
+	@echo "Result-valid gate without reset"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-stall-demo-run \
+	  RESET_STALL_FAULT=result_valid > $(RESET_STALL_DEMO_DIR)/result_valid.log 2>&1
+	@$(call expect_fail,$(RESET_STALL_DEMO_DIR)/result_valid.log)
+
+reset-stall-demo-run:
+	$(call reset_stall_runs,$(patsubst rtl/%,$(RESET_STALL_DEMO_DIR)/$(RESET_STALL_FAULT)/rtl/%,$(RTL_FILES)),$(RESET_STALL_DEMO_DIR)/$(RESET_STALL_FAULT))
