@@ -26,13 +26,30 @@ T    met_asap7  ECO trial on run 2      +46.6 ps    0       +12.0 ps    0       
 4    met_ihp    final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run4.rst
 5    met_asap7  final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run5.rst
 5    met_ihp    final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run5.rst
+P4   met_ihp    detailed placement      +0.44 ns    0       n/a         n/a       n/a                    n/a           ihp_clock_tree.rst
+C1   met_ihp    clock tree              +0.25 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C2   met_ihp    clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C3   met_ihp    clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C4   met_ihp    clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C5   met_ihp    clock tree              +0.33 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C6   met_ihp    final views             +0.395 ns   0       +0.065 ns   0         0                      647,857       ihp_clock_tree.rst
+C7   met_ihp    clock tree              +0.28 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C9   met_ihp    clock tree              +0.32 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C10  met_ihp    clock tree              +0.20 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C11  met_ihp    clock tree              +0.38 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C12  met_ihp    clock tree              +0.29 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+6    met_ihp    final views             +0.299 ns   0       +0.051 ns   0         0                      639,772       ihp_clock_tree.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+
+Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
+P4 a placement trial for them, timed before the tree. Run 6 is C8, built again
+by ``make final``, and the current IHP layout (record ihp_clock_tree.rst).
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
 the input closed behind a read. Run 5 is run 4 with the box side of the
 outline fixed as a setting of the flow. Its DEF, netlist and SPEF equal run
-4's on both levels, and it is the current layout.
+4's on both levels, and it is the current ASAP7 layout.
 
 Sign-off figures on the final DEF and GDS (setup at the slow corner, hold at the
 fast one, clock slew at the typical one):
@@ -47,6 +64,7 @@ met_asap7  4    +44.1 ps   +7.6 ps    42 ps       8.0 ps     items pass
 met_ihp    4    +0.224 ns  +0.040 ns  75 ps       98 ps      items pass
 met_asap7  5    +44.1 ps   +7.6 ps    42 ps       8.0 ps     SIGNOFF PASS
 met_ihp    5    +0.224 ns  +0.040 ns  75 ps       98 ps      SIGNOFF PASS
+met_ihp    6    +0.205 ns  +0.050 ns  96 ps       106 ps     some checks
 =========  ===  =========  =========  ==========  =========  ===========
 
 The checks run were slack, electrical, clocks, placement, routing, antenna,
@@ -56,4 +74,6 @@ The whole sign-off of run 4 then passed on both levels (signoff_run4.rst),
 and that of run 5 passed again under the final limits (signoff_run5.rst).
 The release sign-off of run 5 passed on both levels too (release_1_0.rst).
 ``make signoff`` in a clean clone of the release commit rebuilt run 5 with the
-same hand-off files and figures, and passed (release_1_0.rst).
+same hand-off files and figures, and passed (release_1_0.rst). Run 6 has so
+far passed only the slack, electrical, clocks, placement, routing, antenna and
+power checks, each run on its own (ihp_clock_tree.rst).

@@ -209,3 +209,27 @@ if {$height < 4 * $row_height} {
 set width [expr {[cell_area [group_cells result]] / $guide_density / $height}]
 guide_region result [list [list [expr {$core_right - $width}] $core_bottom $core_right \
   [expr {$core_bottom + $height}]]]
+
+# Clock gate nets
+# Placement pulls each register toward its data, so the registers of one clock gate spread
+# over their whole unit and the gate's own tree spans them all. Where the level sets
+# CLOCK_GATE_NET_WEIGHT, that weight on each gate's output net draws its registers together.
+if {[info exists ::env(CLOCK_GATE_NET_WEIGHT)]} {
+  set gate_masters [dict create]
+  set gate_nets 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $gate_masters $master]} {
+      set cell [lindex [get_lib_cells -quiet */$master] 0]
+      dict set gate_masters $master [expr {$cell ne "" && [get_property $cell is_clock_gate]}]
+    }
+    if {![dict get $gate_masters $master]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setWeight $::env(CLOCK_GATE_NET_WEIGHT)
+        incr gate_nets
+      }
+    }
+  }
+  puts "Guides: weight $::env(CLOCK_GATE_NET_WEIGHT) on the nets of $gate_nets clock gates"
+}

@@ -40,6 +40,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/ihp/pdn.tcl
 # A target just above that spreads the cells evenly.
 export PLACE_DENSITY = 0.75
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/placement_guides.tcl
+# A weight on each clock gate's net keeps the gate's registers together, so that its tree spans
+# a small group. At 5 the median span of a gate's registers fell from 346 to 143 um after
+# placement, and the other nets took 8% more wire.
+export CLOCK_GATE_NET_WEIGHT = 5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
 export SCAN_CHAINS_FILE = $(abspath $(WORK_HOME)/../scan/chains.txt)
 # IHP's scan registers hold their scan input across the skew between gate branches (no scan

@@ -1,17 +1,21 @@
 # Layout settings for the IHP SG13G2 product from the clock tree on
 
 # Clock tree
-# One tree from clk through the 180 clock gates. Liberty allows a fanout of 8 on every net,
-# the clock's included, so clusters hold 8 sinks. The die is 1,109 um a side and the farthest
-# register about 1,500 um of wire from the clock pin; the trunk is routed on Metal3 to
-# Metal5 and estimated as Metal4. A skew of 150 ps keeps every port register within 100 ps
-# (2% of the period) of the mean arrival. The slew aim of 0.2 ns holds at the slow corner,
-# which leaves the typical one under its limit of 150 ps.
+# One tree from clk through the 180 clock gates, and one behind each gate. Liberty allows a
+# fanout of 8 on every net, the clock's included, so clusters hold 8 sinks. The die is 1,109 um
+# a side and the farthest register about 1,500 um of wire from the clock pin; the trunk is
+# routed on Metal3 to Metal5 and estimated as Metal4.
+# Every tree takes the root cell, those behind the gates too, so the root is a 4x buffer
+# rather than a 16x one, which spends four times the energy on each edge. Leaves may be 2x
+# buffers, which hold the slew at the registers under the aim of 0.2 ns at the slow corner
+# with half the energy of a 4x one; the typical corner then stays under its limit of 150 ps.
+# A skew of 300 ps is the specification's bar for port registers against the mean arrival.
+# The builder then skews the tree on purpose where that saves cells, and repair takes up hold.
 export CLOCK_WIRE_LAYER = Metal4
 export CLOCK_ROUTING_LAYERS = Metal3-Metal5
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/pre_cts.tcl
-export CTS_ARGS = -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.2
+export CTS_ARGS = -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_4 \
+  -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.2
 
 # Repair after the tree
 # The flow's own repair would run before the port budgets follow the tree, so the hook
