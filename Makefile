@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  power-breakdown check-hold-buffers
+  gating-proof power-breakdown check-hold-buffers
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -96,6 +96,12 @@ check-hold-buffers:
 mutant-proofs:
 	python3 tests/formal/mutant_equivalence.py --jobs 3
 	python3 tests/formal/mutant_equivalence.py --controls --jobs 3
+
+# Proof that the RTL with the narrowed clock gating equals the RTL frozen at commit a38516e at
+# every output, then the bad inputs that the same proof must reject
+gating-proof:
+	python3 tests/formal/gating_equivalence.py
+	python3 tests/formal/gating_equivalence.py --controls
 
 # Checks of every landing: bench, mutants and coverage, the flow through placement with
 # equivalence, the early sign-off and the floorplan targets, on both levels.

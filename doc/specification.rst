@@ -861,6 +861,12 @@ and repair buffers. The sign-off's size check holds the synthesized netlist,
 buffers and ties aside, to 1.5 times the planned size: at most 36,600 cells
 on ASAP7 and 49,500 on IHP, against 18,265 and 23,881 in trial synthesis.
 
+The narrowed clock gating of release 1.1 adds seven gates with their enables
+and no register. Synthesized with the same settings (run record Trial
+synthesis, section Release 1.1), the RTL gives 18,198 cells on ASAP7 and
+24,852 on IHP, or 18,100 and 24,107 by the sign-off's count. The planned
+size and the outline stay as they are.
+
 Outline
 -------
 
@@ -950,6 +956,9 @@ Sizes
    * - Cells after trial synthesis
      - 18,282
      - 24,722
+   * - Cells after synthesis with the gating of release 1.1
+     - 18,198
+     - 24,852
    * - Planned size
      - 24,400
      - 33,000
@@ -962,6 +971,9 @@ Sizes
    * - Cell area after trial synthesis
      - 3,237 um²
      - 505,511 um²
+   * - Cell area after synthesis with the gating of release 1.1
+     - 3,228 um²
+     - 506,808 um²
    * - Box side a
      - 89.316 um
      - 1,107.84 um

@@ -65,8 +65,10 @@ module bruchsal_met
   logic stage2_valid;
   logic stage3_valid;
   logic stage4_valid;
+  logic stage4_column_start;
   logic [2:0] stage4_member;
   logic partial_valid;
+  logic partial_column_start;
   logic [INDEX_BITS-4:0] partial_group;
   logic column_done;
   logic column_first;
@@ -191,8 +193,10 @@ module bruchsal_met
     .stage2_valid(stage2_valid),
     .stage3_valid(stage3_valid),
     .stage4_valid(stage4_valid),
+    .stage4_column_start(stage4_column_start),
     .stage4_member(stage4_member),
     .partial_valid(partial_valid),
+    .partial_column_start(partial_column_start),
     .partial_group(partial_group),
     .column_done(column_done),
     .column_first(column_first),
@@ -211,8 +215,10 @@ module bruchsal_met
     .config_write(config_write),
     .config_read(config_read),
     .stage4_valid(stage4_valid),
+    .stage4_column_start(stage4_column_start),
     .stage4_member(stage4_member),
     .partial_valid(partial_valid),
+    .partial_column_start(partial_column_start),
     .partial_group(partial_group),
     .row_mask(row_mask),
     .tower_floor(tower_floor),

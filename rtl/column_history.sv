@@ -35,6 +35,12 @@ module column_history
   logic keep_second;
   logic control_enable;
   logic control_clk;
+  logic field_clk;
+  logic row_valid;
+  logic [PHASES-1:0] row_phase;
+  logic row_first;
+  logic row_last;
+  logic [INDEX_BITS-1:0] row_index;
   row_control_t control_next;
 
   assign column_load = advance & (phase == 2'd0);
@@ -145,10 +151,29 @@ module column_history
 
   always_ff @(posedge control_clk) begin
     if (reset_active) begin
-      lane_control <= '0;
+      row_valid <= 1'b0;
+      row_phase <= '0;
     end else begin
-      lane_control <= control_next;
+      row_valid <= control_next.valid;
+      row_phase <= control_next.phase;
     end
   end
+
+  // The column fields load with the column and stay for its three rows. They have no reset,
+  // because they mean nothing while the row's valid bit is low.
+  clock_gate u_field_gate (
+    .clk(clk),
+    .enable(column_load),
+    .test_enable(test_enable),
+    .gated_clk(field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    row_first <= control_next.first;
+    row_last <= control_next.last;
+    row_index <= control_next.index;
+  end
+
+  assign lane_control = '{valid: row_valid, phase: row_phase, first: row_first, last: row_last, index: row_index};
 
 endmodule

@@ -17,8 +17,10 @@ module column_reduce
   output logic stage2_valid,
   output logic stage3_valid,
   output logic stage4_valid,
+  output logic stage4_column_start,
   output logic [2:0] stage4_member,
   output logic partial_valid,
+  output logic partial_column_start,
   output logic [INDEX_BITS-4:0] partial_group,
   output logic column_done,
   output logic column_first,
@@ -29,6 +31,7 @@ module column_reduce
 );
 
   localparam int HALF = LANES / 2;
+  localparam int COPIES = 5;
   localparam int PARTIAL_WEIGHTED_BITS = PRODUCT_BITS + 2;
   localparam int PARTIAL_PLAIN_BITS = ET_BITS + 2;
 
@@ -45,10 +48,7 @@ module column_reduce
   logic [PLAIN_BITS-1:0] hard_more;
   logic [PLAIN_BITS-1:0] soft_more;
 
-  row_control_t stage1_control;
-  row_control_t stage2_control;
-  row_control_t stage3_control;
-  row_control_t stage4_control;
+  row_control_t [COPIES:0] row_control;
   row_control_t partial_control;
   logic column_valid;
   logic column_phase_last;
@@ -71,23 +71,57 @@ module column_reduce
     .gated_clk(control_clk)
   );
 
+  assign row_control[0] = lane_control;
+
+  // One copy for each lane stage and one for the partial sums. Valid and phase move on the common
+  // gate, and the column fields load with the first row of a column on a gate of their own.
+  for (genvar k = 1; k <= COPIES; k++) begin : g_copy
+    logic valid_q;
+    logic [PHASES-1:0] phase_q;
+    logic first_q;
+    logic last_q;
+    logic [INDEX_BITS-1:0] index_q;
+    logic field_enable;
+    logic field_clk;
+
+    always_ff @(posedge control_clk) begin
+      if (reset_active) begin
+        valid_q <= 1'b0;
+        phase_q <= '0;
+      end else begin
+        valid_q <= row_control[k-1].valid;
+        phase_q <= row_control[k-1].phase;
+      end
+    end
+
+    assign field_enable = row_control[k-1].valid & row_control[k-1].phase[0] & run;
+
+    clock_gate u_field_gate (
+      .clk(clk),
+      .enable(field_enable),
+      .test_enable(test_enable),
+      .gated_clk(field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      first_q <= row_control[k-1].first;
+      last_q <= row_control[k-1].last;
+      index_q <= row_control[k-1].index;
+    end
+
+    assign row_control[k] = '{valid: valid_q, phase: phase_q, first: first_q, last: last_q, index: index_q};
+  end
+
+  assign partial_control = row_control[COPIES];
+
+  // column flags
   always_ff @(posedge control_clk) begin
     if (reset_active) begin
-      stage1_control <= '0;
-      stage2_control <= '0;
-      stage3_control <= '0;
-      stage4_control <= '0;
-      partial_control <= '0;
       column_valid <= 1'b0;
       column_phase_last <= 1'b0;
       column_first_q <= 1'b0;
       column_last_q <= 1'b0;
     end else begin
-      stage1_control <= lane_control;
-      stage2_control <= stage1_control;
-      stage3_control <= stage2_control;
-      stage4_control <= stage3_control;
-      partial_control <= stage4_control;
       column_valid <= partial_control.valid;
       column_phase_last <= partial_control.phase[PHASES-1];
       column_first_q <= partial_control.first;
@@ -95,12 +129,14 @@ module column_reduce
     end
   end
 
-  assign stage1_valid = stage1_control.valid;
-  assign stage2_valid = stage2_control.valid;
-  assign stage3_valid = stage3_control.valid;
-  assign stage4_valid = stage4_control.valid;
-  assign stage4_member = stage4_control.index[2:0];
+  assign stage1_valid = row_control[1].valid;
+  assign stage2_valid = row_control[2].valid;
+  assign stage3_valid = row_control[3].valid;
+  assign stage4_valid = row_control[4].valid;
+  assign stage4_column_start = row_control[4].valid & row_control[4].phase[0];
+  assign stage4_member = row_control[4].index[2:0];
   assign partial_valid = partial_control.valid;
+  assign partial_column_start = partial_control.valid & partial_control.phase[0];
   assign partial_group = partial_control.index[INDEX_BITS-1:3];
   assign column_done = column_valid & column_phase_last;
   assign column_first = column_first_q;
@@ -120,7 +156,7 @@ module column_reduce
     end
   end
 
-  assign partial_enable = stage4_control.valid & run;
+  assign partial_enable = stage4_valid & run;
 
   clock_gate u_partial_gate (
     .clk(clk),

@@ -1,7 +1,8 @@
 // Projection table, row mask, tower floor and their read port.
 // The 72 entries are read in two registered steps, one of eight inside each of nine groups and
 // then one of the nine groups, with the column index taken from the row control two stages ahead
-// of the column sums. A configuration read uses the same steps while the pipeline is empty.
+// of the column sums, once a column. A configuration read uses the same steps while the pipeline
+// is empty.
 // Writes open only the gate of the addressed entry, and no reset touches the stored values.
 module config_store
   import met_pkg::*;
@@ -14,8 +15,10 @@ module config_store
   input  logic config_write,
   input  logic config_read,
   input  logic stage4_valid,
+  input  logic stage4_column_start,
   input  logic [2:0] stage4_member,
   input  logic partial_valid,
+  input  logic partial_column_start,
   input  logic [INDEX_BITS-4:0] partial_group,
   output logic [ROWS-1:0] row_mask,
   output logic [ET_BITS-1:0] tower_floor,
@@ -100,7 +103,8 @@ module config_store
     tower_floor <= data[ET_BITS-1:0];
   end
 
-  // read step 1: one entry in each group
+  // Read step 1: one entry in each group. A column's three rows share its index, and the table
+  // holds still while a projection runs, so the step loads on the column's first row only.
   assign member_index = stage4_valid ? stage4_member : address[2:0];
 
   always_comb begin
@@ -114,7 +118,7 @@ module config_store
     end
   end
 
-  assign group_enable = (stage4_valid & run) | config_read;
+  assign group_enable = (stage4_column_start & run) | config_read;
 
   clock_gate u_group_gate (
     .clk(clk),
@@ -139,7 +143,7 @@ module config_store
     end
   end
 
-  assign entry_enable = (partial_valid | read1_valid) & run;
+  assign entry_enable = (partial_column_start | read1_valid) & run;
 
   clock_gate u_entry_gate (
     .clk(clk),
@@ -153,7 +157,7 @@ module config_store
   end
 
   // read requests
-  assign control_enable = run | reset_active;
+  assign control_enable = ((config_read | read1_valid | read2_valid) & run) | reset_active;
 
   clock_gate u_control_gate (
     .clk(clk),

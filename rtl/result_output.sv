@@ -48,8 +48,8 @@ module result_output
     end
   end
 
-  // valid
-  assign valid_enable = run | reset_active;
+  // valid, which changes only when a word is loaded or while one is offered
+  assign valid_enable = ((load | valid_q) & run) | reset_active;
 
   clock_gate u_valid_gate (
     .clk(clk),

@@ -90,10 +90,12 @@ module stream_input
   logic word_wanted;
   logic ready_next;
   logic sequencer_enable;
+  logic slot_enable;
   logic control_enable;
   logic [CONFIG_BITS:0] config_q;
   logic config_clk;
   logic sequencer_clk;
+  logic slot_clk;
   logic control_clk;
 
   assign tower_ready = ready_q & !port_reset;
@@ -264,7 +266,7 @@ module stream_input
   assign header0_load = header0_q & !reset_active;
   assign header1_load = header1_q & !reset_active;
 
-  // header steps, slot and phase
+  // header steps and phase
   assign sequencer_enable = step | reset_active;
 
   clock_gate u_sequencer_gate (
@@ -274,29 +276,46 @@ module stream_input
     .gated_clk(sequencer_clk)
   );
 
-  // The column source is decoded one step ahead, one copy a lane, for the wide column select.
   always_ff @(posedge sequencer_clk) begin
     if (reset_active) begin
       heading0 <= 1'b1;
       heading1 <= 1'b0;
-      slot <= '0;
       phase <= 2'd0;
+    end else begin
+      heading0 <= heading0_step;
+      heading1 <= heading1_step;
+      phase <= phase_step;
+    end
+  end
+
+  // slot and column source, which change only in the step out of phase 2
+  assign slot_enable = (step & (phase == 2'd2)) | reset_active;
+
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(slot_enable),
+    .test_enable(test_enable),
+    .gated_clk(slot_clk)
+  );
+
+  // The column source is decoded one step ahead, one copy a lane, for the wide column select.
+  always_ff @(posedge slot_clk) begin
+    if (reset_active) begin
+      slot <= '0;
       fresh_column <= '1;
       replay_first <= '0;
       replay_second <= '0;
     end else begin
-      heading0 <= heading0_step;
-      heading1 <= heading1_step;
       slot <= slot_step;
-      phase <= phase_step;
       fresh_column <= {LANES{!(replay_first_step | replay_second_step)}};
       replay_first <= {LANES{replay_first_step}};
       replay_second <= {LANES{replay_second_step}};
     end
   end
 
-  // words owed and the read in flight
-  assign control_enable = run | reset_active;
+  // Words owed and the read in flight. A read makes its word owed in the step that raises
+  // readback_due, so the gate is open then.
+  assign control_enable = ((owed_more | result_offered | readback_due) & run) | reset_active;
 
   clock_gate u_control_gate (
     .clk(clk),

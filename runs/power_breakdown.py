@@ -26,16 +26,32 @@ GATE_GROUPS = [
      [r"u_stream_input\.g_slice\[\d+\]\.u_gate\.", r"u_stream_input\.u_config_gate\."]),
     ("active_bank", "Active header banks", 8,
      [r"u_event_header\.g_lane\[\d+\]\.u_active_gate\."]),
-    ("lane", "Lane stages", 32,
-     [r"g_lane\[\d+\]\.u_window_lane\.u_stage[1-4]_gate\."]),
     ("window", "Window registers and kept columns", 24,
      [r"u_column_history\.g_lane\[\d+\]\.u_(window|first|second)_gate\."]),
-    ("stage", "Partial sums, column sums, table read, projection", 8,
-     [r"u_column_reduce\.u_(partial|column)_gate\.", r"u_config_store\.u_(group|entry)_gate\.",
-      r"u_projection\.u_(multiply|round|total|tag)_gate\."]),
-    ("control", "Row control, read control, sequencer, words owed, result", 8,
-     [r"u_(column_history|column_reduce|config_store|projection)\.u_control_gate\.",
-      r"u_stream_input\.u_(sequencer|control)_gate\.", r"u_result_output\.u_(word|valid)_gate\."]),
+    ("lane", "Lane stages", 32,
+     [r"g_lane\[\d+\]\.u_window_lane\.u_stage[1-4]_gate\."]),
+    ("sums", "Partial sums and column sums", 2,
+     [r"u_column_reduce\.u_(partial|column)_gate\."]),
+    ("projection", "Multiply, rounding and accumulator stages, event tag", 4,
+     [r"u_projection\.u_(multiply|round|total|tag)_gate\."]),
+    ("table_read", "Table read steps", 2,
+     [r"u_config_store\.u_(group|entry)_gate\."]),
+    ("sequencer", "Header steps and phase of the sequencer", 1,
+     [r"u_stream_input\.u_sequencer_gate\."]),
+    ("slot", "Slot and column source", 1,
+     [r"u_stream_input\.u_slot_gate\."]),
+    ("row_control", "Row valid and phase, column and projection flags", 3,
+     [r"u_(column_history|column_reduce|projection)\.u_control_gate\."]),
+    ("column_fields", "Column fields of the row control", 6,
+     [r"u_column_history\.u_field_gate\.", r"u_column_reduce\.g_copy\[\d+\]\.u_field_gate\."]),
+    ("words_owed", "Words owed and read-back due", 1,
+     [r"u_stream_input\.u_control_gate\."]),
+    ("read_requests", "Table read requests", 1,
+     [r"u_config_store\.u_control_gate\."]),
+    ("result_word", "Result word", 1,
+     [r"u_result_output\.u_word_gate\."]),
+    ("result_valid", "Result valid", 1,
+     [r"u_result_output\.u_valid_gate\."]),
 ]
 
 # Registers on the free clock, outside the freeze
@@ -838,7 +854,8 @@ class Level:
             for part in ("clock", "register", "hold", "logic"):
                 entry[f"{part}_mw"] = row[part] * 1e3
             entry["total_mw"] = sum(row[part] for part in ("clock", "register", "hold", "logic")) * 1e3
-            if key in self.group_keys:
+            # A group with no gate in the layout (an older netlist) gets no duty figures.
+            if key in self.group_keys and (key == UNGATED[0] or duty[key]):
                 values = duty[key] if key != UNGATED[0] else [1.0]
                 entry["enable_duty_mean"] = sum(values) / len(values)
                 entry["enable_duty_min"] = min(values)

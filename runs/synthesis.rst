@@ -39,3 +39,32 @@ which the flow's constraints leave free on purpose.
 The synthesis estimate meets the clock with 162 ps to spare on ASAP7 and
 0.76 ns on IHP. Its latest paths end at the output ports (``tower_ready``,
 ``result_valid``), where the clock latency to the port register counts.
+
+Release 1.1
+-----------
+
+The narrowed clock gating (specification, section Clocking and scan) was
+synthesized with the same script and settings (``make synth`` on each
+level), from the RTL of that change.
+
+==============  ===========  ===========
+Cells           met_asap7    met_ihp
+==============  ===========  ===========
+logic           7,184        15,283
+inverters       3,967        1,875
+buffers         97           743
+registers       6,762        6,762
+clock gates     187          187
+ties            1            2
+total           18,198       24,852
+cell area       3,228 um2    506,808 um2
+==============  ===========  ===========
+
+Every register keeps its place. The registers behind each gate group are
+those of the specification's table, 6,742 gated and 20 on the free clock,
+on both kits. ASAP7 loses 84 cells and 9 um2. IHP gains 130 cells and
+1,297 um2, of which 216 um2 are the seven new gates. The sign-off's size
+check counts 18,100 and 24,107 cells, buffers and ties aside, against
+18,265 and 23,881 before. The estimate meets the clock with 151 ps to spare
+on ASAP7 and 0.75 ns on IHP, and the latest paths still end at
+``result_valid``.

@@ -29,17 +29,17 @@ SEQUENCER_CUT = ["u_stream_input.tower_ready", "u_stream_input.advance", "u_stre
 # copies are compared (see compare_reads and compare_cut).
 MUTANTS = {
     "bank_load_advance": {
-        "file": "rtl/column_history.sv", "line": 136,
+        "file": "rtl/column_history.sv", "line": 142,
         "old": "advance & control_next.first", "new": "1'b1 & control_next.first",
         "compare": "reads", "differ": ACTIVE_BANK,
     },
     "bank_load_first": {
-        "file": "rtl/column_history.sv", "line": 136,
+        "file": "rtl/column_history.sv", "line": 142,
         "old": "advance & control_next.first", "new": "advance & 1'b1",
         "compare": "reads", "differ": ACTIVE_BANK,
     },
     "header1_token": {
-        "file": "rtl/stream_input.sv", "line": 260,
+        "file": "rtl/stream_input.sv", "line": 262,
         "old": "take_header1 | (header1_token & !(step & heading1))", "new": "1'b1",
         "compare": "cut", "scope": r"u_stream_input\..*", "cut": SEQUENCER_CUT,
     },
@@ -48,22 +48,22 @@ MUTANTS = {
 # Changes beside them that do reach an output, which every proof must find
 CONTROLS = {
     "bank_load_last": {
-        "file": "rtl/column_history.sv", "line": 136,
+        "file": "rtl/column_history.sv", "line": 142,
         "old": "control_next.first", "new": "control_next.last",
         "compare": "reads", "differ": ACTIVE_BANK,
     },
     "bank_load_phase": {
-        "file": "rtl/column_history.sv", "line": 136,
+        "file": "rtl/column_history.sv", "line": 142,
         "old": "(phase == 2'd0)", "new": "(phase == 2'd1)",
         "compare": "reads", "differ": ACTIVE_BANK,
     },
     "header1_token_low": {
-        "file": "rtl/stream_input.sv", "line": 260,
+        "file": "rtl/stream_input.sv", "line": 262,
         "old": "take_header1 | (header1_token & !(step & heading1))", "new": "1'b0",
         "compare": "cut", "scope": r"u_stream_input\..*", "cut": SEQUENCER_CUT,
     },
     "column_stalled_low": {
-        "file": "rtl/stream_input.sv", "line": 253,
+        "file": "rtl/stream_input.sv", "line": 255,
         "old": "!run & (take_column | column_stalled)", "new": "1'b0",
         "compare": "cut", "scope": r"u_stream_input\..*", "cut": SEQUENCER_CUT,
     },

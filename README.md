@@ -117,6 +117,7 @@ and failed steps.
     make checks LEVEL=met_asap7       # the own checks on the final layout and hand-off set
     make signoff                      # both levels from scratch, whole sign-off and own checks
     make mutant-proofs                # proofs that the surviving mutants change no output
+    make gating-proof                 # proof that the RTL equals the frozen RTL of commit a38516e
 
 The sign-off command `signoff` is a tool the project needs: it is installed
 on the design machines and configured in `signoff/`. Only its SIGNOFF PASS
@@ -133,7 +134,7 @@ ASAP7 and IHP SG13G2 kits in `$PDK_ROOT`.
 | `rtl/` | the RTL, one module a file; `rtl/asap7/` and `rtl/ihp/` hold the clock-gate wrapper of each kit |
 | `tb/` | the self-checking testbench (twelve runs) |
 | `model/` | the reference model and its checks |
-| `tests/` | the case generators, the cases, a second testbench of resets under a held stall, the benches of the own checks, the sign-off faults in `tests/faults/` and the mutant proofs in `tests/formal/` |
+| `tests/` | the case generators, the cases, a second testbench of resets under a held stall, the benches of the own checks, the sign-off faults in `tests/faults/` and the mutant and gating proofs in `tests/formal/` |
 | `constraints/` | the SDC of each kit: the flow's, and one for each mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement guidance, clock tree, routing and ECO scripts and settings |
 | `checks/` | the project's own checks of what the sign-off command does not measure |
