@@ -263,9 +263,9 @@ reset-stall-demo:
 	@rm -rf $(RESET_STALL_DEMO_DIR)
 	@for fault in read_request result_valid; do mkdir -p $(RESET_STALL_DEMO_DIR)/$$fault && \
 	  cp -r rtl $(RESET_STALL_DEMO_DIR)/$$fault/; done
-	sed -i 's/^  assign control_enable = run | reset_active;$$/  assign control_enable = run;/' \
+	sed -i 's/^\(  assign control_enable = .*\) | reset_active;$$/\1;/' \
 	  $(RESET_STALL_DEMO_DIR)/read_request/rtl/config_store.sv
-	sed -i 's/^  assign valid_enable = run | reset_active;$$/  assign valid_enable = run;/' \
+	sed -i 's/^\(  assign valid_enable = .*\) | reset_active;$$/\1;/' \
 	  $(RESET_STALL_DEMO_DIR)/result_valid/rtl/result_output.sv
 	@for fault in read_request result_valid; do \
 	  ! diff -r rtl $(RESET_STALL_DEMO_DIR)/$$fault/rtl || { echo "$$fault: the copy is unchanged"; exit 1; }; done
