@@ -109,7 +109,8 @@ ci:
 	.ci/checks.sh
 
 # Sign-off of both levels from a clean build: layout to GDS with the ECO stage, the whole
-# sign-off run, then the project's own checks, and once the proofs of the surviving mutants.
+# sign-off run, then the project's own checks, and once the proofs of the surviving mutants and
+# of the narrowed gating.
 # Every step runs; the target fails unless each level ends with SIGNOFF PASS and every check
 # and proof passes.
 LEVELS := met_asap7 met_ihp
@@ -127,5 +128,6 @@ signoff:
 	  $(MAKE) --no-print-directory checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
+	$(MAKE) --no-print-directory gating-proof || failed="$$failed gating-proof"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
