@@ -47,6 +47,8 @@ export SCAN_CHAINS_FILE = $(abspath $(WORK_HOME)/../scan/chains.txt)
 # and on ASAP7 hold repair paid 1,477 buffers for such links in release 1.0, so the stitch
 # keeps each gate's registers together.
 export SCAN_GROUP_BY_GATE = 1
+# Lengths of chains 0 to 15 as release 1.0's chain table gives them, which a new layout keeps
+export SCAN_CHAIN_LENGTHS = 423 423 422 423 423 423 423 422 422 423 423 423 422 422 423 422
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.2

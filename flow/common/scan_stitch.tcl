@@ -149,14 +149,17 @@ proc scan_remove_dead { net } {
   }
 }
 
-# Segments of balanced length, the longer ones first
-proc scan_segments { ordered count } {
+# Segments of balanced length, the longer ones first, or of the lengths given
+proc scan_segments { ordered count { lengths {} } } {
   set base [expr { [llength $ordered] / $count }]
   set extra [expr { [llength $ordered] % $count }]
   set segments {}
   set start 0
   for { set segment 0 } { $segment < $count } { incr segment } {
     set length [expr { $base + ($segment < $extra) }]
+    if { [llength $lengths] } {
+      set length [lindex $lengths $segment]
+    }
     lappend segments [lrange $ordered $start [expr { $start + $length - 1 }]]
     incr start $length
   }
@@ -318,6 +321,28 @@ while { $improved } {
   }
 }
 
+# Chain lengths
+#
+# The chip's test program knows each chain by its index and length, so a level that lists
+# them in SCAN_CHAIN_LENGTHS keeps them: each segment is cut again to the length of the chain
+# that took it, which moves a cut by a register or two.
+set segment_lengths {}
+if { [info exists ::env(SCAN_CHAIN_LENGTHS)] } {
+  set chain_lengths $::env(SCAN_CHAIN_LENGTHS)
+  if { [llength $chain_lengths] != $chain_count } {
+    utl::error FLW 917 "Scan stitch: SCAN_CHAIN_LENGTHS lists [llength $chain_lengths] chains, not $chain_count."
+  }
+  if { [tcl::mathop::+ {*}$chain_lengths] != [llength $ordered] } {
+    utl::error FLW 918 "Scan stitch: SCAN_CHAIN_LENGTHS adds up to [tcl::mathop::+ {*}$chain_lengths], not [llength $ordered] flops."
+  }
+  set segment_lengths [lrepeat $chain_count 0]
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    lset segment_lengths [lindex $assigned $chain] [lindex $chain_lengths $chain]
+  }
+  set segments [scan_segments $ordered $chain_count $segment_lengths]
+  set segment_ends [scan_segment_ends $segments $points]
+}
+
 # Clock-gate groups
 #
 # The group of a register is the clock gate that drives its clock pin, through the buffers
@@ -377,7 +402,7 @@ if { $group_by_gate } {
   foreach item [lsort -integer -index 0 $keyed] {
     lappend ordered {*}[dict get $group_members [lindex $item 1]]
   }
-  set segments [scan_segments $ordered $chain_count]
+  set segments [scan_segments $ordered $chain_count $segment_lengths]
   set segment_ends [scan_segment_ends $segments $points]
   puts "Scan stitch: [dict size $group_members] clock-gate groups"
 }

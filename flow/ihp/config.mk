@@ -50,6 +50,8 @@ export SCAN_CHAINS_FILE = $(abspath $(WORK_HOME)/../scan/chains.txt)
 # link needed a hold buffer in release 1.0), so the chains follow location alone, which takes
 # less wire.
 export SCAN_GROUP_BY_GATE = 0
+# Lengths of chains 0 to 15 as release 1.0's chain table gives them, which a new layout keeps
+export SCAN_CHAIN_LENGTHS = 423 423 423 422 422 423 423 422 422 423 422 423 423 423 423 422
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
