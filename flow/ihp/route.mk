@@ -9,13 +9,15 @@
 # rather than a 16x one, which spends four times the energy on each edge. Leaves may be 2x
 # buffers, which hold the slew at the registers under the aim of 0.2 ns at the slow corner
 # with half the energy of a 4x one; the typical corner then stays under its limit of 150 ps.
-# A skew of 300 ps is the specification's bar for port registers against the mean arrival.
-# The builder then skews the tree on purpose where that saves cells, and repair takes up hold.
+# A bound of 250 ps keeps the tree balanced. At 300 ps, the specification's bar for port
+# registers, the builder skews the tree on purpose where it expects to save cells, which it
+# did in run 6 (1,240 buffers) but not on the narrowed RTL (1,757 against 1,339 balanced,
+# and 1.4 mW more).
 export CLOCK_WIRE_LAYER = Metal4
 export CLOCK_ROUTING_LAYERS = Metal3-Metal5
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/pre_cts.tcl
 export CTS_ARGS = -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_4 \
-  -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.2
+  -sink_clustering_size 8 -max_skew 0.25 -max_slew 0.2
 
 # Repair after the tree
 # The flow's own repair would run before the port budgets follow the tree, so the hook
