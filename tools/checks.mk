@@ -36,8 +36,8 @@ SKEW_PERCENT_ihp = 2
 SKEW_LIMIT_NS_ihp = 0.300
 SLVT_LIMIT_PERCENT = 25
 
-CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers
-CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef
+CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall
+CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef check-reset-stall
 
 .PHONY: checks check-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo random-start-demo \
   check-reset-stall reset-stall-demo reset-stall-demo-run
