@@ -10,12 +10,11 @@ across the die. What the ports do, cycle by cycle, is defined in the
 Bruchsal-MET interface, and the floorplan in the Bruchsal-MET specification,
 section Floorplan.
 
-The figures here come from layout run 4 and from its whole sign-off (run
-records Layout runs and Sign-off of layout run 4). Layout run 5, the current
-layout and the one released, has the same DEF, netlist and SPEF, and its
-sign-off under the final limits gave the same figures (run record Sign-off
-of layout run 5 under the final limits). The budgets come from the
-constraints of each kit, ``func`` and ``shift``.
+The figures here are those of release 1.1, which is layout run 7 with the
+RTL of narrowed clock gating, and come from its whole sign-off (run records
+Layout runs and Release 1.1) unless a figure names another run. Where
+release 1.0 (layout run 5) differs at the block's boundary, both are given.
+The budgets come from the constraints of each kit, ``func`` and ``shift``.
 
 Products
 ========
@@ -82,8 +81,8 @@ it or the notch (specification, section Sizes and margins).
      - 44.658 x 44.658 um
      - 553.92 x 553.92 um
    * - Placed cells, without fill and taps
-     - 22,132
-     - 29,433
+     - 20,531
+     - 29,651
 
 The pins are placed in the order of the table below, each centred on a
 routing track. Pins on the notch's edges stand back from the notch by
@@ -141,7 +140,7 @@ The merger sits across the die and takes the result stream from the east
 edge below the notch. It drives ``result_stall`` from a register and has no
 skid buffer, so the block freezes in the same cycle as the stall. Inside
 the block the stall runs through a buffer tree, with no register, to the
-enables of 80 of its 180 clock gates, which takes the block's half of the
+enables of 87 of its 187 clock gates, which takes the block's half of the
 period. The route from the merger's stall register across the die to the
 pin must therefore fit in the other half at the slow corner.
 
@@ -179,8 +178,8 @@ same clock, or on its phase at the block's boundary.
      - FF, 0.77 V, 0 C
      - fast, 1.32 V, -40 C
    * - Mean clock arrival at the registers, slow, typical and fast
-     - 237 ps, 163 ps, 122 ps
-     - 1.32 ns, 0.85 ns, 0.58 ns
+     - 227 ps, 156 ps, 117 ps
+     - 1.50 ns, 0.94 ns, 0.62 ns
 
 The port budgets count from the clock edge as it reaches the block's
 registers, not from the ``clk`` pin. The chip's tree should therefore reach
@@ -188,8 +187,48 @@ the registers of the link receiver and the merger later than the block's
 ``clk`` pin by the mean arrival in the table, and any difference counts
 against the budgets. The Liberty views carry the tree's shortest and
 longest path from ``clk`` to the registers, so the chip's timer accounts for
-it. The registers on port paths lie within 8 ps (ASAP7) and 98 ps (IHP) of
+it. The registers on port paths lie within 11 ps (ASAP7) and 59 ps (IHP) of
 the mean at the slow corner.
+
+Release 1.1 changes this part of the block's timing interface. Its scan
+chains, clock tree and clock gates differ from release 1.0's, so the mean
+arrival moved, earlier on ASAP7 and later on IHP. A chip whose tree was
+balanced to release 1.0 must be balanced again to the new arrival, or take
+the difference out of the port budgets. The figures are the sign-off's, of
+layout run 5 for release 1.0 and of layout run 7 for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mean arrival
+     - ASAP7, 1.0
+     - ASAP7, 1.1
+     - IHP, 1.0
+     - IHP, 1.1
+   * - Slow corner
+     - 237 ps
+     - 227 ps
+     - 1.319 ns
+     - 1.499 ns
+   * - Typical corner
+     - 163 ps
+     - 156 ps
+     - 0.847 ns
+     - 0.939 ns
+   * - Fast corner
+     - 122 ps
+     - 117 ps
+     - 0.577 ns
+     - 0.622 ns
+   * - Port registers from the mean, slow
+     - 8 ps
+     - 11 ps
+     - 98 ps
+     - 59 ps
+
+The port paths of both modes were timed again against the new arrival by
+the sign-off of layout run 7, with the budgets of the next section.
 
 Port budgets
 ============
@@ -316,8 +355,8 @@ at the capture edge. The sign-off holds ``scan_en`` at 1 in ``shift`` and
 at 0 in ``func``, so it does not time a change of ``scan_en``. The flow's
 own constraints leave ``scan_en`` free and time it as an input that arrives
 by 40% of the ``func`` period, and the flow's final report meets that
-together with every other path (worst setup +39.5 ps on ASAP7 and +0.29 ns
-on IHP, layout run 4, on the flow's own parasitics). By that report, a
+together with every other path (worst setup +63.5 ps on ASAP7 and +0.50 ns
+on IHP, layout run 7, on the flow's own parasitics). By that report, a
 change of ``scan_en`` up to 400 ps (ASAP7) or 2.0 ns (IHP) after a clock
 edge at the block's registers reaches every register and clock gate before
 the next edge, even at the functional clock. At the shift clock the chip has
@@ -349,12 +388,12 @@ Power
      - none
      - TopMetal2
    * - Power of the workload run, typical corner
-     - 5.68 mW (8.1 mA)
-     - 33.8 mW (28 mA)
+     - 5.06 mW (7.2 mA), 5.68 mW in release 1.0
+     - 28.9 mW (24 mA), 33.8 mW in release 1.0
 
 The straps stop short of the notch. The workload's power leaves out glitch
 power, because it comes from a simulation without cell delays. The nine
-ASAP7 instances together draw about 51 mW.
+ASAP7 instances together draw about 46 mW.
 
 Static IR drop
 --------------
@@ -378,8 +417,8 @@ use the rest.
      - 2.2 mV (0.31%)
      - 1.1 mV (0.09%)
    * - Block's drop, ``VSS``
-     - 1.9 mV (0.27%)
-     - 1.1 mV (0.09%)
+     - 2.0 mV (0.29%)
+     - 1.0 mV (0.08%)
    * - Left to the chip's grid, worst rail
      - 18.8 mV (2.69%)
      - 34.9 mV (2.91%)

@@ -163,6 +163,12 @@ of the mean at the slow corner and 36 ps at the fast one, against the bar of
 300 ps. The clock tree is now 0.10 ns later at the slow corner, and the port
 budgets follow it, as the constraints count from the mean arrival.
 
+Layout run 7, on the RTL with the narrowed gating, showed that the bound
+of 300 ps does not always pay. There the builder skewed the tree on purpose
+and made 1,757 clock buffers with 7.67 mW of clock power, where the balanced
+tree that it builds at 250 ps has 1,339 and the workload drew 1.4 mW less.
+The bound is 250 ps from run 7 on (run record Release 1.1).
+
 Open points
 -----------
 

@@ -38,18 +38,26 @@ C9   met_ihp    clock tree              +0.32 ns    0       +0.05 ns    n/a     
 C10  met_ihp    clock tree              +0.20 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
 C11  met_ihp    clock tree              +0.38 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
 C12  met_ihp    clock tree              +0.29 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+6    met_asap7  final views             +60.4 ps    0       +10.2 ps    0         0                      3,986         scan_order.rst
 6    met_ihp    final views             +0.299 ns   0       +0.051 ns   0         0                      639,772       ihp_clock_tree.rst
+7    met_asap7  final views             +63.5 ps    0       +10.5 ps    0         0                      3,963         release_1_1.rst
+7    met_ihp    final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
-P4 a placement trial for them, timed before the tree. Run 6 is C8, built again
-by ``make final``, and the current IHP layout (record ihp_clock_tree.rst).
+P4 a placement trial for them, timed before the tree. Run 6 is C8 on IHP,
+built again by ``make final`` (record ihp_clock_tree.rst), and on ASAP7 run 5
+with the scan chains ordered by clock-gate group (record scan_order.rst).
+Run 7 carries both changes and the RTL with the narrowed clock gating, with
+the IHP ECO aiming 0.6 ns past zero in setup and the IHP tree's skew bound
+back at 250 ps. It is release 1.1 and the current layout (records
+gating_rtl.rst and release_1_1.rst).
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
 the input closed behind a read. Run 5 is run 4 with the box side of the
 outline fixed as a setting of the flow. Its DEF, netlist and SPEF equal run
-4's on both levels, and it is the current ASAP7 layout.
+4's on both levels, and it is release 1.0.
 
 Sign-off figures on the final DEF and GDS (setup at the slow corner, hold at the
 fast one, clock slew at the typical one):
@@ -65,6 +73,9 @@ met_ihp    4    +0.224 ns  +0.040 ns  75 ps       98 ps      items pass
 met_asap7  5    +44.1 ps   +7.6 ps    42 ps       8.0 ps     SIGNOFF PASS
 met_ihp    5    +0.224 ns  +0.040 ns  75 ps       98 ps      SIGNOFF PASS
 met_ihp    6    +0.205 ns  +0.050 ns  96 ps       106 ps     some checks
+met_asap7  6    +69.9 ps   +9.6 ps    n/a         13.7 ps    some checks
+met_asap7  7    +66.5 ps   +10.2 ps   37 ps       10.7 ps    SIGNOFF PASS
+met_ihp    7    +0.331 ns  +0.058 ns  103 ps      59 ps      SIGNOFF PASS
 =========  ===  =========  =========  ==========  =========  ===========
 
 The checks run were slack, electrical, clocks, placement, routing, antenna,
@@ -77,3 +88,32 @@ The release sign-off of run 5 passed on both levels too (release_1_0.rst).
 same hand-off files and figures, and passed (release_1_0.rst). Run 6 has so
 far passed only the slack, electrical, clocks, placement, routing, antenna and
 power checks, each run on its own (ihp_clock_tree.rst).
+Run 6 on ASAP7 passed the slack, clocks and power checks, each run on its
+own (scan_order.rst). The whole sign-off of run 7 passed on both levels
+with the record renewed (release_1_1.rst).
+
+Power, cells and clock tree
+---------------------------
+
+The runs of release 1.1 with the figures that it set out to reduce. Power
+is the sign-off's workload power at the typical corner in ``func``, and the
+buffers, clock wire (routed centre lines) and hold buffers come from ``make
+power-breakdown`` on the same data. Clock skew and the mean clock arrival at
+the slow corner are the sign-off's.
+
+=========  ===  ========  ======  ======  =====  ========  ========  ======  ========
+Level      Run  Power     Placed  Hold    Clock  Clock     Clock     Skew    Arrival
+                          cells   bufs    bufs   wire      power
+=========  ===  ========  ======  ======  =====  ========  ========  ======  ========
+met_asap7  5    5.678 mW  22,132  2,556   322    11.45 mm  1.60 mW   19 ps   237 ps
+met_asap7  6    5.494 mW  20,658  1,134   309    11.39 mm  1.43 mW   29 ps   226 ps
+met_asap7  7    5.061 mW  20,531  1,045   352    11.62 mm  1.38 mW   22 ps   227 ps
+met_ihp    5    33.76 mW  29,433  105     1,314  181.8 mm  9.25 mW   176 ps  1.319 ns
+met_ihp    6    31.13 mW  29,460  227     1,240  114.0 mm  6.65 mW   193 ps  1.417 ns
+met_ihp    7    28.89 mW  29,651  238     1,339  121.7 mm  6.28 mW   177 ps  1.499 ns
+=========  ===  ========  ======  ======  =====  ========  ========  ======  ========
+
+ASAP7's run 6 figures come from ``signoff run --only slack,clocks,power``,
+IHP's from ``--only power`` with slack, clocks, electrical, placement,
+routing and antenna run apart; run 5 and run 7 from whole runs.
+

@@ -53,6 +53,15 @@ power_mw                                  5.678             5.494
 clock network, registers, other (mW)      1.60, 2.77, 1.31  1.43, 2.77, 1.29
 ========================================  ================  ================
 
+The lengths of 423 and 422 registers fell to the chain indices by where
+each chain's segment lay along the curve, so they stayed as in release 1.0
+only while global placement did not move. Layout run 7, on the RTL with the
+narrowed gating, swapped them between eight chains on each kit. The stitch
+now cuts each segment to the length that release 1.0's chain table gives
+its chain (``SCAN_CHAIN_LENGTHS`` in each kit's settings), which moves a cut
+by a register or two, and both chain tables of run 7 are byte-identical to
+release 1.0's.
+
 The scan shift check passes on the final netlist of run 6 (``SCAN SHIFT
 PASS: 16 chains, 6762 flops``), and the hand-off chain table written from
 the new chains is byte-identical to release 1.0's, as the lengths and indices
