@@ -156,11 +156,30 @@ The comparison of a bad input stops at the first shared register whose two
 next states differ, which can be a cycle before an output would differ
 (``valid_q`` drives ``result_valid``).
 
+Layout
+------
+
+Layout run 7 is the first on this RTL (run record Release 1.1). Against run
+6, which had the same scan and clock settings on the frozen RTL, the
+registers draw less on both kits, because the narrowed groups are clocked
+far less often. Figures are the sign-off's workload power at the typical
+corner, in mW:
+
+===============================  ============  ============  ============  ============
+Figure                           ASAP7, run 6  ASAP7, run 7  IHP, run 6    IHP, run 7
+===============================  ============  ============  ============  ============
+power_mw                         5.494         5.061         31.129        28.893
+registers                        2.774         2.539         19.064        17.641
+clock network                    1.427         1.378         6.653         6.281
+other logic                      1.293         1.144         5.412         4.971
+===============================  ============  ============  ============  ============
+
+IHP's run 7 also has the skew bound of 250 ps and the ECO's larger aim, so
+its figures hold more than the gating. On the final netlists of run 7 the
+four-state check, the random-start check and the scan shift check pass on
+both levels (``make checks``).
+
 What stays open
 ---------------
 
-- No layout, power or timing run was made on the new RTL. The power saving
-  is the specification's estimate until the next layout run and sign-off.
-- The four-state check on a final netlist and the scan shift check wait for
-  that layout.
 - Scan mode is outside the proof, as in the mutant proofs.
