@@ -1,6 +1,223 @@
-============================
-Bruchsal-MET release 1.0
-============================
+==========================
+Bruchsal-MET release notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 recovers power and area on both products and keeps every
+target and margin of the specification. It is layout run 7 on the RTL with
+the narrowed clock gating. Release 1.0 stays buildable from its own
+commit, de2414b. The release sign-off (``signoff run signoff/LEVEL.toml
+--release -j 12``) was run at commit bcfc2d2, and the commits from there to
+the release commit, which carries these notes, change only documents. It
+gave::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+
+Every fault of both configurations was caught (13 of 13 on each level),
+every goal of release 1.1 was met, and the record check passed 17 of 17
+items on both levels, so every figure equals that of the whole sign-off of
+layout run 7 (run record Release 1.1). As with release 1.0, the counts
+include the lock check, which needs the locked files beside the checkout.
+
+What changed
+------------
+
+- The RTL narrows the clock gating of six groups and adds seven gates, 187
+  in all (specification, section Clocking and scan). The gates of the table
+  read steps open on a column's first row, and those of the read requests,
+  the words owed and the result valid bit only while they can change. The
+  slot and the row control's column fields have gates of their own. The
+  RTL is proved equal to the RTL frozen at commit a38516e at every output
+  with ``scan_en`` low (``make gating-proof``). The ports, their timing
+  rules and the result words are unchanged.
+- On ASAP7 the scan chains are stitched by clock-gate group, then by
+  location. Each chain keeps its index and its length, so the scan chain
+  table is the same file as in release 1.0, and only the registers in each
+  chain differ.
+- On IHP each clock gate's registers are placed together, and the trees
+  behind the gates use a 4x root buffer and 2x leaves. The ECO aims further
+  past zero in setup.
+- The mean clock arrival at the registers moved, earlier on ASAP7 and later
+  on IHP. This is a change of the block's timing interface: a chip's tree
+  balanced to release 1.0 must be balanced again, and the integration
+  notes, section Clock, give the arrival of both releases at every corner.
+- The delivered views are those of release 1.0, rebuilt from layout run 7
+  by ``make handoff``. The scan chain table is byte-identical to release
+  1.0's on both kits.
+
+Sizes of the hand-off files of release 1.1, in bytes:
+
+================================  ============  ============
+File                              met_asap7     met_ihp
+================================  ============  ============
+``bruchsal_met.gds``                27,712,884    35,770,788
+``bruchsal_met.lef``                   462,323       377,365
+``bruchsal_met.v``                   4,183,212     5,856,275
+``bruchsal_met_slow.lib``              951,978     1,209,630
+``bruchsal_met_typical.lib``           930,755     1,213,744
+``bruchsal_met_fast.lib``              938,610     1,219,293
+``bruchsal_met.spef``               28,066,676
+``bruchsal_met_rcmax.spef``                       31,214,640
+``bruchsal_met_rcnom.spef``                       31,221,508
+``bruchsal_met_rcmin.spef``                       31,231,398
+``bruchsal_met_func.sdc``                3,134         3,147
+``bruchsal_met_shift.sdc``               3,250         3,261
+``bruchsal_met_pins.tcl``               41,417        42,012
+``bruchsal_met_scan_chains.txt``         1,234         1,234
+================================  ============  ============
+
+Figures of both releases
+------------------------
+
+From the release sign-off of each release, except the hold buffers and
+clock buffers, which ``make power-breakdown`` counted on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - ASAP7, 1.0
+     - ASAP7, 1.1
+     - IHP, 1.0
+     - IHP, 1.1
+   * - Setup, ``func``, slow corner
+     - +44.1 ps
+     - +66.5 ps
+     - +0.224 ns
+     - +0.331 ns
+   * - Hold, ``func`` and ``shift``, fast corner
+     - +7.6 ps
+     - +10.2 ps
+     - +0.040 ns
+     - +0.058 ns
+   * - Setup, ``shift``, slow corner
+     - +4.24 ns
+     - +4.25 ns
+     - +7.44 ns
+     - +7.55 ns
+   * - Cycles per event; latency
+     - 224; 235
+     - 224; 235
+     - 224; 235
+     - 224; 235
+   * - Power, workload run, typical
+     - 5.678 mW
+     - 5.061 mW
+     - 33.761 mW
+     - 28.893 mW
+   * - ... clock network
+     - 1.603 mW
+     - 1.378 mW
+     - 9.248 mW
+     - 6.281 mW
+   * - ... registers
+     - 2.765 mW
+     - 2.539 mW
+     - 19.151 mW
+     - 17.641 mW
+   * - ... other logic
+     - 1.310 mW
+     - 1.144 mW
+     - 5.362 mW
+     - 4.971 mW
+   * - Cells after synthesis
+     - 18,282
+     - 18,198
+     - 24,722
+     - 24,852
+   * - Clock gates
+     - 180
+     - 187
+     - 180
+     - 187
+   * - Placed cells
+     - 22,132
+     - 20,531
+     - 29,433
+     - 29,651
+   * - Hold buffers, on scan links
+     - 2,556, 1,480
+     - 1,045, 66
+     - 105, 0
+     - 238, 0
+   * - Clock buffers
+     - 322
+     - 352
+     - 1,314
+     - 1,339
+   * - Clock wire, routed
+     - 11.45 mm
+     - 11.62 mm
+     - 181.8 mm
+     - 121.7 mm
+   * - Mean clock arrival, slow
+     - 237 ps
+     - 227 ps
+     - 1.319 ns
+     - 1.499 ns
+   * - Port-register clock skew
+     - 8.0 ps
+     - 10.7 ps
+     - 98 ps
+     - 59 ps
+   * - Clock slew, typical corner
+     - 42 ps
+     - 37 ps
+     - 75 ps
+     - 103 ps
+   * - Static IR drop, worst rail
+     - 0.31%
+     - 0.31%
+     - 0.09%
+     - 0.09%
+   * - Mutants caught, all and control
+     - 29/30, 19/20
+     - 28/30, 19/20
+     - 28/30, 19/20
+     - 28/30, 19/20
+   * - Faults caught
+     - 13 of 13
+     - 13 of 13
+     - 13 of 13
+     - 13 of 13
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - clean
+
+Still open
+----------
+
+The known limits of release 1.0 below still hold, except that hold at the
+fast corner now has 10.2 ps to spare on ASAP7 and the three mutants that
+survive the testbench are at ``rtl/column_history.sv:142`` and
+``rtl/stream_input.sv:262``. In addition:
+
+- The proof of the narrowed gating, like the mutant proofs, leaves scan
+  mode out.
+- ASAP7's DRC deck judges 36 of 81 windows, and 31,270 markers lie in the
+  14 rule classes that stock blocks break too. The IHP release run leaves
+  out the deck's extra rules, which the whole run passed.
+- On IHP the sign-off's comparison of the RTL with the synthesized netlist
+  rests 2 of its 20,369 compare points (the ``stage1_hard`` registers of
+  two lanes) on random cycles. Its equivalence check and the project's own
+  proof of the placed netlist pass in full.
+- The worst setup path leaves 66.5 ps on ASAP7 and 0.331 ns on IHP, 6.7%
+  and 6.6% of the period, where release 1.0 had less than 5% on both.
+- IHP's power depends on the tree that the builder makes. A tree of the
+  same RTL that it skewed on purpose drew 1.4 mW more (run record Release
+  1.1), which would still have met the goal by 0.05 mW.
+- The second testbench (resets under a held stall) runs in the sign-off's
+  coverage and mutant checks, which do not count it at a release, so at a
+  release it rests on ``make checks`` (``check-reset-stall``).
+
+Release 1.0
+===========
 
 Release 1.0 hands Bruchsal-MET to chip integration as a flat hard macro for
 each product: ``met_asap7`` for the collider global-trigger ASIC on ASAP7 at
@@ -30,7 +247,7 @@ sign-off run again in that clone, on the release commit itself, passed too
 (run record Release 1.0).
 
 Views delivered
-===============
+---------------
 
 ``make handoff LEVEL=met_asap7`` (or ``met_ihp``) writes each set into
 ``build/LEVEL/handoff/``. The integration notes, section Hand-off set, give
@@ -58,7 +275,7 @@ File                              met_asap7     met_ihp
 ================================  ============  ============
 
 Figures
-=======
+-------
 
 From the release sign-off of each level, with the specification's targets.
 
@@ -136,7 +353,7 @@ From the release sign-off of each level, with the specification's targets.
      - clean
 
 Known limits
-============
+------------
 
 - ASAP7 has no LVS deck. The sign-off traces the GDS's metal and vias to the
   cells' pins but extracts no device. Its DRC deck runs on 36 of the die's
@@ -169,7 +386,7 @@ Known limits
   final limits).
 
 Not run
-=======
+-------
 
 - No silicon, and no timing of the block inside a chip: flat timing across
   a hierarchy does not apply to a flat block, and the views were compared

@@ -12,48 +12,58 @@ bounding box is left to the link receiver.
 
 <img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of both products. Both levels are signed off: the
-release sign-off (`signoff run signoff/LEVEL.toml --release`), run at commit
-51b314c, gives SIGNOFF PASS on `met_asap7` and on `met_ihp`, and every own
-check of `make checks` passes on both. The release commit adds only the
-release notes and this README to that commit. `make signoff` in a clean
-clone of the release commit, de2414b, rebuilt both levels and passed in 33.6
-minutes, with the same figures and hand-off files. The release sign-off, run
-again in that clone on the release commit itself, passed on both levels (run
-record Release 1.0). No item is open, so there is no `signoff/pending`. The
-release notes (Bruchsal-MET release 1.0, in `doc/`) list the views handed to
-chip integration per kit, the figures of the release run, the known limits
-and what was not run.
+This is release 1.1 of both products. It recovers power and area and keeps
+every target and margin of the specification. The workload power falls from
+5.68 to 5.06 mW on ASAP7 and from 33.8 to 28.9 mW on IHP, and ASAP7 loses
+7.2% of its placed cells, most of them hold buffers on scan links. The RTL
+narrows the clock gating and is proved equal to the RTL frozen at commit
+a38516e. ASAP7's scan chains follow the clock gates, and IHP's clock
+network is shorter and lighter.
+
+Both levels are signed off. The release sign-off (`signoff run
+signoff/LEVEL.toml --release`), run at commit bcfc2d2, gives SIGNOFF PASS on
+`met_asap7` and on `met_ihp`, and every own check of `make checks` passes on
+both. The commits after bcfc2d2 up to the release commit change only the
+documents. No item is open, so there is no pending list.
+
+The mean clock arrival at the registers moved, so release 1.1 changes the
+block's timing interface. The integration notes, section Clock, give the
+arrival of both releases at every corner. The release notes (Bruchsal-MET release
+notes, in `doc/`) give what changed, the figures of both releases side by
+side, the views handed to chip integration and the known limits.
+
+Release 1.0, layout run 5, stays buildable from its release commit de2414b,
+where `make signoff` rebuilt and signed it off in a clean clone.
 
 ## Targets and results
 
-Figures come from the whole sign-off of layout run 5 under the final limits,
-made at commit 33d4205 (RTL frozen at commit a38516e) and recorded in
-`runs/signoff.csv`, unless the last column names another source. Layout run
-5 has the same DEF, netlist and SPEF as layout run 4. The release sign-off
-gave the same figures.
+Figures come from the whole sign-off of layout run 7, release 1.1, made at
+commit bcfc2d2 and recorded in `runs/signoff.csv`, unless the last
+column names another source. The release sign-off gave the same figures.
 
 | Target | Specification | met_asap7 | met_ihp | Source |
 |---|---|---|---|---|
-| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +44.1 ps | +0.224 ns | sign-off slack |
-| Hold at the fast corner, func | not negative | +7.6 ps | +0.040 ns | sign-off slack |
-| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.24 ns / +7.6 ps | +7.44 ns / +0.040 ns | sign-off slack |
+| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +66.5 ps | +0.331 ns | sign-off slack |
+| Hold at the fast corner, func | not negative | +10.2 ps | +0.058 ns | sign-off slack |
+| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +10.2 ps | +7.55 ns / +0.058 ns | sign-off slack |
 | Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met | sign-off sdc |
 | Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | bench, workload run |
 | Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | bench, every run |
 | Static IR drop, each rail | at most 3% | 0.31% | 0.09% | sign-off ir (block pins as sources) |
 | SLVT share | at most 25% of cells | 0% | not applicable | `checks/slvt_share.tcl` |
-| Starting utilization of the L core | 58% | 57.94% | 57.97% | floorplan script, `checks/floorplan.py` |
+| Starting utilization of the L core | 58% at RTL freeze | 57.78% | 58.12% | floorplan script, `checks/floorplan.py` |
 | Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | 1,107.84 um square, 1,227,309 um² | sign-off goals |
 | Pins | tower stream on the notch edges, result stream on the east edge below it | met | met | `checks/floorplan.py` |
 | Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | sign-off routing, `checks/tm2_spacing.py` |
-| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 8 ps | 98 ps | sign-off clocks |
-| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,265 synthesized, 22,132 placed | 23,881 synthesized, 29,433 placed | sign-off size, placement |
+| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 10.7 ps | 59 ps | sign-off clocks |
+| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,100 synthesized, 20,531 placed | 24,107 synthesized, 29,651 placed | sign-off size, placement |
+| Power, workload run, typical corner | release 1.1: at most 5.39 mW; 30.38 mW | 5.06 mW | 28.9 mW | sign-off power and goals |
+| Hold buffers on scan links (ASAP7) | release 1.1: at most 370 | 66 | not applicable | `checks/hold_buffers.py` |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
 | Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
-| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 6.4 ps | `checks/view_timing.tcl` |
+| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 9.4 ps | `checks/view_timing.tcl` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` |
 
 The requirements' sizes of 45,000 and 33,000 placed cells were estimates.
@@ -75,13 +85,14 @@ corners, SPEF for each extraction corner, SDC for `func` and `shift`, pin
 order and scan chain table) is built by `make handoff` and checked against
 the layout (`check-views`, `check-lef`).
 
-The RTL is frozen at commit a38516e. From there on an RTL change needs a
-reason from a report, a review finding or a failing test, and goes through
-the same review as the plan.
+The RTL was frozen at commit a38516e. Release 1.1 changed it once, to
+narrow the clock gating, with the power breakdown of release 1.0 as its
+reason, a review of the new gate table before the change, and a proof that
+the new RTL equals the frozen one at every output.
 
 Open, or thin, in short:
 
-- Three mutants survive the bench (two on both levels, one more on IHP).
+- Three mutants survive the bench on each level.
   A proof shows that none of them changes an output in functional operation
   (run record Mutants that survive the bench, `make mutant-proofs`), but the
   sign-off command still counts them as survivors. The mutant bars are met.
@@ -89,15 +100,19 @@ Open, or thin, in short:
   out the rule classes that stock blocks break.
 - The IR drop is fed at the block's supply pins, so it is the block's share
   only; the chip's grid drop adds to it.
-- Hold at the fast corner has 7.6 ps to spare on ASAP7.
-- On IHP the sign-off's RTL-to-netlist comparison rests 5 of its 20,369
+- Hold at the fast corner has 10.2 ps to spare on ASAP7.
+- The proof of the narrowed gating, like the mutant proofs, leaves scan
+  mode out.
+- IHP's power depends on how the tree builder clusters the registers; a
+  skewed tree of the same RTL drew 1.4 mW more (run record Release 1.1).
+- On IHP the sign-off's RTL-to-netlist comparison rests 2 of its 20,369
   compare points on random cycles instead of a proof; its equivalence check
   and the project's own proof pass in full.
 - The ASAP7 LEF's L outline needs a technology LEF with an OVERLAP layer,
   which the flow's platform has commented out.
 - The block is flat, so flat timing across a hierarchy does not apply. The
   constraints set no clock-path slew limit, so the clock-pin slew is judged
-  by the sign-off command alone (42 ps and 75 ps at the typical corner).
+  by the sign-off command alone (37 ps and 103 ps at the typical corner).
 
 ## Using the repository
 
