@@ -636,14 +636,14 @@ bits of the copy at the partial sums.
 The narrowing follows the workload power of release 1.0 by gate group (run
 record Power and hold buffers of release 1.0), which showed, for example,
 the 216 registers of the table read's first step clocked in 80% of cycles
-for one new entry a column. The RTL frozen at commit a38516e has 180 gates. There, the slot and the
-column source share the sequencer's gate, each row control copy is one
-register on its unit's common gate, and the table read steps open on every
-valid row. The read requests, the words owed and the result valid bit open
-in every unstalled cycle. The result word already loads only with its word.
-The groups that now load less often are the following. In each, a register
-whose gate stays shut would only have taken the value it already holds, or
-a value that nothing reads.
+for one new entry a column. The RTL frozen at commit a38516e has 180 gates.
+There, the slot and the column source share the sequencer's gate, each row
+control copy is one register on its unit's common gate, and the table read
+steps open on every valid row. The read requests, the words owed and the
+result valid bit open in every unstalled cycle. The result word already
+loads only with its word. The groups that now load less often are the
+following. In each, a register whose gate stays shut would only have taken
+the value it already holds, or a value that nothing reads.
 
 * Table read steps. The column index is the same in the three rows of a
   column, and the table never changes while a projection runs, so the first
