@@ -338,6 +338,16 @@ What the script does not cover
   gates' names or to the table in the specification needs the script's
   table changed with it.
 
+Goals set from these counts
+---------------------------
+
+The goals of release 1.1 in each level's sign-off configuration were set
+from this record. On ASAP7, a quarter of the 1,480 hold buffers on scan
+links is 370, which ``make check-hold-buffers`` holds them to, and the
+placed cells may be at most 22,132 less the 1,110 buffers that this
+removes, 21,022 (goal ``placed_cells``). The power goals are 5% and 10%
+below the totals above, 5.39 and 30.38 mW.
+
 What the figures point to
 -------------------------
 
