@@ -22,6 +22,13 @@ items on both levels, so every figure equals that of the whole sign-off of
 layout run 7 (run record Release 1.1). As with release 1.0, the counts
 include the lock check, which needs the locked files beside the checkout.
 
+The release commit is e05ed0f. ``make signoff NUM_CORES=8 SIGNOFF_CORES=12``
+in a clean clone of it, with an empty ``build/``, laid out both levels,
+wrote the hand-off sets and pictures, ran the whole sign-off and the own
+checks of each level, the mutant proofs and the gating proof, and passed in
+55.0 minutes. Every hand-off file came out with the same size as in the
+build that the release sign-off read, and the pictures byte-identical.
+
 What changed
 ------------
 

@@ -118,3 +118,43 @@ the list after that run (``RESET STALL PASS: 4 runs``). The hold-buffer
 check read ``HOLD BUFFERS PASS: 66 on scan links, at most 370``. The views
 are within 0.54 ps of the layout's timing on ASAP7 and 9.4 ps on IHP. Both
 scan chain tables are byte-identical to release 1.0's.
+
+Release runs
+------------
+
+The release sign-off ran at commit bcfc2d2, one level after the other with
+``-j 12``::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+
+Each caught 13 of 13 faults, met every goal and passed the record check
+with 17 of 17 items. The ASAP7 deck ran on 36 of 81 windows, with 31,270
+markers in the 14 rule classes that stock blocks break left unjudged. The
+IHP run left out the deck's extra rules, as a release of over 10,000 cells
+does, and density was not checked.
+
+Clean rebuild
+-------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` ran in a clean clone of the
+release commit e05ed0f, with the locked files beside it and an empty
+``build/``, and took 3,300 s (55.0 minutes)::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    CHECKS PASS: check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    CHECKS PASS: check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef check-reset-stall
+    MUTANT PROOF PASS: bank_load_advance, bank_load_first, header1_token ended PASS
+    CONTROL PASS: bank_load_last, bank_load_phase, header1_token_low, column_stalled_low ended FAIL
+    GATING PROOF PASS: the lemmas and the comparison ended PASS
+    GATING CONTROL PASS: valid_without_reset, field_on_second_row, config_with_word_owed ended FAIL
+    make signoff: every level and check passed
+
+The figures equal those of the whole run above (power 5.0608 and 28.893
+mW, setup +66.5 ps and +0.331 ns, hold +10.2 ps and +0.058 ns). Every
+hand-off file of both levels came out with the same size as in the build
+that the release sign-off read; the GDS and SPEF differ only in their date
+lines. The gating proof took 397 s for the lemmas and 399 s for the
+comparison there.
+

@@ -25,8 +25,11 @@ network is shorter and lighter.
 Both levels are signed off. The release sign-off (`signoff run
 signoff/LEVEL.toml --release`), run at commit bcfc2d2, gives SIGNOFF PASS on
 `met_asap7` and on `met_ihp`, and every own check of `make checks` passes on
-both. The commits after bcfc2d2 up to the release commit change only the
-documents. No item is open, so there is no pending list.
+both. The commits after bcfc2d2 up to the release commit, e05ed0f, change
+only the documents. `make signoff` in a clean clone of e05ed0f rebuilt both
+levels and passed in 55 minutes, with the same figures and hand-off file
+sizes and the gating proof included. No item is open, so there is no
+pending list.
 
 The mean clock arrival at the registers moved, so release 1.1 changes the
 block's timing interface. The integration notes, section Clock, give the
