@@ -41,6 +41,10 @@ C12  met_ihp    clock tree              +0.29 ns    0       +0.05 ns    n/a     
 6    met_asap7  final views             +60.4 ps    0       +10.2 ps    0         0                      3,986         scan_order.rst
 6    met_ihp    final views             +0.299 ns   0       +0.051 ns   0         0                      639,772       ihp_clock_tree.rst
 7    met_asap7  final views             +63.5 ps    0       +10.5 ps    0         0                      3,963         release_1_1.rst
+E1   met_ihp    final views             +0.317 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
+E2   met_ihp    final views             +0.444 ns   0       +0.065 ns   0         0                      n/a           release_1_1.rst
+E3   met_ihp    final views             +0.445 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
+7a   met_ihp    final views             +0.496 ns   0       +0.055 ns   0         0                      647,209       release_1_1.rst
 7    met_ihp    final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
@@ -51,7 +55,12 @@ with the scan chains ordered by clock-gate group (record scan_order.rst).
 Run 7 carries both changes and the RTL with the narrowed clock gating, with
 the IHP ECO aiming 0.6 ns past zero in setup and the IHP tree's skew bound
 back at 250 ps. It is release 1.1 and the current layout (records
-gating_rtl.rst and release_1_1.rst).
+gating_rtl.rst and release_1_1.rst). E1 to E3 are IHP layouts of the
+narrowed RTL before the chain lengths were kept by index, with the ECO
+aiming 0.02, 0.45 and 0.6 ns past zero in setup; the sign-off read +0.057,
++0.167 and +0.238 ns, which set the aim at 0.6 ns. Run 7a is run 7 with the
+skew bound of 300 ps: its whole sign-off passed at 30.334 mW with a skewed
+tree of 1,757 buffers, which set the bound back at 250 ps.
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
