@@ -225,6 +225,61 @@ read-back word with the reference model.
        so the gate is open then; the specification says so.
      - ``config`` read-backs against the model; the proof against commit
        a38516e.
+   * - 19
+     - A spare register tied off, or behind a spare clock gate with tied
+       inputs, has no clock in either mode and fails the sign-off's
+       constrained check. As free-running sinks instead, about 47 clusters
+       on ASAP7 at about 4 uW each would draw 0.19 mW against 0.10 mW of
+       room under the power goal of release 1.2.
+     - serious
+     - The spare register and clock gate of each cluster are sinks behind
+       one of the design's gates that open in at most two cycles of an
+       event, and their power is derived in the specification before the
+       count was fixed.
+     - Specification, section Spare cells and ECOs (Clocking); the
+       sign-off's constrained check and workload power of the first layout
+       with spares and of the release.
+   * - 20
+     - A cluster has about 24 tied inputs, so one tie cell of each polarity
+       drives 12 or more, over IHP's fanout limit of 8, and retiring a cone
+       of five gates moves about 13 inputs onto tie pins that a metal-only
+       ECO cannot add.
+     - serious
+     - One tie cell of a polarity for every 8 loads, and at least 8 free
+       tie pins of each polarity in each cluster.
+     - ``make check-spares`` (tie loads and free pins of each cluster); the
+       sign-off's fanout check.
+   * - 21
+     - A patch that only takes spares and moves pins leaves the retired
+       register with the RTL register's name and a tied input, so equiv and
+       rtl pair the RTL register with a constant and fail.
+     - serious
+     - The patch renames: the spare that takes over a register takes its
+       instance and output net names, and the retired cells take names with
+       the spare prefix.
+     - equiv and rtl in the sign-off of the rehearsal ECO on each level.
+   * - 22
+     - The scan shift check reads only chain lengths and inversions, and
+       the ECO wrote no chain table. A new register at the wrong index, or a
+       retired one left on its chain, would pass, and the hand-off chain
+       table would name the retired register.
+     - serious
+     - The ECO stage traces the variant's chain table from its netlist and
+       compares it with the base table, which it must equal in members,
+       order and inversions once the renames apply.
+     - The chain comparison in the record of the rehearsal ECO; the scan
+       shift check on its netlist.
+   * - 23
+     - Spares left free are moved by the detailed placement after the tree
+       and in each repair round, a ``dont_touch`` register stops the tree
+       builder, and spare registers made before the stitch are taken into
+       the chains and change their lengths.
+     - serious
+     - Spares are inserted after the stitch, with status LOCKED and
+       ``dont_touch`` on the combinational spares and tie cells only, and
+       each spare's master and place are recorded at insertion.
+     - ``make check-spares`` against the insertion record; the chain table
+       against release 1.1's.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -233,7 +288,8 @@ review of its new clock-gate table against the stall freeze and reset
 rules, made before the RTL was changed. That review also found the sizes
 table still at 180 gates and the configuration copy named both ungated and
 gated, which were corrected in the specification. The design already answered all three; the directed tests named above
-were added to show it.
+were added to show it. Findings 19 to 23 come from the review of the plan
+for release 1.2 (spare cells and a metal-only ECO path).
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

@@ -1202,3 +1202,168 @@ an arc that is wrong by a gate or more still fails. The own check
 ``check-views`` measures this at the slow, typical and fast corners. On the
 layouts of run 4 the largest difference was 0.5 ps on ASAP7 and 6.4 ps on
 IHP.
+
+Spare cells and ECOs
+====================
+
+Both products carry spare cells in their base layers, so that a fault found
+after tape-out can be mended with new metal and via masks alone. The spares
+stand in small clusters spread over the core. Each cluster holds the cells
+that a fix of this RTL is likely to need, with its inputs on tie cells and
+its outputs open. A metal-only ECO takes spares by name, moves pins from net
+to net and retires the cells that it replaces, and the router then routes
+only the nets whose pins changed (Bruchsal-MET integration notes, section
+ECOs).
+
+Cluster
+-------
+
+The fixes that this datapath most often needs are a wrong comparison or
+adder bit, a missing term in an enable or a select, a wrong polarity, a
+register too few in a pipeline, and a long net that needs a stronger driver.
+One cluster therefore holds the following cells. The ASAP7 library has no
+2:1 mux, so ``AO22x1`` with the cluster's inverter forms one there, and the
+IHP library has no majority cell, so ``sg13g2_a22oi_1`` takes its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 24 38
+
+   * - Function
+     - ASAP7 (RVT)
+     - IHP SG13G2
+     - Serves
+   * - ``xor``, ``xnor``
+     - ``XOR2x1``, ``XNOR2x1``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - Comparator and adder bits
+   * - ``maj`` or ``aoi22``
+     - ``MAJx2``
+     - ``sg13g2_a22oi_1``
+     - Carry of an adder bit
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - Enable and select terms
+   * - ``nand2`` (two), ``nor2`` (two)
+     - ``NAND2x1``, ``NOR2x1``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - Terms of either polarity
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - Terms without an inversion
+   * - ``mux``
+     - ``AO22x1``
+     - ``sg13g2_mux2_1``
+     - A select between two values
+   * - ``inv``, ``buf``
+     - ``INVx4``, ``BUFx4f``
+     - ``sg13g2_inv_4``, ``sg13g2_buf_4``
+     - Polarity, and a strong driver for a long net
+   * - ``reg``
+     - ``SDFHx1``
+     - ``sg13g2_sdfrbpq_1``
+     - A pipeline register, as every register of the design is built
+   * - ``icg``
+     - ``ICGx1``
+     - ``sg13g2_slgcp_1``
+     - A clock gate, as the ``clock_gate`` wrapper uses
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - Tied inputs, and free tie pins for retired cells
+
+The spare register is the design's own scan register with the reset style of
+the pipeline registers. Those have a synchronous reset in their logic only, so
+on IHP the spare's ``RESET_B`` is tied high like theirs.
+
+Every input of a spare is tied low, except that ``RESET_B``. That makes 36
+low inputs in a cluster, and one high input on IHP. No tie cell drives more
+than 8 inputs, which is IHP's fanout limit, and ASAP7 takes the same figure.
+Retiring a cone of five gates and a register moves about 13 inputs onto tie
+pins, so each cluster keeps at least 8 free pins of each polarity. A cluster
+therefore has ceil((36 + 8) / 8) = 6 tie-low cells, with 6 or 7 loads each,
+and ceil((h + 8) / 8) tie-high cells for its h high loads, which is one on
+ASAP7 and two on IHP. The outputs of the spares are left without a net, and
+no spare is on a scan chain.
+
+Amount
+------
+
+The spares take about 2% of the placed cell area, fill, tap and decap cells
+aside. The cells of one cluster cover 2.508 um² on ASAP7 (24 cells) and
+301.19 um² on IHP (25 cells). Release 1.1 placed 3,963 um² of such cells on
+ASAP7 and 643,081 um² on IHP, so 2% is 79.3 um² and 12,862 um². That gives
+32 clusters on ASAP7 (768 cells, 80.3 um², 2.03%) and 43 on IHP (1,075
+cells, 12,951 um², 2.01%). Release 1.1's cells of that kind filled 71% of
+the core rows on ASAP7 (5,588 um²) and 74% on IHP (872,189 um²), and the
+spares raise that to 72% and 75%, inside the fixed outline.
+
+Placement
+---------
+
+Each unit holds clusters in proportion to its logic cells, with at least one
+cluster a unit. The units are the lanes (``g_lane[*].u_window_lane``), the
+column history, the reduction (``column_reduce``), the projection, the
+accumulators (the projection's ``total``, ``hard_total`` and ``soft_total``
+registers and their clock gate), configuration and table (``config_store``
+and ``event_header``), and input and output (``stream_input``,
+``result_output``, ``freeze_control`` and the top level). A register or
+clock gate belongs to the unit of its name, and a gate of logic to the unit
+of the registers that it feeds. Inside a unit the cluster centres follow the
+density of its cells (k-means on the cells' places after global placement),
+and each cluster's cells are packed on the free sites nearest its centre.
+
+No logic cell may lie farther than 15 um (ASAP7) or 150 um (IHP) from the
+centre of a full cluster. A fix reaches its spare and comes back, so the
+bound doubles as a detour of up to 30 um or 300 um of wire. At the slow
+corner that wire loads an x1 NAND2 with 5.2 fF (ASAP7, 0.173 fF/um) or 52 fF
+(IHP, 0.173 fF/um). The Liberty tables give about 6.5 ps/fF and 4.3 ps/fF
+for that gate, so the detour adds about 36 ps on ASAP7 and 0.24 ns on IHP,
+wire resistance included. Both are about 4 to 5% of the period and lie
+inside the worst setup slack of release 1.1 (66.5 ps and 0.331 ns). A path
+with less slack than that takes the cluster's strong buffer.
+
+Clocking
+--------
+
+A register without a clock fails the sign-off's constrained check (see
+Clocking and scan), so the spare register and the spare clock gate are clock
+sinks. Each cluster puts both on the output of one of the design's clock
+gates that open in at most two cycles of an event: the table entries, mask
+and floor, the header banks, the kept columns, the event tag, the table read
+requests, the configuration copy, and the result word and result valid bit.
+The gate whose registers lie nearest the cluster's centre is taken. Because
+``scan_en`` opens every gate, the spares are clocked in ``shift`` too. The
+spare clock gate's own test enable is tied low, and an ECO that puts
+registers behind it moves that pin onto ``scan_en``.
+
+A sink on the free clock costs about 4 uW on ASAP7 and 17 uW on IHP,
+register and tree, from the workload power of release 1.0. Behind a gate
+that is open in at most 2 of 224 cycles, the two sinks of a cluster cost at
+most 2 x 4 uW x 2/224 = 0.07 uW on ASAP7 and 0.30 uW on IHP, or 2.3 uW and
+13 uW over all clusters. The leakage of the spare cells at the typical corner
+is about 0.2 uW and 0.3 uW. The spares thus add under 0.01 mW on ASAP7 and
+0.02 mW on IHP, against 0.10 mW and 0.58 mW of room under the power goals of
+release 1.2.
+
+Keeping the tools off the spares
+--------------------------------
+
+The spares are inserted after global placement, once the scan chains are
+stitched, so the stitch and its chain lengths never take a spare register.
+Every spare is placed with status LOCKED, so neither the detailed placement
+after the clock tree nor that of an ECO moves it. The combinational spares,
+the tie cells and the tie nets are ``dont_touch``, so repair neither sizes
+nor buffers them. The spare register and the spare clock gate are not,
+because the tree builder must reconnect their clock pins. The flow records
+each spare's master, place and cluster at insertion, and ``make
+check-spares`` holds the final layout to that record.
+
+Every spare is named ``spare_cNN_FUNCTION_K``, for cluster NN and the K-th
+cell of a function in it (``spare_c07_nand2_1``), and each tie net takes its
+tie cell's name. A cell that an ECO retires is renamed
+``spare_retired_N``. A spare that takes over a register takes the register's
+instance name and output net, so the equivalence checks pair the registers
+by name.
