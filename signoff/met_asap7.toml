@@ -69,17 +69,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the registers for scan registers after the floorplan and stitches the chains after global placement"
 
-# Targets of release 1.1, measured as release 1.0's figures were: the workload run at the typical
-# corner in func for power, and 1.0's hold slack at the fast corner as the floor of both modes
+# Targets of release 1.2, measured as release 1.1's figures were: the workload run at the typical
+# corner in func for power, at most 2% over 1.1's 5.061 mW, and 1.0's hold slack at the fast corner
+# as the floor of both modes
 [[goal]]
 figure = "power_mw"
-max = 5.39
+max = 5.16
 
-# 22,132 placed cells in release 1.0, less the 1,110 hold buffers that a quarter of its 1,480 on
-# scan links removes
+# 1% over release 1.1's 20,531 placed cells, plus the 768 spare cells of 32 clusters
 [[goal]]
 figure = "placed_cells"
-max = 21022
+max = 21504
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

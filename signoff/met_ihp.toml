@@ -69,11 +69,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the registers for scan registers after the floorplan and stitches the chains after global placement"
 
-# Targets of release 1.1, measured as release 1.0's figures were: the workload run at the typical
-# corner in func for power, and 1.0's hold slack at the fast corner as the floor of both modes
+# Targets of release 1.2, measured as release 1.1's figures were: the workload run at the typical
+# corner in func for power, at most 2% over 1.1's 28.893 mW, and 1.0's hold slack at the fast corner
+# as the floor of both modes
 [[goal]]
 figure = "power_mw"
-max = 30.38
+max = 29.47
+
+# 1% over release 1.1's 29,651 placed cells, plus the 1,075 spare cells of 43 clusters
+[[goal]]
+figure = "placed_cells"
+max = 31023
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
