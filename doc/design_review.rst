@@ -280,6 +280,62 @@ read-back word with the reference model.
        each spare's master and place are recorded at insertion.
      - ``make check-spares`` against the insertion record; the chain table
        against release 1.1's.
+   * - 24
+     - A spare register behind a gate that opens once an event cannot
+       serve as a lane-stage register, which loads 216 times an event, and
+       behind the table or next-bank gates it would change in a stalled
+       cycle. The plan did not say how a register fix gets its clock.
+     - serious
+     - A register fix moves the spare's clock pin onto the leaf clock net of
+       the registers that it works beside, and a spare that replaces a
+       register takes its chain place. The ECO's sign-off re-times hold and
+       skew and leaves the clock tree out of its ``[frozen]`` items.
+     - The rehearsal ECO on each level, whose new register takes the old
+       one's clock net and chain place; its whole sign-off.
+   * - 25
+     - The IHP bound of 150 um was derived from the rising edge of
+       ``sg13g2_nand2_1`` (4.3 ps/fF). Its falling edge costs 6.8 ps/fF, so a
+       300 um detour adds 0.38 ns, over release 1.1's worst slack of
+       0.331 ns.
+     - serious
+     - The bound is derived from the worse edge: 100 um on IHP (0.24 ns),
+       15 um on ASAP7 (36 ps), both under 5% of the period.
+     - ``make check-spares`` (farthest logic cell from a full cluster).
+   * - 26
+     - Nothing placed a cluster where a unit's logic is sparse, so a cell in
+       a corner of the die could lie beyond the bound.
+     - minor
+     - After the centres are placed, clusters are added at the farthest
+       logic cell until every cell is within the bound.
+     - ``make check-spares`` on the final layout of each level.
+   * - 27
+     - The cluster cell counts were one too high (23 and 24 cells, not 24
+       and 25), and 36 low loads on six tie cells are 6 each, leaving 12
+       free low pins where the plan said "at least 8" against a cone of 13
+       inputs.
+     - minor
+     - Counts and tie figures corrected; a fix also frees the tie pins of
+       every spare that it takes.
+     - ``make check-spares`` (counts, tie loads and free pins); the placed
+       cell goal of release 1.2.
+   * - 28
+     - The specification still said that every register is on a chain and
+       that ``scan_en`` drives every gate's test enable; the leakage of the
+       spares was overstated, and the power goals of release 1.2 were not
+       stated.
+     - minor
+     - The spare registers and gates are named as the exceptions, the
+       leakage corrected (0.04 and 0.16 uW) and the goals stated.
+     - Scan shift check and chain table (no spare on a chain); workload
+       power of release 1.2 against its goal.
+   * - 29
+     - ASAP7 has no 2:1 mux and its mux spare uses the cluster's only
+       inverter; IHP's ``sg13g2_a22oi_1`` alone is no majority gate.
+     - minor
+     - The specification gives the inverted select from a ``nand2`` on a
+       tie-high pin, and the IHP carry from the ``a22oi``, an ``or2`` and
+       the inverter.
+     - None; a description of how the mix serves.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -289,7 +345,9 @@ rules, made before the RTL was changed. That review also found the sizes
 table still at 180 gates and the configuration copy named both ungated and
 gated, which were corrected in the specification. The design already answered all three; the directed tests named above
 were added to show it. Findings 19 to 23 come from the review of the plan
-for release 1.2 (spare cells and a metal-only ECO path).
+for release 1.2 (spare cells and a metal-only ECO path), and 24 to 29 from
+the review of its specification section Spare cells and ECOs against the
+stall freeze, scan, clock and power rules, made before the flow changed.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

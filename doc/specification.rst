@@ -689,7 +689,8 @@ change only a few times an event, but they share a gate with valid flags
 that move every third cycle, and a gate of their own would save too little.
 
 Every register is a scan register, in 16 chains stitched after global
-placement. A scan link between the registers of two clock gates sees the
+placement. Only the spare registers stay off the chains (see Spare cells
+and ECOs). A scan link between the registers of two clock gates sees the
 skew between their branches of the tree, which hold repair pays for with
 buffers on ASAP7, so there the stitch keeps the registers of each gate
 together. The groups of the gates are put in order along a curve through
@@ -1222,8 +1223,10 @@ The fixes that this datapath most often needs are a wrong comparison or
 adder bit, a missing term in an enable or a select, a wrong polarity, a
 register too few in a pipeline, and a long net that needs a stronger driver.
 One cluster therefore holds the following cells. The ASAP7 library has no
-2:1 mux, so ``AO22x1`` with the cluster's inverter forms one there, and the
-IHP library has no majority cell, so ``sg13g2_a22oi_1`` takes its place.
+2:1 mux, so ``AO22x1`` forms one there, with the inverted select from the
+cluster's inverter or from a ``nand2`` with one input on a tie-high pin. The
+IHP library has no majority cell, so ``sg13g2_a22oi_1`` takes its place, and
+a carry there takes it with an ``or2`` and the inverter.
 
 .. list-table::
    :header-rows: 1
@@ -1281,22 +1284,25 @@ on IHP the spare's ``RESET_B`` is tied high like theirs.
 Every input of a spare is tied low, except that ``RESET_B``. That makes 36
 low inputs in a cluster, and one high input on IHP. No tie cell drives more
 than 8 inputs, which is IHP's fanout limit, and ASAP7 takes the same figure.
-Retiring a cone of five gates and a register moves about 13 inputs onto tie
-pins, so each cluster keeps at least 8 free pins of each polarity. A cluster
-therefore has ceil((36 + 8) / 8) = 6 tie-low cells, with 6 or 7 loads each,
-and ceil((h + 8) / 8) tie-high cells for its h high loads, which is one on
-ASAP7 and two on IHP. The outputs of the spares are left without a net, and
+Each cluster keeps at least 8 free pins of each polarity. A cluster
+therefore has ceil((36 + 8) / 8) = 6 tie-low cells with 6 loads each, which
+leaves 12 free low pins, and ceil((h + 8) / 8) tie-high cells for its h
+high loads, one on ASAP7 and two on IHP, which leave 8 and 15 free high
+pins. Retiring a cone of five gates and a register moves about 13 inputs
+onto tie pins, and every spare that the fix takes frees its own tie pins as
+well. The outputs of the spares are left without a net, and
 no spare is on a scan chain.
 
 Amount
 ------
 
 The spares take about 2% of the placed cell area, fill, tap and decap cells
-aside. The cells of one cluster cover 2.508 um² on ASAP7 (24 cells) and
-301.19 um² on IHP (25 cells). Release 1.1 placed 3,963 um² of such cells on
+aside. The cells of one cluster cover 2.508 um² on ASAP7 (23 cells) and
+301.19 um² on IHP (24 cells). Release 1.1 placed 3,963 um² of such cells on
 ASAP7 and 643,081 um² on IHP, so 2% is 79.3 um² and 12,862 um². That gives
-32 clusters on ASAP7 (768 cells, 80.3 um², 2.03%) and 43 on IHP (1,075
-cells, 12,951 um², 2.01%). Release 1.1's cells of that kind filled 71% of
+32 clusters on ASAP7 (736 cells, 80.3 um², 2.03%) and 43 on IHP (1,032
+cells, 12,951 um², 2.01%). The placement below may add a few clusters where
+the logic is sparse, up to the 3% of 47 and 64 clusters. Release 1.1's cells of that kind filled 71% of
 the core rows on ASAP7 (5,588 um²) and 74% on IHP (872,189 um²), and the
 spares raise that to 72% and 75%, inside the fixed outline.
 
@@ -1315,15 +1321,23 @@ of the registers that it feeds. Inside a unit the cluster centres follow the
 density of its cells (k-means on the cells' places after global placement),
 and each cluster's cells are packed on the free sites nearest its centre.
 
-No logic cell may lie farther than 15 um (ASAP7) or 150 um (IHP) from the
+No logic cell may lie farther than 15 um (ASAP7) or 100 um (IHP) from the
 centre of a full cluster. A fix reaches its spare and comes back, so the
-bound doubles as a detour of up to 30 um or 300 um of wire. At the slow
-corner that wire loads an x1 NAND2 with 5.2 fF (ASAP7, 0.173 fF/um) or 52 fF
-(IHP, 0.173 fF/um). The Liberty tables give about 6.5 ps/fF and 4.3 ps/fF
-for that gate, so the detour adds about 36 ps on ASAP7 and 0.24 ns on IHP,
-wire resistance included. Both are about 4 to 5% of the period and lie
-inside the worst setup slack of release 1.1 (66.5 ps and 0.331 ns). A path
-with less slack than that takes the cluster's strong buffer.
+bound allows a detour of up to 30 um or 200 um of wire, which loads the
+driver with 5.2 fF or 34.6 fF (0.173 fF/um on both kits). At the slow corner
+the worse edge of an x1 NAND2 costs 6.5 ps/fF on ASAP7 (rising) and
+6.8 ps/fF on IHP (falling), so the detour adds about 36 ps and 0.24 ns,
+wire resistance included. Both stay under 5% of the period and inside the
+worst setup slack of release 1.1 (66.5 ps and 0.331 ns). A delay that a fix
+puts into a path with its own gates comes on top, and a path with little
+slack takes the cluster's strong buffer.
+
+The clusters that each unit gets from its share are not always enough for
+that bound where its logic is sparse, for example in a corner of the die.
+After the centres are placed, a cluster is therefore added at the logic
+cell farthest from any centre, in that cell's unit, until every logic cell
+is within the bound. ``make check-spares`` measures the bound again on the
+final layout.
 
 Clocking
 --------
@@ -1337,16 +1351,29 @@ requests, the configuration copy, and the result word and result valid bit.
 The gate whose registers lie nearest the cluster's centre is taken. Because
 ``scan_en`` opens every gate, the spares are clocked in ``shift`` too. The
 spare clock gate's own test enable is tied low, and an ECO that puts
-registers behind it moves that pin onto ``scan_en``.
+registers behind it moves that pin onto ``scan_en``. The spare registers are
+thus the only registers outside the scan chains, and the spare clock gates
+the only gates whose test enable is not on ``scan_en``.
+
+The clock of a spare is only there to satisfy the constrained check. A
+register fix moves the spare register's clock pin onto the leaf clock net of
+the registers that it works beside, so it takes their gate, and with it
+their stall freeze and scan-enable behaviour. A spare that replaces a
+register also takes that register's place in its scan chain, so the chain
+lengths stay. A register added to a pipeline goes into the chain of its
+neighbours, between two registers of the same gate, and the chain table and
+the scan shift check then carry the longer chain. Either way the ECO's
+sign-off times the new register's hold and skew again, and its ``[frozen]``
+check leaves the clock tree out of the items it keeps.
 
 A sink on the free clock costs about 4 uW on ASAP7 and 17 uW on IHP,
 register and tree, from the workload power of release 1.0. Behind a gate
 that is open in at most 2 of 224 cycles, the two sinks of a cluster cost at
 most 2 x 4 uW x 2/224 = 0.07 uW on ASAP7 and 0.30 uW on IHP, or 2.3 uW and
 13 uW over all clusters. The leakage of the spare cells at the typical corner
-is about 0.2 uW and 0.3 uW. The spares thus add under 0.01 mW on ASAP7 and
-0.02 mW on IHP, against 0.10 mW and 0.58 mW of room under the power goals of
-release 1.2.
+is about 0.04 uW and 0.16 uW. The spares thus add under 0.01 mW on ASAP7 and
+0.02 mW on IHP. Release 1.2's power goals are 2% over release 1.1's workload
+power of 5.061 mW and 28.893 mW, which leaves 0.10 mW and 0.58 mW of room.
 
 Keeping the tools off the spares
 --------------------------------

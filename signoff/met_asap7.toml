@@ -76,10 +76,10 @@ reason = "the flow swaps the registers for scan registers after the floorplan an
 figure = "power_mw"
 max = 5.16
 
-# 1% over release 1.1's 20,531 placed cells, plus the 768 spare cells of 32 clusters
+# 1% over release 1.1's 20,531 placed cells, plus the 736 spare cells of 32 clusters
 [[goal]]
 figure = "placed_cells"
-max = 21504
+max = 21472
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

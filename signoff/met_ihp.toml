@@ -76,10 +76,10 @@ reason = "the flow swaps the registers for scan registers after the floorplan an
 figure = "power_mw"
 max = 29.47
 
-# 1% over release 1.1's 29,651 placed cells, plus the 1,075 spare cells of 43 clusters
+# 1% over release 1.1's 29,651 placed cells, plus the 1,032 spare cells of 43 clusters
 [[goal]]
 figure = "placed_cells"
-max = 31023
+max = 30980
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
