@@ -48,7 +48,7 @@ $(STAMPS)/route.sha: FORCE
 	$(call write_stamp,$(wildcard flow/common/pre_global_route.tcl flow/$(KIT)/pre_detail_route.tcl),)
 
 $(STAMPS)/eco.sha: FORCE
-	$(call write_stamp,$(FLOW_SDC) $(wildcard flow/eco/*.tcl flow/$(KIT)/layer_rc.tcl),)
+	$(call write_stamp,$(FLOW_SDC) $(wildcard flow/eco/*.tcl flow/$(KIT)/layer_rc.tcl) flow/common/extract_spef.tcl,$(ECO_EXTRACTION_SETTINGS))
 
 $(STAMPS)/final_reports.sha: FORCE
 	$(call write_stamp,$(MODE_SDCS) $(FLOW_SDC) flow/common/report_final_timing.tcl,)
@@ -130,9 +130,21 @@ ECO_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(TOP)/eco
 ECO_LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(TOP)/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
+# Parasitics of the ECO
+# On IHP every repair round is timed on the hand-off's SPEF of each corner, which OpenROAD
+# extracts from a DEF of the round's layout as the sign-off does. laypnr's own extraction prices
+# IHP's vias at the platform's estimate of 2 ohms and has no corner factor. ASAP7 keeps it, as its
+# sign-off read it within 3 ps and the kit's LEF gives the hand-off's extraction no via resistance.
+# ECO_SPEFS has one SPEF for each of the flow's CORNERS, in their order.
+ECO_SPEFS_ihp = $(TOP)_rcmax.spef $(TOP)_rcmin.spef
+ECO_EXTRACTION_SETTINGS = $(EXTRACTION_RULES_$(KIT)) $(SPEF_SCALES_$(KIT)) $(ECO_SPEFS_$(KIT))
+
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	@mkdir -p $(@D)
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ROUTED_DB=$< \
+	  ECO_CORNER_SPEFS="$(ECO_SPEFS_$(KIT))" \
+	  ECO_EXTRACTION="$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit $(abspath flow/common/extract_spef.tcl)" \
+	  LEF_FILES="$(HANDOFF_LEFS)" EXTRACTION_RULES=$(EXTRACTION_RULES_$(KIT)) SPEF_SCALES="$(SPEF_SCALES_$(KIT))" \
 	  > /dev/null || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
 	@grep "^ECO " $(ECO_LOGS)/5_4_eco.log
 
