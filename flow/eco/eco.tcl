@@ -13,13 +13,30 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Routed wires, extracted once and read for each corner
+# Routed wires, read for each corner
+# Where the flow names a SPEF for each corner, the hand-off's extraction runs on a DEF of the
+# layout, so the repair sees the sign-off's parasitics. The router's own extraction prices IHP's
+# vias at the platform's estimate of 2 ohms, against the kit's 20, and has no corner factor.
 proc read_routed_parasitics {} {
-  set spef $::env(RESULTS_DIR)/5_4_routed.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+  if {$::env(ECO_CORNER_SPEFS) eq ""} {
+    set spef $::env(RESULTS_DIR)/5_4_routed.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    return
+  }
+
+  set ::env(LAYOUT_DEF) $::env(RESULTS_DIR)/5_4_routed.def
+  set ::env(SPEF_DIR) $::env(RESULTS_DIR)
+  foreach spef $::env(ECO_CORNER_SPEFS) {
+    file delete [file join $::env(SPEF_DIR) $spef]
+  }
+  write_def $::env(LAYOUT_DEF)
+  exec {*}$::env(ECO_EXTRACTION) >& $::env(LOG_DIR)/5_4_eco_extract.log
+  foreach corner $::env(CORNERS) spef $::env(ECO_CORNER_SPEFS) {
+    read_spef -corner $corner [file join $::env(SPEF_DIR) $spef]
   }
 }
 read_routed_parasitics

@@ -37,10 +37,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/ihp/pre_detail_route.tcl
 
 # ECO on the routed database
-# Repair after routing aims past zero, for the difference between the router's extraction
-# and the sign-off one. Setup aims 0.6 ns past it: the table read's second step, a weak cell
-# driving a long net, read +0.39 ns in the router's extraction and +0.06 ns at sign-off
-# (the slow corner's maximum capacitance) in the first layout with the narrowed gating.
-export ECO_SETUP_MARGIN = 0.6
+# The repair is timed on the sign-off's own extraction, and the two timers read it within 1 ps of
+# each other. Setup aims at the sign-off's goal of +0.150 ns and 10 ps past it, for the nets that
+# the last round routes again after its repair.
+export ECO_SETUP_MARGIN = 0.16
 export ECO_HOLD_MARGIN = 0.01
 export ECO_ROUNDS = 2
