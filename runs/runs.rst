@@ -46,6 +46,8 @@ E2   met_ihp    final views             +0.444 ns   0       +0.065 ns   0       
 E3   met_ihp    final views             +0.445 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
 7a   met_ihp    final views             +0.496 ns   0       +0.055 ns   0         0                      647,209       release_1_1.rst
 7    met_ihp    final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
+E4   met_ihp    final views             +0.392 ns   0       +0.057 ns   0         0                      642,934       eco_extraction.rst
+E5   met_ihp    ECO trial on run 7      +0.390 ns   0       +0.062 ns   n/a       0                      643,061       eco_extraction.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
@@ -61,6 +63,12 @@ aiming 0.02, 0.45 and 0.6 ns past zero in setup; the sign-off read +0.057,
 +0.167 and +0.238 ns, which set the aim at 0.6 ns. Run 7a is run 7 with the
 skew bound of 300 ps: its whole sign-off passed at 30.334 mW with a skewed
 tree of 1,757 buffers, which set the bound back at 250 ps.
+E4 is run 7 again from the ECO stage, with the IHP ECO timed on the
+sign-off's extraction and aiming 0.16 ns past zero, and its ECO changed
+nothing. E5 is a trial of that ECO's repair rounds on the same database with
+an aim of 0.40 ns. Its figures are the ECO's own, on the sign-off's
+extraction, the incremental route reported no overflow figure, and the
+layout was not kept (record eco_extraction.rst).
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
@@ -85,6 +93,7 @@ met_ihp    6    +0.205 ns  +0.050 ns  96 ps       106 ps     some checks
 met_asap7  6    +69.9 ps   +9.6 ps    n/a         13.7 ps    some checks
 met_asap7  7    +66.5 ps   +10.2 ps   37 ps       10.7 ps    SIGNOFF PASS
 met_ihp    7    +0.331 ns  +0.058 ns  103 ps      59 ps      SIGNOFF PASS
+met_ihp    E4   +0.332 ns  +0.058 ns  n/a         n/a        some checks
 =========  ===  =========  =========  ==========  =========  ===========
 
 The checks run were slack, electrical, clocks, placement, routing, antenna,
@@ -100,6 +109,8 @@ power checks, each run on its own (ihp_clock_tree.rst).
 Run 6 on ASAP7 passed the slack, clocks and power checks, each run on its
 own (scan_order.rst). The whole sign-off of run 7 passed on both levels
 with the record renewed (release_1_1.rst).
+E4 passed the slack and electrical checks, each run on its own
+(eco_extraction.rst).
 
 Power, cells and clock tree
 ---------------------------
