@@ -36,11 +36,12 @@ SKEW_PERCENT_ihp = 2
 SKEW_LIMIT_NS_ihp = 0.300
 SLVT_LIMIT_PERCENT = 25
 
-CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall
-CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef check-reset-stall
+CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall \
+  check-spares
+CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef check-reset-stall check-spares
 
 .PHONY: checks check-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo random-start-demo \
-  check-reset-stall reset-stall-demo reset-stall-demo-run
+  check-reset-stall reset-stall-demo reset-stall-demo-run check-spares spare-inputs spares-demo
 
 # Every check of the level runs before the verdict.
 checks:
@@ -194,6 +195,28 @@ check-views:
 	  if [ -n "$$failed" ]; then echo "TIMING VIEW FAIL:$$failed, see $(CHECKS_DIR)/views"; exit 1; fi; \
 	  echo "TIMING VIEW PASS: slow, typical and fast"
 
+# Spare cells against their insertion record and the flow's spare settings
+# The DEF writes a locked cell as FIXED, so the placement status of each spare is read from
+# the layout database beside it.
+SPARE_SETTINGS = SPARE_CLUSTERS SPARE_MIX SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_HIGH_PINS SPARE_TIE_FANOUT \
+  SPARE_TIE_RESERVE SPARE_CLOCK_GATES SPARE_MAX_DISTANCE_UM SPARES_FILE
+SPARES_DIR = $(CHECKS_DIR)/spares
+CHECK_DB = $(if $(wildcard $(FINAL_DIR)/$(TOP).def),$(FINAL_DIR)/$(TOP).odb,$(RESULTS)/3_place.odb)
+SPARE_CHECK = python3 checks/spares.py --lef $(CHECK_LEFS) --chains $(CHAINS_FILE) \
+  --settings $(SPARES_DIR)/settings.txt --status $(SPARES_DIR)/status.txt
+
+spare-inputs:
+	@mkdir -p $(SPARES_DIR)
+	@$(ORFS) $(addprefix print-,$(SPARE_SETTINGS)) > $(SPARES_DIR)/settings.txt \
+	  || { echo "SPARES FAIL: the flow's spare settings cannot be read"; exit 1; }
+	@LAYOUT_DB=$(CHECK_DB) STATUS_OUT=$(SPARES_DIR)/status.txt \
+	  $(LAYPNR) -exit -threads $(CHECK_THREADS) checks/spare_status.tcl > $(SPARES_DIR)/status.log 2>&1 \
+	  || { tail -5 $(SPARES_DIR)/status.log; echo "SPARES FAIL: no placement status from $(CHECK_DB)"; exit 1; }
+
+check-spares: spare-inputs
+	@$(SPARE_CHECK) --def $(CHECK_DEF) > $(SPARES_DIR)/report.txt 2>&1; status=$$?; \
+	  cat $(SPARES_DIR)/report.txt; exit $$status
+
 # L outline of the hand-off LEF
 check-lef:
 	$(PYTHON_EXE) checks/lef_outline.py $(HANDOFF_DIR)/$(TOP).lef
@@ -251,6 +274,22 @@ endif
 	  $(PYTHON_EXE) tests/cases/bad_lef.py $$fault $(HANDOFF_DIR)/$(TOP).lef $(DEMO_DIR)/bad_lef_$$fault.lef || exit 1; \
 	  ! $(PYTHON_EXE) checks/lef_outline.py $(DEMO_DIR)/bad_lef_$$fault.lef > $(DEMO_DIR)/lef_$$fault.log 2>&1 || exit 1; \
 	  $(call expect_fail,$(DEMO_DIR)/lef_$$fault.log); done
+
+# Spare cells, each fault in a copy of the layout's DEF: fault, line that the check must print
+SPARE_FAULTS = moved:"FAIL placement: spare_c00_nand2_0 is at" \
+  ninth_tie_load:"FAIL ties: spare_c00_tielo_[0-9]* has 9 loads" \
+  loaded_output:"FAIL outputs: spare_c00_inv_0 drives 1 load" \
+  dropped_cluster:"FAIL count: cluster c00: [0-9]* of its spares missing"
+
+spares-demo: spare-inputs
+	@mkdir -p $(DEMO_DIR)/spares
+	@for case in $(SPARE_FAULTS); do fault=$${case%%:*}; line=$${case#*:}; \
+	  echo "Spare cells: $$fault"; \
+	  python3 tests/cases/bad_spares.py $$fault $(CHECK_DEF) $(DEMO_DIR)/spares/$$fault.def || exit 1; \
+	  ! $(SPARE_CHECK) --def $(DEMO_DIR)/spares/$$fault.def > $(DEMO_DIR)/spares/$$fault.log 2>&1 || exit 1; \
+	  grep -h "$$line" $(DEMO_DIR)/spares/$$fault.log \
+	    || { echo "$(DEMO_DIR)/spares/$$fault.log: the fault was not caught as such"; exit 1; }; \
+	  grep -h "^SPARES FAIL" $(DEMO_DIR)/spares/$$fault.log || { echo "$$fault: no verdict"; exit 1; }; done
 
 random-start-demo:
 	$(call random_start_runs,$(patsubst rtl/%,$(DEMO_DIR)/rtl/%,$(RTL_FILES)),$(DEMO_DIR)/random_start,1)

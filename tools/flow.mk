@@ -38,7 +38,7 @@ $(STAMPS)/floorplan.sha: FORCE
 
 $(STAMPS)/global_place.sha: FORCE
 	$(call write_stamp,$(wildcard flow/common/placement_guides.tcl flow/common/post_global_place.tcl \
-	  flow/common/scan_stitch.tcl),$(LAYOUT_SETTINGS))
+	  flow/common/scan_stitch.tcl flow/common/spare_cells.tcl),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/cts.sha: FORCE
 	$(call write_stamp,flow/$(KIT)/route.mk $(FLOW_SDC) $(wildcard flow/common/pre_cts.tcl \
@@ -48,7 +48,7 @@ $(STAMPS)/route.sha: FORCE
 	$(call write_stamp,$(wildcard flow/common/pre_global_route.tcl flow/$(KIT)/pre_detail_route.tcl),)
 
 $(STAMPS)/eco.sha: FORCE
-	$(call write_stamp,$(FLOW_SDC) $(wildcard flow/eco/*.tcl flow/$(KIT)/layer_rc.tcl) flow/common/extract_spef.tcl,$(ECO_EXTRACTION_SETTINGS))
+	$(call write_stamp,$(FLOW_SDC) $(wildcard flow/eco/eco.tcl flow/$(KIT)/layer_rc.tcl) flow/common/extract_spef.tcl,$(ECO_EXTRACTION_SETTINGS))
 
 $(STAMPS)/final_reports.sha: FORCE
 	$(call write_stamp,$(MODE_SDCS) $(FLOW_SDC) flow/common/report_final_timing.tcl,)
@@ -174,6 +174,63 @@ $(FINAL_TIMING): $(FINAL_DEF) $(STAMPS)/final_reports.sha
 	@mv $@.tmp $@
 	@cat $@
 
+# Metal-only ECO
+# make eco ECO=NAME applies eco/NAME/patch.txt to the released layout in a flow variant of its
+# own, routes the nets whose pins changed, and writes the variant's views, spare table, scan
+# chain table, timing and changed layers to build/LEVEL/eco/NAME. It fails on a patch that it
+# can't apply and on a chain that differs from the base table.
+ECO ?=
+METAL_ECO_DIR = $(BUILD)/eco/$(ECO)
+METAL_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(TOP)/eco_$(ECO)
+METAL_ECO_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(TOP)/eco_$(ECO)
+METAL_ECO_ORFS = $(ORFS) FLOW_VARIANT=eco_$(ECO)
+
+.PHONY: eco
+eco:
+	@test -n "$(ECO)" -a -f eco/$(ECO)/patch.txt || { echo "make eco: give ECO=NAME, with the patch in eco/NAME/patch.txt"; exit 1; }
+	@test -f $(FINAL_DIR)/$(TOP).odb -a -f $(FINAL_DEF) -a -f $(SCAN_CHAINS) -a -f $(FINAL_TIMING) \
+	  || { echo "make eco: the released layout of $(LEVEL) is not built (make final final_timing)"; exit 1; }
+	@rm -rf $(METAL_ECO_DIR) $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS) && mkdir -p $(METAL_ECO_DIR)
+	@date +%s > $(METAL_ECO_DIR)/started
+	$(METAL_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/metal_eco.tcl) RUN_LOG_NAME_STEM=5_4_metal_eco \
+	  BASE_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) ECO_PATCH=$(abspath eco/$(ECO)/patch.txt) \
+	  ECO_DIR=$(abspath $(METAL_ECO_DIR)) SPARES_FILE=$(abspath $(SPARES_RECORD)) \
+	  > /dev/null || { grep -h "^ECO\|^Error" $(METAL_ECO_LOGS)/5_4_metal_eco.log | tail -20; exit 1; }
+	@grep "^ECO " $(METAL_ECO_LOGS)/5_4_metal_eco.log
+	@grep "Number of violations" $(METAL_ECO_LOGS)/5_4_metal_eco.log | tail -1 | sed 's/.*= *\([0-9]*\).*/ECO route violations: \1/' \
+	  | tee $(METAL_ECO_DIR)/summary.part
+	$(METAL_ECO_ORFS) do-6_report do-gds > $(METAL_ECO_LOGS)/6_final.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_LOGS)/6_final.log; exit 1; }
+	for view in $(FINAL_VIEWS); do cp $(METAL_ECO_RESULTS)/6_final.$$view $(METAL_ECO_DIR)/$(TOP).$$view; done
+	$(METAL_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/scan_chains.tcl) RUN_LOG_NAME_STEM=scan_chains \
+	  LAYOUT_DB=$(abspath $(METAL_ECO_DIR)/$(TOP).odb) BASE_CHAINS=$(abspath $(SCAN_CHAINS)) ECO_NAME=$(ECO) \
+	  ECO_RENAMES=$(abspath $(METAL_ECO_DIR)/renames.txt) CHAINS_OUT=$(abspath $(METAL_ECO_DIR)/chains.txt) \
+	  > /dev/null || { grep -h "^ECO\|^Error" $(METAL_ECO_LOGS)/scan_chains.log | tail -22; exit 1; }
+	@grep -h "^ECO " $(METAL_ECO_LOGS)/scan_chains.log | tee -a $(METAL_ECO_DIR)/summary.part
+	@rm -f $(METAL_ECO_DIR)/timing.txt
+	for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
+	  $(METAL_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/report_final_timing.tcl) \
+	    RUN_LOG_NAME_STEM=timing_$$mode MODE=$$mode MODE_SDC=$(abspath $$sdc) \
+	    LAYOUT_DB=$(abspath $(METAL_ECO_DIR)/$(TOP).odb) LAYOUT_SPEF=$(abspath $(METAL_ECO_DIR)/$(TOP).spef) \
+	    > $(METAL_ECO_DIR)/timing_$$mode.rpt 2>&1 || { tail -20 $(METAL_ECO_DIR)/timing_$$mode.rpt; exit 1; }; \
+	  grep "^mode " $(METAL_ECO_DIR)/timing_$$mode.rpt >> $(METAL_ECO_DIR)/timing.txt; done
+	$(PYTHON_EXE) flow/eco/changed_layers.py --lef $(call orfs_variable,TECH_LEF) --base $(FINAL_DEF) \
+	  --variant $(METAL_ECO_DIR)/$(TOP).def --renames $(METAL_ECO_DIR)/renames.txt \
+	  --rerouted $(METAL_ECO_DIR)/rerouted.txt --out $(METAL_ECO_DIR)/layers.txt > $(METAL_ECO_DIR)/layers.log \
+	  || { cat $(METAL_ECO_DIR)/layers.log; exit 1; }
+	@cat $(METAL_ECO_DIR)/layers.log | tee -a $(METAL_ECO_DIR)/summary.part
+	@{ echo "ECO $(ECO) on $(LEVEL), from $(FINAL_DIR)/$(TOP).odb, written by make eco"; \
+	  grep -h "^ECO \(spares\|cells\|nets\|renames\)" $(METAL_ECO_LOGS)/5_4_metal_eco.log; \
+	  grep -h "^ECO wiring" $(METAL_ECO_LOGS)/5_4_metal_eco.log; \
+	  cat $(METAL_ECO_DIR)/summary.part; \
+	  sed 's/^/before: /' $(FINAL_TIMING); sed 's/^/after:  /' $(METAL_ECO_DIR)/timing.txt; \
+	  echo "ECO run time: $$(( $$(date +%s) - $$(cat $(METAL_ECO_DIR)/started) )) s"; } > $(METAL_ECO_DIR)/summary.txt
+	@rm -f $(METAL_ECO_DIR)/summary.part $(METAL_ECO_DIR)/layers.log $(METAL_ECO_DIR)/started
+	@cat $(METAL_ECO_DIR)/summary.txt
+	@grep -q "^ECO route violations: 0$$" $(METAL_ECO_DIR)/summary.txt \
+	  && grep -q "^ECO wiring faults after routing: 0$$" $(METAL_ECO_DIR)/summary.txt \
+	  || { echo "make eco: the router left violations or wiring faults"; exit 1; }
+
 # Hand-off views
 # The netlist takes the RTL's port order from the synthesized netlist, the final one having
 # its ports sorted by name. The SPEF files are extracted again by OpenROAD, as sign-off does,
@@ -184,6 +241,7 @@ $(FINAL_TIMING): $(FINAL_DEF) $(STAMPS)/final_reports.sha
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
+SPARES_RECORD := $(BUILD)/spares/inserted.txt
 
 # Extraction rules, the SPEF files with the factor on their capacitance, and the SPEF that
 # each Liberty view reads. ASAP7 has one set of rules, which serves every corner.
@@ -196,16 +254,16 @@ SPEF_SCALES_ihp = $(TOP)_rcmax.spef 1.12 $(TOP)_rcnom.spef 1.0 $(TOP)_rcmin.spef
 VIEW_SPEFS_ihp = slow:$(TOP)_rcmax.spef typical:$(TOP)_rcnom.spef fast:$(TOP)_rcmin.spef
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _slow.lib _typical.lib _fast.lib \
-  _func.sdc _shift.sdc _pins.tcl _scan_chains.txt) $(addprefix $(HANDOFF_DIR)/,$(filter %.spef,$(SPEF_SCALES_$(KIT))))
+  _func.sdc _shift.sdc _pins.tcl _scan_chains.txt _spares.txt) $(addprefix $(HANDOFF_DIR)/,$(filter %.spef,$(SPEF_SCALES_$(KIT))))
 HANDOFF_SCRIPTS := $(addprefix flow/common/,order_ports.tcl extract_spef.tcl write_views.tcl lef_outline.tcl \
-  write_mode_sdc.tcl write_pins.tcl scan_chain_table.tcl) tools/view_timer.tcl
+  write_mode_sdc.tcl write_pins.tcl scan_chain_table.tcl spare_table.py) tools/view_timer.tcl
 HANDOFF_LEFS = $(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)
 HANDOFF_PATH = $(abspath $(HANDOFF_DIR))
 
 $(STAMPS)/handoff.sha: FORCE
 	$(call write_stamp,$(FLOW_SDC) $(MODE_SDCS) $(HANDOFF_SCRIPTS),$(EXTRACTION_RULES_$(KIT)) $(SPEF_SCALES_$(KIT)) $(VIEW_SPEFS_$(KIT)))
 
-$(HANDOFF_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) $(STAMPS)/handoff.sha
+$(HANDOFF_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) $(SPARES_RECORD) $(STAMPS)/handoff.sha
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
 	tclsh flow/common/order_ports.tcl $(NETLIST) $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).v
@@ -239,6 +297,8 @@ $(HANDOFF_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) $(STAMPS)/handoff.sha
 	  || { tail -20 $(HANDOFF_LOGS)/pins.log; exit 1; }
 	@grep "^Pins: " $(HANDOFF_LOGS)/pins.log
 	tclsh flow/common/scan_chain_table.tcl $(SCAN_CHAINS) $(TOP) $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	python3 flow/common/spare_table.py --def $(FINAL_DEF) --lef $(HANDOFF_LEFS) --record $(SPARES_RECORD) \
+	  --out $(HANDOFF_DIR)/$(TOP)_spares.txt
 	@ls -l $(HANDOFF_VIEWS)
 
 # The flow's variables, as a make call prints them
