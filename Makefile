@@ -44,10 +44,11 @@ timing: $(PLACE_TIMING)
 equivalence: $(EQUIVALENCE_VERDICT)
 
 # Pictures
-images: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png doc/images/$(LEVEL)_clock.png
+images: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png doc/images/$(LEVEL)_clock.png \
+  doc/images/$(LEVEL)_spares.png
 
 $(STAMPS)/images.sha: FORCE
-	$(call write_stamp,flow/common/layout_image.tcl flow/common/clock_image.tcl,)
+	$(call write_stamp,flow/common/layout_image.tcl flow/common/clock_image.tcl flow/common/spare_image.tcl,)
 
 doc/images/$(LEVEL)_placed.png: $(PLACED_DEF) $(STAMPS)/images.sha
 	@mkdir -p $(@D)
@@ -70,6 +71,13 @@ doc/images/$(LEVEL)_clock.png: $(FINAL_DEF) $(STAMPS)/images.sha
 	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
 	$(OPENROAD) -no_splash -exit flow/common/clock_image.tcl > $(FINAL_DIR)/clock_image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/clock_image.log; exit 1; }
+
+doc/images/$(LEVEL)_spares.png: $(FINAL_DEF) $(STAMPS)/images.sha
+	@mkdir -p $(@D) $(FINAL_DIR)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=600 \
+	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
+	$(OPENROAD) -no_splash -exit flow/common/spare_image.tcl > $(FINAL_DIR)/spare_image.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/spare_image.log; exit 1; }
 
 # Workload power by clock-gate group, unit and cell class, the hold buffers by the path they
 # repair and the routed clock wire, from a sign-off run's power and activity and the final DEF

@@ -55,6 +55,29 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/placement_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
 
+# Spare cells
+# A cluster holds 2.508 um2 in 23 cells. 2% of release 1.1's placed cell area (3,963 um2 without
+# fill and taps) is 79.3 um2, so 32 clusters (80.3 um2, 2.03%).
+export SPARE_CLUSTERS = 32
+# The library has no 2:1 mux: AO22 with the spare inverter forms one.
+export SPARE_MIX = xor:XOR2x1_ASAP7_75t_R xnor:XNOR2x1_ASAP7_75t_R maj:MAJx2_ASAP7_75t_R \
+  aoi21:AOI21x1_ASAP7_75t_R oai21:OAI21x1_ASAP7_75t_R nand2:NAND2x1_ASAP7_75t_R \
+  nand2:NAND2x1_ASAP7_75t_R nor2:NOR2x1_ASAP7_75t_R nor2:NOR2x1_ASAP7_75t_R and2:AND2x2_ASAP7_75t_R \
+  or2:OR2x2_ASAP7_75t_R mux:AO22x1_ASAP7_75t_R inv:INVx4_ASAP7_75t_R buf:BUFx4f_ASAP7_75t_R \
+  reg:SDFHx1_ASAP7_75t_R icg:ICGx1_ASAP7_75t_R
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R H
+export SPARE_TIE_HIGH_PINS =
+export SPARE_TIE_FANOUT = 8
+export SPARE_TIE_RESERVE = 8
+# Gates open at most two cycles in an event, in the specification's table of clock gates
+export SPARE_CLOCK_GATES = u_config_store.g_entry*.u_gate.u_cell u_config_store.u_mask_gate.u_cell \
+  u_config_store.u_floor_gate.u_cell u_config_store.u_control_gate.u_cell u_event_header.* \
+  u_column_history.g_lane*.u_first_gate.u_cell u_column_history.g_lane*.u_second_gate.u_cell \
+  u_projection.u_tag_gate.u_cell u_result_output.* u_stream_input.u_config_gate.u_cell
+export SPARE_MAX_DISTANCE_UM = 15
+export SPARES_FILE = $(abspath $(WORK_HOME)/../spares/inserted.txt)
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,4 +1,5 @@
-# After global placement: the guides go, then the scan chains are stitched by location
+# After global placement: the guides go, the scan chains are stitched by location, and the
+# spare cells are inserted
 
 # The lane regions only seed the placement. Without them, an incremental pass lets cells settle
 # across the band edges, and repair and legalization place their buffers beside the nets.
@@ -16,4 +17,8 @@ if {[file exists $::env(FLOW_SCRIPTS)/common/scan_stitch.tcl]} {
 
   # The buffers that the stitch adds at the scan ports join the supplies.
   global_connect
+}
+
+if {[env_var_exists_and_non_empty SPARE_CLUSTERS]} {
+  source $::env(FLOW_SCRIPTS)/common/spare_cells.tcl
 }

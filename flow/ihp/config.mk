@@ -53,6 +53,28 @@ export SCAN_GROUP_BY_GATE = 0
 # Lengths of chains 0 to 15 as release 1.0's chain table gives them, which a new layout keeps
 export SCAN_CHAIN_LENGTHS = 423 423 423 422 422 423 423 422 422 423 422 423 423 423 423 422
 
+# Spare cells
+# A cluster holds 301.19 um2 in 24 cells. 2% of release 1.1's placed cell area (643,081 um2
+# without fill) is 12,862 um2, so 43 clusters (12,951 um2, 2.01%).
+export SPARE_CLUSTERS = 43
+export SPARE_MIX = xor:sg13g2_xor2_1 xnor:sg13g2_xnor2_1 aoi22:sg13g2_a22oi_1 aoi21:sg13g2_a21oi_1 \
+  oai21:sg13g2_o21ai_1 nand2:sg13g2_nand2_1 nand2:sg13g2_nand2_1 nor2:sg13g2_nor2_1 nor2:sg13g2_nor2_1 \
+  and2:sg13g2_and2_1 or2:sg13g2_or2_1 mux:sg13g2_mux2_1 inv:sg13g2_inv_4 buf:sg13g2_buf_4 \
+  reg:sg13g2_sdfrbpq_1 icg:sg13g2_slgcp_1
+export SPARE_TIE_LOW = sg13g2_tielo L_LO
+export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
+# The spare register's reset is held inactive, as every pipeline register's is.
+export SPARE_TIE_HIGH_PINS = sg13g2_sdfrbpq_1/RESET_B
+export SPARE_TIE_FANOUT = 8
+export SPARE_TIE_RESERVE = 8
+# Gates open at most two cycles in an event, in the specification's table of clock gates
+export SPARE_CLOCK_GATES = u_config_store.g_entry*.u_gate.u_cell u_config_store.u_mask_gate.u_cell \
+  u_config_store.u_floor_gate.u_cell u_config_store.u_control_gate.u_cell u_event_header.* \
+  u_column_history.g_lane*.u_first_gate.u_cell u_column_history.g_lane*.u_second_gate.u_cell \
+  u_projection.u_tag_gate.u_cell u_result_output.* u_stream_input.u_config_gate.u_cell
+export SPARE_MAX_DISTANCE_UM = 150
+export SPARES_FILE = $(abspath $(WORK_HOME)/../spares/inserted.txt)
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
