@@ -378,7 +378,9 @@ def main():
         chained |= set(members)
         if [name.replace("\\", "") for name in members] != listed.get(chain):
             broken.append(f"{chain} differs from the chain file")
-    all_flops = {name for name, (cell, _) in design["components"].items() if cell in flops}
+    # Spare registers stay out of the chains until an ECO puts one to use.
+    all_flops = {name for name, (cell, _) in design["components"].items()
+                 if cell in flops and not name.startswith("spare_")}
     unchained = all_flops - chained
     balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
     check.report(chain_count == 16 and not broken and not unchained and balanced, "scan chains",

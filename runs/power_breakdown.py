@@ -539,6 +539,7 @@ def trace_clock(design, clock_port):
     buffer_branch = {}
     gate_of_register = {}
     gates = set()
+    spare_gates = set()
     queue = [start[0]]
     while queue:
         net = queue.pop()
@@ -554,6 +555,10 @@ def trace_clock(design, clock_port):
                 buffer_branch[owner] = branch
                 following = branch
             elif role == "gate" and pin in CLOCK_PINS:
+                # A spare clock gate waits on a design gate's branch and clocks nothing until an ECO uses it.
+                if branch != "root" and owner.startswith("spare_") and not design.output_nets(owner):
+                    spare_gates.add(owner)
+                    continue
                 if branch != "root":
                     raise InputError(f"clock gate {owner} is clocked through clock gate {branch}")
                 gates.add(owner)
@@ -567,7 +572,8 @@ def trace_clock(design, clock_port):
     unclocked = [name for name, role in design.role.items() if role == "register" and name not in gate_of_register]
     if unclocked:
         raise InputError(f"{len(unclocked)} registers get no clock from {clock_port}, e.g. {unclocked[0]}")
-    stray = [name for name, role in design.role.items() if role == "gate" and name not in gates]
+    stray = [name for name, role in design.role.items()
+             if role == "gate" and name not in gates and name not in spare_gates]
     if stray:
         raise InputError(f"{len(stray)} clock gates get no clock from {clock_port}, e.g. {stray[0]}")
     return branch_of_net, buffer_branch, gate_of_register, gates
@@ -759,7 +765,7 @@ class Level:
         for name, role in design.role.items():
             if role == "physical":
                 self.cell_class[name] = "physical"
-            elif role == "gate" or name in self.buffer_branch:
+            elif name in self.gates or name in self.buffer_branch:
                 self.cell_class[name] = "clock"
             elif role == "register":
                 self.cell_class[name] = "register"

@@ -178,3 +178,10 @@ name = "lost_valid_reset"
 build = "sed -i \"/held_valid <= 1'b0;/d\" rtl/stream_input.sv"
 command = "make check-random-start LEVEL=met_ihp CHECK_THREADS=1"
 says = "RANDOM START FAIL"
+
+[[fault]]
+name = "dropped_spare_cluster"
+build = "sh tests/faults/drop_spare_cluster.sh met_ihp"
+command = "make check-spares LEVEL=met_ihp CHECK_THREADS=1"
+says = "SPARES FAIL"
+needs = ["build/met_ihp/final/bruchsal_met.def", "build/met_ihp/final/bruchsal_met.odb", "build/met_ihp/spares/inserted.txt", "build/met_ihp/scan/chains.txt"]
