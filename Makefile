@@ -118,16 +118,18 @@ ci:
 
 # Sign-off of both levels from a clean build: layout to GDS with the ECO stage, the whole
 # sign-off run, then the project's own checks, and once the proofs of the surviving mutants and
-# of the narrowed gating.
-# Every step runs; the target fails unless each level ends with SIGNOFF PASS and every check
-# and proof passes.
+# of the narrowed gating. Each metal-only ECO in METAL_ECOS (level:name) is then built on its
+# level's released layout and signed off with its own configuration, signoff/LEVEL_NAME.toml.
+# Every step runs; the target fails unless each level and ECO ends with SIGNOFF PASS and every
+# check and proof passes.
 LEVELS := met_asap7 met_ihp
+METAL_ECOS := met_asap7:asap7_rehearsal met_ihp:ihp_rehearsal
 SIGNOFF_CORES ?= 12
 
 signoff:
 	@failed=""; \
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory final handoff images LEVEL=$$level || failed="$$failed $$level:layout"; \
+	  $(MAKE) --no-print-directory final final_timing handoff images LEVEL=$$level || failed="$$failed $$level:layout"; \
 	done; \
 	for level in $(LEVELS); do \
 	  mkdir -p build/$$level; \
@@ -135,7 +137,12 @@ signoff:
 	  tail -1 build/$$level/signoff.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level:signoff"; \
 	  $(MAKE) --no-print-directory checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
+	for entry in $(METAL_ECOS); do level=$${entry%%:*}; eco=$${entry#*:}; \
+	  $(MAKE) --no-print-directory eco LEVEL=$$level ECO=$$eco || failed="$$failed $$eco:layout"; \
+	  signoff run signoff/$${level}_$$eco.toml -j $(SIGNOFF_CORES) | tee build/$$level/eco/signoff_$$eco.log; \
+	  tail -1 build/$$level/eco/signoff_$$eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$eco:signoff"; \
+	done; \
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	$(MAKE) --no-print-directory gating-proof || failed="$$failed gating-proof"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level and check passed"
+	echo "make signoff: every level, ECO, check and proof passed"
