@@ -298,15 +298,18 @@ read-back word with the reference model.
        300 um detour adds 0.38 ns, over release 1.1's worst slack of
        0.331 ns.
      - serious
-     - The bound is derived from the worse edge: 100 um on IHP (0.24 ns),
-       15 um on ASAP7 (36 ps), both under 5% of the period.
+     - The bound is derived from the worse edge. On ASAP7 15 um costs
+       36 ps. On IHP a bound of 100 um (0.24 ns) needed more than the 3% of
+       64 clusters while each unit keeps its share, so the bound stays at
+       150 um, and a fix on a path with less than 0.4 ns of slack drives
+       the detour with the cluster's ``sg13g2_buf_4`` (about 0.08 ns).
      - ``make check-spares`` (farthest logic cell from a full cluster).
    * - 26
      - Nothing placed a cluster where a unit's logic is sparse, so a cell in
        a corner of the die could lie beyond the bound.
      - minor
-     - After the centres are placed, clusters are added at the farthest
-       logic cell until every cell is within the bound.
+     - After the centres are placed, the centre nearest to the farthest
+       logic cell moves towards it until every cell is within the bound.
      - ``make check-spares`` on the final layout of each level.
    * - 27
      - The cluster cell counts were one too high (23 and 24 cells, not 24

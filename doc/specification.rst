@@ -1301,8 +1301,7 @@ aside. The cells of one cluster cover 2.508 um² on ASAP7 (23 cells) and
 301.19 um² on IHP (24 cells). Release 1.1 placed 3,963 um² of such cells on
 ASAP7 and 643,081 um² on IHP, so 2% is 79.3 um² and 12,862 um². That gives
 32 clusters on ASAP7 (736 cells, 80.3 um², 2.03%) and 43 on IHP (1,032
-cells, 12,951 um², 2.01%). The placement below may add a few clusters where
-the logic is sparse, up to the 3% of 47 and 64 clusters. Release 1.1's cells of that kind filled 71% of
+cells, 12,951 um², 2.01%). Release 1.1's cells of that kind filled 71% of
 the core rows on ASAP7 (5,588 um²) and 74% on IHP (872,189 um²), and the
 spares raise that to 72% and 75%, inside the fixed outline.
 
@@ -1321,23 +1320,34 @@ of the registers that it feeds. Inside a unit the cluster centres follow the
 density of its cells (k-means on the cells' places after global placement),
 and each cluster's cells are packed on the free sites nearest its centre.
 
-No logic cell may lie farther than 15 um (ASAP7) or 100 um (IHP) from the
+No logic cell may lie farther than 15 um (ASAP7) or 150 um (IHP) from the
 centre of a full cluster. A fix reaches its spare and comes back, so the
-bound allows a detour of up to 30 um or 200 um of wire, which loads the
-driver with 5.2 fF or 34.6 fF (0.173 fF/um on both kits). At the slow corner
+bound allows a detour of up to 30 um or 300 um of wire, which loads the
+driver with 5.2 fF or 52 fF (0.173 fF/um on both kits). At the slow corner
 the worse edge of an x1 NAND2 costs 6.5 ps/fF on ASAP7 (rising) and
-6.8 ps/fF on IHP (falling), so the detour adds about 36 ps and 0.24 ns,
-wire resistance included. Both stay under 5% of the period and inside the
-worst setup slack of release 1.1 (66.5 ps and 0.331 ns). A delay that a fix
-puts into a path with its own gates comes on top, and a path with little
-slack takes the cluster's strong buffer.
+6.8 ps/fF on IHP (falling), so a detour driven by such a gate adds about
+36 ps and 0.37 ns, wire resistance included. On ASAP7 that is under 4% of
+the period and inside release 1.1's worst setup slack of 66.5 ps. On IHP it
+is 7% of the period and more than release 1.1's worst setup slack of
+0.331 ns, so there a fix on a path with less than 0.4 ns of slack drives the
+far end of its detour with the cluster's ``sg13g2_buf_4``. At about
+1.1 ps/fF that detour costs about 0.08 ns, besides the buffer's own delay.
 
-The clusters that each unit gets from its share are not always enough for
-that bound where its logic is sparse, for example in a corner of the die.
-After the centres are placed, a cluster is therefore added at the logic
-cell farthest from any centre, in that cell's unit, until every logic cell
-is within the bound. ``make check-spares`` measures the bound again on the
-final layout.
+A bound of 100 um on IHP, where an x1 gate's detour would cost 0.24 ns, was
+tried and given up. With each unit keeping its share of clusters, the flow
+reached 110 um with 48 clusters, and a model of the same placement on
+release 1.1's layout still left 110 um with 64 clusters, the 3% limit. The
+configuration table and the lanes each spread over most of the die's
+1,100 um, so their clusters stay where their cells are densest.
+
+The centres that k-means gives each unit leave the sparse edges of the die
+farthest from a cluster, for example the port buffers along the pin edges,
+and missed the bound by a few micrometres on both kits. After the centres
+are placed, the centre nearest to the logic cell farthest from any centre
+therefore moves straight towards that cell, until the cell lies at 97% of
+the bound, and this repeats until every logic cell is within it. The flow
+stops with an error when that takes more moves than there are clusters.
+``make check-spares`` measures the bound again on the final layout.
 
 Clocking
 --------
@@ -1390,7 +1400,8 @@ check-spares`` holds the final layout to that record.
 
 Every spare is named ``spare_cNN_FUNCTION_K``, for cluster NN and the K-th
 cell of a function in it (``spare_c07_nand2_1``), and each tie net takes its
-tie cell's name. A cell that an ECO retires is renamed
+tie cell's name with ``_out`` (``spare_c07_tielo_3_out``), since a Verilog
+module can't give a net and a cell one name. A cell that an ECO retires is renamed
 ``spare_retired_N``. A spare that takes over a register takes the register's
 instance name and output net, so the equivalence checks pair the registers
 by name.
