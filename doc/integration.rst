@@ -491,6 +491,10 @@ Hand-off set
      - Each chain's ``scan_in``, ``scan_out``, length and inverting
        registers.
      -
+   * - ``bruchsal_met_spares.txt``
+     - Every spare cell with its function, master, cluster, unit, place
+       and state (free, used or retired).
+     -
 
 Each Liberty view is written from the SPEF of its own corner, from
 constraints without the port driving cells, so that the chip's own drivers
@@ -513,6 +517,65 @@ named register clock pin, the one nearest the mean clock arrival over the
 three corners. ``bruchsal_met_pins.tcl`` holds one ``place_pin`` command a
 pin, with its edge and its place along that edge in a comment, and was read
 back onto the final layout with every pin returning to its shape.
+
+ECOs
+====
+
+The base layers of both products carry spare cells, in clusters of 16
+logic cells and 7 (ASAP7) or 8 (IHP) tie cells spread over the core
+(specification, section Spare cells and ECOs). A fault found after the base
+layers are made is mended with metal and via masks alone. The block owner
+writes the change as a patch, the ECO stage applies it to the released
+routed database, and the result is signed off as a variant of its own. The
+chip then takes the variant's GDS, netlist, SPEF and views in place of the
+release's, and its LEF, pins and timing interface stay as they were unless
+the variant's record says otherwise.
+
+A patch lists netlist edits, one a line:
+
+.. code-block:: text
+
+   take reg near g_lane[6].u_window_lane.product[17]$_DFF_P_ as product_register
+   move product_register/CLK to net of g_lane[6].u_window_lane.product[17]$_DFF_P_/CLK
+   retire g_lane[6].u_window_lane.product[17]$_DFF_P_
+   rename instance product_register g_lane[6].u_window_lane.product[17]$_DFF_P_
+
+``take`` reserves a spare, by name or as the nearest free one of a function.
+``move`` takes pins from their nets onto another net, the net of another
+pin, a new net, or the nearest free tie pin (``tielo``, ``tiehi``).
+``retire`` takes a cell out of the logic: its outputs leave their nets, its
+inputs but the clock go onto tie pins, and it is renamed
+``spare_retired_N``. ``rename`` renames an instance or a net. A spare that
+takes over a register takes the register's name and output net, so that
+the equivalence checks pair the registers by name, and its clock and scan
+pins take the old register's nets, so that its chain keeps its length and
+order. The format and its rules are in Metal-only ECOs, section Patch.
+
+``make eco LEVEL=met_asap7 ECO=NAME`` reads ``eco/NAME/patch.txt`` and
+writes the variant in ``build/LEVEL/eco/NAME``. It keeps every cell, tap and
+filler where it is, stops on any edit that would add, move or resize a cell,
+routes again only the nets whose pins changed, and then extracts and times
+the variant in both modes at both corners. It traces the scan chains in the
+variant's netlist and stops unless they equal the release's chain table in
+members, order and inversions, once the renames apply. It also writes the
+spare table of the variant and lists the layers whose shapes changed, which
+are the masks that the ECO costs.
+
+The variant's sign-off configuration (``signoff/LEVEL_NAME.toml``) has the
+level's limits and a ``[frozen]`` table that starts from the released DEF
+and keeps the base layers (every cell, filler and tap in its place), the
+ports, pins, pin order and outline. The clock tree stays in the kept items
+unless a spare register joins it. Equivalence is proved against the
+unchanged RTL for a repair that keeps the function, or against the
+resynthesised RTL of a functional change, whose patch then also lies in
+the ECO's folder.
+
+An ECO may change any metal and via layer that carries signals: M1 to M7
+and V0 to V6 on ASAP7, Metal1 to Metal5 and Via1 to Via4 on IHP. The supply
+layers (M8 and M9, TopMetal1) and the pins keep their shapes, and the
+front-end layers do not change. A small ECO routes its nets again whole, so
+it usually changes every signal layer from the lowest up to the highest
+that its nets reach.
 
 The README's table of targets against measured results states whether
 each kit is signed off.
