@@ -397,8 +397,8 @@ def check(arguments):
         loads = [load for net in outputs for load in design.loads[net]]
         for net in outputs:
             tie_of_net[net] = (name, spare["cluster"], polarity)
-            if net != name:
-                findings.fail("ties", f"tie net {net} of {name} is not named as its driver")
+            if net != f"{name}_out":
+                findings.fail("ties", f"tie net {net} of {name} is not named {name}_out")
         for owner, pin in loads:
             if owner is None or not owner.startswith("spare_"):
                 findings.fail("ties", f"{name} drives {owner or 'port'}/{pin}, which is not a spare")

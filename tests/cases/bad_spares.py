@@ -54,7 +54,7 @@ def move(text, cluster):
 def ninth_tie_load(text, cluster):
     parts = statements(sections(text, "NETS").group(2))
     ties = {index: connections(part) for index, part in enumerate(parts)
-            if re.fullmatch(rf"spare_{cluster}_tielo_\d+", statement_name(part))}
+            if re.fullmatch(rf"spare_{cluster}_tielo_\d+_out", statement_name(part))}
     if len(ties) < 2:
         sys.exit(f"bad_spares: cluster {cluster} has fewer than two tie-low nets")
     target = max(ties, key=lambda index: len(ties[index]) - 1)
