@@ -2,30 +2,30 @@ name,figure,value
 met_asap7,bench_event_cycles_max,224
 met_asap7,bench_event_cycles_min,224
 met_asap7,bench_latency_cycles,235
-met_asap7,cell_area_um2,3963.19
+met_asap7,cell_area_um2,4063.94
 met_asap7,core_area_um2,7577.34
 met_asap7,die_area_um2,7977.35
 met_asap7,excepted_endpoints,0
 met_asap7,exceptions,2
-met_asap7,hold_slack_ns,0.010174
+met_asap7,hold_slack_ns,0.00914
 met_asap7,period_ns,1
-met_asap7,power_mw,5.06078
-met_asap7,setup_slack_ns,0.066538
+met_asap7,power_mw,5.07
+met_asap7,setup_slack_ns,0.102624
 met_asap7,synth_cells,18198
 met_asap7,timed_endpoints,27608
-met_asap7,wire_length_um,102223
+met_asap7,wire_length_um,103252
 met_ihp,bench_event_cycles_max,224
 met_ihp,bench_event_cycles_min,224
 met_ihp,bench_latency_cycles,235
-met_ihp,cell_area_um2,643081
+met_ihp,cell_area_um2,656294
 met_ihp,core_area_um2,1.17998e+06
 met_ihp,die_area_um2,1.22731e+06
 met_ihp,excepted_endpoints,0
 met_ihp,exceptions,2
-met_ihp,hold_slack_ns,0.057761
+met_ihp,hold_slack_ns,0.056288
 met_ihp,period_ns,5
-met_ihp,power_mw,28.8928
-met_ihp,setup_slack_ns,0.331148
+met_ihp,power_mw,29.2748
+met_ihp,setup_slack_ns,0.293747
 met_ihp,synth_cells,24852
 met_ihp,timed_endpoints,27608
-met_ihp,wire_length_um,1.44782e+06
+met_ihp,wire_length_um,1.46967e+06
