@@ -118,12 +118,12 @@ ci:
 
 # Sign-off of both levels from a clean build: layout to GDS with the ECO stage, the whole
 # sign-off run, then the project's own checks, and once the proofs of the surviving mutants and
-# of the narrowed gating. Each metal-only ECO in METAL_ECOS (level:name) is then built on its
-# level's released layout and signed off with its own configuration, signoff/LEVEL_NAME.toml.
+# of the narrowed gating. Each metal-only ECO in METAL_ECOS (level:name:configuration) is then
+# built on its level's released layout and signed off with its own configuration in signoff/.
 # Every step runs; the target fails unless each level and ECO ends with SIGNOFF PASS and every
 # check and proof passes.
 LEVELS := met_asap7 met_ihp
-METAL_ECOS := met_asap7:asap7_rehearsal met_ihp:ihp_rehearsal
+METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal
 SIGNOFF_CORES ?= 12
 
 signoff:
@@ -137,9 +137,9 @@ signoff:
 	  tail -1 build/$$level/signoff.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level:signoff"; \
 	  $(MAKE) --no-print-directory checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
-	for entry in $(METAL_ECOS); do level=$${entry%%:*}; eco=$${entry#*:}; \
+	for entry in $(METAL_ECOS); do level=$${entry%%:*}; eco=$${entry#*:}; config=$${eco#*:}; eco=$${eco%%:*}; \
 	  $(MAKE) --no-print-directory eco LEVEL=$$level ECO=$$eco || failed="$$failed $$eco:layout"; \
-	  signoff run signoff/$${level}_$$eco.toml -j $(SIGNOFF_CORES) | tee build/$$level/eco/signoff_$$eco.log; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) | tee build/$$level/eco/signoff_$$eco.log; \
 	  tail -1 build/$$level/eco/signoff_$$eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$eco:signoff"; \
 	done; \
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
