@@ -10,10 +10,11 @@ across the die. What the ports do, cycle by cycle, is defined in the
 Bruchsal-MET interface, and the floorplan in the Bruchsal-MET specification,
 section Floorplan.
 
-The figures here are those of release 1.1, which is layout run 7 with the
-RTL of narrowed clock gating, and come from its whole sign-off (run records
-Layout runs and Release 1.1) unless a figure names another run. Where
-release 1.0 (layout run 5) differs at the block's boundary, both are given.
+The figures here are those of release 1.2, which is layout run 8 with the
+spare cells in the base layers, and come from its whole sign-off (run
+records Layout runs and Layout run 8, spare cells) unless a figure names
+another run. Where an earlier release (1.0, layout run 5; 1.1, layout run 7)
+differs at the block's boundary, its figures are given too.
 The budgets come from the constraints of each kit, ``func`` and ``shift``.
 
 Products
@@ -178,8 +179,8 @@ same clock, or on its phase at the block's boundary.
      - FF, 0.77 V, 0 C
      - fast, 1.32 V, -40 C
    * - Mean clock arrival at the registers, slow, typical and fast
-     - 227 ps, 156 ps, 117 ps
-     - 1.50 ns, 0.94 ns, 0.62 ns
+     - 223 ps, 155 ps, 117 ps
+     - 1.39 ns, 0.87 ns, 0.58 ns
 
 The port budgets count from the clock edge as it reaches the block's
 registers, not from the ``clk`` pin. The chip's tree should therefore reach
@@ -187,48 +188,63 @@ the registers of the link receiver and the merger later than the block's
 ``clk`` pin by the mean arrival in the table, and any difference counts
 against the budgets. The Liberty views carry the tree's shortest and
 longest path from ``clk`` to the registers, so the chip's timer accounts for
-it. The registers on port paths lie within 11 ps (ASAP7) and 59 ps (IHP) of
+it. The registers on port paths lie within 12 ps (ASAP7) and 71 ps (IHP) of
 the mean at the slow corner.
 
-Release 1.1 changes this part of the block's timing interface. Its scan
-chains, clock tree and clock gates differ from release 1.0's, so the mean
-arrival moved, earlier on ASAP7 and later on IHP. A chip whose tree was
-balanced to release 1.0 must be balanced again to the new arrival, or take
-the difference out of the port budgets. The figures are the sign-off's, of
-layout run 5 for release 1.0 and of layout run 7 for release 1.1.
+Releases 1.1 and 1.2 change this part of the block's timing interface. In
+release 1.1 the scan chains, clock tree and clock gates differ from release
+1.0's, and in release 1.2 the spare registers and clock gates join the tree
+behind the low-duty gates and the whole layout is placed again, so the mean
+arrival moved each time. A chip whose tree was balanced to an earlier
+release must be balanced again to the new arrival, or take the difference
+out of the port budgets. The figures are the sign-off's, of layout run 5
+for release 1.0, layout run 7 for release 1.1 and layout run 8 for release
+1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 25 12 12 13 12 12 14
 
    * - Mean arrival
      - ASAP7, 1.0
      - ASAP7, 1.1
+     - ASAP7, 1.2
      - IHP, 1.0
      - IHP, 1.1
+     - IHP, 1.2
    * - Slow corner
      - 237 ps
      - 227 ps
+     - 223 ps
      - 1.319 ns
      - 1.499 ns
+     - 1.387 ns
    * - Typical corner
      - 163 ps
      - 156 ps
+     - 155 ps
      - 0.847 ns
      - 0.939 ns
+     - 0.873 ns
    * - Fast corner
      - 122 ps
      - 117 ps
+     - 117 ps
      - 0.577 ns
      - 0.622 ns
+     - 0.583 ns
    * - Port registers from the mean, slow
      - 8 ps
      - 11 ps
+     - 12 ps
      - 98 ps
      - 59 ps
+     - 71 ps
 
 The port paths of both modes were timed again against the new arrival by
-the sign-off of layout run 7, with the budgets of the next section.
+the sign-offs of layout runs 7 and 8, with the budgets of the next section.
+A metal-only ECO keeps the tree but may move a spare register onto a leaf
+net, and its own sign-off times the port paths again.
 
 Port budgets
 ============
@@ -355,8 +371,8 @@ at the capture edge. The sign-off holds ``scan_en`` at 1 in ``shift`` and
 at 0 in ``func``, so it does not time a change of ``scan_en``. The flow's
 own constraints leave ``scan_en`` free and time it as an input that arrives
 by 40% of the ``func`` period, and the flow's final report meets that
-together with every other path (worst setup +63.5 ps on ASAP7 and +0.50 ns
-on IHP, layout run 7, on the flow's own parasitics). By that report, a
+together with every other path (worst setup +94.1 ps on ASAP7 and +0.43 ns
+on IHP, layout run 8, on the flow's own parasitics). By that report, a
 change of ``scan_en`` up to 400 ps (ASAP7) or 2.0 ns (IHP) after a clock
 edge at the block's registers reaches every register and clock gate before
 the next edge, even at the functional clock. At the shift clock the chip has
@@ -388,8 +404,8 @@ Power
      - none
      - TopMetal2
    * - Power of the workload run, typical corner
-     - 5.06 mW (7.2 mA), 5.68 mW in release 1.0
-     - 28.9 mW (24 mA), 33.8 mW in release 1.0
+     - 5.07 mW (7.2 mA); 5.06 mW in release 1.1, 5.68 mW in release 1.0
+     - 29.3 mW (24 mA); 28.9 mW in release 1.1, 33.8 mW in release 1.0
 
 The straps stop short of the notch. The workload's power leaves out glitch
 power, because it comes from a simulation without cell delays. The nine
@@ -414,14 +430,14 @@ use the rest.
      - 21.0 mV
      - 36.0 mV
    * - Block's drop, ``VDD``
-     - 2.2 mV (0.31%)
-     - 1.1 mV (0.09%)
+     - 2.1 mV (0.30%)
+     - 1.2 mV (0.10%)
    * - Block's drop, ``VSS``
-     - 2.0 mV (0.29%)
-     - 1.0 mV (0.08%)
+     - 2.0 mV (0.28%)
+     - 1.1 mV (0.09%)
    * - Left to the chip's grid, worst rail
-     - 18.8 mV (2.69%)
-     - 34.9 mV (2.91%)
+     - 18.9 mV (2.70%)
+     - 34.8 mV (2.90%)
 
 TopMetal2
 ---------
