@@ -48,6 +48,10 @@ E3   met_ihp    final views             +0.445 ns   0       +0.051 ns   0       
 7    met_ihp    final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
 E4   met_ihp    final views             +0.392 ns   0       +0.057 ns   0         0                      642,934       eco_extraction.rst
 E5   met_ihp    ECO trial on run 7      +0.390 ns   0       +0.062 ns   n/a       0                      643,061       eco_extraction.rst
+8    met_asap7  final views             +94.1 ps    0       +9.2 ps     0         0                      4,064         spare_cells.rst
+8    met_ihp    final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
+R1   met_asap7  metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
+R1   met_ihp    metal-only ECO on 8     +0.304 ns   0       +0.062 ns   n/a       0                      656,290       eco_rehearsal.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
@@ -69,6 +73,12 @@ nothing. E5 is a trial of that ECO's repair rounds on the same database with
 an aim of 0.40 ns. Its figures are the ECO's own, on the sign-off's
 extraction, the incremental route reported no overflow figure, and the
 layout was not kept (record eco_extraction.rst).
+Run 8 is run 7 with spare-cell clusters in the base layers of both levels
+and the IHP ECO of E4, and it is release 1.2 (record spare_cells.rst). R1 is
+the rehearsal of a metal-only ECO on run 8, which rebuilds a register and
+five gates of its cone from spares. Its area is run 8's, since the ECO moves
+and adds no cell, and its incremental route reports no overflow figure
+(record eco_rehearsal.rst).
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
@@ -93,6 +103,8 @@ met_ihp    6    +0.205 ns  +0.050 ns  96 ps       106 ps     some checks
 met_asap7  6    +69.9 ps   +9.6 ps    n/a         13.7 ps    some checks
 met_asap7  7    +66.5 ps   +10.2 ps   37 ps       10.7 ps    SIGNOFF PASS
 met_ihp    7    +0.331 ns  +0.058 ns  103 ps      59 ps      SIGNOFF PASS
+met_asap7  8    +102.6 ps  +9.1 ps    41 ps       12.0 ps    SIGNOFF PASS
+met_ihp    8    +0.294 ns  +0.056 ns  99 ps       71 ps      SIGNOFF PASS
 met_ihp    E4   +0.332 ns  +0.058 ns  n/a         n/a        some checks
 =========  ===  =========  =========  ==========  =========  ===========
 
@@ -111,29 +123,33 @@ own (scan_order.rst). The whole sign-off of run 7 passed on both levels
 with the record renewed (release_1_1.rst).
 E4 passed the slack and electrical checks, each run on its own
 (eco_extraction.rst).
+The whole sign-off of run 8 passed on both levels with the record renewed
+(spare_cells.rst).
 
 Power, cells and clock tree
 ---------------------------
 
-The runs of release 1.1 with the figures that it set out to reduce. Power
-is the sign-off's workload power at the typical corner in ``func``, and the
-buffers, clock wire (routed centre lines) and hold buffers come from ``make
-power-breakdown`` on the same data. Clock skew and the mean clock arrival at
-the slow corner are the sign-off's.
+The runs of releases 1.1 and 1.2 with the figures that they set out to
+change. Power is the sign-off's workload power at the typical corner in
+``func``, and the buffers, clock wire (routed centre lines) and hold buffers
+come from ``make power-breakdown`` on the same data. Clock skew and the mean
+clock arrival at the slow corner are the sign-off's. Spares counts the
+clusters and, in parentheses, the spare cells among the placed cells.
 
-=========  ===  ========  ======  ======  =====  ========  ========  ======  ========
-Level      Run  Power     Placed  Hold    Clock  Clock     Clock     Skew    Arrival
+=========  ===  ========  ======  ======  =====  ========  ========  ======  ========  ===========
+Level      Run  Power     Placed  Hold    Clock  Clock     Clock     Skew    Arrival   Spares
                           cells   bufs    bufs   wire      power
-=========  ===  ========  ======  ======  =====  ========  ========  ======  ========
-met_asap7  5    5.678 mW  22,132  2,556   322    11.45 mm  1.60 mW   19 ps   237 ps
-met_asap7  6    5.494 mW  20,658  1,134   309    11.39 mm  1.43 mW   29 ps   226 ps
-met_asap7  7    5.061 mW  20,531  1,045   352    11.62 mm  1.38 mW   22 ps   227 ps
-met_ihp    5    33.76 mW  29,433  105     1,314  181.8 mm  9.25 mW   176 ps  1.319 ns
-met_ihp    6    31.13 mW  29,460  227     1,240  114.0 mm  6.65 mW   193 ps  1.417 ns
-met_ihp    7    28.89 mW  29,651  238     1,339  121.7 mm  6.28 mW   177 ps  1.499 ns
-=========  ===  ========  ======  ======  =====  ========  ========  ======  ========
+=========  ===  ========  ======  ======  =====  ========  ========  ======  ========  ===========
+met_asap7  5    5.678 mW  22,132  2,556   322    11.45 mm  1.60 mW   19 ps   237 ps    none
+met_asap7  6    5.494 mW  20,658  1,134   309    11.39 mm  1.43 mW   29 ps   226 ps    none
+met_asap7  7    5.061 mW  20,531  1,045   352    11.62 mm  1.38 mW   22 ps   227 ps    none
+met_asap7  8    5.070 mW  21,438  1,251   319    11.97 mm  1.37 mW   25 ps   223 ps    32 (736)
+met_ihp    5    33.76 mW  29,433  105     1,314  181.8 mm  9.25 mW   176 ps  1.319 ns  none
+met_ihp    6    31.13 mW  29,460  227     1,240  114.0 mm  6.65 mW   193 ps  1.417 ns  none
+met_ihp    7    28.89 mW  29,651  238     1,339  121.7 mm  6.28 mW   177 ps  1.499 ns  none
+met_ihp    8    29.28 mW  30,528  220     1,272  121.4 mm  6.60 mW   170 ps  1.387 ns  43 (1,032)
+=========  ===  ========  ======  ======  =====  ========  ========  ======  ========  ===========
 
 ASAP7's run 6 figures come from ``signoff run --only slack,clocks,power``,
 IHP's from ``--only power`` with slack, clocks, electrical, placement,
-routing and antenna run apart; run 5 and run 7 from whole runs.
-
+routing and antenna run apart; runs 5, 7 and 8 from whole runs.
