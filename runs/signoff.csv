@@ -14,6 +14,21 @@ met_asap7,setup_slack_ns,0.102624
 met_asap7,synth_cells,18198
 met_asap7,timed_endpoints,27608
 met_asap7,wire_length_um,103252
+met_asap7_rehearsal,bench_event_cycles_max,224
+met_asap7_rehearsal,bench_event_cycles_min,224
+met_asap7_rehearsal,bench_latency_cycles,235
+met_asap7_rehearsal,cell_area_um2,4063.94
+met_asap7_rehearsal,core_area_um2,7577.34
+met_asap7_rehearsal,die_area_um2,7977.35
+met_asap7_rehearsal,excepted_endpoints,0
+met_asap7_rehearsal,exceptions,2
+met_asap7_rehearsal,hold_slack_ns,0.00914
+met_asap7_rehearsal,period_ns,1
+met_asap7_rehearsal,power_mw,5.07126
+met_asap7_rehearsal,setup_slack_ns,0.101498
+met_asap7_rehearsal,synth_cells,18198
+met_asap7_rehearsal,timed_endpoints,27608
+met_asap7_rehearsal,wire_length_um,103284
 met_ihp,bench_event_cycles_max,224
 met_ihp,bench_event_cycles_min,224
 met_ihp,bench_latency_cycles,235
@@ -29,3 +44,18 @@ met_ihp,setup_slack_ns,0.293747
 met_ihp,synth_cells,24852
 met_ihp,timed_endpoints,27608
 met_ihp,wire_length_um,1.46967e+06
+met_ihp_rehearsal,bench_event_cycles_max,224
+met_ihp_rehearsal,bench_event_cycles_min,224
+met_ihp_rehearsal,bench_latency_cycles,235
+met_ihp_rehearsal,cell_area_um2,656294
+met_ihp_rehearsal,core_area_um2,1.17998e+06
+met_ihp_rehearsal,die_area_um2,1.22731e+06
+met_ihp_rehearsal,excepted_endpoints,0
+met_ihp_rehearsal,exceptions,2
+met_ihp_rehearsal,hold_slack_ns,0.056319
+met_ihp_rehearsal,period_ns,5
+met_ihp_rehearsal,power_mw,29.2856
+met_ihp_rehearsal,setup_slack_ns,0.255775
+met_ihp_rehearsal,synth_cells,24852
+met_ihp_rehearsal,timed_endpoints,27608
+met_ihp_rehearsal,wire_length_um,1.47085e+06
