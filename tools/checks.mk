@@ -40,7 +40,7 @@ CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew 
   check-spares
 CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef check-reset-stall check-spares
 
-.PHONY: checks check-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo random-start-demo \
+.PHONY: checks check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo random-start-demo \
   check-reset-stall reset-stall-demo reset-stall-demo-run check-spares spare-inputs spares-demo
 
 # Every check of the level runs before the verdict.
@@ -77,6 +77,19 @@ check-scan:
 	    || { tail -5 $(CHECKS_DIR)/scan/write_netlist.log; echo "SCAN SHIFT FAIL: no netlist"; exit 1; }; fi
 	$(call sim_copy,$(CHECKS_DIR)/scan/layout.v,$(CHECKS_DIR)/scan/simulated.v)
 	$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan/simulated.v $(CELL_MODELS),$(CHECKS_DIR)/scan/sim.log,+chains=$(CHAINS_FILE))
+
+# Scan shift through every chain of a metal-only ECO's variant (make check-eco-scan ECO=NAME),
+# with the chain table that the ECO stage traced in the variant's netlist
+ECO_VARIANT_DIR = $(BUILD)/eco/$(ECO)
+ECO_SCAN_DIR = $(CHECKS_DIR)/eco_$(ECO)/scan
+
+check-eco-scan:
+	@test -n "$(ECO)" || { echo "SCAN SHIFT FAIL: give ECO=NAME"; exit 1; }
+	@test -f $(ECO_VARIANT_DIR)/$(TOP).v -a -f $(ECO_VARIANT_DIR)/chains.txt \
+	  || { echo "SCAN SHIFT FAIL: no netlist or chain table in $(ECO_VARIANT_DIR) (make eco ECO=$(ECO))"; exit 1; }
+	@mkdir -p $(ECO_SCAN_DIR)
+	$(call sim_copy,$(ECO_VARIANT_DIR)/$(TOP).v,$(ECO_SCAN_DIR)/simulated.v)
+	$(call simulate,scan_shift_tb,$(ECO_SCAN_DIR)/simulated.v $(CELL_MODELS),$(ECO_SCAN_DIR)/sim.log,+chains=$(ECO_VARIANT_DIR)/chains.txt)
 
 # Four-state run from power-up on the RTL, the synthesized netlist and the final netlist
 check-xcheck:
