@@ -139,6 +139,7 @@ signoff:
 	done; \
 	for entry in $(METAL_ECOS); do level=$${entry%%:*}; eco=$${entry#*:}; config=$${eco#*:}; eco=$${eco%%:*}; \
 	  $(MAKE) --no-print-directory eco LEVEL=$$level ECO=$$eco || failed="$$failed $$eco:layout"; \
+	  $(MAKE) --no-print-directory check-eco-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$eco:scan"; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) | tee build/$$level/eco/signoff_$$eco.log; \
 	  tail -1 build/$$level/eco/signoff_$$eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$eco:signoff"; \
 	done; \
