@@ -135,9 +135,11 @@ The whole sign-off with the record written::
     SIGNOFF PASS met_asap7_rehearsal: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS met_ihp_rehearsal: 29 passed; not applicable: macros, rebuilt, levels, faults, record
 
-equiv and rtl compared the variants with the unchanged RTL and passed, the
-scan shift of the sign-off's gate simulation passed on the variants'
-netlists, and setup and hold are met in both modes at every corner.
+equiv and rtl compared the variants with the unchanged RTL and passed, and
+setup and hold are met in both modes at every corner. The project's scan
+shift check on each variant's netlist, with the chain table traced there
+(``make check-eco-scan``), passed: 16 chains, 6,762 flops, 416 bits through
+each.
 
 .. list-table::
    :header-rows: 1
