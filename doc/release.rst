@@ -2,6 +2,231 @@
 Bruchsal-MET release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 puts spare cells into the base layers of both products and adds
+a metal-only ECO path that uses them. It is layout run 8: release 1.1's RTL,
+scan chains and pins, with 32 spare clusters on ASAP7 and 43 on IHP, and
+with the IHP repair after routing timed on the sign-off's own parasitics.
+Releases 1.1 (e05ed0f) and 1.0 (de2414b) stay buildable from their own
+commits. The release sign-off (``signoff run signoff/LEVEL.toml --release
+-j 12``) was run at commit 866f1d7. The commits from there to the release
+commit, which carries these notes, change documents, add ``make
+check-eco-scan`` and run it on each ECO in ``make signoff``; the sign-off
+command reads none of them. It gave::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+
+Every fault of both configurations was caught (14 of 14 on each level, the
+dropped spare cluster among them), every goal of release 1.2 was met, and
+the record check passed on both levels, so every figure equals that of the
+whole sign-off of layout run 8 (run record Layout run 8, spare cells). As
+before, the counts include the lock check, which needs the locked files
+beside the checkout.
+
+What changed
+------------
+
+- Each cluster holds 16 logic cells (xor, xnor, a majority or AOI22 cell,
+  AOI21, OAI21, two NAND2, two NOR2, AND2, OR2, a mux or AO22, a strong
+  inverter and buffer, the design's scan register and clock gate) and seven
+  (ASAP7) or eight (IHP) tie cells, with every input tied, at most 8 loads
+  on a tie cell and 8 free tie pins of each polarity kept. The clusters are
+  apportioned to the units by logic cells and lie within 15 um (ASAP7) or
+  150 um (IHP) of every logic cell. Their registers and clock gates are
+  clocked behind the design's low-duty gates, so they draw 0.25 uW and
+  1.46 uW. The specification, section Spare cells and ECOs, gives the plan.
+- The spares are inserted after the scan stitch, LOCKED, and kept off the
+  chains. The scan chain tables and the pin-order files are byte-identical
+  to release 1.1's on both kits.
+- ``make eco LEVEL=... ECO=NAME`` applies a patch of netlist edits to the
+  released layout, routes only the nets whose pins changed, and writes the
+  variant's views, spare table, traced scan chains and changed layers. Each
+  ECO has a sign-off configuration of its own with ``[frozen]`` on the
+  released DEF. The integration notes, section ECOs, describe the path.
+- The hand-off set gains ``bruchsal_met_spares.txt``, the spare table.
+- The IHP ECO stage extracts each round's parasitics as the sign-off does
+  and aims at +0.16 ns of setup instead of +0.6 ns (run record ECO
+  extraction).
+- The mean clock arrival moved again, to 223 ps on ASAP7 and 1.387 ns on
+  IHP at the slow corner. This is a change of the timing interface, and the
+  integration notes, section Clock, give the arrival of all three releases.
+
+Sizes of the hand-off files of release 1.2, in bytes:
+
+================================  ============  ============
+File                              met_asap7     met_ihp
+================================  ============  ============
+``bruchsal_met.gds``                28,649,984    36,195,092
+``bruchsal_met.lef``                   478,956       384,123
+``bruchsal_met.v``                   4,270,030     5,946,775
+``bruchsal_met_slow.lib``              952,239     1,205,232
+``bruchsal_met_typical.lib``           926,802     1,208,413
+``bruchsal_met_fast.lib``              936,270     1,221,584
+``bruchsal_met.spef``               28,711,358
+``bruchsal_met_rcmax.spef``                       31,764,276
+``bruchsal_met_rcnom.spef``                       31,771,614
+``bruchsal_met_rcmin.spef``                       31,781,223
+``bruchsal_met_func.sdc``                3,138         3,151
+``bruchsal_met_shift.sdc``               3,254         3,265
+``bruchsal_met_pins.tcl``               41,417        42,012
+``bruchsal_met_scan_chains.txt``         1,234         1,234
+``bruchsal_met_spares.txt``             85,218       120,450
+================================  ============  ============
+
+Figures of releases 1.1 and 1.2
+-------------------------------
+
+From the whole sign-off of each release's layout, except the hold buffers,
+clock buffers and clock wire, which ``make power-breakdown`` counted on the
+same data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - ASAP7, 1.1
+     - ASAP7, 1.2
+     - IHP, 1.1
+     - IHP, 1.2
+   * - Setup, ``func``, slow corner
+     - +66.5 ps
+     - +102.6 ps
+     - +0.331 ns
+     - +0.294 ns
+   * - Hold, ``func`` and ``shift``, fast corner
+     - +10.2 ps
+     - +9.1 ps
+     - +0.058 ns
+     - +0.056 ns
+   * - Setup, ``shift``, slow corner
+     - +4.25 ns
+     - +4.61 ns
+     - +7.55 ns
+     - +7.88 ns
+   * - Power, workload run, typical (goal of 1.2)
+     - 5.061 mW
+     - 5.070 mW (5.16)
+     - 28.893 mW
+     - 29.275 mW (29.47)
+   * - ... clock network, registers, other logic
+     - 1.38, 2.54, 1.14 mW
+     - 1.37, 2.54, 1.16 mW
+     - 6.28, 17.64, 4.97 mW
+     - 6.60, 17.66, 5.01 mW
+   * - Placed cells (goal of 1.2)
+     - 20,531
+     - 21,438 (21,472)
+     - 29,651
+     - 30,528 (30,980)
+   * - Spare clusters, spare cells
+     - none
+     - 32, 736
+     - none
+     - 43, 1,032
+   * - Hold buffers, on scan links
+     - 1,045, 66
+     - 1,251, 83
+     - 238, 0
+     - 220, 0
+   * - Clock buffers, routed clock wire
+     - 352, 11.62 mm
+     - 319, 11.97 mm
+     - 1,339, 121.7 mm
+     - 1,272, 121.4 mm
+   * - Mean clock arrival, slow
+     - 227 ps
+     - 223 ps
+     - 1.499 ns
+     - 1.387 ns
+   * - Port-register clock skew
+     - 10.7 ps
+     - 12.0 ps
+     - 59 ps
+     - 71 ps
+   * - Clock slew, typical corner
+     - 37 ps
+     - 41 ps
+     - 103 ps
+     - 99 ps
+   * - Static IR drop, worst rail
+     - 0.31%
+     - 0.30%
+     - 0.09%
+     - 0.10%
+   * - Faults caught
+     - 13 of 13
+     - 14 of 14
+     - 13 of 13
+     - 14 of 14
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - clean
+
+Rehearsal ECO
+-------------
+
+A rehearsal patch on each level rebuilds a lane register and five gates of
+its cone from the spares of one cluster, with the function unchanged (run
+record Metal-only ECO rehearsal). It is not a release; its patch stays as
+the template for the next ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ASAP7 (``asap7_rehearsal``)
+     - IHP (``ihp_rehearsal``)
+   * - Register rebuilt
+     - lane 6's ``product[17]``
+     - lane 6's ``stage1_hard``
+   * - Spares used, cells retired
+     - 6, 6
+     - 6, 6
+   * - Nets rerouted (sign-off's ``nets_rerouted``)
+     - 20
+     - 22
+   * - Masks changed
+     - M1 to M6, V1 to V5
+     - Metal1 to Metal5, Via1 to Via4
+   * - Scan chains against the base table
+     - equal
+     - equal
+   * - Worst setup at slow, before and after
+     - +102.6 ps, +101.5 ps
+     - +0.294 ns, +0.256 ns
+   * - Run time of ``make eco``
+     - 37 s
+     - 39 s
+   * - Whole sign-off with ``[frozen]``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+
+Still open
+----------
+
+The known limits of release 1.1 below still hold, with these changes:
+
+- Hold at the fast corner has 9.1 ps to spare on ASAP7, and its hold
+  buffers rose to 1,251 with the new placement.
+- On IHP a spare cluster may lie up to 150 um from a logic cell. A detour
+  of that length driven by an x1 gate costs about 0.37 ns at the slow
+  corner, so a fix on a path with less than 0.4 ns of slack must drive it
+  with the cluster's buffer. A bound of 100 um could not be met within 3%
+  of spares while each unit keeps its share.
+- No functional ECO has been made. ``make eco`` starts from the released
+  layout, so an ECO on top of another ECO's variant is not supported, and
+  each changed net is routed again whole, so even a small ECO changes
+  every signal layer up to the highest that its nets reach.
+- The spare table and the check of the spares recognise the spares by the
+  ``spare_`` prefix of their names.
+
 Release 1.1
 ===========
 
