@@ -48,6 +48,11 @@ E3   met_ihp    final views             +0.445 ns   0       +0.051 ns   0       
 7    met_ihp    final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
 E4   met_ihp    final views             +0.392 ns   0       +0.057 ns   0         0                      642,934       eco_extraction.rst
 E5   met_ihp    ECO trial on run 7      +0.390 ns   0       +0.062 ns   n/a       0                      643,061       eco_extraction.rst
+S1   met_ihp    final views             +0.528 ns   0       +0.058 ns   0         0                      663,671       spare_cells.rst
+S2   met_ihp    global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+                spare bound missed
+S3   met_ihp    global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+                spare bound missed
 8    met_asap7  final views             +94.1 ps    0       +9.2 ps     0         0                      4,064         spare_cells.rst
 8    met_ihp    final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
 R1   met_asap7  metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
@@ -74,7 +79,13 @@ an aim of 0.40 ns. Its figures are the ECO's own, on the sign-off's
 extraction, the incremental route reported no overflow figure, and the
 layout was not kept (record eco_extraction.rst).
 Run 8 is run 7 with spare-cell clusters in the base layers of both levels
-and the IHP ECO of E4, and it is release 1.2 (record spare_cells.rst). R1 is
+and the IHP ECO of E4, and it is release 1.2 (record spare_cells.rst). S1
+is the first IHP layout with spares, still with release 1.1's ECO aim of
+0.6 ns. Its whole sign-off, with release 1.1's goals, failed only the
+record and read 29.512 mW, over release 1.2's goal. S2 and S3 tried a
+spare bound of 100 um on IHP with 43 and 48 clusters and stopped after
+global placement with a logic cell 120.5 um and 110.5 um from every
+cluster. The first ASAP7 layout with spares is run 8 itself. R1 is
 the rehearsal of a metal-only ECO on run 8, which rebuilds a register and
 five gates of its cone from spares. Its area is run 8's, since the ECO moves
 and adds no cell, and its incremental route reports no overflow figure
@@ -103,6 +114,7 @@ met_ihp    6    +0.205 ns  +0.050 ns  96 ps       106 ps     some checks
 met_asap7  6    +69.9 ps   +9.6 ps    n/a         13.7 ps    some checks
 met_asap7  7    +66.5 ps   +10.2 ps   37 ps       10.7 ps    SIGNOFF PASS
 met_ihp    7    +0.331 ns  +0.058 ns  103 ps      59 ps      SIGNOFF PASS
+met_ihp    S1   +0.487 ns  +0.055 ns  99 ps       70 ps      record fails
 met_asap7  8    +102.6 ps  +9.1 ps    41 ps       12.0 ps    SIGNOFF PASS
 met_ihp    8    +0.294 ns  +0.056 ns  99 ps       71 ps      SIGNOFF PASS
 met_ihp    E4   +0.332 ns  +0.058 ns  n/a         n/a        some checks
