@@ -26,6 +26,23 @@ whole sign-off of layout run 8 (run record Layout run 8, spare cells). As
 before, the counts include the lock check, which needs the locked files
 beside the checkout.
 
+The release commit is 833a8c4. ``make signoff NUM_CORES=8 SIGNOFF_CORES=12``
+in a clean clone of it, with an empty ``build/``, laid out both levels and
+both rehearsal ECOs, wrote the hand-off sets and pictures, ran the whole
+sign-off of each level and of each ECO, the own checks, the scan shift of
+both ECO variants, the mutant proofs and the gating proof, and passed in 73
+minutes::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS met_asap7_rehearsal: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS met_ihp_rehearsal: 30 passed; not applicable: macros, rebuilt, levels, faults
+
+Its final DEF files equal those that the release sign-off read, every
+hand-off file has the same size, and the pictures came out byte-identical.
+In the IHP rehearsal's rtl check one compare point (lane 4's
+``stage1_hard``) rests on random cycles, against two in the base layout.
+
 What changed
 ------------
 

@@ -31,8 +31,13 @@ both, `check-spares` among them. Both rehearsal ECOs pass their whole
 sign-off with `[frozen]` on the released layout. The commits after 866f1d7
 up to the release commit change the documents and add the scan shift check
 of an ECO variant to `make signoff`; the sign-off command reads none of
-them. No item is open, so
-there is no pending list.
+them. `make signoff` in a clean clone of the release commit,
+833a8c4, rebuilt both levels and both rehearsal ECOs and passed in 73
+minutes: SIGNOFF PASS on `met_asap7`, `met_ihp`, `met_asap7_rehearsal` and
+`met_ihp_rehearsal`, every own check, the scan shift of both ECO variants,
+the mutant proofs and the gating proof. Its DEF files equal the release
+build's, every hand-off file has the same size, and the pictures came out
+byte-identical. No item is open, so there is no pending list.
 
 | Figure | ASAP7 1.1 | ASAP7 1.2 | IHP 1.1 | IHP 1.2 |
 |---|---|---|---|---|
