@@ -53,6 +53,11 @@ S2   met_ihp    global placement,       n/a         n/a     n/a         n/a     
                 spare bound missed
 S3   met_ihp    global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
                 spare bound missed
+S4   met_asap7  final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+S5   met_asap7  final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+S6   met_asap7  final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+R0   met_asap7  metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
+R0   met_ihp    metal-only ECO on S1    +0.522 ns   0       +0.058 ns   n/a       0                      663,671       eco_rehearsal.rst
 8    met_asap7  final views             +94.1 ps    0       +9.2 ps     0         0                      4,064         spare_cells.rst
 8    met_ihp    final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
 R1   met_asap7  metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
@@ -85,7 +90,14 @@ is the first IHP layout with spares, still with release 1.1's ECO aim of
 record and read 29.512 mW, over release 1.2's goal. S2 and S3 tried a
 spare bound of 100 um on IHP with 43 and 48 clusters and stopped after
 global placement with a logic cell 120.5 um and 110.5 um from every
-cluster. The first ASAP7 layout with spares is run 8 itself. R1 is
+cluster. The first ASAP7 layout with spares is run 8 itself. S4 to S6 are
+ASAP7 control layouts with 31 and 33 clusters and with no spare register or
+clock gate, kept only for their hold-buffer counts (1,137, 1,078 and 1,152),
+which showed that the count follows the placement. R0 is the first try of
+the rehearsal patches, on run 8's ASAP7 layout and on S1, before the patches
+named the tools' nets by pin; its logic checks passed once the tie nets were
+renamed, and the stage's bad-patch cases and a patch of renames and pin
+moves on release 1.1's ASAP7 layout ran in the same session. R1 is
 the rehearsal of a metal-only ECO on run 8, which rebuilds a register and
 five gates of its cone from spares. Its area is run 8's, since the ECO moves
 and adds no cell, and its incremental route reports no overflow figure

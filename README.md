@@ -39,6 +39,10 @@ the mutant proofs and the gating proof. Its DEF files equal the release
 build's, every hand-off file has the same size, and the pictures came out
 byte-identical. No item is open, so there is no pending list.
 
+The figures below come from the whole sign-offs of layout run 7 (release
+1.1) and layout run 8 (release 1.2, recorded at commit 754a88c), and the
+rehearsal's from run record Metal-only ECO rehearsal (R1).
+
 | Figure | ASAP7 1.1 | ASAP7 1.2 | IHP 1.1 | IHP 1.2 |
 |---|---|---|---|---|
 | Workload power, typical corner | 5.061 mW | 5.070 mW | 28.893 mW | 29.275 mW |
