@@ -61,10 +61,12 @@ $(STAMPS)/place_reports.sha: FORCE
 	  flow/common/report_timing.tcl,)
 
 # Synthesis
-SYNTH_COMMAND = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(TOP) NUM_CORES=$(NUM_CORES) \
-  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff \
-  SYNTH_NETLIST=$(NETLIST) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_REPORTS=$(SYNTH_DIR)/reports \
-  $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+# synth_command takes the RTL files and the output folder.
+synth_command = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(TOP) NUM_CORES=$(NUM_CORES) \
+  SYNTH_SOURCES="$(1)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_NETLIST=$(2)/$(TOP).v SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2)/reports \
+  $(GATESYN) --run-record $(2)/run.json tools/synth.tcl
+SYNTH_COMMAND = $(call synth_command,$(RTL_FILES),$(SYNTH_DIR))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -185,15 +187,28 @@ METAL_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(TOP)/eco_$(ECO)
 METAL_ECO_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(TOP)/eco_$(ECO)
 METAL_ECO_ORFS = $(ORFS) FLOW_VARIANT=eco_$(ECO)
 
-.PHONY: eco
+# A patch of one kit alone is eco/NAME/patch_KIT.txt. An ECO folder with write_patch.tcl has its
+# patches written by it from the released database (make eco-patch), and committed.
+METAL_ECO_PATCH = $(firstword $(wildcard eco/$(ECO)/patch_$(KIT).txt eco/$(ECO)/patch.txt))
+
+.PHONY: eco eco-patch
+eco-patch:
+	@test -n "$(ECO)" -a -f eco/$(ECO)/write_patch.tcl || { echo "make eco-patch: give ECO=NAME, with eco/NAME/write_patch.tcl"; exit 1; }
+	@test -f $(FINAL_DIR)/$(TOP).odb -a -f $(SPARES_RECORD) || { echo "make eco-patch: the released layout of $(LEVEL) is not built"; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco_patch run RUN_SCRIPT=$(abspath eco/$(ECO)/write_patch.tcl) RUN_LOG_NAME_STEM=write_patch_$(ECO) \
+	  BASE_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) SPARES_FILE=$(abspath $(SPARES_RECORD)) \
+	  PATCH_OUT=$(abspath eco/$(ECO)/patch_$(KIT).txt) TABLE_OUT=$(abspath eco/$(ECO)/lanes_$(KIT).txt) \
+	  > /dev/null || { grep -h "^ERROR\|^Error" $(WORK_HOME)/logs/$(PLATFORM)/$(TOP)/eco_patch/write_patch_$(ECO).log | tail -5; exit 1; }
+	@cat eco/$(ECO)/lanes_$(KIT).txt
+
 eco:
-	@test -n "$(ECO)" -a -f eco/$(ECO)/patch.txt || { echo "make eco: give ECO=NAME, with the patch in eco/NAME/patch.txt"; exit 1; }
+	@test -n "$(ECO)" -a -n "$(METAL_ECO_PATCH)" || { echo "make eco: give ECO=NAME, with the patch in eco/NAME/patch.txt or patch_$(KIT).txt"; exit 1; }
 	@test -f $(FINAL_DIR)/$(TOP).odb -a -f $(FINAL_DEF) -a -f $(SCAN_CHAINS) -a -f $(FINAL_TIMING) \
 	  || { echo "make eco: the released layout of $(LEVEL) is not built (make final final_timing)"; exit 1; }
 	@rm -rf $(METAL_ECO_DIR) $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS) && mkdir -p $(METAL_ECO_DIR)
 	@date +%s > $(METAL_ECO_DIR)/started
 	$(METAL_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/metal_eco.tcl) RUN_LOG_NAME_STEM=5_4_metal_eco \
-	  BASE_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) ECO_PATCH=$(abspath eco/$(ECO)/patch.txt) \
+	  BASE_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) ECO_PATCH=$(abspath $(METAL_ECO_PATCH)) \
 	  ECO_DIR=$(abspath $(METAL_ECO_DIR)) SPARES_FILE=$(abspath $(SPARES_RECORD)) \
 	  > /dev/null || { grep -h "^ECO\|^Error" $(METAL_ECO_LOGS)/5_4_metal_eco.log | tail -20; exit 1; }
 	@grep "^ECO " $(METAL_ECO_LOGS)/5_4_metal_eco.log
@@ -230,6 +245,22 @@ eco:
 	@grep -q "^ECO route violations: 0$$" $(METAL_ECO_DIR)/summary.txt \
 	  && grep -q "^ECO wiring faults after routing: 0$$" $(METAL_ECO_DIR)/summary.txt \
 	  || { echo "make eco: the router left violations or wiring faults"; exit 1; }
+
+# Synthesis of an ECO's patched RTL
+# make eco-synth ECO=NAME runs the frozen synthesis script on the RTL that designs/LEVEL_NAME.json
+# names (the copy that make eco-source patches), for the equivalence checks of the ECO's sign-off.
+ECO_DESIGN = designs/$(LEVEL)_$(ECO).json
+ECO_SYNTH_DIR = $(BUILD)/eco_synth/$(ECO)
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+.PHONY: eco-synth
+eco-synth:
+	@test -n "$(ECO)" -a -f $(ECO_DESIGN) || { echo "make eco-synth: give ECO=NAME, with the design in $(ECO_DESIGN)"; exit 1; }
+	@for file in $(ECO_RTL_FILES); do test -f $$file || { echo "make eco-synth: $$file is missing (make eco-source ECO=$(ECO))"; exit 1; }; done
+	@rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	$(call synth_command,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(ECO_SYNTH_DIR)/synth.log; rm -f $(ECO_SYNTH_DIR)/$(TOP).v; exit 1; }
+	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 
 # Hand-off views
 # The netlist takes the RTL's port order from the synthesized netlist, the final one having
