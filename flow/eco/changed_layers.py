@@ -194,6 +194,17 @@ def main():
                 if old.get(layer, collections.Counter()) != new.get(layer, collections.Counter()):
                     changed[section].add(name)
 
+    # The highest changed layer, and the nets whose new wires reach it
+    top = changed_layers[-1] if changed_layers else None
+    top_nets = []
+    if top is not None:
+        names = {renamed.get(name, name): name for name in base["NETS"]}
+        for name, new in variant["NETS"].items():
+            old = base["NETS"].get(names.get(name), {})
+            if new.get(top) and new.get(top) != old.get(top, collections.Counter()):
+                top_nets.append(name)
+        top_nets.sort()
+
     nets_changed = changed["NETS"]
     special = sorted(changed["SPECIALNETS"])
     pins = sorted(changed["PINS"])
@@ -209,9 +220,15 @@ def main():
             out.write(f"special {name}\n")
         for name in pins:
             out.write(f"pin {name}\n")
+        for name in top_nets:
+            out.write(f"top {top} {name}\n")
     print(f"ECO layers changed: {len(changed_layers)} ({' '.join(changed_layers) or 'none'})")
     print(f"ECO nets whose wires changed: {len(nets_changed)}, of which {len(beside)} without new pins;"
           f" special nets {len(special)}, pins {len(pins)}")
+    if top is not None:
+        shown = ", ".join(top_nets[:8]) + (", ..." if len(top_nets) > 8 else "")
+        print(f"ECO highest layer changed: {top}, by the new wires of {len(top_nets)} nets"
+              f"{': ' + shown if top_nets else ' (none: only special nets or pins)'}")
 
 if __name__ == "__main__":
     main()
