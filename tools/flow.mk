@@ -229,6 +229,15 @@ eco:
 	    LAYOUT_DB=$(abspath $(METAL_ECO_DIR)/$(TOP).odb) LAYOUT_SPEF=$(abspath $(METAL_ECO_DIR)/$(TOP).spef) \
 	    > $(METAL_ECO_DIR)/timing_$$mode.rpt 2>&1 || { tail -20 $(METAL_ECO_DIR)/timing_$$mode.rpt; exit 1; }; \
 	  grep "^mode " $(METAL_ECO_DIR)/timing_$$mode.rpt >> $(METAL_ECO_DIR)/timing.txt; done
+	@rm -f $(METAL_ECO_DIR)/endpoints.txt
+	@if [ -f eco/$(ECO)/endpoints.txt ]; then for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
+	  for side in before:$(FINAL_DIR) after:$(METAL_ECO_DIR); do dir=$${side#*:}; \
+	    $(METAL_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/endpoint_timing.tcl) RUN_LOG_NAME_STEM=endpoints_$${side%%:*}_$$mode \
+	      MODE=$$mode MODE_SDC=$(abspath $$sdc) ECO_ENDPOINTS=$(abspath eco/$(ECO)/endpoints.txt) \
+	      LAYOUT_DB=$(abspath $$dir/$(TOP).odb) LAYOUT_SPEF=$(abspath $$dir/$(TOP).spef) > $(METAL_ECO_DIR)/endpoints.log 2>&1 \
+	      || { grep -h "^ERROR\|^Error" $(METAL_ECO_DIR)/endpoints.log | tail -5; exit 1; }; \
+	    grep "^endpoint " $(METAL_ECO_DIR)/endpoints.log | sed "s/^/$${side%%:*}: /" >> $(METAL_ECO_DIR)/endpoints.txt; \
+	  done; done; rm -f $(METAL_ECO_DIR)/endpoints.log; fi
 	$(PYTHON_EXE) flow/eco/changed_layers.py --lef $(call orfs_variable,TECH_LEF) --base $(FINAL_DEF) \
 	  --variant $(METAL_ECO_DIR)/$(TOP).def --renames $(METAL_ECO_DIR)/renames.txt \
 	  --rerouted $(METAL_ECO_DIR)/rerouted.txt --out $(METAL_ECO_DIR)/layers.txt > $(METAL_ECO_DIR)/layers.log \
