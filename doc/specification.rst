@@ -138,7 +138,8 @@ in 2^-18 GeV, and rounding by 2^16 brings it to 0.25 GeV.
 2. The block sum B of a tower is the sum of the 3x3 towers around it, with
    rows outside 0 to 23 taken as zero and φ taken modulo 72.
 3. The threshold T is the header's 16-bit value, limited to 16,383. A tower
-   is hard when B >= T.
+   is hard when B >= T, or when e is 1023 (from release 1.3, see Saturated
+   towers).
 4. The weighted tower p = e x w, where w is the row's hard weight for a hard
    tower and its soft weight otherwise. The product is exact.
 5. For each column, W is the sum of p, H the sum of e over hard towers and S
@@ -211,6 +212,41 @@ tower is hard. The lanes keep 14-bit copies of the threshold. Cutting the
 every tower hard, so the field is limited to 16,383 as it enters the next
 bank. The 14-bit comparison is then exact. The lanes compare by the sign of
 B - T, which needs 15 bits.
+
+Saturated towers
+----------------
+
+A tower whose ET field is 1023 is saturated. The link receiver clips it
+there, so its true ET is anywhere from 511.5 GeV up. From release 1.3 such a
+tower takes its row's hard weight at every threshold, and its ET counts in
+``hard_et``, whatever its block sum. In release 1.2 it was hard only when
+its block sum reached the threshold.
+
+The rule reads the tower's value as the lanes see it, after the row mask and
+the tower floor. A masked saturated tower is zero and is classified like any
+other zero tower. The floor is a 10-bit value, so it never exceeds 1023 and
+never cuts a saturated tower. Only the tower's own class changes. Its block
+sum, and the block sums and classes of its neighbours, stay as they were.
+
+A saturated tower's block sum holds the tower itself, so it is at least
+1023, and the two releases differ only at thresholds of 1,024 and above.
+From 9,208 up no block sum reaches the threshold, so there every tower is
+soft but the saturated ones. A stream without a tower of 1023 gives exactly
+release 1.2's results, cycle for cycle.
+
+For example, take an event whose only tower above zero is a 1023 in row 5,
+with hard weight 128 (1.0) and soft weight 64 (0.5) in that row, and a
+threshold of 1,024. The block sum is 1,023, below the threshold. Release 1.2
+weights the tower soft, so its column's W is 1,023 x 64 = 65,472 and
+``soft_et`` is 1,023 with ``hard_et`` 0. Release 1.3 weights it hard, so W is
+130,944 and ``hard_et`` is 1,023 with ``soft_et`` 0. ``met_x`` and ``met_y``
+double, apart from rounding.
+
+In the lanes the rule joins stage 2. Lane stage 1 keeps the sign of the
+block sum minus the threshold as before, and stage 2 takes a tower whose
+stage 1 ET is 1023 as hard, both for the weight it selects and for the class
+that goes on with the tower. The rule is made as a metal-only ECO on
+release 1.2's base layers (Bruchsal-MET integration notes, section ECOs).
 
 Rounding and saturation
 -----------------------
@@ -342,7 +378,7 @@ in front of it. The budget for them is derived in Latency, below.
    * - 3
      - Lane stage 2
      - 227
-     - Hard or soft weight
+     - Hard or soft weight, a saturated tower hard (release 1.3)
    * - 4
      - Lane stage 3
      - 228
@@ -1329,9 +1365,17 @@ the worse edge of an x1 NAND2 costs 6.5 ps/fF on ASAP7 (rising) and
 36 ps and 0.37 ns, wire resistance included. On ASAP7 that is under 4% of
 the period and inside release 1.1's worst setup slack of 66.5 ps. On IHP it
 is 7% of the period and more than release 1.1's worst setup slack of
-0.331 ns, so there a fix on a path with less than 0.4 ns of slack drives the
-far end of its detour with the cluster's ``sg13g2_buf_4``. At about
-1.1 ps/fF that detour costs about 0.08 ns, besides the buffer's own delay.
+0.331 ns.
+
+A fix must still meet the setup goal of its sign-off (+30 ps on ASAP7,
++0.150 ns on IHP). A path therefore needs, before the ECO, the goal plus the
+detour plus the delay of its new gates at the slow corner, which for two or
+three gates is about 80 ps on ASAP7 and 0.6 to 0.7 ns on IHP. A fix on a
+path with less slack than that drives the far end of its detour with the
+cluster's buffer (``BUFx4f`` or ``sg13g2_buf_4``). At about 1.1 ps/fF the
+buffered IHP detour costs about 0.08 ns, besides the buffer's own delay.
+Release 1.2 counted 0.4 ns from zero slack, which would leave a path at
++0.45 ns with about 0.08 ns after an unbuffered detour, below the goal.
 
 A bound of 100 um on IHP, where an x1 gate's detour would cost 0.24 ns, was
 tried and given up. With each unit keeping its share of clusters, the flow
