@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof power-breakdown check-hold-buffers
+  gating-proof power-breakdown check-hold-buffers eco-source eco-bench-demo
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -110,6 +110,66 @@ mutant-proofs:
 gating-proof:
 	python3 tests/formal/gating_equivalence.py
 	python3 tests/formal/gating_equivalence.py --controls
+
+# Sources of an ECO that changes the RTL or its tests
+# make eco-source ECO=NAME copies the RTL, testbench, model, case generator and cases into
+# build/NAME and applies every eco/NAME/*.patch there. A patch must apply exactly, without
+# offset or fuzz. The copy's model tests must pass, and the copy's generator, run in a scratch
+# folder, must write exactly the copy's cases.
+ECO_SOURCE = build/$(ECO)
+ECO_REGENERATED = build/eco_cases/$(ECO)
+
+eco-source:
+	@test -n "$(ECO)" && ls eco/$(ECO)/*.patch > /dev/null 2>&1 \
+	  || { echo "make eco-source: give ECO=NAME, with the patches in eco/NAME/*.patch"; exit 1; }
+	rm -rf $(ECO_SOURCE) $(ECO_REGENERATED)
+	mkdir -p $(ECO_SOURCE)/tests $(ECO_REGENERATED)/tests
+	cp -r rtl tb model $(ECO_SOURCE)/
+	cp -r tests/gen_cases.py tests/cases $(ECO_SOURCE)/tests/
+	@for patch in eco/$(ECO)/*.patch; do \
+	  echo "applying $$patch"; \
+	  output=$$(patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch 2>&1); \
+	  status=$$?; echo "$$output" | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] || echo "$$output" | grep -qi "offset\|fuzz\|reject\|failed\|ignoring\|malformed\|garbage"; then \
+	    echo "make eco-source: $$patch does not apply exactly to $(ECO_SOURCE)"; exit 1; fi; \
+	done
+
+	cd $(ECO_SOURCE)/model && PYTHONDONTWRITEBYTECODE=1 python3 test_met_model.py
+
+	cp -r $(ECO_SOURCE)/model $(ECO_REGENERATED)/
+	cp $(ECO_SOURCE)/tests/gen_cases.py $(ECO_REGENERATED)/tests/
+	PYTHONDONTWRITEBYTECODE=1 python3 $(ECO_REGENERATED)/tests/gen_cases.py
+	@differ=""; \
+	for file in $(ECO_REGENERATED)/tests/cases/*; do \
+	  cmp -s $$file $(ECO_SOURCE)/tests/cases/$${file##*/} || differ="$$differ $${file##*/}"; done; \
+	for file in $(ECO_SOURCE)/tests/cases/*.txt; do \
+	  test -f $(ECO_REGENERATED)/tests/cases/$${file##*/} || differ="$$differ $${file##*/}"; done; \
+	if [ -n "$$differ" ]; then \
+	  echo "make eco-source: cases that differ from the copy's generator:$$differ"; exit 1; fi; \
+	echo "make eco-source: $(ECO_SOURCE) patched, its model tests pass and its cases equal its generator's"
+
+# The ECO's testbench on the frozen RTL: rtl.patch is taken out of a fresh copy again, the
+# variant's bench must fail, and its failing runs and events are printed. The copy is restored
+# whatever the verdict.
+ECO_DEMO = build/eco_demo/$(LEVEL)_$(ECO)
+
+eco-bench-demo: eco-source
+	@test -n "$(ECO)" -a -f eco/$(ECO)/rtl.patch -a -f signoff/$(LEVEL)_$(ECO).toml \
+	  || { echo "make eco-bench-demo: give ECO=NAME, with eco/NAME/rtl.patch and signoff/$(LEVEL)_NAME.toml"; exit 1; }
+	@mkdir -p $(dir $(ECO_DEMO))
+	patch -R -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < eco/$(ECO)/rtl.patch
+	@signoff run signoff/$(LEVEL)_$(ECO).toml --only design,bench --out $(ECO_DEMO) -j $(NUM_CORES) \
+	  > $(ECO_DEMO).log 2>&1; \
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < eco/$(ECO)/rtl.patch \
+	  || { echo "make eco-bench-demo: $(ECO_SOURCE) could not be restored, run make eco-source ECO=$(ECO)"; exit 1; }; \
+	tail -1 $(ECO_DEMO).log; \
+	tail -1 $(ECO_DEMO).log | grep -q "^SIGNOFF FAIL" \
+	  || { echo "make eco-bench-demo: the bench passed on the frozen RTL"; exit 1; }
+	@grep -h "^BENCH FAIL:" $(ECO_DEMO)/bench/run.*.log
+	@grep -H "result mismatch in" $(ECO_DEMO)/bench/run.*.log \
+	  | sed 's/^.*run\.\(.*\)\.log:.*result mismatch in /\1: /' > $(ECO_DEMO).events || true
+	@test -s $(ECO_DEMO).events || { echo "make eco-bench-demo: no failing event named in $(ECO_DEMO)/bench"; exit 1; }
+	@cat $(ECO_DEMO).events
 
 # Checks of every landing: bench, mutants and coverage, the flow through placement with
 # equivalence, the early sign-off and the floorplan targets, on both levels.
