@@ -7,14 +7,15 @@ STA ?= sta
 PYTHON_EXE ?= python3
 CHECK_THREADS ?= 4
 
-CHECKS_DIR = build/checks/$(LEVEL)
-FINAL_DIR ?= $(BUILD)/final
-CHAINS_FILE = $(BUILD)/scan/chains.txt
+# With VARIANT=NAME the checks read a metal-only ECO's variant and its hand-off views.
+CHECKS_DIR = build/checks/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
+CHECK_LAYOUT_DIR = $(HANDOFF_SOURCE)
+CHAINS_FILE = $(HANDOFF_CHAINS)
 
-CHECK_DEF = $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(PLACED_DEF))
-CHECK_SPEF = $(wildcard $(FINAL_DIR)/$(TOP).spef)
-CHECK_GDS = $(wildcard $(FINAL_DIR)/$(TOP).gds)
-CHECK_FINAL_NETLIST = $(wildcard $(FINAL_DIR)/$(TOP).v)
+CHECK_DEF = $(firstword $(wildcard $(CHECK_LAYOUT_DIR)/$(TOP).def) $(PLACED_DEF))
+CHECK_SPEF = $(wildcard $(CHECK_LAYOUT_DIR)/$(TOP).spef)
+CHECK_GDS = $(wildcard $(CHECK_LAYOUT_DIR)/$(TOP).gds)
+CHECK_FINAL_NETLIST = $(wildcard $(CHECK_LAYOUT_DIR)/$(TOP).v)
 CHECK_LEFS = $(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)
 CHECK_FAST_CORNER = $(shell echo $(lastword $(call orfs_variable,CORNERS)) | tr a-z A-Z)
 
@@ -186,12 +187,12 @@ VIEW_LIBRARY_CORNER_fast = $(CHECK_FAST_CORNER)
 CHECK_VIEW_SPEFS_asap7 = slow:$(TOP).spef typical:$(TOP).spef fast:$(TOP).spef
 CHECK_VIEW_SPEFS_ihp = slow:$(TOP)_rcmax.spef typical:$(TOP)_rcnom.spef fast:$(TOP)_rcmin.spef
 HANDOFF_SPEFS = $(wildcard $(addprefix $(HANDOFF_DIR)/,$(sort $(foreach pair,$(CHECK_VIEW_SPEFS_$(KIT)),$(lastword $(subst :, ,$(pair)))))))
-view_spef = $(if $(HANDOFF_SPEFS),$(HANDOFF_DIR)/$(patsubst $(1):%,%,$(filter $(1):%,$(CHECK_VIEW_SPEFS_$(KIT)))),$(FINAL_DIR)/$(TOP).spef)
+view_spef = $(if $(HANDOFF_SPEFS),$(HANDOFF_DIR)/$(patsubst $(1):%,%,$(filter $(1):%,$(CHECK_VIEW_SPEFS_$(KIT)))),$(CHECK_LAYOUT_DIR)/$(TOP).spef)
 
 # One view: its name, its Liberty, the log, whose folder takes the timer's files too
 define view_run
 	( LIB_FILES="$(call orfs_variable,$(VIEW_LIBRARY_CORNER_$(1))_LIB_FILES)" VIEW_LIB=$(2) VIEW_NAME=$(1) \
-	  NETLIST=$(FINAL_DIR)/$(TOP).v SPEF=$(call view_spef,$(1)) TIMING_SDC=$(FLOW_SDC) WORK_DIR=$(dir $(3)) \
+	  NETLIST=$(CHECK_LAYOUT_DIR)/$(TOP).v SPEF=$(call view_spef,$(1)) TIMING_SDC=$(FLOW_SDC) WORK_DIR=$(dir $(3)) \
 	  BAR_PERCENT=$(VIEW_BAR_PERCENT) BAR_PS=$(VIEW_BAR_PS_$(KIT)) \
 	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit checks/view_timing.tcl > $(3) 2>&1; \
 	  status=$$?; grep "^Corner \|^Bar: " $(3); grep " over$$" $(3) | head -20; \
@@ -214,7 +215,7 @@ check-views:
 SPARE_SETTINGS = SPARE_CLUSTERS SPARE_MIX SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_HIGH_PINS SPARE_TIE_FANOUT \
   SPARE_TIE_RESERVE SPARE_CLOCK_GATES SPARE_MAX_DISTANCE_UM SPARES_FILE
 SPARES_DIR = $(CHECKS_DIR)/spares
-CHECK_DB = $(if $(wildcard $(FINAL_DIR)/$(TOP).def),$(FINAL_DIR)/$(TOP).odb,$(RESULTS)/3_place.odb)
+CHECK_DB = $(if $(wildcard $(CHECK_LAYOUT_DIR)/$(TOP).def),$(CHECK_LAYOUT_DIR)/$(TOP).odb,$(RESULTS)/3_place.odb)
 SPARE_CHECK = python3 checks/spares.py --lef $(CHECK_LEFS) --chains $(CHAINS_FILE) \
   --settings $(SPARES_DIR)/settings.txt --status $(SPARES_DIR)/status.txt
 

@@ -278,10 +278,15 @@ eco-synth:
 # capacitance than the sign-off's on both kits. Each corner's Liberty is written in a
 # session of its own, on the SPEF of its corner, and the slow session also writes the
 # abstract. The mode constraints are resolved on the layout, so that they read on their own.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LOGS := $(BUILD)/handoff_logs
+# With VARIANT=NAME the views are built from a metal-only ECO's variant in build/LEVEL/eco/NAME,
+# with the chain table that the ECO stage traced, into build/LEVEL/handoff_NAME.
+VARIANT ?=
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
 SPARES_RECORD := $(BUILD)/spares/inserted.txt
+HANDOFF_SOURCE := $(if $(VARIANT),$(BUILD)/eco/$(VARIANT),$(FINAL_DIR))
+HANDOFF_CHAINS := $(if $(VARIANT),$(HANDOFF_SOURCE)/chains.txt,$(SCAN_CHAINS))
+HANDOFF_DIR := $(BUILD)/handoff$(if $(VARIANT),_$(VARIANT))
+HANDOFF_LOGS := $(BUILD)/handoff$(if $(VARIANT),_$(VARIANT))_logs
 
 # Extraction rules, the SPEF files with the factor on their capacitance, and the SPEF that
 # each Liberty view reads. ASAP7 has one set of rules, which serves every corner.
@@ -303,11 +308,11 @@ HANDOFF_PATH = $(abspath $(HANDOFF_DIR))
 $(STAMPS)/handoff.sha: FORCE
 	$(call write_stamp,$(FLOW_SDC) $(MODE_SDCS) $(HANDOFF_SCRIPTS),$(EXTRACTION_RULES_$(KIT)) $(SPEF_SCALES_$(KIT)) $(VIEW_SPEFS_$(KIT)))
 
-$(HANDOFF_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) $(SPARES_RECORD) $(STAMPS)/handoff.sha
+$(HANDOFF_VIEWS) &: $(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_CHAINS) $(SPARES_RECORD) $(STAMPS)/handoff.sha
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
-	tclsh flow/common/order_ports.tcl $(NETLIST) $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).v
-	LEF_FILES="$(HANDOFF_LEFS)" LAYOUT_DEF=$(FINAL_DEF) EXTRACTION_RULES=$(EXTRACTION_RULES_$(KIT)) \
+	cp $(HANDOFF_SOURCE)/$(TOP).gds $(HANDOFF_DIR)/
+	tclsh flow/common/order_ports.tcl $(NETLIST) $(HANDOFF_SOURCE)/$(TOP).v $(HANDOFF_DIR)/$(TOP).v
+	LEF_FILES="$(HANDOFF_LEFS)" LAYOUT_DEF=$(HANDOFF_SOURCE)/$(TOP).def EXTRACTION_RULES=$(EXTRACTION_RULES_$(KIT)) \
 	SPEF_SCALES="$(SPEF_SCALES_$(KIT))" SPEF_DIR=$(HANDOFF_DIR) \
 	$(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/common/extract_spef.tcl \
 	  > $(HANDOFF_LOGS)/extract.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
@@ -320,24 +325,24 @@ $(HANDOFF_VIEWS) &: $(FINAL_DEF) $(SCAN_CHAINS) $(SPARES_RECORD) $(STAMPS)/hando
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$name \
 	    VIEW_NAME=$$name VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_PATH) VIEW_SPEF=$$spef \
 	    VIEW_TIMER_SETTINGS=$(abspath tools/view_timer.tcl) \
-	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) \
+	    LAYOUT_DB=$(abspath $(HANDOFF_SOURCE)/$(TOP).odb) \
 	    $$(test $$name = slow && echo ABSTRACT_LEF=$(abspath $(HANDOFF_LOGS))/abstract.lef) \
 	    > $(HANDOFF_LOGS)/views_$$name.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$$name.log; exit 1; }; \
 	done; \
 	for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$$mode \
 	    MODE_SDC=$(abspath $$sdc) PROJECT_ROOT=$(CURDIR) CORNER_SPEFS="$$corner_spefs" \
-	    LAYOUT_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) SDC_OUT=$(HANDOFF_PATH)/$(TOP)_$$mode.sdc \
+	    LAYOUT_DB=$(abspath $(HANDOFF_SOURCE)/$(TOP).odb) SDC_OUT=$(HANDOFF_PATH)/$(TOP)_$$mode.sdc \
 	    > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
 	  grep -h "^Constraints: " $(HANDOFF_LOGS)/sdc_$$mode.log; \
 	done
-	tclsh flow/common/lef_outline.tcl $(HANDOFF_LOGS)/abstract.lef $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).lef
-	LEF_FILES="$(HANDOFF_LEFS)" LAYOUT_DEF=$(FINAL_DEF) PINS_OUT=$(HANDOFF_DIR)/$(TOP)_pins.tcl \
+	tclsh flow/common/lef_outline.tcl $(HANDOFF_LOGS)/abstract.lef $(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_DIR)/$(TOP).lef
+	LEF_FILES="$(HANDOFF_LEFS)" LAYOUT_DEF=$(HANDOFF_SOURCE)/$(TOP).def PINS_OUT=$(HANDOFF_DIR)/$(TOP)_pins.tcl \
 	$(LAYPNR) -exit -threads $(NUM_CORES) flow/common/write_pins.tcl > $(HANDOFF_LOGS)/pins.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/pins.log; exit 1; }
 	@grep "^Pins: " $(HANDOFF_LOGS)/pins.log
-	tclsh flow/common/scan_chain_table.tcl $(SCAN_CHAINS) $(TOP) $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
-	python3 flow/common/spare_table.py --def $(FINAL_DEF) --lef $(HANDOFF_LEFS) --record $(SPARES_RECORD) \
+	tclsh flow/common/scan_chain_table.tcl $(HANDOFF_CHAINS) $(TOP) $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	python3 flow/common/spare_table.py --def $(HANDOFF_SOURCE)/$(TOP).def --lef $(HANDOFF_LEFS) --record $(SPARES_RECORD) \
 	  --out $(HANDOFF_DIR)/$(TOP)_spares.txt
 	@ls -l $(HANDOFF_VIEWS)
 
