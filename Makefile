@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof power-breakdown check-hold-buffers eco-source eco-bench-demo
+  gating-proof power-breakdown check-hold-buffers eco-source eco-bench-demo compare-handoff
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -170,6 +170,14 @@ eco-bench-demo: eco-source
 	  | sed 's/^.*run\.\(.*\)\.log:.*result mismatch in /\1: /' > $(ECO_DEMO).events || true
 	@test -s $(ECO_DEMO).events || { echo "make eco-bench-demo: no failing event named in $(ECO_DEMO)/bench"; exit 1; }
 	@cat $(ECO_DEMO).events
+
+# Hand-off views of a metal-only ECO's variant against the release's (make compare-handoff
+# VARIANT=NAME): pin order, chain table, LEF pins and outline must be equal; the changes of the
+# LEF's obstructions, which come from the routed shapes, are listed.
+compare-handoff:
+	@test -n "$(VARIANT)" || { echo "make compare-handoff: give VARIANT=NAME"; exit 1; }
+	python3 checks/compare_handoff.py --base $(BUILD)/handoff --variant $(BUILD)/handoff_$(VARIANT) --top $(TOP) \
+	  > $(BUILD)/handoff_$(VARIANT)_comparison.txt; status=$$?; cat $(BUILD)/handoff_$(VARIANT)_comparison.txt; exit $$status
 
 # Checks of every landing: bench, mutants and coverage, the flow through placement with
 # equivalence, the early sign-off and the floorplan targets, on both levels.
