@@ -188,10 +188,14 @@ ci:
 # sign-off run, then the project's own checks, and once the proofs of the surviving mutants and
 # of the narrowed gating. Each metal-only ECO in METAL_ECOS (level:name:configuration) is then
 # built on its level's released layout and signed off with its own configuration in signoff/.
-# Every step runs; the target fails unless each level and ECO ends with SIGNOFF PASS and every
-# check and proof passes.
+# An ECO with patches of the RTL or its tests gets its patched copy and that copy's synthesis
+# first, and the frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a release's variant,
+# whose hand-off views are built, checked and compared with the base's. Every step runs; the
+# target fails unless each level and ECO ends with SIGNOFF PASS and every check and proof passes.
 LEVELS := met_asap7 met_ihp
-METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal
+METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal \
+  met_asap7:saturated_hard:met_asap7_saturated_hard met_ihp:saturated_hard:met_ihp_saturated_hard
+RELEASE_ECOS := saturated_hard
 SIGNOFF_CORES ?= 12
 
 signoff:
@@ -206,10 +210,20 @@ signoff:
 	  $(MAKE) --no-print-directory checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
 	for entry in $(METAL_ECOS); do level=$${entry%%:*}; eco=$${entry#*:}; config=$${eco#*:}; eco=$${eco%%:*}; \
-	  $(MAKE) --no-print-directory eco LEVEL=$$level ECO=$$eco || failed="$$failed $$eco:layout"; \
-	  $(MAKE) --no-print-directory check-eco-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$eco:scan"; \
+	  name=$$level:$$eco; \
+	  if ls eco/$$eco/*.patch > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory eco-source ECO=$$eco || failed="$$failed $$name:source"; \
+	    $(MAKE) --no-print-directory eco-synth LEVEL=$$level ECO=$$eco NUM_CORES=$(NUM_CORES) || failed="$$failed $$name:synthesis"; \
+	    $(MAKE) --no-print-directory eco-bench-demo LEVEL=$$level ECO=$$eco NUM_CORES=$(NUM_CORES) || failed="$$failed $$name:bench-demo"; \
+	  fi; \
+	  $(MAKE) --no-print-directory eco LEVEL=$$level ECO=$$eco || failed="$$failed $$name:layout"; \
+	  $(MAKE) --no-print-directory check-eco-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:scan"; \
+	  if echo " $(RELEASE_ECOS) " | grep -q " $$eco "; then \
+	    $(MAKE) --no-print-directory handoff check-views check-lef compare-handoff LEVEL=$$level VARIANT=$$eco \
+	      || failed="$$failed $$name:handoff"; \
+	  fi; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) | tee build/$$level/eco/signoff_$$eco.log; \
-	  tail -1 build/$$level/eco/signoff_$$eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$eco:signoff"; \
+	  tail -1 build/$$level/eco/signoff_$$eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name:signoff"; \
 	done; \
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	$(MAKE) --no-print-directory gating-proof || failed="$$failed gating-proof"; \
