@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof power-breakdown check-hold-buffers eco-source eco-bench-demo compare-handoff
+  gating-proof saturation-proof power-breakdown check-hold-buffers eco-source eco-bench-demo compare-handoff
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -111,6 +111,12 @@ gating-proof:
 	python3 tests/formal/gating_equivalence.py
 	python3 tests/formal/gating_equivalence.py --controls
 
+# Proof that the saturated-tower patch leaves every window lane output as the frozen RTL gives it
+# while stage 2 loads no tower of 1023, then the inputs that the same proof must reject
+saturation-proof:
+	python3 tests/formal/saturation_confinement.py
+	python3 tests/formal/saturation_confinement.py --controls
+
 # Sources of an ECO that changes the RTL or its tests
 # make eco-source ECO=NAME copies the RTL, testbench, model, case generator and cases into
 # build/NAME and applies every eco/NAME/*.patch there. A patch must apply exactly, without
@@ -185,8 +191,8 @@ ci:
 	.ci/checks.sh
 
 # Sign-off of both levels from a clean build: layout to GDS with the ECO stage, the whole
-# sign-off run, then the project's own checks, and once the proofs of the surviving mutants and
-# of the narrowed gating. Each metal-only ECO in METAL_ECOS (level:name:configuration) is then
+# sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
+# the narrowed gating and of the saturated-tower patch's confinement. Each metal-only ECO in METAL_ECOS (level:name:configuration) is then
 # built on its level's released layout and signed off with its own configuration in signoff/.
 # An ECO with patches of the RTL or its tests gets its patched copy and that copy's synthesis
 # first, and the frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a release's variant,
@@ -227,5 +233,6 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	$(MAKE) --no-print-directory gating-proof || failed="$$failed gating-proof"; \
+	$(MAKE) --no-print-directory saturation-proof || failed="$$failed saturation-proof"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level, ECO, check and proof passed"

@@ -107,12 +107,12 @@ def yosys(script, log):
         fail(f"yosys failed, see {log}")
 
 
-def elaborate(files, name, work):
+def elaborate(files, name, work, top=TOP):
     """Flat netlist of one copy, with the clock gates left as boxes."""
     netlist = work / f"{name}_rtl.json"
     sources = " ".join(str(path) for path in [HERE / "clock_gate_box.sv"] + files)
-    yosys(f"read_slang {sources} --top {TOP}; hierarchy -top {TOP}; proc; flatten; opt_clean; "
-          f"rename {TOP} {name}; write_json {netlist}", work / f"elaborate_{name}.log")
+    yosys(f"read_slang {sources} --top {top}; hierarchy -top {top}; proc; flatten; opt_clean; "
+          f"rename {top} {name}; write_json {netlist}", work / f"elaborate_{name}.log")
     design = json.loads(netlist.read_text())
     design["modules"].pop("clock_gate", None)
     return design, design["modules"][name]
@@ -169,8 +169,8 @@ class Netlist:
                             "port_directions": directions, "connections": dict(inputs, Y=output)}
         return output
 
-    def enable_registers(self):
-        """Gated-clock registers become enabled registers on clk, and scan_en is held low.
+    def enable_registers(self, held=("scan_en",)):
+        """Gated-clock registers become enabled registers on clk, and the held ports are low.
 
         The latch of an integrated clock gate follows its enable while clk is low, so a
         register behind the gate loads at a rising edge exactly when the enable (or the test
@@ -178,7 +178,7 @@ class Netlist:
         """
         ports = self.module["ports"]
         clock_bit = ports["clk"]["bits"][0]
-        held_low = set(ports["scan_en"]["bits"])
+        held_low = {bit for port in held for bit in ports[port]["bits"]}
         enables = {}
         for cell_name in [key for key, cell in self.cells.items() if cell["type"] == "clock_gate"]:
             gate = self.cells.pop(cell_name)["connections"]
