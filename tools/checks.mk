@@ -92,6 +92,28 @@ check-eco-scan:
 	$(call sim_copy,$(ECO_VARIANT_DIR)/$(TOP).v,$(ECO_SCAN_DIR)/simulated.v)
 	$(call simulate,scan_shift_tb,$(ECO_SCAN_DIR)/simulated.v $(CELL_MODELS),$(ECO_SCAN_DIR)/sim.log,+chains=$(ECO_VARIANT_DIR)/chains.txt)
 
+# Locked testbench on a functional ECO's netlist (make eco-bench-scan)
+# Each run goes once on the locked cases from the root and once from the scan's folder, whose
+# tests/cases holds copies with the ECO's expected words, because the testbench stops at its
+# twentieth error. A run that fails is kept, since the scan judges the logs. Runs, period
+ECO_BENCH_NETLIST ?= $(ECO_VARIANT_DIR)/$(TOP).v
+ECO_BENCH_DIR = $(CHECKS_DIR)/eco_$(ECO)/bench
+
+define eco_bench_runs
+	@test -f $(ECO_BENCH_NETLIST) || { echo "ECO BENCH SCAN FAIL: no netlist $(ECO_BENCH_NETLIST)"; exit 1; }
+	@mkdir -p $(ECO_BENCH_DIR)/locked
+	$(call sim_copy,$(ECO_BENCH_NETLIST),$(ECO_BENCH_DIR)/simulated.v)
+	@for side in locked complete; do for run in $(1); do \
+	  out=$(abspath $(ECO_BENCH_DIR))/$$side; \
+	  case $$side in locked) home=$(CURDIR);; *) home=$$out;; esac; \
+	  start=$$(date +%s.%N); \
+	  ( cd $$home && $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top met_tb \
+	    $(abspath tb/met_tb.sv tests/result_recorder.sv $(ECO_BENCH_DIR)/simulated.v) $(CELL_MODELS) \
+	    +test=$$run +period_ns=$(2) +result_words=$$out/$$run.words ) > $$out/$$run.log 2>&1; status=$$?; \
+	  echo "$$status $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }")" > $$out/$$run.status; \
+	  echo "$$side $$run: exit $$status, $$(grep -h "^BENCH " $$out/$$run.log | tail -1)"; done; done
+endef
+
 # Four-state run from power-up on the RTL, the synthesized netlist and the final netlist
 check-xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
