@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof saturation-proof power-breakdown check-hold-buffers eco-source eco-bench-demo compare-handoff
+  gating-proof saturation-proof power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -116,6 +116,19 @@ gating-proof:
 saturation-proof:
 	python3 tests/formal/saturation_confinement.py
 	python3 tests/formal/saturation_confinement.py --controls
+
+# Locked testbench on a functional ECO's netlist (make eco-bench-scan LEVEL=met_asap7
+# ECO=saturated_hard). The events whose result word changes must be exactly those that the ECO's
+# rule predicts from the locked cases, and each must change to the rule's word.
+ECO_BENCH_RUNS = $(call design_field," ".join(argument[6:] for argument in d["bench"]["plusargs"]))
+ECO_BENCH_PERIOD = $(call design_field,d["clocks"][0]["period_ns"])
+
+eco-bench-scan:
+	@test -n "$(ECO)" || { echo "ECO BENCH SCAN FAIL: give ECO=NAME"; exit 1; }
+	@rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR)
+	python3 tests/eco_event_scan.py cases --eco $(ECO) --runs $(ECO_BENCH_RUNS) --out $(ECO_BENCH_DIR)
+	$(call eco_bench_runs,$(ECO_BENCH_RUNS),$(ECO_BENCH_PERIOD))
+	python3 tests/eco_event_scan.py compare --eco $(ECO) --runs $(ECO_BENCH_RUNS) --out $(ECO_BENCH_DIR)
 
 # Sources of an ECO that changes the RTL or its tests
 # make eco-source ECO=NAME copies the RTL, testbench, model, case generator and cases into
@@ -225,6 +238,7 @@ signoff:
 	  $(MAKE) --no-print-directory eco LEVEL=$$level ECO=$$eco || failed="$$failed $$name:layout"; \
 	  $(MAKE) --no-print-directory check-eco-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:scan"; \
 	  if echo " $(RELEASE_ECOS) " | grep -q " $$eco "; then \
+	    $(MAKE) --no-print-directory eco-bench-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:locked-bench"; \
 	    $(MAKE) --no-print-directory handoff check-views check-lef compare-handoff LEVEL=$$level VARIANT=$$eco \
 	      || failed="$$failed $$name:handoff"; \
 	  fi; \
