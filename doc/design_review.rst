@@ -339,6 +339,102 @@ read-back word with the reference model.
        tie-high pin, and the IHP carry from the ``a22oi``, an ``or2`` and
        the inverter.
      - None; a description of how the mix serves.
+   * - 30
+     - The locked testbench reads its cases from ``tests/cases/`` at the
+       project's root. A variant that patched only the cases would run
+       release 1.2's, whose ``threshold`` run sends an all-1023 ring at
+       9,207 and 9,208 and expects it soft, so the bench, the gate
+       simulation and the mutants fail on the patched RTL. A thirteenth run
+       for the new cases fails the design check's limit of twelve.
+     - serious
+     - The copy's testbench reads the copy's cases
+       (``build/saturated_hard/tests/cases/``), and the 51 saturated events
+       join the copy's ``directed`` run.
+     - The variant's ``--only design,bench`` passes on the patched RTL.
+       ``make eco-bench-demo`` runs it on the frozen RTL, where it fails at
+       the ``threshold`` event of 9,208 among others.
+   * - 31
+     - With the change at ``stage1_hard``'s input, the equivalence check
+       would compare a resynthesised 15-bit three-operand sum-sign cone with
+       release 1.2's mapped one. The rtl check already rests two IHP lanes'
+       ``stage1_hard`` on random cycles, and in the equivalence check an
+       undecided point fails.
+     - serious
+     - The change goes in at stage 2 (the weight select and
+       ``stage2_hard``), so ``stage1_hard`` keeps its cone. The equivalence
+       and rtl checks ran on the first ECO database of each kit before the
+       timing work.
+     - equiv with no undecided point on both kits, and rtl with the same
+       two IHP points on random cycles as release 1.2.
+   * - 32
+     - The confinement proof as first planned fails on states the block
+       cannot reach: equal start states with ``stage1_energy`` at 1023 and
+       ``stage1_hard`` low, then a stage 2 load with no input of 1023, or
+       ``row_phase`` at 011 with towers of 512 and 511, which the row select
+       ORs to 1023.
+     - serious
+     - The proof assumes a one-hot or zero ``row_phase`` and no 1023 in the
+       value that stage 2 loads, and starts both copies from zero. Two
+       controls run without the assumption and with a detect of 1,022.
+       With the assumption on the loaded value, the proof also passed
+       without the one-hot and from an equal free start (trials in the run
+       record).
+     - ``make saturation-proof``, run by ``make signoff``.
+   * - 33
+     - The specification buffered a detour only below 0.4 ns of slack,
+       counted from zero. A path at +0.45 ns keeps about 0.08 ns after a
+       150 um x1 detour, below the +0.150 ns goal. The IHP lanes'
+       ``stage1_hard`` paths (about +0.35 ns in the ECO extraction runs)
+       would end near +0.07 ns.
+     - serious
+     - Stage 2, whose endpoints had 545 ps (ASAP7) and 2.45 ns (IHP) before
+       the ECO. A detour is buffered wherever the slack before the ECO is
+       below the goal plus the detour and the new gates (about 80 ps and
+       0.6 to 0.7 ns), and the specification's rule is corrected.
+     - Per-lane endpoints in the ECO stage's timing report; the variants'
+       setup goals.
+   * - 34
+     - A 10-bit detect and its join take about 9 two-input cells a lane,
+       and a cluster offers about 10 that serve. ASAP7 has 7 lane clusters,
+       so one lane draws from a farther cluster, and the lanes keep no
+       spares for the next fix.
+     - serious
+     - The patch names each lane's spares. The lane that gets no lane
+       cluster takes the nearest column-history cluster, and its detour is
+       timed. The depleted regions are named in the integration notes.
+     - The stage's spare table by lane and cluster
+       (``eco/saturated_hard/lanes_KIT.txt``); that lane's endpoints in the
+       timing report.
+   * - 35
+     - Moving every load of ``stage1_hard``'s output onto the new class
+       would move the next register's scan input too. Shift would then pass
+       the class, which is high whenever the ten energy registers hold ones,
+       and not the register's own bit.
+     - serious
+     - The scan inputs stay on the register's output. Only the functional
+       loads move.
+     - The chain table that the ECO stage traces, equal to the base; the
+       scan shift check on each variant's netlist.
+   * - 36
+     - ASAP7's scan register has only QN, so half the detect reads the
+       inverter ahead of ``stage2_energy``. In lane 2 the flow put a hold
+       buffer between bit 7's QN and that inverter, so a patch that looked
+       for the inverter on QN found no net of the true sense.
+     - minor
+     - The patch is written from the released database by a script that
+       follows hold buffers to the inverter, and stops with a message when a
+       bit has no net of the sense it needs.
+     - ``make eco-patch`` on both kits; the script stopped on a spare record
+       without one cluster's ``maj``.
+   * - 37
+     - On IHP the lane clusters lie up to 222 um (lane 5) from the centre
+       of the lane's stage 1 registers, more than the 150 um bound, which
+       counts from any logic cell to the nearest cluster. Eleven nets of
+       that lane run that far and back.
+     - minor
+     - None needed. Stage 2 of lane 5 had 2.69 ns before the ECO, far above
+       the buffer rule's 0.6 to 0.7 ns.
+     - Per-lane endpoints in the ECO stage's timing report.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -351,6 +447,10 @@ were added to show it. Findings 19 to 23 come from the review of the plan
 for release 1.2 (spare cells and a metal-only ECO path), and 24 to 29 from
 the review of its specification section Spare cells and ECOs against the
 stall freeze, scan, clock and power rules, made before the flow changed.
+Findings 30 to 34 come from the review of the plan for release 1.3
+(saturated towers always hard, as a metal-only ECO on release 1.2), made
+before the patches were written. Findings 35 to 37 were found while the
+patches were written, and each was fixed before the first ECO database.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times
