@@ -387,7 +387,7 @@ read-back word with the reference model.
        ``stage1_hard`` paths (about +0.35 ns in the ECO extraction runs)
        would end near +0.07 ns.
      - serious
-     - Stage 2, whose endpoints had 545 ps (ASAP7) and 2.45 ns (IHP) before
+     - Stage 2, whose endpoints had more than 0.5 ns (ASAP7) and 2.4 ns (IHP) before
        the ECO. A detour is buffered wherever the slack before the ECO is
        below the goal plus the detour and the new gates (about 80 ps and
        0.6 to 0.7 ns), and the specification's rule is corrected.
@@ -416,7 +416,7 @@ read-back word with the reference model.
      - The chain table that the ECO stage traces, equal to the base; the
        scan shift check on each variant's netlist.
    * - 36
-     - ASAP7's scan register has only QN, so half the detect reads the
+     - ASAP7's scan register has only QN, so six of the detect's ten inputs read the
        inverter ahead of ``stage2_energy``. In lane 2 the flow put a hold
        buffer between bit 7's QN and that inverter, so a patch that looked
        for the inverter on QN found no net of the true sense.

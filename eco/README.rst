@@ -22,7 +22,11 @@ Patch
 
 A patch is a list of netlist edits, one per line, applied in order. A ``#``
 starts a comment. Instances and nets are named as in the netlist, without
-escapes, and a pin is written ``INSTANCE/PIN``.
+escapes, and a pin is written ``INSTANCE/PIN``. A patch that serves one kit
+alone is ``patch_asap7.txt`` or ``patch_ihp.txt``, which ``make eco`` takes
+before ``patch.txt``. Where the folder has a ``write_patch.tcl``, the
+patches are written by it from the released database and the spare record
+(``make eco-patch LEVEL=... ECO=NAME``) and committed with it.
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +123,14 @@ Results and checks
        changed
    * - ``renames.txt``, ``rerouted.txt``
      - Names that the patch changed, and the nets routed again
+   * - ``endpoints.txt``
+     - Worst setup and hold at the endpoints that ``eco/NAME/endpoints.txt``
+       lists (a label and a pin pattern a line), before and after, in both
+       modes at both corners
    * - ``summary.txt``
-     - Spares used, cells retired, nets routed again, layers changed,
-       chains, timing before and after, and the run time
+     - Spares used, cells retired, nets routed again, layers changed with
+       the nets that reach the highest of them, chains, timing before and
+       after, and the run time
 
 The stage stops with a message naming the patch line when a line can't be
 applied: an unknown instance, pin, net or spare, a spare already used or
@@ -142,6 +151,34 @@ The changed layers are those whose shapes, taken over all nets, special
 nets and pins, differ between the base and the variant DEF. Each of them is
 a new mask. Because a net whose pins changed is routed again whole, a small
 ECO usually reaches from M1 up to M5 or M6 on ASAP7.
+
+Changes of the RTL and its tests
+--------------------------------
+
+An ECO that changes the function keeps its RTL and test changes as patches
+in its folder (``rtl.patch``, ``model.patch``, ``tb.patch``,
+``cases.patch``), since the frozen RTL, testbench and cases stay as
+released. ``make eco-source ECO=NAME`` copies ``rtl/``, ``tb/``, ``model/``,
+the case generator and ``tests/cases/`` into ``build/NAME`` and applies the
+patches there. A patch must apply without offset or fuzz, the copy's model
+tests must pass, and the copy's generator must write exactly the copy's
+cases. ``designs/LEVEL_NAME.json`` names the copy's RTL, testbench, cases
+and model.
+
+``make eco-synth LEVEL=... ECO=NAME`` runs the frozen synthesis script on
+the copy's RTL into ``build/LEVEL/eco_synth/NAME``, the netlist that the
+ECO's sign-off compares with the layout. ``make eco-bench-demo`` takes the
+RTL patch out of the copy again and runs the variant's testbench there,
+which must fail and name the events it got wrong. ``make eco-bench-scan``
+runs the frozen testbench on the ECO's netlist and requires that exactly
+the events that the new rule changes change (checks/README, section Locked
+testbench on a functional ECO).
+
+An ECO that is a release's variant also has hand-off views, built by ``make
+handoff VARIANT=NAME`` into ``build/LEVEL/handoff_NAME`` and checked by
+``make check-views check-lef compare-handoff VARIANT=NAME``. The last
+requires the pin order, the chain table and the LEF's pins and outline to
+equal the release's, and lists the changes of the LEF's obstructions.
 
 Sign-off
 --------
@@ -168,3 +205,8 @@ left out.
      - ``met_ihp``
      - Lane 6's classification register ``stage1_hard`` and five gates of
        its cone rebuilt from the spares of cluster c04, function unchanged
+   * - ``saturated_hard``
+     - both
+     - A tower of 1023 is hard at every threshold (release 1.3): a detect
+       and a join in stage 2 of each lane, 9 spares a lane on ASAP7 and 10
+       on IHP
