@@ -1109,6 +1109,18 @@ simulator's initial values, and on the synthesized and the final netlist
 from three random start states and from all ones. Each run begins with the
 testbench's own reset of four cycles.
 
+Release 1.3 keeps the runs and their stimulus, and its expected results
+come from the model with the rule of section Saturated towers. Its
+``directed`` run also sends 51 events with saturated towers under random
+stalls: one in each of the 24 rows, at the η edges and in φ columns 0, 1,
+70 and 71, at thresholds of 1,022, 1,023, 1,024, 9,207, 9,208, 16,383 and
+65,535, masked, beside a floor of 1,023, beside a tower of 1,022, two side
+by side, and with the threshold changed across an event boundary. The
+``threshold`` run's all-1023 ring is now hard at 9,207 and 9,208. The
+release 1.2 testbench and cases stay as they were, and a patched copy of
+them serves release 1.3 (Metal-only ECOs, section Changes of the RTL and
+its tests).
+
 Reset cases
 -----------
 

@@ -171,7 +171,7 @@ ECO's sign-off compares with the layout. ``make eco-bench-demo`` takes the
 RTL patch out of the copy again and runs the variant's testbench there,
 which must fail and name the events it got wrong. ``make eco-bench-scan``
 runs the frozen testbench on the ECO's netlist and requires that exactly
-the events that the new rule changes change (checks/README, section Locked
+the events that the new rule changes change (Checks, section Locked
 testbench on a functional ECO).
 
 An ECO that is a release's variant also has hand-off views, built by ``make
