@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof saturation-proof power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff
+  gating-proof saturation-proof power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff eco-image
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -78,6 +78,17 @@ doc/images/$(LEVEL)_spares.png: $(FINAL_DEF) $(STAMPS)/images.sha
 	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
 	$(OPENROAD) -no_splash -exit flow/common/spare_image.tcl > $(FINAL_DIR)/spare_image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/spare_image.log; exit 1; }
+
+# Picture of a metal-only ECO's variant: the nets it routed again and the spares it used
+# (make eco-image ECO=NAME)
+eco-image:
+	@test -n "$(ECO)" -a -f $(BUILD)/eco/$(ECO)/$(TOP).def || { echo "make eco-image: no variant $(BUILD)/eco/$(ECO)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/eco/$(ECO)/$(TOP).def LAYOUT_IMAGE=doc/images/$(LEVEL)_$(ECO).png \
+	LAYOUT_IMAGE_WIDTH=600 ECO_REROUTED=$(BUILD)/eco/$(ECO)/rerouted.txt \
+	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
+	$(OPENROAD) -no_splash -exit flow/eco/eco_image.tcl > $(BUILD)/eco/$(ECO)/eco_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco/$(ECO)/eco_image.log; exit 1; }
+	@grep "^ECO image" $(BUILD)/eco/$(ECO)/eco_image.log
 
 # Workload power by clock-gate group, unit and cell class, the hold buffers by the path they
 # repair and the routed clock wire, from a sign-off run's power and activity and the final DEF
@@ -241,6 +252,7 @@ signoff:
 	    $(MAKE) --no-print-directory eco-bench-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:locked-bench"; \
 	    $(MAKE) --no-print-directory handoff check-views check-lef compare-handoff LEVEL=$$level VARIANT=$$eco \
 	      || failed="$$failed $$name:handoff"; \
+	    $(MAKE) --no-print-directory eco-image LEVEL=$$level ECO=$$eco || failed="$$failed $$name:image"; \
 	  fi; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) | tee build/$$level/eco/signoff_$$eco.log; \
 	  tail -1 build/$$level/eco/signoff_$$eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name:signoff"; \
