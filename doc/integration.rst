@@ -593,5 +593,81 @@ front-end layers do not change. A small ECO routes its nets again whole, so
 it usually changes every signal layer from the lowest up to the highest
 that its nets reach.
 
+Release 1.3
+-----------
+
+Release 1.3 is the first ECO that changes the function: a saturated tower
+is hard at every threshold (specification, section Saturated towers). It is
+made on release 1.2's base layers of both products, as the variant
+``saturated_hard``, and its hand-off set is built from that variant by
+``make handoff VARIANT=saturated_hard`` into
+``build/LEVEL/handoff_saturated_hard/``, with the same files as above.
+
+Nothing changes at the ports. The pins, the pin order, the LEF's pins and
+outline, the chain table and both mode constraints equal release 1.2's
+(``make compare-handoff``), and the ECO adds no register and keeps the
+clock tree, so the mean clock arrival and the port budgets stay as in
+section Clock. The sign-off of each variant timed the port paths again in
+both modes.
+
+The masks to be made again are every signal layer up to the highest that
+the ECO's wires reach, since a net whose pins change is routed again whole:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Kit
+     - Masks
+     - Highest layer reached by
+   * - ASAP7
+     - M1 to M7 and V1 to V6 (13); V0 and the supply layers M8 and M9 keep
+       their shapes
+     - 17 nets, among them ``stage1_hard``'s QN in lanes 0, 1 and 4 and the
+       energy bits of lanes 2 and 5, whose clusters lie farthest
+   * - IHP
+     - Metal1 to Metal5 and Via1 to Via4 (9); TopMetal1 and TopMetal2 keep
+       their shapes
+     - 16 nets, among them ``stage1_hard`` in lanes 0, 1, 3, 5 and 6 and the
+       class nets of lanes 0 and 1
+
+The LEF's obstructions are drawn from the routed shapes, so they change on
+the layers where the ECO's wires run above the cells: M3 to M7 on ASAP7
+and Metal2 to Metal5 on IHP. They stay inside the block's outline and away
+from the notch, and the chip's routing over the block must treat them as
+new. ``make compare-handoff`` lists them shape by shape.
+
+The ECO takes 9 spares in each lane on ASAP7 and 10 on IHP, all from one
+cluster a lane. Spare cells still free after it, by unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Unit
+     - ASAP7 free
+     - IHP free
+     - Left without
+   * - Lanes
+     - 49 of 112
+     - 96 of 176
+     - ASAP7: every nand2, nor2, and2, or2, maj, aoi21 and AO22 of the 7
+       lane clusters. IHP: 8 of the 11 lane clusters have no nand2, nor2,
+       aoi22, aoi21, oai21, and2, mux or inverter left.
+   * - Column history
+     - 103 of 112
+     - 144 of 144
+     - ASAP7 cluster c13 (lane 0's) as the lane clusters
+   * - Other units
+     - all 288
+     - all 368
+     -
+
+A later fix in the ASAP7 lanes therefore has only xor, xnor, oai21, the
+inverter, the buffer, the register and the clock gate of each lane cluster,
+and takes NAND, NOR, AND, OR and AO22 cells from the column-history
+clusters, 6 of which are untouched. On
+IHP the lane clusters c04, c06 and c09 are untouched.
+
 The README's table of targets against measured results states whether
 each kit is signed off.
