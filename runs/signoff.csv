@@ -29,6 +29,21 @@ met_asap7_rehearsal,setup_slack_ns,0.101498
 met_asap7_rehearsal,synth_cells,18198
 met_asap7_rehearsal,timed_endpoints,27608
 met_asap7_rehearsal,wire_length_um,103284
+met_asap7_saturated_hard,bench_event_cycles_max,224
+met_asap7_saturated_hard,bench_event_cycles_min,224
+met_asap7_saturated_hard,bench_latency_cycles,235
+met_asap7_saturated_hard,cell_area_um2,4063.94
+met_asap7_saturated_hard,core_area_um2,7577.34
+met_asap7_saturated_hard,die_area_um2,7977.35
+met_asap7_saturated_hard,excepted_endpoints,0
+met_asap7_saturated_hard,exceptions,2
+met_asap7_saturated_hard,hold_slack_ns,0.009054
+met_asap7_saturated_hard,period_ns,1
+met_asap7_saturated_hard,power_mw,5.07848
+met_asap7_saturated_hard,setup_slack_ns,0.100208
+met_asap7_saturated_hard,synth_cells,18429
+met_asap7_saturated_hard,timed_endpoints,27608
+met_asap7_saturated_hard,wire_length_um,104580
 met_ihp,bench_event_cycles_max,224
 met_ihp,bench_event_cycles_min,224
 met_ihp,bench_latency_cycles,235
@@ -59,3 +74,18 @@ met_ihp_rehearsal,setup_slack_ns,0.255775
 met_ihp_rehearsal,synth_cells,24852
 met_ihp_rehearsal,timed_endpoints,27608
 met_ihp_rehearsal,wire_length_um,1.47085e+06
+met_ihp_saturated_hard,bench_event_cycles_max,224
+met_ihp_saturated_hard,bench_event_cycles_min,224
+met_ihp_saturated_hard,bench_latency_cycles,235
+met_ihp_saturated_hard,cell_area_um2,656294
+met_ihp_saturated_hard,core_area_um2,1.17998e+06
+met_ihp_saturated_hard,die_area_um2,1.22731e+06
+met_ihp_saturated_hard,excepted_endpoints,0
+met_ihp_saturated_hard,exceptions,2
+met_ihp_saturated_hard,hold_slack_ns,0.056357
+met_ihp_saturated_hard,period_ns,5
+met_ihp_saturated_hard,power_mw,29.3009
+met_ihp_saturated_hard,setup_slack_ns,0.293818
+met_ihp_saturated_hard,synth_cells,24780
+met_ihp_saturated_hard,timed_endpoints,27608
+met_ihp_saturated_hard,wire_length_um,1.47914e+06
