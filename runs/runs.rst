@@ -62,6 +62,8 @@ R0   met_ihp    metal-only ECO on S1    +0.522 ns   0       +0.058 ns   n/a     
 8    met_ihp    final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
 R1   met_asap7  metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
 R1   met_ihp    metal-only ECO on 8     +0.304 ns   0       +0.062 ns   n/a       0                      656,290       eco_rehearsal.rst
+H1   met_asap7  metal-only ECO on 8     +93.1 ps    0       +9.1 ps     n/a       0                      4,064         saturated_hard_eco.rst
+H1   met_ihp    metal-only ECO on 8     +0.426 ns   0       +0.062 ns   n/a       0                      656,290       saturated_hard_eco.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
@@ -101,7 +103,10 @@ moves on release 1.1's ASAP7 layout ran in the same session. R1 is
 the rehearsal of a metal-only ECO on run 8, which rebuilds a register and
 five gates of its cone from spares. Its area is run 8's, since the ECO moves
 and adds no cell, and its incremental route reports no overflow figure
-(record eco_rehearsal.rst).
+(record eco_rehearsal.rst). H1 is the ECO of release 1.3 on run 8, which
+makes a saturated tower hard in every lane from 72 (ASAP7) and 80 (IHP)
+spares, with the same area for the same reason (record
+saturated_hard_eco.rst).
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
@@ -130,6 +135,8 @@ met_ihp    S1   +0.487 ns  +0.055 ns  99 ps       70 ps      record fails
 met_asap7  8    +102.6 ps  +9.1 ps    41 ps       12.0 ps    SIGNOFF PASS
 met_ihp    8    +0.294 ns  +0.056 ns  99 ps       71 ps      SIGNOFF PASS
 met_ihp    E4   +0.332 ns  +0.058 ns  n/a         n/a        some checks
+met_asap7  H1   +100.2 ps  +9.1 ps    41 ps       12.0 ps    SIGNOFF PASS
+met_ihp    H1   +0.294 ns  +0.056 ns  99 ps       69 ps      SIGNOFF PASS
 =========  ===  =========  =========  ==========  =========  ===========
 
 The checks run were slack, electrical, clocks, placement, routing, antenna,
