@@ -33,6 +33,15 @@ for level in $levels; do
 done
 wait
 
+# release 1.3: the ECO's patched copy, its bench on both levels, and the confinement proof
+step eco_source make eco-source ECO=saturated_hard
+for level in $levels; do
+    step "function_${level}_saturated_hard" signoff run "signoff/${level}_saturated_hard.toml" --only design,bench \
+        -j 3 --out "build/ci/signoff_${level}_saturated_hard" &
+done
+step saturation_proof make saturation-proof &
+wait
+
 # constraints on the placed layout, and the floorplan and scan targets
 for level in $levels; do
     step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/place/bruchsal_met.def" \
@@ -41,8 +50,8 @@ for level in $levels; do
 done
 wait
 
-# Two steps, then four for each level; a step that left no verdict counts as failed.
-expected=$((2 + 4 * $(echo $levels | wc -w)))
+# Four steps, then five for each level; a step that left no verdict counts as failed.
+expected=$((4 + 5 * $(echo $levels | wc -w)))
 passed=$(grep -l PASS build/ci/*.status | wc -l)
 failed=$((expected - passed))
 echo "$passed passed, $failed failed"
