@@ -2,6 +2,165 @@
 Bruchsal-MET release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 changes the function of both products as a metal-only ECO on
+release 1.2's base layers: a saturated tower (ET field 1023) takes its
+row's hard weight at every threshold and counts in ``hard_et``, whatever
+its block sum (specification, section Saturated towers). The products of
+release 1.3 are the variants ``saturated_hard`` of layout run 8 (run H1).
+The frozen RTL, testbench, cases and scripts stay as release 1.2 has them,
+so ``make`` still rebuilds release 1.2's database, and the change is
+``eco/saturated_hard/``: the layout patch of each kit, written from the
+released database, and the patches of the RTL, the model, the testbench and
+the cases, which ``make`` applies to a copy in ``build/``. Release 1.2
+(833a8c4), 1.1 (e05ed0f) and 1.0 (de2414b) stay buildable from their own
+commits.
+
+The release sign-off (``signoff run signoff/NAME.toml --release``) of both
+variants and both base levels ran at commits d6d4064 (``met_asap7`` and
+``met_ihp_saturated_hard``) and b2fe3bf (the other two). The commits in
+between, and those up to the release commit, change documents, CI and the
+ECO picture target, and the sign-off command reads none of them. It gave::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS met_asap7_saturated_hard: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp_saturated_hard: 31 passed; not applicable: macros, rebuilt, levels
+
+Every fault was caught (14 of 14 on each base level, 8 of 8 on each
+variant), every goal of release 1.3 was met, and the record check passed
+(17 of 17), so every figure equals that of the whole sign-off of run H1
+(run record Saturated towers as a metal-only ECO). The counts include the
+lock check, which needs the locked files beside the checkout. On IHP the
+release run leaves out the deck's extra rules, which the whole run passed.
+
+What changed
+------------
+
+- ``rtl.patch`` joins a detect of 1023 on ``stage1_energy`` to
+  ``stage1_hard`` at stage 2's weight select and at ``stage2_hard``'s input.
+  ``stage1_hard`` and its sum-sign cone keep their function, and no register
+  is added or renamed.
+- In the layout each lane takes the detect and the join from the spares of
+  one cluster: 9 cells a lane on ASAP7 (72 in all, lane 0's from a
+  column-history cluster, since the 7 lane clusters serve 7 lanes) and 10
+  on IHP (80). No cell is added, moved or resized, the scan chains and the
+  clock tree are unchanged, and no detour needed a buffer.
+- The masks to be made again are M1 to M7 and V1 to V6 on ASAP7, and
+  Metal1 to Metal5 and Via1 to Via4 on IHP (integration notes, section
+  ECOs).
+- Nothing changes at the ports. The pins, the pin order, the LEF's pins and
+  outline, the chain table and the mode constraints equal release 1.2's,
+  and the mean clock arrival is release 1.2's. The LEF's obstructions
+  follow the new wires on M3 to M7 and Metal2 to Metal5.
+- The testbench of release 1.3, a patched copy, sends 51 saturated events
+  in its ``directed`` run, and every run's expected results come from the
+  patched model. The frozen RTL fails it (``make eco-bench-demo``), and
+  the release 1.2 testbench on the ECO netlists changes exactly the 36 of
+  400 events that hold a saturated tower below the threshold (``make
+  eco-bench-scan``).
+- ``make saturation-proof`` proves that the patched lane equals release
+  1.2's at every output while stage 2 loads no tower of 1023.
+- The specification's rule for buffering an ECO detour now counts from the
+  setup goal, not from zero slack.
+
+Figures of releases 1.2 and 1.3
+-------------------------------
+
+From the whole sign-off of each release's layout (run 8 and run H1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - ASAP7, 1.2
+     - ASAP7, 1.3
+     - IHP, 1.2
+     - IHP, 1.3
+   * - Workload power, typical corner (goal)
+     - 5.070 mW (5.16)
+     - 5.078 mW (5.12)
+     - 29.275 mW (29.47)
+     - 29.301 mW (29.47)
+   * - Setup, ``func``, slow corner
+     - +102.6 ps
+     - +100.2 ps
+     - +0.294 ns
+     - +0.294 ns
+   * - Hold, ``func`` and ``shift``, fast corner
+     - +9.1 ps
+     - +9.1 ps
+     - +0.056 ns
+     - +0.056 ns
+   * - Mean clock arrival, slow
+     - 223 ps
+     - 223 ps
+     - 1.387 ns
+     - 1.387 ns
+   * - Port-register clock skew
+     - 12.0 ps
+     - 12.0 ps
+     - 71 ps
+     - 69 ps
+   * - Placed cells, cell area
+     - 21,438, 4,064 um2
+     - same
+     - 30,528, 656,290 um2
+     - same
+   * - Spares used, free
+     - 0, 736
+     - 72, 664
+     - 0, 1,032
+     - 80, 952
+   * - Nets rerouted against 1.2
+     -
+     - 208
+     -
+     - 214
+   * - Mutants, control mutants
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Faults caught
+     - 14 of 14
+     - 8 of 8
+     - 14 of 14
+     - 8 of 8
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - clean
+
+The variants' configurations plant the five design hazards and the lost
+valid reset as in the base levels, and two faults on the new term (the
+saturation term dropped, and a detect of 1,022). The base levels' faults of
+the own layout checks are not repeated there.
+
+Still open
+----------
+
+The limits of release 1.2 below still hold, with these changes:
+
+- The lanes' spares are spent on ASAP7. Every NAND2, NOR2, AND2, OR2,
+  majority, AOI21 and AO22 of the 7 lane clusters and of column-history
+  cluster c13 is used, so a later fix in the lanes takes those functions
+  from the other column-history clusters. On IHP 8 of 11 lane clusters have
+  lost the same functions and their inverter.
+- ``make eco`` still starts from the released layout. Release 1.3 is
+  therefore a variant of release 1.2, and a later ECO of release 1.3 must
+  carry this ECO's edits in its own patch.
+- Each changed net is routed again whole, so this ECO needs new masks up to
+  M7 on ASAP7, where 17 of its nets reach that layer.
+- The confinement proof leaves scan mode out, as the other proofs do.
+- On IHP the sign-off's rtl check still rests 2 of 20,369 compare points
+  (``stage1_hard`` of lanes 6 and 7) on random cycles.
+
+
 Release 1.2
 ===========
 

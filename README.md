@@ -12,67 +12,68 @@ bounding box is left to the link receiver.
 
 <img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2 of both products. Its base layers carry spare cells, 32
-clusters on ASAP7 and 43 on IHP, about 2% of the placed cell area, so that a
-fault found after tape-out can be mended with metal and via masks alone
-(specification, section Spare cells and ECOs). `make eco LEVEL=... ECO=NAME`
-applies such a change as a patch of netlist edits to the released layout,
-and a rehearsal ECO on each level, which rebuilds a lane register and five
-gates of its cone from spares, is signed off with the release. The RTL, the
-ports, the pins and the scan chains are those of release 1.1, and the IHP
-repair after routing is now timed on the sign-off's own parasitics.
+This is release 1.3 of both products. A saturated tower (ET field 1023) now
+takes its row's hard weight at every threshold and counts in `hard_et`,
+whatever its 3x3 block sum (specification, section Saturated towers). The
+change is a metal-only ECO on the base layers of release 1.2: each lane's
+stage 2 gets a detect of 1023 and a join with the block-sum class, built
+from the spare cells of one cluster, 72 spares on ASAP7 and 80 on IHP, and
+new masks M1 to M7 (ASAP7) and Metal1 to Metal5 (IHP). The frozen RTL,
+testbench and scripts still rebuild release 1.2, and `eco/saturated_hard/`
+holds the layout patches and the patches of the RTL, model, testbench and
+cases, which make applies to a copy. Nothing changes at the ports: pins,
+pin order, LEF pins and outline, scan chains, clock tree and timing
+interface are release 1.2's.
 
-Both levels are signed off. The release sign-off (`signoff run
-signoff/LEVEL.toml --release`), run at commit 866f1d7, gives SIGNOFF PASS on
-`met_asap7` and on `met_ihp`, and every own check of `make checks` passes on
-both, `check-spares` among them. Both rehearsal ECOs pass their whole
-sign-off with `[frozen]` on the released layout. The commits after 866f1d7
-up to the release commit change the documents and add the scan shift check
-of an ECO variant to `make signoff`; the sign-off command reads none of
-them. `make signoff` in a clean clone of the release commit,
-833a8c4, rebuilt both levels and both rehearsal ECOs and passed in 73
-minutes: SIGNOFF PASS on `met_asap7`, `met_ihp`, `met_asap7_rehearsal` and
-`met_ihp_rehearsal`, every own check, the scan shift of both ECO variants,
-the mutant proofs and the gating proof. Its DEF files equal the release
-build's, every hand-off file has the same size, and the pictures came out
-byte-identical. No item is open, so there is no pending list.
+Both variants and both base levels are signed off. The release sign-off
+(`signoff run signoff/NAME.toml --release`), run at commits d6d4064 and
+b2fe3bf, gives SIGNOFF PASS on `met_asap7`, `met_ihp`,
+`met_asap7_saturated_hard` and `met_ihp_saturated_hard`; the commits up to
+the release commit change only documents, CI and a picture target, which
+the sign-off command does not read. On each variant the frozen RTL fails
+the new bench (`make eco-bench-demo`), release 1.2's bench changes exactly
+the 36 of its 400 events that hold a saturated tower below the threshold
+(`make eco-bench-scan`), the hand-off views equal release 1.2's at the
+ports (`make compare-handoff`), and `make saturation-proof` proves that
+the patched lane changes nothing else. No item is open, so there is no
+pending list.
 
-The figures below come from the whole sign-offs of layout run 7 (release
-1.1) and layout run 8 (release 1.2, recorded at commit 754a88c), and the
-rehearsal's from run record Metal-only ECO rehearsal (R1).
+The figures below come from the whole sign-offs of layout run 8 (release
+1.2) and of the ECO variants of run H1 (release 1.3), both recorded in
+`runs/signoff.csv`.
 
-| Figure | ASAP7 1.1 | ASAP7 1.2 | IHP 1.1 | IHP 1.2 |
+| Figure | ASAP7 1.2 | ASAP7 1.3 | IHP 1.2 | IHP 1.3 |
 |---|---|---|---|---|
-| Workload power, typical corner | 5.061 mW | 5.070 mW | 28.893 mW | 29.275 mW |
-| Placed cells (spares among them) | 20,531 | 21,438 (736) | 29,651 | 30,528 (1,032) |
-| Setup at slow / hold at fast | +66.5 / +10.2 ps | +102.6 / +9.1 ps | +0.331 / +0.058 ns | +0.294 / +0.056 ns |
-| Mean clock arrival, slow | 227 ps | 223 ps | 1.499 ns | 1.387 ns |
-| Rehearsal ECO: spares, nets rerouted, masks | | 6, 20, M1 to M6 | | 6, 22, Metal1 to Metal5 |
+| Workload power, typical corner | 5.070 mW | 5.078 mW | 29.275 mW | 29.301 mW |
+| Setup at slow / hold at fast | +102.6 / +9.1 ps | +100.2 / +9.1 ps | +0.294 / +0.056 ns | +0.294 / +0.056 ns |
+| Mean clock arrival, slow | 223 ps | 223 ps | 1.387 ns | 1.387 ns |
+| Spares used of all | 0 of 736 | 72 of 736 | 0 of 1,032 | 80 of 1,032 |
+| Nets rerouted, masks | | 208, M1 to M7 | | 214, Metal1 to Metal5 |
 
-The mean clock arrival moved again, so release 1.2 changes the block's
-timing interface; the integration notes, section Clock, give the arrival of
-all three releases. They also have a section on ECOs, and the hand-off set
-gains the spare table. The release notes (Bruchsal-MET release notes, in
-`doc/`) give what changed, the figures of 1.1 and 1.2 side by side, the
-rehearsal and the known limits.
+The release notes (Bruchsal-MET release notes, in `doc/`) give what
+changed, the figures of 1.2 and 1.3 side by side and what is still open.
+The run record Saturated towers as a metal-only ECO gives the layout and
+its sign-off, and the integration notes, section ECOs, the masks and the
+spares that are left.
 
-Release 1.1 (layout run 7) stays buildable from its release commit e05ed0f,
-and release 1.0 (layout run 5) from de2414b; `make signoff` rebuilt and
-signed off each in a clean clone.
+Release 1.2 (layout run 8) stays buildable from its release commit 833a8c4,
+release 1.1 (layout run 7) from e05ed0f, and release 1.0 (layout run 5)
+from de2414b; `make signoff` rebuilt and signed off each in a clean clone.
 
 ## Targets and results
 
-Figures come from the whole sign-off of layout run 8, release 1.2, recorded
-in `runs/signoff.csv` at commit 754a88c, unless the last column names
-another source. The release sign-off gave the same figures.
+Figures come from the whole sign-off of the release 1.3 variants of run
+H1, recorded in `runs/signoff.csv`, unless the last column names another
+source. Floorplan, placement and spare figures are release 1.2's (layout run
+8), which the ECO keeps.
 
 | Target | Specification | met_asap7 | met_ihp | Source |
 |---|---|---|---|---|
-| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +102.6 ps | +0.294 ns | sign-off slack |
+| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | +0.294 ns | sign-off slack |
 | Hold at the fast corner, func | not negative | +9.1 ps | +0.056 ns | sign-off slack |
-| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.61 ns / +9.1 ps | +7.88 ns / +0.056 ns | sign-off slack |
+| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +7.59 ns / +0.056 ns | sign-off slack |
 | Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met | sign-off sdc |
 | Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | bench, workload run |
 | Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | bench, every run |
@@ -82,16 +83,17 @@ another source. The release sign-off gave the same figures.
 | Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | 1,107.84 um square, 1,227,309 um² | sign-off goals |
 | Pins | tower stream on the notch edges, result stream on the east edge below it | met | met | `checks/floorplan.py` |
 | Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | sign-off routing, `checks/tm2_spacing.py` |
-| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 71 ps | sign-off clocks |
-| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,100 synthesized, 21,438 placed | 24,107 synthesized, 30,528 placed | sign-off size, placement |
-| Power, workload run, typical corner | release 1.2: at most 5.16 mW; 29.47 mW | 5.07 mW | 29.3 mW | sign-off power and goals |
+| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 69 ps | sign-off clocks |
+| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
+| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 29.3 mW | sign-off power and goals |
 | Hold buffers on scan links (ASAP7) | at most 370 | 83 | not applicable | `checks/hold_buffers.py` |
 | Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
 | Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
+| Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
 | Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
-| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` |
+| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl`, on the 1.3 views |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, base and variant | SIGNOFF PASS, base and variant | `signoff run --release` |
 
 The requirements' sizes of 45,000 and 33,000 placed cells were estimates.
 Trial synthesis gave 18,282 cells on ASAP7 and 24,722 on IHP, with 6,762
@@ -112,12 +114,19 @@ corners, SPEF for each extraction corner, SDC for `func` and `shift`, pin
 order, scan chain table and spare table) is built by `make handoff` and
 checked against the layout (`check-views`, `check-lef`). The spare cells are
 held to their plan and insertion record by `check-spares`, and the
-metal-only ECO path is rehearsed and signed off on each level.
+metal-only ECO path is rehearsed and signed off on each level. Release 1.3's
+variants sign off at the same targets with the base layers of release 1.2
+frozen, and their hand-off sets pass the same checks and equal release 1.2's
+at the ports (`make compare-handoff`).
 
 The RTL was frozen at commit a38516e. Release 1.1 changed it once, to
 narrow the clock gating, with the power breakdown of release 1.0 as its
 reason, a review of the new gate table before the change, and a proof that
-the new RTL equals the frozen one at every output.
+the new RTL equals the frozen one at every output. Release 1.2's RTL is
+frozen too. Release 1.3 changes it only as a patch in
+`eco/saturated_hard/`, reviewed before it was written (design review rows
+30 to 37), and proved to change no lane output unless stage 2 loads a tower
+of 1023 (`make saturation-proof`).
 
 Open, or thin, in short:
 
@@ -134,12 +143,18 @@ Open, or thin, in short:
   placement (run record Layout run 8, spare cells); both stay inside the
   goals.
 - On IHP a spare cluster may lie up to 150 um from a logic cell, where a
-  detour driven by an x1 gate costs about 0.37 ns, so a fix on a path with
-  less than 0.4 ns of slack must drive it with the cluster's buffer. A bound
-  of 100 um could not be met within 3% of spares (specification, section
-  Spare cells and ECOs).
-- The ECO rehearsal keeps the function. No functional ECO has been made,
-  and an ECO on top of an ECO variant is not supported by `make eco`.
+  detour driven by an x1 gate costs about 0.37 ns. A fix must therefore
+  drive its detour with the cluster's buffer wherever its path has less
+  than the setup goal plus the detour and the new gates, about 0.6 to
+  0.7 ns (80 ps on ASAP7). A bound of 100 um could not be met within 3% of
+  spares (specification, section Spare cells and ECOs).
+- Release 1.3 spent the ASAP7 lanes' NAND, NOR, AND, OR, majority, AOI21
+  and AO22 spares, and lane cluster c13 of the column history; a later fix
+  there takes them from the other column-history clusters. On IHP 8 of the
+  11 lane clusters lost the same and their inverter.
+- `make eco` starts from the released layout, so a later ECO of release 1.3
+  must carry this ECO's edits in its own patch. Each changed net is routed
+  again whole, so release 1.3 needs new masks up to M7 on ASAP7.
 - IHP DRC: the release run leaves out the deck's extra rules, which the
   whole run passed, and no density check was run.
 - The proof of the narrowed gating, like the mutant proofs, leaves scan
@@ -166,17 +181,22 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's checks, the bench with mutants and coverage
 under the sign-off command, the flow through placement with an equivalence
 proof of the placed netlist, the early sign-off on the placed layout and the
-floorplan and scan targets, on both levels, and ends with a count of passed
-and failed steps.
+floorplan and scan targets, on both levels. For release 1.3 it also builds
+the ECO's patched copy, runs its bench on both levels and runs the
+confinement proof. It ends with a count of passed and failed steps.
 
     make place LEVEL=met_asap7        # synthesis to detailed placement (or met_ihp)
     make final LEVEL=met_asap7        # clock tree, routing, ECO stage, GDS
     make handoff LEVEL=met_asap7      # GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains
     make checks LEVEL=met_asap7       # the own checks on the final layout and hand-off set
-    make eco LEVEL=met_asap7 ECO=asap7_rehearsal   # a metal-only ECO from eco/NAME/patch.txt
+    make eco LEVEL=met_asap7 ECO=asap7_rehearsal   # a metal-only ECO from eco/NAME/patch.txt or patch_KIT.txt
+    make eco-source ECO=saturated_hard             # the ECO's patched copy of RTL, model, testbench and cases
+    make eco-synth LEVEL=met_asap7 ECO=saturated_hard   # the copy's RTL through the frozen synthesis script
+    make handoff LEVEL=met_asap7 VARIANT=saturated_hard # release 1.3 hand-off set from the ECO's variant
     make signoff                      # both levels and their ECOs from scratch, whole sign-off and own checks
     make mutant-proofs                # proofs that the surviving mutants change no output
     make gating-proof                 # proof that the RTL equals the frozen RTL of commit a38516e
+    make saturation-proof             # proof that the release 1.3 lane changes nothing but saturated towers
 
 The sign-off command `signoff` is a tool the project needs: it is installed
 on the design machines and configured in `signoff/`. Only its SIGNOFF PASS
@@ -197,7 +217,7 @@ ASAP7 and IHP SG13G2 kits in `$PDK_ROOT`.
 | `constraints/` | the SDC of each kit: the flow's, and one for each mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement guidance, spare cells, clock tree, routing and ECO scripts and settings |
 | `checks/` | the project's own checks of what the sign-off command does not measure |
-| `eco/` | the metal-only ECOs, each a folder with its patch of netlist edits, and the patch format |
+| `eco/` | the metal-only ECOs, each a folder with its patch of netlist edits (and, for a change of function, the patches of the RTL and its tests), and the patch format |
 | `signoff/` | the sign-off configuration of each level and of each ECO, the locked limits and the open items |
 | `designs/` | the design description of each level |
 | `doc/` | specification, interface, design review, integration notes, release notes, layout pictures |
