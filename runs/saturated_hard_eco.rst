@@ -169,6 +169,14 @@ name. On ASAP7 it moved from ``tower_data[231]`` (+102.6 ps) to
 ``tower_data[141]`` (+100.2 ps). Neither path's nets were routed again, and
 we did not trace which changed wire nearby moved it.
 
+``make check-eco-scan`` shifted a pattern through all 16 chains of each
+variant's netlist with the traced chain table (``SCAN SHIFT PASS: 16
+chains, 6762 flops, 416 bits through each`` on both kits).
+
+The spares left free in each unit, and the lane regions left without a
+NAND, NOR, AND, OR, majority, AOI21 or AO22 cell on ASAP7, are listed in the
+integration notes, section ECOs.
+
 Hand-off
 --------
 
