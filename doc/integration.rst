@@ -244,7 +244,10 @@ for release 1.0, layout run 7 for release 1.1 and layout run 8 for release
 The port paths of both modes were timed again against the new arrival by
 the sign-offs of layout runs 7 and 8, with the budgets of the next section.
 A metal-only ECO keeps the tree but may move a spare register onto a leaf
-net, and its own sign-off times the port paths again.
+net, and its own sign-off times the port paths again. Release 1.3 keeps the
+tree of release 1.2 without change, and the sign-off of its variants read
+the same mean arrival at every corner (223.0 ps and 1.387 ns at the slow
+corner), with the port registers within 12.0 ps and 69 ps of it.
 
 Port budgets
 ============
