@@ -36,6 +36,50 @@ variant), every goal of release 1.3 was met, and the record check passed
 lock check, which needs the locked files beside the checkout. On IHP the
 release run leaves out the deck's extra rules, which the whole run passed.
 
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` in a clean clone of the
+release commit, d4da105, with an empty ``build/``, laid out both levels,
+both rehearsal ECOs and both variants of ``saturated_hard``, built the
+patched copy and its synthesis, showed the frozen RTL failing the new bench,
+ran the locked bench on both ECO netlists, wrote and compared the variants'
+hand-off sets, ran the whole sign-off of each level and ECO, the own
+checks, the scan shift of every ECO variant, the mutant proofs, the gating
+proof and the confinement proof, and passed in 95 minutes::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS met_asap7_rehearsal: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS met_ihp_rehearsal: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS met_asap7_saturated_hard: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp_saturated_hard: 31 passed; not applicable: macros, rebuilt, levels
+    make signoff: every level, ECO, check and proof passed
+
+Its DEF files of both levels and of all four ECO variants equal those that
+the release sign-off read, every file of the release 1.3 hand-off sets has
+the same size, and the pictures came out byte-identical.
+
+Sizes of the hand-off files of release 1.3, in bytes. The pin order, the
+chain table and the mode constraints are release 1.2's files.
+
+================================  ============  ============
+File                              met_asap7     met_ihp
+================================  ============  ============
+``bruchsal_met.gds``                28,760,054    36,260,476
+``bruchsal_met.lef``                   476,136       379,732
+``bruchsal_met.v``                   4,273,294     5,950,701
+``bruchsal_met_slow.lib``              952,047     1,205,381
+``bruchsal_met_typical.lib``           926,121     1,208,313
+``bruchsal_met_fast.lib``              936,468     1,222,291
+``bruchsal_met.spef``               28,883,297
+``bruchsal_met_rcmax.spef``                       31,846,253
+``bruchsal_met_rcnom.spef``                       31,853,388
+``bruchsal_met_rcmin.spef``                       31,863,339
+``bruchsal_met_func.sdc``                3,138         3,151
+``bruchsal_met_shift.sdc``               3,254         3,265
+``bruchsal_met_pins.tcl``               41,417        42,012
+``bruchsal_met_scan_chains.txt``         1,234         1,234
+``bruchsal_met_spares.txt``             85,232       120,463
+================================  ============  ============
+
 What changed
 ------------
 

@@ -37,8 +37,13 @@ the new bench (`make eco-bench-demo`), release 1.2's bench changes exactly
 the 36 of its 400 events that hold a saturated tower below the threshold
 (`make eco-bench-scan`), the hand-off views equal release 1.2's at the
 ports (`make compare-handoff`), and `make saturation-proof` proves that
-the patched lane changes nothing else. No item is open, so there is no
-pending list.
+the patched lane changes nothing else. `make signoff` in a clean clone of
+the release commit, d4da105, rebuilt both levels, both rehearsal ECOs and
+both variants and passed in 95 minutes, with SIGNOFF PASS on all six
+configurations, every own check and all three proofs; its DEF files equal
+the release build's, the hand-off files have the same sizes, and the
+pictures came out byte-identical. No item is open, so there is no pending
+list.
 
 The figures below come from the whole sign-offs of layout run 8 (release
 1.2) and of the ECO variants of run H1 (release 1.3), both recorded in
