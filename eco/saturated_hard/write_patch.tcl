@@ -109,8 +109,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # Clusters to lanes
-# Every lane takes a lane cluster of its own, by the assignment of least total distance. A lane
-# left without one takes the nearest column-history cluster.
+# Every lane takes a lane cluster of its own while there are enough. A lane left without one
+# counts as free of cost in the swaps below, and takes the nearest column-history cluster.
 set lane_clusters [lsort [dict keys [dict filter $clusters script {name fields} {expr {[lindex $fields 0] eq "lanes"}}]]]
 set history_clusters [lsort [dict keys [dict filter $clusters script {name fields} {expr {[lindex $fields 0] eq "column_history"}}]]]
 
