@@ -244,7 +244,7 @@ signoff:
 	  if ls eco/$$eco/*.patch > /dev/null 2>&1; then \
 	    $(MAKE) --no-print-directory eco-source ECO=$$eco || failed="$$failed $$name:source"; \
 	    $(MAKE) --no-print-directory eco-synth LEVEL=$$level ECO=$$eco NUM_CORES=$(NUM_CORES) || failed="$$failed $$name:synthesis"; \
-	    $(MAKE) --no-print-directory eco-bench-demo LEVEL=$$level ECO=$$eco NUM_CORES=$(NUM_CORES) || failed="$$failed $$name:bench-demo"; \
+	    $(MAKE) --no-print-directory -o eco-source eco-bench-demo LEVEL=$$level ECO=$$eco NUM_CORES=$(NUM_CORES) || failed="$$failed $$name:bench-demo"; \
 	  fi; \
 	  $(MAKE) --no-print-directory eco LEVEL=$$level ECO=$$eco || failed="$$failed $$name:layout"; \
 	  $(MAKE) --no-print-directory check-eco-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:scan"; \
