@@ -62,6 +62,8 @@ R0   met_ihp    metal-only ECO on S1    +0.522 ns   0       +0.058 ns   n/a     
 8    met_ihp    final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
 R1   met_asap7  metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
 R1   met_ihp    metal-only ECO on 8     +0.304 ns   0       +0.062 ns   n/a       0                      656,290       eco_rehearsal.rst
+H0   met_asap7  ECO patch stopped at     n/a         n/a     n/a         n/a       n/a                    n/a           saturated_hard_eco.rst
+                line 107
 H1   met_asap7  metal-only ECO on 8     +93.1 ps    0       +9.1 ps     n/a       0                      4,064         saturated_hard_eco.rst
 H1   met_ihp    metal-only ECO on 8     +0.426 ns   0       +0.062 ns   n/a       0                      656,290       saturated_hard_eco.rst
 ===  =========  ======================  ==========  ======  ==========  ========  =====================  ============  =================
@@ -106,7 +108,9 @@ and adds no cell, and its incremental route reports no overflow figure
 (record eco_rehearsal.rst). H1 is the ECO of release 1.3 on run 8, which
 makes a saturated tower hard in every lane from 72 (ASAP7) and 80 (IHP)
 spares, with the same area for the same reason (record
-saturated_hard_eco.rst).
+saturated_hard_eco.rst). H0 is its first ASAP7 patch, which stopped before
+any edit at a net that lane 2 lacks behind a hold buffer; the IHP patch of
+the same try ran through and equals H1's.
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
