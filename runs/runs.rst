@@ -109,7 +109,7 @@ and adds no cell, and its incremental route reports no overflow figure
 makes a saturated tower hard in every lane from 72 (ASAP7) and 80 (IHP)
 spares, with the same area for the same reason (record
 saturated_hard_eco.rst). H0 is its first ASAP7 patch, which stopped before
-any edit at a net that lane 2 lacks behind a hold buffer; the IHP patch of
+writing a layout, at a net that lane 2 lacks behind a hold buffer; the IHP patch of
 the same try ran through and equals H1's.
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
