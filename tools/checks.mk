@@ -188,9 +188,9 @@ endef
 # Both corners run before the verdict.
 check-skew:
 	@mkdir -p $(CHECKS_DIR)/skew
-	@$(call skew_run,$(SLOW_CORNER),constraints/$(KIT)/func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(SLOW_CORNER).log); \
+	@$(call skew_run,$(SLOW_CORNER),$(dir $(FLOW_SDC_SOURCE))func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(SLOW_CORNER).log); \
 	  slow=$$?; \
-	  $(call skew_run,$(CHECK_FAST_CORNER),constraints/$(KIT)/func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(CHECK_FAST_CORNER).log); \
+	  $(call skew_run,$(CHECK_FAST_CORNER),$(dir $(FLOW_SDC_SOURCE))func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(CHECK_FAST_CORNER).log); \
 	  test $$slow -eq 0 -a $$? -eq 0
 
 # Liberty views against the flat layout

@@ -1,6 +1,7 @@
 # Command lines of the team's tools: gatesyn (synthesis), laypnr (the stages of
 # OpenROAD-flow-scripts, layout checks and reports) and eqcheck (equivalence). Included by the top Makefile, which
-# sets LEVEL, TOP, KIT, PLATFORM, RTL_FILES, FLOW_SDC, FLOW_CONFIG, BUILD and NUM_CORES.
+# sets LEVEL, TOP, KIT, PLATFORM, RTL_FILES, FLOW_SDC (the file that tools read), FLOW_SDC_SOURCE,
+# SYNTH_SDC, FLOW_CONFIG, BUILD and NUM_CORES.
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
@@ -28,11 +29,11 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-$(STAMPS)/synth.sha: FORCE
-	$(call write_stamp,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,$(subst NUM_CORES=$(NUM_CORES),,$(SYNTH_COMMAND)))
+$(STAMPS)/synth.sha: $(SYNTH_SDC) $(RTL_FILES) FORCE
+	$(call write_stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,$(subst NUM_CORES=$(NUM_CORES),,$(SYNTH_COMMAND)))
 
 $(STAMPS)/floorplan.sha: FORCE
-	$(call write_stamp,$(FLOW_CONFIG) $(wildcard flow/$(KIT)/pdn.tcl flow/$(KIT)/tracks.tcl \
+	$(call write_stamp,$(FLOW_CONFIG) $(filter-out $(FLOW_CONFIG),$(wildcard $(dir $(FLOW_CONFIG))config.mk)) $(wildcard flow/$(KIT)/pdn.tcl flow/$(KIT)/tracks.tcl \
 	  flow/$(KIT)/global_route.tcl flow/common/floorplan.tcl flow/common/post_floorplan.tcl \
 	  flow/common/pins.tcl flow/common/scan_swap.tcl),$(LAYOUT_SETTINGS))
 
@@ -40,30 +41,33 @@ $(STAMPS)/global_place.sha: FORCE
 	$(call write_stamp,$(wildcard flow/common/placement_guides.tcl flow/common/post_global_place.tcl \
 	  flow/common/scan_stitch.tcl flow/common/spare_cells.tcl),$(LAYOUT_SETTINGS))
 
-$(STAMPS)/cts.sha: FORCE
+# A level's own hooks are flow/KIT/CONFIG_*.tcl, beside its flow configuration CONFIG.mk.
+LEVEL_HOOKS = $(wildcard flow/$(KIT)/$(basename $(notdir $(FLOW_CONFIG)))_*.tcl)
+
+$(STAMPS)/cts.sha: $(FLOW_SDC) FORCE
 	$(call write_stamp,flow/$(KIT)/route.mk $(FLOW_SDC) $(wildcard flow/common/pre_cts.tcl \
-	  flow/common/post_cts.tcl),$(LAYOUT_SETTINGS))
+	  flow/common/post_cts.tcl) $(LEVEL_HOOKS),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/route.sha: FORCE
 	$(call write_stamp,$(wildcard flow/common/pre_global_route.tcl flow/$(KIT)/pre_detail_route.tcl),)
 
-$(STAMPS)/eco.sha: FORCE
+$(STAMPS)/eco.sha: $(FLOW_SDC) FORCE
 	$(call write_stamp,$(FLOW_SDC) $(wildcard flow/eco/eco.tcl flow/$(KIT)/layer_rc.tcl) flow/common/extract_spef.tcl,$(ECO_EXTRACTION_SETTINGS))
 
-$(STAMPS)/final_reports.sha: FORCE
+$(STAMPS)/final_reports.sha: $(FLOW_SDC) FORCE
 	$(call write_stamp,$(MODE_SDCS) $(FLOW_SDC) flow/common/report_final_timing.tcl,)
 
 $(STAMPS)/eqcheck.sha: FORCE
 	$(call write_stamp,tools/eqcheck_netlist.tcl tools/flow.mk,)
 
-$(STAMPS)/place_reports.sha: FORCE
+$(STAMPS)/place_reports.sha: $(FLOW_SDC) FORCE
 	$(call write_stamp,$(FLOW_SDC) flow/common/write_def.tcl flow/common/check_place.tcl \
 	  flow/common/report_timing.tcl,)
 
 # Synthesis
 # synth_command takes the RTL files and the output folder.
 synth_command = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(TOP) NUM_CORES=$(NUM_CORES) \
-  SYNTH_SOURCES="$(1)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_SOURCES="$(1)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff \
   SYNTH_NETLIST=$(2)/$(TOP).v SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2)/reports \
   $(GATESYN) --run-record $(2)/run.json tools/synth.tcl
 SYNTH_COMMAND = $(call synth_command,$(RTL_FILES),$(SYNTH_DIR))
@@ -162,7 +166,7 @@ $(FINAL_DEF): $(ECO_RESULTS)/6_final.gds
 	for view in $(FINAL_VIEWS); do cp $(ECO_RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
 
 # Setup and hold of the final layout, one session for each mode, both corners in each
-MODE_SDCS = $(wildcard $(dir $(FLOW_SDC))func.sdc $(dir $(FLOW_SDC))shift.sdc)
+MODE_SDCS = $(wildcard $(dir $(FLOW_SDC_SOURCE))func.sdc $(dir $(FLOW_SDC_SOURCE))shift.sdc)
 FINAL_TIMING := $(FINAL_DIR)/timing.txt
 
 $(FINAL_TIMING): $(FINAL_DEF) $(STAMPS)/final_reports.sha
@@ -305,7 +309,7 @@ HANDOFF_SCRIPTS := $(addprefix flow/common/,order_ports.tcl extract_spef.tcl wri
 HANDOFF_LEFS = $(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)
 HANDOFF_PATH = $(abspath $(HANDOFF_DIR))
 
-$(STAMPS)/handoff.sha: FORCE
+$(STAMPS)/handoff.sha: $(FLOW_SDC) FORCE
 	$(call write_stamp,$(FLOW_SDC) $(MODE_SDCS) $(HANDOFF_SCRIPTS),$(EXTRACTION_RULES_$(KIT)) $(SPEF_SCALES_$(KIT)) $(VIEW_SPEFS_$(KIT)))
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_CHAINS) $(SPARES_RECORD) $(STAMPS)/handoff.sha
