@@ -11,16 +11,29 @@ design_field = $(shell python3 -c 'import json; d = json.load(open("designs/$(LE
 TOP := $(call design_field,d["top"])
 PLATFORM := $(call design_field,d["platform"])
 RTL_FILES := $(call design_field," ".join(d["files"]))
-FLOW_SDC := $(call design_field," ".join(d["flow"]["sdc"]))
+FLOW_SDC_SOURCE := $(call design_field," ".join(d["flow"]["sdc"]))
 FLOW_CONFIG := $(call design_field,d["flow"]["config"])
 KIT := $(notdir $(patsubst %/,%,$(dir $(FLOW_CONFIG))))
 BUILD := build/$(LEVEL)
+
+# A level's flow SDC that sources the product's from beside it is read from a copy with that
+# file inlined, since synthesis reads only in the SDC's own folder and the flow copies the file.
+FLOW_SDC := $(if $(shell grep -l "info script" $(FLOW_SDC_SOURCE)),$(BUILD)/constraints/flow.sdc,$(FLOW_SDC_SOURCE))
+
+# Synthesis reads the flow SDC, except where a level takes its netlist at another period. The
+# speed grade is synthesised at the product's period and closed at its own in layout
+# (specification, section Speed grade).
+SYNTH_SDC_met_asap7_1120 = constraints/asap7/flow.sdc
+SYNTH_SDC := $(or $(SYNTH_SDC_$(LEVEL)),$(FLOW_SDC))
+
+# A level on a patched copy of the sources (build/NAME/rtl) has that copy built first.
+SOURCE_COPY := $(patsubst build/%/rtl/,%,$(filter build/%/rtl/,$(dir $(firstword $(RTL_FILES)))))
 
 include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof saturation-proof power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff eco-image
+  gating-proof saturation-proof slack-table power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff eco-image
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -42,6 +55,22 @@ handoff: $(HANDOFF_VIEWS)
 timing: $(PLACE_TIMING)
 
 equivalence: $(EQUIVALENCE_VERDICT)
+
+$(BUILD)/constraints/flow.sdc: FORCE
+	@mkdir -p $(@D)
+	tclsh flow/common/inline_sdc.tcl $(FLOW_SDC_SOURCE) . $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): new content"; fi
+
+# The copy is made again when the patches or the frozen files change.
+ifneq ($(SOURCE_COPY),)
+build/stamps/source_$(SOURCE_COPY).sha: FORCE
+	@mkdir -p $(@D)
+	@find eco/$(SOURCE_COPY) rtl tb model tests/gen_cases.py tests/cases -type f | sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -f $(firstword $(RTL_FILES)); then rm $@.new; else \
+	  $(MAKE) --no-print-directory eco-source ECO=$(SOURCE_COPY) LEVEL=$(LEVEL) && mv $@.new $@; fi
+
+$(RTL_FILES): build/stamps/source_$(SOURCE_COPY).sha
+endif
 
 # Pictures
 images: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png doc/images/$(LEVEL)_clock.png \
@@ -100,6 +129,24 @@ CLOCK_PORT := $(call design_field,d["clocks"][0]["port"])
 power-breakdown:
 	python3 runs/power_breakdown.py --signoff $(POWER_SIGNOFF) --def $(POWER_LAYOUT)/$(TOP).def \
 	  --lef $(CHECK_LEFS) --clock $(CLOCK_PORT) --out $(POWER_OUT)
+
+# Worst path of each class of a routed layout, by the flow's timer under the mode constraints in
+# SLACK_CONSTRAINTS (make slack-table LEVEL=met_asap7 SLACK_LAYOUT=build/met_asap7/eco/saturated_hard
+# SLACK_CONSTRAINTS=constraints/asap7_1120), as runs/path_classes.py sorts them
+SLACK_LAYOUT ?= $(FINAL_DIR)
+SLACK_CONSTRAINTS ?= $(dir $(FLOW_SDC_SOURCE))
+SLACK_OUT ?= build/slack_tables/$(LEVEL)_$(notdir $(SLACK_LAYOUT))_$(notdir $(patsubst %/,%,$(SLACK_CONSTRAINTS)))
+
+slack-table:
+	@rm -rf $(SLACK_OUT) && mkdir -p $(SLACK_OUT)
+	for mode in func shift; do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath runs/slack_table.tcl) RUN_LOG_NAME_STEM=slack_table_$$mode \
+	    MODE=$$mode MODE_SDC=$(abspath $(SLACK_CONSTRAINTS)/$$mode.sdc) TABLE_DIR=$(abspath $(SLACK_OUT)) \
+	    LAYOUT_DB=$(abspath $(SLACK_LAYOUT)/$(TOP).odb) LAYOUT_SPEF=$(abspath $(SLACK_LAYOUT)/$(TOP).spef) \
+	    > $(SLACK_OUT)/$$mode.log 2>&1 || { tail -20 $(SLACK_OUT)/$$mode.log; exit 1; }; \
+	  grep -h "^Slack table: " $(SLACK_OUT)/$$mode.log; done
+	python3 runs/path_classes.py $(SLACK_OUT) --slow $(word 1,$(call orfs_variable,CORNERS)) \
+	  --fast $(word 2,$(call orfs_variable,CORNERS)) | tee $(SLACK_OUT)/classes.txt
 
 # Hold buffers on scan links, against the bar of release 1.1: a quarter of release 1.0's 1,480
 # on ASAP7 (record Power and hold buffers of release 1.0). IHP has no such bar, since its scan

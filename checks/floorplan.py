@@ -20,6 +20,11 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 STARTING_UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 1.0
 
+# A level in an outline that another level fixed has ceilings of its own instead, set in its flow
+# configuration (STARTING_UTILIZATION_MAX and PLACED_UTILIZATION_MAX, in percent of the core).
+CEILINGS = ["STARTING_UTILIZATION_MAX", "PLACED_UTILIZATION_MAX"]
+FILL = re.compile(r"(FILL|DECAP)")
+
 # Edges of the L: south, east below the notch, the notch's south and west edges, north, west
 EXPECTED_SIDES = [
     (r"tower_.*", {"notch_south", "notch_west"}),
@@ -176,7 +181,10 @@ def main():
     build = os.path.join(ROOT, "build", arguments.level)
     settings = flow_settings(os.path.join(ROOT, design_json["flow"]["config"]), os.path.join(build, "flow"),
                              ["MAX_ROUTING_LAYER", "FLOORPLAN_BOX_SIDE", "TECH_LEF", "SC_LEF",
-                              "ADDITIONAL_LEFS", "LIB_FILES", "SCAN_CHAINS_FILE", "RESULTS_DIR"])
+                              "ADDITIONAL_LEFS", "LIB_FILES", "SCAN_CHAINS_FILE", "RESULTS_DIR"] + CEILINGS)
+    ceilings = {name: float(settings[name]) for name in CEILINGS if settings[name]}
+    if ceilings and len(ceilings) != len(CEILINGS):
+        raise RuntimeError(f"the flow sets {sorted(ceilings)} but not all of {CEILINGS}")
     def_path = arguments.def_file or os.path.join(build, "place", f"{top}.def")
     netlist_path = arguments.netlist or os.path.join(settings["RESULTS_DIR"], "1_2_yosys.v")
     chains_path = arguments.chains or settings["SCAN_CHAINS_FILE"] or \
@@ -234,16 +242,24 @@ def main():
         cells = re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", netlist.read(), re.M)
     cell_area = sum(macros[cell]["size"][0] * macros[cell]["size"][1] for cell in cells if cell in macros)
     utilization = 100 * cell_area / core_area
-    check.report(abs(utilization - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "utilization", f"synthesized {cell_area:.1f} um2 is {utilization:.2f} % of the core "
-                 f"(target {STARTING_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g})")
+    if ceilings:
+        ceiling = ceilings["STARTING_UTILIZATION_MAX"]
+        check.report(utilization <= ceiling, "utilization", f"synthesized {cell_area:.1f} um2 is "
+                     f"{utilization:.2f} % of the core (ceiling {ceiling:g})")
+    else:
+        check.report(abs(utilization - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     "utilization", f"synthesized {cell_area:.1f} um2 is {utilization:.2f} % of the core "
+                     f"(target {STARTING_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g})")
 
     # Placed cells inside the L
     placed_area = 0.0
+    fill_area = 0.0
     outside = []
     for name, (cell, placed) in design["components"].items():
         width, height = (round(value * units) for value in macros[cell]["size"])
         placed_area += width * height / units ** 2
+        if FILL.match(cell):
+            fill_area += width * height / units ** 2
         if placed is None:
             outside.append(name)
             continue
@@ -256,6 +272,11 @@ def main():
     check.report(not outside, "placement", f"{len(design['components'])} cells, {len(outside)} unplaced "
                  f"or outside the L-shaped core{': ' + ', '.join(outside[:5]) if outside else ''}; "
                  f"placed utilization {100 * placed_area / core_area:.1f} %")
+    if ceilings:
+        ceiling = ceilings["PLACED_UTILIZATION_MAX"]
+        placed = 100 * (placed_area - fill_area) / core_area
+        check.report(placed <= ceiling, "placed utilization", f"{placed:.1f} % of the core without fill and "
+                     f"decap cells in {os.path.relpath(def_path, ROOT)} (ceiling {ceiling:g})")
 
     # Pin sides
     # Pins on the notch's edges stand back from it by two pitches of their layer (under 1 um on
