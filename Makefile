@@ -1,6 +1,6 @@
 # Bruchsal-MET: synthesis and layout of one level, for example
 #   make place LEVEL=met_asap7
-# and, over both levels, the checks of every landing (make ci) and the sign-off (make signoff).
+# and, over every level, the checks of every landing (make ci) and the sign-off (make signoff).
 
 LEVEL ?= met_asap7
 NUM_CORES ?= 4
@@ -261,7 +261,7 @@ compare-handoff:
 ci:
 	.ci/checks.sh
 
-# Sign-off of both levels from a clean build: layout to GDS with the ECO stage, the whole
+# Sign-off of every level from a clean build: layout to GDS with the ECO stage, the whole
 # sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
 # the narrowed gating and of the saturated-tower patch's confinement. Each metal-only ECO in METAL_ECOS (level:name:configuration) is then
 # built on its level's released layout and signed off with its own configuration in signoff/.
@@ -269,7 +269,7 @@ ci:
 # first, and the frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a release's variant,
 # whose hand-off views are built, checked and compared with the base's. Every step runs; the
 # target fails unless each level and ECO ends with SIGNOFF PASS and every check and proof passes.
-LEVELS := met_asap7 met_ihp
+LEVELS := met_asap7 met_ihp met_asap7_1120
 METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal \
   met_asap7:saturated_hard:met_asap7_saturated_hard met_ihp:saturated_hard:met_ihp_saturated_hard
 RELEASE_ECOS := saturated_hard

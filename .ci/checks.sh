@@ -40,18 +40,22 @@ for level in $levels; do
         -j 3 --out "build/ci/signoff_${level}_saturated_hard" &
 done
 step saturation_proof make saturation-proof &
+
+# release 1.4: the speed grade on the patched copy, through placement with equivalence
+step place_met_asap7_1120 make place equivalence LEVEL=met_asap7_1120 NUM_CORES=3 &
 wait
 
 # constraints on the placed layout, and the floorplan and scan targets
-for level in $levels; do
+for level in $levels met_asap7_1120; do
     step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/place/bruchsal_met.def" \
         --out "build/ci/early_$level" &
     step "floorplan_$level" python3 checks/floorplan.py "$level" &
 done
 wait
 
-# Four steps, then five for each level; a step that left no verdict counts as failed.
-expected=$((4 + 5 * $(echo $levels | wc -w)))
+# Four steps, five for each level, and three for the speed grade; a step that left no verdict
+# counts as failed.
+expected=$((4 + 5 * $(echo $levels | wc -w) + 3))
 passed=$(grep -l PASS build/ci/*.status | wc -l)
 failed=$((expected - passed))
 echo "$passed passed, $failed failed"
