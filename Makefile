@@ -33,7 +33,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof saturation-proof slack-table power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff eco-image
+  gating-proof saturation-proof slack-table leakage power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff compare-slot eco-image
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -148,6 +148,19 @@ slack-table:
 	python3 runs/path_classes.py $(SLACK_OUT) --slow $(word 1,$(call orfs_variable,CORNERS)) \
 	  --fast $(word 2,$(call orfs_variable,CORNERS)) | tee $(SLACK_OUT)/classes.txt
 
+# Leakage of the final layout at the typical and the slow corner, with every threshold voltage's
+# libraries (make leakage LEVEL=met_asap7_1120)
+LEAKAGE_CORNERS = $(call orfs_variable,TYPICAL_CORNER) $(firstword $(call orfs_variable,CORNERS))
+
+leakage:
+	@for corner in $(LEAKAGE_CORNERS); do \
+	  LIB_FILES="$$($(ORFS) print-$${corner}_NLDM_LIB_FILES | sed -n "s/^$${corner}_NLDM_LIB_FILES: //p")" \
+	  LEF_FILES="$(CHECK_LEFS)" LAYOUT_DEF=$(FINAL_DEF) \
+	  $(OPENROAD) -no_splash -exit runs/leakage.tcl > $(FINAL_DIR)/leakage_$$corner.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/leakage_$$corner.log; exit 1; }; \
+	  grep -q "^Total " $(FINAL_DIR)/leakage_$$corner.log || { echo "make leakage: no total in $(FINAL_DIR)/leakage_$$corner.log"; exit 1; }; \
+	  awk -v corner=$$corner '$$1 == "Total" { printf "Leakage at %s: %.2f uW\n", corner, $$4 * 1e6 }' $(FINAL_DIR)/leakage_$$corner.log; done
+
 # Hold buffers on scan links, against the bar of release 1.1: a quarter of release 1.0's 1,480
 # on ASAP7 (record Power and hold buffers of release 1.0). IHP has no such bar, since its scan
 # registers hold across the branch skew, and the check is one of ASAP7's own checks only.
@@ -255,6 +268,16 @@ compare-handoff:
 	@test -n "$(VARIANT)" || { echo "make compare-handoff: give VARIANT=NAME"; exit 1; }
 	python3 checks/compare_handoff.py --base $(BUILD)/handoff --variant $(BUILD)/handoff_$(VARIANT) --top $(TOP) \
 	  > $(BUILD)/handoff_$(VARIANT)_comparison.txt; status=$$?; cat $(BUILD)/handoff_$(VARIANT)_comparison.txt; exit $$status
+
+# Hand-off views of a level laid out afresh against the product's whose slot it takes (make
+# compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard): pin order, LEF pins
+# and outline must be equal; the chain table is the level's own.
+SLOT ?=
+
+compare-slot:
+	@test -n "$(SLOT)" -a -d build/$(SLOT) || { echo "make compare-slot: give SLOT=LEVEL/HANDOFF, a built hand-off folder"; exit 1; }
+	python3 checks/compare_handoff.py --base build/$(SLOT) --variant $(BUILD)/handoff --top $(TOP) --fresh-layout \
+	  > $(BUILD)/handoff_slot_comparison.txt; status=$$?; cat $(BUILD)/handoff_slot_comparison.txt; exit $$status
 
 # Checks of every landing: bench, mutants and coverage, the flow through placement with
 # equivalence, the early sign-off and the floorplan targets, on both levels.

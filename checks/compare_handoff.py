@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off views of a metal-only ECO against those of the release it starts from."""
+"""Hand-off views of a metal-only ECO against those of the release it starts from, or of a level laid
+out afresh against those of the product whose slot it takes (--fresh-layout: its chain table is its own)."""
 
 import argparse
 import collections
@@ -73,11 +74,15 @@ def main():
     parser.add_argument("--base", required=True, help="hand-off folder of the release")
     parser.add_argument("--variant", required=True, help="hand-off folder of the ECO's variant")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--fresh-layout", action="store_true",
+                        help="the variant is a layout of its own, whose chain table is not compared")
     arguments = parser.parse_args()
+    same_files = [suffix for suffix in SAME_FILES if not (arguments.fresh_layout and suffix == "_scan_chains.txt")]
+    compared = "pin order, LEF pins and outline" if arguments.fresh_layout else "pin order, chain table, LEF pins and outline"
 
     failures = []
     try:
-        for suffix in SAME_FILES:
+        for suffix in same_files:
             name = arguments.top + suffix
             if read(os.path.join(arguments.base, name)) != read(os.path.join(arguments.variant, name)):
                 failures.append(f"{name} differs from the release's")
@@ -117,7 +122,7 @@ def main():
     if failures:
         print(f"HANDOFF COMPARISON FAIL: {len(failures)} differences from the release's views")
         return 1
-    print("HANDOFF COMPARISON PASS: pin order, chain table, LEF pins and outline equal to the release's")
+    print(f"HANDOFF COMPARISON PASS: {compared} equal to the release's")
     return 0
 
 
