@@ -290,7 +290,8 @@ ci:
 # built on its level's released layout and signed off with its own configuration in signoff/.
 # An ECO with patches of the RTL or its tests gets its patched copy and that copy's synthesis
 # first, and the frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a release's variant,
-# whose hand-off views are built, checked and compared with the base's. Every step runs; the
+# whose hand-off views are built, checked and compared with the base's. The speed grade's hand-off is
+# then compared with the ASAP7 product's release 1.3 set, whose slot it takes. Every step runs; the
 # target fails unless each level and ECO ends with SIGNOFF PASS and every check and proof passes.
 LEVELS := met_asap7 met_ihp met_asap7_1120
 METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal \
@@ -327,6 +328,8 @@ signoff:
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) | tee build/$$level/eco/signoff_$$eco.log; \
 	  tail -1 build/$$level/eco/signoff_$$eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name:signoff"; \
 	done; \
+	$(MAKE) --no-print-directory compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard \
+	  || failed="$$failed met_asap7_1120:slot"; \
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	$(MAKE) --no-print-directory gating-proof || failed="$$failed gating-proof"; \
 	$(MAKE) --no-print-directory saturation-proof || failed="$$failed saturation-proof"; \

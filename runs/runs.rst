@@ -144,27 +144,28 @@ outline fixed as a setting of the flow. Its DEF, netlist and SPEF equal run
 Sign-off figures on the final DEF and GDS (setup at the slow corner, hold at the
 fast one, clock slew at the typical one):
 
-=========  ===  =========  =========  ==========  =========  ===========
-Level      Run  Setup      Hold       Clock slew  Port skew  Checks
-=========  ===  =========  =========  ==========  =========  ===========
-met_asap7  2    +52.0 ps   +6.3 ps    41 ps       7.0 ps     drc fails
-met_ihp    2    +0.299 ns  +0.046 ns  79 ps       79 ps      items pass
-met_asap7  3    +60.9 ps   +7.8 ps    42 ps       11.2 ps    items pass
-met_asap7  4    +44.1 ps   +7.6 ps    42 ps       8.0 ps     items pass
-met_ihp    4    +0.224 ns  +0.040 ns  75 ps       98 ps      items pass
-met_asap7  5    +44.1 ps   +7.6 ps    42 ps       8.0 ps     SIGNOFF PASS
-met_ihp    5    +0.224 ns  +0.040 ns  75 ps       98 ps      SIGNOFF PASS
-met_ihp    6    +0.205 ns  +0.050 ns  96 ps       106 ps     some checks
-met_asap7  6    +69.9 ps   +9.6 ps    n/a         13.7 ps    some checks
-met_asap7  7    +66.5 ps   +10.2 ps   37 ps       10.7 ps    SIGNOFF PASS
-met_ihp    7    +0.331 ns  +0.058 ns  103 ps      59 ps      SIGNOFF PASS
-met_ihp    S1   +0.487 ns  +0.055 ns  99 ps       70 ps      record fails
-met_asap7  8    +102.6 ps  +9.1 ps    41 ps       12.0 ps    SIGNOFF PASS
-met_ihp    8    +0.294 ns  +0.056 ns  99 ps       71 ps      SIGNOFF PASS
-met_ihp    E4   +0.332 ns  +0.058 ns  n/a         n/a        some checks
-met_asap7  H1   +100.2 ps  +9.1 ps    41 ps       12.0 ps    SIGNOFF PASS
-met_ihp    H1   +0.294 ns  +0.056 ns  99 ps       69 ps      SIGNOFF PASS
-=========  ===  =========  =========  ==========  =========  ===========
+==============  ===  =========  =========  ==========  =========  ===========
+Level           Run  Setup      Hold       Clock slew  Port skew  Checks
+==============  ===  =========  =========  ==========  =========  ===========
+met_asap7       2    +52.0 ps   +6.3 ps    41 ps       7.0 ps     drc fails
+met_ihp         2    +0.299 ns  +0.046 ns  79 ps       79 ps      items pass
+met_asap7       3    +60.9 ps   +7.8 ps    42 ps       11.2 ps    items pass
+met_asap7       4    +44.1 ps   +7.6 ps    42 ps       8.0 ps     items pass
+met_ihp         4    +0.224 ns  +0.040 ns  75 ps       98 ps      items pass
+met_asap7       5    +44.1 ps   +7.6 ps    42 ps       8.0 ps     SIGNOFF PASS
+met_ihp         5    +0.224 ns  +0.040 ns  75 ps       98 ps      SIGNOFF PASS
+met_ihp         6    +0.205 ns  +0.050 ns  96 ps       106 ps     some checks
+met_asap7       6    +69.9 ps   +9.6 ps    n/a         13.7 ps    some checks
+met_asap7       7    +66.5 ps   +10.2 ps   37 ps       10.7 ps    SIGNOFF PASS
+met_ihp         7    +0.331 ns  +0.058 ns  103 ps      59 ps      SIGNOFF PASS
+met_ihp         S1   +0.487 ns  +0.055 ns  99 ps       70 ps      record fails
+met_asap7       8    +102.6 ps  +9.1 ps    41 ps       12.0 ps    SIGNOFF PASS
+met_ihp         8    +0.294 ns  +0.056 ns  99 ps       71 ps      SIGNOFF PASS
+met_ihp         E4   +0.332 ns  +0.058 ns  n/a         n/a        some checks
+met_asap7       H1   +100.2 ps  +9.1 ps    41 ps       12.0 ps    SIGNOFF PASS
+met_ihp         H1   +0.294 ns  +0.056 ns  99 ps       69 ps      SIGNOFF PASS
+met_asap7_1120  G11  +38.8 ps   +10.3 ps   39 ps       18.6 ps    SIGNOFF OPEN
+==============  ===  =========  =========  ==========  =========  ===========
 
 The checks run were slack, electrical, clocks, placement, routing, antenna,
 grid, drc and lvs. "Items pass" means that every item of every one of them
@@ -180,7 +181,8 @@ Run 6 on ASAP7 passed the slack, clocks and power checks, each run on its
 own (scan_order.rst). The whole sign-off of run 7 passed on both levels
 with the record renewed (release_1_1.rst).
 E4 passed the slack and electrical checks, each run on its own
-(eco_extraction.rst).
+(eco_extraction.rst). The whole sign-off of G11, the speed grade, passed every
+check but the power goal, which is open (speed_grade.rst).
 The whole sign-off of run 8 passed on both levels with the record renewed
 (spare_cells.rst).
 
