@@ -435,6 +435,111 @@ read-back word with the reference model.
      - None needed. Stage 2 of lane 5 had 2.69 ns before the ECO, far above
        the buffer rule's 0.6 to 0.7 ns.
      - Per-lane endpoints in the ECO stage's timing report.
+   * - 38
+     - The plan gave the speed grade a setup goal of +10 ps and a hold goal
+       of zero, below the ASAP7 product's goals since release 1.2
+       (+30 ps and +7.55 ps). A spare's detour and its new gates cost a
+       path about 50 ps, so a metal-only fix would fail, and the chip's
+       flat timing reads a block's hold a few ps worse. The plan also
+       counted the room from run H1's worst path (+100.2 ps), but that path
+       ends at a tower port whose budget shrinks with the period.
+     - serious
+     - The level takes the product's goals, setup at least +30 ps at the
+       slow corner and hold at least +7.55 ps at the fast corner in both
+       modes. The starting classes are read from run H1 timed at 892.8 ps,
+       where the projection is worst at -11.1 ps, so about 41 ps must be
+       recovered on internal paths.
+     - The level's goals in its whole sign-off; run H1 timed at 892.8 ps
+       by path class (specification, section Speed grade).
+   * - 39
+     - The floorplan check holds the synthesized netlist to 58% of the L
+       core within one point. Synthesis aimed at 0.8 of 892.8 ps grows the
+       logic, and about 5% more cell area fails that check in the fixed
+       outline, while nothing bounds the placed utilization (run 8's routed
+       layout has cells on 73.2% of the core).
+     - serious
+     - The specification derives the level's own ceilings in the fixed
+       outline, at most 60.5% at the start and 76.0% placed, and records
+       the synthesis period with its reason. The floorplan check holds the
+       level to them, and the spares are sized on the level's own area.
+     - The floorplan check on the level; the placed utilization in the
+       level's run record.
+   * - 40
+     - The hazard faults of ``met_asap7`` patch ``rtl/``, but the level
+       simulates the saturated-tower copy, so a planted fault never reaches
+       the testbench and the sign-off's fault item fails.
+     - serious
+     - The level carries the release 1.3 variant's faults rebased on the
+       copy, with the two saturation faults and the random-start reset
+       fault, and the faults of ``met_asap7``'s own checks pointed at the
+       level's build.
+     - Every fault caught in the level's whole sign-off.
+   * - 41
+     - At 1.12 GHz an event keeps no spare cycle, and the integration notes
+       gave the one spare cycle of the 1.0 GHz chip as all that the merger
+       may take by stalling. One stall in event n pushes the H0 of crossing
+       n+8 to cycle 225, and the instance never catches up. The testbench
+       counts cycles net of stalls, so no run shows it.
+     - serious
+     - The specification and the integration notes state the chip's rule.
+       The merger does not stall an instance during a run and the link
+       receiver leaves no gap, because each stalled or idle cycle (a stall,
+       a configuration word or a reset) costs the instance a crossing.
+       Configuration words and resets go between runs.
+     - ``workload``, whose back-to-back events take 224 cycles
+       (``bench_event_cycles_max`` and ``bench_event_cycles_min`` both
+       224); the rule in the specification, section Speed grade, and in
+       the integration notes, section Products.
+   * - 42
+     - The plan kept release 1.3 as the release if a goal of the speed grade
+       was still missed after three attempts. The requirements
+       (Verification and sign-off) have the hand-off and the release go on
+       from the best routed database instead.
+     - serious
+     - A goal still missed after three well-founded attempts stays in the
+       pending list with its best figure and cause, the level's hand-off
+       and release go on from its best routed database, and the README
+       says that the level is not signed off.
+     - The release sign-off of every configuration; the README's status of
+       each level.
+   * - 43
+     - The level's SDC sources the product's by a path beside it, which
+       breaks wherever a tool copies the file (the flow's copy into its
+       results, the view scripts' copy without ``set_driving_cell``) or
+       reads only in the SDC's folder. Synthesis warned that it could not
+       read the file and ran with no clock.
+     - serious
+     - make writes a copy of the level's flow SDC with the product's file
+       inlined (``build/met_asap7_1120/constraints/flow.sdc``), which
+       synthesis, the flow and the view checks read.
+     - The synthesis log of the level, which reports the clock at 893 ps;
+       the flow's check of the constraints after placement.
+   * - 44
+     - The port clock skew check read the product's ``func.sdc`` by a fixed
+       path, so on the level it would have judged the port registers at
+       1.0 ns.
+     - serious
+     - The check reads the mode file beside the level's flow SDC.
+     - ``make check-skew`` on the level.
+   * - 45
+     - The level's netlist fills 58.95% of the L core, inside the product's
+       58% within one point by 0.05 point only, so any later growth of the
+       netlist would have failed the product's floorplan check.
+     - minor
+     - The level's own ceilings (finding 39).
+     - The floorplan check on the level.
+   * - 46
+     - The plan priced the speed grade's power from release 1.3's database,
+       5.078 mW x 1.12 = 5.69 mW. That database is run 8 with a metal-only
+       ECO, which kept run 8's netlist, placement and clock tree. A fresh
+       layout of the same function reads 5.359 mW at 1.0 GHz (run G5), so
+       6.00 mW at 1.12 GHz, 0.24 mW over the goal of 5.76 mW.
+     - serious
+     - Three attempts on the cause, the repair and the clock tree. The best
+       layout reads 5.961 mW, and the miss stands in the pending list with
+       that figure, so the speed grade is not signed off.
+     - Runs G1 to G14 (runs record Power of the ASAP7 speed grade); the
+       level's whole sign-off.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -451,10 +556,19 @@ Findings 30 to 34 come from the review of the plan for release 1.3
 (saturated towers always hard, as a metal-only ECO on release 1.2), made
 before the patches were written. Findings 35 to 37 were found while the
 patches were written, and each was fixed before the first ECO database.
+Findings 38 to 42 come from the review of the plan for release 1.4 (the
+ASAP7 speed grade at 1.12 GHz), read against the requirements and the
+release 1.3 records before the level was set up. Findings 43 to 45 were
+found while the level's constraints, checks and synthesis were set up,
+and finding 46 from its first layouts.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times
-were recomputed and found consistent.
+were recomputed and found consistent. For release 1.4 the same holds for
+the clock (28 x 40 MHz = 1.12 GHz, rounded down to 892.8 ps, and 224 cycles
+in 200.0 ns), the power goal (9 x 5.12 mW / 8 = 5.76 mW), the stall budget
+(416.4 ps to the gates), the latency of 209.8 ns and the port skew limit of
+44.6 ps.
 
 Hazards as sign-off faults
 --------------------------
@@ -463,7 +577,9 @@ Five of the design's hazards are also planted as faults in the sign-off
 configuration of each level (``[[fault]]`` in ``signoff/``). Each is a patch
 in ``tests/faults/`` that the sign-off applies to a copy of the project, and
 each must fail the testbench there. The runs below failed when each patch
-was tried on the RTL alone, with the same result on both kits.
+was tried on the RTL alone, with the same result on both kits. The release
+1.3 variants and the speed grade plant the same hazards in their patched
+copy of the RTL (finding 40).
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,8 @@ records Layout runs and Layout run 8, spare cells) unless a figure names
 another run. Where an earlier release (1.0, layout run 5; 1.1, layout run 7)
 differs at the block's boundary, its figures are given too.
 The budgets come from the constraints of each kit, ``func`` and ``shift``.
+The ASAP7 speed grade at 1.12 GHz has its figures in a section of its own
+(section Speed grade 1.12 GHz).
 
 Products
 ========
@@ -36,6 +38,20 @@ average an instance can be stalled for at most one cycle per event, or it
 falls behind, and ``tower_ready`` then holds the link receiver off. Each
 result is offered 235 cycles (235 ns) after its H0 is taken, net of stalls,
 against a limit of 240.
+
+A chip built with the speed grade ``met_asap7_1120`` at 1.12 GHz carries
+eight instances instead (section Speed grade 1.12 GHz). Crossing n goes to
+instance n mod 8, and every instance receives one event each 200 ns, which
+is exactly the 224 cycles of an event, so no cycle is spare. The merger
+must not stall an instance during a run, and the link receiver must leave
+no gap, so ``tower_valid`` is high in every cycle of a run in which
+``tower_ready`` is high. Each stalled or idle cycle costs the instance its
+next crossing, whether it comes from a stall, a configuration word or a
+reset. For example, instance 0 takes H0 of crossing 0 in cycle 0 and must
+take H0 of crossing 8 in cycle 224, when that crossing's data is due. One
+stalled cycle in between pushes that H0 to cycle 225, and the instance
+never catches up. Configuration words and resets therefore go between
+runs. Each result is offered 235 cycles (209.8 ns) after its H0 is taken.
 
 IHP fixed-target trigger
 ------------------------
@@ -149,9 +165,10 @@ Clock
 =====
 
 ``clk`` is the only clock, and every register takes its rising edge. It is
-derived from the 40 MHz machine clock, at 25 times on ASAP7 (1.0 GHz) and
-5 times on IHP (200 MHz). The link receiver and the merger must run on the
-same clock, or on its phase at the block's boundary.
+derived from the 40 MHz machine clock, at 25 times on ASAP7 (1.0 GHz), 28
+times on the ASAP7 speed grade (1.12 GHz) and 5 times on IHP (200 MHz). The
+link receiver and the merger must run on the same clock, or on its phase at
+the block's boundary.
 
 .. list-table::
    :header-rows: 1
@@ -674,3 +691,157 @@ IHP the lane clusters c04, c06 and c09 are untouched.
 
 The README's table of targets against measured results states whether
 each kit is signed off.
+
+Speed grade 1.12 GHz
+====================
+
+``met_asap7_1120`` is the ASAP7 product at 1.12 GHz (28 x 40 MHz), for a
+chip of eight instances (section Products). It has the function of
+release 1.3 and is laid out afresh on every layer (specification, section
+Speed grade). The outline, the pins, the pin order, the layers and the power grid equal
+those of ``met_asap7``, so the block drops into the same slot on the chip,
+and the tables of sections Outline and neighbours and Power hold for it
+apart from the figures below. The cells and the scan chains are the
+level's own, so its chain table differs from the product's, and the chip's
+test program must take the level's chain file. The level places
+21,793 cells, fill and taps aside (run G11).
+Its spare cells are all free, because the saturated-tower rule is in its
+netlist and takes no spares.
+
+Clock arrival
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ``met_asap7_1120``
+     - ``met_asap7``, release 1.3
+   * - ``func``
+     - 1.12 GHz, 892.8 ps in the constraints
+     - 1.0 GHz
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+   * - Uncertainty, setup and hold
+     - 30 ps, 10 ps
+     - 30 ps, 10 ps
+   * - Mean clock arrival at the registers, slow corner
+     - 227 ps
+     - 223 ps
+   * - Mean clock arrival at the registers, typical corner
+     - 156 ps
+     - 155 ps
+   * - Mean clock arrival at the registers, fast corner
+     - 117 ps
+     - 117 ps
+   * - Port registers from the mean, slow corner (limit)
+     - 18.6 ps
+       (44.6 ps)
+     - 12.0 ps (50 ps)
+
+The port budgets count from the mean arrival, as on the product. The limit
+on the port registers is 5% of the period or 30 ps, whichever is larger. A
+chip whose tree was balanced to ``met_asap7`` must be balanced again to the
+level's arrival, or take the difference out of the port budgets.
+
+Port budgets at 892.8 ps
+------------------------
+
+Every port keeps the product's share of the period, so every budget
+shrinks with it. Drivers and loads are the product's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Share outside
+     - ``met_asap7_1120``, ``func``
+     - ``met_asap7``, ``func``
+   * - ``tower_valid``, ``tower_start``, ``tower_config``, ``tower_data``
+     - input 40%
+     - arrive by 357.1 ps
+     - arrive by 400 ps
+   * - ``tower_ready``
+     - output 45%
+     - 401.8 ps outside
+     - 450 ps outside
+   * - ``result_stall``
+     - input 50%
+     - arrive by 446.4 ps
+     - arrive by 500 ps
+   * - ``result_valid``, ``result_readback``, ``result_data``
+     - output 55%
+     - 491.0 ps outside
+     - 550 ps outside
+   * - ``rst_n``, ``scan_en``
+     - input 40%
+     - arrive by 357.1 ps
+     - arrive by 400 ps
+   * - ``scan_in``
+     - input 50%
+     - arrive by 446.4 ps
+     - arrive by 500 ps
+   * - ``scan_out``
+     - output 50%
+     - 446.4 ps outside
+     - 500 ps outside
+
+For example, the link receiver has 357.1 ps from the clock edge at its
+register for its clock-to-output delay and the wire to ``tower_data``, and
+401.8 ps from ``tower_ready`` at the pin to the register that it enables.
+The route from the merger's stall register across the die must deliver
+``result_stall`` within 446.4 ps at the slow corner. In ``shift`` every
+port keeps its share of 10 ns, as on ``met_asap7``.
+
+Power of eight instances
+------------------------
+
+The workload run at the typical corner, with the testbench's clock at the
+constraints' period, draws 5.961 mW (run G11). The goal of 5.76 mW would
+keep eight instances within the power of nine of release 1.3, and the level
+misses it by 0.20 mW, so eight instances draw 1.61 mW (3.5%) more than nine
+at release 1.3's goal. The chip's power plan must take the table's figure,
+not the goal (specification, section Speed grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 16 24
+
+   * -
+     - One instance
+     - Instances
+     - All instances
+   * - Release 1.3 at 1.0 GHz, measured
+     - 5.078 mW
+     - 9
+     - 45.70 mW
+   * - Release 1.3 at 1.0 GHz, goal
+     - 5.12 mW
+     - 9
+     - 46.08 mW
+   * - ``met_asap7_1120``, measured
+     - 5.961 mW
+     - 8
+     - 47.69 mW
+   * - ``met_asap7_1120``, goal
+     - 5.76 mW
+     - 8
+     - 46.08 mW
+
+The block's own static drop on its worse rail is
+2.24 mV (0.32% of 0.70 V),
+and the chip's grid may use the rest of the 21.0 mV.
+
+Hand-off files
+--------------
+
+The level's hand-off set is built in ``build/met_asap7_1120/handoff/``, with
+the same file names as the product's (section Hand-off set). The LEF's
+pins and outline and the pin order equal those of ``met_asap7``. The
+netlist, the Liberty views, the SPEF, both SDC files, the chain table and
+the spare table are the level's own. The SDC files count the port budgets from a
+register clock pin of the level, and ``bruchsal_met_func.sdc`` carries the
+period of 892.8 ps.

@@ -30,7 +30,8 @@ The ports are listed in the order of the module header.
    * - ``clk``
      - in
      - 1
-     - Clock of every register, 1.0 GHz on ASAP7 and 200 MHz on IHP SG13G2
+     - Clock of every register, 1.0 GHz on ASAP7 (1.12 GHz on its speed
+       grade) and 200 MHz on IHP SG13G2
        in functional operation.
    * - ``rst_n``
      - in
@@ -128,8 +129,9 @@ with 4 fF on ASAP7 and 15 fF on IHP.
 In ``shift`` the ports keep their ``func`` shares of the slower period, since
 the neighbours shift on the same clock.
 
-The ``func`` period is 1.0 ns on ASAP7 and 5.0 ns on IHP. The ``shift``
-period is 10 ns (100 MHz) on ASAP7 and 20 ns (50 MHz) on IHP.
+The ``func`` period is 1.0 ns on ASAP7, 892.8 ps on its speed grade, and
+5.0 ns on IHP. The ``shift`` period is 10 ns (100 MHz) on ASAP7 and 20 ns
+(50 MHz) on IHP.
 
 Tower stream
 ============

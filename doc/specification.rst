@@ -11,7 +11,8 @@ row's soft weight. The weighted ET of each column is projected onto x and y,
 and the negative of the summed vector is the missing energy. The block also
 returns the plain ET of the hard and of the soft towers.
 
-One RTL is hardened twice, as a flat logic-only macro without SRAMs.
+One RTL is hardened for two products, each as a flat logic-only macro
+without SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,10 @@ One RTL is hardened twice, as a flat logic-only macro without SRAMs.
      - 33,000
 
 An event takes 224 cycles, so both products keep at least one spare cycle
-for each event. On IHP, 224 cycles at 200 MHz allow 893 kHz.
+for each event at these clocks. On IHP, 224 cycles at 200 MHz allow 893 kHz.
+The ASAP7 product also has a speed grade at 1.12 GHz (28 x 40 MHz) for a
+chip of eight instances, where an event keeps no spare cycle (see Speed
+grade).
 
 The ports, word formats, registers, schedule, reset and contention rules are
 in the Bruchsal-MET interface. This document describes how the block meets
@@ -62,11 +66,13 @@ boundary) would cross any partition edge.
    * - Top module
      - ``bruchsal_met``
    * - Sign-off levels
-     - ``met_asap7``, ``met_ihp``
+     - ``met_asap7``, ``met_ihp``, and ``met_asap7_1120`` for the ASAP7
+       speed grade
    * - Clock
      - ``clk``, on port ``clk``, in every mode
    * - Modes
-     - ``func`` (1.0 GHz, 200 MHz) and ``shift`` (100 MHz, 50 MHz)
+     - ``func`` (1.0 GHz, 200 MHz, and 1.12 GHz on ``met_asap7_1120``) and
+       ``shift`` (100 MHz, 50 MHz)
    * - Reset
      - ``rst_n``, active low, synchronous to ``clk``
    * - Lanes
@@ -477,29 +483,36 @@ Timing budget of the stall net
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 37 21 21 21
 
    * -
      - ASAP7
+     - ASAP7, 1.12 GHz
      - IHP
    * - Period
      - 1,000 ps
+     - 892.8 ps
      - 5,000 ps
    * - Outside the block (50%)
      - 500 ps
+     - 446.4 ps
      - 2,500 ps
    * - Setup uncertainty
+     - 30 ps
      - 30 ps
      - 150 ps
    * - Left before the gates
      - 470 ps
+     - 416.4 ps
      - 2,350 ps
    * - Left for buffers and wire, after the gate's setup and the earlier
        arrival of its clock pin than of the registers it feeds
      - about 350 ps
+     - about 300 ps
      - about 2,000 ps
    * - Longest route, from the east edge to the far end of the NW band
        (about 1.6a)
+     - about 143 um
      - about 143 um
      - about 1.8 mm
 
@@ -915,7 +928,8 @@ link receiver needs. The floorplan script reports the utilization of the
 L-shaped core that the netlist gives, and stops with an error when the cell
 area exceeds the core area. ``checks/floorplan.py`` holds the placed layout
 to this outline and still checks the starting utilization against 58%,
-within one point.
+within one point. The speed grade keeps the ASAP7 outline and is held to
+ceilings of its own instead (see Speed grade).
 
 The specification's goal on the die area also holds the outline. Its figure
 is the area of the L's bounding box, a², which must lie between 7,977 and
@@ -1461,3 +1475,374 @@ module can't give a net and a cell one name. A cell that an ECO retires is renam
 ``spare_retired_N``. A spare that takes over a register takes the register's
 instance name and output net, so the equivalence checks pair the registers
 by name.
+
+Speed grade
+===========
+
+The collider chip carries nine ASAP7 instances at 1.0 GHz because an
+event's 224 cycles take 224 ns, longer than eight crossings of 25 ns. At
+1.12 GHz, 28 times the 40 MHz machine clock, the same 224 cycles take
+200.0 ns, exactly eight crossings, so a chip built with this speed grade
+needs eight instances. The speed grade is a separate level of the ASAP7
+product, ``met_asap7_1120``, laid out afresh on every layer. It keeps the
+product's outline, pins, pin order, layers and power grid, so it drops into
+the same slot on the chip. The 1.0 GHz level and the IHP product stay as
+they are.
+
+The function is that of release 1.3, in which a saturated tower is always
+hard (see Saturated towers). The level is built from the frozen RTL,
+testbench, model and cases with the saturated-tower patches applied by make
+to a copy in ``build/saturated_hard``, as for the release 1.3 variants.
+Nothing else in them changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Sign-off level
+     - ``met_asap7_1120``
+   * - Sign-off configuration
+     - ``signoff/met_asap7_1120.toml``, with the locked limits in
+       ``signoff/met_asap7_1120.limits.toml``
+   * - Design file
+     - ``designs/met_asap7_1120.json``
+   * - Flow configuration
+     - ``flow/asap7/speed_1120.mk``, which includes the product's
+       ``flow/asap7/config.mk``
+   * - Constraints
+     - ``constraints/asap7_1120/flow.sdc``, ``func.sdc`` and ``shift.sdc``
+   * - Build folder
+     - ``build/met_asap7_1120``
+
+The flow configuration overrides only the settings that the speed grade
+changes: the ceilings on utilization (``STARTING_UTILIZATION_MAX`` 60.5,
+``PLACED_UTILIZATION_MAX`` 76.0), 33 spare clusters, a weight of 5 on the
+clock-gate nets in placement (``CLOCK_GATE_NET_WEIGHT``) and sink clusters of
+up to 32 registers in the tree (``-sink_clustering_size 32`` in ``CTS_ARGS``).
+
+Clock and constraints
+---------------------
+
+The ``func`` period in the constraints is 892.8 ps, which is 1/1.12 GHz =
+892.857 ps rounded down to 0.1 ps. ``shift`` stays at 100 MHz. The
+uncertainty (30 ps for setup, 10 ps for hold) and the OCV derate of 5% are
+the product's.
+
+The level's constraints are the product's with the period changed. Each of
+its three files is a few lines that source the product's file of the same
+name. ``flow.sdc`` and ``func.sdc`` set ``clock_period`` to 892.8 first,
+and ``shift.sdc`` is the product's shift mode at 100 MHz. Every port budget
+is therefore the product's share of the new period.
+
+Synthesis reads sourced files only in the folder of its SDC, and the flow
+copies the SDC into its results, so a file that sources another beside it
+breaks in both. make therefore writes a copy of the level's flow SDC with
+the product's file inlined, ``build/met_asap7_1120/constraints/flow.sdc``
+(by ``flow/common/inline_sdc.tcl``). Synthesis, the flow and the view
+checks read that copy.
+
+Timing interface
+----------------
+
+The port budgets count from the mean clock arrival at the registers, as on
+the product. Every port keeps its share, so every budget shrinks with the
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Share outside
+     - ``func``, 892.8 ps
+     - ``func``, 1,000 ps (``met_asap7``)
+   * - ``tower_valid``, ``tower_start``, ``tower_config``, ``tower_data``
+     - input 40%
+     - 357.1 ps
+     - 400 ps
+   * - ``tower_ready``
+     - output 45%
+     - 401.8 ps
+     - 450 ps
+   * - ``result_stall``
+     - input 50%
+     - 446.4 ps
+     - 500 ps
+   * - ``result_valid``, ``result_readback``, ``result_data``
+     - output 55%
+     - 491.0 ps
+     - 550 ps
+   * - ``rst_n``, ``scan_en``
+     - input 40%
+     - 357.1 ps
+     - 400 ps
+   * - ``scan_in``
+     - input 50%
+     - 446.4 ps
+     - 500 ps
+   * - ``scan_out``
+     - output 50%
+     - 446.4 ps
+     - 500 ps
+
+In ``shift`` every port keeps its share of 10 ns, as on the 1.0 GHz level.
+
+The mean arrival at the slow corner is
+227 ps (run G11),
+against 223 ps for release 1.3. The registers on port paths must lie within
+44.6 ps of the mean, since the limit is 5% of the period or 30 ps,
+whichever is larger. Release 1.3's lie within 12.0 ps, and the level's within
+18.6 ps.
+The arrival at every corner is given in the Bruchsal-MET integration notes,
+section Speed grade 1.12 GHz.
+
+The stall keeps its half of the shorter period, which leaves 416.4 ps to the
+clock-gate enables (see Timing budget of the stall net). ``tower_ready``
+stays a register as before, and with more reason, because an input delay of
+50% and an output delay of 45% leave only 44.6 ps for a path from
+``result_stall``.
+
+Event rate
+----------
+
+At 1.12 GHz an event keeps no spare cycle. Crossing n+8 reaches the same
+instance 200 ns, or 224 cycles, after crossing n, and the sequencer takes
+the next H0 in cycle 224, so the events run back to back. On the 1.0 GHz
+chip the one spare cycle of each event (224 cycles in 225 ns) was also all
+that the merger could take by stalling. With the speed grade the merger must
+not stall an instance during a run, and the link receiver must leave no
+gap, because every stalled or idle cycle costs the instance its next
+crossing. A stall, a configuration word and a reset all count. For example,
+one stalled cycle in event n pushes the H0 of crossing n+8 to cycle 225, and
+the instance never catches up. Configuration words and resets therefore go
+between runs. The chip's side of the rule is in the Bruchsal-MET integration
+notes, section Products.
+
+The block's own stall behaviour is unchanged and is still tested. The
+testbench counts cycles net of stalls, and the ``workload`` run shows that
+the block keeps the pace that the chip relies on. Its back-to-back events
+take exactly 224 cycles each, so the goals ``bench_event_cycles_max`` and
+``bench_event_cycles_min`` are both 224, and ``bench_max_latency_cycles``
+must stay at most 240. A result is offered 235 cycles after its H0, which is
+209.8 ns at 1.12 GHz.
+
+Synthesis
+---------
+
+The level is synthesised at the product's period, with the frozen synthesis
+script reading the product's flow constraints, and the layout closes the
+rest at 892.8 ps. Its netlist is therefore the one that release 1.3's
+variants synthesise from the same patched copy (18,429 cells, 6,762
+registers, 187 clock gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Netlist
+     - Cell area
+     - Share of the L-shaped core (5,587.8 um²)
+   * - The patched copy at 1.0 ns, the level's netlist
+     - 3,247.4 um²
+     - 58.12%
+   * - The patched copy at 892.8 ps (run G1)
+     - 3,293.9 um²
+     - 58.95%
+   * - ``met_asap7``, the frozen netlist at 1.0 ns
+     - 3,228.4 um²
+     - 57.78%
+
+Both periods were laid out (runs G1 and G2 in the record Power of the ASAP7
+speed grade). The netlist synthesised at 892.8 ps has 385 cells more and
+left the same power, 5.999 against 5.998 mW, with setup met either way
+(+52.8 and +37.2 ps). Power is the level's binding goal, so we take the
+smaller netlist, which is also the one whose equivalence to the patched RTL
+release 1.3 has already shown.
+
+Utilization
+-----------
+
+The outline is the product's and cannot change, so the starting
+utilization no longer sets it. The product's check of 58% within one point
+would pass the level's netlist, at 58.95%, by 0.05 point only, and any
+growth of the netlist in a later synthesis would fail it. The level
+therefore has two ceilings of its own in the fixed outline, both derived
+from layout run 8, release 1.2's ASAP7 layout.
+
+Run 8 started from the frozen netlist at 57.8% of the core, and its routed
+layout places cells on 73.2% of it (fill and decap cells aside, taps
+included, as the floorplan check counts them), without router DRC errors.
+From netlist to routed layout its cells grew by 73.2 - 57.8 = 15.4 points,
+for the scan registers, the spares (2%), the taps, the clock tree, the hold
+buffers and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Ceiling
+     - Share of the core
+     - Cell area
+     - Derivation
+   * - Placed utilization of the routed layout
+     - at most 76.0%
+     - 4,246.7 um²
+     - run 8's 73.2% plus 2.8 points
+   * - Starting utilization of the synthesized netlist
+     - at most 60.5%
+     - 3,380.6 um²
+     - 76.0 - 15.4 = 60.6, rounded down
+
+The margin of 2.8 points above run 8's routed figure is a judgement from
+the global route, which left run 8 an overflow of 7 tracks that the
+detailed router resolved. The starting ceiling is the placed one less run
+8's growth, so a netlist at that ceiling that grows as run 8's did still
+routes inside 76.0%. The level's netlist stays 2.4 points below it. The
+final layout places cells on
+73.8% (run G11).
+``checks/floorplan.py`` holds the level to both ceilings, and the 1.0 GHz
+level to 58% within one point as before.
+
+Threshold voltages
+------------------
+
+Registers, clock gates and the clock tree stay RVT as on the product, and
+logic is mapped to RVT and LVT. SLVT is used only where the slow corner
+needs it, on at most 25% of cells (see Power grid). At the typical corner an
+SLVT cell leaks about a hundred times as much as an RVT one, about 10 nW
+against 0.1 nW for an x2 inverter, so the power goal, not the 25% limit,
+sets how many SLVT cells the level can carry.
+
+The power goal leaves about 0.07 mW over the 5.69 mW that the faster clock
+alone gives (see Goals below), and SLVT leakage, larger cells and hold
+buffers share it. We give SLVT at most 0.02 mW, which at about 10 nW a cell
+is about 2,000 cells, and leave about 0.05 mW to the larger cells and the
+hold buffers. A quarter of release 1.2's 21,438 placed cells would be
+about 5,360, so the power goal is by far the tighter bound. The final
+layout has
+no SLVT cell: the repair closed the clock with LVT on 2,906 of its
+21,793 cells (13.3%), and leaks 5.4 uW at the typical corner and 66.1 uW at
+the slow one (``make leakage``).
+
+Spare cells
+-----------
+
+The level carries spares as release 1.2 placed them (see Spare cells and
+ECOs), in clusters of 23 cells (2.508 um²) that take about 2% of the
+level's own placed cell area, fill, tap and decap cells aside, with every
+logic cell within 15 um of a cluster. The count follows from the level's placed cell
+area in its first layout, 4,131 um² (run G1), whose 2% is 82.6 um², and
+gives 33 clusters (759 cells, 82.8 um²), 2.02% of the final layout's
+4,097 um².
+The product has 32 clusters (736 cells, 80.3 um²). At the placed ceiling of
+4,246.7 um², 2% would be 84.9 um², so the level needs at most 34 clusters
+(782 cells, 85.3 um²).
+
+Goals
+-----
+
+The goals of the level stand in ``signoff/met_asap7_1120.toml`` and its
+locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Figure
+     - Goal
+     - Reason
+   * - Setup, ``func``, slow corner
+     - at least +30 ps
+     - Room for a metal-only fix, whose detour to a spare and new gates
+       cost a path about 50 ps (see Spare cells and ECOs).
+   * - Hold, ``func`` and ``shift``, fast corner
+     - at least +7.55 ps
+     - The chip's flat timing reads a block's hold a few ps worse.
+   * - Workload power, typical corner, testbench clock at 892.8 ps
+     - at most 5.76 mW
+     - Eight instances stay within nine of release 1.3's goal.
+   * - Die area, the bounding box
+     - 7,977 to 7,978 um²
+     - The ASAP7 outline, 89.316 um square (7,977.35 um²), as locked.
+   * - Hold buffers on scan links
+     - at most 370
+     - As on the product.
+   * - Cycles an event, ``workload`` run
+     - 224, both the most and the fewest
+     - Events run back to back (see Event rate).
+   * - Latency, every run
+     - at most 240 cycles
+     - The trigger's latency budget.
+
+Nine instances of release 1.3 at its goal of 5.12 mW draw 9 x 5.12 =
+46.08 mW, and eight instances within that draw 46.08 / 8 = 5.76 mW each. At
+the same energy per event, release 1.3's measured 5.078 mW becomes 5.078 x
+1.12 = 5.69 mW at the faster clock. That leaves 5.76 - 5.69 = about
+0.07 mW for SLVT leakage, larger cells and hold buffers, and no room for a
+larger clock tree.
+
+The level misses this goal. Its layout reads 5.961 mW (run G11), because a
+fresh layout of release 1.3's function draws 5.359 mW at 1.0 GHz (run G5),
+5.5% more than release 1.3's database, whose metal-only ECO kept release
+1.2's netlist, placement and clock tree. Most of the difference is in the
+clock tree. The miss stands in the pending list with its figure, and the
+speed grade is not signed off (runs record Power of the ASAP7 speed grade).
+Every other goal is met: setup +38.8 ps, hold +10.3 ps in both modes, 80
+hold buffers on scan links.
+
+Release 1.3's database (run H1), timed at 892.8 ps by the flow's timer on
+its extracted parasitics, shows where the level starts. The worst path of
+each class in ``func`` at the slow corner is listed below, as
+``runs/path_classes.py`` sorts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 14 16
+
+   * - Class
+     - Worst endpoint
+     - Setup slack
+     - Short of +30 ps
+   * - Stall to clock-gate enable
+     - Enable of ``u_config_store.u_group_gate``
+     - +55.6 ps
+     - none
+   * - Port input or output
+     - ``u_stream_input.g_slice[4].cut_q[2]``, from ``tower_data[141]``
+     - +28.8 ps
+     - 1.2 ps
+   * - Scan
+     - Scan input of ``u_column_history.row_phase[2]``
+     - +523 ps
+     - none
+   * - Lane adder
+     - ``g_lane[4].u_window_lane.stage1_hard``
+     - -4.2 ps
+     - 34.2 ps
+   * - Weight multiply
+     - ``g_lane[7].u_window_lane.stage3_high[12]``
+     - 0.0 ps
+     - 30.0 ps
+   * - Column reduction
+     - ``u_column_reduce.partial_soft[23]``
+     - -2.7 ps
+     - 32.7 ps
+   * - Projection
+     - ``u_projection.slice[122]``
+     - -11.1 ps
+     - 41.1 ps
+   * - Control and configuration
+     - ``u_config_store.group_entry[14]``
+     - +54.9 ps
+     - none
+
+About 41 ps must therefore be recovered on the internal paths, and 1.2 ps
+at the tower ports. The RTL is locked, so this is done by physical means
+alone: threshold voltage, sizing and buffering, placement of the cones and
+the clock tree. The layout's repair at 892.8 ps did it with LVT and sizing,
+and its worst class, the nibble product behind ``stage2_weight``, ends at
++38.8 ps (runs record Sign-off of the ASAP7 speed grade). Registers are not cloned, because the
+equivalence checks pair registers by name. Hold is unchanged by the period,
++9.1 ps at worst on a scan link, which meets +7.55 ps.
