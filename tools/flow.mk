@@ -55,7 +55,8 @@ $(STAMPS)/eco.sha: $(FLOW_SDC) FORCE
 	$(call write_stamp,$(FLOW_SDC) $(wildcard flow/eco/eco.tcl flow/$(KIT)/layer_rc.tcl) flow/common/extract_spef.tcl,$(ECO_EXTRACTION_SETTINGS))
 
 $(STAMPS)/final_reports.sha: $(FLOW_SDC) FORCE
-	$(call write_stamp,$(MODE_SDCS) $(FLOW_SDC) flow/common/report_final_timing.tcl,)
+	$(call write_stamp,$(MODE_SDCS) $(FLOW_SDC) flow/common/report_final_timing.tcl \
+	  flow/common/load_layout_timing.tcl,)
 
 $(STAMPS)/eqcheck.sha: FORCE
 	$(call write_stamp,tools/eqcheck_netlist.tcl tools/flow.mk,)
