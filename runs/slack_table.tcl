@@ -1,19 +1,7 @@
 # Worst setup path to every endpoint at the slow corner and worst hold path at the fast one, of a
 # routed layout in one mode, as tables that runs/path_classes.py reads: TABLE_DIR/timing/MODE/CORNER/sta.tsv
 
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(LAYOUT_DB)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(LAYOUT_SPEF)
-}
-
-set ::clock_tree_built 1
-source $::env(MODE_SDC)
+source [file join [file dirname [info script]] .. flow common load_layout_timing.tcl]
 
 proc pin_name {pin} {
   if {[catch {get_full_name $pin} name]} {

@@ -1,20 +1,6 @@
 # Setup and hold of the final layout in one mode, at every corner, on its extracted wires
 
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(LAYOUT_DB)
-
-# One extraction serves both corners. The router's rules have a single set of values.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(LAYOUT_SPEF)
-}
-
-set ::clock_tree_built 1
-source $::env(MODE_SDC)
+source [file join [file dirname [info script]] load_layout_timing.tcl]
 
 foreach corner $::env(CORNERS) {
   puts [format "mode %s corner %s setup_wns %.4f setup_tns %.4f hold_wns %.4f hold_tns %.4f" \

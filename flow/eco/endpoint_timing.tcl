@@ -1,17 +1,6 @@
 # Worst setup and hold at the endpoints that an ECO lists, in one mode at every corner
 
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(LAYOUT_DB)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(LAYOUT_SPEF)
-}
-set ::clock_tree_built 1
-source $::env(MODE_SDC)
+source [file join [file dirname [info script]] .. common load_layout_timing.tcl]
 
 # Each line of the list is a label and a pin pattern.
 set channel [open $::env(ECO_ENDPOINTS)]
