@@ -61,13 +61,16 @@ $(BUILD)/constraints/flow.sdc: FORCE
 	tclsh flow/common/inline_sdc.tcl $(FLOW_SDC_SOURCE) . $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): new content"; fi
 
-# The copy is made again when the patches or the frozen files change.
+# The copy is made again when the patches or the frozen files change; make eco-source writes the
+# hash of its inputs when it has made the copy.
+source_inputs_hash = find eco/$(1) rtl tb model tests/gen_cases.py tests/cases -type f | sort | xargs sha256sum | sha256sum
+
 ifneq ($(SOURCE_COPY),)
 build/stamps/source_$(SOURCE_COPY).sha: FORCE
 	@mkdir -p $(@D)
-	@find eco/$(SOURCE_COPY) rtl tb model tests/gen_cases.py tests/cases -type f | sort | xargs sha256sum | sha256sum > $@.new
+	@$(call source_inputs_hash,$(SOURCE_COPY)) > $@.new
 	@if cmp -s $@.new $@ && test -f $(firstword $(RTL_FILES)); then rm $@.new; else \
-	  $(MAKE) --no-print-directory eco-source ECO=$(SOURCE_COPY) LEVEL=$(LEVEL) && mv $@.new $@; fi
+	  rm -f $@.new; $(MAKE) --no-print-directory eco-source ECO=$(SOURCE_COPY) LEVEL=$(LEVEL); fi
 
 $(RTL_FILES): build/stamps/source_$(SOURCE_COPY).sha
 endif
@@ -237,6 +240,7 @@ eco-source:
 	if [ -n "$$differ" ]; then \
 	  echo "make eco-source: cases that differ from the copy's generator:$$differ"; exit 1; fi; \
 	echo "make eco-source: $(ECO_SOURCE) patched, its model tests pass and its cases equal its generator's"
+	@mkdir -p build/stamps && $(call source_inputs_hash,$(ECO)) > build/stamps/source_$(ECO).sha
 
 # The ECO's testbench on the frozen RTL: rtl.patch is taken out of a fresh copy again, the
 # variant's bench must fail, and its failing runs and events are printed. The copy is restored
