@@ -2,6 +2,120 @@
 Bruchsal-MET release notes
 ==========================
 
+Release 1.4
+===========
+
+Release 1.4 adds a speed grade of the ASAP7 product at 1.12 GHz, the level
+``met_asap7_1120``. At 28 times the 40 MHz machine clock an event's 224
+cycles take 200.0 ns, exactly eight crossings, so the collider chip needs
+eight instances in place of nine. The speed grade has release 1.3's
+function (the frozen RTL, testbench, model and cases with the
+saturated-tower patches, which ``make`` applies to a copy), the ASAP7
+product's outline, pins, pin order, layers and grid, and a layout of its
+own on every layer (run G11). The 1.0 GHz level, the IHP product and their
+release 1.3 variants are unchanged, and release 1.3 (d4da105) stays
+buildable from its commit.
+
+The speed grade is not signed off. Its whole sign-off passes every check
+but one goal: the workload power is 5.961 mW against the 5.76 mW that would
+keep eight instances within nine at release 1.3's goal. A fresh layout of
+release 1.3's function draws 5.359 mW at 1.0 GHz (run G5), 5.5% more than
+release 1.3's database, which is release 1.2's netlist and clock tree with
+a metal-only ECO, and most of the difference is in the clock tree. Three
+attempts on the repair and the tree left the miss at 0.20 mW (runs record
+Power of the ASAP7 speed grade), so it stands in ``signoff/pending`` with
+its figure and cause, and the hand-off set and this release go on from
+run G11.
+
+What changed
+------------
+
+- ``designs/met_asap7_1120.json``, ``signoff/met_asap7_1120.toml`` with the
+  locked limits and 16 faults (the hazards and the two saturation faults in
+  the patched copy, the reset fault, and the product's own-check faults on
+  the level's build), ``constraints/asap7_1120/`` (the product's
+  constraints at 892.8 ps) and ``flow/asap7/speed_1120.mk`` (the product's
+  settings with utilization ceilings of 60.5% and 76.0%, 33 spare
+  clusters, a clock-gate net weight of 5 and sink clusters of up to 32).
+- ``make`` builds the patched copy before the level's synthesis, reads the
+  level's flow SDC from a copy with the product's file inlined, and
+  synthesises the level at the product's period (specification, section
+  Speed grade).
+- ``checks/floorplan.py`` holds a level with ceilings of its own to them,
+  ``make compare-slot`` holds the speed grade's hand-off to the product's
+  pins, pin order and outline, and ``make slack-table`` and ``make
+  leakage`` give the path classes and leakage of a layout.
+- ``make signoff`` and CI take the speed grade.
+- The specification's section Speed grade, the integration notes' rule of
+  zero spare cycles for the merger and the link receiver and their section
+  Speed grade 1.12 GHz, and design review rows 38 to 46.
+
+Figures of 1.0 GHz and 1.12 GHz
+-------------------------------
+
+Whole sign-offs of release 1.3's ASAP7 variant (run H1) and of run G11,
+workload power at the typical corner.
+
+=====================================  ==================  ==================
+Figure                                 ``met_asap7``,      ``met_asap7_1120``
+                                       release 1.3
+=====================================  ==================  ==================
+Clock                                  1.0 GHz             1.12 GHz (892.8 ps)
+Setup at slow / hold at fast           +100.2 / +9.1 ps    +38.8 / +10.3 ps
+Workload power (goal)                  5.078 mW (5.12)     5.961 mW (5.76),
+                                                           missed
+Nine / eight instances                 45.70 mW            47.69 mW
+Placed cells, cell area                21,438, 4,064 um2   21,793, 4,097 um2
+Utilization of the core                73.2%               73.8% (ceiling 76.0%)
+LVT / SLVT cells                       1,945 / 0           2,906 / 0
+Hold buffers, on scan links            1,251, 83           1,209, 80
+Mean clock arrival (slow), port skew   223 ps, 12.0 ps     227 ps, 18.6 ps
+Clock buffers, clock wire              319, 12.0 mm        392, 7.6 mm
+Spare clusters                         32, 72 cells used   33, all free
+Leakage, typical / slow corner         4.7 / 59.3 uW       5.4 / 66.1 uW
+=====================================  ==================  ==================
+
+Release runs
+------------
+
+The release sign-off (``signoff run signoff/NAME.toml --release``) ran at
+commit 16a3499 for ``met_ihp``, ``met_ihp_saturated_hard``,
+``met_ihp_rehearsal`` and ``met_asap7``, and at f07d1cb for the other three.
+The commits in between set the speed grade's layout, add documents, records
+and make targets, share one timing loader among the final report, the ECO's
+endpoint report and the slack table, and let ``make eco-source`` stamp the
+patched copy; none changes a file that the four earlier runs read. It
+gave::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS met_asap7_rehearsal: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS met_ihp_rehearsal: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS met_asap7_saturated_hard: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp_saturated_hard: 31 passed; not applicable: macros, rebuilt, levels
+    SIGNOFF FAIL met_asap7_1120 (not signed off): 28 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels
+
+The speed grade's one failure is its power goal, 5.9612 against at most
+5.76 mW, which the release bars count although it is open in the pending
+list. Every fault was caught (14 of 14 on each base level, 8 of 8 on each
+variant, 16 of 16 on the speed grade), and every record check passed
+(17 of 17). On IHP the release runs leave out the deck's extra rules.
+
+Still open
+----------
+
+- The speed grade's power goal, above.
+- The speed grade's chain table is its own, so the chip's test program
+  takes the level's file; its LEF obstructions differ from the product's
+  (integration notes, section Speed grade 1.12 GHz).
+- At 1.12 GHz the chip must not stall an instance during a run, and the
+  link receiver must leave no gap (integration notes, section Products).
+  The block's own stall behaviour is tested, but the chip's side of the
+  rule is not.
+- The speed grade's runs G1 to G10 and G12 to G14 kept their power and
+  slack but not every layout figure (runs table).
+- Everything open at release 1.3 stays open (below).
+
 Release 1.3
 ===========
 

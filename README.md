@@ -7,14 +7,59 @@ projects the column sums with a 72-entry sine and cosine table, and returns
 one 80-bit word per event (missing-energy vector, hard and soft scalar sums,
 event tag) on a valid/stall stream. One SystemVerilog RTL is hardened as a
 flat macro on ASAP7 at 1.0 GHz (level `met_asap7`) and on IHP SG13G2 at
-200 MHz (level `met_ihp`). The die is an L: the north-east quarter of its
+200 MHz (level `met_ihp`), and ASAP7 also has a speed grade at 1.12 GHz
+(level `met_asap7_1120`). The die is an L: the north-east quarter of its
 bounding box is left to the link receiver.
 
 <img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
 
+## Release 1.4
+
+Release 1.4 adds the ASAP7 speed grade `met_asap7_1120` at 1.12 GHz, 28
+times the 40 MHz machine clock. An event's 224 cycles then take 200.0 ns,
+exactly eight crossings, so the collider chip needs eight instances in
+place of nine. The speed grade has release 1.3's function, the ASAP7
+product's outline, pins, pin order and grid, so it drops into the same
+slot, and a layout of its own on every layer (run G11). At this clock the
+chip's merger may not stall an instance during a run and the link receiver
+may leave no gap (integration notes, section Products). The 1.0 GHz level,
+the IHP product and their release 1.3 variants are unchanged.
+
+**The speed grade is not signed off.** Its whole sign-off gives `SIGNOFF
+OPEN met_asap7_1120: 27 passed; open: goals`, with every check passing and
+every fault caught but the power goal: 5.961 mW at the workload against
+5.76 mW, the share that would keep eight instances within nine at release
+1.3's goal. A fresh layout of release 1.3's function draws 5.5% more than
+release 1.3's database at the same clock, most of it in the clock tree, and
+three attempts left the miss at 0.20 mW (run record Power of the ASAP7 speed
+grade). The miss stands in `signoff/pending`, and the speed grade's hand-off
+set comes from run G11.
+
+| Figure | `met_asap7`, release 1.3 | `met_asap7_1120` |
+|---|---|---|
+| Clock | 1.0 GHz | 1.12 GHz (892.8 ps) |
+| Setup at slow / hold at fast | +100.2 / +9.1 ps | +38.8 / +10.3 ps |
+| Workload power, typical corner (goal) | 5.078 mW (5.12) | 5.961 mW (5.76), missed |
+| Nine / eight instances | 45.70 mW | 47.69 mW |
+| Placed cells, cell area | 21,438, 4,064 um² | 21,793, 4,097 um² |
+| LVT / SLVT cells | 1,945 / 0 | 2,906 / 0 |
+| Hold buffers, on scan links | 1,251, 83 | 1,209, 80 |
+| Mean clock arrival at slow, port skew | 223 ps, 12.0 ps | 227 ps, 18.6 ps |
+
+The release sign-off (`signoff run signoff/NAME.toml --release`), at
+commits 16a3499 and f07d1cb, gives SIGNOFF PASS on every configuration of
+release 1.3 (`met_asap7` 29, `met_ihp` 30, both rehearsals 29 and 30, both
+saturated-tower variants 30 and 31 passed), and on the speed grade `SIGNOFF
+FAIL met_asap7_1120: 28 passed; failed: goals`, the power goal alone.
+
+The release notes (Bruchsal-MET release notes, in `doc/`) give the changes,
+the figures side by side and what is still open; the run records Sign-off
+of the ASAP7 speed grade and Power of the ASAP7 speed grade give the
+layout. Release 1.3 stays buildable from its release commit d4da105.
+
 ## Release 1.3
 
-This is release 1.3 of both products. A saturated tower (ET field 1023) now
+Release 1.3 of both products. A saturated tower (ET field 1023) now
 takes its row's hard weight at every threshold and counts in `hard_et`,
 whatever its 3x3 block sum (specification, section Saturated towers). The
 change is a metal-only ECO on the base layers of release 1.2: each lane's
@@ -42,8 +87,7 @@ the release commit, d4da105, rebuilt both levels, both rehearsal ECOs and
 both variants and passed in 95 minutes, with SIGNOFF PASS on all six
 configurations, every own check and all three proofs; its DEF files equal
 the release build's, the hand-off files have the same sizes, and the
-pictures came out byte-identical. No item is open, so there is no pending
-list.
+pictures came out byte-identical. No item was open at release 1.3.
 
 The figures below come from the whole sign-offs of layout run 8 (release
 1.2) and of the ECO variants of run H1 (release 1.3), both recorded in
@@ -70,35 +114,37 @@ from de2414b; `make signoff` rebuilt and signed off each in a clean clone.
 ## Targets and results
 
 Figures come from the whole sign-off of the release 1.3 variants of run
-H1, recorded in `runs/signoff.csv`, unless the last column names another
-source. Floorplan, placement and spare figures are release 1.2's (layout run
-8), which the ECO keeps.
+H1 and of the speed grade's run G11, recorded in `runs/signoff.csv`, unless
+the last column names another source. Floorplan, placement and spare
+figures of `met_asap7` and `met_ihp` are release 1.2's (layout run 8), which
+the ECO keeps. The speed grade's specification is that of ASAP7 with its
+own period, ceilings and power goal (specification, section Speed grade).
 
-| Target | Specification | met_asap7 | met_ihp | Source |
-|---|---|---|---|---|
-| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | +0.294 ns | sign-off slack |
-| Hold at the fast corner, func | not negative | +9.1 ps | +0.056 ns | sign-off slack |
-| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +7.59 ns / +0.056 ns | sign-off slack |
-| Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met | sign-off sdc |
-| Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | bench, workload run |
-| Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | bench, every run |
-| Static IR drop, each rail | at most 3% | 0.30% | 0.10% | sign-off ir (block pins as sources) |
-| SLVT share | at most 25% of cells | 0% | not applicable | `checks/slvt_share.tcl` |
-| Starting utilization of the L core | 58% at RTL freeze | 57.78% | 58.12% | floorplan script, `checks/floorplan.py` |
-| Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | 1,107.84 um square, 1,227,309 um² | sign-off goals |
-| Pins | tower stream on the notch edges, result stream on the east edge below it | met | met | `checks/floorplan.py` |
-| Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | sign-off routing, `checks/tm2_spacing.py` |
-| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 69 ps | sign-off clocks |
-| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
-| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 29.3 mW | sign-off power and goals |
-| Hold buffers on scan links (ASAP7) | at most 370 | 83 | not applicable | `checks/hold_buffers.py` |
-| Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
-| Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
-| Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
-| DRC and LVS | clean | clean | clean | sign-off drc, lvs |
-| Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
-| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl`, on the 1.3 views |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, base and variant | SIGNOFF PASS, base and variant | `signoff run --release` |
+| Target | Specification | met_asap7 | met_asap7_1120 | met_ihp | Source |
+|---|---|---|---|---|---|
+| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | 1.12 GHz: +38.8 ps | +0.294 ns | sign-off slack |
+| Hold at the fast corner, func | not negative | +9.1 ps | +10.3 ps | +0.056 ns | sign-off slack |
+| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +10.3 ps | +7.59 ns / +0.056 ns | sign-off slack |
+| Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met, at 892.8 ps | met | sign-off sdc |
+| Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | bench, workload run |
+| Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | 235 | bench, every run |
+| Static IR drop, each rail | at most 3% | 0.30% | 0.32% | 0.10% | sign-off ir (block pins as sources) |
+| SLVT share | at most 25% of cells | 0% | 0% | not applicable | `checks/slvt_share.tcl` |
+| Starting utilization of the L core | 58% at RTL freeze | 57.78% | 58.12% (ceiling 60.5%) | 58.12% | floorplan script, `checks/floorplan.py` |
+| Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | the ASAP7 product's | 1,107.84 um square, 1,227,309 um² | sign-off goals |
+| Pins | tower stream on the notch edges, result stream on the east edge below it | met | met, the product's order | met | `checks/floorplan.py` |
+| Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | met | sign-off routing, `checks/tm2_spacing.py` |
+| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 18.6 ps | 69 ps | sign-off clocks |
+| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 18,429 synthesized, 21,793 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
+| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 5.96 mW, **over its 5.76 mW** | 29.3 mW | sign-off power and goals |
+| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 80 | not applicable | `checks/hold_buffers.py` |
+| Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | 33 clusters, 2.02%, 14.53 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
+| Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | not run | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
+| Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | in its netlist | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
+| DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
+| Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
+| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl`, on the 1.3 views |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, base and variant | **SIGNOFF OPEN** (release run FAIL), power goal | SIGNOFF PASS, base and variant | `signoff run --release` |
 
 The requirements' sizes of 45,000 and 33,000 placed cells were estimates.
 Trial synthesis gave 18,282 cells on ASAP7 and 24,722 on IHP, with 6,762
@@ -110,6 +156,10 @@ netlist, and stops when the cells do not fit (specification, section Sizes
 and margins).
 
 ## Status
+
+Open: the ASAP7 speed grade `met_asap7_1120` is not signed off. It misses
+its power goal by 0.20 mW (5.961 against 5.76 mW) and meets every other
+target; the miss stands in `signoff/pending` with its cause.
 
 Closed: both levels sign off at every target of the specification, in the
 whole sign-off run and in the release run, with the design's hazards and
@@ -188,7 +238,9 @@ under the sign-off command, the flow through placement with an equivalence
 proof of the placed netlist, the early sign-off on the placed layout and the
 floorplan and scan targets, on both levels. For release 1.3 it also builds
 the ECO's patched copy, runs its bench on both levels and runs the
-confinement proof. It ends with a count of passed and failed steps.
+confinement proof, and for release 1.4 it takes the speed grade through
+placement with the equivalence proof, the early sign-off and the floorplan
+check. It ends with a count of passed and failed steps.
 
     make place LEVEL=met_asap7        # synthesis to detailed placement (or met_ihp)
     make final LEVEL=met_asap7        # clock tree, routing, ECO stage, GDS
@@ -198,7 +250,9 @@ confinement proof. It ends with a count of passed and failed steps.
     make eco-source ECO=saturated_hard             # the ECO's patched copy of RTL, model, testbench and cases
     make eco-synth LEVEL=met_asap7 ECO=saturated_hard   # the copy's RTL through the frozen synthesis script
     make handoff LEVEL=met_asap7 VARIANT=saturated_hard # release 1.3 hand-off set from the ECO's variant
-    make signoff                      # both levels and their ECOs from scratch, whole sign-off and own checks
+    make place LEVEL=met_asap7_1120   # the speed grade, on the patched copy that make builds first
+    make compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard  # its pins and outline against the product's
+    make signoff                      # every level and the ECOs from scratch, whole sign-off and own checks
     make mutant-proofs                # proofs that the surviving mutants change no output
     make gating-proof                 # proof that the RTL equals the frozen RTL of commit a38516e
     make saturation-proof             # proof that the release 1.3 lane changes nothing but saturated towers
@@ -219,12 +273,12 @@ ASAP7 and IHP SG13G2 kits in `$PDK_ROOT`.
 | `tb/` | the self-checking testbench (twelve runs) |
 | `model/` | the reference model and its checks |
 | `tests/` | the case generators, the cases, a second testbench of resets under a held stall, the benches of the own checks, the sign-off faults in `tests/faults/` and the mutant and gating proofs in `tests/formal/` |
-| `constraints/` | the SDC of each kit: the flow's, and one for each mode (`func`, `shift`) |
+| `constraints/` | the SDC of each kit: the flow's, and one for each mode (`func`, `shift`); `asap7_1120/` sets the speed grade's period over the ASAP7 files |
 | `flow/` | floorplan, pins, power grid, scan, placement guidance, spare cells, clock tree, routing and ECO scripts and settings |
 | `checks/` | the project's own checks of what the sign-off command does not measure |
 | `eco/` | the metal-only ECOs, each a folder with its patch of netlist edits (and, for a change of function, the patches of the RTL and its tests), and the patch format |
 | `signoff/` | the sign-off configuration of each level and of each ECO, the locked limits and the open items |
-| `designs/` | the design description of each level |
+| `designs/` | the design description of each level, the speed grade's included |
 | `doc/` | specification, interface, design review, integration notes, release notes, layout pictures |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
