@@ -185,6 +185,18 @@ of 1023 (`make saturation-proof`).
 
 Open, or thin, in short:
 
+- The ASAP7 speed grade misses its power goal by 0.20 mW (5.961 against
+  5.76 mW), so eight instances draw 47.69 mW against the 46.08 mW of nine at
+  release 1.3's goal. The cause is a clock tree and netlist 5.5% costlier
+  than release 1.3's database at the same clock; a smaller tree needs the
+  gates clustered before the tree is built, which was not tried (run record
+  Power of the ASAP7 speed grade).
+- The speed grade's chain table is its own, so the chip's test program
+  takes the level's file, and its LEF obstructions differ from the
+  product's. The chip's rule of zero spare cycles at 1.12 GHz (no merger
+  stall and no gap from the link receiver during a run) is stated in the
+  integration notes but tested only on the block's side. Flat timing of a
+  chip with eight speed-grade instances was not run.
 - Three mutants survive the bench on each level.
   A proof shows that none of them changes an output in functional operation
   (run record Mutants that survive the bench, `make mutant-proofs`), but the
