@@ -8,6 +8,14 @@ layout is run G11: the netlist that release 1.3's variant synthesises at
 clock-gate nets in placement and sink clusters of up to 32 registers in the
 tree (record Power of the ASAP7 speed grade).
 
+.. image:: ../doc/images/met_asap7_1120_routed.png
+   :width: 300
+   :alt: Routed layout of run G11
+
+The routed layout above (``make images LEVEL=met_asap7_1120``) keeps the
+product's L and pins; the clock picture beside it in ``doc/images`` shows
+the tree that the gate weight drew together.
+
 Starting point
 --------------
 
