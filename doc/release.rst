@@ -97,7 +97,21 @@ gave::
 
 The speed grade's one failure is its power goal, 5.9612 against at most
 5.76 mW, which the release bars count although it is open in the pending
-list. Every fault was caught (14 of 14 on each base level, 8 of 8 on each
+list.
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` in a clean clone of the
+release commit, dea377e, with an empty ``build/``, ran for 113 minutes. It
+laid out all three levels, both rehearsal ECOs and both saturated-tower
+variants, and ended with ``make signoff: failed: met_asap7_1120:signoff``,
+the speed grade's open power goal alone: ``SIGNOFF OPEN met_asap7_1120 (not
+signed off): 28 passed; open: goals``. Every other configuration gave
+SIGNOFF PASS (29, 30, 29, 30, 30 and 31 passed), and every own check of the
+three levels, the ECO scan checks, the bench demonstration and scan of
+release 1.3, both hand-off comparisons (``compare-handoff`` and
+``compare-slot``) and the mutant, gating and confinement proofs passed. Its
+DEF files of the three levels equal the release build's, its hand-off files
+have the same sizes, its pictures are byte-identical, and its figures are
+those in the README (the speed grade at 5.961 mW, +38.8 ps and +10.3 ps). Every fault was caught (14 of 14 on each base level, 8 of 8 on each
 variant, 16 of 16 on the speed grade), and every record check passed
 (17 of 17). On IHP the release runs leave out the deck's extra rules.
 

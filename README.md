@@ -51,6 +51,11 @@ commits 16a3499 and f07d1cb, gives SIGNOFF PASS on every configuration of
 release 1.3 (`met_asap7` 29, `met_ihp` 30, both rehearsals 29 and 30, both
 saturated-tower variants 30 and 31 passed), and on the speed grade `SIGNOFF
 FAIL met_asap7_1120: 28 passed; failed: goals`, the power goal alone.
+`make signoff` in a clean clone of the release commit, dea377e, rebuilt
+every level and ECO in 113 minutes and failed only on the speed grade's
+open power goal (`SIGNOFF OPEN`, 28 passed); every other configuration gave
+SIGNOFF PASS, every own check and proof passed, and its DEF files, hand-off
+sizes, pictures and figures equal those above.
 
 The release notes (Bruchsal-MET release notes, in `doc/`) give the changes,
 the figures side by side and what is still open; the run records Sign-off
