@@ -58,6 +58,10 @@ def plural(count, word):
     return f"{count} {word}" if count == 1 else f"{count} {word}s"
 
 
+def listed(names):
+    return f"{', '.join(names[:4])}{' ...' if len(names) > 4 else ''}"
+
+
 def table(headers, rows):
     cells = [[str(value) for value in row] for row in rows]
     widths = [max(len(header), *(len(row[column]) for row in cells)) if cells else len(header)
@@ -113,6 +117,48 @@ def read_chains(path):
     if not flops:
         raise InputError(f"{path} lists no flop")
     return flops
+
+
+# Spare table of a metal-only ECO
+# A spare that the ECO gave a design cell's name is listed under that name, with its own under 'was'.
+STATE_COLUMNS = ["instance", "function", "master", "cluster", "unit", "x_um", "y_um", "state", "was"]
+# The table gives places to a thousandth of a um.
+TABLE_TOLERANCE = 0.0015
+
+
+def read_states(path):
+    states = {}
+    retired = {}
+    header = False
+    with layout.open_input(path, "spare table") as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0].startswith("#"):
+                header = header or line.lstrip("# ").split() == STATE_COLUMNS
+                continue
+            if not header or len(fields) != len(STATE_COLUMNS):
+                raise InputError(f"{path}:{number}: unparsed line (columns: {' '.join(STATE_COLUMNS)})")
+            row = dict(zip(STATE_COLUMNS, fields))
+            try:
+                row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
+            except ValueError:
+                raise InputError(f"{path}:{number}: unparsed place")
+            if row["state"] == "retired":
+                if row["instance"] in retired:
+                    raise InputError(f"{path}:{number}: {row['instance']} is listed twice")
+                retired[row["instance"]] = row
+                continue
+            if row["state"] not in ("free", "used"):
+                raise InputError(f"{path}:{number}: state {row['state']} is not free, used or retired")
+            name = row["instance"] if row["was"] == "-" else row["was"]
+            if name in states:
+                raise InputError(f"{path}:{number}: {name} is listed twice")
+            states[name] = row
+    if not header:
+        raise InputError(f"{path} has no column header ({' '.join(STATE_COLUMNS)})")
+    return states, retired
 
 
 def read_status(path):
@@ -291,10 +337,19 @@ def check(arguments):
     chain_flops = read_chains(arguments.chains)
     status = read_status(arguments.status)
     tolerance = 0.5 / scale
+    states, retired_rows = read_states(arguments.states) if arguments.states else ({}, {})
+    used = {name for name, row in states.items() if row["state"] == "used"}
+
+    # Layout name of each spare, as an ECO may give a used spare a design cell's name
+    cell_of = {name: states[name]["instance"] if name in used else name for name in spares}
 
     print(f"Plan: {plan.clusters} clusters of {plan.cells()} cells, {plan.loads['low']} inputs tied low and "
           f"{plan.loads['high']} high in each, ties of {plan.fanout} loads at most with {plan.reserve} free pins "
           f"of each polarity kept, every logic cell within {plan.bound:g} um of a full cluster's centre")
+    if arguments.states:
+        used_ties = sum(1 for name in used if states[name]["function"] in spare_table.TIE_FUNCTIONS)
+        print(f"Spare table {arguments.states}: {len(used)} spares used ({len(used) - used_ties} logic, "
+              f"{used_ties} tie cells), {len(states) - len(used)} free, {len(retired_rows)} retired")
     print()
     for problem in plan.problems:
         findings.fail("plan", problem)
@@ -323,42 +378,97 @@ def check(arguments):
     for name in sorted(in_layout - set(spares) - set(retired)):
         findings.fail("record", f"{name} ({placement[name]['master']}) is in the layout but not in the record")
     missing = collections.defaultdict(list)
-    for name in sorted(set(spares) - in_layout):
-        missing[spares[name]["cluster"]].append(name)
+    for name in sorted(spares):
+        if cell_of[name] not in placement:
+            missing[spares[name]["cluster"]].append(name)
     for cluster, names in sorted(missing.items()):
         findings.fail("count", f"cluster {cluster}: {len(names)} of its spares missing from the layout "
                                f"({', '.join(names[:4])}{' ...' if len(names) > 4 else ''})")
-    present = sorted(set(spares) & in_layout)
+    present = sorted(name for name in spares if cell_of[name] in placement)
     for name in present:
-        spare, entry = spares[name], placement[name]
+        cell = cell_of[name]
+        spare, entry = spares[name], placement[cell]
         if entry["master"] != spare["master"]:
-            findings.fail("placement", f"{name} is {entry['master']} in the layout and {spare['master']} "
+            findings.fail("placement", f"{cell} is {entry['master']} in the layout and {spare['master']} "
                                        "in the record")
         if entry["x"] is None:
-            findings.fail("placement", f"{name} is not placed")
+            findings.fail("placement", f"{cell} is not placed")
             continue
         if abs(entry["x"] - spare["x"]) > tolerance or abs(entry["y"] - spare["y"]) > tolerance:
-            findings.fail("placement", f"{name} is at ({entry['x']:.4f}, {entry['y']:.4f}) um in the layout and "
+            findings.fail("placement", f"{cell} is at ({entry['x']:.4f}, {entry['y']:.4f}) um in the layout and "
                                        f"at ({spare['x']:.4f}, {spare['y']:.4f}) um in the record")
         if entry["orient"] != spare["orient"]:
-            findings.fail("placement", f"{name} is oriented {entry['orient']} in the layout and "
+            findings.fail("placement", f"{cell} is oriented {entry['orient']} in the layout and "
                                        f"{spare['orient']} in the record")
         # The DEF writes a locked cell as FIXED, so the lock is read from the database.
         if entry["status"] != "FIXED":
-            findings.fail("placement", f"{name} is {entry['status']} in the DEF, not FIXED")
-        if status.get(name) != "LOCKED":
-            findings.fail("placement", f"{name} is {status.get(name, 'missing')} in the database, not LOCKED")
+            findings.fail("placement", f"{cell} is {entry['status']} in the DEF, not FIXED")
+        if status.get(cell) != "LOCKED":
+            findings.fail("placement", f"{cell} is {status.get(cell, 'missing')} in the database, not LOCKED")
+
+    # Spare table against the record and the layout
+    if arguments.states:
+        unlisted = sorted(set(spares) - set(states))
+        if unlisted:
+            findings.fail("table", f"{plural(len(unlisted), 'spare')} of the record not in the spare table "
+                                   f"({listed(unlisted)})")
+        for name, row in sorted(states.items()):
+            spare = spares.get(name)
+            if spare is None:
+                findings.fail("table", f"the spare table lists {name}, which the record lacks")
+                continue
+            expected = dict(spare, unit=clusters[spare["cluster"]]["unit"])
+            differ = [f"{column} {row[column]}" for column in ("function", "master", "cluster", "unit")
+                      if row[column] != expected[column]]
+            if abs(row["x_um"] - spare["x"]) > TABLE_TOLERANCE or abs(row["y_um"] - spare["y"]) > TABLE_TOLERANCE:
+                differ.append(f"place ({row['x_um']:.3f}, {row['y_um']:.3f}) um")
+            if differ:
+                findings.fail("table", f"{name} has {', '.join(differ)} in the spare table, unlike the record")
+            if row["was"] != "-" and name not in used:
+                findings.fail("table", f"the spare table gives {name} the name {row['instance']} and marks it free")
+            if row["was"] != "-" and name in placement:
+                findings.fail("table", f"{name} is in the layout under its own name, and the spare table "
+                                       f"names it {row['instance']}")
+        absent = sorted(row["instance"] for row in states.values() if row["instance"] not in placement)
+        if absent:
+            findings.fail("table", f"{plural(len(absent), 'spare')} of the spare table not in the layout "
+                                   f"({listed(absent)})")
+
+        # States as the ECO stage finds them: a logic spare is used once its output has a load or it
+        # has a design cell's name, and a tie cell once it feeds anything but a free spare.
+        layout_used = {name for name in present if spares[name]["function"] not in spare_table.TIE_FUNCTIONS
+                       and (cell_of[name] != name or spare_table.output_loads(design, cell_of[name]))}
+        spare_at = {cell_of[name]: name for name in present}
+        for name in present:
+            if spares[name]["function"] in spare_table.TIE_FUNCTIONS \
+                    and any(owner not in spare_at or spare_at[owner] in layout_used
+                            for owner, _ in spare_table.output_loads(design, cell_of[name])):
+                layout_used.add(name)
+        for name in present:
+            if name in states and (name in layout_used) != (name in used):
+                findings.fail("table", f"{cell_of[name]} is {'used' if name in layout_used else 'free'} in the layout "
+                                       f"and {states[name]['state']} in the spare table")
+
+        for name in sorted(set(retired_rows) - set(retired)):
+            findings.fail("table", f"the spare table lists the retired cell {name}, which the layout lacks")
+        for name in sorted(set(retired) - set(retired_rows)):
+            findings.fail("table", f"the retired cell {name} is not in the spare table")
+        for name in sorted(set(retired) & set(retired_rows)):
+            if placement[name]["master"] != retired_rows[name]["master"]:
+                findings.fail("table", f"the retired cell {name} is {placement[name]['master']} in the layout and "
+                                       f"{retired_rows[name]['master']} in the spare table")
 
     # Counts
     found = collections.Counter((spares[name]["cluster"], spares[name]["function"]) for name in present
-                                if placement[name]["master"] == spares[name]["master"])
+                                if placement[cell_of[name]]["master"] == spares[name]["master"])
     print("Spares by function")
     table(["function", "master", "a cluster", "planned", "in layout"],
           [(function, plan.master[function], count, count * plan.clusters,
             sum(value for (_, name), value in found.items() if name == function))
            for function, count in plan.count.items()])
 
-    layout_cells = [name for name in components if not name.startswith("spare_")]
+    spare_cells = set(cell_of.values())
+    layout_cells = [name for name in components if not name.startswith("spare_") and name not in spare_cells]
     logic = []
     for name in layout_cells:
         macro = macros[components[name]]
@@ -387,29 +497,36 @@ def check(arguments):
     tie_of_net = {}
     tie_rows = []
     free_pins = collections.defaultdict(collections.Counter)
+    spent = set()
     load_histogram = collections.defaultdict(collections.Counter)
     for name in present:
         spare = spares[name]
         polarity = spare_table.TIE_FUNCTIONS.get(spare["function"])
         if polarity is None:
             continue
-        outputs = design.output_nets(name)
+        outputs = design.output_nets(cell_of[name])
         loads = [load for net in outputs for load in design.loads[net]]
         for net in outputs:
             tie_of_net[net] = (name, spare["cluster"], polarity)
             if net != f"{name}_out":
                 findings.fail("ties", f"tie net {net} of {name} is not named {name}_out")
         for owner, pin in loads:
-            if owner is None or not owner.startswith("spare_"):
+            if owner is not None and owner.startswith("spare_"):
+                continue
+            if name in used:
+                spent.add((spare["cluster"], polarity))
+            else:
                 findings.fail("ties", f"{name} drives {owner or 'port'}/{pin}, which is not a spare")
         if len(loads) > plan.fanout:
             findings.fail("ties", f"{name} has {len(loads)} loads, more than {plan.fanout}")
         free_pins[spare["cluster"]][polarity] += max(0, plan.fanout - len(loads))
         load_histogram[polarity][len(loads)] += 1
         tie_rows.append((name, len(loads)))
+    # An ECO that ties design pins draws on the reserve, so a cluster whose tie cells feed design
+    # cells is not held to it.
     for name in sorted(clusters):
         for polarity in ("low", "high"):
-            if name not in missing and free_pins[name][polarity] < plan.reserve:
+            if name not in missing and (name, polarity) not in spent and free_pins[name][polarity] < plan.reserve:
                 findings.fail("ties", f"cluster {name} keeps {free_pins[name][polarity]} free tie-{polarity} pins, "
                                       f"fewer than {plan.reserve}")
     print("Tie cells by load count")
@@ -419,7 +536,7 @@ def check(arguments):
 
     for name in present:
         spare = spares[name]
-        if spare["function"] in spare_table.TIE_FUNCTIONS:
+        if spare["function"] in spare_table.TIE_FUNCTIONS or name in used:
             continue
         master = spare["master"]
         for pin, polarity in sorted(plan.tied.get(master, {}).items()):
@@ -432,7 +549,7 @@ def check(arguments):
     # Outputs
     for name in present:
         spare = spares[name]
-        if spare["function"] in spare_table.TIE_FUNCTIONS:
+        if spare["function"] in spare_table.TIE_FUNCTIONS or name in used:
             continue
         loads = spare_table.output_loads(design, name)
         if loads:
@@ -441,7 +558,7 @@ def check(arguments):
 
     # Scan
     for name in sorted(chain_flops):
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             findings.fail("scan", f"{name} is on a scan chain of the chain table")
     scan_pins = layout.SCAN_INPUTS | layout.SCAN_ENABLES
     scan_nets = set()
@@ -461,6 +578,8 @@ def check(arguments):
                 (input_pin,) = design.input_pins(driver[0])
                 net = design.input_net(driver[0], input_pin)
     for name in present:
+        if name in used:
+            continue
         for pin in sorted(scan_pins & design.input_pins(name)):
             net = design.input_net(name, pin)
             if net in scan_nets:
@@ -469,7 +588,7 @@ def check(arguments):
     # Clocking
     for name in present:
         spare = spares[name]
-        if design.role[name] not in ("register", "gate"):
+        if name in used or design.role[name] not in ("register", "gate"):
             continue
         pins = sorted(layout.CLOCK_PINS & design.input_pins(name))
         net = design.input_net(name, pins[0]) if pins else None
@@ -545,8 +664,10 @@ def check(arguments):
         print(f"SPARES FAIL: {plural(len(findings.items), 'failed item')} ({', '.join(kinds)})")
         return 1
     distance = f"{farthest[0][0]:.2f}" if farthest else "-"
-    print(f"SPARES PASS: {len(clusters)} clusters of {plan.cells()} cells as recorded, every input tied and "
-          f"every output free, the farthest logic cell {distance} um from a full cluster (bound {plan.bound:g} um)")
+    wiring = f"{len(used)} used as the spare table gives, every free spare's input tied and output free" \
+        if arguments.states else "every input tied and every output free"
+    print(f"SPARES PASS: {len(clusters)} clusters of {plan.cells()} cells as recorded, {wiring}, the farthest "
+          f"logic cell {distance} um from a full cluster (bound {plan.bound:g} um)")
     return 0
 
 
@@ -558,6 +679,8 @@ def main():
     parser.add_argument("--chains", required=True, help="the chain table")
     parser.add_argument("--status", required=True, help="placement status of the spares in the layout database")
     parser.add_argument("--settings", required=True, help="the flow's SPARE_* settings, one 'NAME: value' a line")
+    parser.add_argument("--states", help="spare table of a metal-only ECO, whose used spares are held to "
+                                         "their record and place alone")
     arguments = parser.parse_args()
     try:
         return check(arguments)
