@@ -241,6 +241,11 @@ CHECK_DB = $(if $(wildcard $(CHECK_LAYOUT_DIR)/$(TOP).def),$(CHECK_LAYOUT_DIR)/$
 SPARE_CHECK = python3 checks/spares.py --lef $(CHECK_LEFS) --chains $(CHAINS_FILE) \
   --settings $(SPARES_DIR)/settings.txt --status $(SPARES_DIR)/status.txt
 
+# A metal-only ECO's variant, and a level built on one, keep the spare table beside the DEF.
+# The check then holds the spares that the table marks used to their record and place alone.
+SPARE_STATES = $(if $(wildcard $(CHECK_LAYOUT_DIR)/$(TOP).def),$(wildcard $(CHECK_LAYOUT_DIR)/spares.txt))
+SPARE_STATES_OPTION = $(addprefix --states ,$(SPARE_STATES))
+
 spare-inputs:
 	@mkdir -p $(SPARES_DIR)
 	@$(ORFS) $(addprefix print-,$(SPARE_SETTINGS)) > $(SPARES_DIR)/settings.txt \
@@ -250,7 +255,7 @@ spare-inputs:
 	  || { tail -5 $(SPARES_DIR)/status.log; echo "SPARES FAIL: no placement status from $(CHECK_DB)"; exit 1; }
 
 check-spares: spare-inputs
-	@$(SPARE_CHECK) --def $(CHECK_DEF) > $(SPARES_DIR)/report.txt 2>&1; status=$$?; \
+	@$(SPARE_CHECK) $(SPARE_STATES_OPTION) --def $(CHECK_DEF) > $(SPARES_DIR)/report.txt 2>&1; status=$$?; \
 	  cat $(SPARES_DIR)/report.txt; exit $$status
 
 # L outline of the hand-off LEF
@@ -260,7 +265,7 @@ check-lef:
 # Failure demonstrations
 # Each check runs on a broken input and must fail with its FAIL line. A latency set on one
 # register pin acts on ideal clocks only, so the skew demonstration reads no parasitics.
-DEMO_DIR = build/checks/demo/$(LEVEL)
+DEMO_DIR = build/checks/demo/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
 chain_flop = $(shell awk '$$1 == "flop" && $$2 == $(1) && $$3 == $(2) { print $$4 }' $(CHAINS_FILE))
 scan_in_pin = $(shell awk '$$1 == "flop" { print $$6; exit }' $(CHAINS_FILE))
 expect_fail = grep -h "FAIL" $(1) || { echo "$(1): the broken input was not caught"; exit 1; }
@@ -311,21 +316,39 @@ endif
 	  ! $(PYTHON_EXE) checks/lef_outline.py $(DEMO_DIR)/bad_lef_$$fault.lef > $(DEMO_DIR)/lef_$$fault.log 2>&1 || exit 1; \
 	  $(call expect_fail,$(DEMO_DIR)/lef_$$fault.log); done
 
-# Spare cells, each fault in a copy of the layout's DEF: fault, line that the check must print
-SPARE_FAULTS = moved:"FAIL placement: spare_c00_nand2_0 is at" \
-  ninth_tie_load:"FAIL ties: spare_c00_tielo_[0-9]* has 9 loads" \
-  loaded_output:"FAIL outputs: spare_c00_inv_0 drives 1 load" \
-  dropped_cluster:"FAIL count: cluster c00: [0-9]* of its spares missing"
+# Spare cells, each fault in a copy of the layout's DEF: fault, cluster, line that the check must print
+# The tie and output faults need an idle cluster, since an ECO may have left too few tie loads
+# to move or put the inverter to use, so on a variant they go to the first cluster without a
+# used spare.
+SPARE_IDLE_CLUSTER = $(or $(if $(SPARE_STATES),$(shell awk '!/^\#/ && $$8 == "used" { used[$$4] = 1 } \
+  !/^\#/ && $$4 ~ /^c[0-9]+$$/ && !($$4 in seen) { seen[$$4] = 1; order[++count] = $$4 } \
+  END { for (i = 1; i <= count; i++) if (!(order[i] in used)) { print order[i]; exit } }' \
+  $(SPARE_STATES))),c00)
+SPARE_FAULTS = moved:c00:"FAIL placement: spare_c00_nand2_0 is at" \
+  ninth_tie_load:$(SPARE_IDLE_CLUSTER):"FAIL ties: spare_$(SPARE_IDLE_CLUSTER)_tielo_[0-9]* has 9 loads" \
+  loaded_output:$(SPARE_IDLE_CLUSTER):"FAIL outputs: spare_$(SPARE_IDLE_CLUSTER)_inv_0 drives 1 load" \
+  dropped_cluster:c00:"FAIL count: cluster c00: [0-9]* of its spares missing"
 
 spares-demo: spare-inputs
 	@mkdir -p $(DEMO_DIR)/spares
-	@for case in $(SPARE_FAULTS); do fault=$${case%%:*}; line=$${case#*:}; \
+	@for case in $(SPARE_FAULTS); do fault=$${case%%:*}; rest=$${case#*:}; cluster=$${rest%%:*}; line=$${rest#*:}; \
 	  echo "Spare cells: $$fault"; \
-	  python3 tests/cases/bad_spares.py $$fault $(CHECK_DEF) $(DEMO_DIR)/spares/$$fault.def || exit 1; \
-	  ! $(SPARE_CHECK) --def $(DEMO_DIR)/spares/$$fault.def > $(DEMO_DIR)/spares/$$fault.log 2>&1 || exit 1; \
+	  python3 tests/cases/bad_spares.py $$fault $(CHECK_DEF) $(DEMO_DIR)/spares/$$fault.def $$cluster || exit 1; \
+	  ! $(SPARE_CHECK) $(SPARE_STATES_OPTION) --def $(DEMO_DIR)/spares/$$fault.def > $(DEMO_DIR)/spares/$$fault.log 2>&1 \
+	    || exit 1; \
 	  grep -h "$$line" $(DEMO_DIR)/spares/$$fault.log \
 	    || { echo "$(DEMO_DIR)/spares/$$fault.log: the fault was not caught as such"; exit 1; }; \
 	  grep -h "^SPARES FAIL" $(DEMO_DIR)/spares/$$fault.log || { echo "$$fault: no verdict"; exit 1; }; done
+ifneq ($(SPARE_STATES),)
+	@echo "Spare cells: the first used spare marked free in a copy of the spare table"
+	@awk '!/^#/ && $$8 == "used" && !done { $$8 = "free"; done = 1 } { print }' $(SPARE_STATES) \
+	  > $(DEMO_DIR)/spares/freed_table.txt
+	@! $(SPARE_CHECK) --states $(DEMO_DIR)/spares/freed_table.txt --def $(CHECK_DEF) \
+	  > $(DEMO_DIR)/spares/freed_table.log 2>&1
+	@grep -h "^FAIL table: .* is used in the layout and free in the spare table" $(DEMO_DIR)/spares/freed_table.log \
+	  || { echo "$(DEMO_DIR)/spares/freed_table.log: the table was not caught as such"; exit 1; }
+	@grep -h "^SPARES FAIL" $(DEMO_DIR)/spares/freed_table.log
+endif
 
 random-start-demo:
 	$(call random_start_runs,$(patsubst rtl/%,$(DEMO_DIR)/rtl/%,$(RTL_FILES)),$(DEMO_DIR)/random_start,1)
