@@ -146,6 +146,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_SPEFS_ihp = $(TOP)_rcmax.spef $(TOP)_rcmin.spef
 ECO_EXTRACTION_SETTINGS = $(EXTRACTION_RULES_$(KIT)) $(SPEF_SCALES_$(KIT)) $(ECO_SPEFS_$(KIT))
 
+ifeq ($(START_VARIANT),)
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	@mkdir -p $(@D)
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ROUTED_DB=$< \
@@ -154,6 +155,46 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	  LEF_FILES="$(HANDOFF_LEFS)" EXTRACTION_RULES=$(EXTRACTION_RULES_$(KIT)) SPEF_SCALES="$(SPEF_SCALES_$(KIT))" \
 	  > /dev/null || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
 	@grep "^ECO " $(ECO_LOGS)/5_4_eco.log
+else
+
+# Timing ECO of another level's routed variant
+# A level with START_VARIANT = LEVEL:NAME is not laid out itself. Its ECO stage starts from that
+# level's metal-only ECO variant, once the start's base database is shown to be the one that the
+# variant's patch was written on: the patch written again from it must equal the committed one.
+# The start's scan chains, spare record and spare table are the level's.
+START_LEVEL = $(word 1,$(subst :, ,$(START_VARIANT)))
+START_NAME = $(word 2,$(subst :, ,$(START_VARIANT)))
+START_DIR = build/$(START_LEVEL)/eco/$(START_NAME)
+START_CHECK = $(BUILD)/start/check.txt
+TIMING_ECO_CHANGES = $(ECO_RESULTS)/changes.txt
+
+$(START_CHECK): build/$(START_LEVEL)/final/$(TOP).odb $(START_DIR)/$(TOP).odb
+	@test -f $(START_DIR)/$(TOP).def -a -f $(START_DIR)/chains.txt -a -f $(START_DIR)/spares.txt \
+	  || { echo "make: the start $(START_DIR) is not built (make eco LEVEL=$(START_LEVEL) ECO=$(START_NAME))"; exit 1; }
+	@test $(START_DIR)/$(TOP).odb -nt build/$(START_LEVEL)/final/$(TOP).odb \
+	  || { echo "make: $(START_DIR) is older than the base layout of $(START_LEVEL)"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D)/patch
+	$(MAKE) --no-print-directory eco-patch LEVEL=$(START_LEVEL) ECO=$(START_NAME) PATCH_DIR=$(abspath $(@D)/patch) \
+	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	@for file in $(@D)/patch/*; do \
+	  cmp $$file eco/$(START_NAME)/$${file##*/} || { echo "make: the base layout of $(START_LEVEL) is not the one that eco/$(START_NAME) was written on"; exit 1; }; done
+	@{ echo "Start of $(LEVEL): $(START_DIR), on build/$(START_LEVEL)/final/$(TOP).odb"; \
+	  for file in $(@D)/patch/*; do echo "written again and equal to eco/$(START_NAME)/$${file##*/}"; done; } | tee $@
+
+$(STAMPS)/timing_eco.sha: $(FLOW_SDC) FORCE
+	$(call write_stamp,$(FLOW_SDC) $(FLOW_CONFIG) flow/eco/timing_eco.tcl $(START_DIR)/$(TOP).def $(START_DIR)/$(TOP).spef,)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(START_CHECK) $(STAMPS)/timing_eco.sha
+	@mkdir -p $(@D) $(BUILD)/scan $(BUILD)/spares
+	cp $(START_DIR)/chains.txt $(SCAN_CHAINS)
+	cp build/$(START_LEVEL)/spares/inserted.txt $(SPARES_RECORD)
+	cp $(START_DIR)/spares.txt $(ECO_RESULTS)/spares.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/timing_eco.tcl) RUN_LOG_NAME_STEM=5_4_timing_eco \
+	  BASE_DB=$(abspath $(START_DIR)/$(TOP).odb) BASE_SPEF=$(abspath $(START_DIR)/$(TOP).spef) \
+	  ECO_CHANGES=$(abspath $(TIMING_ECO_CHANGES)) \
+	  > /dev/null || { tail -20 $(ECO_LOGS)/5_4_timing_eco.log; exit 1; }
+	@grep "^ECO " $(ECO_LOGS)/5_4_timing_eco.log | grep -v ": hold \|: setup "
+endif
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_final.log 2>&1 || { tail -20 $(ECO_LOGS)/6_final.log; exit 1; }
@@ -165,6 +206,7 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 $(FINAL_DEF): $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	for view in $(FINAL_VIEWS); do cp $(ECO_RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
+	$(if $(START_VARIANT),cp $(TIMING_ECO_CHANGES) $(ECO_RESULTS)/spares.txt $(FINAL_DIR)/)
 
 # Setup and hold of the final layout, one session for each mode, both corners in each
 MODE_SDCS = $(wildcard $(dir $(FLOW_SDC_SOURCE))func.sdc $(dir $(FLOW_SDC_SOURCE))shift.sdc)
@@ -193,7 +235,9 @@ METAL_ECO_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(TOP)/eco_$(ECO)
 METAL_ECO_ORFS = $(ORFS) FLOW_VARIANT=eco_$(ECO)
 
 # A patch of one kit alone is eco/NAME/patch_KIT.txt. An ECO folder with write_patch.tcl has its
-# patches written by it from the released database (make eco-patch), and committed.
+# patches written by it from the released database (make eco-patch), and committed. PATCH_DIR
+# writes them elsewhere, to compare with the committed ones.
+PATCH_DIR ?= eco/$(ECO)
 METAL_ECO_PATCH = $(firstword $(wildcard eco/$(ECO)/patch_$(KIT).txt eco/$(ECO)/patch.txt))
 
 .PHONY: eco eco-patch
@@ -202,9 +246,9 @@ eco-patch:
 	@test -f $(FINAL_DIR)/$(TOP).odb -a -f $(SPARES_RECORD) || { echo "make eco-patch: the released layout of $(LEVEL) is not built"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco_patch run RUN_SCRIPT=$(abspath eco/$(ECO)/write_patch.tcl) RUN_LOG_NAME_STEM=write_patch_$(ECO) \
 	  BASE_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) SPARES_FILE=$(abspath $(SPARES_RECORD)) \
-	  PATCH_OUT=$(abspath eco/$(ECO)/patch_$(KIT).txt) TABLE_OUT=$(abspath eco/$(ECO)/lanes_$(KIT).txt) \
+	  PATCH_OUT=$(abspath $(PATCH_DIR)/patch_$(KIT).txt) TABLE_OUT=$(abspath $(PATCH_DIR)/lanes_$(KIT).txt) \
 	  > /dev/null || { grep -h "^ERROR\|^Error" $(WORK_HOME)/logs/$(PLATFORM)/$(TOP)/eco_patch/write_patch_$(ECO).log | tail -5; exit 1; }
-	@cat eco/$(ECO)/lanes_$(KIT).txt
+	@cat $(PATCH_DIR)/lanes_$(KIT).txt
 
 eco:
 	@test -n "$(ECO)" -a -n "$(METAL_ECO_PATCH)" || { echo "make eco: give ECO=NAME, with the patch in eco/NAME/patch.txt or patch_$(KIT).txt"; exit 1; }
