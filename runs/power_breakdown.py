@@ -79,6 +79,9 @@ GATE_ENABLES = {"ENA", "GATE"}
 
 # The repair names every hold buffer it inserts hold<N>.
 HOLD_NAME = re.compile(r"hold\d+$")
+# Threshold voltage of an ASAP7 cell, from the end of its name
+THRESHOLD_VOLTAGE = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+THRESHOLD_VOLTAGES = ("R", "L", "SL")
 TOP_LOGIC_NAME = re.compile(r"_\d+_$")
 
 HOLD_CLASSES = [
@@ -926,11 +929,15 @@ class Level:
             rows[unit][kind] += self.watts(name)
             rows[unit]["cells"] += 1
             rows[unit]["area"] += self.area(name)
+            threshold = THRESHOLD_VOLTAGE.search(self.design.master[name])
+            if threshold and kind != "physical":
+                rows[unit]["vt_" + threshold.group(1)] += 1
         units = []
         for unit, row in sorted(rows.items(), key=lambda item: -sum(item[1][kind] for kind, _ in CLASSES)):
             units.append({"unit": unit, "cells": row["cells"], "area_um2": row["area"],
                           **{f"{kind}_mw": row[kind] * 1e3 for kind, _ in CLASSES},
-                          "total_mw": sum(row[kind] for kind, _ in CLASSES) * 1e3})
+                          "total_mw": sum(row[kind] for kind, _ in CLASSES) * 1e3,
+                          "threshold_voltages": {vt: row["vt_" + vt] for vt in THRESHOLD_VOLTAGES}})
         return units
 
     # Power of the cell classes
@@ -1124,6 +1131,19 @@ def write_text(result):
                      row["hold_mw"], row["logic_mw"], row["total_mw"]) for row in result["units"]],
                    ["s", "d", ".1f", ".4f", ".4f", ".4f", ".4f", ".4f"])
     lines.append("")
+
+    counted = [row for row in result["units"] if sum(row["threshold_voltages"].values())]
+    if counted:
+        lines.append("Threshold voltage by unit (cells without fill and taps; ASAP7 names end in _R, _L or _SL)")
+        rows = []
+        for row in counted:
+            counts = row["threshold_voltages"]
+            rows.append((row["unit"], *(counts[vt] for vt in THRESHOLD_VOLTAGES),
+                         100 * counts["L"] / sum(counts.values()), 100 * counts["SL"] / sum(counts.values())))
+        totals = [sum(row["threshold_voltages"][vt] for row in counted) for vt in THRESHOLD_VOLTAGES]
+        rows.append(("all units", *totals, 100 * totals[1] / sum(totals), 100 * totals[2] / sum(totals)))
+        lines += table(["unit", "RVT", "LVT", "SLVT", "LVT %", "SLVT %"], rows, ["s", "d", "d", "d", ".1f", ".2f"])
+        lines.append("")
 
     lines.append(f"Hold buffers by the path they repair ({result['hold_recognition']})")
     lines += table(["path", "buffers", "area um2", "power mW"],
