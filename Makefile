@@ -26,6 +26,12 @@ FLOW_SDC := $(if $(shell grep -l "info script" $(FLOW_SDC_SOURCE)),$(BUILD)/cons
 SYNTH_SDC_met_asap7_1120 = constraints/asap7/flow.sdc
 SYNTH_SDC := $(or $(SYNTH_SDC_$(LEVEL)),$(FLOW_SDC))
 
+# The speed grade is not laid out itself: release 1.3's ASAP7 database, the product's
+# saturated-tower variant, is closed again at its period by a timing ECO (specification, section
+# Speed grade). START_VARIANT names the start as LEVEL:NAME.
+START_VARIANT_met_asap7_1120 = met_asap7:saturated_hard
+START_VARIANT := $(START_VARIANT_$(LEVEL))
+
 # A level on a patched copy of the sources (build/NAME/rtl) has that copy built first.
 SOURCE_COPY := $(patsubst build/%/rtl/,%,$(filter build/%/rtl/,$(dir $(firstword $(RTL_FILES)))))
 
@@ -33,7 +39,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof saturation-proof slack-table leakage power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff compare-slot eco-image
+  gating-proof saturation-proof slack-table leakage masks power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff compare-slot eco-image
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -76,8 +82,9 @@ $(RTL_FILES): build/stamps/source_$(SOURCE_COPY).sha
 endif
 
 # Pictures
-images: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png doc/images/$(LEVEL)_clock.png \
-  doc/images/$(LEVEL)_spares.png
+# A level built by a timing ECO has no placement of its own.
+images: $(if $(START_VARIANT),,doc/images/$(LEVEL)_placed.png) doc/images/$(LEVEL)_routed.png \
+  doc/images/$(LEVEL)_clock.png doc/images/$(LEVEL)_spares.png
 
 $(STAMPS)/images.sha: FORCE
 	$(call write_stamp,flow/common/layout_image.tcl flow/common/clock_image.tcl flow/common/spare_image.tcl,)
@@ -132,6 +139,13 @@ CLOCK_PORT := $(call design_field,d["clocks"][0]["port"])
 power-breakdown:
 	python3 runs/power_breakdown.py --signoff $(POWER_SIGNOFF) --def $(POWER_LAYOUT)/$(TOP).def \
 	  --lef $(CHECK_LEFS) --clock $(CLOCK_PORT) --out $(POWER_OUT)
+
+# GDS layers of a level built by a timing ECO that differ from its start's (make masks
+# LEVEL=met_asap7_1120), each by a flat XOR, with the kit's layer names
+masks:
+	@test -n "$(START_VARIANT)" -a -f $(FINAL_DIR)/$(TOP).gds || { echo "make masks: $(LEVEL) has no start or no final GDS"; exit 1; }
+	$(PYTHON_EXE) flow/eco/changed_masks.py --start $(START_DIR)/$(TOP).gds --layout $(FINAL_DIR)/$(TOP).gds \
+	  --layer-properties $(PLATFORM_DIR)/KLayout/$(PLATFORM).lyp --out $(FINAL_DIR)/masks.txt
 
 # Worst path of each class of a routed layout, by the flow's timer under the mode constraints in
 # SLACK_CONSTRAINTS (make slack-table LEVEL=met_asap7 SLACK_LAYOUT=build/met_asap7/eco/saturated_hard
@@ -273,14 +287,15 @@ compare-handoff:
 	python3 checks/compare_handoff.py --base $(BUILD)/handoff --variant $(BUILD)/handoff_$(VARIANT) --top $(TOP) \
 	  > $(BUILD)/handoff_$(VARIANT)_comparison.txt; status=$$?; cat $(BUILD)/handoff_$(VARIANT)_comparison.txt; exit $$status
 
-# Hand-off views of a level laid out afresh against the product's whose slot it takes (make
-# compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard): pin order, LEF pins
-# and outline must be equal; the chain table is the level's own.
+# Hand-off views of a level against the product's whose slot it takes (make compare-slot
+# LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard): pin order, LEF pins and outline
+# must be equal, and the chain table too where the level is a timing ECO of that product's
+# layout. A level laid out afresh has a chain table of its own.
 SLOT ?=
 
 compare-slot:
 	@test -n "$(SLOT)" -a -d build/$(SLOT) || { echo "make compare-slot: give SLOT=LEVEL/HANDOFF, a built hand-off folder"; exit 1; }
-	python3 checks/compare_handoff.py --base build/$(SLOT) --variant $(BUILD)/handoff --top $(TOP) --fresh-layout \
+	python3 checks/compare_handoff.py --base build/$(SLOT) --variant $(BUILD)/handoff --top $(TOP) $(if $(START_VARIANT),,--fresh-layout) \
 	  > $(BUILD)/handoff_slot_comparison.txt; status=$$?; cat $(BUILD)/handoff_slot_comparison.txt; exit $$status
 
 # Checks of every landing: bench, mutants and coverage, the flow through placement with
@@ -290,17 +305,20 @@ ci:
 
 # Sign-off of every level from a clean build: layout to GDS with the ECO stage, the whole
 # sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
-# the narrowed gating and of the saturated-tower patch's confinement. Each metal-only ECO in METAL_ECOS (level:name:configuration) is then
-# built on its level's released layout and signed off with its own configuration in signoff/.
-# An ECO with patches of the RTL or its tests gets its patched copy and that copy's synthesis
-# first, and the frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a release's variant,
-# whose hand-off views are built, checked and compared with the base's. The speed grade's hand-off is
-# then compared with the ASAP7 product's release 1.3 set, whose slot it takes. Every step runs; the
-# target fails unless each level and ECO ends with SIGNOFF PASS and every check and proof passes.
-LEVELS := met_asap7 met_ihp met_asap7_1120
+# the narrowed gating and of the saturated-tower patch's confinement. Each metal-only ECO in
+# METAL_ECOS (level:name:configuration) is then built on its level's released layout and signed
+# off with its own configuration in signoff/. An ECO with patches of the RTL or its tests gets its
+# patched copy and that copy's synthesis first, and the frozen RTL must fail its bench. An ECO in
+# RELEASE_ECOS is a release's variant, whose hand-off views are built, checked and compared with
+# the base's. The levels in ECO_LEVELS start from such a variant (START_VARIANT), so they come
+# last; the speed grade's hand-off is then compared with the ASAP7 product's release 1.3 set,
+# whose slot it takes. Every step runs; the target fails unless each level and ECO ends with
+# SIGNOFF PASS and every check and proof passes.
+LEVELS := met_asap7 met_ihp
 METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal \
   met_asap7:saturated_hard:met_asap7_saturated_hard met_ihp:saturated_hard:met_ihp_saturated_hard
 RELEASE_ECOS := saturated_hard
+ECO_LEVELS := met_asap7_1120
 SIGNOFF_CORES ?= 12
 
 signoff:
@@ -325,12 +343,18 @@ signoff:
 	  $(MAKE) --no-print-directory check-eco-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:scan"; \
 	  if echo " $(RELEASE_ECOS) " | grep -q " $$eco "; then \
 	    $(MAKE) --no-print-directory eco-bench-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:locked-bench"; \
-	    $(MAKE) --no-print-directory handoff check-views check-lef compare-handoff LEVEL=$$level VARIANT=$$eco \
+	    $(MAKE) --no-print-directory handoff check-views check-lef check-spares compare-handoff LEVEL=$$level VARIANT=$$eco \
 	      || failed="$$failed $$name:handoff"; \
 	    $(MAKE) --no-print-directory eco-image LEVEL=$$level ECO=$$eco || failed="$$failed $$name:image"; \
 	  fi; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) | tee build/$$level/eco/signoff_$$eco.log; \
 	  tail -1 build/$$level/eco/signoff_$$eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name:signoff"; \
+	done; \
+	for level in $(ECO_LEVELS); do \
+	  $(MAKE) --no-print-directory synth final final_timing handoff images masks LEVEL=$$level || failed="$$failed $$level:layout"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) | tee build/$$level/signoff.log; \
+	  tail -1 build/$$level/signoff.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level:signoff"; \
+	  $(MAKE) --no-print-directory checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
 	$(MAKE) --no-print-directory compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard \
 	  || failed="$$failed met_asap7_1120:slot"; \

@@ -41,21 +41,24 @@ for level in $levels; do
 done
 step saturation_proof make saturation-proof &
 
-# release 1.4: the speed grade on the patched copy, through placement with equivalence
-step place_met_asap7_1120 make place equivalence LEVEL=met_asap7_1120 NUM_CORES=3 &
+# The speed grade is a timing ECO of release 1.3's routed ASAP7 database, which CI does not build:
+# its netlist is synthesised, and its constraints are held to the limits on that netlist.
+step synth_met_asap7_1120 make synth LEVEL=met_asap7_1120 NUM_CORES=3 &
 wait
 
 # constraints on the placed layout, and the floorplan and scan targets
-for level in $levels met_asap7_1120; do
+for level in $levels; do
     step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/place/bruchsal_met.def" \
         --out "build/ci/early_$level" &
     step "floorplan_$level" python3 checks/floorplan.py "$level" &
 done
+step early_met_asap7_1120 signoff run signoff/met_asap7_1120.toml --early build/met_asap7_1120/synth/bruchsal_met.v \
+    --out build/ci/early_met_asap7_1120 &
 wait
 
-# Four steps, five for each level, and three for the speed grade; a step that left no verdict
+# Four steps, five for each level, and two for the speed grade; a step that left no verdict
 # counts as failed.
-expected=$((4 + 5 * $(echo $levels | wc -w) + 3))
+expected=$((4 + 5 * $(echo $levels | wc -w) + 2))
 passed=$(grep -l PASS build/ci/*.status | wc -l)
 failed=$((expected - passed))
 echo "$passed passed, $failed failed"

@@ -1,5 +1,6 @@
-# ASAP7 speed grade at 1.12 GHz, laid out afresh with release 1.3's function: the patched copy of
-# the RTL, testbench, model and cases that make eco-source ECO=saturated_hard builds
+# ASAP7 speed grade at 1.12 GHz: release 1.3's ASAP7 database closed again at the level's period by a
+# timing ECO, on the patched copy of the RTL, testbench, model and cases that make eco-source
+# ECO=saturated_hard builds
 include = "signoff/met_asap7_1120.limits.toml"
 design = "designs/met_asap7_1120.json"
 
@@ -70,6 +71,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the registers for scan registers after the floorplan and stitches the chains after global placement"
+
+# Only threshold-voltage swaps of logic cells, in place, against release 1.3's ASAP7 database
+[frozen]
+start = "build/met_asap7/eco/saturated_hard/bruchsal_met.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline", "placement"]
 
 # Goals of the speed grade, the ASAP7 product's since release 1.2: setup for a spare's detour,
 # hold for the chip's flat timing, and workload power such that eight instances stay within nine
@@ -167,12 +173,13 @@ command = "make check-skew LEVEL=met_asap7_1120 CHECK_THREADS=1"
 says = "PORT CLOCK SKEW FAIL"
 needs = ["build/met_asap7_1120/final/bruchsal_met.def", "build/met_asap7_1120/final/bruchsal_met.spef"]
 
+# The level has no placement of its own, so the floorplan check reads its final layout.
 [[fault]]
 name = "result_pin_west"
-build = "python3 tests/faults/move_pin.py build/met_asap7_1120/place/bruchsal_met.def 'result_data[0]'"
-command = "python3 checks/floorplan.py met_asap7_1120"
+build = "python3 tests/faults/move_pin.py build/met_asap7_1120/final/bruchsal_met.def 'result_data[0]'"
+command = "python3 checks/floorplan.py met_asap7_1120 --def build/met_asap7_1120/final/bruchsal_met.def --netlist build/met_asap7_1120/synth/bruchsal_met.v"
 says = "FAIL pin sides"
-needs = ["build/met_asap7_1120/place/bruchsal_met.def", "build/met_asap7_1120/flow/results/asap7/bruchsal_met/base/1_2_yosys.v"]
+needs = ["build/met_asap7_1120/final/bruchsal_met.def", "build/met_asap7_1120/synth/bruchsal_met.v", "build/met_asap7_1120/scan/chains.txt"]
 
 [[fault]]
 name = "notch_pin_in_lef"
@@ -192,4 +199,4 @@ name = "dropped_spare_cluster"
 build = "sh tests/faults/drop_spare_cluster.sh met_asap7_1120"
 command = "make check-spares LEVEL=met_asap7_1120 CHECK_THREADS=1"
 says = "SPARES FAIL"
-needs = ["build/met_asap7_1120/final/bruchsal_met.def", "build/met_asap7_1120/final/bruchsal_met.odb", "build/met_asap7_1120/spares/inserted.txt", "build/met_asap7_1120/scan/chains.txt"]
+needs = ["build/met_asap7_1120/final/bruchsal_met.def", "build/met_asap7_1120/final/bruchsal_met.odb", "build/met_asap7_1120/final/spares.txt", "build/met_asap7_1120/spares/inserted.txt", "build/met_asap7_1120/scan/chains.txt"]
