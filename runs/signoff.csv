@@ -17,18 +17,18 @@ met_asap7,wire_length_um,103252
 met_asap7_1120,bench_event_cycles_max,224
 met_asap7_1120,bench_event_cycles_min,224
 met_asap7_1120,bench_latency_cycles,235
-met_asap7_1120,cell_area_um2,4097.02
+met_asap7_1120,cell_area_um2,4063.94
 met_asap7_1120,core_area_um2,7577.34
 met_asap7_1120,die_area_um2,7977.35
 met_asap7_1120,excepted_endpoints,0
 met_asap7_1120,exceptions,2
-met_asap7_1120,hold_slack_ns,0.010264
+met_asap7_1120,hold_slack_ns,0.009054
 met_asap7_1120,period_ns,0.8928
-met_asap7_1120,power_mw,5.96118
-met_asap7_1120,setup_slack_ns,0.038763
+met_asap7_1120,power_mw,5.69675
+met_asap7_1120,setup_slack_ns,0.036337
 met_asap7_1120,synth_cells,18429
 met_asap7_1120,timed_endpoints,27608
-met_asap7_1120,wire_length_um,102943
+met_asap7_1120,wire_length_um,104580
 met_asap7_rehearsal,bench_event_cycles_max,224
 met_asap7_rehearsal,bench_event_cycles_min,224
 met_asap7_rehearsal,bench_latency_cycles,235
