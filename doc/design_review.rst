@@ -540,6 +540,102 @@ read-back word with the reference model.
        that figure, so the speed grade is not signed off.
      - Runs G1 to G14 (runs record Power of the ASAP7 speed grade); the
        level's whole sign-off.
+   * - 47
+     - Release 1.3's database keeps the 72 spares that its ECO used under
+       their spare names, now driving loads with inputs off the tie nets, so
+       the spare check reported SPARES FAIL on it (232 items), and the
+       level's flow file planned 33 clusters where that database has 32.
+       ``make checks`` and the fault ``dropped_spare_cluster`` would have
+       failed in ``make signoff``.
+     - serious
+     - The spare check judges the free spares and reads the used ones from
+       the variant's spare table, which make copies into the level. The
+       level's spares are the 1.3 product's 32 clusters.
+     - ``make check-spares`` on H1 (``VARIANT=saturated_hard``) and on the
+       level: SPARES PASS with 88 used; ``make spares-demo`` on H1 fails a
+       freed used spare; the fault caught in the level's whole sign-off.
+   * - 48
+     - A fresh layout judged at the clock tree removes at most the tree's
+       share of G11's excess over H1 at 1.12 GHz, about 0.09 mW, while the
+       logic's share of about 0.16 mW alone is twice the 0.07 mW left by the
+       goal. The plan also had no rule for the best database when one misses
+       setup and another power.
+     - serious
+     - A fresh layout, if needed, removes both parts, chosen from the cause
+       study, and is judged on total power before routing. The best
+       database passes every check and goal but power, with the lowest
+       power.
+     - The cause study's control layout G15 and the per-unit netlist
+       comparison (runs record Power of the ASAP7 speed grade). No fresh
+       layout was needed.
+   * - 49
+     - The flow's repair on a routed database removes fill and legalizes
+       the whole block with only the spares locked, so an upsize can move
+       registers, gates and tree buffers, and routing only the changed
+       cells' nets leaves moved neighbours open. The level also had no
+       [frozen] table, which the requirements ask of an ECO.
+     - serious
+     - Swaps first. Sizing, if needed, with every unchanged cell LOCKED
+       around detailed placement and every net of a moved cell routed
+       again. A [frozen] table from H1's database keeps ``logic``,
+       ``clock_tree``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+       ``placement``.
+     - The ``frozen`` item of the level's whole sign-off (173 cells
+       resized, none added, removed or moved, no net rerouted); clock
+       arrival 223, 155 and 117 ps and port skew 12.0 ps, as H1's.
+   * - 50
+     - Release 1.3's patch names run 8's cells and nets. A timing ECO in the
+       shared ECO script, or SLVT in the product's list of threshold
+       voltages, would have made run 8 rebuild differently and the patch
+       stop, as in run H0. Without SLVT in the level's libraries a swap
+       breaks the GDS merge, the views, the skew check and the leakage
+       report.
+     - serious
+     - The stage in a script of its own (``flow/eco/timing_eco.tcl``); the
+       SLVT libraries in the level's flow file alone; ``met_asap7``'s files
+       and stamps unchanged; make writes release 1.3's patch again from
+       run 8's database and requires it to equal the committed one before
+       the stage runs.
+     - ``make signoff`` from a clean clone, with ``met_asap7``'s DEF equal
+       to release 1.3's; the level's GDS merge, views and leakage with
+       SLVT cells.
+   * - 51
+     - H1's hold is +9.1 ps against +7.55 ps, and on ASAP7 the router's
+       extraction reads up to 3 ps from the sign-off's. A move kept at
+       +7.6 ps could read about +4.6 ps at sign-off, and the flow's ECO
+       margins (5 ps setup, 3 ps hold past zero) stop setup far short of
+       +30 ps.
+     - serious
+     - Each swap is timed for hold at once and aimed at +33 ps setup and
+       +10.6 ps hold on the router's extraction.
+     - The level's goals in its whole sign-off.
+   * - 52
+     - H1's database holds only the RVT and LVT cell libraries, because run
+       8 was laid out with those two. A swap to SLVT found no cell, and the
+       first trial of the stage ended its SLVT round with no swap tried and
+       12 endpoints still under the target.
+     - serious
+     - The stage reads the level's cell LEFs that the database lacks
+       before it swaps.
+     - Run T1: 10 SLVT cells in the change list, and the SLVT implant among
+       the layers that ``make masks`` finds changed.
+   * - 53
+     - The first SLVT round took four RVT cells straight to SLVT, where LVT
+       had not been tried on their paths, against the rule of LVT first.
+     - minor
+     - On each path the stage swaps RVT cells to LVT first and takes a
+       cell to SLVT only where no RVT cell is left.
+     - Run T1's change list, which has no RVT-to-SLVT entry.
+   * - 54
+     - The level has no placement of its own, so the floorplan check, its
+       fault ``result_pin_west`` and the placed picture read a DEF that is
+       never built, and CI cannot build run 8 and its ECO in its time.
+     - serious
+     - The floorplan check and its fault read the level's final DEF; CI
+       synthesises the level and runs the early sign-off on that netlist;
+       the level's pictures are of the routed layout.
+     - The fault caught in the level's whole sign-off; CI's steps
+       ``synth_met_asap7_1120`` and ``early_met_asap7_1120``.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -560,7 +656,10 @@ Findings 38 to 42 come from the review of the plan for release 1.4 (the
 ASAP7 speed grade at 1.12 GHz), read against the requirements and the
 release 1.3 records before the level was set up. Findings 43 to 45 were
 found while the level's constraints, checks and synthesis were set up,
-and finding 46 from its first layouts.
+and finding 46 from its first layouts. Findings 47 to 51 come from the review
+of the plan for release 1.5 (the speed grade as a timing ECO of release
+1.3's database), and findings 52 to 54 were found while the ECO stage was
+written and first run.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

@@ -928,8 +928,8 @@ link receiver needs. The floorplan script reports the utilization of the
 L-shaped core that the netlist gives, and stops with an error when the cell
 area exceeds the core area. ``checks/floorplan.py`` holds the placed layout
 to this outline and still checks the starting utilization against 58%,
-within one point. The speed grade keeps the ASAP7 outline and is held to
-ceilings of its own instead (see Speed grade).
+within one point. The speed grade is built on the ASAP7 product's layout and
+keeps its outline and placement (see Speed grade).
 
 The specification's goal on the die area also holds the outline. Its figure
 is the area of the L's bounding box, a², which must lie between 7,977 and
@@ -1484,16 +1484,17 @@ event's 224 cycles take 224 ns, longer than eight crossings of 25 ns. At
 1.12 GHz, 28 times the 40 MHz machine clock, the same 224 cycles take
 200.0 ns, exactly eight crossings, so a chip built with this speed grade
 needs eight instances. The speed grade is a separate level of the ASAP7
-product, ``met_asap7_1120``, laid out afresh on every layer. It keeps the
-product's outline, pins, pin order, layers and power grid, so it drops into
-the same slot on the chip. The 1.0 GHz level and the IHP product stay as
-they are.
+product, ``met_asap7_1120``. From release 1.5 on it is not laid out itself:
+it is release 1.3's ASAP7 database, closed again at 892.8 ps by a timing
+ECO. It therefore keeps the product's outline, pins, pin order, layers,
+power grid, placement, clock tree and scan chains, and drops into the same
+slot on the chip. The 1.0 GHz level and the IHP product stay as they are.
 
 The function is that of release 1.3, in which a saturated tower is always
-hard (see Saturated towers). The level is built from the frozen RTL,
-testbench, model and cases with the saturated-tower patches applied by make
-to a copy in ``build/saturated_hard``, as for the release 1.3 variants.
-Nothing else in them changes.
+hard (see Saturated towers). The level's RTL, testbench, model and cases are
+the frozen ones with the saturated-tower patches applied by make to a copy
+in ``build/saturated_hard``, as for the release 1.3 variants. Nothing else
+in them changes.
 
 .. list-table::
    :header-rows: 1
@@ -1508,6 +1509,11 @@ Nothing else in them changes.
        ``signoff/met_asap7_1120.limits.toml``
    * - Design file
      - ``designs/met_asap7_1120.json``
+   * - Start
+     - the routed database of ``met_asap7_saturated_hard``, release 1.3's
+       ASAP7 product (run H1), which make rebuilds from committed files
+   * - ECO stage
+     - ``flow/eco/timing_eco.tcl``
    * - Flow configuration
      - ``flow/asap7/speed_1120.mk``, which includes the product's
        ``flow/asap7/config.mk``
@@ -1516,11 +1522,66 @@ Nothing else in them changes.
    * - Build folder
      - ``build/met_asap7_1120``
 
-The flow configuration overrides only the settings that the speed grade
-changes: the ceilings on utilization (``STARTING_UTILIZATION_MAX`` 60.5,
-``PLACED_UTILIZATION_MAX`` 76.0), 33 spare clusters, a weight of 5 on the
-clock-gate nets in placement (``CLOCK_GATE_NET_WEIGHT``) and sink clusters of
-up to 32 registers in the tree (``-sink_clustering_size 32`` in ``CTS_ARGS``).
+The flow configuration adds the SLVT libraries to the product's RVT and LVT
+(``ASAP7_USE_VT``) and sets the ECO's two targets. Release 1.4 laid the
+level out afresh with settings of its own and missed the power goal (see
+Goals). Those settings stay buildable from release 1.4's commit and are not
+kept here.
+
+Timing ECO
+----------
+
+The ECO starts from release 1.3's ASAP7 database, as make rebuilds it. make
+first shows that run 8's database under it is the one that release 1.3's
+patch was written on: the patch and its lane table are written again from
+it and must equal the committed ones. The stage then reads the level's flow
+constraints at 892.8 ps with the built tree, and closes setup by changing
+cells in this order:
+
+1. The threshold voltage of logic cells in place, RVT to LVT first, and to
+   SLVT only where no RVT cell is left on the failing path.
+2. Drive strength, where swaps do not close a path. Every unchanged cell is
+   then LOCKED around detailed placement, and every net of a moved cell is
+   routed again.
+3. Buffers on data nets, where neither closes a path.
+
+The clock tree, the registers' and clock gates' cells, the register set (no
+cloning), the RTL and the constraints beyond the period never change. Nor do
+the spares, the tie cells and the hold buffers.
+
+Every ASAP7 standard cell exists in RVT, LVT and SLVT with the same size and
+the same pin shapes in the kit's LEF files (all 212 macros of each), so a
+swap leaves every cell's place and every wire as they are and changes only
+the threshold-voltage implant in the GDS. Step 1 needs no routing, and the
+start's extracted wires remain those of the layout.
+
+The stage takes the failing endpoints in order of their slack. On each
+endpoint's worst path it swaps one cell at a time, from the cell with the
+slowest arc, until the endpoint meets the target. A swap is timed at once
+for hold at the fast corner on every path through the cell. It is taken
+back if a path through the cell falls below the hold target, or gets worse
+where it already was below it, and that cell is then not tried at that
+threshold voltage again. The stage times on the router's extraction, which
+read up to 3 ps from the sign-off's on ASAP7 (runs record ECO extraction),
+so it aims 3 ps past both goals: +33 ps for setup at the slow corner and
++10.6 ps for hold at the fast one. One round allows LVT alone, and a second
+round allows SLVT for what is left.
+
+The stage writes every changed instance with its old and new cell, the
+class of the path and the endpoint that asked for it
+(``build/met_asap7_1120/final/changes.txt``), and the worst path of each
+class after each round. It runs with the flow's pinned thread count and
+gives the same list each time.
+
+Swaps alone closed the level (run T1): 163 cells went from RVT to LVT and
+10 from LVT to SLVT, and steps 2 and 3 had nothing to do. The masks that
+differ from ``met_asap7`` release 1.3 are therefore the threshold-voltage
+implant layers alone. The integration notes name them.
+
+The sign-off configuration holds the level to its start with a [frozen]
+table: start H1's DEF and keep ``logic``, ``clock_tree``, ``ports``,
+``pins``, ``pin_order``, ``outline`` and ``placement``. A sized cell that
+moved would have to be listed under ``except`` with its reason. T1 has none.
 
 Clock and constraints
 ---------------------
@@ -1589,12 +1650,10 @@ period.
 
 In ``shift`` every port keeps its share of 10 ns, as on the 1.0 GHz level.
 
-The mean arrival at the slow corner is
-227 ps (run G11),
-against 223 ps for release 1.3. The registers on port paths must lie within
-44.6 ps of the mean, since the limit is 5% of the period or 30 ps,
-whichever is larger. Release 1.3's lie within 12.0 ps, and the level's within
-18.6 ps.
+The clock tree is release 1.3's, so the mean arrival at the slow corner is
+its 223 ps (run T1). The registers on port paths must lie within 44.6 ps of
+the mean, since the limit is 5% of the period or 30 ps, whichever is larger,
+and they lie within 12.0 ps as on release 1.3.
 The arrival at every corner is given in the Bruchsal-MET integration notes,
 section Speed grade 1.12 GHz.
 
@@ -1628,117 +1687,54 @@ take exactly 224 cycles each, so the goals ``bench_event_cycles_max`` and
 must stay at most 240. A result is offered 235 cycles after its H0, which is
 209.8 ns at 1.12 GHz.
 
-Synthesis
----------
 
-The level is synthesised at the product's period, with the frozen synthesis
-script reading the product's flow constraints, and the layout closes the
-rest at 892.8 ps. Its netlist is therefore the one that release 1.3's
-variants synthesise from the same patched copy (18,429 cells, 6,762
-registers, 187 clock gates).
+Synthesis and layout
+--------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
+The level's netlist is its start's: run 8's netlist with release 1.3's
+metal-only ECO, which rebuilt the saturation term of each lane from spares
+(see Saturated towers), and the swaps above. make still synthesises the
+patched copy at the product's period with the frozen script, as release 1.3's
+variants do (18,429 cells, 6,762 registers, 187 clock gates). That netlist
+is the one that the equivalence check compares the final layout with, and
+the one whose constraints CI holds to the limits, since CI does not build
+run 8 and its ECO.
 
-   * - Netlist
-     - Cell area
-     - Share of the L-shaped core (5,587.8 um²)
-   * - The patched copy at 1.0 ns, the level's netlist
-     - 3,247.4 um²
-     - 58.12%
-   * - The patched copy at 892.8 ps (run G1)
-     - 3,293.9 um²
-     - 58.95%
-   * - ``met_asap7``, the frozen netlist at 1.0 ns
-     - 3,228.4 um²
-     - 57.78%
-
-Both periods were laid out (runs G1 and G2 in the record Power of the ASAP7
-speed grade). The netlist synthesised at 892.8 ps has 385 cells more and
-left the same power, 5.999 against 5.998 mW, with setup met either way
-(+52.8 and +37.2 ps). Power is the level's binding goal, so we take the
-smaller netlist, which is also the one whose equivalence to the patched RTL
-release 1.3 has already shown.
-
-Utilization
------------
-
-The outline is the product's and cannot change, so the starting
-utilization no longer sets it. The product's check of 58% within one point
-would pass the level's netlist, at 58.95%, by 0.05 point only, and any
-growth of the netlist in a later synthesis would fail it. The level
-therefore has two ceilings of its own in the fixed outline, both derived
-from layout run 8, release 1.2's ASAP7 layout.
-
-Run 8 started from the frozen netlist at 57.8% of the core, and its routed
-layout places cells on 73.2% of it (fill and decap cells aside, taps
-included, as the floorplan check counts them), without router DRC errors.
-From netlist to routed layout its cells grew by 73.2 - 57.8 = 15.4 points,
-for the scan registers, the spares (2%), the taps, the clock tree, the hold
-buffers and repair.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 18 18 30
-
-   * - Ceiling
-     - Share of the core
-     - Cell area
-     - Derivation
-   * - Placed utilization of the routed layout
-     - at most 76.0%
-     - 4,246.7 um²
-     - run 8's 73.2% plus 2.8 points
-   * - Starting utilization of the synthesized netlist
-     - at most 60.5%
-     - 3,380.6 um²
-     - 76.0 - 15.4 = 60.6, rounded down
-
-The margin of 2.8 points above run 8's routed figure is a judgement from
-the global route, which left run 8 an overflow of 7 tracks that the
-detailed router resolved. The starting ceiling is the placed one less run
-8's growth, so a netlist at that ceiling that grows as run 8's did still
-routes inside 76.0%. The level's netlist stays 2.4 points below it. The
-final layout places cells on
-73.8% (run G11).
-``checks/floorplan.py`` holds the level to both ceilings, and the 1.0 GHz
-level to 58% within one point as before.
+The outline, placement and utilization are run 8's. Its routed layout places
+cells on 73.2% of the L-shaped core (fill and decap cells aside, taps
+included), and the level's starting utilization, from the synthesised
+netlist, is 58.12%, inside the product's 58% within one point. Release 1.4's
+ceilings for a fresh layout in the fixed outline no longer apply.
 
 Threshold voltages
 ------------------
 
 Registers, clock gates and the clock tree stay RVT as on the product, and
-logic is mapped to RVT and LVT. SLVT is used only where the slow corner
-needs it, on at most 25% of cells (see Power grid). At the typical corner an
-SLVT cell leaks about a hundred times as much as an RVT one, about 10 nW
-against 0.1 nW for an x2 inverter, so the power goal, not the 25% limit,
-sets how many SLVT cells the level can carry.
+logic is RVT and LVT as run 8 left it, with 1,945 LVT cells. The ECO adds
+LVT and SLVT only on the paths that miss at 892.8 ps, because both cost
+power. In the kit's typical Liberty an LVT cell switches about 3 to 8% more
+internal energy than its RVT twin and has about 4% more input capacitance,
+and an SLVT cell about 15 to 30% and 7%. An SLVT cell also leaks about
+10 nW at the typical corner, a hundred times an RVT one. At about 0.1 uW of
+workload power per logic cell, a thousand SLVT swaps would cost about
+0.03 mW, and at the slow corner their leakage (23 to 82 nW each) would about
+double release 1.3's 59.3 uW.
 
-The power goal leaves about 0.07 mW over the 5.69 mW that the faster clock
-alone gives (see Goals below), and SLVT leakage, larger cells and hold
-buffers share it. We give SLVT at most 0.02 mW, which at about 10 nW a cell
-is about 2,000 cells, and leave about 0.05 mW to the larger cells and the
-hold buffers. A quarter of release 1.2's 21,438 placed cells would be
-about 5,360, so the power goal is by far the tighter bound. The final
-layout has
-no SLVT cell: the repair closed the clock with LVT on 2,906 of its
-21,793 cells (13.3%), and leaks 5.4 uW at the typical corner and 66.1 uW at
-the slow one (``make leakage``).
+T1 has 2,098 LVT cells (9.8% of 21,438 placed cells) and 10 SLVT cells
+(0.05%), far under the limit of 25%. Its leakage is 4.9 uW at the typical
+corner and 60.8 uW at the slow one (``make leakage``), against 4.7 and
+59.3 uW for release 1.3's database.
 
 Spare cells
 -----------
 
-The level carries spares as release 1.2 placed them (see Spare cells and
-ECOs), in clusters of 23 cells (2.508 um²) that take about 2% of the
-level's own placed cell area, fill, tap and decap cells aside, with every
-logic cell within 15 um of a cluster. The count follows from the level's placed cell
-area in its first layout, 4,131 um² (run G1), whose 2% is 82.6 um², and
-gives 33 clusters (759 cells, 82.8 um²), 2.02% of the final layout's
-4,097 um².
-The product has 32 clusters (736 cells, 80.3 um²). At the placed ceiling of
-4,246.7 um², 2% would be 84.9 um², so the level needs at most 34 clusters
-(782 cells, 85.3 um²).
+The spares are the 1.3 product's 32 clusters (736 cells). Release 1.3's ECO
+used 72 logic spares and 16 tie cells of them, all in the lane clusters and
+``c13``, and the timing ECO uses none. The spare check judges the free
+spares as on the product and reads the used ones from the variant's spare
+table, which make copies into the level's final folder. A later fix on
+either grade therefore draws on the same free spares, and a lane fix on
+the column-history clusters (see Spare cells and ECOs).
 
 Goals
 -----
@@ -1777,72 +1773,88 @@ locked limits.
      - The trigger's latency budget.
 
 Nine instances of release 1.3 at its goal of 5.12 mW draw 9 x 5.12 =
-46.08 mW, and eight instances within that draw 46.08 / 8 = 5.76 mW each. At
-the same energy per event, release 1.3's measured 5.078 mW becomes 5.078 x
-1.12 = 5.69 mW at the faster clock. That leaves 5.76 - 5.69 = about
-0.07 mW for SLVT leakage, larger cells and hold buffers, and no room for a
-larger clock tree.
+46.08 mW, and eight instances within that draw 46.08 / 8 = 5.76 mW each.
+Release 1.3's database reads 5.078 mW at 1.0 GHz, of which 0.005 mW is
+leakage. At the same energy per cycle its dynamic power scales with the
+clock, (5.078 - 0.005) x 1.12 + 0.005 = 5.687 mW, which leaves about
+0.07 mW for the swaps. T1 reads 5.697 mW: the swaps and the scaling's
+error took 0.010 mW of the 0.07 mW.
 
-The level misses this goal. Its layout reads 5.961 mW (run G11), because a
-fresh layout of release 1.3's function draws 5.359 mW at 1.0 GHz (run G5),
-5.5% more than release 1.3's database, whose metal-only ECO kept release
-1.2's netlist, placement and clock tree. Most of the difference is in the
-clock tree. The miss stands in the pending list with its figure, and the
-speed grade is not signed off (runs record Power of the ASAP7 speed grade).
-Every other goal is met: setup +38.8 ps, hold +10.3 ps in both modes, 80
-hold buffers on scan links.
+Release 1.4 laid the level out afresh and missed this goal at 5.961 mW (run
+G11), because a fresh layout of release 1.3's function draws 5.359 mW at
+1.0 GHz (run G5), 5.5% more than release 1.3's database. Most of the
+difference was in the clock tree (runs record Power of the ASAP7 speed
+grade). Starting from release 1.3's database keeps its tree and its
+netlist, so the level pays only for the faster clock and the swaps.
 
-Release 1.3's database (run H1), timed at 892.8 ps by the flow's timer on
-its extracted parasitics, shows where the level starts. The worst path of
-each class in ``func`` at the slow corner is listed below, as
-``runs/path_classes.py`` sorts them.
+Release 1.3's database, timed at 892.8 ps by the flow's timer on its
+extracted parasitics, shows where the ECO starts. The worst path of each
+class in ``func`` at the slow corner is listed below, as
+``runs/path_classes.py`` sorts them, beside the same after the ECO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 14 16
+   :widths: 24 38 12 12 14
 
    * - Class
-     - Worst endpoint
-     - Setup slack
-     - Short of +30 ps
+     - Worst endpoint at the start
+     - Start
+     - T1, flow's timer
+     - T1, sign-off
    * - Stall to clock-gate enable
      - Enable of ``u_config_store.u_group_gate``
      - +55.6 ps
-     - none
+     - +55.6 ps
+     - +56.8 ps
    * - Port input or output
      - ``u_stream_input.g_slice[4].cut_q[2]``, from ``tower_data[141]``
      - +28.8 ps
-     - 1.2 ps
+     - +33.1 ps
+     - +40.0 ps
    * - Scan
      - Scan input of ``u_column_history.row_phase[2]``
      - +523 ps
-     - none
+     - +523 ps
+     - +527 ps
    * - Lane adder
      - ``g_lane[4].u_window_lane.stage1_hard``
      - -4.2 ps
-     - 34.2 ps
+     - +33.0 ps
+     - +39.2 ps
    * - Weight multiply
      - ``g_lane[7].u_window_lane.stage3_high[12]``
      - 0.0 ps
-     - 30.0 ps
+     - +34.4 ps
+     - +40.0 ps
    * - Column reduction
      - ``u_column_reduce.partial_soft[23]``
      - -2.7 ps
-     - 32.7 ps
+     - +37.6 ps
+     - +42.1 ps
    * - Projection
      - ``u_projection.slice[122]``
      - -11.1 ps
-     - 41.1 ps
+     - +33.2 ps
+     - +36.3 ps
    * - Control and configuration
      - ``u_config_store.group_entry[14]``
      - +54.9 ps
-     - none
+     - +54.9 ps
+     - +64.6 ps
 
-About 41 ps must therefore be recovered on the internal paths, and 1.2 ps
-at the tower ports. The RTL is locked, so this is done by physical means
-alone: threshold voltage, sizing and buffering, placement of the cones and
-the clock tree. The layout's repair at 892.8 ps did it with LVT and sizing,
-and its worst class, the nibble product behind ``stage2_weight``, ends at
-+38.8 ps (runs record Sign-off of the ASAP7 speed grade). Registers are not cloned, because the
-equivalence checks pair registers by name. Hold is unchanged by the period,
-+9.1 ps at worst on a scan link, which meets +7.55 ps.
+The swaps by class: 59 on the projection and 63 on the lane adder, of
+which 4 and 6 took LVT cells of run 8 to SLVT, 26 on the weight multiply,
+19 on the column reduction and 6 on the tower ports. Registers are not cloned, because the equivalence
+checks pair registers by name. Hold is unchanged, +9.1 ps at worst on a
+scan link, which meets +7.55 ps, and no swap was taken back for hold.
+
+What the chip gains and loses
+-----------------------------
+
+The speed grade's clock tree, clock arrival (223 ps at the slow corner),
+chain table and pin order equal the 1.0 GHz product's of release 1.3, so one
+test program and one timing interface, scaled to the period, serve both
+grades. Its masks differ from release 1.3's only in the LVT and SLVT
+implants. Its free spares are the 1.3 product's, so the lane clusters'
+logic spares are spent on both grades. Eight instances draw 45.6 mW, against
+46.08 mW for nine at release 1.3's goal and 45.70 mW at its measured power.
