@@ -696,17 +696,32 @@ Speed grade 1.12 GHz
 ====================
 
 ``met_asap7_1120`` is the ASAP7 product at 1.12 GHz (28 x 40 MHz), for a
-chip of eight instances (section Products). It has the function of
-release 1.3 and is laid out afresh on every layer (specification, section
-Speed grade). The outline, the pins, the pin order, the layers and the power grid equal
-those of ``met_asap7``, so the block drops into the same slot on the chip,
-and the tables of sections Outline and neighbours and Power hold for it
-apart from the figures below. The cells and the scan chains are the
-level's own, so its chain table differs from the product's, and the chip's
-test program must take the level's chain file. The level places
-21,793 cells, fill and taps aside (run G11).
-Its spare cells are all free, because the saturated-tower rule is in its
-netlist and takes no spares.
+chip of eight instances (section Products). It has the function of release
+1.3 and is release 1.3's ASAP7 layout, closed again at 892.8 ps by a timing
+ECO that changed the threshold voltage of 173 logic cells in place and
+nothing else (specification, section Speed grade). The outline, pins, pin
+order, layers, power grid, placement, clock tree and scan chains therefore
+equal those of ``met_asap7`` release 1.3, so the block drops into the same
+slot on the chip, the chip's test program takes the product's chain file for
+either grade, and the tables of sections Outline and neighbours and Power
+hold for it apart from the figures below.
+
+Masks
+-----
+
+Against ``met_asap7`` release 1.3, only the threshold-voltage implants
+differ: the LVT layer (98/0) has 163 shapes more and 10 fewer, and the SLVT
+layer (97/0) 10 shapes more (``make masks``). Every base layer, metal and
+via is equal, so a chip that carries both grades needs two implant masks
+of its own and shares the rest of the block's set.
+
+Spares
+------
+
+The level's spares are the 1.3 product's, with the same 72 logic spares
+and 16 tie cells used by the saturated-tower ECO (section ECOs). The timing
+ECO used none. The lane clusters' logic spares are spent on both grades, so
+a later lane fix on either draws on the column-history clusters.
 
 Clock arrival
 -------------
@@ -728,23 +743,22 @@ Clock arrival
      - 30 ps, 10 ps
      - 30 ps, 10 ps
    * - Mean clock arrival at the registers, slow corner
-     - 227 ps
+     - 223 ps
      - 223 ps
    * - Mean clock arrival at the registers, typical corner
-     - 156 ps
+     - 155 ps
      - 155 ps
    * - Mean clock arrival at the registers, fast corner
      - 117 ps
      - 117 ps
    * - Port registers from the mean, slow corner (limit)
-     - 18.6 ps
-       (44.6 ps)
+     - 12.0 ps (44.6 ps)
      - 12.0 ps (50 ps)
 
 The port budgets count from the mean arrival, as on the product. The limit
-on the port registers is 5% of the period or 30 ps, whichever is larger. A
-chip whose tree was balanced to ``met_asap7`` must be balanced again to the
-level's arrival, or take the difference out of the port budgets.
+on the port registers is 5% of the period or 30 ps, whichever is larger.
+The tree is the product's, so a chip tree balanced to ``met_asap7`` serves
+the speed grade as it is.
 
 Port budgets at 892.8 ps
 ------------------------
@@ -800,11 +814,9 @@ Power of eight instances
 ------------------------
 
 The workload run at the typical corner, with the testbench's clock at the
-constraints' period, draws 5.961 mW (run G11). The goal of 5.76 mW would
-keep eight instances within the power of nine of release 1.3, and the level
-misses it by 0.20 mW, so eight instances draw 1.61 mW (3.5%) more than nine
-at release 1.3's goal. The chip's power plan must take the table's figure,
-not the goal (specification, section Speed grade).
+constraints' period, draws 5.697 mW (run T1). Eight instances therefore
+draw 45.58 mW, within the 46.08 mW of nine at release 1.3's goal and
+0.12 mW under nine at its measured power.
 
 .. list-table::
    :header-rows: 1
@@ -823,9 +835,9 @@ not the goal (specification, section Speed grade).
      - 9
      - 46.08 mW
    * - ``met_asap7_1120``, measured
-     - 5.961 mW
+     - 5.697 mW
      - 8
-     - 47.69 mW
+     - 45.58 mW
    * - ``met_asap7_1120``, goal
      - 5.76 mW
      - 8
@@ -840,8 +852,11 @@ Hand-off files
 
 The level's hand-off set is built in ``build/met_asap7_1120/handoff/``, with
 the same file names as the product's (section Hand-off set). The LEF's
-pins and outline and the pin order equal those of ``met_asap7``. The
-netlist, the Liberty views, the SPEF, both SDC files, the chain table and
-the spare table are the level's own. The SDC files count the port budgets from a
-register clock pin of the level, and ``bruchsal_met_func.sdc`` carries the
-period of 892.8 ps.
+pins and outline, the pin order and the chain table equal those of
+``met_asap7`` release 1.3 (``make compare-slot``). The LEF's obstructions
+differ only on the threshold-voltage layers of the technology LEF (RVTN,
+RVTP, LVTN, LVTP, SLVTN and SLVTP), where the swapped cells lie, and are
+equal on every metal. The netlist names the swapped cells' LVT and SLVT
+masters, and the Liberty views, the SPEF and both SDC files are the
+level's. The SDC files count the port budgets from a register clock pin of
+the level, and ``bruchsal_met_func.sdc`` carries the period of 892.8 ps.
