@@ -80,6 +80,7 @@ G11  met_asap7_1120  final views             +32.1 ps    0       +10.6 ps    4  
 G12  met_asap7_1120  final views             +33.5 ps    0       +10.2 ps    4         n/k                    n/k           speed_grade_power.rst
 G13  met_asap7_1120  final views             +27.3 ps    0       +9.3 ps     n/k       n/k                    n/k           speed_grade_power.rst
 G14  met_asap7_1120  final views             +36.9 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
+T1   met_asap7_1120  timing ECO on H1        +33.0 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
 ===  ==============  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
@@ -134,6 +135,20 @@ layout, which ``make final`` builds (record speed_grade.rst). Their
 overflow is the global route's last figure in tracks, which the detailed
 router cleared, and n/k marks a figure that was not kept before the next
 run overwrote the layout.
+
+Run T1 is the speed grade of release 1.5: H1's ASAP7 database closed again
+at 892.8 ps by threshold-voltage swaps alone (record speed_grade_eco.rst).
+It routes nothing, so it has no overflow or router figure, and the
+sign-off's routing check found its wires clean. The runs of release 1.5
+keep these further figures, each from the run's own reports before the
+next run.
+
+====  ==============  =========  =========  ========  =========  ===========  ============  =======
+Run   Level           Setup,     Hold,      Power     Cell area  Root-tree    Changed       Record
+                      sign-off   sign-off                        buffers      cells
+====  ==============  =========  =========  ========  =========  ===========  ============  =======
+T1    met_asap7_1120  +36.3 ps   +9.1 ps    5.697 mW  4,064 um2  38           173 swaps     speed_grade_eco.rst
+====  ==============  =========  =========  ========  =========  ===========  ============  =======
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
