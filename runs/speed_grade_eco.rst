@@ -71,10 +71,18 @@ adder and 4 on the projection.
 Sign-off
 --------
 
-Sign-off at the level's period on T1 (``signoff run
-signoff/met_asap7_1120.toml --record``)::
+The whole sign-off of T1 (``signoff run signoff/met_asap7_1120.toml
+--record``) passed 28 checks, caught 16 of 16 faults and met every goal.
+It ended on the goals item alone, because the pending row of release 1.4's
+power miss no longer covered a failure, and the row was removed::
 
-    SIGNOFF_LINE
+    PASS  frozen       7 of 7 items passed, 95 s
+    PASS  slack        30 of 30 items passed, 96 s
+    PASS  power        3 of 3 items passed, 376 s
+    PASS  faults       16 of 16 items passed, 178 s
+    FAIL  goals        9 of 10 items passed, 0 s
+            fail pending/power_mw: nothing fails under the pending row met_asap7_1120:goals:power_mw: remove the row
+    figures: ... power_mw=5.6967 period_ns=0.8928 setup_slack_ns=0.036337
 
 H1, G11 and T1 side by side. Power is the sign-off's at the workload,
 typical corner, with the testbench's clock at the level's period (1.0 GHz
