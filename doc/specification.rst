@@ -1781,10 +1781,13 @@ clock, (5.078 - 0.005) x 1.12 + 0.005 = 5.687 mW, which leaves about
 error took 0.010 mW of the 0.07 mW.
 
 Release 1.4 laid the level out afresh and missed this goal at 5.961 mW (run
-G11), because a fresh layout of release 1.3's function draws 5.359 mW at
-1.0 GHz (run G5), 5.5% more than release 1.3's database. Most of the
-difference was in the clock tree (runs record Power of the ASAP7 speed
-grade). Starting from release 1.3's database keeps its tree and its
+G11), because a fresh layout of release 1.3's function drew 5.359 mW at
+1.0 GHz (run G5), 5.5% more than release 1.3's database. Its clock tree
+took 0.16 mW of that, after one more spare cluster than the product's
+changed how the tree builder grouped the clock gates, and the patched
+netlist took 0.13 mW in logic that synthesis mapped afresh (runs record
+Power of the ASAP7 speed grade, section Cause of the fresh layout's extra
+power). Starting from release 1.3's database keeps its tree and its
 netlist, so the level pays only for the faster clock and the swaps.
 
 Release 1.3's database, timed at 892.8 ps by the flow's timer on its

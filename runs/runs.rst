@@ -9,79 +9,82 @@ placement estimates after the clock tree otherwise. Area is the cell area
 without fill and taps, and n/a marks a stage that was not reached. Runs that
 decided something have a record of their own.
 
-===  ==============  ======================  ==========  ======  ==========  ========  =====================  ============  =================
-Run  Level           Stage reached           Setup       TNS     Hold        Overflow  Router DRC             Area (um2)    Record
-===  ==============  ======================  ==========  ======  ==========  ========  =====================  ============  =================
-P1   met_ihp         detailed placement      -2.11 ns    -224    n/a         n/a       n/a                    n/a           placement_guides.rst
-P2   met_ihp         detailed placement      +0.13 ns    0       n/a         n/a       n/a                    n/a           placement_guides.rst
-P3   met_asap7       detailed placement      +72.4 ps    0       +13.4 ps    n/a       n/a                    n/a           placement_guides.rst
-1    met_asap7       clock tree; global      +41.8 ps    0       +10.0 ps    n/a       n/a                    3,893         route_pins.rst
-                     route stopped at pins
-1    met_ihp         detailed route          +0.31 ns    0       +0.05 ns    0         1,836                  653,396       route_pins.rst
-2    met_asap7       final views             +46.7 ps    0       +6.7 ps     0         0                      4,082         route_clean.rst
-2    met_ihp         final views             +0.464 ns   0       +0.055 ns   0         0                      654,810       route_clean.rst
-3    met_asap7       final views             +52.0 ps    0       +8.6 ps     0         0                      4,074         asap7_grid.rst
-T    met_asap7       ECO trial on run 2      +46.6 ps    0       +12.0 ps    0         0                      4,164         eco_trial.rst
-4    met_asap7       final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run4.rst
-4    met_ihp         final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run4.rst
-5    met_asap7       final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run5.rst
-5    met_ihp         final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run5.rst
-P4   met_ihp         detailed placement      +0.44 ns    0       n/a         n/a       n/a                    n/a           ihp_clock_tree.rst
-C1   met_ihp         clock tree              +0.25 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C2   met_ihp         clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C3   met_ihp         clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C4   met_ihp         clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C5   met_ihp         clock tree              +0.33 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C6   met_ihp         final views             +0.395 ns   0       +0.065 ns   0         0                      647,857       ihp_clock_tree.rst
-C7   met_ihp         clock tree              +0.28 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C9   met_ihp         clock tree              +0.32 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C10  met_ihp         clock tree              +0.20 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C11  met_ihp         clock tree              +0.38 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C12  met_ihp         clock tree              +0.29 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-6    met_asap7       final views             +60.4 ps    0       +10.2 ps    0         0                      3,986         scan_order.rst
-6    met_ihp         final views             +0.299 ns   0       +0.051 ns   0         0                      639,772       ihp_clock_tree.rst
-7    met_asap7       final views             +63.5 ps    0       +10.5 ps    0         0                      3,963         release_1_1.rst
-E1   met_ihp         final views             +0.317 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
-E2   met_ihp         final views             +0.444 ns   0       +0.065 ns   0         0                      n/a           release_1_1.rst
-E3   met_ihp         final views             +0.445 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
-7a   met_ihp         final views             +0.496 ns   0       +0.055 ns   0         0                      647,209       release_1_1.rst
-7    met_ihp         final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
-E4   met_ihp         final views             +0.392 ns   0       +0.057 ns   0         0                      642,934       eco_extraction.rst
-E5   met_ihp         ECO trial on run 7      +0.390 ns   0       +0.062 ns   n/a       0                      643,061       eco_extraction.rst
-S1   met_ihp         final views             +0.528 ns   0       +0.058 ns   0         0                      663,671       spare_cells.rst
-S2   met_ihp         global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-                     spare bound missed
-S3   met_ihp         global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-                     spare bound missed
-S4   met_asap7       final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-S5   met_asap7       final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-S6   met_asap7       final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-R0   met_asap7       metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
-R0   met_ihp         metal-only ECO on S1    +0.522 ns   0       +0.058 ns   n/a       0                      663,671       eco_rehearsal.rst
-8    met_asap7       final views             +94.1 ps    0       +9.2 ps     0         0                      4,064         spare_cells.rst
-8    met_ihp         final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
-R1   met_asap7       metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
-R1   met_ihp         metal-only ECO on 8     +0.304 ns   0       +0.062 ns   n/a       0                      656,290       eco_rehearsal.rst
-H0   met_asap7       ECO patch stopped at     n/a         n/a     n/a         n/a       n/a                    n/a           saturated_hard_eco.rst
-                     line 107
-H1   met_asap7       metal-only ECO on 8     +93.1 ps    0       +9.1 ps     n/a       0                      4,064         saturated_hard_eco.rst
-H1   met_ihp         metal-only ECO on 8     +0.426 ns   0       +0.062 ns   n/a       0                      656,290       saturated_hard_eco.rst
-G1   met_asap7_1120  final views             +42.1 ps    0       +8.9 ps     1         n/k                    4,131         speed_grade_power.rst
-G2   met_asap7_1120  final views             +29.5 ps    0       +8.3 ps     n/k       n/k                    4,099         speed_grade_power.rst
-G3   met_asap7_1120  final views             +29.5 ps    0       +8.3 ps     n/k       n/k                    4,099         speed_grade_power.rst
-G4   met_asap7_1120  final views             +26.5 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G5   met_asap7_1120  final views at 1.0 ns   +43.5 ps    0       n/k         n/k       n/k                    n/k           speed_grade_power.rst
-G6   met_asap7_1120  final views             +34.0 ps    0       +9.7 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G7   met_asap7_1120  final views             +36.0 ps    0       +10.9 ps    n/k       n/k                    n/k           speed_grade_power.rst
-G8   met_asap7_1120  final views             +37.2 ps    0       +8.1 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G9   met_asap7_1120  final views             +19.8 ps    0       +10.8 ps    n/k       n/k                    n/k           speed_grade_power.rst
-G10  met_asap7_1120  final views             +19.3 ps    0       +10.5 ps    n/k       n/k                    n/k           speed_grade_power.rst
-G11  met_asap7_1120  final views             +32.1 ps    0       +10.6 ps    4         0                      4,097         speed_grade.rst
-G12  met_asap7_1120  final views             +33.5 ps    0       +10.2 ps    4         n/k                    n/k           speed_grade_power.rst
-G13  met_asap7_1120  final views             +27.3 ps    0       +9.3 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G14  met_asap7_1120  final views             +36.9 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
-T1   met_asap7_1120  timing ECO on H1        +33.0 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
-===  ==============  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+Run  Level                     Stage reached           Setup       TNS     Hold        Overflow  Router DRC             Area (um2)    Record
+===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+P1   met_ihp                   detailed placement      -2.11 ns    -224    n/a         n/a       n/a                    n/a           placement_guides.rst
+P2   met_ihp                   detailed placement      +0.13 ns    0       n/a         n/a       n/a                    n/a           placement_guides.rst
+P3   met_asap7                 detailed placement      +72.4 ps    0       +13.4 ps    n/a       n/a                    n/a           placement_guides.rst
+1    met_asap7                 clock tree; global      +41.8 ps    0       +10.0 ps    n/a       n/a                    3,893         route_pins.rst
+                               route stopped at pins
+1    met_ihp                   detailed route          +0.31 ns    0       +0.05 ns    0         1,836                  653,396       route_pins.rst
+2    met_asap7                 final views             +46.7 ps    0       +6.7 ps     0         0                      4,082         route_clean.rst
+2    met_ihp                   final views             +0.464 ns   0       +0.055 ns   0         0                      654,810       route_clean.rst
+3    met_asap7                 final views             +52.0 ps    0       +8.6 ps     0         0                      4,074         asap7_grid.rst
+T    met_asap7                 ECO trial on run 2      +46.6 ps    0       +12.0 ps    0         0                      4,164         eco_trial.rst
+4    met_asap7                 final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run4.rst
+4    met_ihp                   final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run4.rst
+5    met_asap7                 final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run5.rst
+5    met_ihp                   final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run5.rst
+P4   met_ihp                   detailed placement      +0.44 ns    0       n/a         n/a       n/a                    n/a           ihp_clock_tree.rst
+C1   met_ihp                   clock tree              +0.25 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C2   met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C3   met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C4   met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C5   met_ihp                   clock tree              +0.33 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C6   met_ihp                   final views             +0.395 ns   0       +0.065 ns   0         0                      647,857       ihp_clock_tree.rst
+C7   met_ihp                   clock tree              +0.28 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C9   met_ihp                   clock tree              +0.32 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C10  met_ihp                   clock tree              +0.20 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C11  met_ihp                   clock tree              +0.38 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C12  met_ihp                   clock tree              +0.29 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+6    met_asap7                 final views             +60.4 ps    0       +10.2 ps    0         0                      3,986         scan_order.rst
+6    met_ihp                   final views             +0.299 ns   0       +0.051 ns   0         0                      639,772       ihp_clock_tree.rst
+7    met_asap7                 final views             +63.5 ps    0       +10.5 ps    0         0                      3,963         release_1_1.rst
+E1   met_ihp                   final views             +0.317 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
+E2   met_ihp                   final views             +0.444 ns   0       +0.065 ns   0         0                      n/a           release_1_1.rst
+E3   met_ihp                   final views             +0.445 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
+7a   met_ihp                   final views             +0.496 ns   0       +0.055 ns   0         0                      647,209       release_1_1.rst
+7    met_ihp                   final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
+E4   met_ihp                   final views             +0.392 ns   0       +0.057 ns   0         0                      642,934       eco_extraction.rst
+E5   met_ihp                   ECO trial on run 7      +0.390 ns   0       +0.062 ns   n/a       0                      643,061       eco_extraction.rst
+S1   met_ihp                   final views             +0.528 ns   0       +0.058 ns   0         0                      663,671       spare_cells.rst
+S2   met_ihp                   global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+                               spare bound missed
+S3   met_ihp                   global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+                               spare bound missed
+S4   met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+S5   met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+S6   met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+R0   met_asap7                 metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
+R0   met_ihp                   metal-only ECO on S1    +0.522 ns   0       +0.058 ns   n/a       0                      663,671       eco_rehearsal.rst
+8    met_asap7                 final views             +94.1 ps    0       +9.2 ps     0         0                      4,064         spare_cells.rst
+8    met_ihp                   final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
+R1   met_asap7                 metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
+R1   met_ihp                   metal-only ECO on 8     +0.304 ns   0       +0.062 ns   n/a       0                      656,290       eco_rehearsal.rst
+H0   met_asap7                 ECO patch stopped at     n/a         n/a     n/a         n/a       n/a                    n/a           saturated_hard_eco.rst
+                               line 107
+H1   met_asap7                 metal-only ECO on 8     +93.1 ps    0       +9.1 ps     n/a       0                      4,064         saturated_hard_eco.rst
+H1   met_ihp                   metal-only ECO on 8     +0.426 ns   0       +0.062 ns   n/a       0                      656,290       saturated_hard_eco.rst
+G1   met_asap7_1120            final views             +42.1 ps    0       +8.9 ps     1         n/k                    4,131         speed_grade_power.rst
+G2   met_asap7_1120            final views             +29.5 ps    0       +8.3 ps     n/k       n/k                    4,099         speed_grade_power.rst
+G3   met_asap7_1120            final views             +29.5 ps    0       +8.3 ps     n/k       n/k                    4,099         speed_grade_power.rst
+G4   met_asap7_1120            final views             +26.5 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G5   met_asap7_1120            final views at 1.0 ns   +43.5 ps    0       n/k         n/k       n/k                    n/k           speed_grade_power.rst
+G6   met_asap7_1120            final views             +34.0 ps    0       +9.7 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G7   met_asap7_1120            final views             +36.0 ps    0       +10.9 ps    n/k       n/k                    n/k           speed_grade_power.rst
+G8   met_asap7_1120            final views             +37.2 ps    0       +8.1 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G9   met_asap7_1120            final views             +19.8 ps    0       +10.8 ps    n/k       n/k                    n/k           speed_grade_power.rst
+G10  met_asap7_1120            final views             +19.3 ps    0       +10.5 ps    n/k       n/k                    n/k           speed_grade_power.rst
+G11  met_asap7_1120            final views             +32.1 ps    0       +10.6 ps    4         0                      4,097         speed_grade.rst
+G12  met_asap7_1120            final views             +33.5 ps    0       +10.2 ps    4         n/k                    n/k           speed_grade_power.rst
+G13  met_asap7_1120            final views             +27.3 ps    0       +9.3 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G14  met_asap7_1120            final views             +36.9 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G15  met_asap7_saturated_hard  final views at 1.0 ns   +46.8 ps    0       +10.3 ps    1         0                      4,076         speed_grade_power.rst
+G16  met_asap7_saturated_hard  final views at 1.0 ns   +43.5 ps    0       +9.9 ps     7         0                      4,090         speed_grade_power.rst
+G17  met_asap7                 final views at 1.0 ns   +41.7 ps    0       +9.7 ps     1         0                      4,059         speed_grade_power.rst
+T1   met_asap7_1120            timing ECO on H1        +33.0 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
+===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
 P4 a placement trial for them, timed before the tree. Run 6 is C8 on IHP,
@@ -136,19 +139,31 @@ overflow is the global route's last figure in tracks, which the detailed
 router cleared, and n/k marks a figure that was not kept before the next
 run overwrote the layout.
 
+Runs G15 to G17 are controls at 1.0 ns on the product's flow, for the
+cause of the fresh layout's extra power (record speed_grade_power.rst). G15
+is the level ``met_asap7_saturated_hard``, the patched netlist laid out
+afresh with the product's settings, G16 is G15 with 33 spare clusters,
+which gives G5's layout again, and G17 is run 8's netlist with 33 spare
+clusters. Their overflow is the global route's last figure in tracks, which
+the detailed router cleared.
+
 Run T1 is the speed grade of release 1.5: H1's ASAP7 database closed again
 at 892.8 ps by threshold-voltage swaps alone (record speed_grade_eco.rst).
 It routes nothing, so it has no overflow or router figure, and the
 sign-off's routing check found its wires clean. The runs of release 1.5
 keep these further figures, each from the run's own reports before the
-next run.
+next run. G15 to G17 are at 1.0 GHz, and their sign-off ran only its power,
+slack and clock checks.
 
-====  ==============  =========  =========  ========  =========  ===========  ============  =======
-Run   Level           Setup,     Hold,      Power     Cell area  Root-tree    Changed       Record
-                      sign-off   sign-off                        buffers      cells
-====  ==============  =========  =========  ========  =========  ===========  ============  =======
-T1    met_asap7_1120  +36.3 ps   +9.1 ps    5.697 mW  4,064 um2  38           173 swaps     speed_grade_eco.rst
-====  ==============  =========  =========  ========  =========  ===========  ============  =======
+====  ========================  =========  =========  ========  =========  =========  ============  =====================
+Run   Level                     Setup,     Hold,      Power     Cell area  Root-tree  Changed       Record
+                                sign-off   sign-off                        buffers    cells
+====  ========================  =========  =========  ========  =========  =========  ============  =====================
+G15   met_asap7_saturated_hard  +52.1 ps   +10.3 ps   5.184 mW  4,076 um2  35         n/a, fresh    speed_grade_power.rst
+G16   met_asap7_saturated_hard  +49.4 ps   +9.2 ps    5.359 mW  4,090 um2  63         n/a, fresh    speed_grade_power.rst
+G17   met_asap7                 +51.8 ps   +9.6 ps    5.103 mW  4,059 um2  39         n/a, fresh    speed_grade_power.rst
+T1    met_asap7_1120            +36.3 ps   +9.1 ps    5.697 mW  4,064 um2  38         173 swaps     speed_grade_eco.rst
+====  ========================  =========  =========  ========  =========  =========  ============  =====================
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
