@@ -52,18 +52,18 @@ Worst path of each class at the slow corner (setup) and the fast corner
 (hold), ``func`` with ``scan_en`` free, on the router's extraction, from the
 stage's log (ps):
 
-========================  =======  =========  ==========  =======  =========
-Class                     H1       after LVT  after SLVT  swaps    hold, T1
-========================  =======  =========  ==========  =======  =========
-Projection                -11.1    +7.6       +33.2       59       +20.9
-Lane adder                -4.2     +14.3      +33.0       63       +17.7
-Column reduction          -2.7     +37.6      +37.6       19       +15.0
-Weight multiply           0.0      +34.4      +34.4       26       +13.5
-Port input or output      +28.8    +33.1      +33.1       6        +14.1
-Control and configuration +54.9    +54.9      +54.9       0        +10.2
-Stall to clock-gate       +55.6    +55.6      +55.6       0        +40.2
-Scan                      +523     +523       +523        0        +9.1
-========================  =======  =========  ==========  =======  =========
+==========================  =======  =========  ==========  =======  =========
+Class                       H1       after LVT  after SLVT  swaps    hold, T1
+==========================  =======  =========  ==========  =======  =========
+Projection                  -11.1    +7.6       +33.2       59       +20.9
+Lane adder                  -4.2     +14.3      +33.0       63       +17.7
+Column reduction            -2.7     +37.6      +37.6       19       +15.0
+Weight multiply             0.0      +34.4      +34.4       26       +13.5
+Port input or output        +28.8    +33.1      +33.1       6        +14.1
+Control and configuration   +54.9    +54.9      +54.9       0        +10.2
+Stall to clock-gate         +55.6    +55.6      +55.6       0        +40.2
+Scan                        +523     +523       +523        0        +9.1
+==========================  =======  =========  ==========  =======  =========
 
 Hold is H1's in every class. Of the 10 SLVT cells, 6 are on the lane
 adder and 4 on the projection.
