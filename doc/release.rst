@@ -2,6 +2,113 @@
 Bruchsal-MET release notes
 ==========================
 
+Release 1.5
+===========
+
+Release 1.5 signs off the ASAP7 speed grade ``met_asap7_1120`` at
+1.12 GHz, which release 1.4 left 0.20 mW over its power goal. The level is
+no longer laid out afresh. It is release 1.3's ASAP7 database (run H1, the
+saturated-tower variant of run 8, as make rebuilds it), closed again at
+892.8 ps by a timing ECO that swaps the threshold voltage of logic cells in
+place, LVT before SLVT, and times each swap for hold before it is kept
+(run T1). 163 cells went from RVT to LVT and 10 from LVT to SLVT, and
+nothing else changed: no cell was added, removed, moved or sized, and no net
+was routed again. The level keeps the 1.0 GHz product's placement, clock
+tree and arrival, scan chains, pins and pin order, and its masks differ
+from release 1.3's only in the LVT and SLVT implants. The 1.0 GHz level,
+the IHP product and their release 1.3 variants are unchanged, and releases
+1.4 (dea377e) and 1.3 (d4da105) stay buildable from their commits.
+
+What changed
+------------
+
+- ``flow/eco/timing_eco.tcl``, the level's ECO stage, in a script of its
+  own. make first writes release 1.3's patch again from run 8's database
+  and requires it to equal the committed one, then runs the stage on the
+  variant's database with the level's constraints at 892.8 ps, and writes
+  the list of changed cells with the class and endpoint of each.
+- ``flow/asap7/speed_1120.mk`` now adds only the SLVT libraries and the
+  ECO's aims (+33 ps setup, +10.6 ps hold on the router's extraction) to
+  the product's settings. Release 1.4's fresh-layout settings (utilization
+  ceilings, 33 spare clusters, clock-gate net weight, sink clusters) are
+  not kept on main.
+- ``signoff/met_asap7_1120.toml`` gains a [frozen] table from H1's DEF
+  (logic, clock tree, ports, pins, pin order, outline and placement), and
+  its floorplan fault reads the final DEF. The pending row of the power goal
+  is gone.
+- The spare check reads a variant's spare table and judges only the free
+  spares; it now passes on both products' release 1.3 variants and on the
+  speed grade, and ``make signoff`` runs it on the variants too.
+- ``make masks`` names the GDS layers that differ from the start, and the
+  power breakdown gives the threshold voltage by unit.
+- ``make signoff`` builds the variants before the level that starts from
+  one. CI synthesises the speed grade and runs the early sign-off on that
+  netlist, since it cannot build the start.
+- The specification's section Speed grade, the integration notes' section
+  Speed grade 1.12 GHz, design review rows 47 to 54, the record Timing ECO of
+  the ASAP7 speed grade, and a section on the cause of release 1.4's excess
+  in the record Power of the ASAP7 speed grade.
+
+Figures
+-------
+
+Whole sign-offs, workload power at the typical corner.
+
+=====================================  ==================  ==================  ==================
+Figure                                 ``met_asap7``,      ``met_asap7_1120``  ``met_asap7_1120``
+                                       release 1.3 (H1)    release 1.4 (G11)   release 1.5 (T1)
+=====================================  ==================  ==================  ==================
+Clock                                  1.0 GHz             1.12 GHz            1.12 GHz
+Setup at slow / hold at fast           +100.2 / +9.1 ps    +38.8 / +10.3 ps    +36.3 / +9.1 ps
+Workload power (goal)                  5.078 mW (5.12)     5.961 mW (5.76)     5.697 mW (5.76)
+Nine / eight instances                 45.70 mW            47.69 mW            45.58 mW
+Clock / registers / hold / logic       1.372 / 2.543 /     1.627 / 2.869 /     1.538 / 2.851 /
+                                       0.065 / 1.098 mW    0.070 / 1.395 mW    0.073 / 1.235 mW
+Placed cells, cell area                21,438, 4,064 um2   21,793, 4,097 um2   21,438, 4,064 um2
+LVT / SLVT cells                       1,945 / 0           2,906 / 0           2,098 / 10
+Hold buffers, on scan links            1,251, 83           1,209, 80           1,251, 83
+Mean clock arrival (slow), port skew   223 ps, 12.0 ps     227 ps, 18.6 ps     223 ps, 12.0 ps
+Clock buffers (root tree), clock wire  319 (38), 12.0 mm   392 (44), 7.6 mm    319 (38), 12.0 mm
+Leakage, typical / slow corner         4.7 / 59.3 uW       5.4 / 66.1 uW       4.9 / 60.8 uW
+=====================================  ==================  ==================  ==================
+
+Release runs
+------------
+
+The release sign-off (``signoff run signoff/NAME.toml --release``) ran at
+commit 038ce4e on every configuration. The commits after it up to the
+release commit add documents, records and ``runs/compare_netlists.py``,
+which no sign-off run reads. It gave::
+
+    SIGNOFF PASS met_asap7_1120: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS met_asap7_rehearsal: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS met_ihp_rehearsal: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS met_asap7_saturated_hard: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp_saturated_hard: 31 passed; not applicable: macros, rebuilt, levels
+
+The speed grade's run judges its [frozen] table against H1's DEF (173
+cells resized, none added, removed or moved, no net rerouted), catches its
+16 faults and meets every goal. On IHP the release runs leave out the
+deck's extra rules.
+
+Still open
+----------
+
+- The timing ECO was timed on the router's extraction with aims of +33 ps
+  and +10.6 ps, not on the sign-off's. Sizing and buffering, the ECO's later
+  steps, are specified and not written, since swaps closed the level.
+- At 1.12 GHz the chip must not stall an instance during a run, and the
+  link receiver must leave no gap (integration notes, section Products).
+  The block's own stall behaviour is tested, but the chip's side of the
+  rule is not. Flat timing of a chip with eight instances was not run.
+- CI does not build the speed grade's start, so it holds only the level's
+  synthesised netlist to the constraints' limits.
+- The speed grade's runs G1 to G10 and G12 to G14 of release 1.4 kept their
+  power and slack but not every layout figure (runs table).
+- Everything open at release 1.3 stays open (below).
+
 Release 1.4
 ===========
 

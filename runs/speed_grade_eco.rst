@@ -84,6 +84,14 @@ power miss no longer covered a failure, and the row was removed::
             fail pending/power_mw: nothing fails under the pending row met_asap7_1120:goals:power_mw: remove the row
     figures: ... power_mw=5.6967 period_ns=0.8928 setup_slack_ns=0.036337
 
+The release run (``--release``) at commit 038ce4e, with the row gone::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  faults       16 of 16 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS met_asap7_1120: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
 H1, G11 and T1 side by side. Power is the sign-off's at the workload,
 typical corner, with the testbench's clock at the level's period (1.0 GHz
 for H1); its parts are from ``make power-breakdown``. Setup and hold are

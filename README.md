@@ -13,6 +13,45 @@ bounding box is left to the link receiver.
 
 <img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
 
+## Release 1.5
+
+Release 1.5 signs off the ASAP7 speed grade `met_asap7_1120` at 1.12 GHz.
+Release 1.4 laid it out afresh and missed its power goal; release 1.5
+builds it from release 1.3's ASAP7 database instead, closed again at
+892.8 ps by a timing ECO that swaps the threshold voltage of 173 logic cells
+in place (163 RVT to LVT, 10 LVT to SLVT) and changes nothing else (run T1,
+specification, section Speed grade). The speed grade therefore has the
+1.0 GHz product's placement, clock tree, arrival, chain table, pins and pin
+order, and its masks differ from release 1.3's only in the LVT and SLVT
+implants. The 1.0 GHz level, the IHP product and their release 1.3 variants
+are unchanged.
+
+| Figure | `met_asap7`, release 1.3 | `met_asap7_1120`, release 1.4 | `met_asap7_1120`, release 1.5 |
+|---|---|---|---|
+| Clock | 1.0 GHz | 1.12 GHz | 1.12 GHz |
+| Layout | run H1 | fresh, run G11 | H1 with 173 swaps, run T1 |
+| Setup at slow / hold at fast | +100.2 / +9.1 ps | +38.8 / +10.3 ps | +36.3 / +9.1 ps |
+| Workload power, typical corner (goal) | 5.078 mW (5.12) | 5.961 mW (5.76), missed | 5.697 mW (5.76) |
+| Nine / eight instances | 45.70 mW | 47.69 mW | 45.58 mW |
+| Placed cells, cell area | 21,438, 4,064 um² | 21,793, 4,097 um² | 21,438, 4,064 um² |
+| LVT / SLVT cells | 1,945 / 0 | 2,906 / 0 | 2,098 / 10 |
+| Hold buffers, on scan links | 1,251, 83 | 1,209, 80 | 1,251, 83 |
+| Mean clock arrival at slow, port skew | 223 ps, 12.0 ps | 227 ps, 18.6 ps | 223 ps, 12.0 ps |
+| Leakage, typical / slow corner | 4.7 / 59.3 uW | 5.4 / 66.1 uW | 4.9 / 60.8 uW |
+
+The release sign-off (`signoff run signoff/NAME.toml --release`), at
+commit 038ce4e, gives SIGNOFF PASS on the speed grade (30 passed, the
+[frozen] table against H1 among them) and on every configuration of release
+1.3 (`met_asap7` 29, `met_ihp` 30, both rehearsals 29 and 30, both
+saturated-tower variants 30 and 31 passed).
+
+The release notes (Bruchsal-MET release notes, in `doc/`) give the changes
+and what is still open; the run record Timing ECO of the ASAP7 speed grade
+gives the ECO and its sign-off, and the record Power of the ASAP7 speed
+grade the cause of release 1.4's miss. Release 1.4 stays buildable from its
+release commit dea377e, with its fresh-layout settings of the speed grade,
+which main no longer keeps.
+
 ## Release 1.4
 
 Release 1.4 adds the ASAP7 speed grade `met_asap7_1120` at 1.12 GHz, 28
@@ -119,37 +158,38 @@ from de2414b; `make signoff` rebuilt and signed off each in a clean clone.
 ## Targets and results
 
 Figures come from the whole sign-off of the release 1.3 variants of run
-H1 and of the speed grade's run G11, recorded in `runs/signoff.csv`, unless
+H1 and of the speed grade's run T1, recorded in `runs/signoff.csv`, unless
 the last column names another source. Floorplan, placement and spare
-figures of `met_asap7` and `met_ihp` are release 1.2's (layout run 8), which
-the ECO keeps. The speed grade's specification is that of ASAP7 with its
-own period, ceilings and power goal (specification, section Speed grade).
+figures of `met_asap7`, `met_asap7_1120` and `met_ihp` are release 1.2's
+(layout run 8), which the ECOs keep. The speed grade's specification is
+that of ASAP7 with its own period and power goal (specification, section
+Speed grade).
 
 | Target | Specification | met_asap7 | met_asap7_1120 | met_ihp | Source |
 |---|---|---|---|---|---|
-| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | 1.12 GHz: +38.8 ps | +0.294 ns | sign-off slack |
-| Hold at the fast corner, func | not negative | +9.1 ps | +10.3 ps | +0.056 ns | sign-off slack |
-| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +10.3 ps | +7.59 ns / +0.056 ns | sign-off slack |
+| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | 1.12 GHz: +36.3 ps | +0.294 ns | sign-off slack |
+| Hold at the fast corner, func | not negative | +9.1 ps | +9.1 ps | +0.056 ns | sign-off slack |
+| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +9.1 ps | +7.59 ns / +0.056 ns | sign-off slack |
 | Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met, at 892.8 ps | met | sign-off sdc |
 | Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | bench, workload run |
 | Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | 235 | bench, every run |
-| Static IR drop, each rail | at most 3% | 0.30% | 0.32% | 0.10% | sign-off ir (block pins as sources) |
-| SLVT share | at most 25% of cells | 0% | 0% | not applicable | `checks/slvt_share.tcl` |
-| Starting utilization of the L core | 58% at RTL freeze | 57.78% | 58.12% (ceiling 60.5%) | 58.12% | floorplan script, `checks/floorplan.py` |
+| Static IR drop, each rail | at most 3% | 0.30% | 0.33% | 0.10% | sign-off ir (block pins as sources) |
+| SLVT share | at most 25% of cells | 0% | 0.05% (10 cells) | not applicable | `checks/slvt_share.tcl` |
+| Starting utilization of the L core | 58% at RTL freeze | 57.78% | 58.12% | 58.12% | floorplan script, `checks/floorplan.py` |
 | Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | the ASAP7 product's | 1,107.84 um square, 1,227,309 um² | sign-off goals |
 | Pins | tower stream on the notch edges, result stream on the east edge below it | met | met, the product's order | met | `checks/floorplan.py` |
 | Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | met | sign-off routing, `checks/tm2_spacing.py` |
-| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 18.6 ps | 69 ps | sign-off clocks |
-| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 18,429 synthesized, 21,793 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
-| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 5.96 mW, **over its 5.76 mW** | 29.3 mW | sign-off power and goals |
-| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 80 | not applicable | `checks/hold_buffers.py` |
-| Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | 33 clusters, 2.02%, 14.53 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
+| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 12.0 ps | 69 ps | sign-off clocks |
+| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 18,429 synthesized, 21,438 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
+| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 5.70 mW, goal 5.76 mW | 29.3 mW | sign-off power and goals |
+| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 83 | not applicable | `checks/hold_buffers.py` |
+| Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | the product's 32 clusters, 88 used by release 1.3, 14.55 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
 | Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | not run | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
-| Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | in its netlist | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
+| Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | 72 spares, in release 1.3's database | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
 | DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
 | Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
 | Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl`, on the 1.3 views |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, base and variant | **SIGNOFF OPEN** (release run FAIL), power goal | SIGNOFF PASS, base and variant | `signoff run --release` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, base and variant | SIGNOFF PASS | SIGNOFF PASS, base and variant | `signoff run --release` |
 
 The requirements' sizes of 45,000 and 33,000 placed cells were estimates.
 Trial synthesis gave 18,282 cells on ASAP7 and 24,722 on IHP, with 6,762
@@ -162,12 +202,12 @@ and margins).
 
 ## Status
 
-Open: the ASAP7 speed grade `met_asap7_1120` is not signed off. It misses
-its power goal by 0.20 mW (5.961 against 5.76 mW) and meets every other
-target; the miss stands in `signoff/pending` with its cause.
+No sign-off item is open: at release 1.5 every level and variant gives SIGNOFF PASS
+in the release run, the ASAP7 speed grade included, and `signoff/pending`
+holds no row.
 
-Closed: both levels sign off at every target of the specification, in the
-whole sign-off run and in the release run, with the design's hazards and
+Closed: both levels and the speed grade sign off at every target of the
+specification, in the whole sign-off run and in the release run, with the design's hazards and
 the own checks' broken inputs planted as faults and caught. The hand-off set
 of each kit (GDS, LEF with the L outline, netlist, Liberty for three
 corners, SPEF for each extraction corner, SDC for `func` and `shift`, pin
@@ -177,7 +217,10 @@ held to their plan and insertion record by `check-spares`, and the
 metal-only ECO path is rehearsed and signed off on each level. Release 1.3's
 variants sign off at the same targets with the base layers of release 1.2
 frozen, and their hand-off sets pass the same checks and equal release 1.2's
-at the ports (`make compare-handoff`).
+at the ports (`make compare-handoff`). The speed grade signs off as a timing ECO of
+release 1.3's ASAP7 database with a [frozen] table that keeps its placement,
+tree and logic, and its hand-off set equals release 1.3's ASAP7 set in pin
+order, chain table, LEF pins and outline (`make compare-slot`).
 
 The RTL was frozen at commit a38516e. Release 1.1 changed it once, to
 narrow the clock gating, with the power breakdown of release 1.0 as its
@@ -190,18 +233,16 @@ of 1023 (`make saturation-proof`).
 
 Open, or thin, in short:
 
-- The ASAP7 speed grade misses its power goal by 0.20 mW (5.961 against
-  5.76 mW), so eight instances draw 47.69 mW against the 46.08 mW of nine at
-  release 1.3's goal. The cause is a clock tree and netlist 5.5% costlier
-  than release 1.3's database at the same clock; a smaller tree needs the
-  gates clustered before the tree is built, which was not tried (run record
-  Power of the ASAP7 speed grade).
-- The speed grade's chain table is its own, so the chip's test program
-  takes the level's file, and its LEF obstructions differ from the
-  product's. The chip's rule of zero spare cycles at 1.12 GHz (no merger
-  stall and no gap from the link receiver during a run) is stated in the
+- The speed grade's timing ECO was timed on the router's extraction, with
+  aims of +33 ps and +10.6 ps, not on the sign-off's. Its sizing and
+  buffering steps are specified but not written, because swaps closed the
+  level. The chip's rule of zero spare cycles at 1.12 GHz (no merger stall
+  and no gap from the link receiver during a run) is stated in the
   integration notes but tested only on the block's side. Flat timing of a
   chip with eight speed-grade instances was not run.
+- CI does not build the speed grade, whose start is release 1.3's routed
+  database: it synthesises the level and runs the early sign-off on that
+  netlist, and `make signoff` builds and signs off the rest.
 - Three mutants survive the bench on each level.
   A proof shows that none of them changes an output in functional operation
   (run record Mutants that survive the bench, `make mutant-proofs`), but the
@@ -255,9 +296,9 @@ under the sign-off command, the flow through placement with an equivalence
 proof of the placed netlist, the early sign-off on the placed layout and the
 floorplan and scan targets, on both levels. For release 1.3 it also builds
 the ECO's patched copy, runs its bench on both levels and runs the
-confinement proof, and for release 1.4 it takes the speed grade through
-placement with the equivalence proof, the early sign-off and the floorplan
-check. It ends with a count of passed and failed steps.
+confinement proof, and for the speed grade it synthesises the level and
+runs the early sign-off on that netlist. It ends with a count of passed and
+failed steps.
 
     make place LEVEL=met_asap7        # synthesis to detailed placement (or met_ihp)
     make final LEVEL=met_asap7        # clock tree, routing, ECO stage, GDS
