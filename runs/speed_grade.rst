@@ -6,15 +6,13 @@ Sign-off of the ASAP7 speed grade
 layout is run G11: the netlist that release 1.3's variant synthesises at
 1.0 ns, the product's flow, 33 spare clusters, a weight of 5 on the
 clock-gate nets in placement and sink clusters of up to 32 registers in the
-tree (record Power of the ASAP7 speed grade).
+tree (record Power of the ASAP7 speed grade). Release 1.5 replaced it by
+run T1 (record Timing ECO of the ASAP7 speed grade); G11 stays buildable
+from release 1.4's commit dea377e, whose ``doc/images`` holds its pictures.
 
-.. image:: ../doc/images/met_asap7_1120_routed.png
-   :width: 300
-   :alt: Routed layout of run G11
-
-The routed layout above (``make images LEVEL=met_asap7_1120``) keeps the
-product's L and pins; the clock picture beside it in ``doc/images`` shows
-the tree that the gate weight drew together.
+The routed layout (``make images LEVEL=met_asap7_1120`` at dea377e) keeps
+the product's L and pins; the clock picture beside it shows the tree that
+the gate weight drew together.
 
 Starting point
 --------------

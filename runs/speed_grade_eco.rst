@@ -9,6 +9,13 @@ swaps in place, with ``flow/eco/timing_eco.tcl`` (specification, section
 Speed grade). Run T1 is that ECO as ``make final LEVEL=met_asap7_1120``
 builds it.
 
+.. image:: ../doc/images/met_asap7_1120_routed.png
+   :width: 300
+   :alt: Routed layout of run T1
+
+The routed layout of T1 (``make images LEVEL=met_asap7_1120``) is H1's:
+the swaps change no place and no wire.
+
 Start
 -----
 
