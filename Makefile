@@ -82,12 +82,13 @@ $(RTL_FILES): build/stamps/source_$(SOURCE_COPY).sha
 endif
 
 # Pictures
-# A level built by a timing ECO has no placement of its own.
-images: $(if $(START_VARIANT),,doc/images/$(LEVEL)_placed.png) doc/images/$(LEVEL)_routed.png \
-  doc/images/$(LEVEL)_clock.png doc/images/$(LEVEL)_spares.png
+# A level built by a timing ECO has no placement of its own, and a picture of its swaps.
+images: $(if $(START_VARIANT),doc/images/$(LEVEL)_swaps.png,doc/images/$(LEVEL)_placed.png) \
+  doc/images/$(LEVEL)_routed.png doc/images/$(LEVEL)_clock.png doc/images/$(LEVEL)_spares.png
 
 $(STAMPS)/images.sha: FORCE
-	$(call write_stamp,flow/common/layout_image.tcl flow/common/clock_image.tcl flow/common/spare_image.tcl,)
+	$(call write_stamp,flow/common/layout_image.tcl flow/common/clock_image.tcl flow/common/spare_image.tcl \
+	  flow/eco/swap_image.tcl,)
 
 doc/images/$(LEVEL)_placed.png: $(PLACED_DEF) $(STAMPS)/images.sha
 	@mkdir -p $(@D)
@@ -117,6 +118,15 @@ doc/images/$(LEVEL)_spares.png: $(FINAL_DEF) $(STAMPS)/images.sha
 	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
 	$(OPENROAD) -no_splash -exit flow/common/spare_image.tcl > $(FINAL_DIR)/spare_image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/spare_image.log; exit 1; }
+
+doc/images/$(LEVEL)_swaps.png: $(FINAL_DEF) $(STAMPS)/images.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=600 \
+	ECO_CHANGES=$(FINAL_DIR)/changes.txt \
+	LEF_FILES="$(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)" \
+	$(OPENROAD) -no_splash -exit flow/eco/swap_image.tcl > $(FINAL_DIR)/swap_image.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/swap_image.log; exit 1; }
+	@grep "^Swap image" $(FINAL_DIR)/swap_image.log
 
 # Picture of a metal-only ECO's variant: the nets it routed again and the spares it used
 # (make eco-image ECO=NAME)
