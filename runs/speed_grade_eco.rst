@@ -15,9 +15,7 @@ builds it.
 
 The routed layout of T1 (``make images LEVEL=met_asap7_1120``) is H1's:
 the swaps change no place and no wire. ``doc/images/met_asap7_1120_swaps.png``
-marks the 163 cells taken to LVT (blue) and the 10 taken to SLVT (green),
-most of them in the lanes' and the projection's adders along the south and
-east of the L.
+marks the 163 cells taken to LVT (blue) and the 10 taken to SLVT (green).
 
 Start
 -----
