@@ -93,6 +93,22 @@ cells resized, none added, removed or moved, no net rerouted), catches its
 16 faults and meets every goal. On IHP the release runs leave out the
 deck's extra rules.
 
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` in a clean clone of the
+release commit, bca6a5a, with an empty ``build/``, ran for 134 minutes and
+ended with ``make signoff: every level, ECO, check and proof passed``. It
+built run 8 on both kits, both rehearsal ECOs and both saturated-tower
+variants, then the speed grade from the ASAP7 variant (its start check
+wrote release 1.3's patch again and found it equal, and the stage changed
+the same 173 cells at 8 threads as at 4). Every configuration gave SIGNOFF
+PASS with the counts above, and every own check of the three levels, the
+variants' scan, spare and hand-off checks, the bench demonstration and scan
+of release 1.3, ``compare-handoff``, ``compare-slot`` and the mutant, gating
+and confinement proofs passed. The DEF files of ``met_asap7`` (release
+1.3's), ``met_ihp``, both variants and the speed grade equal the release
+build's, the speed grade's hand-off files have the same sizes, its pictures
+are byte-identical, and its figures equal those above (5.6967 mW, +36.3 ps,
++9.1 ps).
+
 Still open
 ----------
 

@@ -150,6 +150,17 @@ Other units               42            77             42
 All                       1,945 (9.1%)  2,906 (13.3%)  2,098 (10)
 ========================  ============  =============  =============
 
+Clean rebuild
+-------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` in a clean clone of the
+release commit bca6a5a rebuilt H1 and then T1 at 8 threads. The start
+check passed, the stage changed the same 173 cells, and T1's DEF equals
+the one above (sha256 b55d585d...)::
+
+    SIGNOFF PASS met_asap7_1120: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    make signoff: every level, ECO, check and proof passed
+
 Masks
 -----
 

@@ -43,7 +43,15 @@ The release sign-off (`signoff run signoff/NAME.toml --release`), at
 commit 038ce4e, gives SIGNOFF PASS on the speed grade (30 passed, the
 [frozen] table against H1 among them) and on every configuration of release
 1.3 (`met_asap7` 29, `met_ihp` 30, both rehearsals 29 and 30, both
-saturated-tower variants 30 and 31 passed).
+saturated-tower variants 30 and 31 passed). `make signoff NUM_CORES=8
+SIGNOFF_CORES=12` in a clean clone of the release commit, bca6a5a, rebuilt
+every level, ECO and variant in 134 minutes and ended `make signoff: every
+level, ECO, check and proof passed`: SIGNOFF PASS on all seven
+configurations, every own check, both hand-off comparisons and the three
+proofs. Its DEF files of `met_asap7`, `met_ihp`, the speed grade and both
+saturated-tower variants equal the release build's (`met_asap7`'s is
+release 1.3's), the speed grade's change list and hand-off sizes are equal,
+and its figures are those above.
 
 The release notes (Bruchsal-MET release notes, in `doc/`) give the changes
 and what is still open; the run record Timing ECO of the ASAP7 speed grade
