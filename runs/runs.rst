@@ -83,6 +83,8 @@ G14  met_asap7_1120            final views             +36.9 ps    0       +8.6 
 G15  met_asap7_saturated_hard  final views at 1.0 ns   +46.8 ps    0       +10.3 ps    1         0                      4,076         speed_grade_power.rst
 G16  met_asap7_saturated_hard  final views at 1.0 ns   +43.5 ps    0       +9.9 ps     7         0                      4,090         speed_grade_power.rst
 G17  met_asap7                 final views at 1.0 ns   +41.7 ps    0       +9.7 ps     1         0                      4,059         speed_grade_power.rst
+T0a  met_asap7_1120            ECO trial, no SLVT      +7.6 ps     0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
+T0b  met_asap7_1120            ECO trial               +32.9 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
 T1   met_asap7_1120            timing ECO on H1        +33.0 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
 ===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
@@ -148,7 +150,11 @@ clusters. Their overflow is the global route's last figure in tracks, which
 the detailed router cleared.
 
 Run T1 is the speed grade of release 1.5: H1's ASAP7 database closed again
-at 892.8 ps by threshold-voltage swaps alone (record speed_grade_eco.rst).
+at 892.8 ps by threshold-voltage swaps alone (record speed_grade_eco.rst). T0a
+and T0b are the first trials of the stage on H1, in a scratch folder and
+timed by the stage itself: T0a found no SLVT cell in H1's database and
+stopped after its LVT round, and T0b took four RVT cells straight to SLVT
+(design review rows 52 and 53).
 It routes nothing, so it has no overflow or router figure, and the
 sign-off's routing check found its wires clean. The runs of release 1.5
 keep these further figures, each from the run's own reports before the

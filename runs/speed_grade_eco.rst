@@ -56,6 +56,14 @@ those. One endpoint, a lane adder path from the replay register, ends at
 SLVT. At sign-off the lane adder's worst path reads +39.2 ps. No swap was taken back for hold, and
 sizing and buffering had nothing to do.
 
+Two trials of the stage on H1 came first (runs T0a and T0b). T0a ended its
+SLVT round with no swap tried and 12 endpoints still under the aim (+7.6 ps
+at worst), because H1's database holds only the RVT and LVT libraries; the
+stage now reads the level's cell LEFs that the database lacks. T0b reached
++32.9 ps but took four RVT cells straight to SLVT; the stage now swaps RVT
+to LVT first on each path. Both trials swapped the same 159 cells in their
+LVT round as T1.
+
 Worst path of each class at the slow corner (setup) and the fast corner
 (hold), ``func`` with ``scan_en`` free, on the router's extraction, from the
 stage's log (ps):
