@@ -61,8 +61,8 @@ SLVT round with no swap tried and 12 endpoints still under the aim (+7.6 ps
 at worst), because H1's database holds only the RVT and LVT libraries; the
 stage now reads the level's cell LEFs that the database lacks. T0b reached
 +32.9 ps but took four RVT cells straight to SLVT; the stage now swaps RVT
-to LVT first on each path. Both trials swapped the same 159 cells in their
-LVT round as T1.
+to LVT first on each path. Both trials kept 159 swaps in their LVT round,
+as T1 did.
 
 Worst path of each class at the slow corner (setup) and the fast corner
 (hold), ``func`` with ``scan_en`` free, on the router's extraction, from the
