@@ -29,17 +29,19 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+ifeq ($(NETLIST_BASE),)
 $(STAMPS)/synth.sha: $(SYNTH_SDC) $(RTL_FILES) FORCE
 	$(call write_stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,$(subst NUM_CORES=$(NUM_CORES),,$(SYNTH_COMMAND)))
+endif
 
 $(STAMPS)/floorplan.sha: FORCE
 	$(call write_stamp,$(FLOW_CONFIG) $(filter-out $(FLOW_CONFIG),$(wildcard $(dir $(FLOW_CONFIG))config.mk)) $(wildcard flow/$(KIT)/pdn.tcl flow/$(KIT)/tracks.tcl \
 	  flow/$(KIT)/global_route.tcl flow/common/floorplan.tcl flow/common/post_floorplan.tcl \
-	  flow/common/pins.tcl flow/common/scan_swap.tcl),$(LAYOUT_SETTINGS))
+	  flow/common/pins.tcl flow/common/scan_swap.tcl) $(LEVEL_HOOKS),$(LAYOUT_SETTINGS))
 
 $(STAMPS)/global_place.sha: FORCE
 	$(call write_stamp,$(wildcard flow/common/placement_guides.tcl flow/common/post_global_place.tcl \
-	  flow/common/scan_stitch.tcl flow/common/spare_cells.tcl),$(LAYOUT_SETTINGS))
+	  flow/common/scan_stitch.tcl flow/common/spare_cells.tcl) $(LEVEL_HOOKS),$(LAYOUT_SETTINGS))
 
 # A level's own hooks are flow/KIT/CONFIG_*.tcl, beside its flow configuration CONFIG.mk.
 LEVEL_HOOKS = $(wildcard flow/$(KIT)/$(basename $(notdir $(FLOW_CONFIG)))_*.tcl)
@@ -73,11 +75,30 @@ synth_command = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(TOP) NUM_C
   $(GATESYN) --run-record $(2)/run.json tools/synth.tcl
 SYNTH_COMMAND = $(call synth_command,$(RTL_FILES),$(SYNTH_DIR))
 
+ifeq ($(NETLIST_BASE),)
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
 	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+else
+
+# A level with NETLIST_BASE = LEVEL takes that level's synthesized netlist with the gates of
+# NETLIST_GATES added, and that level's synthesis stages as the equivalence check's hints.
+BASE_NETLIST = build/$(NETLIST_BASE)/synth/$(TOP).v
+
+$(BASE_NETLIST): FORCE
+	$(MAKE) --no-print-directory synth LEVEL=$(NETLIST_BASE) NUM_CORES=$(NUM_CORES)
+
+$(STAMPS)/synth.sha: $(BASE_NETLIST) FORCE
+	$(call write_stamp,$(BASE_NETLIST) $(NETLIST_GATES),)
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/stages
+	python3 $(NETLIST_GATES) --base $(BASE_NETLIST) --out $@ | tee $(SYNTH_DIR)/synth.log
+	cp -r build/$(NETLIST_BASE)/synth/stages $(SYNTH_DIR)/stages
+endif
 
 # OpenROAD-flow-scripts, stage by stage, on laypnr
 # The netlist and the SDC are copied in here, and only when their content changed, rather than
