@@ -26,6 +26,13 @@ FLOW_SDC := $(if $(shell grep -l "info script" $(FLOW_SDC_SOURCE)),$(BUILD)/cons
 SYNTH_SDC_met_asap7_1120 = constraints/asap7/flow.sdc
 SYNTH_SDC := $(or $(SYNTH_SDC_$(LEVEL)),$(FLOW_SDC))
 
+# The derivative for a wider link receiver keeps the product's netlist, with the saturated-tower
+# term added to each lane as ordinary cells (specification, section Derivative for a wider link
+# receiver).
+NETLIST_BASE_met_asap7_wide = met_asap7
+NETLIST_BASE := $(NETLIST_BASE_$(LEVEL))
+NETLIST_GATES = flow/asap7/saturation_gates.py
+
 # The speed grade is not laid out itself: release 1.3's ASAP7 database, the product's
 # saturated-tower variant, is closed again at its period by a timing ECO (specification, section
 # Speed grade). START_VARIANT names the start as LEVEL:NAME.
