@@ -25,6 +25,11 @@ UTILIZATION_TOLERANCE = 1.0
 CEILINGS = ["STARTING_UTILIZATION_MAX", "PLACED_UTILIZATION_MAX"]
 FILL = re.compile(r"(FILL|DECAP)")
 
+# A box that is not square and a notch that is not its north-east quarter are set in the flow
+# configuration. Without them the box is the square of side FLOORPLAN_BOX_SIDE.
+BOX = ["FLOORPLAN_BOX_WIDTH", "FLOORPLAN_BOX_HEIGHT"]
+NOTCH = ["FLOORPLAN_NOTCH_X", "FLOORPLAN_NOTCH_Y"]
+
 # Edges of the L: south, east below the notch, the notch's south and west edges, north, west
 EXPECTED_SIDES = [
     (r"tower_.*", {"notch_south", "notch_west"}),
@@ -181,10 +186,16 @@ def main():
     build = os.path.join(ROOT, "build", arguments.level)
     settings = flow_settings(os.path.join(ROOT, design_json["flow"]["config"]), os.path.join(build, "flow"),
                              ["MAX_ROUTING_LAYER", "FLOORPLAN_BOX_SIDE", "TECH_LEF", "SC_LEF",
-                              "ADDITIONAL_LEFS", "LIB_FILES", "SCAN_CHAINS_FILE", "RESULTS_DIR"] + CEILINGS)
+                              "ADDITIONAL_LEFS", "LIB_FILES", "SCAN_CHAINS_FILE", "RESULTS_DIR"]
+                             + BOX + NOTCH + ["NOTCH_WEST_ROWS"] + CEILINGS)
     ceilings = {name: float(settings[name]) for name in CEILINGS if settings[name]}
     if ceilings and len(ceilings) != len(CEILINGS):
         raise RuntimeError(f"the flow sets {sorted(ceilings)} but not all of {CEILINGS}")
+    box_size = [float(settings[name]) for name in BOX if settings[name]]
+    notch_corner = [float(settings[name]) for name in NOTCH if settings[name]]
+    for names, values in ((BOX, box_size), (NOTCH, notch_corner)):
+        if values and len(values) != len(names):
+            raise RuntimeError(f"the flow sets some but not all of {names}")
     def_path = arguments.def_file or os.path.join(build, "place", f"{top}.def")
     netlist_path = arguments.netlist or os.path.join(settings["RESULTS_DIR"], "1_2_yosys.v")
     chains_path = arguments.chains or settings["SCAN_CHAINS_FILE"] or \
@@ -201,20 +212,46 @@ def main():
     xs = sorted({x for x, _ in die})
     ys = sorted({y for _, y in die})
     left, right, bottom, top_edge = xs[0], xs[-1], ys[0], ys[-1]
+    if notch_corner:
+        corner_x, corner_y = (round(value * units) for value in notch_corner)
+        cut_out = f"notch cut out from ({notch_corner[0]:g}, {notch_corner[1]:g}) um"
+    else:
+        corner_x, corner_y = (left + right) / 2, (bottom + top_edge) / 2
+        cut_out = "north-east quarter cut out"
     inner = [(x, y) for x, y in die if left < x < right and bottom < y < top_edge]
-    mid_x, mid_y = inner[0] if len(inner) == 1 else ((left + right) / 2, (bottom + top_edge) / 2)
+    mid_x, mid_y = inner[0] if len(inner) == 1 else (corner_x, corner_y)
     expected = {(left, bottom), (right, bottom), (right, mid_y), (mid_x, mid_y), (mid_x, top_edge),
                 (left, top_edge)}
     side = (right - left) / units
-    fixed_side = float(settings["FLOORPLAN_BOX_SIDE"])
     l_shaped = len(die) == 6 and set(die) == expected \
-        and abs(2 * mid_x - left - right) <= 2 and abs(2 * mid_y - bottom - top_edge) <= 2
+        and abs(mid_x - corner_x) <= 1 and abs(mid_y - corner_y) <= 1
     check.report(l_shaped, "die", f"box {side:.3f} x {(top_edge - bottom) / units:.3f} um, "
-                 f"{len(die)} vertices, north-east quarter cut out: {l_shaped}")
-    on_box = (left, bottom) == (0, 0) and right == top_edge == round(fixed_side * units)
+                 f"{len(die)} vertices, {cut_out}: {l_shaped}")
+    if box_size:
+        fixed_width, fixed_height = box_size
+        fixed = f"fixed box {fixed_width:g} x {fixed_height:g} um"
+    else:
+        fixed_width = fixed_height = float(settings["FLOORPLAN_BOX_SIDE"])
+        fixed = f"fixed side {fixed_width:g} um"
+    on_box = (left, bottom) == (0, 0) and right == round(fixed_width * units) \
+        and top_edge == round(fixed_height * units)
     check.report(on_box, "outline", f"box corners ({left / units:g}, {bottom / units:g}) and "
-                 f"({right / units:g}, {top_edge / units:g}) um, fixed side {fixed_side:g} um")
-    die_area = 0.75 * (right - left) * (top_edge - bottom) / units ** 2
+                 f"({right / units:g}, {top_edge / units:g}) um, {fixed}")
+    die_area = ((right - left) * (top_edge - bottom) - (right - mid_x) * (top_edge - mid_y)) / units ** 2
+
+    # Notch size
+    # A notch that the flow places is the wider receiver's: at least two thirds of the box width,
+    # which the receiver needs, and half its height. Otherwise it is the quarter.
+    notch_width, notch_height = right - mid_x, top_edge - mid_y
+    half_height = abs(2 * notch_height - (top_edge - bottom)) <= 2
+    if notch_corner:
+        sized = half_height and 3 * notch_width >= 2 * (right - left)
+        rule = "at least 2/3 of the width and half the height"
+    else:
+        sized = half_height and abs(2 * notch_width - (right - left)) <= 2
+        rule = "half the width and half the height"
+    check.report(sized, "notch", f"{notch_width / units:.3f} x {notch_height / units:.3f} um at the "
+                 f"north-east corner, {rule}: {sized}")
 
     # Core, from the rows
     row_area = 0
@@ -298,6 +335,7 @@ def main():
     misplaced = []
     pin_layers = set()
     order = {}
+    notch_edge = {}
     for name, pin in design["pins"].items():
         if pin[0] is None or pin[1] is None:
             misplaced.append(f"{name} (unplaced)")
@@ -317,12 +355,26 @@ def main():
             center_x, center_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
             along = top_edge - center_y if "notch_west" in on else (top_edge - mid_y) + (center_x - mid_x)
             order[int(bit.group(1))] = along
+            notch_edge[int(bit.group(1))] = next((edge for edge in ("notch_west", "notch_south") if edge in on),
+                                                 None)
     check.report(not misplaced, "pin sides", f"{len(design['pins'])} pins, {len(misplaced)} off their side"
                  f"{': ' + ', '.join(misplaced[:8]) if misplaced else ''}")
     bits = [order[bit] for bit in sorted(order)]
     in_order = bool(bits) and all(a < b for a, b in zip(bits, bits[1:]))
     check.report(in_order, "tower_data order", f"{len(bits)} bits run from the notch's north end to "
                  f"its east end in bit order: {in_order}")
+
+    # Tower rows per notch edge
+    # The first NOTCH_WEST_ROWS of the 24 rows, ten bits each, enter on the west edge, 12 rows
+    # where the flow does not set it.
+    west_rows = int(settings["NOTCH_WEST_ROWS"] or 12)
+    west_bits = west_rows * 240 // 24
+    wrong = [f"tower_data[{bit}] on {notch_edge.get(bit) or 'no notch edge'}" for bit in range(240)
+             if notch_edge.get(bit) != ("notch_west" if bit < west_bits else "notch_south")]
+    counts = {edge: list(notch_edge.values()).count(edge) for edge in ("notch_west", "notch_south")}
+    check.report(not wrong, "pins per edge", f"{counts['notch_west']} tower_data bits on the notch's west edge "
+                 f"and {counts['notch_south']} on its south edge, bits 0 to {west_bits - 1} ({west_rows} rows) "
+                 f"on the west edge: {not wrong}{'; ' + ', '.join(wrong[:5]) if wrong else ''}")
 
     # Layers
     signal_limit = limits.get("routing", {}).get("top_layer")
