@@ -167,16 +167,19 @@ masks:
 # Worst path of each class of a routed layout, by the flow's timer under the mode constraints in
 # SLACK_CONSTRAINTS (make slack-table LEVEL=met_asap7 SLACK_LAYOUT=build/met_asap7/eco/saturated_hard
 # SLACK_CONSTRAINTS=constraints/asap7_1120), as runs/path_classes.py sorts them
+# SLACK_LAYOUT=placed reads the placed database, with wires estimated from the placement.
 SLACK_LAYOUT ?= $(FINAL_DIR)
 SLACK_CONSTRAINTS ?= $(dir $(FLOW_SDC_SOURCE))
 SLACK_OUT ?= build/slack_tables/$(LEVEL)_$(notdir $(SLACK_LAYOUT))_$(notdir $(patsubst %/,%,$(SLACK_CONSTRAINTS)))
+SLACK_DB = $(if $(filter placed,$(SLACK_LAYOUT)),$(RESULTS)/3_place.odb,$(abspath $(SLACK_LAYOUT)/$(TOP).odb))
+SLACK_SPEF = $(if $(filter placed,$(SLACK_LAYOUT)),,$(abspath $(SLACK_LAYOUT)/$(TOP).spef))
 
 slack-table:
 	@rm -rf $(SLACK_OUT) && mkdir -p $(SLACK_OUT)
 	for mode in func shift; do \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath runs/slack_table.tcl) RUN_LOG_NAME_STEM=slack_table_$$mode \
 	    MODE=$$mode MODE_SDC=$(abspath $(SLACK_CONSTRAINTS)/$$mode.sdc) TABLE_DIR=$(abspath $(SLACK_OUT)) \
-	    LAYOUT_DB=$(abspath $(SLACK_LAYOUT)/$(TOP).odb) LAYOUT_SPEF=$(abspath $(SLACK_LAYOUT)/$(TOP).spef) \
+	    LAYOUT_DB=$(SLACK_DB) LAYOUT_SPEF="$(SLACK_SPEF)" SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	    > $(SLACK_OUT)/$$mode.log 2>&1 || { tail -20 $(SLACK_OUT)/$$mode.log; exit 1; }; \
 	  grep -h "^Slack table: " $(SLACK_OUT)/$$mode.log; done
 	python3 runs/path_classes.py $(SLACK_OUT) --slow $(word 1,$(call orfs_variable,CORNERS)) \
