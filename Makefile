@@ -323,7 +323,8 @@ compare-slot:
 ci:
 	.ci/checks.sh
 
-# Sign-off of every level from a clean build: layout to GDS with the ECO stage, the whole
+# Sign-off of every level from a clean build: layout to GDS with the ECO stage (the derivative
+# for a wider link receiver after the ASAP7 product, whose netlist it takes), the whole
 # sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
 # the narrowed gating and of the saturated-tower patch's confinement. Each metal-only ECO in
 # METAL_ECOS (level:name:configuration) is then built on its level's released layout and signed
@@ -334,7 +335,7 @@ ci:
 # last; the speed grade's hand-off is then compared with the ASAP7 product's release 1.3 set,
 # whose slot it takes. Every step runs; the target fails unless each level and ECO ends with
 # SIGNOFF PASS and every check and proof passes.
-LEVELS := met_asap7 met_ihp
+LEVELS := met_asap7 met_ihp met_asap7_wide
 METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal \
   met_asap7:saturated_hard:met_asap7_saturated_hard met_ihp:saturated_hard:met_ihp_saturated_hard
 RELEASE_ECOS := saturated_hard

@@ -44,6 +44,10 @@ step saturation_proof make saturation-proof &
 # The speed grade is a timing ECO of release 1.3's routed ASAP7 database, which CI does not build:
 # its netlist is synthesised, and its constraints are held to the limits on that netlist.
 step synth_met_asap7_1120 make synth LEVEL=met_asap7_1120 NUM_CORES=3 &
+
+# The derivative for a wider link receiver takes the ASAP7 product's netlist with the lanes'
+# saturation gates, and is placed in its own outline.
+step place_met_asap7_wide make place LEVEL=met_asap7_wide NUM_CORES=3 &
 wait
 
 # constraints on the placed layout, and the floorplan and scan targets
@@ -54,11 +58,14 @@ for level in $levels; do
 done
 step early_met_asap7_1120 signoff run signoff/met_asap7_1120.toml --early build/met_asap7_1120/synth/bruchsal_met.v \
     --out build/ci/early_met_asap7_1120 &
+step early_met_asap7_wide signoff run signoff/met_asap7_wide.toml --early build/met_asap7_wide/place/bruchsal_met.def \
+    --out build/ci/early_met_asap7_wide &
+step floorplan_met_asap7_wide python3 checks/floorplan.py met_asap7_wide &
 wait
 
-# Four steps, five for each level, and two for the speed grade; a step that left no verdict
-# counts as failed.
-expected=$((4 + 5 * $(echo $levels | wc -w) + 2))
+# Four steps, five for each level, two for the speed grade and three for the derivative; a step
+# that left no verdict counts as failed.
+expected=$((4 + 5 * $(echo $levels | wc -w) + 2 + 3))
 passed=$(grep -l PASS build/ci/*.status | wc -l)
 failed=$((expected - passed))
 echo "$passed passed, $failed failed"

@@ -16,5 +16,5 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/asap7/wide_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/asap7/wide_post_floorplan.tcl
 
 # Tower rows entering on the notch's west edge, in whole lanes of three rows; the other rows
-# enter on its south edge. The edges are 44.7 and 67.2 um long, so 9 and 15 rows.
+# enter on its south edge. The edges are 44.7 and 67.3 um long, so 9 and 15 rows.
 export NOTCH_WEST_ROWS = 9
