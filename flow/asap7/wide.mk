@@ -18,3 +18,29 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/asap7/wide_post_floorplan.tcl
 # Tower rows entering on the notch's west edge, in whole lanes of three rows; the other rows
 # enter on its south edge. The edges are 44.7 and 67.3 um long, so 9 and 15 rows.
 export NOTCH_WEST_ROWS = 9
+
+# Placement
+# The registers of one clock gate spread over their unit, so the tree behind the gate spans it
+# all. A weight of 5 on each gate's output net draws them together: with the same root
+# (runs W5 and W10) it took the clock wire from 12.3 to 7.5 mm and the trees behind the gates
+# from 307 to 283 buffers.
+export CLOCK_GATE_NET_WEIGHT = 5
+
+# Clock root
+# In the product's layouts the tree builder's own root drove the 187 gates through 22 nets of up
+# to 14 gates, and through 50 nets of one to seven with one spare cluster more. The hook places
+# the root itself: the gates in groups of 14 by location, a driver for each group and a trunk
+# from the clock port, and the tree builder builds only behind the gates. A trunk fanout of 6
+# keeps the trunk to two levels above the drivers. Behind every gate of 62 registers and more the
+# tree builder built two levels or more, and behind all but one of the others a single buffer or
+# none, so gates of more than 60 registers take their clock one trunk level earlier.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/asap7/wide_clock_root.tcl
+export CLOCK_ROOT_GROUP_SIZE = 14
+export CLOCK_ROOT_TRUNK_FANOUT = 6
+export CLOCK_ROOT_LARGE_GATE = 60
+
+# ECO on the routed database
+# Routing took an input path from the 10 ps that the tree's repair left to 5 ps, which the
+# product's margin of 3 ps let stand. The ECO aims 3 ps past the level's hold goal of 7.55 ps,
+# since the router's extraction reads up to 3 ps from the sign-off's on ASAP7.
+export ECO_HOLD_MARGIN = 10.6
