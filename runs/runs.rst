@@ -86,6 +86,23 @@ G17  met_asap7                 final views at 1.0 ns   +41.7 ps    0       +9.7 
 T0a  met_asap7_1120            ECO trial, no SLVT      +7.6 ps     0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
 T0b  met_asap7_1120            ECO trial               +32.9 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
 T1   met_asap7_1120            timing ECO on H1        +33.0 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
+W1   met_asap7_wide            final views             +41.6 ps    0       +9.8 ps     0         0                      4,070         wide_derivative.rst
+W2   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    n/k           wide_derivative.rst
+W3   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,127         wide_derivative.rst
+W4   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,110         wide_derivative.rst
+W5   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,087         wide_derivative.rst
+W6   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,096         wide_derivative.rst
+W7   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,093         wide_derivative.rst
+W8   met_asap7_wide            final views             +63.6 ps    0       +13.1 ps    0         0                      4,118         wide_derivative.rst
+W9   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,123         wide_derivative.rst
+W10  met_asap7_wide            final views             +52.0 ps    0       +5.0 ps     0         0                      4,078         wide_derivative.rst
+W11  met_asap7_wide            final views             +51.7 ps    0       +13.2 ps    0         0                      4,103         wide_derivative.rst
+W12  met_asap7_wide            final views             +36.7 ps    0       +11.0 ps    0         0                      4,078         wide_derivative.rst
+W13  met_asap7_wide            final views             +41.5 ps    0       +13.7 ps    0         0                      4,103         wide_derivative.rst
+W14  met_asap7_wide            final views             +36.7 ps    0       +11.0 ps    0         0                      4,078         wide_derivative.rst
+W15  met_asap7_wide            final views             +41.5 ps    0       +13.7 ps    0         0                      4,103         wide_derivative.rst
+K1   met_asap7_wide            final views, product L  +77.9 ps    0       +9.6 ps     0         0                      4,068         wide_derivative.rst
+K2   met_asap7_wide            final views, product L  +38.7 ps    0       +13.7 ps    0         0                      4,095         wide_derivative.rst
 ===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
@@ -170,6 +187,47 @@ G16   met_asap7_saturated_hard  +49.4 ps   +9.2 ps    5.359 mW  4,090 um2  63   
 G17   met_asap7                 +51.8 ps   +9.6 ps    5.103 mW  4,059 um2  39         n/a, fresh    speed_grade_power.rst
 T1    met_asap7_1120            +36.3 ps   +9.1 ps    5.697 mW  4,064 um2  38         173 swaps     speed_grade_eco.rst
 ====  ========================  =========  =========  ========  =========  =========  ============  =====================
+
+Runs W1 to W15 are layouts of the derivative ``met_asap7_wide`` in its own
+outline, and K1 and K2 controls with the same netlist and flow in the
+product's L (record wide_derivative.rst). W1 is the first, with the tree
+builder's own root. W2 to W9 are trials of the project's clock root, each
+with the hook as it stood then: W2 to W7 step the hook, W8 is its last form
+with a hold aim of 10 ps, and W9 is W8 with 33 spare clusters. W10 to W13
+add the weight on the clock-gate nets, W11 to W13 with the hold aim of
+10.6 ps, W13 at 33 clusters. W14 is the committed flow, built by ``make
+final``, and its DEF equals W12's. W15 is W14 with 33 spare clusters. K1 is
+W1's flow and K2 W14's in the product's L; K2 built again with the committed
+files gave the same figures. W2 to W9 were run in a scratch folder that
+kept only the sign-off's reports and power breakdowns, and n/k marks the
+flow's figures that the next trial overwrote; W2's power check failed on a
+name clash of the first hook, so it has no power. Overflow is the global
+route's last figure, which its extra iterations cleared in every run. All
+figures below are the sign-off's (``--only power,slack,clocks``) and the
+power breakdown's.
+
+====  =========  =========  ========  =====================  ======  ========  =========  =====  =======
+Run   Setup,     Hold,      Power     Clock, registers,      Cells   Root-tree Root nets  Wire   Hold
+      sign-off   sign-off             hold, logic (mW)               buffers   to gates   (mm)   buffers
+====  =========  =========  ========  =====================  ======  ========  =========  =====  =======
+W1    +50.5 ps   +10.4 ps   5.161 mW  1.456 2.529 0.060 1.116  21,569  46        36         104.1  1,125
+W2    +46.5 ps   +8.3 ps    n/a       n/a                    n/k     n/k       n/k        n/k    n/k
+W3    +47.9 ps   +9.4 ps    5.192 mW  1.455 2.534 0.091 1.112  21,979  22        14         105.2  1,450
+W4    +37.7 ps   +10.7 ps   5.159 mW  1.409 2.531 0.104 1.115  21,830  22        14         105.0  1,495
+W5    +42.5 ps   +8.9 ps    5.116 mW  1.379 2.528 0.093 1.116  21,725  21        14         104.7  1,371
+W6    +64.9 ps   +6.0 ps    5.115 mW  1.373 2.529 0.095 1.118  21,770  22        15         104.8  1,440
+W7    +72.9 ps   +5.0 ps    5.108 mW  1.367 2.531 0.092 1.118  21,725  21        15         104.7  1,405
+W8    +74.9 ps   +12.7 ps   5.123 mW  1.368 2.531 0.106 1.118  22,036  21        15         105.2  1,716
+W9    +46.2 ps   +12.6 ps   5.086 mW  1.328 2.529 0.114 1.116  22,156  21        15         104.8  1,806
+W10   +61.3 ps   +5.5 ps    5.047 mW  1.298 2.534 0.096 1.119  21,655  22        15         104.6  1,306
+W11   +61.1 ps   +13.0 ps   5.071 mW  1.299 2.534 0.118 1.119  21,979  22        15         105.1  1,630
+W12   +52.3 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.125  21,743  21        15         104.3  1,287
+W13   +52.2 ps   +12.8 ps   5.057 mW  1.283 2.534 0.117 1.123  22,070  21        15         105.2  1,667
+W14   +52.3 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.125  21,743  21        15         104.3  1,287
+W15   +52.2 ps   +12.8 ps   5.057 mW  1.283 2.534 0.117 1.123  22,070  21        15         105.2  1,667
+K1    +87.0 ps   +9.7 ps    5.201 mW  1.500 2.538 0.065 1.100  21,456  61        40         101.5  1,099
+K2    +52.6 ps   +13.2 ps   5.058 mW  1.311 2.542 0.113 1.092  21,984  21        15         102.4  1,714
+====  =========  =========  ========  =====================  ======  ========  =========  =====  =======
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps
