@@ -636,6 +636,112 @@ read-back word with the reference model.
        the level's pictures are of the routed layout.
      - The fault caught in the level's whole sign-off; CI's steps
        ``synth_met_asap7_1120`` and ``early_met_asap7_1120``.
+   * - 55
+     - The plan's baseline of 5.070 to 5.359 mW mixed run 8 (release 1.2's
+       function) and H1 (an ECO that kept run 8's netlist and tree) with
+       fresh layouts of release 1.3's function. There are two of those, G15
+       at 5.184 mW and G16 at 5.359 mW, both over the goal of 5.12 mW. Even
+       with run 8's lane mapping, fresh layouts read 5.070 mW (run 8) and
+       5.103 mW (G17), which leaves 0.017 to 0.050 mW for the new L's
+       longer lane chain and repair. A layout judged at placement or after
+       the tree misses the hold buffers that repair adds after global
+       route.
+     - serious
+     - Baseline corrected. Both known excesses are removed first (run 8's
+       netlist with the saturation term as ordinary cells, and a planned
+       root tree), and the level's netlist is also laid out in the
+       product's L as a control (run K2) for the outline's own cost. Every
+       attempt is judged on the routed sign-off figure, and the
+       three-attempt rule and the release path for a miss are stated.
+     - The level's run record with the derivative's layouts and K2 side
+       by side (power and its parts, slack, clocks), then the power goal
+       in the level's whole sign-off.
+   * - 56
+     - Nothing controlled the root tree. G15 and G16 differ by one cluster
+       of 23 spares, yet the root went from 22 nets of up to 14 gates to
+       50 nets of 1 to 7 and clock power rose by 0.174 mW, three to ten
+       times the room left. The spare rule fixes the count and places, so
+       choosing the spares with the tree in view leaves only the knob that
+       upset it, and G8's shortened root left port registers 58.6 ps from
+       the mean arrival.
+     - serious
+     - A project script groups the 187 clock gates by location, up to
+       about 14 a group, and places their drivers and the trunk before the
+       tree builder works behind the gates.
+     - Power breakdown after the tree at the rule's cluster count and at
+       one cluster more. The root nets must be the same both times, clock
+       power at most G15's 1.359 mW, and port skew within the sign-off's
+       bar.
+   * - 57
+     - The product's floorplan script builds only a square box with the
+       notch's inner corner at its centre, its pin script splits the tower
+       bits 120/120, and the floorplan check rejects any other L, so no
+       setting gives a 100.872 x 89.316 um box with the notch from W/3.
+       Every ASAP7 level's stamps hash these scripts and the synthesis
+       script, so editing them rebuilds run 8, and any change to run 8's
+       netlist or DEF stops release 1.3's patch, which names their cells
+       and nets.
+     - serious
+     - The level has its own floorplan and pin hooks and its own netlist
+       rule, hashed in its own stamps alone, and the floorplan check
+       learns the general L.
+     - ``make signoff`` from a clean clone, with the DEF files of the
+       product, its variants and the speed grade equal to release 1.5's.
+       The floorplan check passes on the derivative and still catches the
+       moved result pin (fault ``result_pin_west``).
+   * - 58
+     - The release rule (the release sign-off and a clean ``make signoff``
+       both passing) contradicts the power fallback, as in findings 12 and
+       42. A best database that misses power could not be released by it.
+     - serious
+     - The release path for a miss is stated. The power goal stays pending
+       on the derivative alone, the release sign-off passes on every other
+       configuration, and the README and the integration notes say that
+       the derivative is not signed off.
+     - The release runs as recorded.
+   * - 59
+     - The notch's west edge rounded up from W/3 (33.624 um) to a site, at
+       33.642 um, gives a notch of 67.230 um, narrower than the receiver's
+       67.248 um.
+     - minor
+     - The notch's west edge is rounded down, to 33.588 um, which leaves
+       67.284 um.
+     - The floorplan check on the derivative.
+   * - 60
+     - The plan asked for header weights within a fifth of the edge of
+       their row. With the tower bits in order this cannot hold, because
+       row r's weights lie on bits 8r to 8r+7. Row 23's arrive on bits 184
+       to 191, about 20 um from its towers on the 67.3 um south edge, and
+       rows 16 to 23 all lie beyond a fifth of that edge.
+     - minor
+     - None needed for timing. The header bank registers sit with their
+       lane, and a weight reaches at most two lanes from the input
+       register slice that takes it to its bank.
+     - The derivative's class of header banks and their lanes in the
+       slack table (record Derivative for a wider link receiver).
+   * - 61
+     - The product's ECO aims 3 ps past zero in hold, which its layouts
+       never needed. In the derivative's run W7 the route took an input
+       path (``scan_in[14]`` to a header bank's scan input) from the 10 ps
+       that the tree's repair left to +5.0 ps at sign-off, under the goal
+       of +7.55 ps, and the ECO let it stand.
+     - serious
+     - The derivative's ECO aims at +10.6 ps, 3 ps past the goal, as
+       finding 51 set for the speed grade.
+     - Hold in the derivative's whole sign-off: +10.7 ps in both modes
+       (run W14).
+   * - 62
+     - The first planned roots took the root cell of the tree builder's
+       settings along to the nets behind the gates, where the builder put
+       a ``BUFx12f`` at the head of almost every tree (324 of 327
+       buffers), and left the gates where placement had put them, 11.5 um
+       (median) from their registers. Clock power stayed at W1's
+       1.455 mW (run W3).
+     - serious
+     - The hook gives the root cell to the trunk alone and moves each gate
+       to its registers' centre before it groups them.
+     - Clock power of runs W4 and W5 (1.409 and 1.379 mW) and of W14
+       (1.287 mW).
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -659,7 +765,14 @@ found while the level's constraints, checks and synthesis were set up,
 and finding 46 from its first layouts. Findings 47 to 51 come from the review
 of the plan for release 1.5 (the speed grade as a timing ECO of release
 1.3's database), and findings 52 to 54 were found while the ECO stage was
-written and first run.
+written and first run. Findings 55 to 59 come from the review of the plan
+for release 1.6 (the derivative for a wider link receiver), read against
+the requirements, the specification's outline derivation, the floorplan
+script and the record of the fresh layout's extra power, before the level
+was set up. That review also corrected the plan's power goal to release
+1.3's 5.12 mW and the stall's extra run to the box's 11.6 um. Finding 60
+was found while the level's pins were written into the specification, and
+findings 61 and 62 from the level's first layouts.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times
@@ -667,7 +780,12 @@ were recomputed and found consistent. For release 1.4 the same holds for
 the clock (28 x 40 MHz = 1.12 GHz, rounded down to 892.8 ps, and 224 cycles
 in 200.0 ns), the power goal (9 x 5.12 mW / 8 = 5.76 mW), the stall budget
 (416.4 ps to the gates), the latency of 209.8 ns and the port skew limit of
-44.6 ps.
+44.6 ps. For release 1.6 the same holds for the derivative's width
+(100.550 um from the formula, rounded down to 100.548 um and widened in
+three steps of two sites to 100.872 um), its snapped core of 5,584.5 um²
+and starting utilization of 57.97%, its box of 9,009.48 um² inside the
+locked 8,999 to 9,020 um², and the split of the tower rows, 9 on the
+notch's west edge and 15 on its south edge.
 
 Hazards as sign-off faults
 --------------------------

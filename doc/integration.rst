@@ -860,3 +860,132 @@ equal on every metal. The netlist names the swapped cells' LVT and SLVT
 masters, and the Liberty views, the SPEF and both SDC files are the
 level's. The SDC files count the port budgets from a register clock pin of
 the level, and ``bruchsal_met_func.sdc`` carries the period of 892.8 ps.
+
+Derivative for a wider link receiver
+====================================
+
+``met_asap7_wide`` is the ASAP7 product's function of release 1.3 at
+1.0 GHz in another outline, for a chip whose link receiver takes two thirds
+of the block's box in width and half in height (specification, section
+Derivative for a wider link receiver). It is a layout of its own, with its
+own base layers, chain table and spares. Its ports, names, constraints,
+clock, modes and port budgets are the product's, so sections Port budgets,
+Reset, Scan and Link receiver hold for it as they stand, and the chip's test
+program takes its own chain file.
+
+Outline
+-------
+
+The bounding box is 100.872 um wide and 89.316 um high, the product's
+height, so the instance keeps its slot's row pitch. The notch for the
+receiver is the box's north-east corner from x = 33.588 um and
+y = 44.658 um, 67.284 x 44.658 um, which leaves the receiver's 67.248 um.
+The LEF draws the L as an OVERLAP obstruction beside the box, as on the
+product, so a placer that reads only rectangles keeps the receiver in the
+notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins (centre of the pin shape, um)
+   * - Notch's west edge, x = 33.450, M4
+     - ``tower_data[0]`` at y = 88.092 down to ``[89]`` at 46.908 (rows 0 to
+       8), then ``tower_valid`` (46.140) and ``tower_start`` (45.180)
+   * - Notch's south edge, y = 44.520, M5
+     - ``tower_config`` (x = 34.092), ``tower_ready`` (35.100), then
+       ``tower_data[90]`` at 35.820 to ``[239]`` at 99.660 (rows 9 to 23)
+   * - East edge below the notch, x = 100.830, M4
+     - ``result_stall`` (y = 43.404), ``result_valid`` (42.876),
+       ``result_readback`` (42.396), ``result_data[0]`` at 41.868 down to
+       ``[79]`` at 1.260
+   * - South edge, y = 0.042, M5
+     - ``scan_out[0]`` at x = 3.276 to ``[7]`` at 35.724, ``scan_en``
+       (41.052), ``clk`` (42.012), ``rst_n`` (43.020), ``scan_out[8]`` at
+       49.404 to ``[15]`` at 96.492
+   * - West edge, x = 0.042, M4
+     - ``scan_in[0]`` at y = 3.708 to ``[15]`` at 85.596
+
+The tower rows split 9 to 15 between the notch's edges, against the
+product's 12 to 12, so the receiver's wiring to the block differs from the
+product's slot. ``build/met_asap7_wide/handoff/bruchsal_met_pins.tcl``
+gives every pin's place.
+
+Clock arrival
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ``met_asap7_wide``
+     - ``met_asap7``, release 1.3
+   * - Mean clock arrival at the registers, slow corner
+     - 238 ps
+     - 223 ps
+   * - Mean clock arrival at the registers, typical corner
+     - 164 ps
+     - 155 ps
+   * - Mean clock arrival at the registers, fast corner
+     - 123 ps
+     - 117 ps
+   * - Port registers from the mean, slow corner (limit)
+     - 38.8 ps (50 ps)
+     - 12.0 ps (50 ps)
+
+The port budgets count from the mean arrival, as on the product. The
+derivative's tree has a root that the project plans (specification, section
+Derivative for a wider link receiver, Clock tree), so its insertion delay is
+15 ps longer than the product's at the slow corner, and a chip tree must
+balance it on its own.
+
+Power of nine instances
+-----------------------
+
+The workload run at the typical corner, with the testbench's clock at
+1.0 GHz, draws 5.036 mW (run W14). Nine instances draw 45.33 mW, within the
+chip's 46.08 mW at release 1.3's goal of 5.12 mW, and 0.37 mW under nine of
+the product at its measured 5.078 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 16 24
+
+   * -
+     - One instance
+     - Instances
+     - All instances
+   * - ``met_asap7`` release 1.3, measured
+     - 5.078 mW
+     - 9
+     - 45.70 mW
+   * - ``met_asap7_wide``, measured
+     - 5.036 mW
+     - 9
+     - 45.33 mW
+   * - Goal
+     - 5.12 mW
+     - 9
+     - 46.08 mW
+
+The block's own static drop on its worse rail is 2.37 mV (0.34% of 0.70 V), and the chip's
+grid may use the rest of the 21.0 mV.
+
+Spares
+------
+
+The derivative has 32 spare clusters of its own (736 cells), placed by the
+product's rule, and none is used. Their places and pins stand in
+``bruchsal_met_spares.txt`` of its hand-off set.
+
+Hand-off files
+--------------
+
+The level's hand-off set is built in ``build/met_asap7_wide/handoff/`` by
+``make handoff LEVEL=met_asap7_wide``, with the product's file names (section
+Hand-off set): GDS, LEF with its L as an OVERLAP obstruction, netlist,
+Liberty at the slow, typical and fast corners, SPEF, SDC for ``func`` and
+``shift``, pin order, chain table and spare table. ``make check-views``,
+``check-lef`` and ``check-spares`` pass on it.

@@ -2,6 +2,120 @@
 Bruchsal-MET release notes
 ==========================
 
+Release 1.6
+===========
+
+Release 1.6 adds ``met_asap7_wide``, the ASAP7 block for a chip whose link
+receiver takes two thirds of the block's box in width and half in height.
+It has release 1.3's function at the product's targets and constraints, in
+a box of 100.872 x 89.316 um whose notch starts at x = 33.588 um and
+y = 44.658 um, and it is a new set of base layers, laid out afresh. It is
+signed off at every goal, with 5.036 mW of workload power against the goal
+of 5.12 mW (run W14). The product, its variants and the speed grade are
+unchanged, and release 1.5 stays buildable from bca6a5a.
+
+What changed
+------------
+
+- ``flow/asap7/saturation_gates.py`` gives the level its netlist: the
+  product's synthesized netlist with the saturated-tower term added to each
+  lane as eight ordinary cells (64 in all). The lanes keep run 8's mapping,
+  whose logic draws about 0.12 mW less than a fresh synthesis of the
+  patched RTL. make builds it from the product's netlist by content stamp
+  (``NETLIST_BASE``), and the sign-off proves it against the patched RTL.
+- The level's own hooks: ``flow/asap7/wide.mk`` (outline, pin split, clock
+  root, placement weight on the clock gates' nets, ECO hold aim of
+  10.6 ps), ``wide_floorplan.tcl`` (the L from a box and a notch corner),
+  ``wide_post_floorplan.tcl`` and ``wide_pins.tcl`` (9 tower rows on the
+  notch's west edge, 15 on its south edge), and ``wide_clock_root.tcl``,
+  which groups the 187 clock gates by their registers' centre into groups
+  of up to 14, places a driver for each and a trunk from ``clk``, and hands
+  the tree builder only the nets behind the gates. Level hooks now enter the
+  floorplan and placement stamps as well; the released levels have none, so
+  their stamps are unchanged.
+- ``checks/floorplan.py`` learns the general L (box and notch corner from
+  the flow's settings, a notch item and a pins-per-edge item), with every
+  line for the released levels unchanged.
+- ``make slack-table SLACK_LAYOUT=placed`` times the placed layout, and
+  ``runs/path_classes.py`` has a class for the header banks and their lanes
+  and prints how far apart each worst path's ends lie.
+- ``make signoff`` builds and signs off the derivative after the ASAP7
+  product. CI places it and runs its early sign-off and floorplan check
+  (19 steps).
+- Documents: specification section Derivative for a wider link receiver,
+  design review rows 55 to 60, integration notes section Derivative for a
+  wider link receiver, run record Derivative for a wider link receiver, and
+  runs W1 to W15, K1 and K2 in the runs table.
+
+Figures
+-------
+
+All at 1.0 GHz, from the sign-off and ``make power-breakdown``:
+
+==============================  ============  ============  ============  ============
+Figure                          H1            G15           K2            W14
+==============================  ============  ============  ============  ============
+Outline                         product's L   product's L   product's L   derivative's
+Netlist                         run 8         patched       run 8 + 64    run 8 + 64
+Clock buffers and clock gates   1.372         1.359         1.311         1.287
+Registers                       2.543         2.543         2.542         2.529
+Hold buffers                    0.065         0.055         0.113         0.096
+Other logic                     1.098         1.228         1.092         1.125
+Total (mW)                      5.078         5.184         5.058         5.036
+Setup, slow corner              +100.2 ps     +52.1 ps      +52.6 ps      +52.3 ps
+Hold, fast corner               +9.1 ps       +10.3 ps      +13.2 ps      +10.7 ps
+Root-tree buffers               38            35            21            21
+==============================  ============  ============  ============  ============
+
+Release runs
+------------
+
+``signoff run signoff/met_asap7_wide.toml --record`` on W14::
+
+    SIGNOFF PASS met_asap7_wide: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+
+``make handoff LEVEL=met_asap7_wide`` with ``check-views``, ``check-lef`` and
+``check-spares``, and ``make checks LEVEL=met_asap7_wide``::
+
+    CHECKS PASS: check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall check-spares
+
+``signoff run signoff/NAME.toml --release`` at 6dde0e8 on every
+configuration of release 1.5::
+
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS met_asap7_saturated_hard: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_ihp_saturated_hard: 31 passed; not applicable: macros, rebuilt, levels
+    SIGNOFF PASS met_asap7_rehearsal: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS met_ihp_rehearsal: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS met_asap7_1120: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
+The commits after 6dde0e8 add the derivative's files, records and
+pictures, the slack table of a placed layout and the derivative's steps of
+``make signoff`` and CI, and change no file that those runs read.
+
+Still open
+----------
+
+- The derivative's port registers lie up to 38.8 ps from the mean clock
+  arrival by the sign-off (``u_stream_input.fresh_column[5]``), against
+  12.0 ps on the product and a bar of 50 ps. The rise came with the
+  placement weight on the gates' nets (15.1 ps in W7 without it, 38.9 ps in
+  W10 with it); its cause in the tree was not traced. The project's own
+  check of the 402 registers at ports reads -11.1 to +9.7 ps.
+- The flow's figures (overflow, router and flow timing) of trials W2 to W7
+  and W9 were not kept; their sign-off figures were.
+- The specification's header weights "within a fifth of the edge of their
+  row" cannot hold with the tower bits in order (design review row 60);
+  they arrive at most two lanes from their row.
+- The derivative has no rehearsal ECO of its own, and its spares are
+  unused.
+- Unchanged from release 1.5: the chip's side of the zero-spare-cycle rule
+  of the speed grade, flat timing of a chip with several instances, ASAP7's
+  missing LVS deck and partial DRC, IR at the block pins, the IHP rtl check
+  on random cycles for two points, the proofs without scan mode, and the IHP
+  release runs without the extra DRC rules.
+
 Release 1.5
 ===========
 

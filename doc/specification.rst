@@ -1861,3 +1861,554 @@ grades. Its masks differ from release 1.3's only in the LVT and SLVT
 implants. Its free spares are the 1.3 product's, so the lane clusters'
 logic spares are spent on both grades. Eight instances draw 45.6 mW, against
 46.08 mW for nine at release 1.3's goal and 45.70 mW at its measured power.
+
+Derivative for a wider link receiver
+====================================
+
+The next global-trigger ASIC keeps nine ASAP7 instances at 1.0 GHz, but its
+link receiver is wider. It takes two thirds of the block's bounding box in
+width and half of it in height, where the product leaves it a quarter of the
+box. The block therefore gets a derivative with another L-shaped outline,
+level ``met_asap7_wide``. It has release 1.3's function, in which a
+saturated tower is always hard (see Saturated towers), and it keeps the
+product's constraints, clock, port budgets and modes. Its top module, clock,
+modes and ports carry the product's names. The derivative is a new set of
+base layers, laid out afresh, and not an ECO. The product, its variants and
+the speed grade are unchanged, and their DEF files stay those of release
+1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Sign-off level
+     - ``met_asap7_wide``
+   * - Sign-off configuration
+     - ``signoff/met_asap7_wide.toml``, with the locked limits in
+       ``signoff/met_asap7_wide.limits.toml``
+   * - Design file
+     - ``designs/met_asap7_wide.json``, on the patched copy of the RTL,
+       testbench, model and cases in ``build/saturated_hard``
+   * - Netlist
+     - the product's synthesized netlist, with the gates that
+       ``flow/asap7/saturation_gates.py`` adds
+   * - Flow configuration
+     - ``flow/asap7/wide.mk``, which includes the product's
+       ``flow/asap7/config.mk``
+   * - Floorplan and pins
+     - ``flow/asap7/wide_floorplan.tcl``, and
+       ``flow/asap7/wide_post_floorplan.tcl`` with
+       ``flow/asap7/wide_pins.tcl``
+   * - Constraints
+     - the product's ``constraints/asap7/flow.sdc``, ``func.sdc`` and
+       ``shift.sdc``
+   * - Build folder
+     - ``build/met_asap7_wide``
+
+The flow configuration includes the product's, so the power grid, the
+layers, the threshold voltages, the scan chains and the spare mix are the
+product's. Only the outline, the pins and the netlist are the level's own.
+Its hooks enter only its own stamps. Release 1.3's patch names run 8's cells
+and nets, so run 8's netlist and DEF must not change, and the product's
+scripts are not touched.
+
+Netlist
+-------
+
+The level does not synthesise the patched RTL. It takes the product's
+synthesized netlist, which is run 8's, and adds the saturated-tower term of
+stage 2 to every lane as ordinary cells (``flow/asap7/saturation_gates.py``).
+The stage 1 registers drive only their inverted outputs, so the gates work
+on complements. In each lane five NOR2 gates pair the ten inverted energy
+bits, a NAND3 and a NAND2 combine the pairs, and an OA21 forms
+NOT (hard OR saturated), which replaces the output of ``stage1_hard`` at
+every one of its loads. That is 8 cells a lane and 64 in all, and 72 loads
+move to the new term. The netlist thus has 18,262 cells, run 8's 18,198 and
+the 64. The flow swaps in the scan registers and stitches the chains after
+this, so the scan links still take each register's own output.
+
+We keep run 8's mapping because the patched RTL, synthesised afresh, maps
+the stage 3 products of lanes 1, 2, 6 and 7 with 15 to 20 fewer full adders,
+and its logic draws about 0.12 mW more power than run 8's netlist (runs
+record Power of the ASAP7 speed grade, section Cause of the fresh layout's
+extra power). The added cells leave every other cell as synthesis mapped it.
+The design file names the patched copy of the RTL, so the sign-off's
+``equiv`` and ``rtl`` checks prove the level's netlist against the patched
+RTL, and the testbench runs with release 1.3's expected results.
+
+Outline
+-------
+
+The box keeps the product's height, 89.316 um, so the instance keeps its
+slot's row pitch on the chip. The notch is at the north-east corner. Its
+west edge is at W/3 rounded down to a site, and its south edge at H/2, as on
+the product. The width W is derived as the product's side was (see
+Derivation of the side), from the trial synthesis's cell area A at 58% of the
+L-shaped core, with the product's margin m of four rows (1.08 um) to every
+die edge. Before snapping, the core is the box less the margin, with the
+notch's 2W/3 by H/2 cut out::
+
+    (W - 2m)(H - 2m) - (2W/3)(H/2) = A / 0.58
+    W = (A / 0.58 + 2m(H - 2m)) / (2H/3 - 2m)
+
+That width is rounded down to a step of two sites (0.108 um) and widened one
+step at a time until the snapped core reaches A / 0.58. At each step the
+notch's west edge is W/3 rounded down again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * -
+     - ASAP7
+   * - Box height H, the product's side
+     - 89.316 um
+   * - Margin m
+     - 1.08 um
+   * - Cell area A of the trial synthesis, as the floorplan sums it
+     - 3,237.4 um²
+   * - Core needed, A / 0.58
+     - 5,581.7 um²
+   * - Width from the formula, 5,770.0 / 57.384
+     - 100.550 um
+   * - Rounded down to two sites
+     - 100.548 um
+   * - Steps of two sites to reach the core
+     - 3
+   * - Box width W
+     - 100.872 um
+   * - Notch's west edge, W/3 = 33.624 um rounded down to a site
+     - 33.588 um
+   * - Notch's south edge, H/2
+     - 44.658 um
+   * - Notch
+     - 67.284 x 44.658 um
+   * - L-shaped core, snapped
+     - 5,584.5 um²
+   * - Starting utilization, cell area A
+     - 57.97%
+   * - Starting utilization, the level's netlist (3,234.7 um²)
+     - 57.92%
+   * - Bounding box, W x H
+     - 9,009.48 um²
+   * - Die, the L
+     - 6,004.7 um²
+
+The snapped core reads 5,566.0, 5,573.0 and 5,579.9 um² at widths of
+100.548, 100.656 and 100.764 um, all short of 5,581.7 um², so three steps
+are needed. At 100.872 um the core's corners snap inwards to sites and rows.
+The floorplan's log gives the core polygon from (1.08, 1.08) to
+(99.792, 43.47) in the south arm and up to (32.508, 88.02) in the west arm,
+and 98.712 x 86.94 - 67.284 x 44.55 = 5,584.5 um².
+
+W/3 = 33.624 um is not on a site, since W is 1,868 sites wide. Rounded up
+to 33.642 um, the notch's west edge would leave a notch of 67.230 um,
+narrower than the receiver's 2W/3 = 67.248 um. Rounded down to 33.588 um,
+it leaves 67.284 um.
+
+The floorplan builds the L from four fixed settings of the flow
+configuration (``FLOORPLAN_BOX_WIDTH``, ``FLOORPLAN_BOX_HEIGHT``,
+``FLOORPLAN_NOTCH_X`` and ``FLOORPLAN_NOTCH_Y``), so a later netlist cannot
+move the edges that the receiver sits against. It stops with an error when
+the cell area exceeds the core. The locked die-area goal of 8,999 to
+9,020 um² holds the box, with one step of two sites either way
+(0.108 x 89.316 = 9.65 um²).
+
+Arms and notch edges
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ``met_asap7_wide``
+     - ``met_asap7``
+   * - Box
+     - 100.9 x 89.3 um
+     - 89.3 x 89.3 um
+   * - West arm beside the notch
+     - 33.6 x 44.7 um
+     - 44.7 x 44.7 um
+   * - South arm
+     - 100.9 x 44.7 um
+     - 89.3 x 44.7 um
+   * - Notch's west edge
+     - 44.7 um
+     - 44.7 um
+   * - Notch's south edge
+     - 67.3 um
+     - 44.7 um
+   * - Notch edges in all
+     - 111.9 um
+     - 89.3 um
+
+The outline costs wire on both block-wide nets. The stall's run from the
+east edge to the farthest register grows by the box's extra 11.6 um of
+width. The event-boundary weights must reach lanes spread along 111.9 um of
+notch edge instead of 89.3 um. Both classes (stall to clock-gate enables,
+header to lanes) are timed and reported in the level's record with their
+lengths.
+
+The west arm's part beside the notch holds 31.428 x 44.55 = 1,400 um² of
+core, a quarter of it. It takes three lanes with their history and header
+banks, whose regions need about 1,140 um² (see Placement regions). Four
+lanes would need about 1,520 um², so the lanes' split between the arms
+follows cell area as well as pin count.
+
+Pins
+----
+
+The pin hook places every port by name, in the order of the data flow. The
+tower stream runs in bit order from the north end of the notch's west edge
+down to the inner corner, and on along its south edge to the east edge.
+Each pin is centred on the nearest free track of its layer (M4 on the
+vertical edges, M5 on the horizontal ones), so single spacings differ from
+the mean pitch below by up to a track. Pins on the notch's edges stand two
+track pitches back from it, because the router takes the notch for an
+obstruction and a pin that touches it counts as a short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 52 16
+
+   * - Edge
+     - Length
+     - Ports, in order
+     - Pitch
+   * - Notch's west edge
+     - 44.7 um
+     - ``tower_data[0]`` to ``[89]`` (rows 0 to 8, lanes 0 to 2) from the
+       north end, then ``tower_valid`` and ``tower_start`` in the last
+       2 um before the inner corner
+     - 0.46 um, 1.0 um
+   * - Notch's south edge
+     - 67.3 um
+     - ``tower_config`` and ``tower_ready`` in the first 2 um from the
+       inner corner, then ``tower_data[90]`` to ``[239]`` (rows 9 to 23,
+       lanes 3 to 7)
+     - 1.0 um, 0.43 um
+   * - East edge below the notch
+     - 44.7 um
+     - ``result_stall``, ``result_valid``, ``result_readback`` and
+       ``result_data[0]`` to ``[79]``, from north to south
+     - 0.51 um
+   * - South edge
+     - 100.9 um
+     - ``clk`` under the L's centroid at x = 42.032 um, with ``scan_en``
+       1.0 um west of it and ``rst_n`` 1.0 um east, ``scan_out[0]`` to
+       ``[7]`` west of them and ``[8]`` to ``[15]`` east of them
+     - 1.0 um, 4.6 um, 6.7 um
+   * - West edge
+     - 89.3 um
+     - ``scan_in[0]`` to ``[15]``, from south to north
+     - 5.5 um
+
+The rows are split between the notch's two edges in proportion to their
+lengths, in whole lanes of three rows. By length the west edge would take
+24 x 44.7 / 111.9 = 9.6 rows, so it takes three lanes (9 rows) and the south
+edge five (15 rows). That puts 90 bits on 44.7 um (2.0 bits per um) and 150
+bits on 67.3 um (2.2 bits per um). Four lanes on the west edge would put 2.7
+bits per um there against 1.8 on the south edge, and their regions would not
+fit the west arm.
+
+Row r's hard weight (in H0) and soft weight (in H1) arrive on bits 8r to
+8r+7, and its towers on bits 10r to 10r+9. With the bits in order, a
+weight therefore arrives up to 2r bits ahead of its row's towers. The far
+rows are worst. Row 23's weights arrive on bits 184 to 191, among the towers
+of rows 18 and 19, about 20 um along the south edge from row 23's towers,
+which is 30% of that edge. Measured centre to centre along the edge that
+carries its row, every row from 16 to 23 has its weights more than a fifth
+of that edge away. The aim that the plan for release 1.6 set, header
+weights within a fifth of the edge of their row, is therefore not met there. Counted along the whole notch edge, as
+the product's Pins section counts, row 23's 20 um are 18% of 111.9 um.
+
+A row's next and active banks sit in its lane's region. A weight thus
+travels from the input register slice that takes it to its lane's bank
+across at most two lanes, which rows 18, 21 and 22 do. The header-to-lanes
+class in the level's slack table shows what that costs.
+
+Placement regions
+-----------------
+
+The level uses the product's placement guides unchanged. They find each
+lane's tower pins by name and lay the lane's band along them, so the new
+pins alone move the lanes. Every region is filled to the core's mean
+density, so the cells left outside the regions find the same room in the
+rest of the core. The sketch is not to scale.
+
+::
+
+          0            W/3                                            W
+    H     +-------------+
+          |   lane 0    |
+          |   lane 1    |                  notch
+          |   lane 2    |             (link receiver)
+    H/2   |      +------+---------------------------------------------+
+          |      |corner| lane 3 | lane 4 | lane 5 | lane 6 | lane 7  |
+          |      |      |        |        |        |        |         |
+          |      +------+        |        |        |        |         |
+          |             +--------+--------+--------+--------+---------+
+          |   config_store and projection, free             | result  |
+    0     +-------------------------------------------------+---------+
+
+The figures are those of the placement log of run W1, at the mean density
+of 67.3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 20 34
+
+   * - Region
+     - Place and contents
+     - Cells in region
+     - Reason
+   * - Lanes 0 to 7
+     - Lanes 0 to 2 in bands along the notch's west edge, lanes 3 to 7 in
+       bands under its south edge, each beside its rows' pins, with a pin
+       channel of four rows between pins and band. A lane, its column
+       history, header banks and input register slice.
+     - 253 to 258 um² in 376 to 384 um², each lane
+     - The towers of its rows enter there, and the lane shares partial
+       sums with its neighbours in the chain.
+   * - Corner
+     - A square south-west of the inner corner. ``stream_input`` control,
+       ``freeze_control`` and ``column_reduce``.
+     - 268.8 um² in 399.6 um²
+     - Both arms' lane chains meet there, and the control pins of the
+       tower stream sit at the corner.
+   * - Result
+     - The east end of the south arm, under the bands.
+       ``result_output``.
+     - 54.6 um² in 81.2 um²
+     - Beside the result pins and ``result_stall``, where the stall's
+       buffer tree starts.
+   * - None
+     - ``config_store`` and ``projection``, which settle by their nets in
+       the free part of the south-west.
+     -
+     - Regions for them cost wire in trials on the product and moved
+       nothing.
+
+Spare cells
+-----------
+
+The rule of section Spare cells and ECOs is applied afresh to this
+layout: about 2% of the placed cell area, each unit its share of clusters,
+and every logic cell within 15 um of a cluster centre. Run W14 places
+3,998 um² of cells besides the spares, fill and taps, so 2% is 80.0 um²
+and 32 clusters of 23 cells (736 cells, 80.3 um², 2.01%), the product's
+count. The spare script, which measures 3,822.2 um² of logic at
+placement, reports 2.10%. The farthest logic cell lies 14.7 um from a
+full cluster in the final layout. The
+clusters' cells, clocks and names follow the product's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Unit
+     - Clusters
+   * - Lanes
+     - 7
+   * - Column history
+     - 7
+   * - Reduction
+     - 2
+   * - Projection
+     - 3
+   * - Accumulators
+     - 2
+   * - Configuration and table
+     - 8
+   * - Input and output
+     - 3
+   * - Total
+     - 32
+
+Clock tree
+----------
+
+In the product's L, one more spare cluster changed the root tree of a fresh
+layout from 22 nets of up to 14 clock gates to 50 nets of 1 to 7, and raised
+its clock power by 0.174 mW (runs G15 and G16). The spare rule fixes the
+count and the places, so we do not steer the tree through them. A project
+script plans the root instead, before the tree builder runs. It groups the 187 clock gates on
+``clk`` by location into groups of up to 14, places a driver for each group
+and the trunk that feeds the drivers, and leaves the tree builder to work
+only behind the gates. The 20 registers that take ``clk`` without a gate
+(the 18 of the input side's state and the two reset registers) are clocked
+through a buffer of their own, whose net the tree builder takes like a
+gate's. In run W14 the root has 12 groups of 13 or 14 gates, two of 11
+(the gates of more than 60 registers, one trunk level nearer the port) and
+one of two small gates beside the registers' buffer, in 21 buffers over a
+trunk of four levels. Clock buffers and gates draw 1.287 mW, against G15's
+1.359 mW, and the root 15 nets to the gates where the product's tree
+builder made 22 to 50. The mean arrival at the slow corner is 238.3 ps,
+and the port registers lie within 38.8 ps of it, inside the bar of 50 ps
+(5% of the period). G8, which shortened the root by a setting, had left them 58.6 ps
+away.
+
+Two settings beside the root serve the tree. Global placement puts a
+weight of 5 on each clock gate's output net, which draws the gate's
+registers together and took the clock wire from 12.3 to 7.5 mm (runs W5
+and W10). After routing, the ECO aims at +10.6 ps of hold, 3 ps past the
+goal, because the router's extraction reads up to 3 ps from the sign-off's
+(design review row 51). With the product's aim of 3 ps an input path to a
+header bank's scan input read +5.0 ps at sign-off (run W7).
+
+Goals
+-----
+
+The goals stand in ``signoff/met_asap7_wide.toml`` and its locked limits.
+They are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Figure
+     - Goal
+     - Reason
+   * - Workload power, typical corner
+     - at most 5.12 mW
+     - Nine instances stay within the chip's 9 x 5.12 = 46.08 mW.
+   * - Setup, ``func``, slow corner
+     - at least +30 ps
+     - Room for a metal-only fix (see Spare cells and ECOs).
+   * - Hold, ``func`` and ``shift``, fast corner
+     - at least +7.55 ps
+     - The chip's flat timing reads a block's hold a few ps worse.
+   * - SLVT cells
+     - at most 25% of cells
+     - The product's leakage budget.
+   * - Starting utilization
+     - 58%, within one point
+     - The outline's derivation.
+   * - Die area, the bounding box
+     - 8,999 to 9,020 um²
+     - The box of 9,009.48 um², one step of two sites either way.
+   * - Static IR drop
+     - at most 3% per rail
+     - As on the product.
+   * - Cycles an event, ``workload`` run
+     - 224, both the most and the fewest
+     - The stall throughput target.
+   * - Latency, every run
+     - at most 240 cycles
+     - The trigger's latency budget.
+
+Power budget
+------------
+
+Only two fresh layouts of release 1.3's function exist, both in the
+product's L and both over 5.12 mW. Fresh layouts of run 8's netlist, with
+release 1.2's function and the lanes mapped with their full adders, come in
+under it. H1 is not a fresh layout. It is run 8 with release 1.3's
+metal-only ECO, which kept run 8's netlist and tree. All read at 1.0 GHz
+(runs record Power of the ASAP7 speed grade):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 14 16
+
+   * - Run
+     - Netlist and layout
+     - Power
+     - Against 5.12 mW
+   * - run 8
+     - run 8's netlist, fresh layout
+     - 5.070 mW
+     - 0.050 mW under
+   * - G17
+     - run 8's netlist, fresh layout with 33 clusters
+     - 5.103 mW
+     - 0.017 mW under
+   * - H1
+     - run 8's database with the metal-only ECO
+     - 5.078 mW
+     - 0.042 mW under
+   * - G15
+     - patched RTL synthesised afresh, fresh layout
+     - 5.184 mW
+     - 0.064 mW over
+   * - G16
+     - as G15, with 33 clusters
+     - 5.359 mW
+     - 0.239 mW over
+
+In the product's L, a fresh layout of run 8's netlist thus leaves 0.017 to
+0.050 mW for all that the new L adds: the longer lane chain, lanes up to
+about 60 um from the inner corner, and more repair after global route. The
+two known excesses are removed first. Run 8's mapping removes the
+netlist's 0.12 mW of logic power (see Netlist), and the planned root the
+tree's 0.16 to 0.17 mW of clock power (see Clock tree). The level's
+netlist is also laid out through routing in the product's L with the same
+flow, as a control (run K2), so the record gives the outline's own cost
+apart from the netlist's and the tree's.
+
+Every attempt is judged on the routed sign-off figure (power, slack and
+clocks), with its parts from ``make power-breakdown``. Repair adds hold
+buffers after global route, so placement and tree figures only steer. If
+5.12 mW is still missed after three different, well-founded attempts, the
+best routed database carries the hand-off and the release. That is the one
+that passes every check and goal but power, with the lowest power. The
+power goal's row then stays in ``signoff/pending`` with its figure, and the
+README and the integration notes say that the derivative is not signed off
+and give its measured power for the chip's budget. Release 1.6 is then cut
+with ``signoff run --release`` passing on every other configuration and the
+derivative's run SIGNOFF OPEN on that row alone.
+
+The routed figures at 1.0 GHz, from the sign-off and ``make
+power-breakdown``, beside G15's (runs record Derivative for a wider link
+receiver):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Figure
+     - W14
+     - K2
+     - G15
+   * - Netlist
+     - the level's
+     - the level's
+     - patched RTL synthesised afresh
+   * - Outline
+     - the derivative's
+     - the product's L
+     - the product's L
+   * - Clock buffers and clock gates
+     - 1.287 mW
+     - 1.311 mW
+     - 1.359 mW
+   * - Registers
+     - 2.529 mW
+     - 2.542 mW
+     - 2.543 mW
+   * - Hold buffers
+     - 0.096 mW
+     - 0.113 mW
+     - 0.055 mW
+   * - Other logic
+     - 1.125 mW
+     - 1.092 mW
+     - 1.228 mW
+   * - Total
+     - 5.036 mW
+     - 5.058 mW
+     - 5.184 mW
+   * - Setup, slow corner
+     - +52.3 ps
+     - +52.6 ps
+     - +52.1 ps
+   * - Hold, fast corner
+     - +10.7 ps
+     - +13.2 ps
+     - +10.3 ps
+
+W14 meets the goal with 0.084 mW to spare. Nine instances draw 45.33 mW
+of the chip's 46.08 mW.

@@ -206,28 +206,28 @@ route's last figure, which its extra iterations cleared in every run. All
 figures below are the sign-off's (``--only power,slack,clocks``) and the
 power breakdown's.
 
-====  =========  =========  ========  =====================  ======  ========  =========  =====  =======
-Run   Setup,     Hold,      Power     Clock, registers,      Cells   Root-tree Root nets  Wire   Hold
-      sign-off   sign-off             hold, logic (mW)               buffers   to gates   (mm)   buffers
-====  =========  =========  ========  =====================  ======  ========  =========  =====  =======
-W1    +50.5 ps   +10.4 ps   5.161 mW  1.456 2.529 0.060 1.116  21,569  46        36         104.1  1,125
-W2    +46.5 ps   +8.3 ps    n/a       n/a                    n/k     n/k       n/k        n/k    n/k
-W3    +47.9 ps   +9.4 ps    5.192 mW  1.455 2.534 0.091 1.112  21,979  22        14         105.2  1,450
-W4    +37.7 ps   +10.7 ps   5.159 mW  1.409 2.531 0.104 1.115  21,830  22        14         105.0  1,495
-W5    +42.5 ps   +8.9 ps    5.116 mW  1.379 2.528 0.093 1.116  21,725  21        14         104.7  1,371
-W6    +64.9 ps   +6.0 ps    5.115 mW  1.373 2.529 0.095 1.118  21,770  22        15         104.8  1,440
-W7    +72.9 ps   +5.0 ps    5.108 mW  1.367 2.531 0.092 1.118  21,725  21        15         104.7  1,405
-W8    +74.9 ps   +12.7 ps   5.123 mW  1.368 2.531 0.106 1.118  22,036  21        15         105.2  1,716
-W9    +46.2 ps   +12.6 ps   5.086 mW  1.328 2.529 0.114 1.116  22,156  21        15         104.8  1,806
-W10   +61.3 ps   +5.5 ps    5.047 mW  1.298 2.534 0.096 1.119  21,655  22        15         104.6  1,306
-W11   +61.1 ps   +13.0 ps   5.071 mW  1.299 2.534 0.118 1.119  21,979  22        15         105.1  1,630
-W12   +52.3 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.125  21,743  21        15         104.3  1,287
-W13   +52.2 ps   +12.8 ps   5.057 mW  1.283 2.534 0.117 1.123  22,070  21        15         105.2  1,667
-W14   +52.3 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.125  21,743  21        15         104.3  1,287
-W15   +52.2 ps   +12.8 ps   5.057 mW  1.283 2.534 0.117 1.123  22,070  21        15         105.2  1,667
-K1    +87.0 ps   +9.7 ps    5.201 mW  1.500 2.538 0.065 1.100  21,456  61        40         101.5  1,099
-K2    +52.6 ps   +13.2 ps   5.058 mW  1.311 2.542 0.113 1.092  21,984  21        15         102.4  1,714
-====  =========  =========  ========  =====================  ======  ========  =========  =====  =======
+====  =========  =========  ========  =======================  ======  =========  =========  =====  =======
+Run   Setup,     Hold,      Power     Clock, registers,        Cells   Root-tree  Root nets  Wire   Hold
+      sign-off   sign-off             hold, logic (mW)                 buffers    to gates   (mm)   buffers
+====  =========  =========  ========  =======================  ======  =========  =========  =====  =======
+W1    +50.5 ps   +10.4 ps   5.161 mW  1.456 2.529 0.060 1.116  21,569  46         36         104.1  1,125
+W2    +46.5 ps   +8.3 ps    n/a       n/a                      n/k     n/k        n/k        n/k    n/k
+W3    +47.9 ps   +9.4 ps    5.192 mW  1.455 2.534 0.091 1.112  21,979  22         14         105.2  1,450
+W4    +37.7 ps   +10.7 ps   5.159 mW  1.409 2.531 0.104 1.115  21,830  22         14         105.0  1,495
+W5    +42.5 ps   +8.9 ps    5.116 mW  1.379 2.528 0.093 1.116  21,725  21         14         104.7  1,371
+W6    +64.9 ps   +6.0 ps    5.115 mW  1.373 2.529 0.095 1.118  21,770  22         15         104.8  1,440
+W7    +72.9 ps   +5.0 ps    5.108 mW  1.367 2.531 0.092 1.118  21,725  21         15         104.7  1,405
+W8    +74.9 ps   +12.7 ps   5.123 mW  1.368 2.531 0.106 1.118  22,036  21         15         105.2  1,716
+W9    +46.2 ps   +12.6 ps   5.086 mW  1.328 2.529 0.114 1.116  22,156  21         15         104.8  1,806
+W10   +61.3 ps   +5.5 ps    5.047 mW  1.298 2.534 0.096 1.119  21,655  22         15         104.6  1,306
+W11   +61.1 ps   +13.0 ps   5.071 mW  1.299 2.534 0.118 1.119  21,979  22         15         105.1  1,630
+W12   +52.3 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.125  21,743  21         15         104.3  1,287
+W13   +52.2 ps   +12.8 ps   5.057 mW  1.283 2.534 0.117 1.123  22,070  21         15         105.2  1,667
+W14   +52.3 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.125  21,743  21         15         104.3  1,287
+W15   +52.2 ps   +12.8 ps   5.057 mW  1.283 2.534 0.117 1.123  22,070  21         15         105.2  1,667
+K1    +87.0 ps   +9.7 ps    5.201 mW  1.500 2.538 0.065 1.100  21,456  61         40         101.5  1,099
+K2    +52.6 ps   +13.2 ps   5.058 mW  1.311 2.542 0.113 1.092  21,984  21         15         102.4  1,714
+====  =========  =========  ========  =======================  ======  =========  =========  =====  =======
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps

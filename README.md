@@ -8,10 +8,58 @@ one 80-bit word per event (missing-energy vector, hard and soft scalar sums,
 event tag) on a valid/stall stream. One SystemVerilog RTL is hardened as a
 flat macro on ASAP7 at 1.0 GHz (level `met_asap7`) and on IHP SG13G2 at
 200 MHz (level `met_ihp`), and ASAP7 also has a speed grade at 1.12 GHz
-(level `met_asap7_1120`). The die is an L: the north-east quarter of its
-bounding box is left to the link receiver.
+(level `met_asap7_1120`) and a derivative for a wider link receiver (level
+`met_asap7_wide`). The die is an L: the north-east quarter of its
+bounding box is left to the link receiver, on the derivative two thirds of
+its width and half its height.
 
 <img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
+
+## Release 1.6
+
+Release 1.6 adds the ASAP7 derivative `met_asap7_wide` for a chip whose
+link receiver takes two thirds of the block's box in width and half in
+height. It is release 1.3's function laid out afresh at the product's
+targets in a box of 100.872 x 89.316 um with the notch from x = 33.588 um
+and y = 44.658 um (specification, section Derivative for a wider link
+receiver), and it is signed off at every goal. The product, its variants
+and the speed grade are unchanged.
+
+Release 1.3's function laid out afresh had drawn 5.184 to 5.359 mW in the
+product's L (runs G15 and G16), over the goal of 5.12 mW. The derivative
+removes both known excesses. It keeps the product's netlist, whose lanes
+are mapped with their full adders, and adds the saturated-tower term as 64
+ordinary cells, which the sign-off's equivalence checks prove against the
+patched RTL. A project script plans the clock root (the 187 gates in 15
+groups by location, with 21 buffers placed before the tree builder works
+behind the gates), and placement weights the clock gates' nets. One more
+spare cluster leaves the root nets as they are (runs W14 and W15).
+
+| Figure | `met_asap7` release 1.3 (H1) | G15, fresh in the product's L | control K2, product's L | `met_asap7_wide` (W14) |
+|---|---|---|---|---|
+| Outline | 89.316 um square | 89.316 um square | 89.316 um square | 100.872 x 89.316 um |
+| Setup at slow / hold at fast | +100.2 / +9.1 ps | +52.1 / +10.3 ps | +52.6 / +13.2 ps | +52.3 / +10.7 ps |
+| Workload power, typical corner (goal 5.12 mW) | 5.078 mW | 5.184 mW | 5.058 mW | 5.036 mW |
+| Clock / registers / hold buffers / logic | 1.372 / 2.543 / 0.065 / 1.098 | 1.359 / 2.543 / 0.055 / 1.228 | 1.311 / 2.542 / 0.113 / 1.092 | 1.287 / 2.529 / 0.096 / 1.125 |
+| Nine instances | 45.70 mW | 46.66 mW | 45.52 mW | 45.33 mW |
+| Root-tree buffers, root nets to the gates | 38, 22 | 35, 22 | 21, 15 | 21, 15 |
+| Placed cells, cell area | 21,438, 4,064 um² | 21,579, 4,076 um² | 21,984, 4,095 um² | 21,743, 4,078 um² |
+| Mean clock arrival at slow, port skew | 223 ps, 12.0 ps | n/a | 237 ps, 16.7 ps | 238 ps, 38.8 ps |
+
+The whole sign-off of W14 with `--record` gives `SIGNOFF PASS
+met_asap7_wide: 28 passed`, with all 16 faults caught, and `make handoff
+LEVEL=met_asap7_wide` builds its set, which `check-views`, `check-lef` and
+`check-spares` pass, and `make checks LEVEL=met_asap7_wide` gives `CHECKS
+PASS` on all ten own checks (scan shift through the 16 chains, 69 hold
+buffers on scan links). The release sign-off (`signoff run signoff/NAME.toml
+--release`) gives SIGNOFF PASS on every configuration of release 1.5
+(`met_asap7` 29, `met_ihp` 30, both saturated-tower variants 30 and 31,
+both rehearsals 29 and 30, the speed grade 30 passed) at commit 6dde0e8;
+the later commits add the derivative's files and records and change no file
+that those runs read. The run record Derivative for a wider link receiver
+gives the layouts, the clock root and the control, and the integration
+notes the new slot (outline, pins per edge, clock arrival, power of nine
+instances). Release 1.5 stays buildable from its release commit bca6a5a.
 
 ## Release 1.5
 
@@ -166,38 +214,38 @@ from de2414b; `make signoff` rebuilt and signed off each in a clean clone.
 ## Targets and results
 
 Figures come from the whole sign-off of the release 1.3 variants of run
-H1 and of the speed grade's run T1, recorded in `runs/signoff.csv`, unless
+H1, of the speed grade's run T1 and of the derivative's run W14, recorded in `runs/signoff.csv`, unless
 the last column names another source. Floorplan, placement and spare
 figures of `met_asap7`, `met_asap7_1120` and `met_ihp` are release 1.2's
 (layout run 8), which the ECOs keep. The speed grade's specification is
 that of ASAP7 with its own period and power goal (specification, section
 Speed grade).
 
-| Target | Specification | met_asap7 | met_asap7_1120 | met_ihp | Source |
-|---|---|---|---|---|---|
-| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | 1.12 GHz: +36.3 ps | +0.294 ns | sign-off slack |
-| Hold at the fast corner, func | not negative | +9.1 ps | +9.1 ps | +0.056 ns | sign-off slack |
-| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +9.1 ps | +7.59 ns / +0.056 ns | sign-off slack |
-| Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met, at 892.8 ps | met | sign-off sdc |
-| Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | bench, workload run |
-| Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | 235 | bench, every run |
-| Static IR drop, each rail | at most 3% | 0.30% | 0.33% | 0.10% | sign-off ir (block pins as sources) |
-| SLVT share | at most 25% of cells | 0% | 0.05% (10 cells) | not applicable | `checks/slvt_share.tcl` |
-| Starting utilization of the L core | 58% at RTL freeze | 57.78% | 58.12% | 58.12% | floorplan script, `checks/floorplan.py` |
-| Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | the ASAP7 product's | 1,107.84 um square, 1,227,309 um² | sign-off goals |
-| Pins | tower stream on the notch edges, result stream on the east edge below it | met | met, the product's order | met | `checks/floorplan.py` |
-| Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | met | sign-off routing, `checks/tm2_spacing.py` |
-| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 12.0 ps | 69 ps | sign-off clocks |
-| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 18,429 synthesized, 21,438 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
-| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 5.70 mW, goal 5.76 mW | 29.3 mW | sign-off power and goals |
-| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 83 | not applicable | `checks/hold_buffers.py` |
-| Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | the product's 32 clusters, 88 used by release 1.3, 14.55 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
-| Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | not run | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
-| Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | 72 spares, in release 1.3's database | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
-| DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
-| Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
-| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl`, on the 1.3 views |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, base and variant | SIGNOFF PASS | SIGNOFF PASS, base and variant | `signoff run --release` |
+| Target | Specification | met_asap7 | met_asap7_1120 | met_asap7_wide | met_ihp | Source |
+|---|---|---|---|---|---| | ---
+| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | 1.12 GHz: +36.3 ps | +52.3 ps | +0.294 ns | sign-off slack |
+| Hold at the fast corner, func | not negative | +9.1 ps | +9.1 ps | +10.7 ps | +0.056 ns | sign-off slack |
+| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +9.1 ps | +4.20 ns / +10.7 ps | +7.59 ns / +0.056 ns | sign-off slack |
+| Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met, at 892.8 ps | met | met | sign-off sdc |
+| Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | bench, workload run |
+| Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | 235 | 235 | bench, every run |
+| Static IR drop, each rail | at most 3% | 0.30% | 0.33% | 0.34% | 0.10% | sign-off ir (block pins as sources) |
+| SLVT share | at most 25% of cells | 0% | 0.05% (10 cells) | 0% | not applicable | `checks/slvt_share.tcl` |
+| Starting utilization of the L core | 58% at RTL freeze | 57.78% | 58.12% | 57.92% | 58.12% | floorplan script, `checks/floorplan.py` |
+| Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | the ASAP7 product's | 100.872 x 89.316 um box, notch 67.284 x 44.658 um, 9,009.48 um² (goal 8,999 to 9,020) | 1,107.84 um square, 1,227,309 um² | sign-off goals |
+| Pins | tower stream on the notch edges, result stream on the east edge below it | met | met, the product's order | met, 9 rows on the notch's west edge and 15 on its south edge | met | `checks/floorplan.py` |
+| Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | met | met | sign-off routing, `checks/tm2_spacing.py` |
+| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 12.0 ps | 38.8 ps | 69 ps | sign-off clocks |
+| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 18,429 synthesized, 21,438 placed | 18,262 synthesized, 21,743 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
+| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 5.70 mW, goal 5.76 mW | 5.04 mW | 29.3 mW | sign-off power and goals |
+| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 83 | 69 | not applicable | `checks/hold_buffers.py` |
+| Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | the product's 32 clusters, 88 used by release 1.3, 14.55 um | 32 clusters, 2.01%, 14.69 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
+| Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | not run | not run | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
+| Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | 72 spares, in release 1.3's database | in the netlist, 64 cells | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
+| DRC and LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
+| Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
+| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 0.5 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl`, on the 1.3 views |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, base and variant | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, base and variant | `signoff run --release` |
 
 The requirements' sizes of 45,000 and 33,000 placed cells were estimates.
 Trial synthesis gave 18,282 cells on ASAP7 and 24,722 on IHP, with 6,762
