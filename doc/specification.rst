@@ -1909,10 +1909,16 @@ the speed grade are unchanged, and their DEF files stay those of release
 
 The flow configuration includes the product's, so the power grid, the
 layers, the threshold voltages, the scan chains and the spare mix are the
-product's. Only the outline, the pins and the netlist are the level's own.
-Its hooks enter only its own stamps. Release 1.3's patch names run 8's cells
+product's. The level's own are the outline, the pins, the netlist, the
+clock root, the weight on the clock gates' nets in placement and the ECO's
+hold aim. Its hooks enter only its own stamps. Release 1.3's patch names run 8's cells
 and nets, so run 8's netlist and DEF must not change, and the product's
-scripts are not touched.
+scripts are not touched. The grid script draws its rails, straps and mesh over the core
+polygon that the floorplan gives, so it fits the new L without a change:
+the rails on M1 and M2, the straps on M5 to M7 and the M8 and M9 mesh with
+nine supply pins of each rail on M9. In run W14 the sign-off's grid check
+found each supply net in one piece and its static drop read 0.34% on VDD
+and 0.30% on VSS, against 3%.
 
 Netlist
 -------
