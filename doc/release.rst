@@ -79,6 +79,11 @@ Release runs
 
     CHECKS PASS: check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall check-spares
 
+``signoff run signoff/met_asap7_wide.toml --release`` at the release commit
+60da49c::
+
+    SIGNOFF PASS met_asap7_wide: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
 ``signoff run signoff/NAME.toml --release`` at 6dde0e8 on every
 configuration of release 1.5::
 

@@ -52,7 +52,8 @@ LEVEL=met_asap7_wide` builds its set, which `check-views`, `check-lef` and
 `check-spares` pass, and `make checks LEVEL=met_asap7_wide` gives `CHECKS
 PASS` on all ten own checks (scan shift through the 16 chains, 69 hold
 buffers on scan links). The release sign-off (`signoff run signoff/NAME.toml
---release`) gives SIGNOFF PASS on every configuration of release 1.5
+--release`) gives `SIGNOFF PASS met_asap7_wide: 29 passed` at the release
+commit 60da49c, and SIGNOFF PASS on every configuration of release 1.5
 (`met_asap7` 29, `met_ihp` 30, both saturated-tower variants 30 and 31,
 both rehearsals 29 and 30, the speed grade 30 passed) at commit 6dde0e8;
 the later commits add the derivative's files and records and change no file
