@@ -2160,8 +2160,8 @@ rest of the core. The sketch is not to scale.
           |   config_store and projection, free             | result  |
     0     +-------------------------------------------------+---------+
 
-The figures are those of the placement log of run W1, at the mean density
-of 67.3%.
+The figures are those of the placement logs of runs W1 and W14, which are
+equal, at the mean density of 67.3%.
 
 .. list-table::
    :header-rows: 1
