@@ -2127,14 +2127,17 @@ rows are worst. Row 23's weights arrive on bits 184 to 191, among the towers
 of rows 18 and 19, about 20 um along the south edge from row 23's towers,
 which is 30% of that edge. Measured centre to centre along the edge that
 carries its row, every row from 16 to 23 has its weights more than a fifth
-of that edge away. The aim that the plan for release 1.6 set, header
-weights within a fifth of the edge of their row, is therefore not met there. Counted along the whole notch edge, as
-the product's Pins section counts, row 23's 20 um are 18% of 111.9 um.
+of that edge away. Header weights within a fifth of the edge of their
+row are therefore not had there (design review row 60). Counted along the
+whole notch edge, as the product's Pins section counts, row 23's 20 um are
+18% of 111.9 um.
 
 A row's next and active banks sit in its lane's region. A weight thus
 travels from the input register slice that takes it to its lane's bank
-across at most two lanes, which rows 18, 21 and 22 do. The header-to-lanes
-class in the level's slack table shows what that costs.
+across at most two lanes, which rows 18, 21 and 22 do. The class of the
+header banks and their lanes in the level's slack table shows what that
+costs: its worst path in run W14, from the shared threshold register to
+lane 2's bank 82 um away, keeps +590 ps at the slow corner.
 
 Placement regions
 -----------------
