@@ -193,8 +193,9 @@ Placed cells                21,569  21,743  22,070  21,984
 
 Clock power stays under G15's 1.359 mW at both cluster counts, and the
 port skew under the sign-off's bar of 50 ps. The extra cluster moved 0.004
-mW of clock and 0.021 mW of hold buffers (380 more, mostly on input
-ports), which follow the placement as runs S4 to S6 showed on the product.
+mW of clock and 0.021 mW of hold buffers (380 more: 224 on functional
+paths, 121 at input ports and 35 on scan links), which follow the placement
+as runs S4 to S6 showed on the product.
 
 Cost of the outline
 -------------------
