@@ -259,9 +259,9 @@ and margins).
 
 ## Status
 
-No sign-off item is open: at release 1.5 every level and variant gives SIGNOFF PASS
-in the release run, the ASAP7 speed grade included, and `signoff/pending`
-holds no row.
+No sign-off item is open: at release 1.6 every level and variant gives SIGNOFF PASS
+in the release run, the ASAP7 speed grade and the derivative for a wider
+link receiver included, and `signoff/pending` holds no row.
 
 Closed: both levels and the speed grade sign off at every target of the
 specification, in the whole sign-off run and in the release run, with the design's hazards and
@@ -290,6 +290,14 @@ of 1023 (`make saturation-proof`).
 
 Open, or thin, in short:
 
+- The derivative `met_asap7_wide` keeps its port registers within 38.8 ps
+  of the mean clock arrival by the sign-off, against the bar of 50 ps and
+  the product's 12.0 ps; the rise came with the placement weight on the
+  clock gates' nets, and its cause in the tree was not traced. Seven of its
+  trial layouts (W2 to W7, W9) kept only their sign-off figures. Its
+  derivative-only hooks copy most of the product's floorplan and pin
+  scripts, which stay as they are so that the released levels' stamps and
+  DEF files hold.
 - The speed grade's timing ECO was timed on the router's extraction, with
   aims of +33 ps and +10.6 ps, not on the sign-off's. Its sizing and
   buffering steps are specified but not written, because swaps closed the
