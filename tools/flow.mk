@@ -84,13 +84,14 @@ $(NETLIST): $(STAMPS)/synth.sha
 else
 
 # A level with NETLIST_BASE = LEVEL takes that level's synthesized netlist with the gates of
-# NETLIST_GATES added, and that level's synthesis stages as the equivalence check's hints.
+# NETLIST_GATES added, and that level's synthesis stages as the equivalence check's hints. Its
+# RTL files are still made first, since the layout, the checks and the sign-off read them.
 BASE_NETLIST = build/$(NETLIST_BASE)/synth/$(TOP).v
 
 $(BASE_NETLIST): FORCE
 	$(MAKE) --no-print-directory synth LEVEL=$(NETLIST_BASE) NUM_CORES=$(NUM_CORES)
 
-$(STAMPS)/synth.sha: $(BASE_NETLIST) FORCE
+$(STAMPS)/synth.sha: $(BASE_NETLIST) $(RTL_FILES) FORCE
 	$(call write_stamp,$(BASE_NETLIST) $(NETLIST_GATES),)
 
 $(NETLIST): $(STAMPS)/synth.sha
