@@ -742,6 +742,17 @@ read-back word with the reference model.
        to its registers' centre before it groups them.
      - Clock power of runs W4 and W5 (1.409 and 1.379 mW) and of W14
        (1.287 mW).
+   * - 63
+     - The derivative's netlist rule takes the product's netlist and never
+       needed the level's RTL files, so nothing made the patched copy
+       before the derivative's layout. In the working folder the copy stood
+       from earlier steps, but ``make signoff`` from a clean clone laid the
+       derivative out without it, and its sign-off and three own checks
+       then failed on the missing files.
+     - serious
+     - The netlist rule makes the level's RTL files first.
+     - The derivative's steps of ``make signoff`` in a clean clone of the
+       fix: SIGNOFF PASS and CHECKS PASS, with the DEF equal to W14's.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -772,7 +783,8 @@ script and the record of the fresh layout's extra power, before the level
 was set up. That review also corrected the plan's power goal to release
 1.3's 5.12 mW and the stall's extra run to the box's 11.6 um. Finding 60
 was found while the level's pins were written into the specification, and
-findings 61 and 62 from the level's first layouts.
+findings 61 and 62 from the level's first layouts, and finding 63 from
+the first clean rebuild of release 1.6.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

@@ -43,7 +43,7 @@ What changed
   product. CI places it and runs its early sign-off and floorplan check
   (19 steps).
 - Documents: specification section Derivative for a wider link receiver,
-  design review rows 55 to 60, integration notes section Derivative for a
+  design review rows 55 to 63, integration notes section Derivative for a
   wider link receiver, run record Derivative for a wider link receiver, and
   runs W1 to W15, K1 and K2 in the runs table.
 
