@@ -99,6 +99,33 @@ The commits after 6dde0e8 add the derivative's files, records and
 pictures, the slack table of a placed layout and the derivative's steps of
 ``make signoff`` and CI, and change no file that those runs read.
 
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` in a clean clone of the
+release commit 60da49c ran 162 minutes and ended::
+
+    make signoff: failed: met_asap7_wide:signoff met_asap7_wide:checks
+
+The derivative was laid out before any step made the patched copy of the
+RTL that its design file names, so its sign-off (design, bench, coverage,
+mutants, gatesim and the checks that read the bench) and its own checks
+check-xcheck, check-random-start and check-reset-stall failed on the
+missing files (design review row 63). Everything else passed: SIGNOFF PASS
+on ``met_asap7``, ``met_ihp``, both rehearsals, both saturated-tower
+variants and the speed grade, CHECKS PASS on the two products and the speed
+grade, the variants' scan, spare and hand-off checks, compare-handoff,
+compare-slot and the three proofs. The DEF files of ``met_asap7``,
+``met_ihp``, the speed grade, both rehearsals and both saturated-tower
+variants equal release 1.5's, and the derivative's equals W14's. Commit
+667f029 makes the derivative's netlist rule build the copy first. In a
+clean clone of 667f029 the derivative's steps of ``make signoff`` passed in
+23 minutes::
+
+    SIGNOFF PASS met_asap7_wide: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    CHECKS PASS: check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall check-spares
+
+with the DEF equal to W14's. A whole ``make signoff`` of 667f029 was not run.
+CI on 667f029, in a fresh clone with an empty environment: 19 passed, 0
+failed.
+
 Still open
 ----------
 
@@ -115,6 +142,9 @@ Still open
   they arrive at most two lanes from their row.
 - The derivative has no rehearsal ECO of its own, and its spares are
   unused.
+- The clean ``make signoff`` of the release commit failed on the derivative
+  (design review row 63); after the fix only the derivative's steps were
+  run again from a clean clone, not the whole target.
 - Unchanged from release 1.5: the chip's side of the zero-spare-cycle rule
   of the speed grade, flat timing of a chip with several instances, ASAP7's
   missing LVS deck and partial DRC, IR at the block pins, the IHP rtl check

@@ -57,7 +57,22 @@ commit 60da49c, and SIGNOFF PASS on every configuration of release 1.5
 (`met_asap7` 29, `met_ihp` 30, both saturated-tower variants 30 and 31,
 both rehearsals 29 and 30, the speed grade 30 passed) at commit 6dde0e8;
 the later commits add the derivative's files and records and change no file
-that those runs read. The run record Derivative for a wider link receiver
+that those runs read. `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in a
+clean clone of the release commit 60da49c ran 162 minutes and ended
+`make signoff: failed: met_asap7_wide:signoff met_asap7_wide:checks`: the derivative's layout was made before any step made the
+patched copy of the RTL that its design file names, so its sign-off and
+three own checks (xcheck, random start, reset under stall) failed on the
+missing files (design review row 63). Every other level, ECO, check and
+proof passed, with SIGNOFF PASS on all seven configurations of release 1.5,
+and the DEF files of the product, its variants and the speed grade equal
+release 1.5's. Commit 667f029 makes the derivative's netlist rule build the
+copy first. In a clean clone of 667f029 the derivative's steps of `make
+signoff` (`make final final_timing handoff images`, the whole sign-off and
+`make checks`) took 23 minutes and passed: `SIGNOFF PASS met_asap7_wide: 29
+passed` and `CHECKS PASS`, with the DEF equal to W14's in both clones and the
+pictures unchanged. A whole `make signoff` of 667f029 was not run. CI
+(`.ci/run` in a fresh clone with an empty environment) passed 19 of 19 steps
+on 667f029 in about 7 minutes. The run record Derivative for a wider link receiver
 gives the layouts, the clock root and the control, and the integration
 notes the new slot (outline, pins per edge, clock arrival, power of nine
 instances). Release 1.5 stays buildable from its release commit bca6a5a.
