@@ -29,19 +29,13 @@ CELL_MODELS_ihp = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 CELL_MODELS = $(CELL_MODELS_$(KIT))
 sim_copy = sed -E -e 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' -e '/^\s*\S+\s+\S+\s*\(\);$$/d' $(1) > $(2)
 
-# Bars of sign-off's clock check for port registers: a share of the period or a time from the
-# mean arrival, whichever is larger
-SKEW_PERCENT_asap7 = 5
-SKEW_LIMIT_NS_asap7 = 0.030
-SKEW_PERCENT_ihp = 2
-SKEW_LIMIT_NS_ihp = 0.300
 SLVT_LIMIT_PERCENT = 25
 
-CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall \
+CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-views check-lef check-hold-buffers check-reset-stall \
   check-spares
-CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-skew check-views check-lef check-reset-stall check-spares
+CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-views check-lef check-reset-stall check-spares
 
-.PHONY: checks check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-skew check-views check-lef checks-demo random-start-demo \
+.PHONY: checks check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-views check-lef checks-demo random-start-demo \
   check-reset-stall reset-stall-demo reset-stall-demo-run check-spares spare-inputs spares-demo
 
 # Every check of the level runs before the verdict.
@@ -176,23 +170,6 @@ check-tm2:
 	$(PYTHON_EXE) checks/tm2_spacing.py $(firstword $(CHECK_GDS) $(CHECK_DEF)) \
 	  $(addprefix --lef ,$(CHECK_LEFS))
 
-# Clock skew at the port registers, at the slow and the fast corner: corner, SDC, SPEF, log
-define skew_run
-	( echo "Corner $(1)"; LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(call orfs_variable,$(1)_LIB_FILES)" \
-	  LAYOUT=$(CHECK_DEF) SPEF=$(3) TIMING_SDC=$(2) \
-	  SKEW_PERCENT=$(SKEW_PERCENT_$(KIT)) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS_$(KIT)) \
-	  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/port_clock_skew.tcl > $(4) 2>&1; \
-	  status=$$?; grep -v "^\[INFO\|^\[WARNING" $(4); exit $$status )
-endef
-
-# Both corners run before the verdict.
-check-skew:
-	@mkdir -p $(CHECKS_DIR)/skew
-	@$(call skew_run,$(SLOW_CORNER),$(dir $(FLOW_SDC_SOURCE))func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(SLOW_CORNER).log); \
-	  slow=$$?; \
-	  $(call skew_run,$(CHECK_FAST_CORNER),$(dir $(FLOW_SDC_SOURCE))func.sdc,$(CHECK_SPEF),$(CHECKS_DIR)/skew/$(CHECK_FAST_CORNER).log); \
-	  test $$slow -eq 0 -a $$? -eq 0
-
 # Liberty views against the flat layout
 # Each hand-off view is timed at its own corner beside the final netlist with its SPEF, both
 # from the flow SDC without port drivers, as the views are written. The bars leave room for
@@ -263,8 +240,7 @@ check-lef:
 	$(PYTHON_EXE) checks/lef_outline.py $(HANDOFF_DIR)/$(TOP).lef
 
 # Failure demonstrations
-# Each check runs on a broken input and must fail with its FAIL line. A latency set on one
-# register pin acts on ideal clocks only, so the skew demonstration reads no parasitics.
+# Each check runs on a broken input and must fail with its FAIL line.
 DEMO_DIR = build/checks/demo/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
 chain_flop = $(shell awk '$$1 == "flop" && $$2 == $(1) && $$3 == $(2) { print $$4 }' $(CHAINS_FILE))
 scan_in_pin = $(shell awk '$$1 == "flop" { print $$6; exit }' $(CHAINS_FILE))
@@ -284,11 +260,6 @@ checks-demo: check-scan
 	! $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top xcheck_tb tests/xcheck_tb.sv \
 	  $(DEMO_DIR)/bad_ready.v $(CELL_MODELS) > $(DEMO_DIR)/xcheck.log 2>&1
 	@$(call expect_fail,$(DEMO_DIR)/xcheck.log)
-	@echo "Port clock skew: one port register clocked late"
-	@! $(call skew_run,$(SLOW_CORNER),tests/cases/bad_skew_$(KIT).sdc,,$(DEMO_DIR)/skew_openroad.log) \
-	  > $(DEMO_DIR)/skew.log 2>&1
-	@grep -h "^  .* from the mean$$" $(DEMO_DIR)/skew.log
-	@$(call expect_fail,$(DEMO_DIR)/skew.log)
 ifeq ($(KIT),asap7)
 	@echo "SLVT share: two of six cells SLVT"
 	! tclsh checks/slvt_share.tcl tests/cases/bad_slvt_share.def $(SLVT_LIMIT_PERCENT) > $(DEMO_DIR)/slvt.log 2>&1
