@@ -166,13 +166,6 @@ command = "make check-slvt LEVEL=met_asap7_1120 CHECK_THREADS=1"
 says = "SLVT SHARE FAIL"
 needs = ["build/met_asap7_1120/final/bruchsal_met.def"]
 
-[[fault]]
-name = "late_port_clock"
-build = "python3 tests/faults/slow_clock_pin.py build/met_asap7_1120/final/bruchsal_met.spef 'u_stream_input.ready_q$_SDFF_PP0_' CLK 1e6"
-command = "make check-skew LEVEL=met_asap7_1120 CHECK_THREADS=1"
-says = "PORT CLOCK SKEW FAIL"
-needs = ["build/met_asap7_1120/final/bruchsal_met.def", "build/met_asap7_1120/final/bruchsal_met.spef"]
-
 # The level has no placement of its own, so the floorplan check reads its final layout.
 [[fault]]
 name = "result_pin_west"

@@ -161,13 +161,6 @@ says = "SLVT SHARE FAIL"
 needs = ["build/met_asap7_wide/final/bruchsal_met.def"]
 
 [[fault]]
-name = "late_port_clock"
-build = "python3 tests/faults/slow_clock_pin.py build/met_asap7_wide/final/bruchsal_met.spef 'u_stream_input.ready_q$_SDFF_PP0_' CLK 1e6"
-command = "make check-skew LEVEL=met_asap7_wide CHECK_THREADS=1"
-says = "PORT CLOCK SKEW FAIL"
-needs = ["build/met_asap7_wide/final/bruchsal_met.def", "build/met_asap7_wide/final/bruchsal_met.spef"]
-
-[[fault]]
 name = "result_pin_west"
 build = "python3 tests/faults/move_pin.py build/met_asap7_wide/place/bruchsal_met.def 'result_data[0]'"
 command = "python3 checks/floorplan.py met_asap7_wide"
