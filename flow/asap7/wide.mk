@@ -33,11 +33,15 @@ export CLOCK_GATE_NET_WEIGHT = 5
 # from the clock port, and the tree builder builds only behind the gates. A trunk fanout of 6
 # keeps the trunk to two levels above the drivers. Behind every gate of 62 registers and more the
 # tree builder built two levels or more, and behind all but one of the others a single buffer or
-# none, so gates of more than 60 registers take their clock one trunk level earlier.
+# none, so gates of more than 60 registers take their clock one trunk level earlier. The one was
+# the input slot gate, whose registers spread 58 um along the lanes, while the tree builder's
+# single-level trees spanned 20 um at most. A gate whose registers spread over more than 30 um
+# therefore takes its clock one trunk level earlier too.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/asap7/wide_clock_root.tcl
 export CLOCK_ROOT_GROUP_SIZE = 14
 export CLOCK_ROOT_TRUNK_FANOUT = 6
 export CLOCK_ROOT_LARGE_GATE = 60
+export CLOCK_ROOT_WIDE_GATE = 30
 
 # ECO on the routed database
 # Routing took an input path from the 10 ps that the tree's repair left to 5 ps, which the

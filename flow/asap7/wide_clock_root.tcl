@@ -8,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set group_size $::env(CLOCK_ROOT_GROUP_SIZE)
 set trunk_fanout $::env(CLOCK_ROOT_TRUNK_FANOUT)
 set large_gate $::env(CLOCK_ROOT_LARGE_GATE)
+set wide_gate [expr {$::env(CLOCK_ROOT_WIDE_GATE) * $dbu}]
 
 # Cells and slew aim of the tree
 set arguments $::env(CTS_ARGS)
@@ -81,6 +82,17 @@ proc span {points dbu} {
   set ys [lmap point $points { lindex $point 1 }]
   format "%.1f x %.1f um" [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}] \
     [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc longer_side {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
 }
 
 proc pin_of {inst io} {
@@ -255,7 +267,10 @@ proc size_root {levels extra trunk_master masters slew_aim} {
 # The sinks fall in classes by the tree that the tree builder builds behind them. Gates of more
 # than CLOCK_ROOT_LARGE_GATE registers get at least two levels (class 2), most gates one (class
 # 1), and a sink that drives its registers within 4/5 of the slew aim by itself gets none
-# (class 0). The registers' buffer is sized for that.
+# (class 0). The registers' buffer is sized for that. A gate whose registers lie farther apart
+# than CLOCK_ROOT_WIDE_GATE on either side gets two levels however few they are, since no sink
+# cluster of the tree builder spans that far. Counted as class 1, the input slot gate's 31
+# registers, one group in each lane, arrived a buffer stage late.
 set direct_slew [expr {0.8 * $slew_aim}]
 set sinks {}
 set tree_nets {}
@@ -268,7 +283,8 @@ foreach iterm $gates {
   set loads [lmap load [$net getITerms] { if {[$load isInputSignal]} { $load getInst } else continue }]
   set branch_centre [centre $loads]
   move_to $inst $branch_centre
-  lappend sinks [concat $branch_centre [list $iterm [expr {[llength $loads] > $large_gate ? 2 : 1}]]]
+  set wide [expr {[longer_side $loads] > $wide_gate}]
+  lappend sinks [concat $branch_centre [list $iterm [expr {[llength $loads] > $large_gate || $wide ? 2 : 1}]]]
   lappend tree_nets [$net getName]
 }
 set register_buffer ""
