@@ -753,6 +753,86 @@ read-back word with the reference model.
      - The netlist rule makes the level's RTL files first.
      - The derivative's steps of ``make signoff`` in a clean clone of the
        fix: SIGNOFF PASS and CHECKS PASS, with the DEF equal to W14's.
+   * - 64
+     - The project's own port skew check (``check-skew``) measured what
+       the sign-off's clock check already judges, port registers against
+       the mean arrival at the same bars (5% of the period or 30 ps on
+       ASAP7, 2% or 300 ps on IHP), and a ``late_port_clock`` fault on
+       every level tested the copy. The checks' README claimed that the
+       sign-off left port skew out. On W14 the copy read -11.1 to +9.7 ps
+       where the sign-off read 38.8 ps.
+     - serious
+     - The check, its script, its broken inputs and its faults are
+       retired from every level, and the README says that the sign-off's
+       clock check judges port skew. The trace of the derivative reads the
+       sign-off's own reports.
+     - ``make checks`` and ``make checks-demo`` on both products without
+       it, and each level's whole sign-off with one fault fewer.
+   * - 65
+     - An aim of 20 ps for the derivative's port registers conflicts with
+       its power goal through the weight on the clock-gate nets, which
+       raised the skew. W8 (the planned root without the weight) read
+       5.123 mW and W14 (with it) 5.036 mW, so the weight is worth
+       0.087 mW of W14's 0.084 mW under the goal.
+     - serious
+     - 20 ps is an aim, not a goal. The weight stays, and fixes start with
+       what costs no clock power. A new layout replaces W14 only with
+       every goal held and power at most 5.10 mW, and a miss keeps W14.
+     - The runs-table rows of the attempts with their sign-off power and
+       port skew at each corner (run W16).
+   * - 66
+     - A changed layout strands a rehearsal patch written on W14: the
+       repair, scan-link and clock-leaf nets get new names and the
+       nearest spares change, and nothing like the speed grade's start
+       check would catch a stale patch. Release 1.6's hand-off views and
+       integration notes would describe a layout that no longer exists.
+     - serious
+     - The skew work comes first. The rehearsal's base is the derivative
+       as ``make`` builds it at the release commit, and its patch is
+       written by a script from that database, which ``make eco`` runs
+       again and compares. A changed layout is stated as a new base-layer
+       set and a change at the timing interface, with both releases'
+       arrival at each corner.
+     - ``make eco`` on the rehearsal in the clean rebuild; the arrival
+       table of the integration notes.
+   * - 67
+     - A release could stand on a commit without a release run: release
+       1.6's ``--release`` runs were at 60da49c and 6dde0e8, and its fix
+       667f029 had none. ``make signoff`` runs the sign-off without
+       ``--release``, and "figures compared with the README" set no bar,
+       so a clean build whose DEF differed from the handed-off one would
+       pass.
+     - serious
+     - The release commit is the one on which both the ``--release`` runs
+       and the whole clean ``make signoff`` pass. A fix of either repeats
+       both, and the clean clone's DEF and GDS of every level and ECO must
+       equal the release build's.
+     - Both runs at the release commit of release 1.7, with the DEF and
+       GDS comparison in the record.
+   * - 68
+     - ``make signoff`` ran the spare check on a metal-only variant only
+       beside the locked-bench step, which knows only the saturated-tower
+       ECO. Listing a rehearsal there fails the clean rebuild, and leaving
+       it out drops the spare check from the release evidence.
+     - serious
+     - ``check-spares`` runs for every metal-only ECO in the loop, outside
+       the released-variant steps.
+     - The clean ``make signoff``: ``check-spares`` on each rehearsal and
+       variant.
+   * - 69
+     - The derivative's clock root put a clock gate one trunk level nearer
+       the port only for more than 60 registers. The input slot gate has
+       31, one group in each lane, spread over 58 by 34 um, and the tree
+       builder gave it two levels where every other gate under 60
+       registers got one (20 um across at most). Its registers, which the
+       sign-off counts as port registers because the gate's enable comes
+       from the input handshake, arrived 38.8 ps after the mean at the
+       slow corner.
+     - minor
+     - A gate whose registers spread over more than 30 um on either side
+       also takes its clock one trunk level earlier.
+     - The derivative's clock check: 17.9, 12.4 and 9.5 ps at the slow,
+       typical and fast corners (run W16).
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -784,7 +864,11 @@ was set up. That review also corrected the plan's power goal to release
 1.3's 5.12 mW and the stall's extra run to the box's 11.6 um. Finding 60
 was found while the level's pins were written into the specification, and
 findings 61 and 62 from the level's first layouts, and finding 63 from
-the first clean rebuild of release 1.6.
+the first clean rebuild of release 1.6. Findings 64 to 68 come from the
+review of the plan for release 1.7 (the derivative's hand-off), read
+against the requirements, the record of the derivative, the project's
+checks, the ECO stage and ``make signoff``. Finding 69 came from the trace
+of the derivative's port skew.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

@@ -2250,15 +2250,54 @@ and the trunk that feeds the drivers, and leaves the tree builder to work
 only behind the gates. The 20 registers that take ``clk`` without a gate
 (the 18 of the input side's state and the two reset registers) are clocked
 through a buffer of their own, whose net the tree builder takes like a
-gate's. In run W14 the root has 12 groups of 13 or 14 gates, two of 11
-(the gates of more than 60 registers, one trunk level nearer the port) and
-one of two small gates beside the registers' buffer, in 21 buffers over a
-trunk of four levels. Clock buffers and gates draw 1.287 mW, against G15's
-1.359 mW, and the root 15 nets to the gates where the product's tree
-builder made 22 to 50. The mean arrival at the slow corner is 238.3 ps,
-and the port registers lie within 38.8 ps of it, inside the bar of 50 ps
-(5% of the period). G8, which shortened the root by a setting, had left them 58.6 ps
-away.
+gate's.
+
+The tree builder builds one level behind most gates and two behind a large
+one, so the root gives each gate its clock at a trunk level that makes up
+for that. A gate goes one trunk level nearer the port when it has more
+than 60 registers or when its registers spread over more than 30 um on
+either side, since none of the builder's single-level trees spanned more
+than 20 um. The second rule serves the input slot gate, whose 31 registers
+lie in one group in each lane, 58 um from end to end. In run W16 the root
+has 12 groups of 13 or 14 gates, two of 12 and 11 (the 22 gates of more
+than 60 registers and the slot gate) and one of three small gates beside
+the registers' buffer, in 21 buffers over a trunk of four levels. Clock
+buffers and gates draw 1.289 mW, against G15's 1.359 mW, and the root has
+15 nets to the gates where the product's tree builder made 22 to 50.
+
+The port registers' clock arrival at each corner, by the sign-off's clock
+check, is given below. W14, release 1.6's layout, had the slot gate one
+trunk level lower, and its registers arrived a tree level late. G8, which
+shortened the root by a setting, had left the port registers 58.6 ps away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - Mean arrival, W16
+     - 238.8 ps
+     - 164.2 ps
+     - 122.7 ps
+   * - Port registers from the mean, W16
+     - 17.9 ps
+     - 12.4 ps
+     - 9.5 ps
+   * - Mean arrival, W14
+     - 238.3 ps
+     - 164.0 ps
+     - 122.5 ps
+   * - Port registers from the mean, W14
+     - 38.8 ps
+     - 26.7 ps
+     - 20.3 ps
+
+The sign-off's bar is 50 ps (5% of the period). We aim at 20 ps at every
+corner, as on the product (12.0 ps), but this is not a goal (see
+Hand-off).
 
 Two settings beside the root serve the tree. Global placement puts a
 weight of 5 on each clock gate's output net, which draws the gate's
@@ -2376,48 +2415,60 @@ receiver):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - Figure
+     - W16
      - W14
      - K2
      - G15
    * - Netlist
      - the level's
      - the level's
+     - the level's
      - patched RTL synthesised afresh
    * - Outline
+     - the derivative's
      - the derivative's
      - the product's L
      - the product's L
    * - Clock buffers and clock gates
+     - 1.289 mW
      - 1.287 mW
      - 1.311 mW
      - 1.359 mW
    * - Registers
+     - 2.532 mW
      - 2.529 mW
      - 2.542 mW
      - 2.543 mW
    * - Hold buffers
+     - 0.118 mW
      - 0.096 mW
      - 0.113 mW
      - 0.055 mW
    * - Other logic
+     - 1.124 mW
      - 1.125 mW
      - 1.092 mW
      - 1.228 mW
    * - Total
+     - 5.063 mW
      - 5.036 mW
      - 5.058 mW
      - 5.184 mW
    * - Setup, slow corner
+     - +62.8 ps
      - +52.3 ps
      - +52.6 ps
      - +52.1 ps
    * - Hold, fast corner
+     - +12.9 ps
      - +10.7 ps
      - +13.2 ps
      - +10.3 ps
 
-W14 meets the goal with 0.084 mW to spare. Nine instances draw 45.33 mW
-of the chip's 46.08 mW.
+W14, release 1.6's layout, met the goal with 0.084 mW to spare. W16,
+release 1.7's, meets it with 0.057 mW to spare, and nine instances draw
+45.57 mW of the chip's 46.08 mW. W16's extra power is in its hold buffers
+(1,691 against 1,287), which follow the new root's arrivals.

@@ -103,6 +103,8 @@ W14  met_asap7_wide            final views             +36.7 ps    0       +11.0
 W15  met_asap7_wide            final views             +41.5 ps    0       +13.7 ps    0         0                      4,103         wide_derivative.rst
 K1   met_asap7_wide            final views, product L  +77.9 ps    0       +9.6 ps     0         0                      4,068         wide_derivative.rst
 K2   met_asap7_wide            final views, product L  +38.7 ps    0       +13.7 ps    0         0                      4,095         wide_derivative.rst
+W16  met_asap7_wide            final views             +55.5 ps    0       +12.8 ps    0         0                      4,106         wide_derivative.rst
+R2   met_asap7_wide            metal-only ECO on W14   +36.7 ps    0       +11.0 ps    n/a       0                      4,078         wide_derivative.rst
 ===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
@@ -228,6 +230,25 @@ W15   +52.2 ps   +12.8 ps   5.057 mW  1.283 2.534 0.117 1.123  22,070  21       
 K1    +87.0 ps   +9.7 ps    5.201 mW  1.500 2.538 0.065 1.100  21,456  61         40         101.5  1,099
 K2    +52.6 ps   +13.2 ps   5.058 mW  1.311 2.542 0.113 1.092  21,984  21         15         102.4  1,714
 ====  =========  =========  ========  =======================  ======  =========  =========  =====  =======
+
+Release 1.7 traced W14's port clock skew and replaced it by W16, whose clock
+root takes a widely spread gate one trunk level earlier, and rehearsed the
+derivative's spares (record Derivative for a wider link receiver, sections
+Port clock skew and Spare rehearsal). R2 is the rehearsal's first run, on
+W14, and R3 the rehearsal on W16, built by ``make eco``. Port skew is the
+sign-off's distance of the port registers from the mean clock arrival at
+the slow, typical and fast corners. TNS is 0 in every run. Other figures as
+above, from the sign-off (``--only power,slack,clocks`` for W16 first, and
+the whole sign-off for each) and ``make power-breakdown``.
+
+====  =========  =========  ========  =======================  ================  ======  =========  =========  =====  =======
+Run   Setup,     Hold,      Power     Clock, registers,        Port skew (ps)    Cells   Root-tree  Root nets  Wire   Hold
+      sign-off   sign-off             hold, logic (mW)         slow typ. fast            buffers    to gates   (mm)   buffers
+====  =========  =========  ========  =======================  ================  ======  =========  =========  =====  =======
+W14   +52.3 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.125  38.8 26.7 20.3    21,743  21         15         104.3  1,287
+W16   +62.8 ps   +12.9 ps   5.063 mW  1.289 2.532 0.118 1.124  17.9 12.4 9.5     22,133  21         15         105.1  1,691
+R2    +49.9 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.124  38.8 26.7 20.3    21,743  21         15         104.4  1,287
+====  =========  =========  ========  =======================  ================  ======  =========  =========  =====  =======
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the
 RTL that holds a column taken in a stalled cycle back for one cycle and keeps

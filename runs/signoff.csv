@@ -62,18 +62,18 @@ met_asap7_saturated_hard,wire_length_um,104580
 met_asap7_wide,bench_event_cycles_max,224
 met_asap7_wide,bench_event_cycles_min,224
 met_asap7_wide,bench_latency_cycles,235
-met_asap7_wide,cell_area_um2,4078.2
+met_asap7_wide,cell_area_um2,4106.19
 met_asap7_wide,core_area_um2,8582.02
 met_asap7_wide,die_area_um2,9009.48
 met_asap7_wide,excepted_endpoints,0
 met_asap7_wide,exceptions,2
-met_asap7_wide,hold_slack_ns,0.010748
+met_asap7_wide,hold_slack_ns,0.012908
 met_asap7_wide,period_ns,1
-met_asap7_wide,power_mw,5.03645
-met_asap7_wide,setup_slack_ns,0.052348
+met_asap7_wide,power_mw,5.06338
+met_asap7_wide,setup_slack_ns,0.062758
 met_asap7_wide,synth_cells,18262
 met_asap7_wide,timed_endpoints,27608
-met_asap7_wide,wire_length_um,104333
+met_asap7_wide,wire_length_um,105140
 met_ihp,bench_event_cycles_max,224
 met_ihp,bench_event_cycles_min,224
 met_ihp,bench_latency_cycles,235
