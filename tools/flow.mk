@@ -258,19 +258,42 @@ METAL_ECO_ORFS = $(ORFS) FLOW_VARIANT=eco_$(ECO)
 
 # A patch of one kit alone is eco/NAME/patch_KIT.txt. An ECO folder with write_patch.tcl has its
 # patches written by it from the released database (make eco-patch), and committed. PATCH_DIR
-# writes them elsewhere, to compare with the committed ones.
+# writes them elsewhere, to compare with the committed ones. The script also reads the spare
+# check's report on that database, made again first, and writes a table beside the patch, named
+# as PATCH_TABLE_NAME gives (table_KIT.txt by default).
 PATCH_DIR ?= eco/$(ECO)
+PATCH_TABLE = $(or $(PATCH_TABLE_$(ECO)),table)_$(KIT).txt
+PATCH_SPARES_REPORT = build/checks/$(LEVEL)/spares/report.txt
 METAL_ECO_PATCH = $(firstword $(wildcard eco/$(ECO)/patch_$(KIT).txt eco/$(ECO)/patch.txt))
+
+# A patch that names the nets of an older layout can still apply and route, so make eco writes
+# it again on the released database first and stops on any difference.
+PATCH_DIFFERS = make eco: the committed patch of $(ECO) differs from the one written again on $(FINAL_DIR)/$(TOP).odb
 
 .PHONY: eco eco-patch
 eco-patch:
 	@test -n "$(ECO)" -a -f eco/$(ECO)/write_patch.tcl || { echo "make eco-patch: give ECO=NAME, with eco/NAME/write_patch.tcl"; exit 1; }
 	@test -f $(FINAL_DIR)/$(TOP).odb -a -f $(SPARES_RECORD) || { echo "make eco-patch: the released layout of $(LEVEL) is not built"; exit 1; }
+	@mkdir -p $(PATCH_DIR) && rm -f $(PATCH_SPARES_REPORT)
+	@$(MAKE) --no-print-directory check-spares LEVEL=$(LEVEL) VARIANT= > /dev/null \
+	  || { echo "make eco-patch: the spare check fails on $(FINAL_DIR), see $(PATCH_SPARES_REPORT)"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco_patch run RUN_SCRIPT=$(abspath eco/$(ECO)/write_patch.tcl) RUN_LOG_NAME_STEM=write_patch_$(ECO) \
 	  BASE_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) SPARES_FILE=$(abspath $(SPARES_RECORD)) \
-	  PATCH_OUT=$(abspath $(PATCH_DIR)/patch_$(KIT).txt) TABLE_OUT=$(abspath $(PATCH_DIR)/lanes_$(KIT).txt) \
+	  SPARES_REPORT=$(abspath $(PATCH_SPARES_REPORT)) \
+	  PATCH_OUT=$(abspath $(PATCH_DIR)/patch_$(KIT).txt) TABLE_OUT=$(abspath $(PATCH_DIR)/$(PATCH_TABLE)) \
 	  > /dev/null || { grep -h "^ERROR\|^Error" $(WORK_HOME)/logs/$(PLATFORM)/$(TOP)/eco_patch/write_patch_$(ECO).log | tail -5; exit 1; }
-	@cat $(PATCH_DIR)/lanes_$(KIT).txt
+	@cat $(PATCH_DIR)/$(PATCH_TABLE)
+
+# Patches written again into a folder and compared with the committed ones: ECO, level, folder
+# and the message of a difference
+define patch_written_again
+	@rm -rf $(3) && mkdir -p $(3)
+	$(MAKE) --no-print-directory eco-patch LEVEL=$(2) ECO=$(1) VARIANT= PATCH_DIR=$(abspath $(3)) > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+	@for file in $(3)/*; do \
+	  cmp -s $$file eco/$(1)/$${file##*/} || { diff eco/$(1)/$${file##*/} $$file | head -10; echo "$(4)"; exit 1; }; \
+	  echo "written again and equal to eco/$(1)/$${file##*/}"; done
+endef
 
 eco:
 	@test -n "$(ECO)" -a -n "$(METAL_ECO_PATCH)" || { echo "make eco: give ECO=NAME, with the patch in eco/NAME/patch.txt or patch_$(KIT).txt"; exit 1; }
@@ -278,6 +301,7 @@ eco:
 	  || { echo "make eco: the released layout of $(LEVEL) is not built (make final final_timing)"; exit 1; }
 	@rm -rf $(METAL_ECO_DIR) $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS) && mkdir -p $(METAL_ECO_DIR)
 	@date +%s > $(METAL_ECO_DIR)/started
+	$(if $(wildcard eco/$(ECO)/write_patch.tcl),$(call patch_written_again,$(ECO),$(LEVEL),$(METAL_ECO_DIR)/patch,$(PATCH_DIFFERS)))
 	$(METAL_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/metal_eco.tcl) RUN_LOG_NAME_STEM=5_4_metal_eco \
 	  BASE_DB=$(abspath $(FINAL_DIR)/$(TOP).odb) ECO_PATCH=$(abspath $(METAL_ECO_PATCH)) \
 	  ECO_DIR=$(abspath $(METAL_ECO_DIR)) SPARES_FILE=$(abspath $(SPARES_RECORD)) \
