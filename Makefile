@@ -328,19 +328,24 @@ ci:
 # sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
 # the narrowed gating and of the saturated-tower patch's confinement. Each metal-only ECO in
 # METAL_ECOS (level:name:configuration) is then built on its level's released layout and signed
-# off with its own configuration in signoff/. An ECO with patches of the RTL or its tests gets its
-# patched copy and that copy's synthesis first, and the frozen RTL must fail its bench. An ECO in
-# RELEASE_ECOS is a release's variant, whose hand-off views are built, checked and compared with
-# the base's. The levels in ECO_LEVELS start from such a variant (START_VARIANT), so they come
-# last; the speed grade's hand-off is then compared with the ASAP7 product's release 1.3 set,
-# whose slot it takes. Every step runs; the target fails unless each level and ECO ends with
-# SIGNOFF PASS and every check and proof passes.
+# off with its own configuration in signoff/, and the spare check reads its variant. An ECO with
+# patches of the RTL or its tests gets its patched copy and that copy's synthesis first, and the
+# frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a release's variant, whose hand-off
+# views are built, checked and compared with the base's. The levels in ECO_LEVELS start from such
+# a variant (START_VARIANT), so they come last; the speed grade's hand-off is then compared with
+# the ASAP7 product's release 1.3 set, whose slot it takes. Every step runs; the target fails
+# unless each level and ECO ends with SIGNOFF PASS and every check and proof passes.
 LEVELS := met_asap7 met_ihp met_asap7_wide
 METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal \
-  met_asap7:saturated_hard:met_asap7_saturated_hard met_ihp:saturated_hard:met_ihp_saturated_hard
+  met_asap7:saturated_hard:met_asap7_saturated_hard met_ihp:saturated_hard:met_ihp_saturated_hard \
+  met_asap7_wide:wide_rehearsal:met_asap7_wide_rehearsal
 RELEASE_ECOS := saturated_hard
 ECO_LEVELS := met_asap7_1120
 SIGNOFF_CORES ?= 12
+
+# Table that an ECO's write_patch.tcl writes beside its patch
+PATCH_TABLE_saturated_hard = lanes
+PATCH_TABLE_wide_rehearsal = cone
 
 signoff:
 	@failed=""; \
@@ -362,9 +367,10 @@ signoff:
 	  fi; \
 	  $(MAKE) --no-print-directory eco LEVEL=$$level ECO=$$eco || failed="$$failed $$name:layout"; \
 	  $(MAKE) --no-print-directory check-eco-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:scan"; \
+	  $(MAKE) --no-print-directory check-spares LEVEL=$$level VARIANT=$$eco || failed="$$failed $$name:spares"; \
 	  if echo " $(RELEASE_ECOS) " | grep -q " $$eco "; then \
 	    $(MAKE) --no-print-directory eco-bench-scan LEVEL=$$level ECO=$$eco || failed="$$failed $$name:locked-bench"; \
-	    $(MAKE) --no-print-directory handoff check-views check-lef check-spares compare-handoff LEVEL=$$level VARIANT=$$eco \
+	    $(MAKE) --no-print-directory handoff check-views check-lef compare-handoff LEVEL=$$level VARIANT=$$eco \
 	      || failed="$$failed $$name:handoff"; \
 	    $(MAKE) --no-print-directory eco-image LEVEL=$$level ECO=$$eco || failed="$$failed $$name:image"; \
 	  fi; \

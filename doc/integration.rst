@@ -915,39 +915,60 @@ gives every pin's place.
 Clock arrival
 -------------
 
+The sign-off's clock check gives the mean arrival at the registers and the
+port registers' distance from it at each corner. Release 1.7's layout
+(run W16) replaces release 1.6's (W14), whose input slot registers arrived
+a tree level late. A chip tree balanced to release 1.6 must move by the
+difference of the means, 0.5 ps at the slow corner and 0.2 ps at the
+others.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * -
-     - ``met_asap7_wide``
-     - ``met_asap7``, release 1.3
-   * - Mean clock arrival at the registers, slow corner
-     - 238 ps
+     - ``met_asap7_wide`` release 1.7
+     - ``met_asap7_wide`` release 1.6
+     - ``met_asap7`` release 1.3
+   * - Mean arrival, slow corner
+     - 238.8 ps
+     - 238.3 ps
      - 223 ps
-   * - Mean clock arrival at the registers, typical corner
-     - 164 ps
+   * - Mean arrival, typical corner
+     - 164.2 ps
+     - 164.0 ps
      - 155 ps
-   * - Mean clock arrival at the registers, fast corner
-     - 123 ps
+   * - Mean arrival, fast corner
+     - 122.7 ps
+     - 122.5 ps
      - 117 ps
-   * - Port registers from the mean, slow corner (limit)
-     - 38.8 ps (50 ps)
-     - 12.0 ps (50 ps)
+   * - Port registers from the mean, slow corner (limit 50 ps)
+     - 17.9 ps
+     - 38.8 ps
+     - 12.0 ps
+   * - Port registers from the mean, typical corner
+     - 12.4 ps
+     - 26.7 ps
+     - 9.1 ps
+   * - Port registers from the mean, fast corner
+     - 9.5 ps
+     - 20.3 ps
+     - 7.2 ps
 
 The port budgets count from the mean arrival, as on the product. The
 derivative's tree has a root that the project plans (specification, section
 Derivative for a wider link receiver, Clock tree), so its insertion delay is
-15 ps longer than the product's at the slow corner, and a chip tree must
+16 ps longer than the product's at the slow corner, and a chip tree must
 balance it on its own.
 
 Power of nine instances
 -----------------------
 
 The workload run at the typical corner, with the testbench's clock at
-1.0 GHz, draws 5.036 mW (run W14). Nine instances draw 45.33 mW, within the
-chip's 46.08 mW at release 1.3's goal of 5.12 mW, and 0.37 mW under nine of
-the product at its measured 5.078 mW.
+1.0 GHz, draws 5.063 mW (run W16, release 1.7; release 1.6's W14 drew
+5.036 mW). Nine instances draw 45.57 mW, within the chip's 46.08 mW at
+release 1.3's goal of 5.12 mW, and 0.13 mW under nine of the product at its
+measured 5.078 mW.
 
 .. list-table::
    :header-rows: 1
@@ -961,24 +982,28 @@ the product at its measured 5.078 mW.
      - 5.078 mW
      - 9
      - 45.70 mW
-   * - ``met_asap7_wide``, measured
-     - 5.036 mW
+   * - ``met_asap7_wide`` release 1.7, measured
+     - 5.063 mW
      - 9
-     - 45.33 mW
+     - 45.57 mW
    * - Goal
      - 5.12 mW
      - 9
      - 46.08 mW
 
-The block's own static drop on its worse rail is 2.37 mV (0.34% of 0.70 V), and the chip's
-grid may use the rest of the 21.0 mV.
+The block's own static drop on its worse rail is 2.38 mV (0.34% of
+0.70 V), and the chip's grid may use the rest of the 21.0 mV.
 
 Spares
 ------
 
 The derivative has 32 spare clusters of its own (736 cells), placed by the
-product's rule, and none is used. Their places and pins stand in
-``bruchsal_met_spares.txt`` of its hand-off set.
+product's rule, and none is used in the handed-off layout. Their places and
+pins stand in ``bruchsal_met_spares.txt`` of its hand-off set. The
+rehearsal variant ``met_asap7_wide_rehearsal`` rebuilt the result stall's
+input buffer and the two gates behind it from three spares of clusters c07
+and c30, metal and vias only, and passed its sign-off (``eco/wide_rehearsal``).
+It is not handed off.
 
 Hand-off files
 --------------

@@ -2,6 +2,75 @@
 Bruchsal-MET release notes
 ==========================
 
+Release 1.7
+===========
+
+Release 1.7 completes the hand-off of ``met_asap7_wide``. Its port
+registers' clock arrival is traced and brought within 17.9 ps of the mean
+at the slow corner (release 1.6: 38.8 ps), its spares carry a signed-off
+rehearsal ECO, and the project's own copy of the sign-off's port skew check
+is retired. The derivative's layout is new from the clock tree on (run W16
+in place of W14), so it is a new set of base layers and a change at the
+timing interface: the mean clock arrival moves by 0.5 ps at the slow
+corner and 0.2 ps at the typical and fast corners (integration notes,
+Derivative for a wider link receiver). Its pins, floorplan and placement
+are release 1.6's. The product, its variants and the speed grade keep
+their layouts, and release 1.6 stays buildable from 667f029.
+
+What changed
+------------
+
+- ``flow/asap7/wide_clock_root.tcl`` and ``wide.mk``: a clock gate whose
+  registers spread over more than 30 um on either side takes its clock one
+  trunk level earlier (``CLOCK_ROOT_WIDE_GATE``), as a gate of more than 60
+  registers does. The input slot gate's 31 registers, one group in each
+  lane, had a second tree level behind the gate and arrived 38.8 ps late
+  (design review row 69).
+- ``check-skew``, ``checks/port_clock_skew.tcl``, its broken inputs in
+  ``checks-demo`` and the ``late_port_clock`` fault of ``met_asap7``,
+  ``met_ihp``, ``met_asap7_1120`` and ``met_asap7_wide`` are retired. The
+  sign-off's clock check judges the port registers' skew at the same bars,
+  and on W14 the copy had read -11.1 to +9.7 ps where the sign-off read
+  38.8 ps, because it left out the registers behind a gate whose enable is
+  a port path (design review row 64). The other own checks were read
+  against the sign-off's list of checks and measure nothing that it judges.
+- ``met_asap7_wide_rehearsal`` (``eco/wide_rehearsal``,
+  ``signoff/met_asap7_wide_rehearsal.toml``): the result stall's input
+  buffer and the two gates behind it, where the spare check finds the
+  logic farthest from a cluster, rebuilt from three spares with metal and
+  vias only. Its patch is written by ``write_patch.tcl`` from the
+  derivative's database, the spare record and the spare check's report.
+- ``make eco`` writes a generated patch again on the released database and
+  stops when it differs from the committed one (design review row 66).
+  ``make signoff`` builds and signs off the new rehearsal and runs
+  ``check-spares`` on every metal-only ECO (row 68).
+- Documents: specification sections Clock tree and Hand-off (release 1.7)
+  of the derivative, design review rows 64 to 69, integration notes
+  (arrival and port skew of both releases at each corner, power, spares),
+  run record Derivative for a wider link receiver (sections Port clock
+  skew and Spare rehearsal) and runs W16, R2 and R3.
+
+Figures
+-------
+
+All at 1.0 GHz, from the whole sign-off and ``make power-breakdown``:
+
+==============================  ================  ================  ================
+Figure                          W14 (1.6)         W16 (1.7)         R3 (rehearsal)
+==============================  ================  ================  ================
+Clock buffers and clock gates   1.287             1.289             1.289
+Registers                       2.529             2.532             2.532
+Hold buffers                    0.096             0.118             0.118
+Other logic                     1.125             1.124             1.124
+Total (mW)                      5.036             5.063             5.063
+Setup, slow corner              +52.3 ps          +62.8 ps          +43.9 ps
+Hold, fast corner, both modes   +10.7 ps          +12.9 ps          +12.9 ps
+Port skew, slow/typ./fast (ps)  38.8/26.7/20.3    17.9/12.4/9.5     17.9/12.4/9.5
+Mean arrival, slow corner       238.3 ps          238.8 ps          238.8 ps
+Hold buffers (count)            1,287             1,691             1,691
+Placed cells                    21,743            22,133            22,133
+==============================  ================  ================  ================
+
 Release 1.6
 ===========
 

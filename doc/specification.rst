@@ -2472,3 +2472,55 @@ W14, release 1.6's layout, met the goal with 0.084 mW to spare. W16,
 release 1.7's, meets it with 0.057 mW to spare, and nine instances draw
 45.57 mW of the chip's 46.08 mW. W16's extra power is in its hold buffers
 (1,691 against 1,287), which follow the new root's arrivals.
+
+Hand-off (release 1.7)
+----------------------
+
+Release 1.6 signed the derivative off with run W14. Release 1.7 finishes
+its hand-off in three ways, and the product, its variants and the speed
+grade keep their layouts.
+
+First, the port registers' clock arrival. W14 met the sign-off's bar of
+50 ps at 38.8 ps, against the product's 12.0 ps, and the cause was not
+known. The registers behind the input slot gate were a tree level late
+(see Clock tree), and the clock root now takes such a widely spread gate
+one trunk level earlier. We aim at 20 ps at every corner. This is an aim
+and not a goal, because the lever that raised the skew, the placement
+weight on the clock-gate nets, is worth about 0.087 mW (W8 read 5.123 mW
+without it, W14 5.036 mW with it), nearly all of W14's 0.084 mW under the
+goal. The weight therefore stays. A new layout replaces W14 only if it
+holds every goal with power at most 5.10 mW by the sign-off, which is the
+goal less the 0.02 mW by which two layouts of one flow differ (W14 and
+W15). At most three attempts were allowed. The first, W16, holds the port
+registers within 17.9 ps at the slow corner with 5.063 mW and replaces W14.
+Its floorplan, pins and placement are W14's, and its clock tree, repair
+and wiring are new, so release 1.7's derivative is a new set of base
+layers, and its clock arrival at the ports changes by up to 0.5 ps on the
+mean (integration notes, Derivative for a wider link receiver).
+
+Second, the spares. The derivative's 32 clusters had carried no ECO. The
+variant ``met_asap7_wide_rehearsal`` rebuilds one cone from spares with
+the function unchanged, at the place where the spares lie farthest from
+the logic. That place is the cell that ``check-spares`` names first on the
+derivative's final layout, ``input27``, the input buffer of
+``result_stall`` under the notch on the east edge, 14.69 um from the
+nearest cluster's centre. The stall has no port register, so the cone is
+the buffer and the two gates that it drives (an inverter and a NOR2),
+taken from clusters c07 and c30. This tests the farthest spares on the
+block's most sensitive net, keeps every register, the scan chains and the
+clock tree, and shows what a repair there costs the stall's setup slack
+(from +62.8 to +43.9 ps at the sign-off). The patch is written by
+``eco/wide_rehearsal/write_patch.tcl`` from the derivative's final database,
+its spare record and the spare check's report, and ``make eco`` writes it
+again and stops on any difference, so a patch that names an older layout's
+nets fails. The metal-only stage has no hold repair, so the variant's hold
+is judged by the sign-off against the goal of +7.55 ps, and a patch that
+left less would be drawn again.
+
+Third, the release rule. A release commit is one on which both the
+release sign-off (``signoff run --release``) of every configuration and a
+whole ``make signoff`` from a clean clone pass, with the DEF and GDS of
+every level and ECO equal to the release build's. A fix of either makes a
+new commit on which both run again. The project's own port skew check was
+retired, since it measured what the sign-off's clock check judges (design
+review row 64).

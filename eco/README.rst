@@ -25,8 +25,12 @@ starts a comment. Instances and nets are named as in the netlist, without
 escapes, and a pin is written ``INSTANCE/PIN``. A patch that serves one kit
 alone is ``patch_asap7.txt`` or ``patch_ihp.txt``, which ``make eco`` takes
 before ``patch.txt``. Where the folder has a ``write_patch.tcl``, the
-patches are written by it from the released database and the spare record
-(``make eco-patch LEVEL=... ECO=NAME``) and committed with it.
+patches are written by it from the released database, the spare record and
+the spare check's report on that database (``make eco-patch LEVEL=...
+ECO=NAME``) and committed with it. ``make eco`` then writes the patch again
+into ``build/LEVEL/eco/NAME/patch`` first and stops when it differs from the
+committed one, since a patch that names the nets of an older layout may
+still apply.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +209,11 @@ left out.
      - ``met_ihp``
      - Lane 6's classification register ``stage1_hard`` and five gates of
        its cone rebuilt from the spares of cluster c04, function unchanged
+   * - ``wide_rehearsal``
+     - ``met_asap7_wide``
+     - The result stall's input buffer and the two gates it drives rebuilt
+       from the spares of clusters c07 and c30, where the spare check finds
+       the logic farthest from a cluster, function unchanged
    * - ``saturated_hard``
      - both
      - A tower of 1023 is hard at every threshold (release 1.3): a detect

@@ -105,6 +105,7 @@ K1   met_asap7_wide            final views, product L  +77.9 ps    0       +9.6 
 K2   met_asap7_wide            final views, product L  +38.7 ps    0       +13.7 ps    0         0                      4,095         wide_derivative.rst
 W16  met_asap7_wide            final views             +55.5 ps    0       +12.8 ps    0         0                      4,106         wide_derivative.rst
 R2   met_asap7_wide            metal-only ECO on W14   +36.7 ps    0       +11.0 ps    n/a       0                      4,078         wide_derivative.rst
+R3   met_asap7_wide            metal-only ECO on W16   +42.5 ps    0       +12.8 ps    n/a       0                      4,106         wide_derivative.rst
 ===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
@@ -248,6 +249,7 @@ Run   Setup,     Hold,      Power     Clock, registers,        Port skew (ps)   
 W14   +52.3 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.125  38.8 26.7 20.3    21,743  21         15         104.3  1,287
 W16   +62.8 ps   +12.9 ps   5.063 mW  1.289 2.532 0.118 1.124  17.9 12.4 9.5     22,133  21         15         105.1  1,691
 R2    +49.9 ps   +10.7 ps   5.036 mW  1.287 2.529 0.096 1.124  38.8 26.7 20.3    21,743  21         15         104.4  1,287
+R3    +43.9 ps   +12.9 ps   5.063 mW  1.289 2.532 0.118 1.124  17.9 12.4 9.5     22,133  21         15         105.2  1,691
 ====  =========  =========  ========  =======================  ================  ======  =========  =========  =====  =======
 
 Run 4 is run 3 (ASAP7) and run 2 (IHP) again, with the same settings, on the

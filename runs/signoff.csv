@@ -74,6 +74,21 @@ met_asap7_wide,setup_slack_ns,0.062758
 met_asap7_wide,synth_cells,18262
 met_asap7_wide,timed_endpoints,27608
 met_asap7_wide,wire_length_um,105140
+met_asap7_wide_rehearsal,bench_event_cycles_max,224
+met_asap7_wide_rehearsal,bench_event_cycles_min,224
+met_asap7_wide_rehearsal,bench_latency_cycles,235
+met_asap7_wide_rehearsal,cell_area_um2,4106.19
+met_asap7_wide_rehearsal,core_area_um2,8582.02
+met_asap7_wide_rehearsal,die_area_um2,9009.48
+met_asap7_wide_rehearsal,excepted_endpoints,0
+met_asap7_wide_rehearsal,exceptions,2
+met_asap7_wide_rehearsal,hold_slack_ns,0.012914
+met_asap7_wide_rehearsal,period_ns,1
+met_asap7_wide_rehearsal,power_mw,5.063
+met_asap7_wide_rehearsal,setup_slack_ns,0.043856
+met_asap7_wide_rehearsal,synth_cells,18262
+met_asap7_wide_rehearsal,timed_endpoints,27608
+met_asap7_wide_rehearsal,wire_length_um,105188
 met_ihp,bench_event_cycles_max,224
 met_ihp,bench_event_cycles_min,224
 met_ihp,bench_latency_cycles,235

@@ -328,3 +328,65 @@ needs to replace W14, so it replaces W14 in release 1.7. Its extra
 0.027 mW are hold buffers (404 more), which follow the new arrivals. The
 floorplan, pins and placement are W14's, and the layout from the tree on
 is new, so release 1.7's derivative is a new base-layer set.
+
+Spare rehearsal (release 1.7)
+-----------------------------
+
+The derivative's 32 spare clusters carried no ECO before release 1.7. The
+variant ``met_asap7_wide_rehearsal`` (``eco/wide_rehearsal``) rebuilds one
+cone from spares at the cell that the spare check names farthest from a
+full cluster on the derivative's final layout::
+
+    Farthest logic cells from the nearest full cluster's centre (21397 logic cells, 32 full clusters)
+    input27   99.41  43.34      c07        14.69
+
+``input27`` is the input buffer of ``result_stall``. The stall has no port
+register, so the cone is the buffer and the two gates on its output net.
+``make eco-patch`` writes the patch from the database, the spare record and
+that report, and ``make eco`` writes it again and compares before it
+applies it::
+
+    written again and equal to eco/wide_rehearsal/cone_asap7.txt
+    written again and equal to eco/wide_rehearsal/patch_asap7.txt
+    ECO spares used: 3 (spare_c07_buf_0, spare_c30_nor2_0, spare_c30_inv_0)
+    ECO nets with new pins, routed again: 8, removed: 0
+    ECO route violations: 0
+    ECO scan chains: 16 chains, 6762 registers, equal to the base table in members, order and inversions
+
+The first run, R2, was made on W14 before W16 replaced it, and took the
+same three cells in another order (the inverter then lay farther than the
+NOR2), so its patch differs from W16's in order and labels. The comparison
+was seen to fail on R2's database, on a committed patch with one net
+renamed (``net1424`` to ``net1423``)::
+
+    make eco: the committed patch of wide_rehearsal differs from the one written again on build/met_asap7_wide/final/bruchsal_met.odb
+
+and ``make eco LEVEL=met_asap7_wide ECO=saturated_hard`` stopped the same
+way, since that patch was written on the product's layout. On the product
+and IHP databases, ``make eco-patch ECO=saturated_hard`` wrote both
+saturated-tower patches and lane tables again equal to the committed ones.
+
+R3 is the rehearsal on W16. A flat XOR of the variant's GDS against the
+derivative's (``flow/eco/changed_masks.py``) finds 12 of 44 layers changed,
+all metal and via (M2 to M7, V1 to V6), and the sign-off's ``[frozen]``
+keeps the base layers, ports, pins, pin order, outline and clock tree.
+``make check-spares VARIANT=wide_rehearsal``: ``SPARES PASS: 32 clusters of
+23 cells as recorded, 5 used as the spare table gives``, and the variant's
+chains shift in ``make check-eco-scan``. The stall's setup falls, because
+the RVT spares are weaker than the LVT cells that they replace and the
+buffer's spare lies 19 um away:
+
+==============================  ======  ======  ======
+Figure                          W16     R3      R2
+==============================  ======  ======  ======
+Setup, slow corner (ps)         +62.8   +43.9   +49.9
+Hold, fast corner, func (ps)    +12.9   +12.9   +10.7
+Hold, fast corner, shift (ps)   +12.9   +12.9   +10.7
+Power (mW)                      5.063   5.063   5.036
+Port skew, slow (ps)            17.9    17.9    38.8
+==============================  ======  ======  ======
+
+Hold is unchanged, so the metal-only stage's lack of hold repair costs
+nothing here. The whole sign-off of R3 with ``--record`` runs the variant's
+faults (the design hazards planted in the patched copy, as on the
+saturated-tower variants) and the derivative's goals.

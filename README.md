@@ -15,6 +15,41 @@ its width and half its height.
 
 <img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
 
+## Release 1.7
+
+Release 1.7 completes the hand-off of the derivative `met_asap7_wide`. The
+sign-off had put its port registers up to 38.8 ps from the mean clock
+arrival (bar 50 ps, the product 12.0 ps). The cause was the input slot
+gate, whose 31 registers spread over the lanes and got a second tree
+level, while the planned clock root hung the gate with the small ones. The
+root now takes a gate spread over more than 30 um one trunk level earlier,
+and the new layout (run W16) holds the port registers within 17.9, 12.4
+and 9.5 ps at the slow, typical and fast corners, at 5.063 mW. It replaces
+W14 and is a new set of base layers from the clock tree on, with the mean
+arrival 0.5 ps later at the slow corner (integration notes). The
+derivative's spares now carry a signed-off rehearsal ECO
+(`met_asap7_wide_rehearsal`: the result stall's input buffer and the two
+gates behind it, rebuilt from three spares with metal and vias only), and
+`make eco` writes a generated patch again and compares it before applying
+it. The project's own port skew check is retired, since it copied the
+sign-off's clock check. The product, its variants and the speed grade are
+unchanged.
+
+| Figure | `met_asap7_wide` release 1.6 (W14) | `met_asap7_wide` release 1.7 (W16) | rehearsal (R3) |
+|---|---|---|---|
+| Setup at slow / hold at fast, both modes | +52.3 / +10.7 ps | +62.8 / +12.9 ps | +43.9 / +12.9 ps |
+| Workload power (goal 5.12 mW) | 5.036 mW | 5.063 mW | 5.063 mW |
+| Clock / registers / hold buffers / logic | 1.287 / 2.529 / 0.096 / 1.125 | 1.289 / 2.532 / 0.118 / 1.124 | 1.289 / 2.532 / 0.118 / 1.124 |
+| Port skew at slow / typical / fast | 38.8 / 26.7 / 20.3 ps | 17.9 / 12.4 / 9.5 ps | 17.9 / 12.4 / 9.5 ps |
+| Mean clock arrival at slow / typical / fast | 238.3 / 164.0 / 122.5 ps | 238.8 / 164.2 / 122.7 ps | as W16 |
+| Nine instances | 45.33 mW | 45.57 mW | not handed off |
+| Hold buffers, placed cells | 1,287, 21,743 | 1,691, 22,133 | as W16 |
+
+The whole sign-off of W16 with `--record` gives `SIGNOFF PASS
+met_asap7_wide: 28 passed` with its 15 faults caught, and that of the
+rehearsal `SIGNOFF PASS met_asap7_wide_rehearsal`. The release runs and
+the clean rebuild are below.
+
 ## Release 1.6
 
 Release 1.6 adds the ASAP7 derivative `met_asap7_wide` for a chip whose
@@ -230,7 +265,7 @@ from de2414b; `make signoff` rebuilt and signed off each in a clean clone.
 ## Targets and results
 
 Figures come from the whole sign-off of the release 1.3 variants of run
-H1, of the speed grade's run T1 and of the derivative's run W14, recorded in `runs/signoff.csv`, unless
+H1, of the speed grade's run T1 and of the derivative's run W16, recorded in `runs/signoff.csv`, unless
 the last column names another source. Floorplan, placement and spare
 figures of `met_asap7`, `met_asap7_1120` and `met_ihp` are release 1.2's
 (layout run 8), which the ECOs keep. The speed grade's specification is
@@ -238,10 +273,10 @@ that of ASAP7 with its own period and power goal (specification, section
 Speed grade).
 
 | Target | Specification | met_asap7 | met_asap7_1120 | met_asap7_wide | met_ihp | Source |
-|---|---|---|---|---|---| | ---
-| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | 1.12 GHz: +36.3 ps | +52.3 ps | +0.294 ns | sign-off slack |
-| Hold at the fast corner, func | not negative | +9.1 ps | +9.1 ps | +10.7 ps | +0.056 ns | sign-off slack |
-| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +9.1 ps | +4.20 ns / +10.7 ps | +7.59 ns / +0.056 ns | sign-off slack |
+|---|---|---|---|---|---|---|---|
+| Functional clock, setup at the slow corner | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | 1.12 GHz: +36.3 ps | +62.8 ps | +0.294 ns | sign-off slack |
+| Hold at the fast corner, func | not negative | +9.1 ps | +9.1 ps | +12.9 ps | +0.056 ns | sign-off slack |
+| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +9.1 ps | +4.20 ns / +12.9 ps | +7.59 ns / +0.056 ns | sign-off slack |
 | Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met, at 892.8 ps | met | met | sign-off sdc |
 | Throughput, random stall on a tenth of cycles | 224 cycles an event plus stalls | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | bench, workload run |
 | Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | 235 | 235 | bench, every run |
@@ -251,12 +286,12 @@ Speed grade).
 | Outline | bounding box of the L fixed at RTL freeze: 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | the ASAP7 product's | 100.872 x 89.316 um box, notch 67.284 x 44.658 um, 9,009.48 um² (goal 8,999 to 9,020) | 1,107.84 um square, 1,227,309 um² | sign-off goals |
 | Pins | tower stream on the notch edges, result stream on the east edge below it | met | met, the product's order | met, 9 rows on the notch's west edge and 15 on its south edge | met | `checks/floorplan.py` |
 | Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | met | met | sign-off routing, `checks/tm2_spacing.py` |
-| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 12.0 ps | 38.8 ps | 69 ps | sign-off clocks |
-| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 18,429 synthesized, 21,438 placed | 18,262 synthesized, 21,743 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
-| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 5.70 mW, goal 5.76 mW | 5.04 mW | 29.3 mW | sign-off power and goals |
-| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 83 | 69 | not applicable | `checks/hold_buffers.py` |
+| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 12.0 ps | 17.9 ps | 69 ps | sign-off clocks |
+| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 18,429 synthesized, 21,438 placed | 18,262 synthesized, 22,133 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
+| Power, workload run, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 5.70 mW, goal 5.76 mW | 5.06 mW | 29.3 mW | sign-off power and goals |
+| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 83 | 100 | not applicable | `checks/hold_buffers.py` |
 | Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | the product's 32 clusters, 88 used by release 1.3, 14.55 um | 32 clusters, 2.01%, 14.69 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
-| Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | not run | not run | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
+| Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | not run | SIGNOFF PASS | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
 | Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | 72 spares, in release 1.3's database | in the netlist, 64 cells | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
 | DRC and LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
 | Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | 16 chains shift | 16 chains shift | `checks/` scan shift simulation |
@@ -385,6 +420,7 @@ failed steps.
     make handoff LEVEL=met_asap7      # GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains
     make checks LEVEL=met_asap7       # the own checks on the final layout and hand-off set
     make eco LEVEL=met_asap7 ECO=asap7_rehearsal   # a metal-only ECO from eco/NAME/patch.txt or patch_KIT.txt
+    make eco-patch LEVEL=met_asap7_wide ECO=wide_rehearsal   # a generated patch, written from the released database
     make eco-source ECO=saturated_hard             # the ECO's patched copy of RTL, model, testbench and cases
     make eco-synth LEVEL=met_asap7 ECO=saturated_hard   # the copy's RTL through the frozen synthesis script
     make handoff LEVEL=met_asap7 VARIANT=saturated_hard # release 1.3 hand-off set from the ECO's variant
