@@ -71,6 +71,85 @@ Hold buffers (count)            1,287             1,691             1,691
 Placed cells                    21,743            22,133            22,133
 ==============================  ================  ================  ================
 
+Release runs
+------------
+
+The release commit is 49667e1. ``signoff run signoff/NAME.toml --release``
+on it, for every configuration::
+
+    SIGNOFF PASS met_asap7_wide: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_asap7_wide_rehearsal: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_asap7_1120: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_asap7_saturated_hard: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS met_asap7_rehearsal: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS met_ihp: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS met_ihp_saturated_hard: 31 passed; not applicable: macros, rebuilt, levels
+    SIGNOFF PASS met_ihp_rehearsal: 30 passed; not applicable: macros, rebuilt, levels, faults
+
+Each level that had the retired ``late_port_clock`` fault now plants one
+fault fewer, and every fault is caught: ``met_asap7`` and ``met_ihp`` 13
+(release 1.6: 14), ``met_asap7_1120`` and ``met_asap7_wide`` 15 (16). Before the release commit, ``make checks``
+and ``make checks-demo`` passed on ``met_asap7`` and ``met_ihp`` without
+the retired check, and ``make checks`` on ``met_asap7_wide`` (W16) and
+``met_asap7_1120``.
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=8`` in a clean clone of 49667e1
+(empty ``build/``) ran 235 minutes, beside the release runs, and ended::
+
+    make signoff: every level, ECO, check and proof passed
+
+with SIGNOFF PASS on all nine configurations, CHECKS PASS on
+``met_asap7``, ``met_ihp``, ``met_asap7_wide`` and ``met_asap7_1120``, the
+patches of both saturated-tower variants and of the derivative's rehearsal
+written again and equal to the committed ones, ``check-eco-scan`` and
+``check-spares`` on all five metal-only ECOs, the hand-off comparisons and
+the three proofs. Every sign-off figure (power, setup, hold, port skew, IR
+drop, cell area) equals the release run's on the same configuration.
+``runs/compare_layouts.py`` compares the clone's build with the release
+build::
+
+    LAYOUTS EQUAL: every DEF, and every GDS but its write times
+
+for the final DEF and GDS of the four levels and the five ECOs. The GDS
+files are compared with the write times of the library and its cells left
+out, since those change with every merge. The DEF files of ``met_asap7``,
+``met_ihp``, the speed grade, both rehearsals of the products and both
+saturated-tower variants equal release 1.5's, and the pictures are
+unchanged. CI (``.ci/run`` in a fresh clone of 49667e1 with an empty
+environment): 19 passed, 0 failed, in about 5 minutes.
+
+The commits after 49667e1 add only records: these notes, the README's
+figures and status, ``runs/compare_layouts.py``, which made the comparison
+above, and a wording fix in the specification. None is read by the
+sign-off or by ``make signoff``.
+
+Still open
+----------
+
+- Four header-bank gates of the derivative, which the clock root counts as
+  large but the tree builder drove in one level, arrive 21 to 24 ps early,
+  and one column-reduction gate 33.5 ps early (W14's trace). None holds a
+  port register.
+- ``make checks-demo LEVEL=met_asap7_wide`` stops at its random-start
+  demonstration, which plants the fault in a copy of ``rtl/`` while the
+  derivative reads the patched copy, so the demonstration's run passes.
+  The derivative's sign-off fault ``lost_valid_reset`` plants the same fault
+  in the patched copy and is caught. The rest of that target was not run on
+  the derivative.
+- The rehearsal's RVT spares take the stall's setup to +43.9 ps (goal
+  +30 ps). A real fix on the stall should drive its detour with the
+  cluster's buffer.
+- ``eco/wide_rehearsal/write_patch.tcl`` repeats four small procedures of
+  ``eco/saturated_hard/write_patch.tcl``, which stays untouched as release
+  1.3's generator.
+- The flow figures of release 1.6's trials W2 to W7 and W9 stay n/k.
+- Unchanged from release 1.6: the chip side of the speed grade's zero
+  spare cycles, flat timing of several instances, ASAP7 without an LVS deck
+  and with partial DRC, IR drop at the block's pins, IHP's RTL comparison
+  resting 2 points on random cycles, proofs without scan mode, and IHP
+  release runs without the deck's extra rules.
+
 Release 1.6
 ===========
 

@@ -2256,9 +2256,10 @@ The tree builder builds one level behind most gates and two behind a large
 one, so the root gives each gate its clock at a trunk level that makes up
 for that. A gate goes one trunk level nearer the port when it has more
 than 60 registers or when its registers spread over more than 30 um on
-either side, since none of the builder's single-level trees spanned more
-than 20 um. The second rule serves the input slot gate, whose 31 registers
-lie in one group in each lane, 58 um from end to end. In run W16 the root
+either side, since none of the builder's single-level trees in W14
+spanned more than 20.2 um. The second rule serves the input slot gate,
+whose 31 registers lie in one group in each lane, 58 um from end to end.
+In run W16 the root
 has 12 groups of 13 or 14 gates, two of 12 and 11 (the 22 gates of more
 than 60 registers and the slot gate) and one of three small gates beside
 the registers' buffer, in 21 buffers over a trunk of four levels. Clock

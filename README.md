@@ -47,8 +47,24 @@ unchanged.
 
 The whole sign-off of W16 with `--record` gives `SIGNOFF PASS
 met_asap7_wide: 28 passed` with its 15 faults caught, and that of the
-rehearsal `SIGNOFF PASS met_asap7_wide_rehearsal`. The release runs and
-the clean rebuild are below.
+rehearsal `SIGNOFF PASS met_asap7_wide_rehearsal: 29 passed` with its 8
+faults caught. `make checks` passes on W16 (nine own checks, 100 hold
+buffers on scan links, views within 0.5 ps). The release commit is
+49667e1. On it the release sign-off (`signoff run signoff/NAME.toml
+--release`) gives SIGNOFF PASS on all nine configurations: `met_asap7` 29,
+`met_ihp` 30, both saturated-tower variants 30 and 31, the three
+rehearsals 29, 30 and 30 (ASAP7, IHP, derivative), the speed grade 30 and
+the derivative 29 passed. `make signoff NUM_CORES=8 SIGNOFF_CORES=8` in a
+clean clone of 49667e1 ran 235 minutes and ended `make signoff: every level,
+ECO, check and proof passed`, with every sign-off figure equal to the
+release run's and the final DEF and GDS of all four levels and five ECOs
+equal to the release build's (`runs/compare_layouts.py`: `LAYOUTS EQUAL`,
+the GDS without its write times). The product's, its variants' and the
+speed grade's DEF files equal release 1.5's. CI passed 19 of 19 steps on
+49667e1 in a fresh clone with an empty environment. Release notes Release 1.7
+give the runs' lines, the run record Derivative for a wider link receiver
+the trace, the attempt and the rehearsal, and the integration notes both
+releases' clock arrival. Release 1.6 stays buildable from 667f029.
 
 ## Release 1.6
 
@@ -309,9 +325,9 @@ and margins).
 
 ## Status
 
-No sign-off item is open: at release 1.6 every level and variant gives SIGNOFF PASS
-in the release run, the ASAP7 speed grade and the derivative for a wider
-link receiver included, and `signoff/pending` holds no row.
+No sign-off item is open: at release 1.7 every level and variant gives SIGNOFF PASS
+in the release run, the ASAP7 speed grade, the derivative for a wider
+link receiver and its rehearsal included, and `signoff/pending` holds no row.
 
 Closed: both levels and the speed grade sign off at every target of the
 specification, in the whole sign-off run and in the release run, with the design's hazards and
@@ -340,14 +356,26 @@ of 1023 (`make saturation-proof`).
 
 Open, or thin, in short:
 
-- The derivative `met_asap7_wide` keeps its port registers within 38.8 ps
-  of the mean clock arrival by the sign-off, against the bar of 50 ps and
-  the product's 12.0 ps; the rise came with the placement weight on the
-  clock gates' nets, and its cause in the tree was not traced. Seven of its
+- The derivative `met_asap7_wide` keeps its port registers within 17.9 ps
+  of the mean clock arrival at the slow corner (the product 12.0 ps). Four
+  header-bank gates of 62 to 64 registers, which the tree builder drove in
+  one level although the clock root counts them as large, arrive 21 to
+  24 ps early in W14's trace, and one column-reduction gate 33.5 ps early.
+  None holds a port register, so they were left. Seven of its release 1.6
   trial layouts (W2 to W7, W9) kept only their sign-off figures. Its
   derivative-only hooks copy most of the product's floorplan and pin
   scripts, which stay as they are so that the released levels' stamps and
-  DEF files hold.
+  DEF files hold, and its rehearsal's patch generator repeats four small
+  procedures of the saturated-tower generator.
+- `make checks-demo LEVEL=met_asap7_wide` stops at its random-start
+  demonstration, which plants the fault in a copy of `rtl/` while the
+  derivative reads the patched copy in `build/saturated_hard/`, so the
+  demonstration's run passes. The derivative's sign-off fault
+  `lost_valid_reset` plants the same fault in the patched copy and is
+  caught there.
+- The derivative's rehearsal takes the result stall's buffer and gates
+  from RVT spares up to 19 um away, and the stall's setup falls to +43.9 ps
+  (goal +30 ps). A real fix on the stall should use the cluster's buffer.
 - The speed grade's timing ECO was timed on the router's extraction, with
   aims of +33 ps and +10.6 ps, not on the sign-off's. Its sizing and
   buffering steps are specified but not written, because swaps closed the
