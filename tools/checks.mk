@@ -35,7 +35,7 @@ CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-views
   check-spares
 CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-views check-lef check-reset-stall check-spares
 
-.PHONY: checks check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-views check-lef checks-demo random-start-demo \
+.PHONY: checks check-locked-bench check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-views check-lef checks-demo random-start-demo \
   check-reset-stall reset-stall-demo reset-stall-demo-run check-spares spare-inputs spares-demo
 
 # Every check of the level runs before the verdict.
@@ -158,6 +158,27 @@ endef
 
 check-reset-stall:
 	$(call reset_stall_runs,$(RTL_FILES),$(CHECKS_DIR)/reset_stall)
+
+# Release 1.3's testbench and cases, unchanged, on a level with a patched copy of its own
+# (make check-locked-bench LEVEL=met_ihp_seu): the copy build/saturated_hard must exist
+# (make eco-source ECO=saturated_hard), and every run must end on BENCH PASS. The sign-off runs
+# this bench only for coverage and mutants, so its verdict is the project's.
+LOCKED_BENCH = build/saturated_hard/tb/met_tb.sv
+LOCKED_BENCH_RUNS = directed threshold random random_stalls random_gaps workload stalls stall_patterns config \
+  reset reset_stall framing
+LOCKED_BENCH_PERIOD = $(call design_field,d["clocks"][0]["period_ns"])
+
+check-locked-bench:
+	@test -f $(LOCKED_BENCH) || { echo "LOCKED BENCH FAIL: no $(LOCKED_BENCH) (make eco-source ECO=saturated_hard)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/locked_bench
+	@failed=""; for run in $(LOCKED_BENCH_RUNS); do \
+	  log=$(CHECKS_DIR)/locked_bench/$$run.log; \
+	  $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top met_tb $(RTL_FILES) $(CELL_MODELS) $(LOCKED_BENCH) \
+	    +test=$$run +period_ns=$(LOCKED_BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "$$run: pass"; \
+	  else echo "$$run: fail, see $$log"; failed="$$failed $$run"; fi; done; \
+	if [ -n "$$failed" ]; then echo "LOCKED BENCH FAIL:$$failed"; exit 1; fi; \
+	echo "LOCKED BENCH PASS: $(words $(LOCKED_BENCH_RUNS)) runs of $(LOCKED_BENCH)"
 
 # SLVT share of the placed cells (ASAP7)
 check-slvt:
