@@ -76,7 +76,13 @@ $(BUILD)/constraints/flow.sdc: FORCE
 
 # The copy is made again when the patches or the frozen files change; make eco-source writes the
 # hash of its inputs when it has made the copy.
-source_inputs_hash = find eco/$(1) rtl tb model tests/gen_cases.py tests/cases -type f | sort | xargs sha256sum | sha256sum
+source_inputs_hash = find $(call source_patches,$(1)) rtl tb model tests/gen_cases.py tests/cases -type f | sort | xargs sha256sum | sha256sum
+
+# A copy takes the patches of eco/NAME, or of each folder that SOURCE_PATCHES_NAME lists, in
+# that order. The IHP derivative with upset protection is built on release 1.3's function, so
+# the saturated-tower patches go in first.
+SOURCE_PATCHES_seu = eco/saturated_hard seu
+source_patches = $(or $(SOURCE_PATCHES_$(1)),eco/$(1))
 
 ifneq ($(SOURCE_COPY),)
 build/stamps/source_$(SOURCE_COPY).sha: FORCE
@@ -240,20 +246,22 @@ eco-bench-scan:
 
 # Sources of an ECO that changes the RTL or its tests
 # make eco-source ECO=NAME copies the RTL, testbench, model, case generator and cases into
-# build/NAME and applies every eco/NAME/*.patch there. A patch must apply exactly, without
-# offset or fuzz. The copy's model tests must pass, and the copy's generator, run in a scratch
-# folder, must write exactly the copy's cases.
+# build/NAME and applies every eco/NAME/*.patch there, or the patches of the folders that
+# SOURCE_PATCHES_NAME lists. A patch must apply exactly, without offset or fuzz. The copy's
+# model tests must pass, and the copy's generator, run in a scratch folder, must write exactly
+# the copy's cases.
 ECO_SOURCE = build/$(ECO)
 ECO_REGENERATED = build/eco_cases/$(ECO)
+ECO_PATCHES = $(addsuffix /*.patch,$(call source_patches,$(ECO)))
 
 eco-source:
-	@test -n "$(ECO)" && ls eco/$(ECO)/*.patch > /dev/null 2>&1 \
+	@test -n "$(ECO)" && ls $(ECO_PATCHES) > /dev/null 2>&1 \
 	  || { echo "make eco-source: give ECO=NAME, with the patches in eco/NAME/*.patch"; exit 1; }
 	rm -rf $(ECO_SOURCE) $(ECO_REGENERATED)
 	mkdir -p $(ECO_SOURCE)/tests $(ECO_REGENERATED)/tests
 	cp -r rtl tb model $(ECO_SOURCE)/
 	cp -r tests/gen_cases.py tests/cases $(ECO_SOURCE)/tests/
-	@for patch in eco/$(ECO)/*.patch; do \
+	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  output=$$(patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch 2>&1); \
 	  status=$$?; echo "$$output" | sed 's/^/  /'; \

@@ -833,6 +833,76 @@ read-back word with the reference model.
        also takes its clock one trunk level earlier.
      - The derivative's clock check: 17.9, 12.4 and 9.5 ps at the slow,
        typical and fast corners (run W16).
+   * - 70
+     - The upset model counts a clock gate's enable latch, but the plan
+       protected only the stored table words. A latch upset in the gate of
+       table entry 17 while the clock is high loads the write bus, which
+       holds the last configuration word as a valid codeword, into entry
+       17. Every later event then projects column 17 wrongly, with a zero
+       syndrome, a zero status and a clean read-back. Gates of two copies
+       placed 14 um apart can be struck together and step two copies of the
+       phase in a stalled cycle.
+     - serious
+     - A table word is written only when two independent latches agree: two
+       clock gates in series, each with its own latch of the write enable.
+       The mask and floor copies load the vote on D outside a write. The
+       20 um rule covers the gates of copies and the two gates of a word.
+     - The upset bench flips every class A and B latch with results exact;
+       the strikes on neighbours from the final layout; the separation
+       check on the final DEF, seen to fail once.
+   * - 71
+     - Class C registers feed the configuration and frame the output. An
+       upset in the held configuration word, waiting for event n's result,
+       is encoded into a valid codeword and stored silently. A flipped read
+       flag turns a write into a read-back that nobody asked for. Three
+       neighbouring bits struck in a read step are miscorrected by SECDED in
+       about 30 of 32 cases and written back as clean. A flipped
+       ``result_readback`` turns a result into a read-back word.
+     - serious
+     - The held configuration word and ``result_readback`` move to class B.
+       The read steps and the decoder lie in the table's bit slices under
+       the 20 um rule.
+     - Upset bench cases during a held write, a read-back and a stalled
+       result; strikes on neighbouring read-step registers from the final
+       layout.
+   * - 72
+     - Editing the shared RTL behind a parameter keeps the function but not
+       the cell and net names, and release 1.3's layout patch and every ECO
+       level stand on run 8's names. The locked saturated-tower patches may
+       also stop applying.
+     - serious
+     - ``rtl/`` stays as released. The derivative's source is the
+       saturated-tower copy with a protection patch that ``make`` applies,
+       and modules of its own that only its design file names. Its
+       synthesis and placement settings sit in its own files and stamps.
+     - The lock check, and the released levels' netlists and layouts
+       rebuilt equal.
+   * - 73
+     - The plan's 33.0 mW budget left out about 0.97 mW: the 28 added gates
+       of the class B copies on the free clock (0.48 mW), read steps 30 bits
+       wide (0.33 mW) and a decode stage (0.16 mW), against 0.25 mW counted
+       twice. That puts the level near 33.6 mW before the larger box's
+       longer clock trunk.
+     - serious
+     - An itemised estimate of about 4.1 mW with two savings: the check
+       bits are read in the second step alone, and the correction sits
+       inside that step (about 0.45 mW together). The budget is 34.0 mW, and
+       the record gives the protection's power by item.
+     - The power item of the first full pass and of the whole sign-off, with
+       the breakdown by item.
+   * - 74
+     - The sign-off's coverage and mutants count the main testbench alone
+       at a release. Without an upset the copies agree and every syndrome is
+       zero, so a vote that returns copy 0, a dropped correction of bit 5
+       or a lost write-back passes all twelve locked runs, and no
+       correction branch is covered.
+     - serious
+     - Address 75 injects from the interface, keyed so that no locked case
+       triggers it: one chosen copy of the class B state flipped, or one or
+       two bit errors in the next table write. The level's main testbench
+       adds injection runs that read the status at address 74.
+     - The ``protection`` run; the sign-off's coverage and mutants items on
+       the derivative, and the four protection faults of its configuration.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -868,7 +938,9 @@ the first clean rebuild of release 1.6. Findings 64 to 68 come from the
 review of the plan for release 1.7 (the derivative's hand-off), read
 against the requirements, the record of the derivative, the project's
 checks, the ECO stage and ``make signoff``. Finding 69 came from the trace
-of the derivative's port skew.
+of the derivative's port skew. Findings 70 to 74 come from the
+review of the plan for release 1.8 (the derivative with upset protection on
+IHP), read once for faults before the work began.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

@@ -519,3 +519,73 @@ the chains, which are stitched by location (on ASAP7 by clock gate first)
 and hold about 423 registers each.
 ``scan_en`` also opens every clock gate. It must be low in functional
 operation, and ``scan_in`` is ignored there.
+
+Upset status and injection
+==========================
+
+This section holds for the derivative with upset protection,
+``met_ihp_seu``, alone. On every other level addresses 74 and 75 are unused.
+
+A read of address 74 returns the status in the data field of its read-back
+word. A write to 74 clears it, whatever its data, and so does a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Status field
+   * - ``7 : 0``
+     - Corrected table words: one count for each single error corrected on a
+       read of a table word, by an event or by a read-back. Stops at 255.
+   * - ``15 : 8``
+     - Corrected copy differences: one count for each cycle in which the
+       copies of any protected control register, the mask or the floor
+       differ. One upset, or one injected flip, counts once. Stops at 255.
+   * - ``16``
+     - Uncorrectable: a table word with two errors was read.
+   * - ``23 : 17``
+     - Address of the first such word since the last clear.
+
+With no upset and no injection the status reads zero from the end of the
+reset on. A read of 74 waits, as every read does, until the results of
+earlier events have been taken, so it counts every correction that those
+events made. A count that falls into the cycle of a clear is lost with it.
+
+A write to address 75 whose data bits 23 to 16 hold the key ``0xA7`` is an
+injection request. A write without the key is ignored, and a read of 75
+returns data zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Injection field
+   * - ``23 : 16``
+     - Key, ``0xA7``
+   * - ``15 : 14``
+     - Kind: 1 flips a copy, 2 puts errors into the next table write, 0 and
+       3 do nothing.
+   * - ``1 : 0``
+     - Kind 1: the copy to flip (0, 1 or 2; 3 flips none). Every bit of that
+       copy of every protected control register, of the mask and of the
+       floor is inverted in the cycle after the write. The votes do not
+       change, and status bits 15:8 count one.
+   * - ``4 : 0``
+     - Kind 2: the first bit to invert in the stored word, 0 to 23 for data
+       bits and 24 to 29 for check bits. 30 and 31 invert nothing.
+   * - ``9 : 5``
+     - Kind 2: the second bit, used when bit 10 is set. Equal positions
+       cancel.
+   * - ``10``
+     - Kind 2: use the second bit.
+
+The errors go into the next write of a table entry (addresses 0 to 71) from
+the tower stream and are then dropped. A new injection request replaces an
+unused one, and a reset drops it. A word with one error reads back
+corrected, counts once in bits 7:0 on its first read, and is written back
+corrected in the same cycle, so later reads count nothing. A word with two
+errors reads back as stored, its data bits inverted where the errors lie,
+sets bit 16 with its address on every read, and stays so until it is written
+again. Events that use such a word project its stored data.

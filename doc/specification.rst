@@ -2525,3 +2525,202 @@ every level and ECO equal to the release build's. A fix of either makes a
 new commit on which both run again. The project's own port skew check was
 retired, since it measured what the sign-off's clock check judges (design
 review row 64).
+
+Derivative with upset protection on IHP
+=======================================
+
+The IHP product goes into a radiation-tolerant trigger processor. Its table,
+mask and floor are written once and then hold the calibration for hours, so a
+single-event upset there would corrupt every later event until the next
+write, and an upset in the framing state could misframe every later event
+until a reset. The derivative ``met_ihp_seu`` answers both. It has release
+1.3's function (see Saturated towers) with its configuration memory under a
+SECDED code and its control and framing state in three copies with a vote,
+and it is laid out on IHP SG13G2 at the product's clock, port budgets,
+layers and goals. Its top module, clock, modes and ports carry the product's
+names, and no port is added. The ASAP7 products and every released level
+keep their layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Sign-off level
+     - ``met_ihp_seu``
+   * - Sign-off configuration
+     - ``signoff/met_ihp_seu.toml``, with the locked limits in
+       ``signoff/met_ihp_seu.limits.toml``
+   * - Design file
+     - ``designs/met_ihp_seu.json``
+   * - Source
+     - ``build/seu``: the RTL, testbench, model and cases with the
+       saturated-tower patches and then ``seu/*.patch`` applied, and the new
+       modules in ``seu/rtl``
+   * - Flow configuration
+     - ``flow/ihp/seu.mk``, which includes the product's
+       ``flow/ihp/config.mk``
+   * - Constraints
+     - the product's ``constraints/ihp/flow.sdc``, ``func.sdc`` and
+       ``shift.sdc``
+   * - Build folder
+     - ``build/met_ihp_seu``
+
+The released RTL in ``rtl/`` is not edited, because release 1.3's layout
+patch and every ECO level name run 8's cells and nets (design review row 72).
+``make`` builds the derivative's source copy the way it builds the
+saturated-tower copy, and then applies the protection patch
+``seu/rtl.patch``. The vote, the copies and the SECDED encoder and decoder
+are modules in files of their own under ``seu/rtl``, named only by the
+derivative's design file.
+
+Upset model
+-----------
+
+One register bit flips, at any cycle in ``func``, whether the block runs or
+idles, is stalled or not, or is in a configuration write or read-back. A
+register here is a flip-flop or the enable latch of a clock gate. One strike
+can flip neighbouring registers together, which the layout answers with a
+separation rule (see Separation). Transients in the logic, in the clock and
+reset trees, and upsets during scan shift are outside the model.
+
+Classes
+-------
+
+Every register and clock-gate latch of the derivative belongs to one of
+three classes, each with its own rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Class
+     - Registers
+     - Rule for a single upset
+   * - A, configuration
+     - The 72 table words, the row mask and the tower floor, and the latches
+       of their gates.
+     - No result, read-back or timing changes, and the stored word is
+       repaired within one event, so upsets do not add up.
+   * - B, control and framing
+     - The input side's state; the sequencer's header steps, phase, slot and
+       column source; the row valid, phase, first and last bits of the row
+       control and its copies; the column and projection flags; words owed
+       and read-back due; the read requests; the member index kept by the
+       first table read step; result valid and ``result_readback``; the held
+       configuration word; the two reset registers; and the latches of their
+       gates.
+     - No result or timing changes.
+   * - C, event data
+     - Input slices with their cut flags, header banks, window registers and
+       kept columns, lane stages, column sums, the index field of the row
+       control, projection stages, the table's read steps, the result word,
+       the status and injection registers, and the latches of their gates.
+     - At most the results of the events whose data the register holds at
+       that time change, two at most, and never the timing, the framing or
+       the configuration. An upset of the status or injection registers
+       changes only the status, or causes one flipped copy or one bit error
+       in the next table write, both of which are corrected.
+
+A row control index picks the table entry of one column, so an upset there
+reads another entry whole and changes that event alone. That is why the
+index stays in class C while the valid, first and last bits, which frame the
+event, are in class B.
+
+Table words
+-----------
+
+Each table word of 24 data bits carries 6 check bits of a Hsiao (30,24)
+SECDED code, whose columns all have odd weight. A configuration write
+encodes the data once, on the table's write bus, and every entry stores
+30 bits.
+
+The table is read in the two steps of the product (see Register stages).
+The first step picks the 24 data bits of one entry in each of the nine
+groups and keeps the member index with them. The second step picks one group
+and, beside it, the 6 check bits of the same entry straight from the table
+over all 72 entries, by the group index and the kept member index. The
+decoder sits inside the second step, with no register of its own, so the
+step register holds corrected data and the latency stays at 235 cycles.
+Reading the check bits in the second step alone keeps the first step 24 bits
+wide. The member index kept with the data makes the data and the check bits
+come from the same entry even when an index register of the row control was
+struck, and it is itself kept in three copies: with one copy, an upset
+between the steps would pair one entry's data with another entry's check
+bits, and the decoder could write a miscorrected word into that entry.
+
+A single error is corrected on the read path, and the corrected 30-bit word
+is written back into its entry in the same cycle, through the write bus,
+while the pipeline never writes the table otherwise. A stored word is read
+once in every event, so an upset is repaired within one event. An error in
+the first read step is corrected the same way, and its write-back rewrites
+the word that the entry already holds. Two errors in one word are detected:
+the data passes uncorrected, nothing is written back, and the status reports
+the word (see Status and injection). A configuration write never meets a
+write-back, because a write runs only with no result owed and a read keeps
+the input closed until its word is offered. An assertion in the RTL states
+it.
+
+Each entry is written only when two independent latches agree. Its flops sit
+behind two clock gates in series, each with its own latch of the entry's
+write enable. One latch upset opens one gate alone, so nothing is written.
+With a single gate, an upset of its latch while the clock is high would load
+the write bus, a valid codeword, into the entry with no trace (design review
+row 70).
+
+Mask and floor
+--------------
+
+The row mask and the tower floor are read in every cycle, so they are kept
+in three copies. Each copy loads the write data during a write to its
+address and the vote of the three copies at any other load, and its own
+clock gate opens on the write and while the copies differ. An upset copy is
+therefore repaired in the next cycle, and a gate opened by an upset latch
+loads the value that the copy already holds.
+
+The floor's path to the input slices was the product's worst path (from
+``u_config_store.tower_floor[1]`` to a slice's cut register, +0.294 ns at
+the slow corner against a goal of +0.15 ns), and IHP has no majority cell,
+so a vote costs two gate levels. No vote sits in that path. Each input slice
+compares the tower with every copy and keeps three cut flags a row, and the
+column history votes the three flags where it masks the towers. A read-back
+of the mask or the floor returns the vote.
+
+Control and framing
+-------------------
+
+Every class B register is kept in three copies with a vote
+(``seu/rtl/triple_register.sv``). Registers that share a clock gate in the
+product form one group, which keeps their enable. Each copy of a group has a
+clock gate of its own, which also opens while the copies differ, and takes
+the group's next value on a load and the vote otherwise. A single upset of a
+copy, or of its gate's latch, is outvoted in the cycle it happens and
+repaired at the next clock edge. A copy behind a gate that stays shut for a
+whole event, like the read requests, is repaired all the same, because the
+difference opens its gate. The 18 input-side registers and the two reset
+registers have no clock gate, as in the product, and their copies load every
+cycle. The next-state logic reads the votes of other groups, never a single
+copy.
+
+The vote stays out of three paths whose slack the product needs: the floor
+and mask to the input slices (above), ``result_stall`` to the enables of the
+clock gates, where a copy's enable is only ORed with the difference of its
+group, and the header banks' reach to the lanes, which are class C data.
+
+Status and injection
+--------------------
+
+Address 74 holds the status of the protection and address 75 takes
+injection requests. Their bit formats, the key and the order of events are
+given in the interface, section Upset status and injection. The status
+counts corrected table words and cycles with a difference between copies,
+and it reports the first word with an uncorrectable error. Counting starts
+after reset. The mask and floor copies have no reset and come up unequal,
+but they agree after the first clock edge, and the reset of the status lasts
+longer than that, so with no upset the status reads zero and the locked
+testbench and its cases pass on the derivative unchanged. Injection flips
+one chosen copy of every class B register, the mask and the floor at once,
+or puts one or two chosen bit errors into the next table write. It serves
+tests in the system and in the testbench, and the key keeps every locked
+case, which writes address 75 with other data, from triggering it.
