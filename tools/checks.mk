@@ -370,3 +370,95 @@ reset-stall-demo:
 
 reset-stall-demo-run:
 	$(call reset_stall_runs,$(patsubst rtl/%,$(RESET_STALL_DEMO_DIR)/$(RESET_STALL_FAULT)/rtl/%,$(RTL_FILES)),$(RESET_STALL_DEMO_DIR)/$(RESET_STALL_FAULT))
+
+# Upset bench (make check-upsets LEVEL=met_ihp_seu, UPSET_SHORT=1 for the short form of CI)
+# The class table is generated from the elaborated RTL. The simulator runs the locked testbench
+# and the upset bench as two tops, with a clock gate model whose enable latch can be flipped.
+UPSET_DIR = build/upset/$(LEVEL)
+UPSET_RULES = seu/upset/classes.txt
+UPSET_TABLE = $(if $(filter met_ihp_seu,$(LEVEL)),seu/upset/register_classes.rst,$(UPSET_DIR)/register_classes.rst)
+UPSET_RTL ?= $(RTL_FILES)
+UPSET_TESTBENCH ?= $(call design_field," ".join(d["bench"]["files"]))
+UPSET_JOBS = 4
+UPSET_SIMULATE = $(POPPY) sim --threads 1 --build-threads 1 -nospecify --top met_tb --top upset_bench
+UPSET_BENCH = seu/upset/sg13g2_slgcp_1.v $(UPSET_TESTBENCH) seu/upset/upset_bench.sv
+UPSET_SEED ?= 1
+
+.PHONY: upset-inventory check-upsets check-upsets-demo upset-demo-vote
+
+define upset_bench
+	@mkdir -p $(2)
+	@$(PYTHON_EXE) seu/upset/inventory.py --rules $(UPSET_RULES) --out $(2)/inventory --rst $(3) --level $(LEVEL) \
+	  $(1) > $(2)/inventory.log 2>&1; status=$$?; cat $(2)/inventory.log; \
+	  test $$status -eq 0 || { echo "UPSET BENCH FAIL: inventory"; exit 1; }
+	$(PYTHON_EXE) seu/upset/campaign.py --simulator "$(UPSET_SIMULATE)" --inventory $(2)/inventory \
+	  --out $(2)/runs --jobs $(UPSET_JOBS) --seed $(UPSET_SEED) $(if $(UPSET_SHORT),--short) \
+	  $(1) $(UPSET_BENCH) > $(2)/campaign.log 2>&1; status=$$?; \
+	  grep -v "^upset_[0-9]" $(2)/campaign.log | tail -12; grep -m 20 "^upset_[0-9]" $(2)/campaign.log; \
+	  grep -q "^UPSET BENCH PASS" $(2)/campaign.log && exit $$status; \
+	  grep -q "^UPSET BENCH FAIL" $(2)/campaign.log || echo "UPSET BENCH FAIL: no verdict, see $(2)/campaign.log"; exit 1
+endef
+
+upset-inventory: $(UPSET_RTL)
+	@mkdir -p $(UPSET_DIR)
+	$(PYTHON_EXE) seu/upset/inventory.py --rules $(UPSET_RULES) --out $(UPSET_DIR)/inventory --rst $(UPSET_TABLE) \
+	  --level $(LEVEL) $(UPSET_RTL)
+
+check-upsets: $(UPSET_RTL)
+	@test -f designs/$(LEVEL).json || { echo "UPSET BENCH FAIL: no design file designs/$(LEVEL).json"; exit 1; }
+	$(call upset_bench,$(UPSET_RTL),$(UPSET_DIR)$(if $(UPSET_SHORT),_short),$(UPSET_TABLE))
+
+# Seen to fail: the short bench on the product's saturated RTL, whose control registers have no
+# copies, and on a copy of the level's RTL whose vote returns copy 0. Each must end on its FAIL line.
+UPSET_DEMO_DIR = build/upset/demo
+saturated_field = $(shell python3 -c 'import json; d = json.load(open("designs/met_ihp_saturated_hard.json")); print($(1))')
+UPSET_SATURATED_RTL = $(call saturated_field," ".join(d["files"]))
+UPSET_SATURATED_TESTBENCH = $(call saturated_field," ".join(d["bench"]["files"]))
+
+check-upsets-demo:
+	@mkdir -p $(UPSET_DEMO_DIR)
+	@echo "Upsets: the saturated RTL, without copies"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-upsets LEVEL=met_ihp_saturated_hard UPSET_SHORT=1 \
+	  UPSET_RTL="$(UPSET_SATURATED_RTL)" UPSET_TESTBENCH="$(UPSET_SATURATED_TESTBENCH)" > $(UPSET_DEMO_DIR)/saturated.log 2>&1
+	@grep -h "^upset_.*(protected, .*): .*: cycle [0-9]*: " $(UPSET_DEMO_DIR)/saturated.log | head -3 | grep . \
+	  || { echo "$(UPSET_DEMO_DIR)/saturated.log: no protected flip was caught by the trace"; exit 1; }
+	@$(call expect_fail,$(UPSET_DEMO_DIR)/saturated.log)
+ifneq ($(filter %majority_vote.sv,$(UPSET_RTL)),)
+	@echo "Upsets: the vote of every copied register taken from copy 0"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) upset-demo-vote UPSET_SHORT=1 > $(UPSET_DEMO_DIR)/vote.log 2>&1
+	@grep -h "^upset_.*(protected, .*): .*: cycle [0-9]*: " $(UPSET_DEMO_DIR)/vote.log | head -3 | grep . \
+	  || { echo "$(UPSET_DEMO_DIR)/vote.log: no protected flip was caught by the trace"; exit 1; }
+	@$(call expect_fail,$(UPSET_DEMO_DIR)/vote.log)
+else
+	@echo "Upsets: $(LEVEL) has no vote to break"
+endif
+
+upset-demo-vote: $(UPSET_RTL)
+	@rm -rf $(UPSET_DEMO_DIR)/vote_rtl && mkdir -p $(UPSET_DEMO_DIR)/vote_rtl
+	@for file in $(UPSET_RTL); do cp $$file $(UPSET_DEMO_DIR)/vote_rtl/$$(echo $$file | tr / _); done
+	sed -i 's/^  assign vote = .*;$$/  assign vote = copies[0];/' $(UPSET_DEMO_DIR)/vote_rtl/*majority_vote.sv
+	@! cmp -s $(UPSET_DEMO_DIR)/vote_rtl/*majority_vote.sv $(filter %majority_vote.sv,$(UPSET_RTL)) \
+	  || { echo "the vote was not changed"; exit 1; }
+	$(call upset_bench,$(foreach file,$(UPSET_RTL),$(UPSET_DEMO_DIR)/vote_rtl/$(subst /,_,$(file))),$(UPSET_DEMO_DIR)/vote,$(UPSET_DEMO_DIR)/vote/register_classes.rst)
+
+# Strikes on neighbours of the final layout: every register and latch within the radius of a
+# random cell flipped in one cycle, and copies of one group or bits of one table word closer than
+# the pair distance reported (make check-upsets-layout LEVEL=met_ihp_seu)
+UPSET_DEF ?= $(wildcard $(CHECK_LAYOUT_DIR)/$(TOP).def)
+UPSET_STRIKE_RADIUS_UM = 10
+
+.PHONY: check-upsets-layout
+
+check-upsets-layout: $(UPSET_RTL)
+	@test -n "$(UPSET_DEF)" || { echo "UPSET STRIKES FAIL: no final DEF in $(CHECK_LAYOUT_DIR)"; exit 1; }
+	@mkdir -p $(UPSET_DIR)_layout
+	$(PYTHON_EXE) seu/upset/inventory.py --rules $(UPSET_RULES) --out $(UPSET_DIR)_layout/inventory \
+	  --rst $(UPSET_DIR)_layout/register_classes.rst --level $(LEVEL) $(UPSET_RTL)
+	$(PYTHON_EXE) seu/upset/strikes.py --def $(UPSET_DEF) --targets $(UPSET_DIR)_layout/inventory/targets.tsv \
+	  --radius $(UPSET_STRIKE_RADIUS_UM) --seed $(UPSET_SEED) --out $(UPSET_DIR)_layout/strikes.json \
+	  > $(UPSET_DIR)_layout/strikes.log 2>&1; status=$$?; cat $(UPSET_DIR)_layout/strikes.log; \
+	  $(PYTHON_EXE) seu/upset/campaign.py --simulator "$(UPSET_SIMULATE)" --inventory $(UPSET_DIR)_layout/inventory \
+	    --out $(UPSET_DIR)_layout/runs --jobs $(UPSET_JOBS) --seed $(UPSET_SEED) --strikes $(UPSET_DIR)_layout/strikes.json \
+	    $(UPSET_RTL) $(UPSET_BENCH) > $(UPSET_DIR)_layout/campaign.log 2>&1 || status=1; \
+	  grep -v "^upset_[0-9]" $(UPSET_DIR)_layout/campaign.log | tail -8; grep -m 20 "^upset_[0-9]" $(UPSET_DIR)_layout/campaign.log; \
+	  exit $$status
