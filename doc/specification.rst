@@ -2617,16 +2617,48 @@ three classes, each with its own rule.
        kept columns, lane stages, column sums, the index field of the row
        control, projection stages, the table's read steps, the result word,
        the status and injection registers, and the latches of their gates.
-     - At most the results of the events whose data the register holds at
-       that time change, two at most, and never the timing, the framing or
-       the configuration. An upset of the status or injection registers
+     - At most the words whose data the register holds at that time change,
+       two results or read-back words at most, and never the timing, the
+       framing or the stored configuration. An upset of the status or injection registers
        changes only the status, or causes one flipped copy or one bit error
        in the next table write, both of which are corrected.
+
+The RTL of the derivative holds 7,703 register bits and 307 clock-gate
+latches. ``make upset-inventory`` lists each of them with its class and
+group, from the elaborated RTL and the name rules in ``seu/upset/classes.txt``,
+and writes the table by group to ``seu/upset/register_classes.rst``. A
+register that no rule names fails the inventory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Class
+     - Register bits
+     - Gate latches
+     - Groups
+   * - A
+     - 2,262
+     - 150
+     - 72 table words of 30 bits with two gates each, and three copies of
+       the mask (24 bits) and the floor (10 bits)
+   * - B
+     - 486
+     - 51
+     - 20 groups of three copies, 162 bits each copy
+   * - C
+     - 4,955
+     - 106
+     - 11 groups, the status and injection registers among them
 
 A row control index picks the table entry of one column, so an upset there
 reads another entry whole and changes that event alone. That is why the
 index stays in class C while the valid, first and last bits, which frame the
 event, are in class B.
+
+The second read step and the result register carry read-back words as well
+as results. An upset there can change one read-back word, while the stored
+word stays as it was written, and a second read returns it.
 
 Table words
 -----------
