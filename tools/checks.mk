@@ -34,15 +34,18 @@ SLVT_LIMIT_PERCENT = 25
 CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-views check-lef check-hold-buffers check-reset-stall \
   check-spares
 CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-views check-lef check-reset-stall check-spares
+# The derivative with upset protection adds release 1.3's bench on its RTL, the separation of
+# its protected registers and the upset benches on the RTL and on the netlist.
+CHECKS_met_ihp_seu = check-locked-bench check-separation check-upsets check-upsets-netlist
 
-.PHONY: checks check-locked-bench check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-views check-lef checks-demo random-start-demo \
+.PHONY: checks check-locked-bench check-separation separation-demo check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-views check-lef checks-demo random-start-demo \
   check-reset-stall reset-stall-demo reset-stall-demo-run check-spares spare-inputs spares-demo
 
 # Every check of the level runs before the verdict.
 checks:
-	@failed=""; for check in $(CHECKS_$(KIT)); do \
+	@failed=""; for check in $(CHECKS_$(KIT)) $(CHECKS_$(LEVEL)); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
-	  if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS: $(CHECKS_$(KIT))"
+	  if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS: $(CHECKS_$(KIT)) $(CHECKS_$(LEVEL))"
 
 # Simulator run that must end on its PASS line: bench, files, log, plusargs
 define simulate
@@ -179,6 +182,23 @@ check-locked-bench:
 	  else echo "$$run: fail, see $$log"; failed="$$failed $$run"; fi; done; \
 	if [ -n "$$failed" ]; then echo "LOCKED BENCH FAIL:$$failed"; exit 1; fi; \
 	echo "LOCKED BENCH PASS: $(words $(LOCKED_BENCH_RUNS)) runs of $(LOCKED_BENCH)"
+
+# Separation of the registers and latches that one strike must not upset together, on the final
+# DEF once it exists and on the placed one until then; the demonstration moves one copy next to
+# another in a copy of that DEF, and the check must fail there.
+SEPARATION_READ_STEPS = --read-step u_config_store.group_entry:24 --read-step u_config_store.read_word:30
+
+check-separation:
+	@mkdir -p $(CHECKS_DIR)/separation
+	$(PYTHON_EXE) checks/separation.py $(CHECK_DEF) --lef $(CHECK_LEFS) $(SEPARATION_READ_STEPS) \
+	  > $(CHECKS_DIR)/separation/report.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/separation/report.txt; exit $$status
+
+separation-demo:
+	@mkdir -p $(CHECKS_DIR)/separation
+	$(PYTHON_EXE) tests/cases/bad_separation.py $(CHECK_DEF) $(CHECKS_DIR)/separation/abutting.def $(CHECK_LEFS)
+	! $(PYTHON_EXE) checks/separation.py $(CHECKS_DIR)/separation/abutting.def --lef $(CHECK_LEFS) $(SEPARATION_READ_STEPS) \
+	  > $(CHECKS_DIR)/separation/demo.txt 2>&1
+	@grep "^SEPARATION FAIL" $(CHECKS_DIR)/separation/demo.txt
 
 # SLVT share of the placed cells (ASAP7)
 check-slvt:
@@ -462,3 +482,63 @@ check-upsets-layout: $(UPSET_RTL)
 	    $(UPSET_RTL) $(UPSET_BENCH) > $(UPSET_DIR)_layout/campaign.log 2>&1 || status=1; \
 	  grep -v "^upset_[0-9]" $(UPSET_DIR)_layout/campaign.log | tail -8; grep -m 20 "^upset_[0-9]" $(UPSET_DIR)_layout/campaign.log; \
 	  exit $$status
+
+# Upset sample on the netlist (make check-upsets-netlist LEVEL=met_ihp_seu [UPSET_NETLIST=file])
+# Class A and B bits of the RTL's class table are mapped to netlist cells, which must exist with
+# three cells for three copies, and a sample of them is flipped beside the locked testbench. The
+# flops and the clock gate are our own models, whose state the bench can flip; the kit's models
+# serve for the rest. Takes the final netlist, else the synthesized one.
+UPSET_NETLIST ?= $(firstword $(CHECK_FINAL_NETLIST) $(wildcard $(NETLIST)))
+UPSET_NETLIST_DIR = $(UPSET_DIR)_netlist
+UPSET_NETLIST_CELLS = seu/upset/netlist_flops.v seu/upset/sg13g2_slgcp_1.v
+UPSET_TIE_GROUP = u_stream_input.u_sequencer
+
+.PHONY: check-upsets-netlist check-upsets-netlist-demo
+
+# Map and sample: netlist, folder
+define upset_netlist
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(PYTHON_EXE) seu/upset/inventory.py --rules $(UPSET_RULES) --out $(2)/rtl_inventory --rst $(2)/register_classes.rst \
+	  --level $(LEVEL) $(UPSET_RTL) > $(2)/inventory.log 2>&1 || { cat $(2)/inventory.log; echo "UPSET NETLIST FAIL: inventory"; exit 1; }
+	@$(PYTHON_EXE) seu/upset/netlist_map.py --inventory $(2)/rtl_inventory --netlist $(1) \
+	  $(addprefix --registers ,$(wildcard $(basename $(1)).registers.tsv)) --kit-models $(CELL_MODELS_ihp) \
+	  --cells $(UPSET_NETLIST_CELLS) --out $(2)/map > $(2)/map.log 2>&1; status=$$?; cat $(2)/map.log; \
+	  test $$status -eq 0 || { grep -q "^UPSET NETLIST FAIL" $(2)/map.log || echo "UPSET NETLIST FAIL: map"; exit 1; }
+	@$(call sim_copy,$(1),$(2)/netlist.v)
+	$(PYTHON_EXE) seu/upset/netlist_sample.py --simulator "$(UPSET_SIMULATE)" --inventory $(2)/map \
+	  --out $(2)/runs --jobs $(UPSET_JOBS) --seed $(UPSET_SEED) \
+	  $(UPSET_NETLIST_CELLS) $(2)/map/kit_combinational.v $(2)/netlist.v $(UPSET_TESTBENCH) seu/upset/upset_bench.sv \
+	  > $(2)/sample.log 2>&1; status=$$?; \
+	  grep -v "^upset_[0-9]" $(2)/sample.log | tail -12; grep -m 20 "^upset_[0-9]" $(2)/sample.log; \
+	  grep -q "^UPSET NETLIST PASS" $(2)/sample.log && exit $$status; \
+	  grep -q "^UPSET NETLIST FAIL" $(2)/sample.log || echo "UPSET NETLIST FAIL: no verdict, see $(2)/sample.log"; exit 1
+endef
+
+check-upsets-netlist: $(UPSET_RTL)
+	@test -f designs/$(LEVEL).json || { echo "UPSET NETLIST FAIL: no design file designs/$(LEVEL).json"; exit 1; }
+	@test -n "$(UPSET_NETLIST)" && test -f "$(UPSET_NETLIST)" \
+	  || { echo "UPSET NETLIST FAIL: no netlist $(or $(UPSET_NETLIST),$(CHECK_LAYOUT_DIR)/$(TOP).v or $(NETLIST))"; exit 1; }
+	@echo "Upset sample on $(UPSET_NETLIST)"
+	$(call upset_netlist,$(UPSET_NETLIST),$(UPSET_NETLIST_DIR))
+
+# Seen to fail: the same sample on a copy of the netlist whose copies 1 and 2 of one voted group
+# take copy 0's D and whose loads read copy 0's Q, with a fault on that group; and the map on a
+# copy from which those two copies are removed, as a merge in synthesis would leave it. Each must
+# end on its FAIL line.
+check-upsets-netlist-demo: $(UPSET_RTL)
+	@test -n "$(UPSET_NETLIST)" && test -f "$(UPSET_NETLIST)" || { echo "UPSET NETLIST FAIL: no netlist"; exit 1; }
+	@mkdir -p $(UPSET_DEMO_DIR)
+	@echo "Upsets on the netlist: copies 1 and 2 of $(UPSET_TIE_GROUP) tied to copy 0"
+	$(PYTHON_EXE) seu/upset/netlist_tie.py --netlist $(UPSET_NETLIST) --group $(UPSET_TIE_GROUP) --out $(UPSET_DEMO_DIR)/tied.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-upsets-netlist UPSET_NETLIST=$(UPSET_DEMO_DIR)/tied.v \
+	  UPSET_NETLIST_DIR=$(UPSET_DEMO_DIR)/tied > $(UPSET_DEMO_DIR)/tied.log 2>&1
+	@grep -h "^upset_.*$(UPSET_TIE_GROUP)\.g_replica" $(UPSET_DEMO_DIR)/tied.log | head -3 | grep . \
+	  || { echo "$(UPSET_DEMO_DIR)/tied.log: no fault on the tied group"; exit 1; }
+	@$(call expect_fail,$(UPSET_DEMO_DIR)/tied.log)
+	@echo "Upsets on the netlist: copies 1 and 2 of $(UPSET_TIE_GROUP) removed"
+	$(PYTHON_EXE) seu/upset/netlist_tie.py --remove --netlist $(UPSET_NETLIST) --group $(UPSET_TIE_GROUP) --out $(UPSET_DEMO_DIR)/merged.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-upsets-netlist UPSET_NETLIST=$(UPSET_DEMO_DIR)/merged.v \
+	  UPSET_NETLIST_DIR=$(UPSET_DEMO_DIR)/merged > $(UPSET_DEMO_DIR)/merged.log 2>&1
+	@grep -h "^$(UPSET_TIE_GROUP)\.g_replica.*: the copies map to 1 distinct cells" $(UPSET_DEMO_DIR)/merged.log | head -3 | grep . \
+	  || { echo "$(UPSET_DEMO_DIR)/merged.log: the removed copies were not reported"; exit 1; }
+	@$(call expect_fail,$(UPSET_DEMO_DIR)/merged.log)
