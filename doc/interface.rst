@@ -585,7 +585,7 @@ The errors go into the next write of a table entry (addresses 0 to 71) from
 the tower stream and are then dropped. A new injection request replaces an
 unused one, and a reset drops it. A word with one error reads back
 corrected, counts once in bits 7:0 on its first read, and is written back
-corrected in the same cycle, so later reads count nothing. A word with two
+corrected in the next cycle, so later reads count nothing. A word with two
 errors reads back as stored, its data bits inverted where the errors lie,
 sets bit 16 with its address on every read, and stays so until it is written
 again. Events that use such a word project its stored data.

@@ -2609,8 +2609,8 @@ three classes, each with its own rule.
        control and its copies; the column and projection flags; words owed
        and read-back due; the read requests; the member index kept by the
        first table read step; result valid and ``result_readback``; the held
-       configuration word; the two reset registers; and the latches of their
-       gates.
+       configuration word; the write-back request of the table and its
+       index; the two reset registers; and the latches of their gates.
      - No result or timing changes.
    * - C, event data
      - Input slices with their cut flags, header banks, window registers and
@@ -2623,7 +2623,7 @@ three classes, each with its own rule.
        changes only the status, or causes one flipped copy or one bit error
        in the next table write, both of which are corrected.
 
-The RTL of the derivative holds 7,703 register bits and 307 clock-gate
+The RTL of the derivative holds 7,757 register bits and 310 clock-gate
 latches. ``make upset-inventory`` lists each of them with its class and
 group, from the elaborated RTL and the name rules in ``seu/upset/classes.txt``,
 and writes the table by group to ``seu/upset/register_classes.rst``. A
@@ -2643,11 +2643,11 @@ register that no rule names fails the inventory.
      - 72 table words of 30 bits with two gates each, and three copies of
        the mask (24 bits) and the floor (10 bits)
    * - B
-     - 486
-     - 51
-     - 20 groups of three copies, 162 bits each copy
+     - 510
+     - 54
+     - 21 groups of three copies, 170 bits each copy
    * - C
-     - 4,955
+     - 4,985
      - 106
      - 11 groups, the status and injection registers among them
 
@@ -2683,16 +2683,25 @@ between the steps would pair one entry's data with another entry's check
 bits, and the decoder could write a miscorrected word into that entry.
 
 A single error is corrected on the read path, and the corrected 30-bit word
-is written back into its entry in the same cycle, through the write bus,
-while the pipeline never writes the table otherwise. A stored word is read
-once in every event, so an upset is repaired within one event. An error in
-the first read step is corrected the same way, and its write-back rewrites
-the word that the entry already holds. Two errors in one word are detected:
-the data passes uncorrected, nothing is written back, and the status reports
-the word (see Status and injection). A configuration write never meets a
-write-back, because a write runs only with no result owed and a read keeps
-the input closed until its word is offered. An assertion in the RTL states
-it.
+is written back into its entry in the next cycle, through the write bus,
+while the pipeline never writes the table otherwise. The second step keeps
+the word as it came from the table, with the entry's index, and a second
+decoder corrects the kept word for the write-back. An upset of the kept word
+leaves two errors there, which stop the write-back, and the entry keeps its
+single error until its next read. The request and its index are class B,
+because a stray request would write a stale word. The first layout wrote
+back in the same cycle, and its path from the read requests through the
+72-way pick and the decoder to the enables of the 144 table gates missed the
+slow corner by 0.46 ns (runs record Derivative with upset protection).
+
+A stored word is read once in every event, so an upset is repaired within
+one event. An error in the first read step is corrected the same way, and its
+write-back rewrites the word that the entry already holds. Two errors in one
+word are detected: the data passes uncorrected, nothing is written back, and
+the status reports the word (see Status and injection). A configuration
+write never meets a write-back, because a write runs only with no result
+owed and a read keeps the input closed until its word is offered. An
+assertion in the RTL states it.
 
 Each entry is written only when two independent latches agree. Its flops sit
 behind two clock gates in series, each with its own latch of the entry's

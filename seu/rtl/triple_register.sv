@@ -10,7 +10,10 @@ module triple_register #(
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic clk,
+  // verilator lint_off UNUSEDSIGNAL
+  // only the gated copies have a clock gate to open in scan
   input  logic test_enable,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic reset,
   input  logic enable,
   input  logic [WIDTH-1:0] d,
