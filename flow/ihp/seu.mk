@@ -1,0 +1,56 @@
+# Layout settings for the upset-protected IHP derivative met_ihp_seu: the product's, with the
+# table in bit slices and the voted copies held apart
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# Floorplan
+# The side is derived as the product's was, from this netlist's cell area at 58% of the snapped
+# L-shaped core (runs/seu_outline.py prints the derivation).
+export FLOORPLAN_BOX_SIDE = 1211.52
+
+# Separation
+# One strike may upset neighbouring registers and latches together, so the two bits of one table
+# word, the two gates of one entry, and the copies of one voted bit and their gates stand at least
+# this far apart, centre to centre.
+export SEU_SEPARATION_UM = 20
+# The copies are pushed apart to the separation and this margin, which the snap to free sites
+# may take back in part.
+export SEU_SEPARATION_MARGIN_UM = 3
+
+# Table slices
+# Each slice cell is 44 sites (21.12 um) wide and 12 rows (45.36 um) tall: the 8 member bits and
+# the read step bit in one column, and three free rows above them for the gates and the pick.
+# Both are above the separation. Free rows that run the width of a block take the pick's cells;
+# the 9.6 um gaps of narrower cells with the free room beside each register had no room for a
+# register, which detailed placement then moved up to 357 um away. A read group's 30 cells form a
+# block of 6 x 5 cells (126.7 x 226.8 um). The nine blocks stand on slots (column, line) from
+# the south-west corner of the core: five along the south edge, under the lane bands of the
+# south-east arm, three up the west edge, west of the inner corner's region and of the lane bands
+# of the north-west arm, and one in the angle between them.
+export SEU_TABLE = u_config_store
+export SEU_READ_STEP = u_config_store.group_entry
+export SEU_READ_STEP_WIDTH = 24
+export SEU_SLICE_SITES = 44
+export SEU_SLICE_ROWS = 12
+export SEU_BLOCK_COLUMNS = 6
+export SEU_TABLE_BLOCKS = 0 0  1 0  2 0  3 0  4 0  0 1  1 1  0 2  0 3
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ihp/seu_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ihp/seu_post_global_place.tcl
+
+# Scan
+# 7,700 registers, every copy among them, in 16 chains: four of 482 and twelve of 481
+export SCAN_CHAIN_LENGTHS = 482 482 482 482 481 481 481 481 481 481 481 481 481 481 481 481
+
+# Spare cells
+# The specification's rule on this netlist: 2% of the placed cell area. Global placement places
+# 817,460 um2 of logic, 2% of which is 16,349 um2, or 55 clusters of 301.19 um2 (16,565 um2,
+# 2.03%).
+export SPARE_CLUSTERS = 55
+# Gates open at most two cycles in an event, under their names in this netlist: the second gate
+# of each table entry, the copies of the mask, floor, read requests and configuration word
+export SPARE_CLOCK_GATES = u_config_store.g_entry*.u_second_gate.u_cell u_config_store.g_mask_replica*.u_gate.u_cell \
+  u_config_store.g_floor_replica*.u_gate.u_cell u_config_store.u_read_requests.g_replica*.g_gated.u_gate.u_cell \
+  u_event_header.* u_column_history.g_lane*.u_first_gate.u_cell u_column_history.g_lane*.u_second_gate.u_cell \
+  u_projection.u_tag_gate.u_cell u_result_output.* u_stream_input.u_config_word.g_replica*.g_gated.u_gate.u_cell
