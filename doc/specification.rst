@@ -2686,10 +2686,16 @@ A single error is corrected on the read path, and the corrected 30-bit word
 is written back into its entry in the next cycle, through the write bus,
 while the pipeline never writes the table otherwise. The second step keeps
 the word as it came from the table, with the entry's index, and a second
-decoder corrects the kept word for the write-back. An upset of the kept word
-leaves two errors there, which stop the write-back, and the entry keeps its
-single error until its next read. The request and its index are class B,
-because a stray request would write a stale word. The first layout wrote
+decoder corrects the kept word for the write-back. Every read of a table
+word requests the write-back, and only a single error found by the second
+decoder writes, so the first decoder drives nothing but the step's data. An
+upset of the kept word leaves two errors there, which stop the write-back,
+and the entry keeps its single error until its next read. The status counts
+the write-backs and takes its uncorrectable flag from the second decoder
+too, so that upset also marks the word as uncorrectable in the status,
+although the entry holds one error and is repaired at its next read. The
+request and its index are class B, because a stray request would write a
+stale word. The first layout wrote
 back in the same cycle, and its path from the read requests through the
 72-way pick and the decoder to the enables of the 144 table gates missed the
 slow corner by 0.46 ns (runs record Derivative with upset protection).
@@ -2765,3 +2771,42 @@ one chosen copy of every class B register, the mask and the floor at once,
 or puts one or two chosen bit errors into the next table write. It serves
 tests in the system and in the testbench, and the key keeps every locked
 case, which writes address 75 with other data, from triggering it.
+
+Timing and latency
+------------------
+
+The correction sits inside the table's second read step, so the derivative
+adds no pipeline stage and keeps the product's latency of 235 cycles from
+the first header word to the result word, against the limit of 240. The
+write-back takes the cycle after the read, outside the event's schedule. The
+votes of class B sit between a register and the logic that reads it, and
+none lies in the three paths that the product needs at their present length:
+the floor and mask to the input slices, the stall to the clock gates and the
+header banks to the lanes (see Control and framing).
+
+Separation
+----------
+
+One strike can upset several neighbouring registers. No two registers or
+latches that a single strike must not upset together lie closer than 20 um,
+centre to centre, which is about five IHP rows. The rule covers:
+
+- the three copies of each class B bit, of the mask and of the floor, and
+  the gates of the copies, also against the other copies' bits, because a
+  gate that drops a load and an upset of a second copy together outvote the
+  good copy;
+- the two gates of each table entry;
+- any two bits of one table word, in the table itself, in the first read
+  step and in the word that the second step keeps for the write-back.
+
+The table is laid out as a fixed lattice of bit slices. Every entry keeps its
+bits in the same order, one bit to a slice, so two bits of one word stand at
+least one slice pitch apart, and each slice holds that bit of the read steps
+too. After global placement the copies of each voted bit are moved apart to
+the separation plus a margin and fixed, and each copy's gate is placed at a
+free site 20 um from the other copies and their gates. ``checks/separation.py``
+measures every such pair on the placed and on the final DEF (``make
+check-separation``) and fails on any pair closer than 20 um, on a bit with
+fewer than three copies or on a word with fewer than 30 bits. It was seen to
+fail on a copy of a DEF in which one copy was moved beside another
+(``make separation-demo``).

@@ -11,17 +11,19 @@ read_def $::env(LAYOUT_DEF)
 # Names are globs on the DEF's escaped names, so ?? stands for the escaped bracket.
 set view $::env(LAYOUT_VIEW)
 if {$view eq "separation"} {
-  # one word of the table (entry 48, in the block of read group 6) against the rest, and the copies
+  # one word of the table (entry 48, in the block of read group 6) against the rest, the word
+  # that read step 2 keeps, in the same block, and the copies
   set groups {
     0 {u_config_store.g_entry??[0-9]*.value* u_config_store.group_entry*}
     1 {u_config_store.g_entry??48??.value* u_config_store.g_entry??48??.u_*_gate.u_cell}
     2 {*.g_*replica??0??.*}
     3 {*.g_*replica??1??.*}
     4 {*.g_*replica??2??.*}
+    5 {u_config_store.read_word*}
   }
 } else {
   set groups {
-    0 {u_config_store.g_entry* u_config_store.group_entry*}
+    0 {u_config_store.g_entry* u_config_store.group_entry* u_config_store.read_word*}
     1 {*.g_*replica??0??.*}
     2 {*.g_*replica??1??.*}
     3 {*.g_*replica??2??.*}

@@ -4,9 +4,11 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # Floorplan
-# The side is derived as the product's was, from this netlist's cell area at 58% of the snapped
-# L-shaped core (runs/seu_outline.py prints the derivation).
-export FLOORPLAN_BOX_SIDE = 1211.52
+# The side is derived as the product's was, from the cell area of the netlist at RTL freeze at
+# 58% of the snapped L-shaped core (runs/seu_outline.py prints the derivation): 612,906 um2 of
+# footprints give 1,213.746 um, rounded down to 1,213.44 um and widened by three steps of two
+# sites to 1,216.32 um, with a core of 1,058,675 um2 (57.89%).
+export FLOORPLAN_BOX_SIDE = 1216.32
 
 # Separation
 # One strike may upset neighbouring registers and latches together, so the two bits of one table
@@ -19,7 +21,8 @@ export SEU_SEPARATION_MARGIN_UM = 3
 
 # Table slices
 # Each slice cell is 44 sites (21.12 um) wide and 12 rows (45.36 um) tall: the 8 member bits and
-# the read step bit in one column, and three free rows above them for the gates and the pick.
+# the read step bit in one column, and three free rows above them for the gates, the bit of the
+# word that read step 2 keeps for the write-back, and the pick.
 # Both are above the separation. Free rows that run the width of a block take the pick's cells;
 # the 9.6 um gaps of narrower cells with the free room beside each register had no room for a
 # register, which detailed placement then moved up to 357 um away. A read group's 30 cells form a
@@ -30,6 +33,10 @@ export SEU_SEPARATION_MARGIN_UM = 3
 export SEU_TABLE = u_config_store
 export SEU_READ_STEP = u_config_store.group_entry
 export SEU_READ_STEP_WIDTH = 24
+# The kept word goes into the block of group 6, in the angle of the L, which is nearest to the
+# middle of the nine blocks that its write-back reaches.
+export SEU_READ_WORD = u_config_store.read_word
+export SEU_READ_WORD_GROUP = 6
 export SEU_SLICE_SITES = 44
 export SEU_SLICE_ROWS = 12
 export SEU_BLOCK_COLUMNS = 6
@@ -40,17 +47,29 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ihp/seu_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ihp/seu_post_global_place.tcl
 
 # Scan
-# 7,700 registers, every copy among them, in 16 chains: four of 482 and twelve of 481
-export SCAN_CHAIN_LENGTHS = 482 482 482 482 481 481 481 481 481 481 481 481 481 481 481 481
+# 7,754 registers, every copy among them, in 16 chains: ten of 485 and six of 484
+export SCAN_CHAIN_LENGTHS = 485 485 485 485 485 485 485 485 485 485 484 484 484 484 484 484
 
 # Spare cells
-# The specification's rule on this netlist: 2% of the placed cell area. Global placement places
-# 817,460 um2 of logic, 2% of which is 16,349 um2, or 55 clusters of 301.19 um2 (16,565 um2,
-# 2.03%).
-export SPARE_CLUSTERS = 55
+# The specification's rule on this netlist: the fewest clusters of 301.19 um2 that reach 2% of
+# the final layout's cell area, fill, taps and spares aside. Run U25 placed 797,427 um2 of such
+# cells, 2% of which is 15,949 um2, so 53 clusters (15,963 um2, 2.00%).
+export SPARE_CLUSTERS = 53
 # Gates open at most two cycles in an event, under their names in this netlist: the second gate
 # of each table entry, the copies of the mask, floor, read requests and configuration word
 export SPARE_CLOCK_GATES = u_config_store.g_entry*.u_second_gate.u_cell u_config_store.g_mask_replica*.u_gate.u_cell \
   u_config_store.g_floor_replica*.u_gate.u_cell u_config_store.u_read_requests.g_replica*.g_gated.u_gate.u_cell \
   u_event_header.* u_column_history.g_lane*.u_first_gate.u_cell u_column_history.g_lane*.u_second_gate.u_cell \
   u_projection.u_tag_gate.u_cell u_result_output.* u_stream_input.u_config_word.g_replica*.g_gated.u_gate.u_cell
+
+# Status gate
+# Its registers are held together in placement, and its clock is taken later than the tree
+# gives it (flow/ihp/seu_post_cts.tcl). The uncorrectable flag and address are port registers,
+# since the stall reaches them through the read enable, so they must stay within 0.3 ns of the
+# mean clock arrival. Each buffer adds about 0.1 ns at the slow corner, and with two they stood
+# 0.145 ns after the mean.
+export SEU_LATE_GATE = u_config_store.u_status_gate.u_cell
+export SEU_LATE_GATE_NET_WEIGHT = 30
+export SEU_LATE_GATE_BUFFER = sg13g2_buf_2
+export SEU_LATE_GATE_BUFFERS = 2
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/ihp/seu_post_cts.tcl

@@ -9,7 +9,8 @@ source $::env(FLOW_SCRIPTS)/common/placement_guides.tcl
 # Every cell has the same inner order (entry m of the group in row m), so two bits of one word
 # sit at the same spot of two different cells, one cell pitch or more apart. The cells of one
 # read group form a block, and the group's 8:1 pick settles inside each cell beside the bits it
-# reads. The guides above give pin_channel, corner_x and corner_y.
+# reads. The word that read step 2 keeps for the write-back has its bits in the cells of one
+# block, a row above the gates. The guides above give pin_channel, corner_x and corner_y.
 set table_prefix $::env(SEU_TABLE)
 set group_members 8
 set step_name $::env(SEU_READ_STEP)
@@ -21,9 +22,11 @@ set block_slots $::env(SEU_TABLE_BLOCKS)
 
 set entry_pattern "^[string map {. \\.} $table_prefix]\\.g_entry\\\[(\\d+)\\\]\\."
 set step_pattern "^[string map {. \\.} $step_name]\\\[(\\d+)\\\]"
+set word_pattern "^[string map {. \\.} $::env(SEU_READ_WORD)]\\\[(\\d+)\\\]"
 set entry_bits [dict create]
 set entry_gates [dict create]
 set step_bits [dict create]
+set kept_bits [dict create]
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
   if {[regexp "${entry_pattern}value\\\[(\\d+)\\\]" $name -> entry bit]} {
@@ -32,6 +35,8 @@ foreach inst [$block getInsts] {
     dict set entry_gates $entry $which $inst
   } elseif {[regexp $step_pattern $name -> index]} {
     dict set step_bits [expr {$index / $step_width}] [expr {$index % $step_width}] $inst
+  } elseif {[regexp $word_pattern $name -> index]} {
+    dict set kept_bits $index $inst
   }
 }
 set entries [dict size $entry_bits]
@@ -48,14 +53,17 @@ dict for {entry bits} $entry_bits {
     utl::error FLW 862 "Table slices: entry $entry has [dict size $bits] bits and [dict size [dict get $entry_gates $entry]] gates."
   }
 }
+if {[dict size $kept_bits] != $word_bits} {
+  utl::error FLW 868 "Table slices: $::env(SEU_READ_WORD) has [dict size $kept_bits] bits, not $word_bits."
+}
 
 # Cell and block sizes
 # A cell holds one column of registers, a row for each member and one for the read step, and
-# above them whole free rows for the gates and the pick. The cell pitch is the smallest distance
-# between two bits of a word and must exceed the separation.
+# above them whole free rows for the gates, the kept word and the pick. The cell pitch is the
+# smallest distance between two bits of a word and must exceed the separation.
 set site_width [expr {double([[lindex [$block getRows] 0] getSpacing]) / $dbu}]
-if {$cell_rows < $group_members + 2} {
-  utl::error FLW 867 "Table slices: a cell of $cell_rows rows leaves no row for the gates."
+if {$cell_rows < $group_members + 3} {
+  utl::error FLW 867 "Table slices: a cell of $cell_rows rows leaves no rows for the gates and the kept word."
 }
 set cell_width [expr {$cell_width_sites * $site_width}]
 set cell_height [expr {$cell_rows * $row_height}]
@@ -172,6 +180,13 @@ for {set group 0} {$group < $groups} {incr group} {
       slice_place [dict get $entry_gates $entry $which] $gate_x $gate_y
     }
   }
+  if {$group == $::env(SEU_READ_WORD_GROUP)} {
+    for {set bit 0} {$bit < $word_bits} {incr bit} {
+      set cell_x [expr {$block_x + ($bit % $block_columns) * $cell_width}]
+      set cell_y [expr {$block_y + ($bit / $block_columns) * $cell_height + ($group_members + 2) * $row_height}]
+      slice_place [dict get $kept_bits $bit] $cell_x $cell_y
+    }
+  }
   dict for {inst place} $table_slices::places {
     if {[$inst getGroup] eq "NULL"} {
       $region_group addInst $inst
@@ -182,3 +197,78 @@ puts [format "Table slices: %d entries of %d bits in %d blocks of %d x %d cells,
   $entries $word_bits $groups $block_columns $block_rows $cell_width $cell_height]
 puts [format "Table slices: %d cells in block regions within (%.1f, %.1f) to (%.1f, %.1f)" \
   [dict size $table_slices::places] $table_left $table_bottom $table_right $table_top]
+
+# Cut flags
+# Each input slice compares its towers with the three floor copies, and the tower bits arrive
+# 40% into the cycle. The comparators are named after the input unit, so the guides put them
+# in the inner corner's region, and the tower bits then ran from the pins to the corner and back
+# to the slice (slack -0.157 ns at the slow corner). The logic that feeds one slice's cut flags
+# alone goes into that slice's lane band instead.
+set corner_group [$block findGroup corner]
+set cut_lanes [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_stream_input\.g_slice\[(\d+)\]\.cut_q\[} [plain_name $inst] -> lane]} continue
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[dict exists $seen $cell] || [[$cell getMaster] isSequential] || [$cell getGroup] ne $corner_group} continue
+    dict set seen $cell 1
+    dict set cut_lanes $cell $lane 1
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+}
+set moved 0
+dict for {cell lanes} $cut_lanes {
+  if {[dict size $lanes] != 1} continue
+  $corner_group removeInst $cell
+  [$block findGroup lane_[lindex [dict keys $lanes] 0]] addInst $cell
+  incr moved
+}
+puts "Guides: $moved cells of the cut flags moved from the corner to their lane bands"
+
+# Mask and floor copies
+# The copies drive the cut flags of all eight slices, which line the notch, so they join the
+# inner corner's region rather than the configuration store's logic in the west arm. A strip
+# on the region's west side takes their area at the mean density.
+set settings {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_config_store\.g_(mask|floor)_replica\[} [plain_name $inst]] && [$inst getGroup] eq "NULL"} {
+    $corner_group addInst $inst
+    lappend settings $inst
+  }
+}
+set corner_region [$corner_group getRegion]
+set corner_box [lindex [$corner_region getBoundaries] 0]
+set strip [expr {round([cell_area $settings] / $guide_density / ([$corner_box dy] / $dbu) * $dbu)}]
+odb::dbBox_create $corner_region [expr {[$corner_box xMin] - $strip}] [$corner_box yMin] [$corner_box xMin] [$corner_box yMax]
+puts [format "Guides: %d mask and floor copy cells join the corner, with a strip of %.1f um" \
+  [llength $settings] [expr {double($strip) / $dbu}]]
+
+# Status registers
+# The status counters are read back through the result word and the uncorrectable flag and
+# address load from the step-2 decoder, so placement spread the status gate's 24 registers over
+# 800 um, and the gate's own tree took its clock pin about 0.9 ns ahead of them. A heavy weight
+# on the gate's net keeps them together, so that the gate takes its clock later.
+set status_gate [$block findInst $::env(SEU_LATE_GATE)]
+if {$status_gate eq "NULL"} {
+  utl::error FLW 869 "Status registers: no instance $::env(SEU_LATE_GATE)."
+}
+foreach iterm [$status_gate getITerms] {
+  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setWeight $::env(SEU_LATE_GATE_NET_WEIGHT)
+  }
+}
