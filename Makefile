@@ -141,6 +141,29 @@ doc/images/$(LEVEL)_swaps.png: $(FINAL_DEF) $(STAMPS)/images.sha
 	  || { tail -20 $(FINAL_DIR)/swap_image.log; exit 1; }
 	@grep "^Swap image" $(FINAL_DIR)/swap_image.log
 
+# Pictures of the derivative with upset protection: the placed table's bit slices with the
+# copies of each voted bit, and a window of the separation between copies
+SEU_IMAGES = doc/images/met_ihp_seu_slices.png doc/images/met_ihp_seu_separation.png
+SEU_IMAGE_LEFS = $(call orfs_variable,TECH_LEF) $(call orfs_variable,SC_LEF) $(call orfs_variable,ADDITIONAL_LEFS)
+
+ifeq ($(LEVEL),met_ihp_seu)
+images: $(SEU_IMAGES)
+endif
+
+doc/images/met_ihp_seu_slices.png: $(PLACED_DEF) runs/seu_images.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=600 LAYOUT_VIEW=units \
+	LEF_FILES="$(SEU_IMAGE_LEFS)" \
+	$(OPENROAD) -no_splash -exit runs/seu_images.tcl > $(PLACE_DIR)/seu_slices_image.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/seu_slices_image.log; exit 1; }
+
+doc/images/met_ihp_seu_separation.png: $(PLACED_DEF) runs/seu_images.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=600 LAYOUT_VIEW=separation \
+	LAYOUT_WINDOW="140 240 420 500" LEF_FILES="$(SEU_IMAGE_LEFS)" \
+	$(OPENROAD) -no_splash -exit runs/seu_images.tcl > $(PLACE_DIR)/seu_separation_image.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/seu_separation_image.log; exit 1; }
+
 # Picture of a metal-only ECO's variant: the nets it routed again and the spares it used
 # (make eco-image ECO=NAME)
 eco-image:
@@ -332,8 +355,9 @@ ci:
 	.ci/checks.sh
 
 # Sign-off of every level from a clean build: layout to GDS with the ECO stage (the derivative
-# for a wider link receiver after the ASAP7 product, whose netlist it takes), the whole
-# sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
+# for a wider link receiver after the ASAP7 product, whose netlist it takes, and the derivative
+# with upset protection after it, whose sign-off runs release 1.3's bench from the saturated-tower
+# copy that the other derivative has made), the whole sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
 # the narrowed gating and of the saturated-tower patch's confinement. Each metal-only ECO in
 # METAL_ECOS (level:name:configuration) is then built on its level's released layout and signed
 # off with its own configuration in signoff/, and the spare check reads its variant. An ECO with
@@ -343,7 +367,7 @@ ci:
 # a variant (START_VARIANT), so they come last; the speed grade's hand-off is then compared with
 # the ASAP7 product's release 1.3 set, whose slot it takes. Every step runs; the target fails
 # unless each level and ECO ends with SIGNOFF PASS and every check and proof passes.
-LEVELS := met_asap7 met_ihp met_asap7_wide
+LEVELS := met_asap7 met_ihp met_asap7_wide met_ihp_seu
 METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal \
   met_asap7:saturated_hard:met_asap7_saturated_hard met_ihp:saturated_hard:met_ihp_saturated_hard \
   met_asap7_wide:wide_rehearsal:met_asap7_wide_rehearsal

@@ -903,6 +903,65 @@ read-back word with the reference model.
        adds injection runs that read the status at address 74.
      - The ``protection`` run; the sign-off's coverage and mutants items on
        the derivative, and the four protection faults of its configuration.
+   * - 75
+     - The plan kept the first read step's member index as a single
+       register. An upset of it between the two steps pairs the data of
+       entry 8 with the check bits of entry 9, and the decoder can write a
+       miscorrected word into entry 9 with no trace.
+     - serious
+     - The member index is kept in three copies with a vote, and the check
+       bits are picked by the kept index.
+     - The upset bench flips every copy of ``u_read_member`` with the trace
+       exact.
+   * - 76
+     - The result register and the second read step carry read-back words
+       as well as results, so a class C upset there changes a read-back
+       word, which the plan's class C rule did not allow. The upset bench's
+       first full run failed on two such flips.
+     - minor
+     - The class C rule allows the two words that a register holds,
+       read-back words included. The stored configuration never changes, and
+       a second read returns it.
+     - The upset bench's class C runs, with 2,260 flips.
+   * - 77
+     - The same-cycle write-back put the 72-way check-bit pick and the
+       decoder in front of the enables of the 144 table gates, which sit
+       about 1 ns early in the clock tree. The first layout missed the slow
+       corner by 0.46 ns there.
+     - serious
+     - The write-back takes the next cycle, from the raw word kept by the
+       second step and decoded again, so an upset of the kept word stops the
+       write-back. Its request and index are class B.
+     - The second layout's timing; the upset bench flips the kept word and
+       the request's copies.
+   * - 78
+     - In four-state simulation the reset registers and the copy flip
+       request keep each other unknown: the flip is cleared by the reset,
+       and the reset copies load their own inverse while the flip is
+       unknown. The synthesized netlist never left reset.
+     - minor
+     - The reset registers ignore the flip while ``rst_n`` is low.
+     - The four-state check (``make check-xcheck``) on the RTL and the
+       netlists.
+   * - 79
+     - The sign-off runs an extra bench for coverage and mutants only, so
+       release 1.3's testbench on the derivative's RTL, which the plan
+       requires to pass unchanged, has no verdict of its own. The main bench
+       also has room for twelve runs, all taken by the locked ones.
+     - minor
+     - ``make check-locked-bench`` runs the twelve locked runs on the
+       derivative. The main bench keeps eleven of them and runs
+       ``protection``, whose script begins with all of ``config``'s.
+     - ``make check-locked-bench`` (12 of 12), seen to fail on the product's
+       RTL without the saturated-tower patch.
+   * - 80
+     - A configuration word executes only with no result owed, so an
+       injection through address 75 lands between events. The main bench
+       cannot flip a copy in the middle of an event.
+     - minor
+     - None in the design. The upset bench flips copies at every cycle of an
+       event by hierarchical reference.
+     - The upset bench's running-event runs.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -940,7 +999,8 @@ against the requirements, the record of the derivative, the project's
 checks, the ECO stage and ``make signoff``. Finding 69 came from the trace
 of the derivative's port skew. Findings 70 to 74 come from the
 review of the plan for release 1.8 (the derivative with upset protection on
-IHP), read once for faults before the work began.
+IHP), read once for faults before the work began, and 75 to 80 from the
+RTL, the benches and the first layout of that derivative.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

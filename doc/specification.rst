@@ -2695,7 +2695,11 @@ the write-backs and takes its uncorrectable flag from the second decoder
 too, so that upset also marks the word as uncorrectable in the status,
 although the entry holds one error and is repaired at its next read. The
 request and its index are class B, because a stray request would write a
-stale word. The first layout wrote
+stale word. The write bus carries the corrected kept word only in a
+write-back cycle and the encoded configuration word otherwise. The kept word
+changes with every table read, and on the bus it toggled the data pins of
+all 2,160 table registers, which cost about 2.5 mW in the first whole
+sign-off (run U25). The first layout wrote
 back in the same cycle, and its path from the read requests through the
 72-way pick and the decoder to the enables of the 144 table gates missed the
 slow corner by 0.46 ns (runs record Derivative with upset protection).
@@ -2810,3 +2814,158 @@ check-separation``) and fails on any pair closer than 20 um, on a bit with
 fewer than three copies or on a word with fewer than 30 bits. It was seen to
 fail on a copy of a DEF in which one copy was moved beside another
 (``make separation-demo``).
+
+Synthesis and sizes
+-------------------
+
+The derivative's RTL is frozen at commit 978ce05. Synthesized with the
+product's script, which keeps every register as written and so never joins
+the copies, it gives 31,171 cells, 7,754 registers, 310 clock gates and
+612,878 um² (``make synth LEVEL=met_ihp_seu``). The saturated-tower product,
+synthesized the same way (``make eco-synth LEVEL=met_ihp ECO=saturated_hard``),
+has 24,780 cells, 6,762 registers and 506,506 um², so the protection costs
+6,391 cells, 992 registers and 106,372 um² (21%).
+``runs/seu_synth_classes.py`` splits the netlist by class and the protection
+by item. Inside ``u_config_store`` the split follows the cones of the check
+bits and the read step, so it is an estimate there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Cells
+     - Registers
+     - Area (um²)
+   * - A, table, mask and floor
+     - 2,418
+     - 2,262
+     - 115,483
+   * - B, copies of control and framing
+     - 618
+     - 510
+     - 27,105
+   * - C, the rest
+     - 28,135
+     - 4,982
+     - 470,290
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Protection item
+     - Cells
+     - Area (um²)
+   * - Copies 1 and 2 of the class B registers
+     - 408
+     - 19,987
+   * - Votes, difference flags and load logic of the copies
+     - 1,327
+     - 12,039
+   * - Gates of the copies and their enables
+     - 120
+     - 2,350
+   * - Check bits, 6 an entry
+     - 432
+     - 21,163
+   * - Second gates of the entries
+     - 72
+     - 2,221
+   * - Check-bit pick over the 72 entries
+     - 356
+     - 3,773
+   * - Decoders, write-back and status logic
+     - 171
+     - 1,994
+   * - Encoder, injection and write bus
+     - 353
+     - 3,881
+   * - Mask and floor votes and difference flags
+     - 138
+     - 1,528
+   * - Status and injection registers
+     - 58
+     - 2,841
+
+The plan had counted about 170 added registers and 28 added gates. The RTL
+adds 340 copies of 170 protected control bits (the member index, the
+write-back request and its index among them), 68 of the mask and floor, 432
+check bits, 48 cut flags, the 30 bits of the kept word and the status and
+injection registers, and it has 60 gates of copies in place of the product's
+11 and a second gate for each of the 72 entries. The copies' gates are
+many because every group behind one of the product's gates gets three gates
+of its own, and the column reduction alone has six such groups.
+
+Outline
+-------
+
+The box is derived as the product's was (see Derivation of the side), from
+the frozen netlist's cell area of 612,993 um² as the floorplan sums the LEF
+footprints, at 58% of the snapped L-shaped core, with the product's margin
+of 10 um, the north-east quarter cut out and the pins on the product's
+edges. ``runs/seu_outline.py`` prints the derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - ``met_ihp_seu``
+   * - Cell area A, as the floorplan sums it
+     - 612,993 um²
+   * - Core needed, A / 0.58
+     - 1,056,885 um²
+   * - Side from the formula
+     - 1,213.830 um
+   * - Rounded down to two sites
+     - 1,213.44 um
+   * - Steps of two sites to reach the core
+     - 3
+   * - Box side a (``FLOORPLAN_BOX_SIDE``)
+     - 1,216.32 um
+   * - Bounding box, a²
+     - 1,479,434 um²
+   * - Die, the L (3/4 of a²)
+     - 1,109,576 um²
+   * - Notch, the north-east quarter
+     - 608.16 um square
+   * - L-shaped core, snapped
+     - 1,058,675 um²
+   * - Starting utilization
+     - 57.90%
+
+The die-area goal that joins the locked limits at RTL freeze is the box's
+area at this side, within one snapping step of two sites either way: between
+1,477,100 um² (1,215.36²) and 1,481,771 um² (1,217.28²).
+
+Verification
+------------
+
+Four benches judge the derivative. Release 1.3's testbench and its cases run
+on it unchanged (``make check-locked-bench``, twelve runs), which shows that
+the ports, every result and read-back, and the zero status and the ignored
+injection writes of the locked cases stay as the product's. The level's own
+main bench is that testbench on the derivative's copy of the cases, where the
+run ``protection`` replaces ``config``: it runs all of ``config``'s script and
+then injects through address 75 and reads address 74, so the sign-off's
+coverage and mutants see the protection (design review row 74). Its
+expected words come from the model, which has the status and the injection.
+The sign-off plants four protection faults that it must catch: a vote that
+returns copy 0, a correction of data bit 5 dropped, a lost write-back and a
+copy difference never counted.
+
+The upset bench (``make check-upsets``, described in ``seu/upset``) flips
+register bits and gate latches by hierarchical reference beside the
+unchanged testbench, and compares every cycle of the ports with a run of the
+same case without upsets. Every class A and B bit and latch is flipped at
+least once in a running event under stalls, and samples again in idle,
+during a held configuration write, during a read-back and under a stalled
+result. The ports must stay exact and the status must count each upset. Two
+upsets in one table word must set the uncorrectable flag with the word's
+address, and at least 2,000 class C upsets over every group may change only
+the two words that the register holds. The same bench samples at least 200
+class A and B upsets on the final netlist (``make check-upsets-netlist``),
+after it has mapped every protected bit and latch to a cell of its own and
+each voted bit to three cells, and it flips every register within 10 um of a
+random cell of the final layout in one cycle (``make check-upsets-layout``).

@@ -5,9 +5,9 @@ include $(dir $(DESIGN_CONFIG))config.mk
 
 # Floorplan
 # The side is derived as the product's was, from the cell area of the netlist at RTL freeze at
-# 58% of the snapped L-shaped core (runs/seu_outline.py prints the derivation): 612,906 um2 of
-# footprints give 1,213.746 um, rounded down to 1,213.44 um and widened by three steps of two
-# sites to 1,216.32 um, with a core of 1,058,675 um2 (57.89%).
+# 58% of the snapped L-shaped core (runs/seu_outline.py prints the derivation): 612,993 um2 of
+# footprints give 1,213.830 um, rounded down to 1,213.44 um and widened by three steps of two
+# sites to 1,216.32 um, with a core of 1,058,675 um2 (57.90%).
 export FLOORPLAN_BOX_SIDE = 1216.32
 
 # Separation
@@ -51,10 +51,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ihp/seu_post_global_place.tcl
 export SCAN_CHAIN_LENGTHS = 485 485 485 485 485 485 485 485 485 485 484 484 484 484 484 484
 
 # Spare cells
-# The specification's rule on this netlist: the fewest clusters of 301.19 um2 that reach 2% of
-# the final layout's cell area, fill, taps and spares aside. Run U25 placed 797,427 um2 of such
-# cells, 2% of which is 15,949 um2, so 53 clusters (15,963 um2, 2.00%).
-export SPARE_CLUSTERS = 53
+# The specification's rule on this netlist: about 2% of the final layout's cell area, fill, taps
+# and spares aside, with every logic cell within 150 um of a cluster. Run U25 placed 797,427 um2
+# of such cells. 53 clusters of 301.19 um2 are the fewest that reach 2% (15,963 um2), but in run
+# U26 they left the scan output buffer 150.13 um from the nearest one, so the level keeps the 55
+# of U25 (16,565 um2, 2.08%), whose farthest cell stood 148.98 um away in run U24.
+export SPARE_CLUSTERS = 55
 # Gates open at most two cycles in an event, under their names in this netlist: the second gate
 # of each table entry, the copies of the mask, floor, read requests and configuration word
 export SPARE_CLOCK_GATES = u_config_store.g_entry*.u_second_gate.u_cell u_config_store.g_mask_replica*.u_gate.u_cell \
