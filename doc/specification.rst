@@ -2818,7 +2818,7 @@ fail on a copy of a DEF in which one copy was moved beside another
 Synthesis and sizes
 -------------------
 
-The derivative's RTL is frozen at commit 978ce05. Synthesized with the
+The derivative's RTL is frozen at commit 2902481. Synthesized with the
 product's script, which keeps every register as written and so never joins
 the copies, it gives 31,171 cells, 7,754 registers, 310 clock gates and
 612,878 um² (``make synth LEVEL=met_ihp_seu``). The saturated-tower product,

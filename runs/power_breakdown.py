@@ -54,6 +54,59 @@ GATE_GROUPS = [
      [r"u_result_output\.u_valid_gate\."]),
 ]
 
+# Gate groups of the derivative with upset protection (specification, section Derivative with
+# upset protection on IHP). Each copy's gate of a voted group joins the product's group of the same
+# function, so the two levels compare group by group, and only the write-back and the status are new.
+SEU_GATE_GROUPS = [
+    ("table", "Table entries (two gates each), mask and floor copies", 150,
+     [r"u_config_store\.g_entry\[\d+\]\.u_(first|second)_gate\.",
+      r"u_config_store\.g_(mask|floor)_replica\[\d+\]\.u_gate\."]),
+    ("next_bank", "Next header bank", 17,
+     [r"u_event_header\.u_common_gate\.", r"u_event_header\.g_lane\[\d+\]\.u_(hard|soft)_gate\."]),
+    ("input", "Input register slices and configuration copy", 11,
+     [r"u_stream_input\.g_slice\[\d+\]\.u_gate\.", r"u_stream_input\.u_config_word\.g_replica\[\d+\]\."]),
+    ("active_bank", "Active header banks", 8,
+     [r"u_event_header\.g_lane\[\d+\]\.u_active_gate\."]),
+    ("window", "Window registers and kept columns", 24,
+     [r"u_column_history\.g_lane\[\d+\]\.u_(window|first|second)_gate\."]),
+    ("lane", "Lane stages", 32,
+     [r"g_lane\[\d+\]\.u_window_lane\.u_stage[1-4]_gate\."]),
+    ("sums", "Partial sums and column sums", 2,
+     [r"u_column_reduce\.u_(partial|column)_gate\."]),
+    ("projection", "Multiply, rounding and accumulator stages, event tag", 4,
+     [r"u_projection\.u_(multiply|round|total|tag)_gate\."]),
+    ("table_read", "Table read steps and member index", 5,
+     [r"u_config_store\.u_(group|entry)_gate\.", r"u_config_store\.u_read_member\.g_replica\[\d+\]\."]),
+    ("sequencer", "Header steps and phase of the sequencer", 3,
+     [r"u_stream_input\.u_sequencer\.g_replica\[\d+\]\."]),
+    ("slot", "Slot and column source", 3,
+     [r"u_stream_input\.u_slot_state\.g_replica\[\d+\]\."]),
+    ("row_control", "Row valid and phase, column and projection flags", 9,
+     [r"u_column_history\.u_row_control\.g_replica\[\d+\]\.", r"u_column_reduce\.u_row_flags\.g_replica\[\d+\]\.",
+      r"u_projection\.u_stage_flags\.g_replica\[\d+\]\."]),
+    ("column_fields", "Column fields of the row control", 24,
+     [r"u_column_history\.u_field_gate\.", r"u_column_history\.u_row_fields\.g_replica\[\d+\]\.",
+      r"u_column_reduce\.g_copy\[\d+\]\.u_field_gate\.",
+      r"u_column_reduce\.g_copy\[\d+\]\.u_fields\.g_replica\[\d+\]\."]),
+    ("words_owed", "Words owed and read-back due", 3,
+     [r"u_stream_input\.u_owed\.g_replica\[\d+\]\."]),
+    ("read_requests", "Table read requests", 3,
+     [r"u_config_store\.u_read_requests\.g_replica\[\d+\]\."]),
+    ("writeback", "Table write-back request and index", 3,
+     [r"u_config_store\.u_writeback\.g_replica\[\d+\]\."]),
+    ("result_word", "Result word and read-back flag", 4,
+     [r"u_result_output\.u_word_gate\.", r"u_result_output\.u_readback\.g_replica\[\d+\]\."]),
+    ("result_valid", "Result valid", 3,
+     [r"u_result_output\.u_valid\.g_replica\[\d+\]\."]),
+    ("status", "Protection status and injection", 2,
+     [r"u_config_store\.u_(status|inject)_gate\."]),
+]
+
+# The second gate of a table entry takes its clock from the first gate of the same entry.
+SEU_SERIES_GATES = [
+    (r"u_config_store\.g_entry\[(\d+)\]\.u_second_gate\.", r"u_config_store\.g_entry\[{0}\]\.u_first_gate\."),
+]
+
 # Registers on the free clock, outside the freeze
 UNGATED = ("ungated", "Ungated: input side state, tower_ready, reset registers")
 UNGATED_PARTS = [
@@ -61,6 +114,91 @@ UNGATED_PARTS = [
     ("tower_ready register", r"u_stream_input\.ready_q\b"),
     ("input side state", r"u_stream_input\."),
 ]
+
+# Marks of the derivative's registers and gates by their part in the protection, first match wins
+SEU_MARKS = [
+    ("table_data", r"u_config_store\.g_entry\[\d+\]\.value\[(\d|1\d|2[0-3])\]"),
+    ("table_check", r"u_config_store\.g_entry\[\d+\]\.value\[2[4-9]\]"),
+    ("table_first_gate", r"u_config_store\.g_entry\[\d+\]\.u_first_gate\."),
+    ("table_second_gate", r"u_config_store\.g_entry\[\d+\]\.u_second_gate\."),
+    ("setting_copy0", r"u_config_store\.g_(mask|floor)_replica\[0\]\."),
+    ("setting_copies", r"u_config_store\.g_(mask|floor)_replica\[[12]\]\."),
+    ("voted_copy0", r".*\.g_replica\[0\]\."),
+    ("voted_copies", r".*\.g_replica\[[12]\]\."),
+    ("cut_copy0", r"u_stream_input\.g_slice\[\d+\]\.cut_q\[[0-2]\]"),
+    ("cut_copies", r"u_stream_input\.g_slice\[\d+\]\.cut_q\[[3-8]\]"),
+    ("kept_word", r"u_config_store\.read_word\["),
+    ("read_steps", r"u_config_store\.((group_entry|entry)\[|u_(group|entry)_gate\.)"),
+    ("status", r"u_config_store\.((corrected_count|mismatch|mismatch_count|uncorrectable|uncorrectable_index)\b"
+               r"|u_status_gate\.)"),
+    ("injection", r"u_config_store\.((error_inject|copy_flip)\[|u_inject_gate\.)"),
+]
+OTHER_MARK = "other"
+
+# Logic inside a voted group's module: the vote, the difference, the reload of the vote and the OR
+# into each copy's gate enable
+SEU_VOTED_LOGIC = re.compile(r"(.*\.)?u_(row_control|row_fields|fields|row_flags|read_member|read_requests|writeback|"
+                             r"port_reset|reset_active|stage_flags|readback|valid|config_word|input_state|owed|"
+                             r"sequencer|slot_state)\.(g_replica\[\d+\]\.g_gated\.u_gate\.)?_\d+_$")
+
+# Rows of the protection items: registers and clock cells by their mark, logic by the marks of
+# the registers that it reads and feeds, in this order. Each logic rule gives the unit, marks of
+# which its inputs must include one, marks that its inputs must not include, and marks that its
+# loads must lie within.
+SEU_REGISTER_ITEMS = [
+    ("table_data", "A", "table data bits"),
+    ("table_check", "A", "table check bits"),
+    ("setting_copy0", "A", "mask and floor, copy 0"),
+    ("setting_copies", "A", "mask and floor, copies 1 and 2"),
+    ("voted_copy0", "B", "voted registers, copy 0"),
+    ("voted_copies", "B", "voted registers, copies 1 and 2"),
+    ("cut_copy0", "C", "cut flags, copy 0"),
+    ("cut_copies", "C", "cut flags, copies 1 and 2"),
+    ("read_steps", "C", "table read steps"),
+    ("kept_word", "C", "word kept for the write-back"),
+    ("status", "C", "status"),
+    ("injection", "C", "injection"),
+    (OTHER_MARK, "C", "other event data"),
+]
+SEU_GATE_ITEMS = [
+    ("table_first_gate", "table first gates"),
+    ("table_second_gate", "table second gates"),
+    ("setting_copy0", "mask and floor gates, copy 0"),
+    ("setting_copies", "mask and floor gates, copies 1 and 2"),
+    ("voted_copy0", "voted groups' gates, copy 0"),
+    ("voted_copies", "voted groups' gates, copies 1 and 2"),
+    ("read_steps", "table read step gates"),
+    ("status", "status gate"),
+    ("injection", "injection gate"),
+    (OTHER_MARK, "other gates"),
+]
+SEU_LOGIC_ITEMS = [
+    ("write_bus", "encoder and injection mask", "u_config_store", None, {"kept_word"},
+     {"table_data", "table_check"}),
+    ("repair_decoder", "write-back decoder and write bus multiplexer", "u_config_store", {"kept_word"}, None, None),
+    ("write_enable", "table write enables", "u_config_store", None, None, {"table_first_gate", "table_second_gate"}),
+    ("check_pick", "check-bit pick over 72 entries", "u_config_store", {"table_check"}, {"read_steps"}, None),
+    ("read_decoder", "read decoder", "u_config_store", {"table_check"}, None, None),
+    ("status_logic", "status and injection logic", "u_config_store", None, None, {"status", "injection"}),
+    ("setting_logic", "mask and floor reload and difference", "u_config_store", None, None,
+     {"setting_copy0", "setting_copies"}),
+    ("cut_compare", "cut comparators of copies 1 and 2", "u_stream_input", None, None, {"cut_copies"}),
+    ("cut_vote", "vote of the cut flags", "u_column_history", {"cut_copies"}, {OTHER_MARK}, None),
+]
+
+SEU_UNGATED = ("ungated", "Ungated: input side state, tower_ready, reset registers, flip and difference pulses")
+SEU_UNGATED_PARTS = [
+    ("reset registers", r"u_freeze_control\."),
+    ("flip and difference pulses", r"u_config_store\.(copy_flip\[|mismatch\$)"),
+    ("input side state", r"u_stream_input\.u_input_state\."),
+]
+
+# Protection tables by level; a level that is not named here has none
+PROTECTION = {
+    "met_ihp_seu": {"groups": SEU_GATE_GROUPS, "series": SEU_SERIES_GATES, "ungated": SEU_UNGATED,
+                    "ungated_parts": SEU_UNGATED_PARTS, "marks": SEU_MARKS, "voted_logic": SEU_VOTED_LOGIC,
+                    "registers": SEU_REGISTER_ITEMS, "gates": SEU_GATE_ITEMS, "logic": SEU_LOGIC_ITEMS},
+}
 
 # Rows for power that no gate group takes
 ROOT_TREE = "clock root tree"
@@ -520,21 +658,29 @@ def unit_of(name):
     return None
 
 
-def gate_group(name):
-    for key, _, _, patterns in GATE_GROUPS:
+def gate_group(name, gate_groups):
+    for key, _, _, patterns in gate_groups:
         if any(re.match(pattern, name) for pattern in patterns):
             return key
     raise InputError(f"clock gate {name} matches no gate group of the specification")
 
 
-def ungated_part(name):
-    for part, pattern in UNGATED_PARTS:
+def ungated_part(name, ungated_parts):
+    for part, pattern in ungated_parts:
         if re.match(pattern, name):
             return part
     raise InputError(f"register {name} is on the free clock and belongs to no ungated group")
 
 
-def trace_clock(design, clock_port):
+def in_series(gate, front, series_gates):
+    for behind_pattern, front_pattern in series_gates:
+        found = re.match(behind_pattern, gate)
+        if found and re.match(front_pattern.format(*found.groups()), front):
+            return True
+    return False
+
+
+def trace_clock(design, clock_port, series_gates=()):
     start = [net for net, driver in design.driver.items() if driver == (None, clock_port)]
     if len(start) != 1:
         raise InputError(f"the clock port {clock_port} drives {len(start)} nets")
@@ -543,6 +689,7 @@ def trace_clock(design, clock_port):
     gate_of_register = {}
     gates = set()
     spare_gates = set()
+    series = {}
     queue = [start[0]]
     while queue:
         net = queue.pop()
@@ -563,7 +710,9 @@ def trace_clock(design, clock_port):
                     spare_gates.add(owner)
                     continue
                 if branch != "root":
-                    raise InputError(f"clock gate {owner} is clocked through clock gate {branch}")
+                    if not in_series(owner, branch, series_gates):
+                        raise InputError(f"clock gate {owner} is clocked through clock gate {branch}")
+                    series[owner] = branch
                 gates.add(owner)
                 following = owner
             else:
@@ -579,7 +728,7 @@ def trace_clock(design, clock_port):
              if role == "gate" and name not in gates and name not in spare_gates]
     if stray:
         raise InputError(f"{len(stray)} clock gates get no clock from {clock_port}, e.g. {stray[0]}")
-    return branch_of_net, buffer_branch, gate_of_register, gates
+    return branch_of_net, buffer_branch, gate_of_register, gates, series
 
 
 def upstream_source(design, net):
@@ -709,6 +858,40 @@ def reach_groups(design, group_of_endpoint, keys, combinational):
     return reach
 
 
+def read_sources(design, mark_of_register, keys, combinational):
+    # Which marks of registers each cell of logic reads, through logic and buffers, as a bit mask
+    index = {key: bit for bit, key in enumerate(keys)}
+    sources = {}
+    for start in combinational:
+        if start in sources:
+            continue
+        stack = [(start, False)]
+        while stack:
+            cell, expanded = stack.pop()
+            if cell in sources:
+                continue
+            drivers = []
+            for pin in sorted(design.input_pins(cell)):
+                net = design.input_net(cell, pin)
+                driver = design.driver.get(net) if net else None
+                if driver is not None and driver[0] is not None:
+                    drivers.append(driver[0])
+            if expanded:
+                mask = 0
+                for driver in drivers:
+                    if driver in combinational:
+                        mask |= sources[driver]
+                    elif driver in mark_of_register:
+                        mask |= 1 << index[mark_of_register[driver]]
+                sources[cell] = mask
+                continue
+            stack.append((cell, True))
+            for driver in drivers:
+                if driver in combinational and driver not in sources:
+                    stack.append((driver, False))
+    return sources
+
+
 # Measurement
 
 class Level:
@@ -723,8 +906,13 @@ class Level:
         self.design = Design(components, ports, self.nets, macros)
         self.cycles_per_s = self.cycle_rate(arguments.clock)
 
-        self.branch_of_net, self.buffer_branch, self.gate_of_register, self.gates = \
-            trace_clock(self.design, arguments.clock)
+        self.protection = PROTECTION.get(self.report.get("name"))
+        self.gate_groups = self.protection["groups"] if self.protection else GATE_GROUPS
+        self.ungated = self.protection["ungated"] if self.protection else UNGATED
+        self.ungated_parts = self.protection["ungated_parts"] if self.protection else UNGATED_PARTS
+        series_gates = self.protection["series"] if self.protection else ()
+        self.branch_of_net, self.buffer_branch, self.gate_of_register, self.gates, self.series = \
+            trace_clock(self.design, arguments.clock, series_gates)
         by_use = {name for name, net in self.nets.items() if net["use"] == "CLOCK"}
         if by_use != set(self.branch_of_net):
             differ = sorted(by_use ^ set(self.branch_of_net))
@@ -779,19 +967,19 @@ class Level:
             else:
                 self.cell_class[name] = "logic"
 
-        self.group_of_gate = {name: gate_group(name) for name in self.gates}
+        self.group_of_gate = {name: gate_group(name, self.gate_groups) for name in self.gates}
         self.group_of_register = {}
         self.part_of_register = {}
         for name, branch in self.gate_of_register.items():
             if branch == "root":
-                self.group_of_register[name] = UNGATED[0]
-                self.part_of_register[name] = ungated_part(name)
+                self.group_of_register[name] = self.ungated[0]
+                self.part_of_register[name] = ungated_part(name, self.ungated_parts)
             else:
                 self.group_of_register[name] = self.group_of_gate[branch]
         self.endpoint_group = dict(self.group_of_register)
         self.endpoint_group.update(self.group_of_gate)
 
-        self.group_keys = [key for key, _, _, _ in GATE_GROUPS] + [UNGATED[0]]
+        self.group_keys = [key for key, _, _, _ in self.gate_groups] + [self.ungated[0]]
         self.reach_keys = self.group_keys + [NO_REGISTER]
         combinational = {name for name, kind in self.cell_class.items() if kind in ("hold", "logic")}
         self.reach = reach_groups(design, self.endpoint_group, self.reach_keys, combinational)
@@ -852,9 +1040,9 @@ class Level:
             branch = self.gate_of_register[name]
             clocked[key].append(1.0 if branch == "root" else gate_duty[branch])
 
-        titles = {key: title for key, title, _, _ in GATE_GROUPS}
-        titles[UNGATED[0]] = UNGATED[1]
-        specified = {key: count for key, _, count, _ in GATE_GROUPS}
+        titles = {key: title for key, title, _, _ in self.gate_groups}
+        titles[self.ungated[0]] = self.ungated[1]
+        specified = {key: count for key, _, count, _ in self.gate_groups}
         groups = []
         for key, row in rows.items():
             entry = {"key": key, "title": titles.get(key, key), "gates": row["gates"],
@@ -864,15 +1052,15 @@ class Level:
                 entry[f"{part}_mw"] = row[part] * 1e3
             entry["total_mw"] = sum(row[part] for part in ("clock", "register", "hold", "logic")) * 1e3
             # A group with no gate in the layout (an older netlist) gets no duty figures.
-            if key in self.group_keys and (key == UNGATED[0] or duty[key]):
-                values = duty[key] if key != UNGATED[0] else [1.0]
+            if key in self.group_keys and (key == self.ungated[0] or duty[key]):
+                values = duty[key] if key != self.ungated[0] else [1.0]
                 entry["enable_duty_mean"] = sum(values) / len(values)
                 entry["enable_duty_min"] = min(values)
                 entry["enable_duty_max"] = max(values)
                 entry["clocked_per_register"] = sum(clocked[key]) / len(clocked[key])
                 entry["toggle_density"] = sum(toggles[key]) / len(toggles[key])
                 entry["clocked_without_change"] = 1.0 - entry["toggle_density"] / entry["clocked_per_register"]
-            if key == UNGATED[0]:
+            if key == self.ungated[0]:
                 entry["parts"] = dict(collections.Counter(self.part_of_register.values()))
             groups.append(entry)
         return groups
@@ -1003,8 +1191,84 @@ class Level:
                   "length_um": rows[key]["length"]} for key, title in WIRE_CLASSES]
         leaf_wire = [{"group": key, "title": title, "nets": leaves[key]["nets"],
                       "clock_buffers": leaves[key]["buffers"], "length_um": leaves[key]["length"]}
-                     for key, title, _, _ in GATE_GROUPS]
+                     for key, title, _, _ in self.gate_groups]
         return wires, leaf_wire
+
+    # Power of the protection's items
+    def items(self):
+        protection = self.protection
+        marks = [key for key, _ in protection["marks"]] + [OTHER_MARK]
+
+        def mark(name):
+            for key, pattern in protection["marks"]:
+                if re.match(pattern, name):
+                    return key
+            return OTHER_MARK
+
+        mark_of = {name: mark(name) for name, kind in self.cell_class.items()
+                   if self.design.role[name] in ("register", "gate")}
+        combinational = {name for name, kind in self.cell_class.items() if kind in ("hold", "logic")}
+        keys = marks + [NO_REGISTER]
+        loads = reach_groups(self.design, mark_of, keys, combinational)
+        sources = read_sources(self.design, mark_of, keys, combinational)
+
+        def bits(names):
+            return sum(1 << keys.index(name) for name in names)
+
+        rules = [(key, title, unit, bits(any_of or ()), bits(none_of or ()), bits(within) if within else None)
+                 for key, title, unit, any_of, none_of, within in protection["logic"]]
+        titles = {}
+        rows = collections.defaultdict(collections.Counter)
+
+        def add(key, title, name):
+            titles[key] = title
+            rows[key]["cells"] += 1
+            rows[key]["power"] += self.watts(name)
+
+        register_items = {key: (register_class, title) for key, register_class, title in protection["registers"]}
+        gate_items = dict(protection["gates"])
+        for name, kind in self.cell_class.items():
+            if kind == "physical":
+                continue
+            if kind == "clock":
+                branch = self.branch(name)
+                if branch == "root":
+                    add("clock_root", "clock root tree", name)
+                else:
+                    key = mark_of[branch]
+                    add("gate_" + key, gate_items[key] + " and their clock buffers", name)
+                continue
+            if kind == "register":
+                register_class, title = register_items[mark_of[name]]
+                add(f"register_{register_class}_{mark_of[name]}", f"class {register_class} registers: {title}", name)
+                continue
+            if kind == "hold":
+                add("hold", "hold buffers", name)
+                continue
+            if protection["voted_logic"].match(name):
+                add("votes", "votes, reloads and gate enables inside the voted groups", name)
+                continue
+            unit = unit_of(name)
+            if unit is None:
+                unit = self.served_unit(name)[0]
+            for key, title, rule_unit, any_of, none_of, within in rules:
+                if unit != rule_unit:
+                    continue
+                if any_of and not sources[name] & any_of:
+                    continue
+                if none_of and sources[name] & none_of:
+                    continue
+                if within is not None and (loads[name] & ~within or not loads[name]):
+                    continue
+                add(key, title, name)
+                break
+            else:
+                add("logic", "other logic", name)
+        order = (["clock_root"] + ["gate_" + key for key, _ in protection["gates"]]
+                 + [f"register_{register_class}_{key}" for key, register_class, _ in protection["registers"]]
+                 + ["votes"] + [key for key, _, _, _, _, _ in protection["logic"]] + ["hold", "logic"])
+        return [{"item": key, "title": titles[key], "cells": rows[key]["cells"], "power_mw": rows[key]["power"] * 1e3}
+                for key in order if key in titles]
 
     def totals(self, classes, groups, units):
         figures = self.report["figures"]
@@ -1033,7 +1297,12 @@ def measure(arguments):
     units = level.units()
     wires, leaf_wire = level.clock_wire()
     root_buffers = sum(1 for branch in level.buffer_branch.values() if branch == "root")
-    return {
+    items = level.items() if level.protection else None
+    if items is not None:
+        summed = sum(row["power_mw"] for row in items)
+        if abs(summed - level.report["figures"]["power_mw"]) > 1e-6 * level.report["figures"]["power_mw"]:
+            raise InputError(f"the protection items add up to {summed:.6f} mW, not the sign-off's power")
+    result = {
         "level": level.report.get("name"),
         "inputs": {"signoff": os.path.abspath(arguments.signoff), "def": os.path.abspath(arguments.def_file),
                    "def_sha256": level.layout_hash, "lef": [os.path.abspath(path) for path in arguments.lef]},
@@ -1056,6 +1325,11 @@ def measure(arguments):
         "wire_length_um": sum(net["length"] for net in level.nets.values()),
         "reported_wire_length_um": level.report["figures"].get("wire_length_um"),
     }
+    if level.series:
+        result["gates_in_series"] = len(level.series)
+    if items is not None:
+        result["protection_items"] = items
+    return result
 
 
 # Report
@@ -1169,12 +1443,24 @@ def write_text(result):
                    [(row["title"], row["nets"], row["clock_buffers"], row["length_um"])
                     for row in result["gated_leaf_wire"]],
                    ["s", "d", "d", ".1f"])
+    if result.get("gates_in_series"):
+        lines.append(f"{result['gates_in_series']} gates take their clock from another gate, whose group's "
+                     "leaf wire holds the net between them.")
     buffers = result["clock_buffers"]
     lines.append(f"Clock buffers: {buffers['total']} ({buffers['root']} in the root tree, {buffers['gated']} "
                  f"behind gates); clock gates: {result['clock_gates']}; clock wire "
                  f"{sum(row['length_um'] for row in result['clock_wire']):.1f} um of "
                  f"{result['wire_length_um']:.1f} um routed in all (the sign-off reports "
                  f"{result['reported_wire_length_um']} um)")
+
+    if "protection_items" in result:
+        lines.append("")
+        lines.append("By item of the protection (mW; clock buffers go with the gate in front of them, logic by "
+                     "the registers that it reads and feeds, first rule that fits)")
+        lines += table(["item", "cells", "power mW", "share"],
+                       [(row["title"], row["cells"], row["power_mw"], 100 * row["power_mw"] / total)
+                        for row in result["protection_items"]],
+                       ["s", "d", ".4f", ".1f"])
     return "\n".join(lines) + "\n"
 
 

@@ -106,7 +106,42 @@ K2   met_asap7_wide            final views, product L  +38.7 ps    0       +13.7
 W16  met_asap7_wide            final views             +55.5 ps    0       +12.8 ps    0         0                      4,106         wide_derivative.rst
 R2   met_asap7_wide            metal-only ECO on W14   +36.7 ps    0       +11.0 ps    n/a       0                      4,078         wide_derivative.rst
 R3   met_asap7_wide            metal-only ECO on W16   +42.5 ps    0       +12.8 ps    n/a       0                      4,106         wide_derivative.rst
+U1   met_ihp_seu               global placement,       n/a         n/a     n/a         0.100     n/a                    817,616       seu_derivative.rst
+                               stopped by its hook
+U3   met_ihp_seu               detailed placement      -5.0 ns     -3276   +0.3 ns     0.098     n/a                    777,296       seu_derivative.rst
+U4   met_ihp_seu               detailed placement      -0.6 ns     -18.6   +0.3 ns     0.100     n/a                    778,251       seu_derivative.rst
+U5   met_ihp_seu               detailed placement      -0.6 ns     -43.4   +0.3 ns     0.100     n/a                    787,491       seu_derivative.rst
+U6   met_ihp_seu               detailed placement      -0.8 ns     -412    +0.3 ns     0.099     n/a                    778,608       seu_derivative.rst
+U7   met_ihp_seu               detailed placement      -1.2 ns     -407    +0.3 ns     0.099     n/a                    784,062       seu_derivative.rst
+U8   met_ihp_seu               detailed placement      -0.5 ns     -84.7   +0.3 ns     0.099     n/a                    784,071       seu_derivative.rst
+U9   met_ihp_seu               detailed placement      -0.5 ns     -127    +0.3 ns     0.099     n/a                    784,737       seu_derivative.rst
+U10  met_ihp_seu               detailed placement      -1.6 ns     -723    +0.3 ns     0.099     n/a                    785,797       seu_derivative.rst
+U11  met_ihp_seu               detailed placement      -2.4 ns     -3834   +0.3 ns     0.099     n/a                    787,069       seu_derivative.rst
+U12  met_ihp_seu               detailed placement      -1.2 ns     -1647   +0.3 ns     0.099     n/a                    797,144       seu_derivative.rst
+U13  met_ihp_seu               detailed placement      -0.2 ns     -102    +0.3 ns     0.099     n/a                    796,523       seu_derivative.rst
+U14  met_ihp_seu               detailed placement      -0.2 ns     -91.2   +0.3 ns     0.099     n/a                    796,928       seu_derivative.rst
+U15  met_ihp_seu               detailed placement      -0.1 ns     -20.2   +0.3 ns     0.100     n/a                    798,421       seu_derivative.rst
+U16  met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
+U17  met_ihp_seu               final views             -0.987 ns   -1509   +0.067 ns   67        0                      813,022       seu_derivative.rst
+U18  met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
+U19  met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
+U20  met_ihp_seu               final views             -0.365 ns   -11.1   +0.057 ns   47        0                      808,201       seu_derivative.rst
+U21  met_ihp_seu               final views             -0.064 ns   -0.338  +0.065 ns   61        0                      813,005       seu_derivative.rst
+U22  met_ihp_seu               final views             -0.156 ns   -2.25   +0.040 ns   52        0                      811,603       seu_derivative.rst
+U23  met_ihp_seu               final views             -0.046 ns   -0.182  +0.057 ns   44        0                      808,488       seu_derivative.rst
+U24  met_ihp_seu               final views             -0.028 ns   -0.058  +0.083 ns   34        0                      811,258       seu_derivative.rst
+U25  met_ihp_seu               final views             +0.161 ns   0       +0.072 ns   46        0                      813,992       seu_derivative.rst
+U26  met_ihp_seu               final views             +0.160 ns   0       +0.076 ns   21        0                      819,619       seu_derivative.rst
 ===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+
+U1 to U26 are layouts of the IHP derivative with upset protection (record
+seu_derivative.rst). U1 to U15 are placement trials, timed with ideal clocks
+at the slow corner, whose overflow is the placer's. U16 to U19 carry the
+first RTL, U20 to U24 the second and U25 to U26 the third. Their setup and
+TNS come from the ECO's timer on the sign-off's extraction, or from the
+sign-off where it ran (U24's timing, U25 whole), and their overflow is the
+global router's last, in tracks. Trials 2 and 11 of the first placements are
+not listed, since one was never timed and the other left no log.
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
 P4 a placement trial for them, timed before the tree. Run 6 is C8 on IHP,

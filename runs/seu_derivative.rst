@@ -1,0 +1,170 @@
+Derivative with upset protection
+================================
+
+This record covers the first job on ``met_ihp_seu``, the IHP derivative with
+its configuration under SECDED and its control and framing state in three
+copies (specification, section Derivative with upset protection on IHP): the
+trial synthesis, the outline, the layouts U1 to U26 and the first whole
+sign-off. The runs table lists every layout run with its figures.
+
+Trial synthesis
+---------------
+
+The first netlist, of the RTL with the write-back in the same cycle as the
+read, had 30,758 cells, 7,700 registers, 307 clock gates and 607,288 um².
+Every voted bit had three copies in the netlist and every table entry its two
+gates. Synthesis's own estimate already missed the clock by 0.04 ns, on the
+path from the read requests through the check-bit pick and the decoder to
+the enables of the table gates. The outline of the first passes, a box side
+of 1,211.52 um, came from that netlist.
+
+First layout
+------------
+
+U1 to U15 were placement trials of the table's lattice of bit slices and of
+the step that moves copies apart, on that netlist and a design file of their
+own. What each of them changed was not written down, and only the figures in
+the table were kept. Trial 2 had no timing run and 11 pairs under 20 um,
+and trial 11 left no log, so neither is listed. U3's setup of -5.0 ns comes
+from a timing log written after it, which does not say why it reads the
+whole period. U16 took the last placement to GDS with no router violation,
+and U18 and U19 repeated it with the same figures. It missed setup at the
+slow corner by 0.459 ns in the flow's report and 0.600 ns by the ECO's
+timer on the sign-off's extraction::
+
+    u_config_store.u_read_requests.g_replica[1].bits[9] (read1_address)
+      -> check-bit pick over 72 entries -> decoder -> single_error
+      -> g_entry[*].write_enable -> u_first_gate/GATE     slack -0.600 ns
+
+About 40 logic levels lay between the read requests and the gates, and the
+clock-gate check lost about 1 ns more, because the table's gates sit 1,008
+ps earlier in the clock tree than the registers behind them. Moving the
+gates in the tree could not help, since the same decoder fed the status
+counter at -0.020 ns. The RTL was changed instead (design review row 77):
+the second step keeps the raw word with its index, and the write-back takes
+the next cycle, decoded again from the kept word.
+
+Second layout
+-------------
+
+U20 was the first layout of the changed RTL, with the kept word in the block
+of group 6 of the lattice: -0.365 ns. U21 moved the comparators behind each
+input slice's cut flags from the inner corner into their slice's lane band
+(1,033 cells) and the mask and floor copies to the inner corner, which took
+the tower port to the cut from -0.157 to +0.039 ns and the whole layout to
+-0.064 ns. U22 to U24 tried buffers in front of the status gate's clock and
+kept its registers together: -0.028 ns at U24, with three endpoints under
+zero and 187 under the goal of +0.15 ns. The sign-off's timing check on
+U24::
+
+    FAIL slack ... -0.027507 ns ... u_row_flags.g_replica[0].bits[4]
+         -> u_config_store.u_status_gate/GATE; 3 of 15812 endpoints miss
+    PASS clocks 10 of 10 (port skew 0.145 ns)
+
+The paths still ran through the first decoder, from the row flags' vote
+through the group and check-bit picks to the status gate and the write-back
+request. The RTL was changed once more: every table read requests the
+write-back, and the second decoder alone decides it and sets the status
+flags, so the first decoder drives only the step's data. That is the frozen
+RTL of commit 978ce05.
+
+Layouts of the third RTL
+------------------------
+
+The third RTL's netlist had 31,250 cells, 7,754 registers and 612,792 um²,
+which gives the box side of 1,216.32 um (specification, section Outline). U25
+is its layout with 55 spare clusters. Its ECO stage reached +0.160 ns at the
+slow corner and +0.076 ns of hold at the fast one by its own timer on the
+sign-off's extraction. U26 is the same with the 53 clusters that are the
+fewest to reach 2% of U25's 797,427 um² of placed cells. Its figures were
+U25's within 4 ps, but it left the scan output buffer 150.13 um from the
+nearest cluster against the specification's 150 um, so the level keeps 55
+clusters.
+
+First whole sign-off
+--------------------
+
+The whole sign-off of U25 ran every check. All passed but two: the goals,
+on power alone, and the record, since ``runs/signoff.csv`` had no row for the
+level yet::
+
+    FAIL  goals        6 of 7 items passed
+            fail power_mw: 37.798 (at most 34)
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL met_ihp_seu (not signed off): 28 passed; failed: goals, record
+    figures: ... power_mw=37.798 setup_slack_ns=0.16114 hold_slack_ns=0.071559 ...
+
+Setup was +0.161 ns at the slow corner against the goal of +0.15 ns, hold
++0.072 ns at the fast corner, and lvs, drc with the deck's extra rules,
+antenna, grid, IR, gatesim, equivalence, the rtl check, coverage (100% of
+lines and branches by the main bench alone), mutants and the 12 faults all
+passed.
+
+Power of the first whole sign-off
+---------------------------------
+
+U25 draws 37.798 mW on the workload run at the typical corner, against the
+derivative's budget of 34.0 mW and the product's 29.301 mW (release 1.3's
+ECO on run 8). We broke it down with the sign-off's own data::
+
+    make power-breakdown LEVEL=met_ihp_seu POWER_SIGNOFF=$U25/signoff POWER_LAYOUT=$U25/final
+
+``runs/power_breakdown.py`` now takes each table entry's second gate as a
+gate in series with the entry's first gate, puts the gates of every copy into
+the product's group of the same function, and adds a table by protection
+item for this level. Registers and gates are sorted by name, and logic by
+the registers that it reads and feeds. Every table adds back to the
+sign-off's figures within a millionth, and the script's text reports on
+``met_ihp``, ``met_ihp_saturated_hard`` and ``met_asap7`` are unchanged.
+
+============================================  ======  =======  ========================
+Item                                          U25 mW  Plan mW  Note
+============================================  ======  =======  ========================
+Class B copies 1 and 2, 340 registers          1.687    2.2    110 + 60 planned
+Gates of copies 1 and 2, 36 with buffers       0.489    0.48
+Votes, reloads and copy gate enables           0.270    0.3    with checkers
+Cut flag copies 1 and 2, 48 registers          0.184    none
+Cut comparators of copies 1 and 2              0.095    none
+Vote of the cut flags                          0.049    none
+Table check bits, 432 registers                0.538    0      gates shut
+Table data bits, 1,728 registers               1.636    0.09   the product's table
+Write-back decoder and write bus               0.432    none
+Word kept for the write-back                   0.109    0.33   read steps 30 bits
+Check-bit pick and read decoder                0.033    0.16   decode stage
+Second table gates with buffers                0.001    none
+Mask and floor copies with gates               0.013    0
+Status, injection, encoder, write enables      0.060    in 0.3
+Clock root tree (product 1.709)                2.449    none
+============================================  ======  =======  ========================
+
+By kind, U25 has 7.996 mW of clock against the product's 6.611, 22.026 mW of
+registers against 17.676, 7.736 mW of logic against 4.988 and 0.040 mW of
+hold buffers against 0.025.
+
+The table's registers open their gates in one cycle of ten thousand, yet
+they draw 2.17 mW against 0.09 mW in the product. The write bus carried the
+corrected kept word whenever no configuration word was written, and the
+kept word changes on every table read. A table register's D pin toggled 0.195
+times a cycle, against 0.006 in the product, and each of the 2,160 registers
+then draws about 1 uW instead of 0.05 uW. The bus's multiplexer and its
+30-bit buffer tree over the lattice add 0.43 mW, so about 2.5 mW in all.
+The RTL now puts the kept word on the bus only in a write-back cycle
+(commit 2902481, run U27).
+
+The root tree grew by 0.74 mW. It drives 238 gates and 64 ungated registers
+where the product's drives 187 and 20, at 8.1 uW a sink against 8.3 uW. The
+larger box doubled the trunk (4,985 um against 2,355 um) but hardly changed
+the cost of a sink, so the growth comes from the added sinks. The class B
+copies cost what the plan expected, and their groups whose gates open in 83
+to 91% of cycles (row control, sequencer) behave almost like the free clock.
+
+The lane stages draw 0.70 mW more than the product's, with the same 984
+registers and the same register toggles. Their synthesized logic draws
+1.70 mW against 1.04 mW and is mapped differently (more o21ai and a22oi,
+fewer nand2). We have not found why. Two more savings are open: the lanes'
+mapping (about 0.7 mW, if it is the cause), and one common gate in front of
+the 72 first table gates, which would take 71 sinks off the root tree (about
+0.5 mW, an RTL change). Shift mode, glitch power and the other corners were
+not looked at, and the split of shared logic follows connectivity, so the
+read decoder's row is low and the write-back decoder's row high.
+
