@@ -9,7 +9,8 @@ import random
 import re
 import sys
 
-SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl|slgcp)")
+# flops, latches and clock gates; the delay cells of hold repair (dlygate) hold no state
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|slgcp)")
 GATE_MASTER = re.compile(r"sg13g2_slgcp")
 PAIR_DISTANCE_UM = 20.0
 
@@ -106,22 +107,24 @@ def main():
             mapped.append((found, x, y))
     faults = [f"unmapped cell {name}" for name in unmapped]
 
-    # Copies of one voted group, or two bits of one table word, closer than the pair distance
-    # would fall to one strike.
+    # Copies of one voted bit, the gates of the copies of one group, or two bits of one table
+    # word, closer than the pair distance would fall to one strike. Different bits of two copies
+    # may stand together, since each keeps two good copies.
     by_group = collections.defaultdict(list)
     for (name, position), x, y in mapped:
         target = targets[name]
         if target["class"] in "AB":
             word = name if target["group"] == "table" and target["kind"] == "flop" else None
             copy = re.search(r"\.g_\w*replica\[(\d)\]", name)
-            by_group[target["group"] if word is None else word].append((copy.group(1) if copy else None, name, x, y))
+            key = word if word is not None else (target["group"], target["kind"], position)
+            by_group[key].append((copy.group(1) if copy else None, f"{name}[{position}]", x, y))
     close = 0
     close_words = 0
     for group, members in by_group.items():
         for i in range(len(members)):
             for j in range(i + 1, len(members)):
                 first, second = members[i], members[j]
-                table = group.endswith(".value") or "g_entry[" in group
+                table = isinstance(group, str)
                 if not table and (first[0] is None or first[0] == second[0]):
                     continue
                 distance = math.dist(first[2:], second[2:])
