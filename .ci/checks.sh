@@ -35,11 +35,20 @@ wait
 
 # release 1.3: the ECO's patched copy, its bench on both levels, and the confinement proof
 step eco_source make eco-source ECO=saturated_hard
+step eco_source_seu make eco-source ECO=seu
 for level in $levels; do
     step "function_${level}_saturated_hard" signoff run "signoff/${level}_saturated_hard.toml" --only design,bench \
         -j 3 --out "build/ci/signoff_${level}_saturated_hard" &
 done
 step saturation_proof make saturation-proof &
+
+# The IHP derivative with upset protection: its bench with mutants and coverage, release 1.3's
+# bench unchanged on its RTL, the short upset bench, and its synthesis and placement
+step function_met_ihp_seu signoff run signoff/met_ihp_seu.toml --only lock,design,bench,mutants,coverage \
+    -j 3 --out build/ci/signoff_met_ihp_seu &
+step locked_bench_met_ihp_seu make check-locked-bench LEVEL=met_ihp_seu CHECK_THREADS=1 &
+step upsets_met_ihp_seu make check-upsets LEVEL=met_ihp_seu UPSET_SHORT=1 &
+step place_met_ihp_seu make place LEVEL=met_ihp_seu NUM_CORES=3 &
 
 # The speed grade is a timing ECO of release 1.3's routed ASAP7 database, which CI does not build:
 # its netlist is synthesised, and its constraints are held to the limits on that netlist.
@@ -61,11 +70,15 @@ step early_met_asap7_1120 signoff run signoff/met_asap7_1120.toml --early build/
 step early_met_asap7_wide signoff run signoff/met_asap7_wide.toml --early build/met_asap7_wide/place/bruchsal_met.def \
     --out build/ci/early_met_asap7_wide &
 step floorplan_met_asap7_wide python3 checks/floorplan.py met_asap7_wide &
+step early_met_ihp_seu signoff run signoff/met_ihp_seu.toml --early build/met_ihp_seu/place/bruchsal_met.def \
+    --out build/ci/early_met_ihp_seu &
+step floorplan_met_ihp_seu python3 checks/floorplan.py met_ihp_seu &
+step separation_met_ihp_seu make check-separation LEVEL=met_ihp_seu &
 wait
 
-# Four steps, five for each level, two for the speed grade and three for the derivative; a step
-# that left no verdict counts as failed.
-expected=$((4 + 5 * $(echo $levels | wc -w) + 2 + 3))
+# Four steps, five for each level, two for the speed grade, three for the wider derivative and
+# eight for the derivative with upset protection; a step that left no verdict counts as failed.
+expected=$((4 + 5 * $(echo $levels | wc -w) + 2 + 3 + 8))
 passed=$(grep -l PASS build/ci/*.status | wc -l)
 failed=$((expected - passed))
 echo "$passed passed, $failed failed"
