@@ -84,12 +84,13 @@ source_inputs_hash = find $(call source_patches,$(1)) rtl tb model tests/gen_cas
 SOURCE_PATCHES_seu = eco/saturated_hard seu
 source_patches = $(or $(SOURCE_PATCHES_$(1)),eco/$(1))
 
+# The hash goes to a file of this make's own, since CI checks one copy from several makes at once.
 ifneq ($(SOURCE_COPY),)
 build/stamps/source_$(SOURCE_COPY).sha: FORCE
 	@mkdir -p $(@D)
-	@$(call source_inputs_hash,$(SOURCE_COPY)) > $@.new
-	@if cmp -s $@.new $@ && test -f $(firstword $(RTL_FILES)); then rm $@.new; else \
-	  rm -f $@.new; $(MAKE) --no-print-directory eco-source ECO=$(SOURCE_COPY) LEVEL=$(LEVEL); fi
+	@$(call source_inputs_hash,$(SOURCE_COPY)) > $@.$$PPID
+	@if cmp -s $@.$$PPID $@ && test -f $(firstword $(RTL_FILES)); then rm $@.$$PPID; else \
+	  rm -f $@.$$PPID; $(MAKE) --no-print-directory eco-source ECO=$(SOURCE_COPY) LEVEL=$(LEVEL); fi
 
 $(RTL_FILES): build/stamps/source_$(SOURCE_COPY).sha
 endif
