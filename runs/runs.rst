@@ -132,14 +132,16 @@ U23  met_ihp_seu               final views             -0.046 ns   -0.182  +0.05
 U24  met_ihp_seu               final views             -0.028 ns   -0.058  +0.083 ns   34        0                      811,258       seu_derivative.rst
 U25  met_ihp_seu               final views             +0.161 ns   0       +0.072 ns   46        0                      813,992       seu_derivative.rst
 U26  met_ihp_seu               final views             +0.160 ns   0       +0.076 ns   21        0                      819,619       seu_derivative.rst
+U27  met_ihp_seu               final views             +0.130 ns   0       +0.077 ns   38        0                      817,979       seu_derivative.rst
 ===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 U1 to U26 are layouts of the IHP derivative with upset protection (record
 seu_derivative.rst). U1 to U15 are placement trials, timed with ideal clocks
 at the slow corner, whose overflow is the placer's. U16 to U19 carry the
-first RTL, U20 to U24 the second and U25 to U26 the third. Their setup and
+first RTL, U20 to U24 the second, U25 and U26 the third and U27 the frozen
+RTL. Their setup and
 TNS come from the ECO's timer on the sign-off's extraction, or from the
-sign-off where it ran (U24's timing, U25 whole), and their overflow is the
+sign-off where it ran (U24's timing, U25 and U27 whole), and their overflow is the
 global router's last, in tracks. Trials 2 and 11 of the first placements are
 not listed, since one was never timed and the other left no log.
 

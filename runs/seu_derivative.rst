@@ -168,3 +168,45 @@ the 72 first table gates, which would take 71 sinks off the root tree (about
 not looked at, and the split of shared logic follows connectivity, so the
 read decoder's row is low and the write-back decoder's row high.
 
+Frozen RTL, run U27
+-------------------
+
+The frozen RTL (commit 2902481) puts the kept word on the write bus only in
+a write-back cycle, and its netlist (31,171 cells, 612,878 um²) gives the same
+box side of 1,216.32 um. U27 is its layout with 55 spare clusters. Its whole
+sign-off, with ``--record``, passed every check but the goals::
+
+    FAIL  goals        5 of 7 items passed
+            fail setup_slack_func_slow_1p08V_125C_ns: 0.1297 (at least 0.15)
+            fail power_mw: 35.739 (at most 34)
+    SIGNOFF FAIL met_ihp_seu (not signed off): 28 passed; failed: goals
+    figures: ... power_mw=35.739 setup_slack_ns=0.1297 hold_slack_ns=0.076575 ...
+
+==========================================  ==========  ==========
+Figure                                      U25         U27
+==========================================  ==========  ==========
+Setup, slow corner, func (goal +0.15 ns)    +0.161 ns   +0.130 ns
+Hold, fast corner (goal +0.0403 ns)         +0.072 ns   +0.077 ns
+Workload power (budget 34.0 mW)             37.798 mW   35.739 mW
+Cell area without fill and taps             813,992     817,979
+Global route overflow, tracks               46          38
+Router violations                           0           0
+==========================================  ==========  ==========
+
+The bus change took 2.06 mW off, close to the 2.5 mW that the breakdown
+gave, and the setup moved by 31 ps with the new placement. U27's worst
+paths run from the tower data port and the floor copies through the ten-bit
+comparators to the input slices' cut flags. Both goals stand open in
+``signoff/pending`` for the second job, which locks the die area and closes
+the level. We did not try a further RTL change for power in this job.
+
+The project's own checks on U27 (``make check-NAME LEVEL=met_ihp_seu``):
+scan shift through 16 chains of 7,754 registers, the four-state run on the
+RTL and both netlists, the reset runs from three random starts, TopMetal2
+empty, the resets under a held stall, the spares (55 clusters, every logic
+cell within 147.81 um of one), release 1.3's bench (12 of 12), the
+separation (20.51 um at the closest pair of copies, 20.88 um between two bits
+of a table word), the upset sample on the final netlist (394 class A and B
+upsets, none failed) and 300 strikes of 10 um on the final DEF (991 flips,
+none failed) all passed. The hand-off views, and with them ``check-views``
+and ``check-lef``, were not built in this job.

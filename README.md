@@ -9,11 +9,55 @@ event tag) on a valid/stall stream. One SystemVerilog RTL is hardened as a
 flat macro on ASAP7 at 1.0 GHz (level `met_asap7`) and on IHP SG13G2 at
 200 MHz (level `met_ihp`), and ASAP7 also has a speed grade at 1.12 GHz
 (level `met_asap7_1120`) and a derivative for a wider link receiver (level
-`met_asap7_wide`). The die is an L: the north-east quarter of its
-bounding box is left to the link receiver, on the derivative two thirds of
+`met_asap7_wide`). IHP also has a derivative with upset protection for a
+radiation-tolerant trigger processor (level `met_ihp_seu`), which is being
+closed. The die is an L: the north-east quarter of its
+bounding box is left to the link receiver, on the wider derivative two thirds of
 its width and half its height.
 
 <img src="doc/images/met_asap7_routed.png" width="260" alt="Routed ASAP7 layout">
+
+## Release 1.8, in progress: derivative with upset protection
+
+The IHP product goes into a radiation-tolerant trigger processor, and the
+derivative `met_ihp_seu` protects it against single-event upsets. Its 72
+table words carry a Hsiao (30,24) SECDED code, corrected inside the second
+read step and written back in the next cycle, and each word is written only
+when the latches of two clock gates in series agree. The mask, the floor
+and 170 bits of control and framing state are kept in three copies with a
+vote, each copy behind a clock gate of its own that opens while the copies
+differ. Address 74 reads the upset status and address 75 takes keyed
+injection requests (interface, section Upset status and injection). The
+released `rtl/` is untouched: the derivative's source is the saturated-tower
+copy with `seu/rtl.patch` applied and four modules of its own in `seu/rtl`
+(specification, section Derivative with upset protection on IHP).
+
+This is the first of the two jobs on the level: it takes the derivative from
+specification to RTL freeze and a first full pass. The RTL is frozen at
+commit 2902481. The box side of 1,216.32 um is derived from the frozen
+netlist at 58% of the L core, so the die-area goal, which joins the locked
+limits next, lies between 1,477,100 and 1,481,771 um². The layout of record
+is run U27 (runs record Derivative with upset protection).
+
+| Figure | Goal | `met_ihp_seu` U27 |
+|---|---|---|
+| Setup at the slow corner, func | at least +0.15 ns | +0.130 ns (U25: +0.161 ns) |
+| Hold at the fast corner, func and shift | at least +0.0403 ns | +0.077 ns |
+| Workload power at the typical corner | at most 34.0 mW | 35.74 mW (U25: 37.80 mW) |
+| Cycles an event under random stalls, latency | 224, at most 240 | 224, 235 |
+| Synthesized cells, registers, area | cells setting 36,000 | 31,171, 7,754, 612,878 um² |
+| Upset bench on the RTL | every protected bit and latch, exact | 3,036 of 3,036 struck, 7,415 flips, none failed |
+| Upset sample on the final netlist | at least 200 class A and B upsets | 394, none failed |
+| Strikes on neighbours of the final layout | every register within 10 um flipped together, exact | 300 strikes, 991 flips, none failed |
+| Separation of protected pairs | at least 20 um | 20.51 um at the closest |
+| Release 1.3's bench on the derivative | 12 runs pass | 12 of 12 |
+| Whole sign-off | SIGNOFF PASS | 28 checks passed; goals failed on setup and power, both in `signoff/pending` |
+
+Open: the power goal (35.74 mW against 34.0 mW) and the setup goal
+(+0.130 ns against +0.15 ns), which stand in `signoff/pending` for the
+second job, and the die-area goal, which is not yet locked. Not done in this job: the proof that the protected RTL
+without upsets equals release 1.3's patched RTL at every output, the
+hand-off set and its integration notes.
 
 ## Release 1.7
 
@@ -325,9 +369,14 @@ and margins).
 
 ## Status
 
-No sign-off item is open: at release 1.7 every level and variant gives SIGNOFF PASS
-in the release run, the ASAP7 speed grade, the derivative for a wider
-link receiver and its rehearsal included, and `signoff/pending` holds no row.
+Open at commit 2902481 and after: the IHP derivative with upset protection,
+`met_ihp_seu`, is not signed off. Its first full pass (run U27) passes 28
+checks of its whole sign-off, with its setup goal (+0.130 ns against
++0.15 ns) and power goal (35.74 mW against 34.0 mW) listed in
+`signoff/pending`, and its die-area goal is not yet in the locked limits.
+Release 1.7's levels and variants are unchanged: at release 1.7 each gave
+SIGNOFF PASS in the release run, and the released `met_ihp` and `met_asap7`
+netlists synthesize equal to release 1.7's at commit b55b68b.
 
 Closed: both levels and the speed grade sign off at every target of the
 specification, in the whole sign-off run and in the release run, with the design's hazards and
@@ -437,7 +486,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's checks, the bench with mutants and coverage
 under the sign-off command, the flow through placement with an equivalence
 proof of the placed netlist, the early sign-off on the placed layout and the
-floorplan and scan targets, on both levels. For release 1.3 it also builds
+floorplan and scan targets, on both levels, and on the derivative with upset
+protection also release 1.3's bench, the short upset bench and the
+separation check. For release 1.3 it also builds
 the ECO's patched copy, runs its bench on both levels and runs the
 confinement proof, and for the speed grade it synthesises the level and
 runs the early sign-off on that netlist. It ends with a count of passed and
@@ -458,6 +509,13 @@ failed steps.
     make mutant-proofs                # proofs that the surviving mutants change no output
     make gating-proof                 # proof that the RTL equals the frozen RTL of commit a38516e
     make saturation-proof             # proof that the release 1.3 lane changes nothing but saturated towers
+    make eco-source ECO=seu           # the derivative's copy: the saturated-tower and protection patches
+    make final LEVEL=met_ihp_seu      # the derivative with upset protection, to GDS
+    make check-upsets LEVEL=met_ihp_seu          # upset bench on the RTL (UPSET_SHORT=1 for CI's form)
+    make check-upsets-netlist LEVEL=met_ihp_seu  # upset sample on the final netlist
+    make check-upsets-layout LEVEL=met_ihp_seu   # strikes on neighbours of the final DEF
+    make check-separation LEVEL=met_ihp_seu      # 20 um between registers that one strike must not upset together
+    make check-locked-bench LEVEL=met_ihp_seu    # release 1.3's testbench, unchanged, on the derivative
 
 The sign-off command `signoff` is a tool the project needs: it is installed
 on the design machines and configured in `signoff/`. Only its SIGNOFF PASS
@@ -478,6 +536,7 @@ ASAP7 and IHP SG13G2 kits in `$PDK_ROOT`.
 | `constraints/` | the SDC of each kit: the flow's, and one for each mode (`func`, `shift`); `asap7_1120/` sets the speed grade's period over the ASAP7 files |
 | `flow/` | floorplan, pins, power grid, scan, placement guidance, spare cells, clock tree, routing and ECO scripts and settings |
 | `checks/` | the project's own checks of what the sign-off command does not measure |
+| `seu/` | the derivative with upset protection: its RTL patch and own modules, the patches of its model, testbench and cases, its faults, and the upset bench in `seu/upset/` |
 | `eco/` | the metal-only ECOs, each a folder with its patch of netlist edits (and, for a change of function, the patches of the RTL and its tests), and the patch format |
 | `signoff/` | the sign-off configuration of each level and of each ECO, the locked limits and the open items |
 | `designs/` | the design description of each level, the speed grade's included |
