@@ -8,20 +8,16 @@ them, and the L-shaped core of the snapped outline must reach A at the starting 
 
 import argparse
 import math
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+from separation import read_lef_sizes  # noqa: E402
+
 
 def footprints(paths):
-    sizes = {}
-    for path in paths:
-        with open(path) as lef:
-            text = lef.read()
-        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\b", text, re.M | re.S):
-            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = float(size.group(1)) * float(size.group(2))
-    return sizes
+    return {master: width * height for master, (width, height) in read_lef_sizes(paths).items()}
 
 
 def netlist_cells(path, masters):

@@ -40,7 +40,7 @@ def read_targets(folder):
             continue
         index, kind, upset_class, group, name, width, positions = line.rstrip("\n").split("\t")
         targets.append({"index": int(index), "kind": kind, "class": upset_class, "group": group, "name": name,
-                        "positions": [int(p) for p in positions.split(",")]})
+                        "width": int(width), "positions": [int(p) for p in positions.split(",")]})
     return targets
 
 
@@ -543,6 +543,23 @@ def simulate(command, out, name, plusargs):
     return status, log
 
 
+
+def run_plan(command, out, period, number, run, goldens, by_index, status_ok):
+    """One planned run of flips beside the testbench, judged against its golden run."""
+    name = f"upset_{number:04d}"
+    with open(os.path.join(out, name + ".plan"), "w") as plan:
+        plan.write(f"# {run['kind']} {run['scenario']} {run['case']} seed {run['seed']}\n")
+        for cycle, fraction, index, position in run["flips"]:
+            plan.write(f"{cycle} {fraction} {index} {position}\n")
+    simulate(command, out, name, [f"+test={run['case']}", f"+seed={run['seed']}", f"+period_ns={period}",
+                                  f"+upset_trace={out}/{name}.trace", f"+upset_plan={out}/{name}.plan"])
+    trace_path = os.path.join(out, name + ".trace")
+    upset = read_trace(trace_path) if os.path.exists(trace_path) else None
+    golden = goldens[(run["case"], run["seed"])]
+    effects = set()
+    faults = judge(run, golden, golden["inputs"], upset, by_index, status_ok, effects)
+    return name, faults, effects
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", required=True, help="command that builds and runs the files with two tops")
@@ -619,19 +636,7 @@ def main():
 
     def upset_run(numbered):
         number, run = numbered
-        name = f"upset_{number:04d}"
-        with open(os.path.join(args.out, name + ".plan"), "w") as plan:
-            plan.write(f"# {run['kind']} {run['scenario']} {run['case']} seed {run['seed']}\n")
-            for cycle, fraction, index, position in run["flips"]:
-                plan.write(f"{cycle} {fraction} {index} {position}\n")
-        status, log = simulate(command, args.out, name,
-                               [f"+test={run['case']}", f"+seed={run['seed']}", f"+period_ns={args.period}",
-                                f"+upset_trace={args.out}/{name}.trace", f"+upset_plan={args.out}/{name}.plan"])
-        trace_path = os.path.join(args.out, name + ".trace")
-        upset = read_trace(trace_path) if os.path.exists(trace_path) else None
-        golden = goldens[(run["case"], run["seed"])]
-        effects = set()
-        faults = judge(run, golden, golden["inputs"], upset, by_index, status_ok, effects)
+        name, faults, effects = run_plan(command, args.out, args.period, number, run, goldens, by_index, status_ok)
         return number, name, faults, effects
 
     flips_by = collections.Counter()

@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from campaign import read_targets  # noqa: E402
+
 BENCH_ROOT = "met_tb.dut"
 LATCH_VARIABLE = "latched"
 FLOP_VARIABLE = "state"
@@ -15,17 +18,6 @@ REGISTER_SUFFIX = re.compile(r"\$_\w+_$")
 COPY = re.compile(r"replica\[(\d)\]")
 SEQUENTIAL_PRIMITIVE = re.compile(r"\bihp_(dff|latch)\w*\s*\(")
 MODULE = re.compile(r"^`timescale[^\n]*\n`celldefine\nmodule (\w+)\b.*?^endmodule\n`endcelldefine\n", re.M | re.S)
-
-
-def read_targets(folder):
-    targets = []
-    for line in open(os.path.join(folder, "targets.tsv")):
-        if line.startswith("#"):
-            continue
-        index, kind, upset_class, group, name, width, positions = line.rstrip("\n").split("\t")
-        targets.append({"index": int(index), "kind": kind, "class": upset_class, "group": group, "name": name,
-                        "width": int(width), "positions": [int(p) for p in positions.split(",")]})
-    return targets
 
 
 def read_status(folder):

@@ -129,19 +129,8 @@ def main():
 
     def upset_run(numbered):
         number, run = numbered
-        name = f"upset_{number:04d}"
-        with open(os.path.join(args.out, name + ".plan"), "w") as plan:
-            plan.write(f"# {run['kind']} {run['scenario']} {run['case']} seed {run['seed']}\n")
-            for cycle, fraction, index, position in run["flips"]:
-                plan.write(f"{cycle} {fraction} {index} {position}\n")
-        campaign.simulate(command, args.out, name,
-                          [f"+test={run['case']}", f"+seed={run['seed']}", f"+period_ns={args.period}",
-                           f"+upset_trace={args.out}/{name}.trace", f"+upset_plan={args.out}/{name}.plan"])
-        trace_path = os.path.join(args.out, name + ".trace")
-        upset = campaign.read_trace(trace_path) if os.path.exists(trace_path) else None
-        golden = goldens[(run["case"], run["seed"])]
-        effects = set()
-        faults = campaign.judge(run, golden, golden["inputs"], upset, by_index, status_ok, effects)
+        name, faults, effects = campaign.run_plan(command, args.out, args.period, number, run, goldens, by_index,
+                                                  status_ok)
         return number, name, run, faults, effects
 
     flips_by = collections.Counter()

@@ -3,26 +3,18 @@
 Usage: bad_separation.py IN.def OUT.def LEF...
 """
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
+from separation import read_lef_sizes  # noqa: E402
 
 COPY_BIT = re.compile(r"^(\s*-\s+)(\S+\.g_(?:\w+_)?replica\\\[)([01])(\\\]\.bits\S*)(\s+)(\S+)(\s+\+\s+\w+\s+\(\s*)(-?\d+)(\s+)(-?\d+)(\s*\)\s+)(\S+)")
 
 
-def cell_widths(paths):
-    widths = {}
-    for path in paths:
-        with open(path) as lef:
-            text = lef.read()
-        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\b", text, re.M | re.S):
-            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY", match.group(2))
-            if size:
-                widths[match.group(1)] = float(size.group(1))
-    return widths
-
-
 def main(source, target, lefs):
-    widths = cell_widths(lefs)
+    widths = {master: size[0] for master, size in read_lef_sizes(lefs).items()}
     with open(source) as def_file:
         lines = def_file.readlines()
     dbu = int(re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", "".join(lines), re.M).group(1))
