@@ -701,6 +701,9 @@ def trace_clock(design, clock_port, series_gates=()):
             if role == "register" and pin in CLOCK_PINS:
                 gate_of_register[owner] = branch
                 continue
+            # an antenna diode that the router put on a clock net has no output
+            if role == "logic" and not design.outputs[design.master[owner]]:
+                continue
             if role == "buffer":
                 buffer_branch[owner] = branch
                 following = branch
