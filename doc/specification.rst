@@ -2969,3 +2969,61 @@ class A and B upsets on the final netlist (``make check-upsets-netlist``),
 after it has mapped every protected bit and latch to a cell of its own and
 each voted bit to three cells, and it flips every register within 10 um of a
 random cell of the final layout in one cycle (``make check-upsets-layout``).
+
+Power budget
+------------
+
+The budget is 34.0 mW on the workload run at the typical corner, against the
+product's 29.30 mW (run 8 with release 1.3's ECO). The plan put the
+protection at about 4.1 mW: about 110 added registers clocked in every cycle
+at 17 uW a sink (1.9 mW), about 60 more at a third of the cycles (0.3 mW),
+28 added gates of the class B copies on the free clock (0.48 mW), read steps
+30 bits wide (0.33 mW), a decode stage (0.16 mW), and the votes, checkers,
+injection and write-back logic (about 0.3 mW). Reading the check bits in the
+second step alone saves about 0.29 mW, and correcting inside that step about
+0.16 mW, which leaves about 33.0 to 33.4 mW before the larger box's longer
+clock trunk (design review row 73).
+
+The first full pass draws more, and ``make power-breakdown`` splits the
+sign-off's figure by item (runs record Derivative with upset protection). In
+run U27 the class B copies 1 and 2 draw 1.68 mW and their gates 0.49 mW,
+about as planned, while the root tree draws 2.72 mW against the product's
+1.71 mW, because it drives 238 gates and 64 ungated registers where the
+product's drives 187 and 20. The lane stages draw about 0.7 mW more than the
+product's with the same registers, from a different mapping of their logic.
+The table's write bus, which the first whole sign-off showed toggling the data
+pins of every table register (about 2.5 mW in run U25), now moves only for a
+write-back or a configuration write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Plan
+     - Run U27
+   * - Class B copies 1 and 2, and the cut flag copies
+     - 2.2 mW
+     - 1.86 mW
+   * - Gates of the copies 1 and 2
+     - 0.48 mW
+     - 0.50 mW
+   * - Table check bits and second gates
+     - 0
+     - 0.04 mW
+   * - Read steps 30 bits wide (plan); the word kept for the write-back,
+       with the read steps left 24 bits wide (run)
+     - 0.33 mW
+     - 0.10 mW
+   * - Decoders, check-bit pick, write bus and enables
+     - 0.16 mW
+     - 0.12 mW
+   * - Votes, reloads, cut comparators and vote, status and injection
+     - 0.3 mW
+     - 0.47 mW
+   * - Clock root tree
+     - not counted
+     - 2.72 mW (product 1.71 mW)
+   * - Whole block
+     - 33.0 to 33.4 mW
+     - 35.74 mW

@@ -117,25 +117,25 @@ the registers that it reads and feeds. Every table adds back to the
 sign-off's figures within a millionth, and the script's text reports on
 ``met_ihp``, ``met_ihp_saturated_hard`` and ``met_asap7`` are unchanged.
 
-============================================  ======  =======  ========================
-Item                                          U25 mW  Plan mW  Note
-============================================  ======  =======  ========================
-Class B copies 1 and 2, 340 registers          1.687    2.2    110 + 60 planned
-Gates of copies 1 and 2, 36 with buffers       0.489    0.48
-Votes, reloads and copy gate enables           0.270    0.3    with checkers
-Cut flag copies 1 and 2, 48 registers          0.184    none
-Cut comparators of copies 1 and 2              0.095    none
-Vote of the cut flags                          0.049    none
-Table check bits, 432 registers                0.538    0      gates shut
-Table data bits, 1,728 registers               1.636    0.09   the product's table
-Write-back decoder and write bus               0.432    none
-Word kept for the write-back                   0.109    0.33   read steps 30 bits
-Check-bit pick and read decoder                0.033    0.16   decode stage
-Second table gates with buffers                0.001    none
-Mask and floor copies with gates               0.013    0
-Status, injection, encoder, write enables      0.060    in 0.3
-Clock root tree (product 1.709)                2.449    none
-============================================  ======  =======  ========================
+=========================================  ======  =======  ===================
+Item                                       U25 mW  Plan mW  Note
+=========================================  ======  =======  ===================
+Class B copies 1 and 2, 340 registers      1.687   2.2      110 + 60 planned
+Gates of copies 1 and 2, 36 with buffers   0.489   0.48
+Votes, reloads and copy gate enables       0.270   0.3      with checkers
+Cut flag copies 1 and 2, 48 registers      0.184   none
+Cut comparators of copies 1 and 2          0.095   none
+Vote of the cut flags                      0.049   none
+Table check bits, 432 registers            0.538   0        gates shut
+Table data bits, 1,728 registers           1.636   0.09     the product's table
+Write-back decoder and write bus           0.432   none
+Word kept for the write-back               0.109   0.33     read steps 30 bits
+Check-bit pick and read decoder            0.033   0.16     decode stage
+Second table gates with buffers            0.001   none
+Mask and floor copies with gates           0.013   0
+Status, injection, encoder, write enables  0.060   in 0.3
+Clock root tree (product 1.709)            2.449   none
+=========================================  ======  =======  ===================
 
 By kind, U25 has 7.996 mW of clock against the product's 6.611, 22.026 mW of
 registers against 17.676, 7.736 mW of logic against 4.988 and 0.040 mW of
@@ -210,3 +210,63 @@ of a table word), the upset sample on the final netlist (394 class A and B
 upsets, none failed) and 300 strikes of 10 um on the final DEF (991 flips,
 none failed) all passed. The hand-off views, and with them ``check-views``
 and ``check-lef``, were not built in this job.
+
+U27's clock check put the port registers within 0.165, 0.094 and 0.070 ns
+of the mean arrival at the slow, typical and fast corners (bar 0.3 ns), with
+the clock slew at most 124 ps, and its static IR drop is 0.086% on VDD and
+0.075% on VSS. The three path classes that the plan watches, by
+``runs/seu_path_classes.tcl`` at the slow corner:
+
+===============================  ======================  ======================
+Class                            Placed (ideal clocks)   Final (extracted)
+===============================  ======================  ======================
+Floor copies to the input cut    +0.867 ns, 597 um       +0.534 ns, 556 um
+Stall to the clock-gate enables  +0.714 ns, 1,480 um     +0.281 ns, 1,620 um
+Header banks to the lanes        +1.981 ns, 332 um       +1.810 ns, 326 um
+===============================  ======================  ======================
+
+``make power-breakdown`` on U27 gives 35.739 mW, of which 8.245 mW is
+clock. The table's data and check bits now draw 0.135 and 0.038 mW, against
+1.636 and 0.538 mW in U25, and the write bus 0.079 mW against 0.432 mW. The
+specification's Power budget compares the plan's items with U27's.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutants on U27 passed their bars (86.7% of all, 85.0% of
+control, by the main bench alone) with seven survivors. The main bench can
+only flip a whole copy of every group at once, and only between events
+(design review row 80), so none of them has a better test there. We planted
+three in copies of the RTL and ran the short upset bench on each
+(``make check-upsets UPSET_SHORT=1 UPSET_RTL=... UPSET_DIR=...``).
+
+=======  ===================================================  ========================================
+Number   Mutant                                               Answer
+=======  ===================================================  ========================================
+6        bit 6 of the write-back vote's copies 0 and 2 term   shows only when a copy is struck in a
+         stuck at 0                                           write-back cycle; not planted, since
+                                                              the vote module serves every group
+9        copy 2 of slice 0's cut flag for row 0 inverted      the upset bench fails: a struck flip
+                                                              request (``copy_flip[1]``) inverts copy
+                                                              1 of every group, which with the
+                                                              mutant outvotes copy 0, and a result
+                                                              word changes
+14       the projection's copy difference left out of the     the upset bench fails: "mismatch
+         status count                                         count rose by 0 after the flip" on
+                                                              the projection flags
+16, 107  ``advance & control_next.first`` in the bank load    proved to change no output on the
+         with either input stuck at 1                         product's RTL (``make
+                                                              mutant-proofs``); the derivative
+                                                              keeps that logic
+91       the flip of the port reset's copy 0 loads 1          a flip cannot reach the reset
+                                                              registers while they hold 1, and
+                                                              ~bits is 1 otherwise
+103      mask copy 1's gate not opened by a flip request      the upset bench passes: it strikes
+                                                              registers by reference and never
+                                                              uses the request to one group
+=======  ===================================================  ========================================
+
+So the upset bench answers two survivors, two are the product's and were
+proved there, and three stay without a test (6, 91 and 103). The injection
+flips every group at once, so a group that misses the flip hides behind the
+others, and a strike can meet the write-back only by reference.
