@@ -53,11 +53,18 @@ is run U27 (runs record Derivative with upset protection).
 | Release 1.3's bench on the derivative | 12 runs pass | 12 of 12 |
 | Whole sign-off | SIGNOFF PASS | 28 checks passed; goals failed on setup and power, both in `signoff/pending` |
 
+CI (`.ci/run` in a fresh clone with an empty environment) passed 27 of 27
+steps on commit 1362c04 in 11 minutes, eight of them on this level, and
+`signoff lock` passes.
+
 Open: the power goal (35.74 mW against 34.0 mW) and the setup goal
 (+0.130 ns against +0.15 ns), which stand in `signoff/pending` for the
 second job, and the die-area goal, which is not yet locked. Not done in this job: the proof that the protected RTL
 without upsets equals release 1.3's patched RTL at every output, the
-hand-off set and its integration notes.
+hand-off set and its integration notes. Three of the sign-off's seven
+surviving mutants on the level have no test, because an injection flips
+every group at once and lands only between events (record, section
+Surviving mutants).
 
 ## Release 1.7
 
