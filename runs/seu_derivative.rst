@@ -194,9 +194,19 @@ Router violations                           0           0
 ==========================================  ==========  ==========
 
 The bus change took 2.06 mW off, close to the 2.5 mW that the breakdown
-gave, and the setup moved by 31 ps with the new placement. U27's worst
-paths run from the tower data port and the floor copies through the ten-bit
-comparators to the input slices' cut flags. Both goals stand open in
+gave, and the setup moved by 31 ps with the new placement. The sign-off's
+worst path of U27 is the table's second read step, about 40 cells from a
+copy of the read requests through the group pick, the 72-way check-bit pick
+and the decoder into ``entry``::
+
+    Startpoint: u_config_store.u_read_requests.g_replica[0].bits[13]
+    Endpoint:   u_config_store.entry[17]
+    data arrival 6.3657 ns, required 6.4954 ns, slack +0.1297 ns
+
+The flow's own report, about 0.06 ns more optimistic, put the tower port to
+the input slices' cut flags first. A decode stage of its own (one cycle of
+latency, within 240) or the check bits taken into the first step would
+shorten the path, each at some power. Both goals stand open in
 ``signoff/pending`` for the second job, which locks the die area and closes
 the level. We did not try a further RTL change for power in this job.
 
