@@ -67,3 +67,11 @@ min = 224
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 240
+
+# outline fixed at RTL freeze: 58% of the L-shaped core from the frozen netlist's 612,993 um2,
+# bounding box 1,216.32 um square (1,479,434 um2); the next snapped sides, 1,215.36 and 1,217.28 um,
+# give 1,477,100 and 1,481,771 um2 and lie outside
+[[goal]]
+figure = "die_area_um2"
+min = 1479100.0
+max = 1479800.0
