@@ -287,7 +287,31 @@ chain_flop = $(shell awk '$$1 == "flop" && $$2 == $(1) && $$3 == $(2) { print $$
 scan_in_pin = $(shell awk '$$1 == "flop" { print $$6; exit }' $(CHAINS_FILE))
 expect_fail = grep -h "FAIL" $(1) || { echo "$(1): the broken input was not caught"; exit 1; }
 
-checks-demo: check-scan
+# The RTL faults go into a copy of the files that designs/LEVEL.json lists, each under its own
+# path in the copy's folder, so a level built from a patched copy has its faults planted there.
+define copy_level_rtl
+	@rm -rf $(1) && mkdir -p $(1)
+	@for file in $(RTL_FILES); do mkdir -p $(1)/$$(dirname $$file) && cp $$file $(1)/$$file || exit 1; done
+endef
+level_rtl_file = $(filter %/$(1),$(RTL_FILES))
+
+# A planted fault that leaves its file unchanged stops the demonstration: folder, file name
+define expect_changed
+	@! cmp -s $(1)/$(call level_rtl_file,$(2)) $(call level_rtl_file,$(2)) \
+	  || { echo "$(1)/$(call level_rtl_file,$(2)): the fault was not planted"; exit 1; }
+endef
+
+# Register whose reset the four-state demonstration cuts, and the random-start fault as a sed
+# command on stream_input.sv. The derivative with upset protection keeps tower_ready's register
+# as bit 17 of the input state in three copies, whose vote would hide a single copy's X, and takes
+# held_valid's reset from the state's reset value.
+XCHECK_DEMO_REGISTERS = u_stream_input.ready_q$$_SDFF_PP0_
+XCHECK_DEMO_REGISTERS_met_ihp_seu = $(foreach copy,0 1 2,u_stream_input.u_input_state.g_replica[$(copy)].bits[17]$$_DFF_P_)
+RANDOM_START_FAULT = /held_valid <= 1'b0;/d
+RANDOM_START_FAULT_met_ihp_seu = s/column_count: '0, default: 1'b0}/held_valid: 1'bx, column_count: '0, default: 1'b0}/
+RANDOM_START_DEMO_DIR = $(DEMO_DIR)/random_start_rtl
+
+checks-demo: check-scan $(RTL_FILES)
 	@mkdir -p $(DEMO_DIR)/views
 	@echo "Scan: two scan inputs crossed between chains 1 and 3"
 	tclsh tests/cases/bad_netlist.tcl swap $(CHECKS_DIR)/scan/simulated.v $(DEMO_DIR)/bad_scan.v $(scan_in_pin) \
@@ -296,8 +320,9 @@ checks-demo: check-scan
 	  $(DEMO_DIR)/bad_scan.v $(CELL_MODELS) +chains=$(CHAINS_FILE) > $(DEMO_DIR)/scan.log 2>&1
 	@$(call expect_fail,$(DEMO_DIR)/scan.log)
 	@echo "Four-state: the reset of the tower_ready register cut"
-	$(call sim_copy,$(NETLIST),$(DEMO_DIR)/synth.v)
-	tclsh tests/cases/bad_netlist.tcl hold $(DEMO_DIR)/synth.v $(DEMO_DIR)/bad_ready.v 'u_stream_input.ready_q$$_SDFF_PP0_'
+	$(call sim_copy,$(NETLIST),$(DEMO_DIR)/bad_ready.v)
+	@for register in $(foreach register,$(or $(XCHECK_DEMO_REGISTERS_$(LEVEL)),$(XCHECK_DEMO_REGISTERS)),'$(register)'); do \
+	  tclsh tests/cases/bad_netlist.tcl hold $(DEMO_DIR)/bad_ready.v $(DEMO_DIR)/bad_ready.v "$$register" || exit 1; done
 	! $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top xcheck_tb tests/xcheck_tb.sv \
 	  $(DEMO_DIR)/bad_ready.v $(CELL_MODELS) > $(DEMO_DIR)/xcheck.log 2>&1
 	@$(call expect_fail,$(DEMO_DIR)/xcheck.log)
@@ -312,8 +337,9 @@ else
 	@$(call expect_fail,$(DEMO_DIR)/tm2.log)
 endif
 	@echo "Random start: the reset of the input register's valid flag lost"
-	@rm -rf $(DEMO_DIR)/rtl && mkdir -p $(DEMO_DIR)/rtl && cp -r rtl/* $(DEMO_DIR)/rtl/
-	sed -i "/held_valid <= 1'b0;/d" $(DEMO_DIR)/rtl/stream_input.sv
+	$(call copy_level_rtl,$(RANDOM_START_DEMO_DIR))
+	sed -i "$(or $(RANDOM_START_FAULT_$(LEVEL)),$(RANDOM_START_FAULT))" $(RANDOM_START_DEMO_DIR)/$(call level_rtl_file,stream_input.sv)
+	$(call expect_changed,$(RANDOM_START_DEMO_DIR),stream_input.sv)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) random-start-demo > $(DEMO_DIR)/random_start.log 2>&1
 	@$(call expect_fail,$(DEMO_DIR)/random_start.log)
 	@echo "Timing view: the setup arc of tower_valid 100 ps later in a copy of the slow view"
@@ -363,22 +389,29 @@ ifneq ($(SPARE_STATES),)
 endif
 
 random-start-demo:
-	$(call random_start_runs,$(patsubst rtl/%,$(DEMO_DIR)/rtl/%,$(RTL_FILES)),$(DEMO_DIR)/random_start,1)
+	$(call random_start_runs,$(addprefix $(RANDOM_START_DEMO_DIR)/,$(RTL_FILES)),$(DEMO_DIR)/random_start,1)
 
 # The reset term taken out of the enable of the read-request gate, and out of that of the
-# result-valid gate, in two copies of the RTL. The testbench must fail on each.
+# result-valid gate, in two copies of the level's RTL. The testbench must fail on each.
+# The derivative with upset protection keeps these registers in three copies, whose gates open
+# on the reset by themselves, so there the reset of the registers is also held off while the
+# block is stalled, which is what the gate without its reset term does in the product.
 RESET_STALL_DEMO_DIR = $(DEMO_DIR)/reset_stall
+READ_REQUEST_FAULT = s/^\(  assign control_enable = .*\) | reset_active;$$/\1;/
+READ_REQUEST_FAULT_met_ihp_seu = $(READ_REQUEST_FAULT); /) u_read_requests (/,/^  );/s/\.reset(reset_active)/.reset(reset_active \& run)/
+RESULT_VALID_FAULT = s/^\(  assign valid_enable = .*\) | reset_active;$$/\1;/
+RESULT_VALID_FAULT_met_ihp_seu = $(RESULT_VALID_FAULT); /^  triple_register u_valid (/,/^  );/s/\.reset(reset_active)/.reset(reset_active \& run)/
 
-reset-stall-demo:
+reset-stall-demo: $(RTL_FILES)
 	@rm -rf $(RESET_STALL_DEMO_DIR)
-	@for fault in read_request result_valid; do mkdir -p $(RESET_STALL_DEMO_DIR)/$$fault && \
-	  cp -r rtl $(RESET_STALL_DEMO_DIR)/$$fault/; done
-	sed -i 's/^\(  assign control_enable = .*\) | reset_active;$$/\1;/' \
-	  $(RESET_STALL_DEMO_DIR)/read_request/rtl/config_store.sv
-	sed -i 's/^\(  assign valid_enable = .*\) | reset_active;$$/\1;/' \
-	  $(RESET_STALL_DEMO_DIR)/result_valid/rtl/result_output.sv
-	@for fault in read_request result_valid; do \
-	  ! diff -r rtl $(RESET_STALL_DEMO_DIR)/$$fault/rtl || { echo "$$fault: the copy is unchanged"; exit 1; }; done
+	$(call copy_level_rtl,$(RESET_STALL_DEMO_DIR)/read_request)
+	$(call copy_level_rtl,$(RESET_STALL_DEMO_DIR)/result_valid)
+	sed -i '$(or $(READ_REQUEST_FAULT_$(LEVEL)),$(READ_REQUEST_FAULT))' \
+	  $(RESET_STALL_DEMO_DIR)/read_request/$(call level_rtl_file,config_store.sv)
+	sed -i '$(or $(RESULT_VALID_FAULT_$(LEVEL)),$(RESULT_VALID_FAULT))' \
+	  $(RESET_STALL_DEMO_DIR)/result_valid/$(call level_rtl_file,result_output.sv)
+	$(call expect_changed,$(RESET_STALL_DEMO_DIR)/read_request,config_store.sv)
+	$(call expect_changed,$(RESET_STALL_DEMO_DIR)/result_valid,result_output.sv)
 	@echo "Read-request gate without reset"
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-stall-demo-run \
 	  RESET_STALL_FAULT=read_request > $(RESET_STALL_DEMO_DIR)/read_request.log 2>&1
@@ -389,7 +422,7 @@ reset-stall-demo:
 	@$(call expect_fail,$(RESET_STALL_DEMO_DIR)/result_valid.log)
 
 reset-stall-demo-run:
-	$(call reset_stall_runs,$(patsubst rtl/%,$(RESET_STALL_DEMO_DIR)/$(RESET_STALL_FAULT)/rtl/%,$(RTL_FILES)),$(RESET_STALL_DEMO_DIR)/$(RESET_STALL_FAULT))
+	$(call reset_stall_runs,$(addprefix $(RESET_STALL_DEMO_DIR)/$(RESET_STALL_FAULT)/,$(RTL_FILES)),$(RESET_STALL_DEMO_DIR)/$(RESET_STALL_FAULT))
 
 # Upset bench (make check-upsets LEVEL=met_ihp_seu, UPSET_SHORT=1 for the short form of CI)
 # The class table is generated from the elaborated RTL. The simulator runs the locked testbench
