@@ -6,24 +6,7 @@ set dbu [$block getDefUnits]
 set lanes 8
 set energy_bits 10
 
-proc plain {name} {
-  string map {\\ {}} $name
-}
-
-proc stop {text} {
-  puts "ERROR: $text"
-  exit 1
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-
-proc distance_um {a b} {
-  global dbu
-  expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}
-}
+source [file join [file dirname [info script]] .. patch_procs.tcl]
 
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {

@@ -6,24 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set most_loads 4
 
-proc plain {name} {
-  string map {\\ {}} $name
-}
-
-proc stop {text} {
-  puts "ERROR: $text"
-  exit 1
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-
-proc distance_um {a b} {
-  global dbu
-  expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}
-}
+source [file join [file dirname [info script]] .. patch_procs.tcl]
 
 # A cell has a spare of its function when its master differs from a spare's master only in drive
 # strength and threshold voltage (NOR2x2_ASAP7_75t_L and NOR2x1_ASAP7_75t_R, sg13g2_buf_4 and
