@@ -2,6 +2,107 @@
 Bruchsal-MET release notes
 ==========================
 
+Release 1.8, in progress
+========================
+
+This section is interim: release 1.8 is not made, and the section is
+updated as the level closes. Release 1.8 adds ``met_ihp_seu``, a derivative
+of the IHP product with upset protection for the radiation-tolerant trigger
+processor. Its 72 table words carry a Hsiao (30,24) SECDED code, corrected
+inside the second read step and written back in the next cycle, and each
+word is written only when the latches of two clock gates in series agree.
+The mask, the floor and 170 bits of control and framing state are kept in
+three copies with a vote, each copy behind a clock gate of its own that
+opens while the copies differ. Address 74 reads the upset status and
+address 75 takes keyed injection requests (interface, section Upset status
+and injection). The released ``rtl/`` is untouched: the derivative's source
+is the saturated-tower copy with ``seu/rtl.patch`` applied and four modules
+of its own in ``seu/rtl`` (specification, section Derivative with upset
+protection on IHP). The product, its variants, the speed grade and the
+wider derivative are unchanged, and the released ``met_ihp`` and
+``met_asap7`` netlists synthesize equal to release 1.7's at commit b55b68b.
+
+The level has two jobs. The first takes it from specification to RTL
+freeze and a first full pass. The RTL is frozen at commit 2902481. The box
+side of 1,216.32 um is derived from the frozen netlist at 58% of the L
+core, which put the die-area goal between 1,477,100 and 1,481,771 um², the
+areas of the next snapped sides. Commit fdeb7a8 locks it at 1,479,100 to
+1,479,800 um², which holds this one outline (1,479,434 um²). The layout of
+record is run U27 (runs record Derivative with upset protection).
+
+Figures
+-------
+
+Whole sign-off of U27 with ``--record`` and the project's own checks. The
+goals are the derivative's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Goal
+     - ``met_ihp_seu``, U27
+   * - Setup at the slow corner, ``func``
+     - at least +0.15 ns
+     - +0.1297 ns (U25: +0.161 ns)
+   * - Hold at the fast corner, ``func`` and ``shift``
+     - at least +0.0403 ns
+     - +0.077 ns
+   * - Workload power at the typical corner
+     - at most 34.0 mW
+     - 35.739 mW (U25: 37.80 mW)
+   * - Cycles an event under random stalls, latency
+     - 224, at most 240
+     - 224, 235
+   * - Synthesized cells, registers, area
+     - cells setting 36,000
+     - 31,171, 7,754, 612,878 um²
+   * - Upset bench on the RTL
+     - every protected bit and latch, exact
+     - 3,036 of 3,036 struck, 7,415 flips, none failed
+   * - Upset sample on the final netlist
+     - at least 200 class A and B upsets
+     - 394, none failed
+   * - Strikes on neighbours of the final layout
+     - every register within 10 um flipped together, exact
+     - 300 strikes, 991 flips, none failed
+   * - Separation of protected pairs
+     - at least 20 um
+     - 20.51 um at the closest
+   * - Release 1.3's bench on the derivative
+     - 12 runs pass
+     - 12 of 12
+   * - Whole sign-off
+     - SIGNOFF PASS
+     - 28 checks passed; goals failed on setup and power, both in
+       ``signoff/pending``
+
+The runs table and the pending list round the setup and power of U27 to
++0.130 ns and 35.74 mW. The sign-off's worst setup path of U27 runs from a
+copy of the read requests through the 72-way check-bit pick and the decoder
+into the table's second read step.
+
+CI (``.ci/run`` in a fresh clone with an empty environment) passed 27 of 27
+steps on commit 1362c04 in 11 minutes, eight of them on this level, and
+``signoff lock`` passes.
+
+Still open
+----------
+
+- The power goal (35.739 mW against 34.0 mW) and the setup goal
+  (+0.1297 ns against +0.15 ns) stand in ``signoff/pending`` for the second
+  job. Before commit fdeb7a8 the die-area goal was not locked either. The
+  die area of U27 lies inside the locked goal, which no sign-off run has
+  judged yet.
+- Not done in the first job: the proof that the protected RTL without
+  upsets equals release 1.3's patched RTL at every output, the hand-off set
+  and its integration notes.
+- Three of the sign-off's seven surviving mutants on the level have no
+  test, because an injection flips every group at once and lands only
+  between events (runs record Derivative with upset protection, section
+  Surviving mutants).
+
 Release 1.7
 ===========
 
@@ -24,8 +125,9 @@ What changed
   registers spread over more than 30 um on either side takes its clock one
   trunk level earlier (``CLOCK_ROOT_WIDE_GATE``), as a gate of more than 60
   registers does. The input slot gate's 31 registers, one group in each
-  lane, had a second tree level behind the gate and arrived 38.8 ps late
-  (design review row 69).
+  lane, had a second tree level behind the gate and arrived 38.8 ps late,
+  because the planned clock root hung the gate with the small ones (design
+  review row 69).
 - ``check-skew``, ``checks/port_clock_skew.tcl``, its broken inputs in
   ``checks-demo`` and the ``late_port_clock`` fault of ``met_asap7``,
   ``met_ihp``, ``met_asap7_1120`` and ``met_asap7_wide`` are retired. The
@@ -67,12 +169,21 @@ Setup, slow corner              +52.3 ps          +62.8 ps          +43.9 ps
 Hold, fast corner, both modes   +10.7 ps          +12.9 ps          +12.9 ps
 Port skew, slow/typ./fast (ps)  38.8/26.7/20.3    17.9/12.4/9.5     17.9/12.4/9.5
 Mean arrival, slow corner       238.3 ps          238.8 ps          238.8 ps
+Mean arrival, typical corner    164.0 ps          164.2 ps          as W16
+Mean arrival, fast corner       122.5 ps          122.7 ps          as W16
+Nine instances (mW)             45.33             45.57             not handed off
 Hold buffers (count)            1,287             1,691             1,691
 Placed cells                    21,743            22,133            22,133
 ==============================  ================  ================  ================
 
 Release runs
 ------------
+
+The whole sign-off with ``--record`` gave ``SIGNOFF PASS met_asap7_wide: 28
+passed`` on W16, with its 15 faults caught, and ``SIGNOFF PASS
+met_asap7_wide_rehearsal: 29 passed`` on R3, with its 8 faults caught.
+``make checks`` passes on W16: nine own checks, 100 hold buffers on scan
+links, and the views within 0.5 ps of the layout.
 
 The release commit is 49667e1. ``signoff run signoff/NAME.toml --release``
 on it, for every configuration::
@@ -162,6 +273,14 @@ signed off at every goal, with 5.036 mW of workload power against the goal
 of 5.12 mW (run W14). The product, its variants and the speed grade are
 unchanged, and release 1.5 stays buildable from bca6a5a.
 
+Release 1.3's function laid out afresh had drawn 5.184 to 5.359 mW in the
+product's L (runs G15 and G16), over the goal of 5.12 mW. The derivative
+removes both known excesses. It keeps the product's netlist, whose lanes
+are mapped with their full adders, and a project script plans the clock
+root: the 187 gates in 15 groups by location, with 21 buffers placed before
+the tree builder works behind the gates. One more spare cluster leaves the
+root nets as they are (runs W14 and W15).
+
 What changed
 ------------
 
@@ -213,17 +332,25 @@ Total (mW)                      5.078         5.184         5.058         5.036
 Setup, slow corner              +100.2 ps     +52.1 ps      +52.6 ps      +52.3 ps
 Hold, fast corner               +9.1 ps       +10.3 ps      +13.2 ps      +10.7 ps
 Root-tree buffers               38            35            21            21
+Root nets to the gates          22            22            15            15
+Nine instances (mW)             45.70         46.66         45.52         45.33
+Placed cells                    21,438        21,579        21,984        21,743
+Cell area (um2)                 4,064         4,076         4,095         4,078
+Mean arrival, slow corner       223 ps        n/a           237 ps        238 ps
+Port skew, slow corner          12.0 ps       n/a           16.7 ps       38.8 ps
 ==============================  ============  ============  ============  ============
 
 Release runs
 ------------
 
-``signoff run signoff/met_asap7_wide.toml --record`` on W14::
+``signoff run signoff/met_asap7_wide.toml --record`` on W14, with all 16
+faults caught::
 
     SIGNOFF PASS met_asap7_wide: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
 
 ``make handoff LEVEL=met_asap7_wide`` with ``check-views``, ``check-lef`` and
-``check-spares``, and ``make checks LEVEL=met_asap7_wide``::
+``check-spares``, and ``make checks LEVEL=met_asap7_wide`` (scan shift
+through the 16 chains, 69 hold buffers on scan links)::
 
     CHECKS PASS: check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall check-spares
 
@@ -264,15 +391,16 @@ compare-slot and the three proofs. The DEF files of ``met_asap7``,
 ``met_ihp``, the speed grade, both rehearsals and both saturated-tower
 variants equal release 1.5's, and the derivative's equals W14's. Commit
 667f029 makes the derivative's netlist rule build the copy first. In a
-clean clone of 667f029 the derivative's steps of ``make signoff`` passed in
-23 minutes::
+clean clone of 667f029 the derivative's steps of ``make signoff`` (``make
+final final_timing handoff images``, the whole sign-off and ``make
+checks``) passed in 23 minutes::
 
     SIGNOFF PASS met_asap7_wide: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
     CHECKS PASS: check-scan check-xcheck check-random-start check-slvt check-skew check-views check-lef check-hold-buffers check-reset-stall check-spares
 
-with the DEF equal to W14's. A whole ``make signoff`` of 667f029 was not run.
-CI on 667f029, in a fresh clone with an empty environment: 19 passed, 0
-failed.
+with the DEF equal to W14's in both clones and the pictures unchanged. A
+whole ``make signoff`` of 667f029 was not run. CI on 667f029, in a fresh
+clone with an empty environment: 19 passed, 0 failed, in about 7 minutes.
 
 Still open
 ----------
@@ -436,9 +564,10 @@ own on every layer (run G11). The 1.0 GHz level, the IHP product and their
 release 1.3 variants are unchanged, and release 1.3 (d4da105) stays
 buildable from its commit.
 
-The speed grade is not signed off. Its whole sign-off passes every check
-but one goal: the workload power is 5.961 mW against the 5.76 mW that would
-keep eight instances within nine at release 1.3's goal. A fresh layout of
+The speed grade is not signed off. Its whole sign-off (``SIGNOFF OPEN
+met_asap7_1120: 27 passed; open: goals``) passes every check but one goal:
+the workload power is 5.961 mW against the 5.76 mW that would keep eight
+instances within nine at release 1.3's goal. A fresh layout of
 release 1.3's function draws 5.359 mW at 1.0 GHz (run G5), 5.5% more than
 release 1.3's database, which is release 1.2's netlist and clock tree with
 a metal-only ECO, and most of the difference is in the clock tree. Three
@@ -468,7 +597,9 @@ What changed
 - ``make signoff`` and CI take the speed grade.
 - The specification's section Speed grade, the integration notes' rule of
   zero spare cycles for the merger and the link receiver and their section
-  Speed grade 1.12 GHz, and design review rows 38 to 46.
+  Speed grade 1.12 GHz, design review rows 38 to 46, and the run records
+  Sign-off of the ASAP7 speed grade and Power of the ASAP7 speed grade,
+  which give the layout.
 
 Figures of 1.0 GHz and 1.12 GHz
 -------------------------------
@@ -531,9 +662,9 @@ release 1.3, both hand-off comparisons (``compare-handoff`` and
 ``compare-slot``) and the mutant, gating and confinement proofs passed. Its
 DEF files of the three levels equal the release build's, its hand-off files
 have the same sizes, its pictures are byte-identical, and its figures are
-those in the README (the speed grade at 5.961 mW, +38.8 ps and +10.3 ps). Every fault was caught (14 of 14 on each base level, 8 of 8 on each
-variant, 16 of 16 on the speed grade), and every record check passed
-(17 of 17). On IHP the release runs leave out the deck's extra rules.
+those above (the speed grade at 5.961 mW, +38.8 ps and +10.3 ps). Every
+fault was caught (14 of 14 on each base level, 8 of 8 on each variant, 16
+of 16 on the speed grade), and every record check passed (17 of 17). On IHP the release runs leave out the deck's extra rules.
 
 Still open
 ----------
@@ -603,7 +734,8 @@ proof and the confinement proof, and passed in 95 minutes::
 
 Its DEF files of both levels and of all four ECO variants equal those that
 the release sign-off read, every file of the release 1.3 hand-off sets has
-the same size, and the pictures came out byte-identical.
+the same size, and the pictures came out byte-identical. No item was open
+at release 1.3.
 
 Sizes of the hand-off files of release 1.3, in bytes. The pin order, the
 chain table and the mode constraints are release 1.2's files.
@@ -644,9 +776,10 @@ What changed
   Metal1 to Metal5 and Via1 to Via4 on IHP (integration notes, section
   ECOs).
 - Nothing changes at the ports. The pins, the pin order, the LEF's pins and
-  outline, the chain table and the mode constraints equal release 1.2's,
-  and the mean clock arrival is release 1.2's. The LEF's obstructions
-  follow the new wires on M3 to M7 and Metal2 to Metal5.
+  outline, the chain table and the mode constraints equal release 1.2's
+  (``make compare-handoff``), and the mean clock arrival is release 1.2's.
+  The LEF's obstructions follow the new wires on M3 to M7 and Metal2 to
+  Metal5.
 - The testbench of release 1.3, a patched copy, sends 51 saturated events
   in its ``directed`` run, and every run's expected results come from the
   patched model. The frozen RTL fails it (``make eco-bench-demo``), and
