@@ -1014,3 +1014,344 @@ Hand-off set): GDS, LEF with its L as an OVERLAP obstruction, netlist,
 Liberty at the slow, typical and fast corners, SPEF, SDC for ``func`` and
 ``shift``, pin order, chain table and spare table. ``make check-views``,
 ``check-lef`` and ``check-spares`` pass on it.
+
+Derivative with upset protection
+================================
+
+``met_ihp_seu`` is the IHP product for the radiation-tolerant trigger
+processor, hardened against single-event upsets. It has the function of
+release 1.3, with the configuration table under a SECDED code and the
+control and framing state in three copies with a vote (specification,
+section Derivative with upset protection on IHP). It is a layout of its own
+on IHP SG13G2 at 200 MHz, with its own outline, base layers, chain table and
+spares. Its ports, names, constraints, clock, modes and port budgets are the
+product's, and it takes 224 cycles an event and offers each result 235
+cycles after its H0, as the product does (U27's sign-off bench). Sections Port budgets, Reset,
+Scan, Link receiver and Configuration therefore hold for it as they stand,
+apart from the chain lengths, and the chip's test program takes the
+derivative's own chain file.
+
+The figures of this section come from run U27, the derivative's first full
+pass, and from the hand-off set that ``make handoff`` built from it, unless
+a figure names another run. U27 is not signed off, because its setup and
+power goals are open (runs record Derivative with upset protection). Each
+figure marked U27 is to be replaced by that of the layout of record.
+
+Outline and pins
+----------------
+
+The box side is derived from the derivative's netlist as the product's was
+(specification, section Derivative with upset protection on IHP, Outline),
+so the box is 108.48 um wider and higher than the product's. The L, the
+notch and the LEF's OVERLAP polygon follow the product's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * -
+     - ``met_ihp_seu``
+   * - Bounding box
+     - 1,216.32 x 1,216.32 um
+   * - Area of the bounding box
+     - 1,479,434 um²
+   * - Area of the L
+     - 1,109,576 um²
+   * - Notch for the link receiver, from the box centre to its north-east
+       corner
+     - 608.16 x 608.16 um
+   * - Placed cells without fill, 1,320 spares included (U27)
+     - 41,643
+
+The pins keep the product's edges, layers and order, and the pins on the
+notch's edges stand back from it as on the product (0.84 um on Metal3,
+0.96 um on Metal2). Their places differ from the product's, so the
+receiver's and the merger's wiring must follow the derivative's own pin
+file. The 362 signal pins were written to ``bruchsal_met_pins.tcl`` and read
+back in place (U27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge (U27)
+     - Pins (centre of the pin shape, um)
+   * - Notch's west edge, x = 606.96, Metal3
+     - ``tower_data[0]`` at y = 1,212.96 down to ``[119]`` at 612.78, then
+       ``tower_valid`` (609.84) and ``tower_start`` (608.58)
+   * - Notch's south edge, y = 606.84, Metal2
+     - ``tower_config`` (x = 608.64), ``tower_ready`` (609.60), then
+       ``tower_data[120]`` at 612.48 to ``[239]`` at 1,212.48
+   * - East edge below the notch, x = 1,215.96, Metal3
+     - ``result_stall`` (y = 603.54), ``result_valid`` (596.40),
+       ``result_readback`` (588.84), ``result_data[0]`` at 581.70 down to
+       ``[79]`` at 4.62
+   * - South edge, y = 0.36, Metal2
+     - ``scan_out[0]`` at x = 32.16 to ``[7]`` at 471.36, ``scan_en``
+       (505.92), ``clk`` (506.88), ``rst_n`` (507.84), ``scan_out[8]`` at
+       554.88 to ``[15]`` at 1,171.20
+   * - West edge, x = 0.36, Metal3
+     - ``scan_in[0]`` at y = 39.06 to ``[15]`` at 1,177.26
+
+The tower pins lie 5.04 um apart on average on both notch edges, and the
+result pins 7.30 um. The supply pins are 16 vertical straps of ``VDD`` and
+16 of ``VSS`` on TopMetal1, 2.2 um wide and every 75.6 um for each net
+(U27). U27 draws nothing on TopMetal2, so section TopMetal2 holds.
+
+Clock and port timing
+---------------------
+
+The derivative's tree spans the larger box and drives more clock gates, so
+it reaches the registers later than the product's. A chip tree balanced to
+``met_ihp`` must take the registers of the link receiver and the merger
+later by the difference of the means, 0.583 ns at the slow corner, or take
+it out of the port budgets. The port budgets count from the mean arrival,
+as on the product, and the sign-off's clock check gives the mean and the
+port registers' distance from it. The derivative has 931 port registers,
+the copies of its protected port registers among them, against the
+product's 431 (U27, run 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - ``met_ihp_seu``, U27
+     - ``met_ihp``, run 8
+   * - Mean arrival, slow corner
+     - 1.970 ns
+     - 1.387 ns
+   * - Mean arrival, typical corner
+     - 1.221 ns
+     - 0.873 ns
+   * - Mean arrival, fast corner
+     - 0.790 ns
+     - 0.583 ns
+   * - Port registers from the mean, slow corner (limit 0.3 ns)
+     - 0.165 ns
+     - 0.071 ns
+   * - Port registers from the mean, typical corner
+     - 0.094 ns
+     - 0.047 ns
+   * - Port registers from the mean, fast corner
+     - 0.070 ns
+     - 0.035 ns
+
+At the slow corner the farthest port register is a copy of the projection's
+flags, 0.165 ns before the mean. The hand-off's SDC files count the budgets
+from the register clock pin nearest the mean over the three corners
+(``u_column_reduce.u_row_flags.g_replica[1].bits[11]$_DFF_P_/CLK`` in U27).
+
+The Liberty views give the port arcs against the block's ``clk`` pin, with
+the tree inside. The table gives the worst arc of each group of ports in the
+views built from U27. ``make check-views`` timed every arc of the views
+against the flat layout and found each within 7.8 ps (U27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc at the ``clk`` pin (U27)
+     - Slow
+     - Typical
+     - Fast
+   * - ``tower_*`` inputs, setup
+     - 0.832 ns
+     - 0.494 ns
+     - 0.274 ns
+   * - ``tower_*`` inputs, hold
+     - 1.314 ns
+     - 0.827 ns
+     - 0.553 ns
+   * - ``result_stall``, setup
+     - 0.239 ns
+     - 0.121 ns
+     - 0.070 ns
+   * - ``result_stall``, hold
+     - 1.034 ns
+     - 0.655 ns
+     - 0.439 ns
+   * - ``tower_ready``, clock to output, latest and earliest
+     - 3.534, 2.734 ns
+     - 2.187, 1.706 ns
+     - 1.417, 1.121 ns
+   * - ``result_valid``, ``result_readback``, ``result_data``, clock to
+       output, latest and earliest
+     - 3.638, 2.172 ns
+     - 2.241, 1.350 ns
+     - 1.447, 0.880 ns
+
+The hold arcs are long because the block's tree delays its own edge. For
+example, at the slow corner a receiver register whose clock arrives at the
+mean, 1.970 ns after the edge at the block's ``clk`` pin, changes its output
+well after the 1.314 ns that the tower inputs must hold.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 27 19 23
+
+   * -
+     - ``met_ihp_seu``, U27
+     - Limit
+     - ``met_ihp``, run 8
+   * - Power of the workload run, typical corner
+     - 35.74 mW (29.8 mA), over the budget; to be replaced by the layout of
+       record
+     - 34.0 mW
+     - 29.30 mW, with release 1.3's ECO
+   * - Static drop, ``VDD``
+     - 1.03 mV (0.086%)
+     - 36.0 mV (3% of 1.20 V)
+     - 1.2 mV (0.10%)
+   * - Static drop, ``VSS``
+     - 0.91 mV (0.075%)
+     - 36.0 mV
+     - 1.1 mV (0.09%)
+   * - Left to the chip's grid, worst rail
+     - 34.97 mV (2.91%)
+     -
+     - 34.8 mV (2.90%)
+
+The specification splits U27's power by item against the plan and the
+product (section Derivative with upset protection on IHP, Power budget).
+
+Upset status and injection
+--------------------------
+
+Address 74 holds the status of the protection and address 75 takes
+injection requests, both over the configuration words of the tower stream.
+The Bruchsal-MET interface, section Upset status and injection, gives their
+bit formats and the order of events. A read of 74 returns two counts and
+the uncorrectable flag with the address of the first word that set it. A
+write to 74 clears the status, whatever its data, and so does a reset. The
+counts start at zero when the reset ends and stop at 255, so a count of 255
+means 255 or more. A write to 75 is an injection request only when its data
+bits 23 to 16 hold the key ``0xA7``, and any other write to 75 is ignored.
+On every other level, addresses 74 and 75 are unused.
+
+Upset model
+-----------
+
+The protection answers one flipped bit of a register or of a clock gate's
+enable latch, at any cycle of ``func`` (specification, section Derivative
+with upset protection on IHP, Upset model). An upset of the table, the mask,
+the floor or the control and framing state, or of the latches of their
+gates, changes no result, read-back word or timing at the ports. The status
+counts the upsets of their stored bits, a table word when it is read and a
+copy in the cycle in which it differs. An upset of event data, such as a
+lane stage or the result word, can change at most the two result or
+read-back words whose data the register holds at that time, and the status
+does not count it. An upset of the status or injection registers changes
+only the status, or puts one corrected error into the next table write.
+
+Outside the model are transients in the logic, upsets of the clock and
+reset trees, and upsets during scan shift. A strike that upsets cells
+farther apart than the separation below is outside it too.
+
+Separation
+----------
+
+One strike can upset neighbouring registers together, so the layout keeps
+the registers and latches that one strike must not upset together at least
+20 um apart, centre to centre. ``make check-separation`` measured the
+closest pair of each kind on U27's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Pair
+     - Limit
+     - Closest, U27
+   * - Two copies of one voted bit
+     - 20 um
+     - 20.51 um
+   * - Gates of two copies of one group
+     - 20 um
+     - 22.87 um
+   * - Gate of one copy and a bit of another copy
+     - 20 um
+     - 20.51 um
+   * - The two gates of one table word
+     - 20 um
+     - 21.12 um
+   * - Two bits of one table word, in the table
+     - 20 um
+     - 20.88 um
+   * - Two bits of one word in the first read step, or in the word kept for
+       the write-back
+     - 20 um
+     - 20.88 um
+
+The project's strike check on U27 (``make check-upsets-layout``) flipped
+every register within 10 um of a random cell in one cycle, 300 strikes and
+991 flips, and no port word changed (runs record Derivative with upset
+protection).
+
+Operation
+---------
+
+The chip drives the derivative as the product, with these additions:
+
+1. Load the table, the mask and the floor before the first event, as on the
+   product (section Configuration), and then clear the status with a write
+   to address 74, so that its counts start with the loaded configuration.
+2. Send every configuration word between events, the status reads and
+   clears among them, because inside an event every word is taken as H1 or
+   a column word (Bruchsal-MET interface, section Framing). Each waits until
+   the results of earlier events have left, so it costs the cycles of a
+   configuration write.
+3. Read the status and clear it at an interval that the system chooses,
+   short enough that neither count reaches 255, and after every change of
+   the table, the mask or the floor, so that the counts belong to one
+   configuration. Send the clear right after the read, because counts that
+   fall between the two are lost with the clear.
+4. When the uncorrectable flag is set, write the table entry at the
+   reported address again and clear the status. Until then every event
+   projects that entry's stored data. The status keeps only the first such
+   address, so read it again after the next event.
+5. Write address 75 with the key only to test the protection. A request of
+   kind 2 puts its errors into the next write of a table entry, whichever it
+   is, so a test must write its own test entry next and then restore that
+   entry. A reset drops a request that is still waiting.
+
+Events read every table word once, so a running block repairs a single
+error within one event. While no events arrive, a read of addresses 0 to 71
+does the same, since a read-back also corrects and writes back the word.
+
+Hand-off files
+--------------
+
+The level's hand-off set is built in ``build/met_ihp_seu/handoff/`` by
+``make handoff LEVEL=met_ihp_seu``, with the product's file names (section
+Hand-off set): GDS, LEF with its L as an OVERLAP obstruction, netlist,
+Liberty at the slow, typical and fast corners, SPEF for each extraction
+corner, SDC for ``func`` and ``shift``, pin order, chain table and spare
+table. ``make check-views``, ``check-lef`` and ``check-spares`` pass on the
+set built from U27.
+
+The netlist holds the three copies of every protected register as cells of
+their own, and the separation depends on them, so a chip flow must take the
+block as it is and never merge or retime its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Scan (U27)
+     - ``met_ihp_seu``
+   * - Chains of 485 registers
+     - 0 to 9
+   * - Chains of 484 registers
+     - 10 to 15
+   * - Registers that invert the shifted bit
+     - none
+   * - Shift clock, one load
+     - 50 MHz, 9.70 us
+
+The 55 spare clusters of 24 cells (1,320 spares) are all free in U27, and
+``bruchsal_met_spares.txt`` gives their places and pins. Every logic cell
+lies within 147.81 um of a full cluster (U27).

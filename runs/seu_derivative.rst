@@ -218,8 +218,8 @@ cell within 147.81 um of one), release 1.3's bench (12 of 12), the
 separation (20.51 um at the closest pair of copies, 20.88 um between two bits
 of a table word), the upset sample on the final netlist (394 class A and B
 upsets, none failed) and 300 strikes of 10 um on the final DEF (991 flips,
-none failed) all passed. The hand-off views, and with them ``check-views``
-and ``check-lef``, were not built in this job.
+none failed) all passed. The hand-off views are in section Hand-off views
+of U27.
 
 U27's clock check put the port registers within 0.165, 0.094 and 0.070 ns
 of the mean arrival at the slow, typical and fast corners (bar 0.3 ns), with
@@ -239,6 +239,74 @@ Header banks to the lanes        +1.981 ns, 332 um       +1.810 ns, 326 um
 clock. The table's data and check bits now draw 0.135 and 0.038 mW, against
 1.636 and 0.538 mW in U25, and the write bus 0.079 mW against 0.432 mW. The
 specification's Power budget compares the plan's items with U27's.
+
+Hand-off views of U27
+---------------------
+
+``make handoff LEVEL=met_ihp_seu`` builds the product's set from U27 with
+the project's hand-off scripts as they stand. The outline, the 16 chains and
+the 55 spare clusters are all read from the layout, the chain file and the
+insertion record, so the level needed no setting of its own. The set was
+built on a copy of U27's build folder and of its source copy. U27's floorplan
+stamp does not match the committed ``flow/ihp/seu.mk``, which changed in
+commit 2902481 after the run, so make on an untouched copy would lay the
+level out again first. The copy's stamp was written again from the committed
+settings, whose layout settings U27 has (55 clusters), and make then found
+every stage of the flow up to date::
+
+    Pins: 362 signal pins on 5 edges written and read back in place
+    Scan chains: 16 chains, 7754 registers
+    Spare table: build/met_ihp_seu/handoff/bruchsal_met_spares.txt, 1320 free, 0 used, 0 retired
+    LEF OUTLINE PASS: bruchsal_met has an OVERLAP outline of 6 corners in its SIZE (0,0;1216.32,1216.32),
+      and its notch (608.16,608.16;1216.32,1216.32) holds no pin or obstruction
+    TIMING VIEW PASS: slow, typical and fast
+    SPARES PASS: 55 clusters of 24 cells as recorded, every input tied and every output free,
+      the farthest logic cell 147.81 um from a full cluster (bound 150 um)
+
+``check-views`` times the 1,308 port arcs of each view against the flat
+layout with the SPEF of its corner. The bar is 2% or 20 ps.
+
+==========================  ==========  ==========  ==========
+View less layout, worst     Slow        Typical     Fast
+==========================  ==========  ==========  ==========
+Setup                       +4.81 ps    +6.22 ps    +7.75 ps
+Hold                        +1.59 ps    +1.41 ps    +0.49 ps
+Clock to output, latest     +2.46 ps    +2.72 ps    +1.82 ps
+Clock to output, earliest   -1.72 ps    +0.91 ps    -0.74 ps
+==========================  ==========  ==========  ==========
+
+Both checks were seen to fail on broken copies of this set: the slow view
+with the setup arc of ``tower_valid`` 100 ps later (``TIMING VIEW FAIL: slow:
+2 of 1308 arcs differ beyond the bar, the most by 101.23 ps at tower_valid
+setup rise``), and the LEF with a pin in the notch, an obstruction in it and
+no OVERLAP polygon, each ending on ``LEF OUTLINE FAIL``. These are the
+commands of ``make checks-demo``, taken out of it, because that target stops
+earlier on this level. Its four-state case holds the product's register
+``u_stream_input.ready_q``, which the derivative keeps in three copies
+(``bad_netlist: no instance u_stream_input.ready_q$_SDFF_PP0_``).
+
+Each step on 4 threads:
+
+=====================================================  ==========
+Step                                                   Wall time
+=====================================================  ==========
+``make handoff``, of which                             63 s
+  the flow's stages found up to date                   4 s
+  GDS, and the netlist in the RTL's port order         9 s
+  SPEF at three extraction corners                     24 s
+  three Liberty views and the abstract                 11 s
+  SDC of both modes                                    6 s
+  LEF outline, pins, chain table, spare table          9 s
+``make handoff`` again, nothing to build               4 s
+``make handoff`` with the final DEF made newer         69 s
+``make check-views``                                   61 s
+``make check-lef``                                     2 s
+``make check-spares``                                  13 s
+``make check-separation``                              5 s
+=====================================================  ==========
+
+The set that make built again once the final DEF was newer equals the first
+byte for byte. The SPEF files were not compared.
 
 Surviving mutants
 -----------------
