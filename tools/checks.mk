@@ -186,7 +186,7 @@ check-locked-bench:
 # Separation of the registers and latches that one strike must not upset together, on the final
 # DEF once it exists and on the placed one until then; the demonstration moves one copy next to
 # another in a copy of that DEF, and the check must fail there.
-SEPARATION_READ_STEPS = --read-step u_config_store.group_entry:24 --read-step u_config_store.read_word:30
+SEPARATION_READ_STEPS = --read-step u_config_store.group_entry:30 --read-step u_config_store.read_word:30
 
 check-separation:
 	@mkdir -p $(CHECKS_DIR)/separation

@@ -151,6 +151,10 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/4_1_cts.odb FORCE
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb FORCE
 	$(ORFS) route
 
+# Global route alone, to judge the congestion before the detailed router starts
+global_route: $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb FORCE
+	$(ORFS) grt
+
 # ECO and final views
 # The ECO reads the routed database and writes the flow's last input, 6_1_fill.odb, of a
 # variant of its own; the flow's final report then extracts it and writes DEF, netlist and
