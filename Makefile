@@ -45,7 +45,7 @@ SOURCE_COPY := $(patsubst build/%/rtl/,%,$(filter build/%/rtl/,$(dir $(firstword
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: synth floorplan place cts route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
+.PHONY: synth floorplan place cts global_route route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
   gating-proof saturation-proof slack-table leakage masks power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff compare-slot eco-image
 .DEFAULT_GOAL := place
 
