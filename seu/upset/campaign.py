@@ -268,7 +268,8 @@ def plan_double(targets, goldens, rng, count):
         first, second = rng.sample(target["positions"], 2)
         runs.append({"kind": "double", "scenario": "idle", "case": key[0], "seed": key[1],
                      "word": int(target["name"].split("[")[1].split("]")[0]),
-                     "flips": [(cycle, 0.3, target["index"], first), (cycle + 3, 0.3, target["index"], second)]})
+                     # both in one instant, so that no read of the word falls between them
+                     "flips": [(cycle, 0.3, target["index"], first), (cycle, 0.3, target["index"], second)]})
     return runs
 
 
@@ -369,6 +370,21 @@ def increments(upset, field):
             rises.append((c, value - previous if value > previous else value))
         previous = value
     return rises
+
+
+def clears(upset):
+    """Cycles at which the mismatch or correction count fell, which only a clear or a reset does."""
+    found = []
+    previous = None
+    for c, state in enumerate(upset["cycles"]):
+        fields = status_fields(state[4])
+        if fields is None:
+            continue
+        if previous is not None and (fields["mismatches"] < previous["mismatches"]
+                                     or fields["corrected"] < previous["corrected"]):
+            found.append(c)
+        previous = fields
+    return found
 
 
 def judge(run, golden, inputs, upset, by_index, status_ok, effects):
@@ -502,6 +518,10 @@ def judge(run, golden, inputs, upset, by_index, status_ok, effects):
         explained.update(c for c, _ in inside)
         count = sum(amount for _, amount in inside)
         allowed = (0, 1) if target["kind"] == "latch" or flip in unknown else (1,)
+        # a count that falls into the cycle of a clear of the status is lost with it (interface,
+        # section Upset status and injection)
+        if any(clear_cycle in range(flip[0], flip[0] + COUNT_WINDOW + 1) for clear_cycle in clears(upset)):
+            allowed = (0, 1)
         if count not in allowed:
             faults.append((flip, f"mismatch count rose by {count} after the flip"))
     for c, amount in rises:
