@@ -58,8 +58,8 @@ GATE_GROUPS = [
 # upset protection on IHP). Each copy's gate of a voted group joins the product's group of the same
 # function, so the two levels compare group by group, and only the write-back and the status are new.
 SEU_GATE_GROUPS = [
-    ("table", "Table entries (two gates each), mask and floor copies", 150,
-     [r"u_config_store\.g_entry\[\d+\]\.u_(first|second)_gate\.",
+    ("table", "Table group gates, entries (two gates each), mask and floor copies", 159,
+     [r"u_config_store\.g_table_group\[\d+\]\.u_gate\.", r"u_config_store\.g_entry\[\d+\]\.u_(first|second)_gate\.",
       r"u_config_store\.g_(mask|floor)_replica\[\d+\]\.u_gate\."]),
     ("next_bank", "Next header bank", 17,
      [r"u_event_header\.u_common_gate\.", r"u_event_header\.g_lane\[\d+\]\.u_(hard|soft)_gate\."]),
@@ -75,12 +75,12 @@ SEU_GATE_GROUPS = [
      [r"u_column_reduce\.u_(partial|column)_gate\."]),
     ("projection", "Multiply, rounding and accumulator stages, event tag", 4,
      [r"u_projection\.u_(multiply|round|total|tag)_gate\."]),
-    ("table_read", "Table read steps and member index", 5,
-     [r"u_config_store\.u_(group|entry)_gate\.", r"u_config_store\.u_read_member\.g_replica\[\d+\]\."]),
+    ("table_read", "Table read steps, kept word and member index", 6,
+     [r"u_config_store\.u_(group|entry|kept)_gate\.", r"u_config_store\.u_read_member\.g_replica\[\d+\]\."]),
     ("sequencer", "Header steps and phase of the sequencer", 3,
      [r"u_stream_input\.u_sequencer\.g_replica\[\d+\]\."]),
-    ("slot", "Slot and column source", 3,
-     [r"u_stream_input\.u_slot_state\.g_replica\[\d+\]\."]),
+    ("slot", "Slot and column source", 6,
+     [r"u_stream_input\.u_(slot_state|column_source)\.g_replica\[\d+\]\."]),
     ("row_control", "Row valid and phase, column and projection flags", 9,
      [r"u_column_history\.u_row_control\.g_replica\[\d+\]\.", r"u_column_reduce\.u_row_flags\.g_replica\[\d+\]\.",
       r"u_projection\.u_stage_flags\.g_replica\[\d+\]\."]),
@@ -102,8 +102,10 @@ SEU_GATE_GROUPS = [
      [r"u_config_store\.u_(status|inject)_gate\."]),
 ]
 
-# The second gate of a table entry takes its clock from the first gate of the same entry.
+# The first gate of a table entry takes its clock from its read group's gate, and the second gate
+# from the first gate of the same entry.
 SEU_SERIES_GATES = [
+    (r"u_config_store\.g_entry\[(\d+)\]\.u_first_gate\.", r"u_config_store\.g_table_group\[\d+\]\.u_gate\."),
     (r"u_config_store\.g_entry\[(\d+)\]\.u_second_gate\.", r"u_config_store\.g_entry\[{0}\]\.u_first_gate\."),
 ]
 
@@ -119,6 +121,7 @@ UNGATED_PARTS = [
 SEU_MARKS = [
     ("table_data", r"u_config_store\.g_entry\[\d+\]\.value\[(\d|1\d|2[0-3])\]"),
     ("table_check", r"u_config_store\.g_entry\[\d+\]\.value\[2[4-9]\]"),
+    ("table_gate", r"u_config_store\.g_table_group\[\d+\]\.u_gate\."),
     ("table_first_gate", r"u_config_store\.g_entry\[\d+\]\.u_first_gate\."),
     ("table_second_gate", r"u_config_store\.g_entry\[\d+\]\.u_second_gate\."),
     ("setting_copy0", r"u_config_store\.g_(mask|floor)_replica\[0\]\."),
@@ -127,7 +130,7 @@ SEU_MARKS = [
     ("voted_copies", r".*\.g_replica\[[12]\]\."),
     ("cut_copy0", r"u_stream_input\.g_slice\[\d+\]\.cut_q\[[0-2]\]"),
     ("cut_copies", r"u_stream_input\.g_slice\[\d+\]\.cut_q\[[3-8]\]"),
-    ("kept_word", r"u_config_store\.read_word\["),
+    ("kept_word", r"u_config_store\.(read_word\[|u_kept_gate\.)"),
     ("read_steps", r"u_config_store\.((group_entry|entry)\[|u_(group|entry)_gate\.)"),
     ("status", r"u_config_store\.((corrected_count|mismatch|mismatch_count|uncorrectable|uncorrectable_index)\b"
                r"|u_status_gate\.)"),
@@ -139,7 +142,7 @@ OTHER_MARK = "other"
 # into each copy's gate enable
 SEU_VOTED_LOGIC = re.compile(r"(.*\.)?u_(row_control|row_fields|fields|row_flags|read_member|read_requests|writeback|"
                              r"port_reset|reset_active|stage_flags|readback|valid|config_word|input_state|owed|"
-                             r"sequencer|slot_state)\.(g_replica\[\d+\]\.g_gated\.u_gate\.)?_\d+_$")
+                             r"sequencer|slot_state|column_source)\.(g_replica\[\d+\]\.g_gated\.u_gate\.)?_\d+_$")
 
 # Rows of the protection items: registers and clock cells by their mark, logic by the marks of
 # the registers that it reads and feeds, in this order. Each logic rule gives the unit, marks of
@@ -161,6 +164,7 @@ SEU_REGISTER_ITEMS = [
     (OTHER_MARK, "C", "other event data"),
 ]
 SEU_GATE_ITEMS = [
+    ("table_gate", "table group gates"),
     ("table_first_gate", "table first gates"),
     ("table_second_gate", "table second gates"),
     ("setting_copy0", "mask and floor gates, copy 0"),
@@ -168,6 +172,7 @@ SEU_GATE_ITEMS = [
     ("voted_copy0", "voted groups' gates, copy 0"),
     ("voted_copies", "voted groups' gates, copies 1 and 2"),
     ("read_steps", "table read step gates"),
+    ("kept_word", "kept word gate"),
     ("status", "status gate"),
     ("injection", "injection gate"),
     (OTHER_MARK, "other gates"),
@@ -176,7 +181,8 @@ SEU_LOGIC_ITEMS = [
     ("write_bus", "encoder and injection mask", "u_config_store", None, {"kept_word"},
      {"table_data", "table_check"}),
     ("repair_decoder", "write-back decoder and write bus multiplexer", "u_config_store", {"kept_word"}, None, None),
-    ("write_enable", "table write enables", "u_config_store", None, None, {"table_first_gate", "table_second_gate"}),
+    ("write_enable", "table write enables", "u_config_store", None, None,
+     {"table_gate", "table_first_gate", "table_second_gate"}),
     ("check_pick", "check-bit pick over 72 entries", "u_config_store", {"table_check"}, {"read_steps"}, None),
     ("read_decoder", "read decoder", "u_config_store", {"table_check"}, None, None),
     ("status_logic", "status and injection logic", "u_config_store", None, None, {"status", "injection"}),

@@ -3,9 +3,14 @@
 // copy or a copy whose gate missed an edge loads the vote in the next cycle. Outside a load the
 // copies take the vote on D, so a gate opened by an upset latch changes nothing. A flip request
 // loads one copy with its own inverse, for injection in the system and in the testbench.
+// With CHANGES_ONLY a load that leaves the value as it was opens no gate. A gate opened by an
+// upset latch in mid-cycle may then take a next value that is still settling, and that copy is
+// outvoted and repaired at the next edge. Only resettable groups use it, because before their
+// first load the compare would keep a four-state simulation unknown.
 module triple_register #(
   parameter int WIDTH = 1,
   parameter bit GATED = 1'b1,
+  parameter bit CHANGES_ONLY = 1'b0,
   parameter bit RESETTABLE = 1'b1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
@@ -53,7 +58,11 @@ module triple_register #(
       logic load;
       logic copy_clk;
 
-      assign load = enable | differ | flip[k] | (RESETTABLE & reset);
+      if (CHANGES_ONLY) begin : g_changes
+        assign load = (enable & (d != q)) | differ | flip[k] | (RESETTABLE & reset);
+      end else begin : g_every
+        assign load = enable | differ | flip[k] | (RESETTABLE & reset);
+      end
 
       clock_gate u_gate (
         .clk(clk),
