@@ -32,7 +32,7 @@ export SEU_SEPARATION_MARGIN_UM = 3
 # of the north-west arm, and one in the angle between them.
 export SEU_TABLE = u_config_store
 export SEU_READ_STEP = u_config_store.group_entry
-export SEU_READ_STEP_WIDTH = 24
+export SEU_READ_STEP_WIDTH = 30
 # The kept word goes into the block of group 6, in the angle of the L, which is nearest to the
 # middle of the nine blocks that its write-back reaches.
 export SEU_READ_WORD = u_config_store.read_word
@@ -42,21 +42,34 @@ export SEU_SLICE_ROWS = 12
 export SEU_BLOCK_COLUMNS = 6
 export SEU_TABLE_BLOCKS = 0 0  1 0  2 0  3 0  4 0  0 1  1 1  0 2  0 3
 
+# Read step 2
+# The read requests, member index and write-back request, the row flags (their copies and
+# gates), the step's register and its gate take a region east of the kept word's block, twice
+# their area at the mean density, so that a read's index and the decoder stand at the middle of
+# the lattice.
+export SEU_STEP2_CELLS = u_config_store.u_read_requests u_config_store.u_read_member u_config_store.u_writeback \
+  u_config_store.entry u_config_store.u_entry_gate u_column_reduce.u_row_flags
+export SEU_STEP2_ROOM = 2
+
+# Global routing
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/ihp/seu_global_route.tcl
+
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ihp/seu_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ihp/seu_post_global_place.tcl
 
 # Scan
-# 7,754 registers, every copy among them, in 16 chains: ten of 485 and six of 484
-export SCAN_CHAIN_LENGTHS = 485 485 485 485 485 485 485 485 485 485 484 484 484 484 484 484
+# 7,808 registers, every copy among them, in 16 chains of 488
+export SCAN_CHAIN_LENGTHS = 488 488 488 488 488 488 488 488 488 488 488 488 488 488 488 488
 
 # Spare cells
 # The specification's rule on this netlist: about 2% of the final layout's cell area, fill, taps
 # and spares aside, with every logic cell within 150 um of a cluster. Run U25 placed 797,427 um2
 # of such cells. 53 clusters of 301.19 um2 are the fewest that reach 2% (15,963 um2), but in run
-# U26 they left the scan output buffer 150.13 um from the nearest one, so the level keeps the 55
-# of U25 (16,565 um2, 2.08%), whose farthest cell stood 148.98 um away in run U24.
-export SPARE_CLUSTERS = 55
+# U26 they left the scan output buffer 150.13 um from the nearest one, and after the changes of
+# the second job 55 left a cell of the input unit 152.1 um away (run U39), so the level keeps 56
+# (16,867 um2, about 2.07% of the 815,000 um2 that runs U32 to U38 placed).
+export SPARE_CLUSTERS = 56
 # Gates open at most two cycles in an event, under their names in this netlist: the second gate
 # of each table entry, the copies of the mask, floor, read requests and configuration word
 export SPARE_CLOCK_GATES = u_config_store.g_entry*.u_second_gate.u_cell u_config_store.g_mask_replica*.u_gate.u_cell \
@@ -74,4 +87,10 @@ export SEU_LATE_GATE = u_config_store.u_status_gate.u_cell
 export SEU_LATE_GATE_NET_WEIGHT = 30
 export SEU_LATE_GATE_BUFFER = sg13g2_buf_2
 export SEU_LATE_GATE_BUFFERS = 2
+# The read step's gate takes two such buffers (flow/ihp/seu_post_cts.tcl).
+export SEU_STEP2_GATE = u_config_store.u_entry_gate.u_cell
+export SEU_STEP2_GATE_BUFFERS = 2
+# The first read step's gate takes one.
+export SEU_STEP1_GATE = u_config_store.u_group_gate.u_cell
+export SEU_STEP1_GATE_BUFFERS = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/ihp/seu_post_cts.tcl

@@ -193,10 +193,59 @@ for {set group 0} {$group < $groups} {incr group} {
     }
   }
 }
+# Each read group's gate clocks its eight entries' first gates, so it joins their block.
+set group_pattern "^[string map {. \\.} $table_prefix]\\.g_table_group\\\[(\\d+)\\\]\\.u_gate\\.u_cell\$"
+set group_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp $group_pattern [plain_name $inst] -> group]} continue
+  [[dict get $entry_gates [expr {$group * $group_members}] first] getGroup] addInst $inst
+  incr group_gates
+}
+if {$group_gates != $groups} {
+  utl::error FLW 871 "Table slices: $group_gates read group gates for $groups groups."
+}
 puts [format "Table slices: %d entries of %d bits in %d blocks of %d x %d cells, cell %.2f x %.2f um" \
   $entries $word_bits $groups $block_columns $block_rows $cell_width $cell_height]
 puts [format "Table slices: %d cells in block regions within (%.1f, %.1f) to (%.1f, %.1f)" \
   [dict size $table_slices::places] $table_left $table_bottom $table_right $table_top]
+
+# Read step 2
+# A read's index comes from the read requests' copies and the row flags, runs out to all nine
+# blocks and back through the decoder into the step's register. Placed by their nets alone in run
+# U27, the requests sat 1,002 um up the west edge and the decoder and step register 400 um north
+# of the lattice, so the worst path ran 1,800 um (slack +0.130 ns at the slow corner). A region
+# beside the block that keeps the word for the write-back, at the middle of the lattice, holds
+# the requests, the member index, the write-back request, the step register and their gates,
+# and the decoders follow them by their nets. The row flags join it, since in run U34 two copies
+# of the flag that picks the row index went 300 um west of their gate, whose clock reached them
+# 0.35 ns after the step register's (+0.078 ns). They leave the inner corner's region for it.
+set step2_pattern "^([join [lmap name $::env(SEU_STEP2_CELLS) { string map {. \\.} $name }] |])(\\.|\\\[|\$)"
+set step2_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $step2_pattern [plain_name $inst]]} {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    lappend step2_cells $inst
+  }
+}
+if {[llength $step2_cells] == 0} {
+  utl::error FLW 870 "Read step 2: no cell matches $::env(SEU_STEP2_CELLS)."
+}
+lassign [lrange $block_slots [expr {2 * $::env(SEU_READ_WORD_GROUP)}] [expr {2 * $::env(SEU_READ_WORD_GROUP) + 1}]] column line
+set step2_x [expr {$table_left + ($column + 1) * $block_width}]
+set step2_y [expr {$table_bottom + $line * $block_height}]
+set step2_height [expr {ceil($::env(SEU_STEP2_ROOM) * [cell_area $step2_cells] / $guide_density / $block_width / $row_height) * $row_height}]
+set step2_region [odb::dbRegion_create $block read_step2]
+$step2_region setRegionType INCLUSIVE
+odb::dbBox_create $step2_region [expr {round($step2_x * $dbu)}] [expr {round($step2_y * $dbu)}] \
+  [expr {round(($step2_x + $block_width) * $dbu)}] [expr {round(($step2_y + $step2_height) * $dbu)}]
+set step2_group [odb::dbGroup_create $step2_region read_step2]
+foreach inst $step2_cells {
+  $step2_group addInst $inst
+}
+puts [format "Read step 2: %d cells, %.1f um2, in (%.1f, %.1f) to (%.1f, %.1f)" [llength $step2_cells] \
+  [cell_area $step2_cells] $step2_x $step2_y [expr {$step2_x + $block_width}] [expr {$step2_y + $step2_height}]]
 
 # Cut flags
 # Each input slice compares its towers with the three floor copies, and the tower bits arrive
