@@ -962,6 +962,122 @@ read-back word with the reference model.
      - None in the design. The upset bench flips copies at every cycle of an
        event by hierarchical reference.
      - The upset bench's running-event runs.
+   * - 81
+     - A change after the freeze proposed that every resettable class B
+       group load only a changed value. The gate stays shut only when the
+       whole group's next value equals its vote, and in the workload some
+       bit of each group changes in nearly every cycle its gate opens: the
+       sequencer steps every time, the row flags shift every cycle, and the
+       write-back request sets and clears. The saving comes to about
+       0.02 mW, less than the compares cost.
+     - serious
+     - Dropped. Only the column source, which changes three times an event
+       while its gate opened with every slot step, loads on a change, as a
+       group of its own.
+     - Power breakdown of runs U28 and U31, group Slot and column source.
+   * - 82
+     - The same change, recomputed from run U27's breakdown, left the block
+       at about 34.7 to 35.2 mW with the table gate, still over the budget
+       of 34.0 mW.
+     - serious
+     - The lanes' logic, about 0.7 mW over the product's, examined apart;
+       the budget stays open until a run meets it.
+     - The power item of each run's sign-off.
+   * - 83
+     - The table gate's case missed a flip of its latch to open while the
+       clock is high in a cycle that writes entry e: the entry's latches
+       behind it hold that cycle's enable, so entry e takes the word in
+       mid-cycle and again at the next edge.
+     - minor
+     - None in the design: the entry stores the intended word, and a single
+       first latch on the root clock had the same case. The specification
+       states it.
+     - Upset bench, latch flips of the table's group gates in
+       configuration-write and write-back cycles.
+   * - 84
+     - The new gates were named in no rule of the upset classes and in no
+       group of the power breakdown, so ``make upset-inventory`` and ``make
+       power-breakdown`` would stop, and the class counts of the
+       specification would go stale.
+     - minor
+     - Rule for the group gates (class A), the column source in the slot
+       group, the first gates in series behind their group gate; counts
+       updated (322 latches).
+     - ``make upset-inventory``; ``make power-breakdown`` on the layout of
+       record.
+   * - 85
+     - Gating the input side's state on a change put ``result_stall`` (in at
+       4.57 ns) and ``tower_valid`` through a compare into enables whose
+       clock pins sit early in the tree: about -0.9 ns at the slow corner,
+       and its registers are port registers held to the mean arrival. It
+       would save about 0.2 mW.
+     - serious
+     - Dropped; the input side's state stays on the free clock. Run U28,
+       laid out with it, drew 0.14 mW more in that group than U27.
+     - Power breakdown of run U28.
+   * - 86
+     - In run U28 the table gate's enable took the write-back from the
+       second decoder, and the gate sits at the root, 2 ns before the kept
+       word's clock: -0.021 ns at the slow corner in the sign-off.
+     - serious
+     - The gate opens on the write-back request, a voted register, whose
+       term covers every write-back.
+     - Sign-off slack of the layout of record.
+   * - 87
+     - The single table gate drove the 72 first gates over the lattice
+       through a buffer tree of about 1 ns, and the tree builder made every
+       other register as late as the table's: latency 2.14 to 2.36 ns in
+       run U30 against 1.78 to 1.99 ns in U27. Under the 5% OCV every family
+       of paths lost about 0.06 ns (+0.063 ns after repair).
+     - serious
+     - One gate for each read group, in its block, clocks that group's
+       eight first gates. The review of that form expected a buffer behind
+       each gate and 0.25 to 0.45 ns more latency; run U32 measured 1.86 to
+       2.02 ns.
+     - Clock check of runs U32 and later.
+   * - 88
+     - The 72-way pick of the check bits lay in the block's worst path in
+       every layout from U27 to U33: from a row flags or read requests copy
+       through the read index, the pick over all nine blocks and the decoder
+       into the second read step (+0.130 ns in U27, +0.020 to +0.120 ns
+       after placement changes).
+     - serious
+     - The first read step takes whole 30-bit words, so the second picks one
+       of nine and decodes it. 54 more registers (class C, one a slice) cost
+       about 0.26 mW, which the review of the change reckoned from U27's
+       breakdown. The review also found the stated reason for the member
+       index's copies wrong (corrected: with one copy, a word read with a
+       single error and a struck index would be written into another
+       entry) and the documents stale.
+     - Runs U34 and later; the separation check on 30-bit words of step 1.
+   * - 89
+     - With the pick gone (run U34), the copies of the row flag that picks
+       the row index reached step 2's register with a clock 0.3 ns later
+       than the register's own (+0.078 ns); moving the flags into the read
+       step's region (U35) kept the skew (+0.088 ns).
+     - minor
+     - Buffers in front of the step's gate take the step register later
+       (``flow/ihp/seu_post_cts.tcl``). Behind one buffer with it, the kept
+       word's write-back paths fell to +0.140 ns (U36, U37), so the kept
+       word has a gate of its own with the tree's clock (reviewed with row
+       90).
+     - Sign-off slack of the layout of record.
+   * - 90
+     - The word kept for the write-back was never cleared, and the
+       write-back trusted it whenever its request was set. If the kept
+       word's gate latch misses the load of a read of entry e, the word
+       left from power-up or from an earlier read with a single error is
+       corrected and written into e, a valid codeword, and counted as an
+       ordinary correction. The frozen RTL had the same case, with the kept
+       word behind the step register's gate.
+     - serious
+     - The kept word has a gate of its own, which also opens in the
+       write-back cycle and in reset, and it is cleared there. A missed
+       load then finds zero, which decodes clean and writes nothing.
+     - Main and locked benches on the changed RTL. The upset bench's latch
+       model cannot miss a load (a flip while the latch is open is
+       overwritten), so the case itself is not simulated; this is listed
+       open.
 
 Findings 9 to 11 come from a second review of the same plan, made the same
 way. Findings 12 to 16 come from the review of the
@@ -1000,7 +1116,13 @@ checks, the ECO stage and ``make signoff``. Finding 69 came from the trace
 of the derivative's port skew. Findings 70 to 74 come from the
 review of the plan for release 1.8 (the derivative with upset protection on
 IHP), read once for faults before the work began, and 75 to 80 from the
-RTL, the benches and the first layout of that derivative.
+RTL, the benches and the first layout of that derivative. Findings 81 to 85
+come from two reviews of the power change made after the derivative's RTL
+freeze (the table gate, the column source and two changes that were
+dropped), each read against the requirements and the change before its RTL
+was kept, 86 and 87 from the change's layouts, whose group gates had a third
+review, and 88 to 90 from the setup work on those layouts, whose two RTL changes
+had a review each.
 
 The widths, the φ wrap and replay, the configuration ordering, the outlines,
 the pin pitches, the port budgets after uncertainty and the scan shift times

@@ -2600,7 +2600,7 @@ three classes, each with its own rule.
      - Rule for a single upset
    * - A, configuration
      - The 72 table words, the row mask and the tower floor, and the latches
-       of their gates.
+       of their gates and of the table's group gates.
      - No result, read-back or timing changes, and the stored word is
        repaired within one event, so upsets do not add up.
    * - B, control and framing
@@ -2623,7 +2623,7 @@ three classes, each with its own rule.
        changes only the status, or causes one flipped copy or one bit error
        in the next table write, both of which are corrected.
 
-The RTL of the derivative holds 7,757 register bits and 310 clock-gate
+The RTL of the derivative holds 7,811 register bits and 322 clock-gate
 latches. ``make upset-inventory`` lists each of them with its class and
 group, from the elaborated RTL and the name rules in ``seu/upset/classes.txt``,
 and writes the table by group to ``seu/upset/register_classes.rst``. A
@@ -2639,15 +2639,15 @@ register that no rule names fails the inventory.
      - Groups
    * - A
      - 2,262
-     - 150
-     - 72 table words of 30 bits with two gates each, and three copies of
-       the mask (24 bits) and the floor (10 bits)
+     - 159
+     - 72 table words of 30 bits with two gates each, nine group gates, and
+       three copies of the mask (24 bits) and the floor (10 bits)
    * - B
      - 510
-     - 54
-     - 21 groups of three copies, 170 bits each copy
+     - 57
+     - 22 groups of three copies, 170 bits each copy
    * - C
-     - 4,985
+     - 5,039
      - 106
      - 11 groups, the status and injection registers among them
 
@@ -2668,19 +2668,18 @@ SECDED code, whose columns all have odd weight. A configuration write
 encodes the data once, on the table's write bus, and every entry stores
 30 bits.
 
-The table is read in the two steps of the product (see Register stages).
-The first step picks the 24 data bits of one entry in each of the nine
-groups and keeps the member index with them. The second step picks one group
-and, beside it, the 6 check bits of the same entry straight from the table
-over all 72 entries, by the group index and the kept member index. The
-decoder sits inside the second step, with no register of its own, so the
-step register holds corrected data and the latency stays at 235 cycles.
-Reading the check bits in the second step alone keeps the first step 24 bits
-wide. The member index kept with the data makes the data and the check bits
-come from the same entry even when an index register of the row control was
-struck, and it is itself kept in three copies: with one copy, an upset
-between the steps would pair one entry's data with another entry's check
-bits, and the decoder could write a miscorrected word into that entry.
+The table is read in the two steps of the product (see Register stages),
+each carrying whole 30-bit words. The first step picks the word of one entry
+in each of the nine groups and keeps the member index with them. The second
+step picks one group by the group index, and the decoder sits inside it with
+no register of its own, so the step register holds corrected data and the
+latency stays at 235 cycles. The RTL at the freeze read the check bits in the
+second step alone, straight from the table over all 72 entries, which kept
+the first step 24 bits wide but put a 72-way pick into the block's slowest
+path (design review row 88). The member index names the entry that a
+write-back goes to, and it is kept in three copies: with one copy, a word
+read with a single error whose index copy was struck between the steps
+would be corrected and written into another entry.
 
 A single error is corrected on the read path, and the corrected 30-bit word
 is written back into its entry in the next cycle, through the write bus,
@@ -2688,7 +2687,12 @@ while the pipeline never writes the table otherwise. The second step keeps
 the word as it came from the table, with the entry's index, and a second
 decoder corrects the kept word for the write-back. Every read of a table
 word requests the write-back, and only a single error found by the second
-decoder writes, so the first decoder drives nothing but the step's data. An
+decoder writes, so the first decoder drives nothing but the step's data. The
+kept word has a clock gate of its own, which also opens in the write-back
+cycle and in reset, and it is cleared there. Zero is a valid codeword, so a
+load that an upset latch misses finds nothing to write back, where a word
+left from an earlier read would be written into the entry that the new
+request names (design review row 90). An
 upset of the kept word leaves two errors there, which stop the write-back,
 and the entry keeps its single error until its next read. The status counts
 the write-backs and takes its uncorrectable flag from the second decoder
@@ -2719,6 +2723,26 @@ write enable. One latch upset opens one gate alone, so nothing is written.
 With a single gate, an upset of its latch while the clock is high would load
 the write bus, a valid codeword, into the entry with no trace (design review
 row 70).
+
+The first gates of each read group's eight entries take their clock from a
+gate of their group, which opens for a configuration write into the group and
+for a write-back request there, so the clock root drives nine sinks where it
+drove 72, and the first gates' clock pins stay quiet outside those cycles
+(design review rows 81, 83 and 86). Each group gate's net stays inside its
+block of the lattice. A single gate for the whole table needed a buffer tree
+of about 1 ns over the lattice, and the tree builder then made every other
+register that much later to match the table's, which cost about 0.06 ns of
+setup on every path under the 5% OCV (runs record Derivative with upset
+protection, section Changes after the freeze). The request is taken rather than the write-back itself,
+which the second decoder decides too late for a gate this early in the tree.
+A group gate's enable covers each of its entries' enables, so an upset of its
+latch alone writes nothing. When it flips to open while the clock is high,
+the entries' latches behind it hold that cycle's enables: with no write in
+the group nothing opens, and with a write to entry e that entry takes the
+cycle's word in mid-cycle and again at the next edge, so it stores the
+intended word. A single first latch on the root clock had the same case for
+its own entry. When the latch flips to closed while the clock is high, the
+word was already taken at the edge.
 
 Mask and floor
 --------------
@@ -2751,13 +2775,25 @@ repaired at the next clock edge. A copy behind a gate that stays shut for a
 whole event, like the read requests, is repaired all the same, because the
 difference opens its gate. The 18 input-side registers and the two reset
 registers have no clock gate, as in the product, and their copies load every
-cycle. The next-state logic reads the votes of other groups, never a single
+cycle.
+
+The column source (fresh, first replay and second replay, one copy a lane)
+changes three times an event, while the slot beside it steps every third
+cycle. It is a group of its own, whose copies' gates open only when the
+next source differs from the vote (``CHANGES_ONLY`` in
+``seu/rtl/triple_register.sv``), besides the difference and a flip. A gate
+that such a compare opens by an upset of its latch in mid-cycle may load a
+value that is still settling, and that copy is outvoted and repaired at the
+next edge like any other. The same compare on the other groups would save
+almost nothing, because some bit of each changes in nearly every cycle its
+gate opens, and on the input side's state it would put the ports into a
+gate's enable (design review rows 81 and 85). The next-state logic reads the votes of other groups, never a single
 copy.
 
 The vote stays out of three paths whose slack the product needs: the floor
 and mask to the input slices (above), ``result_stall`` to the enables of the
 clock gates, where a copy's enable is only ORed with the difference of its
-group, and the header banks' reach to the lanes, which are class C data.
+group (for the column source after one AND with its compare), and the header banks' reach to the lanes, which are class C data.
 
 Status and injection
 --------------------
@@ -2787,6 +2823,40 @@ votes of class B sit between a register and the logic that reads it, and
 none lies in the three paths that the product needs at their present length:
 the floor and mask to the input slices, the stall to the clock gates and the
 header banks to the lanes (see Control and framing).
+
+Changes after the freeze
+------------------------
+
+The RTL frozen at commit 2902481 missed the setup and power goals in its
+first full pass (run U27), and four changes followed, each with a reason
+from a report and a review of its own (design review rows 81 to 90). None
+changes a port, the function cycle by cycle, the latency or a register's
+class, and release 1.3's testbench passes on each unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Reason
+   * - Nine group gates in front of the table's first gates
+     - The 72 first gates were sinks of the clock root, which drew 2.72 mW
+       against the product's 1.71 mW (see Table words).
+   * - The column source on gates that open only on a change
+     - Its 72 copies loaded with every slot step and changed three times an
+       event (see Control and framing).
+   * - The first read step takes whole 30-bit words
+     - The 72-way pick of the check bits lay in the block's worst path in
+       every layout from U27 to U33 (see Table words).
+   * - The kept word on a gate of its own, cleared after its write-back
+     - The layout clocks the step register later than the kept word, and a
+       load that an upset latch misses must find nothing to write back.
+
+Two more changes were reviewed and dropped: every resettable group loading
+only a changed value, which saves almost nothing because some bit of each
+group changes in nearly every cycle its gate opens, and the input side's
+state on such gates, which would put the ports into a gate's enable about
+0.9 ns too late.
 
 Separation
 ----------
@@ -2935,9 +3005,11 @@ edges. ``runs/seu_outline.py`` prints the derivation.
    * - Starting utilization
      - 57.90%
 
-The die-area goal that joins the locked limits at RTL freeze is the box's
-area at this side, within one snapping step of two sites either way: between
-1,477,100 um² (1,215.36²) and 1,481,771 um² (1,217.28²).
+The die-area goal in the locked limits holds the box at this one side: the
+die area must lie between 1,479,100 and 1,479,800 um², around the box's
+1,479,434 um², and the next snapped sides of 1,215.36 and 1,217.28 um (boxes
+of 1,477,100 and 1,481,771 um²) lie outside it. The RTL changes after the
+freeze (see Changes after the freeze) keep this outline.
 
 Verification
 ------------
