@@ -2888,16 +2888,19 @@ fail on a copy of a DEF in which one copy was moved beside another
 Synthesis and sizes
 -------------------
 
-The derivative's RTL is frozen at commit 2902481. Synthesized with the
+The derivative's RTL was frozen at commit 2902481 and changed after the
+freeze as section Changes after the freeze gives. Synthesized with the
 product's script, which keeps every register as written and so never joins
-the copies, it gives 31,171 cells, 7,754 registers, 310 clock gates and
-612,878 um² (``make synth LEVEL=met_ihp_seu``). The saturated-tower product,
+the copies, the RTL of the layout of record (run U44) gives 31,467 cells,
+7,808 registers, 323 clock gates and 617,225 um² (``make synth
+LEVEL=met_ihp_seu``), where the frozen RTL gave 31,171 cells, 7,754
+registers, 310 clock gates and 612,878 um². The saturated-tower product,
 synthesized the same way (``make eco-synth LEVEL=met_ihp ECO=saturated_hard``),
 has 24,780 cells, 6,762 registers and 506,506 um², so the protection costs
-6,391 cells, 992 registers and 106,372 um² (21%).
+6,687 cells, 1,046 registers and 110,719 um² (22%).
 ``runs/seu_synth_classes.py`` splits the netlist by class and the protection
 by item. Inside ``u_config_store`` the split follows the cones of the check
-bits and the read step, so it is an estimate there.
+bits and the read steps, so it is an estimate there.
 
 .. list-table::
    :header-rows: 1
@@ -2910,15 +2913,15 @@ bits and the read step, so it is an estimate there.
    * - A, table, mask and floor
      - 2,418
      - 2,262
-     - 115,483
+     - 115,488
    * - B, copies of control and framing
-     - 618
+     - 624
      - 510
-     - 27,105
+     - 27,216
    * - C, the rest
-     - 28,135
-     - 4,982
-     - 470,290
+     - 28,425
+     - 5,036
+     - 474,521
 
 .. list-table::
    :header-rows: 1
@@ -2931,29 +2934,26 @@ bits and the read step, so it is an estimate there.
      - 408
      - 19,987
    * - Votes, difference flags and load logic of the copies
-     - 1,327
-     - 12,039
+     - 1,310
+     - 12,973
    * - Gates of the copies and their enables
-     - 120
-     - 2,350
+     - 126
+     - 2,466
    * - Check bits, 6 an entry
      - 432
      - 21,163
    * - Second gates of the entries
      - 72
      - 2,221
-   * - Check-bit pick over the 72 entries
-     - 356
-     - 3,773
-   * - Decoders, write-back and status logic
-     - 171
-     - 1,994
+   * - Check bits' pick in the first read step
+     - 271
+     - 2,939
    * - Encoder, injection and write bus
-     - 353
-     - 3,881
+     - 341
+     - 3,799
    * - Mask and floor votes and difference flags
-     - 138
-     - 1,528
+     - 127
+     - 1,375
    * - Status and injection registers
      - 58
      - 2,841
@@ -2961,11 +2961,13 @@ bits and the read step, so it is an estimate there.
 The plan had counted about 170 added registers and 28 added gates. The RTL
 adds 340 copies of 170 protected control bits (the member index, the
 write-back request and its index among them), 68 of the mask and floor, 432
-check bits, 48 cut flags, the 30 bits of the kept word and the status and
-injection registers, and it has 60 gates of copies in place of the product's
-11 and a second gate for each of the 72 entries. The copies' gates are
-many because every group behind one of the product's gates gets three gates
-of its own, and the column reduction alone has six such groups.
+check bits, 48 cut flags, the 30 bits of the kept word, 54 check bits in the
+first read step and the status and injection registers, and it has 63 gates
+of copies in place of the product's 11, a second gate for each of the 72
+entries, nine group gates in front of them and a gate of the kept word. The
+copies' gates are many because every group behind one of the product's
+gates gets three gates of its own, and the column reduction alone has six
+such groups.
 
 Outline
 -------

@@ -133,17 +133,41 @@ U24  met_ihp_seu               final views             -0.028 ns   -0.058  +0.08
 U25  met_ihp_seu               final views             +0.161 ns   0       +0.072 ns   46        0                      813,992       seu_derivative.rst
 U26  met_ihp_seu               final views             +0.160 ns   0       +0.076 ns   21        0                      819,619       seu_derivative.rst
 U27  met_ihp_seu               final views             +0.130 ns   0       +0.077 ns   38        0                      817,979       seu_derivative.rst
+U28  met_ihp_seu               final views             -0.021 ns   -0.021  +0.072 ns   24        0                      816,017       seu_derivative.rst
+U29  met_ihp_seu               global route            n/a         n/a     n/a         27        n/a                    not kept      seu_derivative.rst
+U30  met_ihp_seu               final views             +0.063 ns   0       +0.076 ns   0         0                      816,164       seu_derivative.rst
+U31  met_ihp_seu               final views             +0.063 ns   0       +0.076 ns   0         0                      816,164       seu_derivative.rst
+U32  met_ihp_seu               final views             +0.073 ns   0       +0.066 ns   2         0                      812,659       seu_derivative.rst
+U33  met_ihp_seu               final views             +0.020 ns   0       +0.073 ns   12        0                      not kept      seu_derivative.rst
+U34  met_ihp_seu               final views             +0.078 ns   0       +0.079 ns   1         0                      818,329       seu_derivative.rst
+U35  met_ihp_seu               final views             +0.088 ns   0       +0.056 ns   2         0                      818,240       seu_derivative.rst
+U36  met_ihp_seu               final views             +0.140 ns   0       +0.053 ns   0         0                      812,630       seu_derivative.rst
+U37  met_ihp_seu               final views             +0.140 ns   0       +0.054 ns   0         0                      812,643       seu_derivative.rst
+U38  met_ihp_seu               final views             +0.087 ns   0       +0.068 ns   0         0                      821,172       seu_derivative.rst
+U39  met_ihp_seu               global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           seu_derivative.rst
+                               stopped by its hook
+U40  met_ihp_seu               final views             +0.103 ns   0       +0.088 ns   0         0                      826,376       seu_derivative.rst
+U41  met_ihp_seu               final views             +0.164 ns   0       +0.090 ns   0         0                      829,985       seu_derivative.rst
+U42  met_ihp_seu               final views             +0.102 ns   0       +0.084 ns   0         0                      not kept      seu_derivative.rst
+U43  met_ihp_seu               final views             +0.062 ns   0       +0.076 ns   0         0                      not kept      seu_derivative.rst
+U44  met_ihp_seu               final views             +0.160 ns   0       +0.077 ns   0         0                      829,261       seu_derivative.rst
 ===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
-U1 to U26 are layouts of the IHP derivative with upset protection (record
+U1 to U44 are layouts of the IHP derivative with upset protection (record
 seu_derivative.rst). U1 to U15 are placement trials, timed with ideal clocks
 at the slow corner, whose overflow is the placer's. U16 to U19 carry the
 first RTL, U20 to U24 the second, U25 and U26 the third and U27 the frozen
-RTL. Their setup and
-TNS come from the ECO's timer on the sign-off's extraction, or from the
-sign-off where it ran (U24's timing, U25 and U27 whole), and their overflow is the
-global router's last, in tracks. Trials 2 and 11 of the first placements are
-not listed, since one was never timed and the other left no log.
+RTL. U28 to U44 are the second job's (record section Changes after the
+freeze), U41 and U44 with a whole sign-off, U28 with the sign-off's power,
+slack and clock checks. Their setup and
+TNS come from the ECO's timer on the sign-off's extraction in the functional
+mode, or from the sign-off where it ran (U24's timing, U25, U27, U28, U41 and
+U44), and their overflow is the global router's last, in tracks, after the
+repair's incremental routes. U29 stopped after global routing, and U39 in
+global placement on the spare bound. The cell areas of U29, U33, U42 and U43
+were not kept: their logs were overwritten by the next run before they were
+read. Trials 2 and 11 of the first placements are not listed, since one was
+never timed and the other left no log.
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
 P4 a placement trial for them, timed before the tree. Run 6 is C8 on IHP,

@@ -348,3 +348,135 @@ So the upset bench answers two survivors, two are the product's and were
 proved there, and three stay without a test (6, 91 and 103). The injection
 flips every group at once, so a group that misses the flip hides behind the
 others, and a strike can meet the write-back only by reference.
+
+Changes after the freeze
+------------------------
+
+The second job took the level from run U27 (+0.1297 ns, 35.739 mW) to the
+layout of record, run U44. It changed the RTL four times for power and twice
+for setup, each time with a reason from a report and a review of the change
+(design review rows 81 to 90), and the layout's placement, clock and routing
+settings. Every run below was laid out from synthesis with ``make final``
+at 8 threads (6 in U42 to U44), in about six minutes.
+
+Gap between the flow's timer and the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+U27's ``final/timing.txt`` read +0.193 ns at the slow corner where the
+sign-off read +0.130 ns. The two differ in extraction alone: both take the
+same SDC, the 5% derates and 0.15 ns of uncertainty, and the final report
+reads the router's own extraction, which prices IHP's vias at the platform's
+2 ohms against the kit's 20 and has no corner factor. The ECO stage times
+every round on the sign-off's own extraction and read +0.129 ns on U27, so
+the layouts of this job were judged by the ECO's timer, which the sign-off of
+U41 (+0.1638 ns, ECO +0.163 ns) and U44 confirmed within a picosecond. The
+ECO's own last line also times ``scan_en`` into the gates' test pins, which
+the functional mode holds at 0; the figures below are the functional mode's.
+
+Power
+~~~~~
+
+The breakdown of U27 against the product's run 8 pointed at three causes.
+
+The lanes' logic drew 1.77 mW against 1.03 mW. Synthesizing the product, the
+saturated-tower copy and the derivative apart and simulating each netlist on
+the workload showed the cause: synthesis builds each lane's two nibble
+products (10 bits by 4) either from rows of AND gates or from radix-4 digits
+of the weight nibble, whichever rates better on area and time, and redraws
+the choice with any change of the text. Run 8 had rows in all eight lanes and
+U27 digits in six. The digit form is about 10% smaller but switches about
+four times as much, because the weights change with every row while the
+towers stay small (products 1.004 mW in U27 against 0.293 mW in run 8). The
+settings, the protection's logic and the activity were ruled out. The RTL
+now writes each product as four AND rows, and U44 has rows in every lane.
+
+The clock root drove 238 gates and 64 ungated registers against the
+product's 187 and 20. One gate in front of all 72 entries' first gates (run
+U28) took 0.73 mW off the root, but it needed a buffer tree of about 1 ns
+over the lattice, and the tree builder delayed every other register to match
+(latency 2.14 to 2.36 ns in U30 against 1.78 to 1.99 ns in U27), which cost
+about 0.06 ns of setup on every path under the OCV. One gate for each read
+group, in its block (U32 on), keeps the saving at 1.86 to 2.02 ns.
+
+The class B groups whose gates open in 80 to 90% of cycles behave almost
+like the free clock. A gate that stays shut when the whole group's next value
+equals its vote saves almost nothing, because some bit of each group changes
+in nearly every cycle its gate opens, and on the input side's state it would
+have put the ports into a gate's enable (U28 measured +0.14 mW there). Only
+the column source, which changes three times an event, kept such gates
+(0.19 mW off in U28).
+
+Setup
+~~~~~
+
+With the requests and the step register placed by their nets, the worst path
+of U27 ran from a read-request copy 1,002 um up the west edge down to the
+lattice, out to the check bits of the far blocks, and back to a decoder 400
+um north of it: about 1,800 um and 40 cells. A region beside the kept word's
+block, at the middle of the lattice, for the requests, the member index, the
+write-back request and the step register (U30 on) shortened it, but the same
+family stayed at about +0.12 ns while others came to that level, and U33's
+further moves made it worse. The first read step now takes whole words, so
+the second picks one of nine instead of the check bits over 72 entries
+(U34 on). After that the family's launch clocks stood about 0.3 ns later than
+the step register's, so the step's gate takes two buffers in front of its
+clock pin, and the kept word got a gate of its own (U38 on); the first step's
+gate takes one, for the stall's path into its enable (U41 on).
+
+Global routing
+~~~~~~~~~~~~~~
+
+With the product's reserve (65% of Metal2, 15% of Metal4) the global router
+stopped 27 tracks over its share in U29, about 30 edges one track over in
+the lattice, all with free tracks for the detailed router. A reserve of 55%
+and 10% cleared those, and one of half of Metal2 and 5% of Metal4 (U36 on)
+the last few at the inner corner of the notch, where the tower pins of both
+notch edges meet. From U36 on the global route's last pass ends with no
+overflow: after the repair's incremental route the router reports no edge
+over its share and writes no congestion report.
+
+Runs
+~~~~
+
+Setup and hold by the ECO's timer on the sign-off's extraction (functional
+mode), overflow at the end of global routing in tracks, cell area without
+fill and taps.
+
+=====  ====================================================  ==========  =========  =========  ========  ======
+Run    Change                                                Setup       Hold fast  Power      Overflow  Router
+=====  ====================================================  ==========  =========  =========  ========  ======
+U27    frozen RTL, layout of the first job                   +0.130 ns   +0.077 ns  35.739 mW  38        0
+U28    one table gate (write-back term), column source,      -0.021 ns   +0.072 ns  35.036 mW  24        0
+       input state and every resettable group on change,
+       read step 2 region
+U29    the table gate on the request, the two dropped        n/a         n/a        n/a        27        n/a
+       changes undone; global route only
+U30    a smaller global-routing reserve                      +0.063 ns   +0.076 ns  n/a        0         0
+U31    U30 with the tree builder's useful skew, which it     +0.063 ns   +0.076 ns  n/a        0         0
+       found nothing to spend on
+U32    one gate for each read group                          +0.073 ns   +0.066 ns  n/a        2         0
+U33    write-enable drivers in their blocks, padding, the    +0.020 ns   +0.073 ns  n/a        12        0
+       ECO's repair price raised
+U34    whole words in read step 1; U33's changes undone      +0.078 ns   +0.079 ns  n/a        1         0
+U35    the row flags in the read step 2 region               +0.088 ns   +0.056 ns  n/a        2         0
+U36    one buffer before the step 2 gate, a smaller          +0.140 ns   +0.053 ns  n/a        0         0
+       reserve again
+U37    U36 with the ECO's repair price raised                +0.140 ns   +0.054 ns  n/a        0         0
+U38    the kept word on a gate of its own                    +0.087 ns   +0.068 ns  n/a        0         0
+U39    the kept word cleared, two buffers before the step    stopped in global placement: a cell 152.1 um from every
+       2 gate                                                spare cluster centre with 55 clusters
+U40    56 spare clusters                                     +0.103 ns   +0.088 ns  n/a        0         0
+U41    one buffer before the step 1 gate                     +0.164 ns   +0.090 ns  36.653 mW  0         0
+U42    U41 with 57 spare clusters                            +0.102 ns   +0.084 ns  n/a        0         0
+U43    U41 with the spare centres placed for 144 um          +0.062 ns   +0.076 ns  n/a        0         0
+U44    the lanes' products as AND rows                       +0.160 ns   +0.076 ns  35.275 mW  0         0
+=====  ====================================================  ==========  =========  =========  ========  ======
+
+U41 passed its whole sign-off (``--record``) but for the power goal, 36.653
+mW, and its spare check failed by 0.95 um on two hold buffers that the repair
+after global routing put at the result pins. U42 and U43 tried to give those
+room by the spare placement and lost 0.06 to 0.1 ns of setup, since each
+change of the spare centres moves the whole placement. U44 takes the lanes'
+change on U41's settings: it draws 1.38 mW less than U41 and its farthest
+logic cell stands 144.43 um from a cluster. Runs whose power is n/a were not
+taken through the power check.

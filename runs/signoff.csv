@@ -137,15 +137,15 @@ met_ihp_saturated_hard,wire_length_um,1.47914e+06
 met_ihp_seu,bench_event_cycles_max,224
 met_ihp_seu,bench_event_cycles_min,224
 met_ihp_seu,bench_latency_cycles,235
-met_ihp_seu,cell_area_um2,817979
+met_ihp_seu,cell_area_um2,829261
 met_ihp_seu,core_area_um2,1.42879e+06
 met_ihp_seu,die_area_um2,1.47943e+06
 met_ihp_seu,excepted_endpoints,0
 met_ihp_seu,exceptions,2
-met_ihp_seu,hold_slack_ns,0.076575
+met_ihp_seu,hold_slack_ns,0.076933
 met_ihp_seu,period_ns,5
-met_ihp_seu,power_mw,35.7386
-met_ihp_seu,setup_slack_ns,0.129697
-met_ihp_seu,synth_cells,31171
-met_ihp_seu,timed_endpoints,31822
-met_ihp_seu,wire_length_um,2.37264e+06
+met_ihp_seu,power_mw,35.2752
+met_ihp_seu,setup_slack_ns,0.159812
+met_ihp_seu,synth_cells,31467
+met_ihp_seu,timed_endpoints,32064
+met_ihp_seu,wire_length_um,2.35258e+06
