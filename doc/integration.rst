@@ -1026,16 +1026,17 @@ section Derivative with upset protection on IHP). It is a layout of its own
 on IHP SG13G2 at 200 MHz, with its own outline, base layers, chain table and
 spares. Its ports, names, constraints, clock, modes and port budgets are the
 product's, and it takes 224 cycles an event and offers each result 235
-cycles after its H0, as the product does (U27's sign-off bench). Sections Port budgets, Reset,
-Scan, Link receiver and Configuration therefore hold for it as they stand,
-apart from the chain lengths, and the chip's test program takes the
-derivative's own chain file.
+cycles after its H0, as the product does (U44's sign-off bench). Sections
+Port budgets, Reset, Scan, Link receiver and Configuration therefore hold
+for it as they stand, apart from the chain lengths, and the chip's test
+program takes the derivative's own chain file.
 
-The figures of this section come from run U27, the derivative's first full
-pass, and from the hand-off set that ``make handoff`` built from it, unless
-a figure names another run. U27 is not signed off, because its setup and
-power goals are open (runs record Derivative with upset protection). Each
-figure marked U27 is to be replaced by that of the layout of record.
+The figures of this section come from run U44, the derivative's layout of
+record, and from the hand-off set that ``make handoff`` built from it, unless
+a figure names another run. U44 is not signed off. Its whole sign-off gives
+SIGNOFF OPEN, and the power goal is the only item open (section Power below,
+and runs record Derivative with upset protection, section Changes after the
+freeze).
 
 Outline and pins
 ----------------
@@ -1060,21 +1061,21 @@ notch and the LEF's OVERLAP polygon follow the product's rules.
    * - Notch for the link receiver, from the box centre to its north-east
        corner
      - 608.16 x 608.16 um
-   * - Placed cells without fill, 1,320 spares included (U27)
-     - 41,643
+   * - Placed cells without fill, 1,344 spares included (U44)
+     - 43,035
 
 The pins keep the product's edges, layers and order, and the pins on the
 notch's edges stand back from it as on the product (0.84 um on Metal3,
 0.96 um on Metal2). Their places differ from the product's, so the
 receiver's and the merger's wiring must follow the derivative's own pin
 file. The 362 signal pins were written to ``bruchsal_met_pins.tcl`` and read
-back in place (U27).
+back in place (U44).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Edge (U27)
+   * - Edge (U44)
      - Pins (centre of the pin shape, um)
    * - Notch's west edge, x = 606.96, Metal3
      - ``tower_data[0]`` at y = 1,212.96 down to ``[119]`` at 612.78, then
@@ -1096,7 +1097,7 @@ back in place (U27).
 The tower pins lie 5.04 um apart on average on both notch edges, and the
 result pins 7.30 um. The supply pins are 16 vertical straps of ``VDD`` and
 16 of ``VSS`` on TopMetal1, 2.2 um wide and every 75.6 um for each net
-(U27). U27 draws nothing on TopMetal2, so section TopMetal2 holds.
+(U44). U44 draws nothing on TopMetal2, so section TopMetal2 holds.
 
 Clock and port timing
 ---------------------
@@ -1104,87 +1105,94 @@ Clock and port timing
 The derivative's tree spans the larger box and drives more clock gates, so
 it reaches the registers later than the product's. A chip tree balanced to
 ``met_ihp`` must take the registers of the link receiver and the merger
-later by the difference of the means, 0.583 ns at the slow corner, or take
+later by the difference of the means, 1.035 ns at the slow corner, or take
 it out of the port budgets. The port budgets count from the mean arrival,
 as on the product, and the sign-off's clock check gives the mean and the
-port registers' distance from it. The derivative has 931 port registers,
+port registers' distance from it. The derivative has 960 port registers,
 the copies of its protected port registers among them, against the
-product's 431 (U27, run 8).
+product's 431 (U44, run 8).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * -
-     - ``met_ihp_seu``, U27
+     - ``met_ihp_seu``, U44
      - ``met_ihp``, run 8
    * - Mean arrival, slow corner
-     - 1.970 ns
+     - 2.422 ns
      - 1.387 ns
    * - Mean arrival, typical corner
-     - 1.221 ns
+     - 1.495 ns
      - 0.873 ns
    * - Mean arrival, fast corner
-     - 0.790 ns
+     - 0.971 ns
      - 0.583 ns
    * - Port registers from the mean, slow corner (limit 0.3 ns)
-     - 0.165 ns
+     - 0.163 ns
      - 0.071 ns
    * - Port registers from the mean, typical corner
-     - 0.094 ns
+     - 0.100 ns
      - 0.047 ns
    * - Port registers from the mean, fast corner
-     - 0.070 ns
+     - 0.064 ns
      - 0.035 ns
 
-At the slow corner the farthest port register is a copy of the projection's
-flags, 0.165 ns before the mean. The hand-off's SDC files count the budgets
-from the register clock pin nearest the mean over the three corners
-(``u_column_reduce.u_row_flags.g_replica[1].bits[11]$_DFF_P_/CLK`` in U27).
+At the slow and typical corners the farthest port register is a register of
+the first read step (``u_config_store.group_entry[241]``), 0.163 ns after the
+mean at the slow corner. At the fast corner it is a copy of the projection's
+stage flags, 0.064 ns before the mean. The hand-off's SDC files count the
+budgets from the register clock pin nearest the mean over the three corners
+(``u_column_reduce.column_weighted[1]$_DFF_P_/CLK`` in U44).
 
 The Liberty views give the port arcs against the block's ``clk`` pin, with
 the tree inside. The table gives the worst arc of each group of ports in the
-views built from U27. ``make check-views`` timed every arc of the views
-against the flat layout and found each within 7.8 ps (U27).
+views built from U44. ``make check-views`` timed all 1,308 arcs of each view
+against the flat layout and found every one within its bar, 2% of the
+layout's value or 20 ps, whichever is larger. The largest differences were
+on setup arcs of the tower inputs: +6.27 ps at the slow corner, +7.46 ps at
+the typical corner and +7.09 ps at the fast corner (U44).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Arc at the ``clk`` pin (U27)
+   * - Arc at the ``clk`` pin (U44)
      - Slow
      - Typical
      - Fast
    * - ``tower_*`` inputs, setup
-     - 0.832 ns
-     - 0.494 ns
-     - 0.274 ns
+     - 0.241 ns
+     - 0.139 ns
+     - 0.043 ns
    * - ``tower_*`` inputs, hold
-     - 1.314 ns
-     - 0.827 ns
-     - 0.553 ns
+     - 1.857 ns
+     - 1.157 ns
+     - 0.771 ns
    * - ``result_stall``, setup
-     - 0.239 ns
-     - 0.121 ns
-     - 0.070 ns
+     - -0.325 ns
+     - -0.178 ns
+     - -0.087 ns
    * - ``result_stall``, hold
-     - 1.034 ns
-     - 0.655 ns
-     - 0.439 ns
+     - 1.402 ns
+     - 0.838 ns
+     - 0.530 ns
    * - ``tower_ready``, clock to output, latest and earliest
-     - 3.534, 2.734 ns
-     - 2.187, 1.706 ns
-     - 1.417, 1.121 ns
+     - 4.017, 3.271 ns
+     - 2.434, 2.009 ns
+     - 1.565, 1.303 ns
    * - ``result_valid``, ``result_readback``, ``result_data``, clock to
        output, latest and earliest
-     - 3.638, 2.172 ns
-     - 2.241, 1.350 ns
-     - 1.447, 0.880 ns
+     - 4.017, 2.661 ns
+     - 2.444, 1.665 ns
+     - 1.580, 1.101 ns
 
-The hold arcs are long because the block's tree delays its own edge. For
-example, at the slow corner a receiver register whose clock arrives at the
-mean, 1.970 ns after the edge at the block's ``clk`` pin, changes its output
-well after the 1.314 ns that the tower inputs must hold.
+The hold arcs are long because the block's tree delays its own edge, and
+for the same reason the setup arcs of ``result_stall`` are negative, since
+the stall's path inside the block is shorter than the tree. For example, at
+the slow corner a receiver register whose clock arrives at the mean, 2.422 ns
+after the edge at the block's ``clk`` pin, changes its output well after the
+1.857 ns that the tower inputs must hold.
 
 Power
 -----
@@ -1194,29 +1202,36 @@ Power
    :widths: 31 27 19 23
 
    * -
-     - ``met_ihp_seu``, U27
+     - ``met_ihp_seu``, U44
      - Limit
      - ``met_ihp``, run 8
    * - Power of the workload run, typical corner
-     - 35.74 mW (29.8 mA), over the budget; to be replaced by the layout of
-       record
+     - 35.275 mW (29.4 mA), over the budget
      - 34.0 mW
      - 29.30 mW, with release 1.3's ECO
    * - Static drop, ``VDD``
-     - 1.03 mV (0.086%)
+     - 1.07 mV (0.089%)
      - 36.0 mV (3% of 1.20 V)
      - 1.2 mV (0.10%)
    * - Static drop, ``VSS``
-     - 0.91 mV (0.075%)
+     - 0.93 mV (0.077%)
      - 36.0 mV
      - 1.1 mV (0.09%)
    * - Left to the chip's grid, worst rail
-     - 34.97 mV (2.91%)
+     - 34.93 mV (2.91%)
      -
      - 34.8 mV (2.90%)
 
-The specification splits U27's power by item against the plan and the
-product (section Derivative with upset protection on IHP, Power budget).
+The derivative does not meet its power budget. U44 draws 35.275 mW on the
+workload run, 1.275 mW over the 34.0 mW budget, and this is the one goal
+that keeps its sign-off at SIGNOFF OPEN. The power breakdown of U44 puts
+2.45 mW in the clock root tree, 1.57 mW in copies 1 and 2 of the class B
+registers and 0.46 mW in the gates of those copies with their clock buffers.
+Most of what stays above the product is in the copies of the class B groups
+whose gates open in 80 to 90% of cycles (runs record Derivative with upset
+protection, section Changes after the freeze). The specification compares
+the items with the plan for the first full pass, run U27, and for U44
+(section Derivative with upset protection on IHP, Power budget).
 
 Upset status and injection
 --------------------------
@@ -1257,7 +1272,7 @@ Separation
 One strike can upset neighbouring registers together, so the layout keeps
 the registers and latches that one strike must not upset together at least
 20 um apart, centre to centre. ``make check-separation`` measured the
-closest pair of each kind on U27's final DEF.
+closest pair of each kind on U44's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1265,13 +1280,13 @@ closest pair of each kind on U27's final DEF.
 
    * - Pair
      - Limit
-     - Closest, U27
+     - Closest, U44
    * - Two copies of one voted bit
      - 20 um
      - 20.51 um
    * - Gates of two copies of one group
      - 20 um
-     - 22.87 um
+     - 20.63 um
    * - Gate of one copy and a bit of another copy
      - 20 um
      - 20.51 um
@@ -1280,16 +1295,21 @@ closest pair of each kind on U27's final DEF.
      - 21.12 um
    * - Two bits of one table word, in the table
      - 20 um
-     - 20.88 um
+     - 21.12 um
    * - Two bits of one word in the first read step, or in the word kept for
        the write-back
      - 20 um
      - 20.88 um
 
-The project's strike check on U27 (``make check-upsets-layout``) flipped
-every register within 10 um of a random cell in one cycle, 300 strikes and
-991 flips, and no port word changed (runs record Derivative with upset
-protection).
+The project's strike check on U44 (``make check-upsets-layout``) flipped
+every register within 10 um of a random cell in one cycle. Its 300 strikes
+made 1,076 flips (418 of class A, 55 of class B, 4 of the status and 599 of
+class C), and none failed, so no port word changed beyond the two words that
+a struck register of event data may change. The sample of 406 single class A
+and B upsets on U44's final netlist (``make check-upsets-netlist``) failed
+none, and the upset bench on the RTL (``make check-upsets``) struck 3,048 of
+the 3,048 protected bits and latches without a failure (runs record
+Derivative with upset protection).
 
 Operation
 ---------
@@ -1330,8 +1350,8 @@ The level's hand-off set is built in ``build/met_ihp_seu/handoff/`` by
 Hand-off set): GDS, LEF with its L as an OVERLAP obstruction, netlist,
 Liberty at the slow, typical and fast corners, SPEF for each extraction
 corner, SDC for ``func`` and ``shift``, pin order, chain table and spare
-table. ``make check-views``, ``check-lef`` and ``check-spares`` pass on the
-set built from U27.
+table. ``make check-views`` and ``check-lef`` pass on the set built from
+U44, and ``check-spares`` passes on U44's final DEF.
 
 The netlist holds the three copies of every protected register as cells of
 their own, and the separation depends on them, so a chip flow must take the
@@ -1341,17 +1361,15 @@ block as it is and never merge or retime its registers.
    :header-rows: 1
    :widths: 50 50
 
-   * - Scan (U27)
+   * - Scan (U44)
      - ``met_ihp_seu``
-   * - Chains of 485 registers
-     - 0 to 9
-   * - Chains of 484 registers
-     - 10 to 15
+   * - Chains of 488 registers, 7,808 in all
+     - 0 to 15
    * - Registers that invert the shifted bit
      - none
    * - Shift clock, one load
-     - 50 MHz, 9.70 us
+     - 50 MHz, 9.76 us
 
-The 55 spare clusters of 24 cells (1,320 spares) are all free in U27, and
+The 56 spare clusters of 24 cells (1,344 spares) are all free in U44, and
 ``bruchsal_met_spares.txt`` gives their places and pins. Every logic cell
-lies within 147.81 um of a full cluster (U27).
+lies within 144.43 um of a full cluster (U44).

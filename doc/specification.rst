@@ -3071,33 +3071,54 @@ write-back or a configuration write.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Item
      - Plan
      - Run U27
+     - Run U44
    * - Class B copies 1 and 2, and the cut flag copies
      - 2.2 mW
      - 1.86 mW
+     - 1.75 mW
    * - Gates of the copies 1 and 2
      - 0.48 mW
      - 0.50 mW
+     - 0.47 mW
    * - Table check bits and second gates
      - 0
      - 0.04 mW
-   * - Read steps 30 bits wide (plan); the word kept for the write-back,
-       with the read steps left 24 bits wide (run)
+     - 0.06 mW
+   * - Read steps 30 bits wide (plan and U44, the first step's 54 check
+       bits); the word kept for the write-back with its gate
      - 0.33 mW
      - 0.10 mW
+     - 0.29 mW and about 0.25 mW
    * - Decoders, check-bit pick, write bus and enables
      - 0.16 mW
      - 0.12 mW
+     - 0.22 mW
    * - Votes, reloads, cut comparators and vote, status and injection
      - 0.3 mW
      - 0.47 mW
+     - 0.36 mW
    * - Clock root tree
      - not counted
      - 2.72 mW (product 1.71 mW)
+     - 2.45 mW
    * - Whole block
      - 33.0 to 33.4 mW
      - 35.74 mW
+     - 35.28 mW
+
+The changes after the freeze took the layout of record, run U44, to
+35.28 mW, still 1.28 mW over the budget, which therefore stays open in
+``signoff/pending``. Three attempts went at the causes that the breakdown
+showed: the lanes' nibble products written as AND rows, which took the lane
+stages from 13.54 to 12.78 mW; one gate for each read group in front of the
+table's first gates, which took the root tree from 2.72 to 2.45 mW; and the
+column source on gates that open only on a change (0.17 mW). The setup fixes
+cost about 0.45 mW in the read steps, the 54 check bits of the first step
+among them. What stays over the product is mostly the copies of the class B
+groups whose gates open in 80 to 90% of cycles, which a change-only gate
+cannot narrow (see Changes after the freeze), and the larger box's tree.
