@@ -5,36 +5,41 @@ Bruchsal-MET release notes
 Release 1.8, in progress
 ========================
 
-This section is interim: release 1.8 is not made, and the section is
-updated as the level closes. Release 1.8 adds ``met_ihp_seu``, a derivative
-of the IHP product with upset protection for the radiation-tolerant trigger
-processor. Its 72 table words carry a Hsiao (30,24) SECDED code, corrected
-inside the second read step and written back in the next cycle, and each
-word is written only when the latches of two clock gates in series agree.
-The mask, the floor and 170 bits of control and framing state are kept in
-three copies with a vote, each copy behind a clock gate of its own that
-opens while the copies differ. Address 74 reads the upset status and
-address 75 takes keyed injection requests (interface, section Upset status
-and injection). The released ``rtl/`` is untouched: the derivative's source
-is the saturated-tower copy with ``seu/rtl.patch`` applied and four modules
-of its own in ``seu/rtl`` (specification, section Derivative with upset
-protection on IHP). The product, its variants, the speed grade and the
-wider derivative are unchanged, and the released ``met_ihp`` and
-``met_asap7`` netlists synthesize equal to release 1.7's at commit b55b68b.
+Release 1.8 is not made yet: its release runs and the clean rebuild were
+not run, and its power goal is open. Release 1.8 adds ``met_ihp_seu``, a
+derivative of the IHP product with upset protection for the
+radiation-tolerant trigger processor. Its 72 table words carry a Hsiao
+(30,24) SECDED code, corrected inside the second read step and written back
+in the next cycle, and each word is written only when the latches of two
+clock gates in series agree. The mask, the floor and 170 bits of control and
+framing state are kept in three copies with a vote, each copy behind a clock
+gate of its own that opens while the copies differ. Address 74 reads the
+upset status and address 75 takes keyed injection requests (interface,
+section Upset status and injection). The released ``rtl/`` is untouched:
+the derivative's source is the saturated-tower copy with ``seu/rtl.patch``
+applied and four modules of its own in ``seu/rtl`` (specification, section
+Derivative with upset protection on IHP). The product, its variants, the
+speed grade and the wider derivative are unchanged.
 
-The level has two jobs. The first takes it from specification to RTL
-freeze and a first full pass. The RTL is frozen at commit 2902481. The box
-side of 1,216.32 um is derived from the frozen netlist at 58% of the L
-core, which put the die-area goal between 1,477,100 and 1,481,771 um², the
-areas of the next snapped sides. Commit fdeb7a8 locks it at 1,479,100 to
-1,479,800 um², which holds this one outline (1,479,434 um²). The layout of
-record is run U27 (runs record Derivative with upset protection).
+The level had two jobs. The first took it from specification to RTL freeze
+(commit 2902481) and a first full pass, run U27, which missed its setup and
+power goals. The box side of 1,216.32 um is derived from the frozen netlist
+at 58% of the L core, and commit fdeb7a8 locks the die area at 1,479,100 to
+1,479,800 um², which holds this one outline (1,479,434 um²). The second job
+changed the RTL after the freeze, each change reviewed (specification,
+section Changes after the freeze; design review rows 81 to 90): nine read
+group gates in front of the table's first gates, the column source on
+change-only gates, the first read step taking whole 30-bit words, the kept
+word on a gate of its own and cleared after its write-back, and the lanes'
+nibble products written as AND rows. Its layout of record is run U44
+(runs record Derivative with upset protection, section Changes after the
+freeze).
 
 Figures
 -------
 
-Whole sign-off of U27 with ``--record`` and the project's own checks. The
-goals are the derivative's.
+Whole sign-off of U44 with ``--record`` and the project's own checks on
+U44. The goals are the derivative's.
 
 .. list-table::
    :header-rows: 1
@@ -42,66 +47,77 @@ goals are the derivative's.
 
    * - Figure
      - Goal
-     - ``met_ihp_seu``, U27
+     - ``met_ihp_seu``, U44
    * - Setup at the slow corner, ``func``
      - at least +0.15 ns
-     - +0.1297 ns (U25: +0.161 ns)
+     - +0.1598 ns (U27: +0.1297 ns)
    * - Hold at the fast corner, ``func`` and ``shift``
      - at least +0.0403 ns
-     - +0.077 ns
+     - +0.0769 ns
    * - Workload power at the typical corner
      - at most 34.0 mW
-     - 35.739 mW (U25: 37.80 mW)
+     - 35.275 mW, open (U27: 35.739 mW)
+   * - Die area
+     - 1,479,100 to 1,479,800 um²
+     - 1,479,434 um²
    * - Cycles an event under random stalls, latency
      - 224, at most 240
      - 224, 235
+   * - Port registers from the mean clock arrival, slow, typical, fast
+     - at most 0.3 ns
+     - 0.163, 0.100, 0.064 ns
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.089%
    * - Synthesized cells, registers, area
      - cells setting 36,000
-     - 31,171, 7,754, 612,878 um²
+     - 31,467, 7,808, 617,225 um²
    * - Upset bench on the RTL
      - every protected bit and latch, exact
-     - 3,036 of 3,036 struck, 7,415 flips, none failed
+     - 3,048 of 3,048 struck, 6,888 flips, none failed
    * - Upset sample on the final netlist
      - at least 200 class A and B upsets
-     - 394, none failed
+     - 406, none failed
    * - Strikes on neighbours of the final layout
      - every register within 10 um flipped together, exact
-     - 300 strikes, 991 flips, none failed
-   * - Separation of protected pairs
+     - 300 strikes, 1,076 flips, none failed
+   * - Separation of protected pairs, placed and final
      - at least 20 um
      - 20.51 um at the closest
    * - Release 1.3's bench on the derivative
      - 12 runs pass
      - 12 of 12
+   * - Scan shift, four-state, random start, resets under a stall,
+       TopMetal2, spares, views, LEF
+     - pass
+     - pass; 16 chains of 488, 56 clusters with the farthest cell at
+       144.43 um, views within 7.5 ps
    * - Whole sign-off
      - SIGNOFF PASS
-     - 28 checks passed; goals failed on setup and power, both in
-       ``signoff/pending``
+     - SIGNOFF OPEN: 28 checks passed, goals open on power alone
 
-The runs table and the pending list round the setup and power of U27 to
-+0.130 ns and 35.74 mW. The sign-off's worst setup path of U27 runs from a
-copy of the read requests through the 72-way check-bit pick and the decoder
-into the table's second read step.
-
-CI (``.ci/run`` in a fresh clone with an empty environment) passed 27 of 27
-steps on commit 1362c04 in 11 minutes, eight of them on this level, and
-``signoff lock`` passes.
+Global routing of U44 ends with no overflow after the repair's incremental
+routes, and the detailed router with no violation. The three watched path
+classes are, placed and final: floor to the input cut +0.780 and +0.208 ns,
+stall to the gate enables +0.525 and +0.165 ns, header banks to the lanes
++1.889 and +1.649 ns.
 
 Still open
 ----------
 
-- The power goal (35.739 mW against 34.0 mW) and the setup goal
-  (+0.1297 ns against +0.15 ns) stand in ``signoff/pending`` for the second
-  job. Before commit fdeb7a8 the die-area goal was not locked either. The
-  die area of U27 lies inside the locked goal, which no sign-off run has
-  judged yet.
-- Not done in the first job: the proof that the protected RTL without
-  upsets equals release 1.3's patched RTL at every output, the hand-off set
-  and its integration notes.
-- Three of the sign-off's seven surviving mutants on the level have no
-  test, because an injection flips every group at once and lands only
-  between events (runs record Derivative with upset protection, section
-  Surviving mutants).
+- The power goal, 35.275 mW against 34.0 mW, in ``signoff/pending`` after
+  three attempts (runs record, section Changes after the freeze).
+- Release 1.8's ``--release`` runs of the ten configurations and the clean
+  rebuild in a fresh clone were not run, so release 1.8 is not cut and the
+  released levels' layouts were not rebuilt against release 1.7's in this
+  job. The flow's shared scripts changed in ways that leave the released
+  levels' inputs as they were, except ``eco/*/write_patch.tcl`` (its
+  procedures moved to ``eco/patch_procs.tcl``, with every generated patch
+  written again and found equal).
+- The upset bench's latch model cannot miss a load, so the case of design
+  review row 90 is answered in the RTL and not simulated.
+- Setup has 9.8 ps over its goal, and the second job's layouts moved by up
+  to 0.1 ns with small changes of the spare centres.
 
 Release 1.7
 ===========

@@ -10,7 +10,7 @@ flat macro on ASAP7 at 1.0 GHz (level `met_asap7`) and on IHP SG13G2 at
 200 MHz (level `met_ihp`). ASAP7 also has a speed grade at 1.12 GHz
 (`met_asap7_1120`) and a derivative for a wider link receiver
 (`met_asap7_wide`). IHP also has a derivative with upset protection for a
-radiation-tolerant trigger processor (`met_ihp_seu`), which is being closed.
+radiation-tolerant trigger processor (`met_ihp_seu`), closed but for its power goal.
 The die is an L: the north-east quarter of its bounding box is left to the
 link receiver, on the wider derivative two thirds of its width and half its
 height.
@@ -63,7 +63,7 @@ and margins).
 
 ## Status
 
-Status at commit fdeb7a8. Release 1.7 (release commit 49667e1) is closed.
+Status at commit 9776229. Release 1.7 (release commit 49667e1) is closed.
 Both products, the speed grade and the wider derivative sign off at every
 target of the specification, in the whole sign-off run and in the release
 run, with the design's hazards and the own checks' broken inputs planted as
@@ -95,41 +95,48 @@ saturation-proof`).
 The release notes (`doc/release.rst`) hold every release with its runs,
 figures and what it left open.
 
-### `met_ihp_seu`, release 1.8: interim status, not signed off
+### `met_ihp_seu`, release 1.8: closed but for power, not released
 
-This status is interim and is replaced when the level's second job closes
-it. The derivative's RTL is frozen at commit 2902481, and its layout of
-record is run U27 (runs record Derivative with upset protection). The whole
-sign-off of U27 passes 28 checks and fails its goals on setup and power,
-which both stand in `signoff/pending`. The die-area goal is now in the
-locked limits (commit fdeb7a8), and no sign-off run has judged it yet.
+The derivative's RTL was frozen at commit 2902481 and changed after the
+freeze for power and setup, each change reviewed (specification, section
+Changes after the freeze; design review rows 81 to 90). Its layout of record
+is run U44 (runs record Derivative with upset protection). The whole
+sign-off of U44 with `--record` gives SIGNOFF OPEN with one open goal, the
+workload power, which stands in `signoff/pending` after three attempts.
+Every other check and goal passes, and so do the project's own checks on
+U44. Release 1.8 is not cut: its release runs and the clean rebuild were
+not run.
 
-| Goal | Limit | U27 |
+| Goal | Limit | U44 |
 |---|---|---|
-| Setup at the slow corner, func | at least +0.15 ns | +0.1297 ns, open |
-| Workload power at the typical corner | at most 34.0 mW | 35.739 mW, open |
+| Setup at the slow corner, func | at least +0.15 ns | +0.1598 ns |
+| Workload power at the typical corner | at most 34.0 mW | 35.275 mW, open |
 | Die area | 1,479,100 to 1,479,800 um², locked | 1,479,434 um² (box side 1,216.32 um) |
-| Hold at the fast corner, func and shift | at least +0.0403 ns | +0.077 ns |
+| Hold at the fast corner, func and shift | at least +0.0403 ns | +0.0769 ns |
 | Cycles an event under random stalls, latency | 224, at most 240 | 224, 235 |
-
-CI (`.ci/run` in a fresh clone with an empty environment) passed 27 of 27
-steps on commit 1362c04 in 11 minutes, eight of them on this level, and
-`signoff lock` passes. The open items of the level are listed below, and the
-release notes, section Release 1.8, give the rest of its figures.
+| Static IR drop | at most 3% per rail | 0.089% |
+| Separation of protected pairs (own check) | at least 20 um | 20.51 um |
+| Upset bench on the RTL, sample on the final netlist (own checks) | every protected bit and latch; at least 200 | 3,048 of 3,048; 406, none failed |
 
 ## Open items
 
 `met_ihp_seu`:
 
-- Setup (+0.1297 ns against +0.15 ns) and workload power (35.739 mW against
-  34.0 mW) are open in `signoff/pending`.
-- Not done yet: the proof that the protected RTL without upsets equals
-  release 1.3's patched RTL at every output, the hand-off set and its
-  integration notes.
-- Three of the sign-off's seven surviving mutants on the level have no test,
-  because an injection flips every group at once and lands only between
-  events (runs record Derivative with upset protection, section Surviving
-  mutants).
+- Workload power is 35.275 mW against 34.0 mW (U44). The three attempts
+  (the lanes' products as AND rows, one gate for each read group in front
+  of the table, the column source on change-only gates) took 1.40 mW off
+  the items they aimed at, and the setup fixes added about 0.45 mW. What
+  stays over the product is mostly the copies of the class B groups whose
+  gates open in 80 to 90% of cycles.
+- Setup has 9.8 ps over its goal. The layouts of this job moved the worst
+  setup by up to 0.1 ns from one run to the next with small changes of the
+  spare centres (runs U41 to U43), so any later change of the placement
+  should be judged on a whole run.
+- The upset bench's latch model cannot miss a load: a flip while the latch
+  is open is overwritten. The case of design review row 90 is therefore
+  answered in the RTL and not simulated.
+- Release 1.8's `--release` runs of the ten configurations and the clean
+  rebuild (`make signoff` in a fresh clone) were not run.
 
 Released levels:
 
@@ -142,13 +149,8 @@ Released levels:
 - Seven of release 1.6's trial layouts (W2 to W7, W9) kept only their
   sign-off figures. The wider derivative's hooks copy most of the product's
   floorplan and pin scripts, which stay as they are so that the released
-  levels' stamps and DEF files hold. Its rehearsal's patch generator
-  repeats four small procedures of the saturated-tower generator.
-- `make checks-demo LEVEL=met_asap7_wide` stops at its random-start
-  demonstration, which plants the fault in a copy of `rtl/` while the
-  derivative reads the patched copy in `build/saturated_hard/`, so the
-  demonstration's run passes. The sign-off fault `lost_valid_reset` plants
-  the same fault in the patched copy and is caught there.
+  levels' stamps and DEF files hold. The two metal-only patch generators
+  share their common procedures in `eco/patch_procs.tcl`.
 - The wider derivative's rehearsal takes the result stall's buffer and
   gates from RVT spares up to 19 um away, so the stall's setup falls to
   +43.9 ps (goal +30 ps). A real fix should use the cluster's buffer.
