@@ -437,7 +437,7 @@ UPSET_SIMULATE = $(POPPY) sim --threads 1 --build-threads 1 -nospecify --top met
 UPSET_BENCH = seu/upset/sg13g2_slgcp_1.v $(UPSET_TESTBENCH) seu/upset/upset_bench.sv
 UPSET_SEED ?= 1
 
-.PHONY: upset-inventory check-upsets check-upsets-demo upset-demo-vote
+.PHONY: upset-inventory check-upsets check-upsets-demo upset-demo-vote upset-demo-planted
 
 define upset_bench
 	@mkdir -p $(2)
@@ -462,7 +462,10 @@ check-upsets: $(UPSET_RTL)
 	$(call upset_bench,$(UPSET_RTL),$(UPSET_DIR)$(if $(UPSET_SHORT),_short),$(UPSET_TABLE))
 
 # Seen to fail: the short bench on the product's saturated RTL, whose control registers have no
-# copies, and on a copy of the level's RTL whose vote returns copy 0. Each must end on its FAIL line.
+# copies, on a copy of the level's RTL whose vote returns copy 0, and on copies with a surviving
+# mutant of the sign-off planted (seu/upset/plant.py). Each must end on its FAIL line, and a planted
+# mutant must be caught by the run made for it: a strike in a write-back cycle for the write-back
+# vote, and the copy flip check of the injection case for mask copy 1's gate.
 UPSET_DEMO_DIR = build/upset/demo
 saturated_field = $(shell python3 -c 'import json; d = json.load(open("designs/met_ihp_saturated_hard.json")); print($(1))')
 UPSET_SATURATED_RTL = $(call saturated_field," ".join(d["files"]))
@@ -482,6 +485,18 @@ ifneq ($(filter %majority_vote.sv,$(UPSET_RTL)),)
 	@grep -h "^upset_.*(protected, .*): .*: cycle [0-9]*: " $(UPSET_DEMO_DIR)/vote.log | head -3 | grep . \
 	  || { echo "$(UPSET_DEMO_DIR)/vote.log: no protected flip was caught by the trace"; exit 1; }
 	@$(call expect_fail,$(UPSET_DEMO_DIR)/vote.log)
+	@echo "Upsets: bit 6 of the write-back vote's copies 0 and 2 term stuck at 0"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) upset-demo-planted UPSET_PLANT=writeback_vote \
+	  UPSET_SHORT=1 > $(UPSET_DEMO_DIR)/writeback_vote.log 2>&1
+	@grep -h "^upset_.*(protected, writeback, .*): " $(UPSET_DEMO_DIR)/writeback_vote.log | head -3 | grep . \
+	  || { echo "$(UPSET_DEMO_DIR)/writeback_vote.log: no write-back strike caught the mutant"; exit 1; }
+	@$(call expect_fail,$(UPSET_DEMO_DIR)/writeback_vote.log)
+	@echo "Upsets: mask copy 1's gate not opened by a flip request"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) upset-demo-planted UPSET_PLANT=mask_flip_gate \
+	  UPSET_SHORT=1 > $(UPSET_DEMO_DIR)/mask_flip_gate.log 2>&1
+	@grep -h "copy 1 left u_config_store.g_mask_replica unflipped" $(UPSET_DEMO_DIR)/mask_flip_gate.log | head -3 | grep . \
+	  || { echo "$(UPSET_DEMO_DIR)/mask_flip_gate.log: the copy flip check did not catch the mutant"; exit 1; }
+	@$(call expect_fail,$(UPSET_DEMO_DIR)/mask_flip_gate.log)
 else
 	@echo "Upsets: $(LEVEL) has no vote to break"
 endif
@@ -493,6 +508,13 @@ upset-demo-vote: $(UPSET_RTL)
 	@! cmp -s $(UPSET_DEMO_DIR)/vote_rtl/*majority_vote.sv $(filter %majority_vote.sv,$(UPSET_RTL)) \
 	  || { echo "the vote was not changed"; exit 1; }
 	$(call upset_bench,$(foreach file,$(UPSET_RTL),$(UPSET_DEMO_DIR)/vote_rtl/$(subst /,_,$(file))),$(UPSET_DEMO_DIR)/vote,$(UPSET_DEMO_DIR)/vote/register_classes.rst)
+
+# One planted mutant (UPSET_PLANT=NAME, see seu/upset/plant.py)
+upset-demo-planted: $(UPSET_RTL)
+	@test -n "$(UPSET_PLANT)" || { echo "give UPSET_PLANT=NAME"; exit 1; }
+	@rm -rf $(UPSET_DEMO_DIR)/$(UPSET_PLANT)_rtl
+	$(PYTHON_EXE) seu/upset/plant.py --mutant $(UPSET_PLANT) --out $(UPSET_DEMO_DIR)/$(UPSET_PLANT)_rtl $(UPSET_RTL) > /dev/null
+	$(call upset_bench,$(foreach file,$(UPSET_RTL),$(UPSET_DEMO_DIR)/$(UPSET_PLANT)_rtl/$(subst /,_,$(file))),$(UPSET_DEMO_DIR)/$(UPSET_PLANT),$(UPSET_DEMO_DIR)/$(UPSET_PLANT)/register_classes.rst)
 
 # Strikes on neighbours of the final layout: every register and latch within the radius of a
 # random cell flipped in one cycle, and copies of one group or bits of one table word closer than
