@@ -46,7 +46,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts global_route route final final_timing handoff timing equivalence images ci signoff mutant-proofs \
-  gating-proof saturation-proof slack-table leakage masks power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff compare-slot eco-image
+  gating-proof saturation-proof seu-proofs seu-block-proof slack-table leakage masks power-breakdown check-hold-buffers eco-source eco-bench-demo eco-bench-scan compare-handoff compare-slot eco-image
 .DEFAULT_GOAL := place
 
 synth: $(NETLIST)
@@ -238,8 +238,10 @@ check-hold-buffers:
 	  --scan-max $(HOLD_SCAN_MAX_$(KIT))
 
 # Proofs that the mutants which survive the bench change no output, then the changes beside
-# them that do, each of which the same proof must reject
+# them that do, each of which the same proof must reject. The derivative's mutant is proved on
+# its source copy, which is made first.
 mutant-proofs:
+	$(MAKE) --no-print-directory build/stamps/source_seu.sha LEVEL=met_ihp_seu
 	python3 tests/formal/mutant_equivalence.py --jobs 3
 	python3 tests/formal/mutant_equivalence.py --controls --jobs 3
 
@@ -254,6 +256,27 @@ gating-proof:
 saturation-proof:
 	python3 tests/formal/saturation_confinement.py
 	python3 tests/formal/saturation_confinement.py --controls
+
+# Proofs of the derivative's protection modules: the table word code over every data word and
+# error position, and the triple register against a plain register by induction, in every
+# setting of its one-bit parameters as the source copy declares them. Then the bad inputs that
+# the same proofs must reject.
+seu-proofs:
+	$(MAKE) --no-print-directory build/stamps/source_seu.sha LEVEL=met_ihp_seu
+	python3 tests/formal/protection_proofs.py
+	python3 tests/formal/protection_proofs.py --controls
+
+# The derivative with no upset and no injection against release 1.3's patched RTL at every output
+# from reset: the bad inputs that the bounded runs must reject, then for the handshake outputs and
+# for the result word the unbounded proof, and where that does not close a bounded run to
+# SEU_BLOCK_DEPTH cycles. The target fails unless every output is proved without a bound.
+SEU_BLOCK_DEPTH ?= 12
+
+seu-block-proof:
+	$(MAKE) --no-print-directory build/stamps/source_seu.sha LEVEL=met_ihp_seu
+	$(MAKE) --no-print-directory build/stamps/source_saturated_hard.sha LEVEL=met_ihp_saturated_hard
+	python3 tests/formal/derivative_equivalence.py --controls
+	python3 tests/formal/derivative_equivalence.py --depth $(SEU_BLOCK_DEPTH)
 
 # Locked testbench on a functional ECO's netlist (make eco-bench-scan LEVEL=met_asap7
 # ECO=saturated_hard). The events whose result word changes must be exactly those that the ECO's
@@ -359,7 +382,8 @@ ci:
 # for a wider link receiver after the ASAP7 product, whose netlist it takes, and the derivative
 # with upset protection after it, whose sign-off runs release 1.3's bench from the saturated-tower
 # copy that the other derivative has made), the whole sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
-# the narrowed gating and of the saturated-tower patch's confinement. Each metal-only ECO in
+# the narrowed gating, of the saturated-tower patch's confinement and of the derivative's protection
+# and its block against release 1.3's RTL. Each metal-only ECO in
 # METAL_ECOS (level:name:configuration) is then built on its level's released layout and signed
 # off with its own configuration in signoff/, and the spare check reads its variant. An ECO with
 # patches of the RTL or its tests gets its patched copy and that copy's synthesis first, and the
@@ -421,5 +445,7 @@ signoff:
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	$(MAKE) --no-print-directory gating-proof || failed="$$failed gating-proof"; \
 	$(MAKE) --no-print-directory saturation-proof || failed="$$failed saturation-proof"; \
+	$(MAKE) --no-print-directory seu-proofs || failed="$$failed seu-proofs"; \
+	$(MAKE) --no-print-directory seu-block-proof || failed="$$failed seu-block-proof"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level, ECO, check and proof passed"

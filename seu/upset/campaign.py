@@ -29,6 +29,15 @@ SPACING_C = 700
 FLIPS_C = 6
 READBACK_WINDOW = 12
 HELD_WRITE = 300
+# Write-back runs: a table word struck before an event, then one copy of the write-back request
+# and index struck in the cycle that writes the corrected word back. The two words set every
+# index bit in one of them and clear it in the other, and the request bit is set in both.
+WRITEBACK_WORDS = (71, 56)
+WRITEBACK_GROUP = "u_config_store.u_writeback"
+WRITEBACK_BITS = 8
+EVENT_CYCLES = 224
+# the case whose script injects copy flips through address 75
+INJECTION_CASE = "protection"
 
 
 # inventory
@@ -49,6 +58,14 @@ def status_known(folder):
                if not line.startswith("#"))
 
 
+def probes_known(folder):
+    """True where the bench watches the write-back cycle and the copy flip pulse of this RTL."""
+    path = os.path.join(folder, "probes.txt")
+    if not os.path.exists(path):
+        return False
+    return all(line.split()[1] != "none" for line in open(path) if not line.startswith("#"))
+
+
 def kind_of(target):
     """Class of a target for planning and judging: A, B, C, or S for the status registers."""
     if target["class"] == "C" and target["group"] == "status":
@@ -62,6 +79,8 @@ def read_trace(path):
     """Per-cycle outputs and status from a trace that lists changes, the flips and the end."""
     changes = []
     flips = []
+    copy_flips = []
+    table = {}
     end = None
     errors = None
     for line in open(path):
@@ -70,6 +89,10 @@ def read_trace(path):
         fields = line.split()
         if fields[0] == "FLIP":
             flips.append((int(fields[1]), int(fields[2]), int(fields[3]), fields[4], fields[5]))
+        elif fields[0] == "COPYFLIP":
+            copy_flips.append((int(fields[1]), int(fields[2]), [] if fields[3] == "-" else fields[3].split(",")))
+        elif fields[0] == "TABLE":
+            table[int(fields[1])] = fields[2]
         elif fields[0] == "END":
             end, errors = int(fields[1]), int(fields[2])
         else:
@@ -84,7 +107,7 @@ def read_trace(path):
             current = changes[position][1:]
             position += 1
         cycles.append(current)
-    return {"cycles": cycles, "flips": flips, "end": end, "errors": errors}
+    return {"cycles": cycles, "flips": flips, "end": end, "errors": errors, "copy_flips": copy_flips, "table": table}
 
 
 def read_inputs(path, end):
@@ -273,6 +296,54 @@ def plan_double(targets, goldens, rng, count):
     return runs
 
 
+def plan_writeback(targets, goldens, rng, short):
+    """Strikes on a copy of the write-back request and index in the cycle that writes a corrected
+    word back: every bit of every copy, with the bit set (both words in the full form). Each pair
+    takes every second whole event, so one write-back is done before the next word is struck."""
+    by_name = {t["name"]: t for t in targets}
+    items = []
+    for copy in range(3):
+        target = by_name.get(f"{WRITEBACK_GROUP}.g_replica[{copy}].bits")
+        if target is None or target["width"] != WRITEBACK_BITS:
+            return [{"error": f"no copy {copy} of {WRITEBACK_GROUP} with {WRITEBACK_BITS} bits"}]
+        for position in range(WRITEBACK_BITS):
+            value = {word: (1 << (WRITEBACK_BITS - 1) | word) >> position & 1 for word in WRITEBACK_WORDS}
+            words = [word for word in WRITEBACK_WORDS if value[word]][:1] if short else list(WRITEBACK_WORDS)
+            items += [(target, position, word) for word in words]
+    rng.shuffle(items)
+
+    runs = []
+    for key in sorted(goldens):
+        if not items:
+            break
+        golden = goldens[key]
+        # whole events only, since a case may also start an event that a reset or a framing test cuts short
+        starts = golden["event_starts"]
+        events = [start for start, following in zip(starts, starts[1:]) if following - start >= EVENT_CYCLES]
+        flips = []
+        for start in events[1::2]:
+            if not items:
+                break
+            target, position, word = items[0]
+            word_target = by_name.get(f"u_config_store.g_entry[{word}].value")
+            if word_target is None:
+                return [{"error": f"no table word {word}"}]
+            written = [c for c, _ in golden["writes"] if c < start]
+            cycle = max(start - 40, (written[-1] if written else 0) + 4)
+            near = [c for c, address in golden["writes"] if address == word and cycle - HELD_WRITE <= c <= start + 300]
+            if cycle + 3 >= start or near:
+                continue
+            items.pop(0)
+            flips.append((cycle, 0.3, word_target["index"], rng.choice(word_target["positions"])))
+            flips.append((cycle + 1, 0.3, target["index"], position))
+        if flips:
+            runs.append({"kind": "protected", "scenario": "writeback", "case": key[0], "seed": key[1], "flips": flips,
+                         "on_writeback": set(range(1, len(flips), 2))})
+    if items:
+        runs.append({"error": f"{len(items)} write-back strikes find no event"})
+    return runs
+
+
 def plan_unprotected(targets, goldens, rng, total):
     """Class C flips over every group in turn, at random cycles of every case."""
     groups = collections.OrderedDict()
@@ -409,6 +480,17 @@ def judge(run, golden, inputs, upset, by_index, status_ok, effects):
             faults.append((flip, f"flip did not change the bit ({old} to {new})"))
     if upset["end"] != golden["end"]:
         faults.append((None, f"run ended at cycle {upset['end']}, golden at {golden['end']}"))
+    for cycle, copy, missed in upset.get("copy_flips", []):
+        if missed:
+            faults.append((None, f"cycle {cycle}: a flip request of copy {copy} left {', '.join(missed)} unflipped"))
+    # after a write-back run every stored word is the golden run's
+    if run["scenario"] == "writeback":
+        if not upset["table"] or upset["table"].keys() != golden["table"].keys():
+            faults.append((None, "the table words were not read at the end of the run"))
+        for entry in sorted(upset["table"]):
+            if upset["table"][entry] != golden["table"].get(entry):
+                faults.append((None, f"table word {entry} holds {upset['table'][entry]} at the end, "
+                                     f"golden {golden['table'].get(entry)}"))
 
     spans = word_spans(golden, inputs)
     span_of = {}
@@ -567,14 +649,21 @@ def simulate(command, out, name, plusargs):
 def run_plan(command, out, period, number, run, goldens, by_index, status_ok):
     """One planned run of flips beside the testbench, judged against its golden run."""
     name = f"upset_{number:04d}"
+    waiting = run.get("on_writeback", set())
     with open(os.path.join(out, name + ".plan"), "w") as plan:
         plan.write(f"# {run['kind']} {run['scenario']} {run['case']} seed {run['seed']}\n")
-        for cycle, fraction, index, position in run["flips"]:
-            plan.write(f"{cycle} {fraction} {index} {position}\n")
+        for number_in_run, (cycle, fraction, index, position) in enumerate(run["flips"]):
+            plan.write(f"{cycle} {fraction} {index} {position}{' writeback' if number_in_run in waiting else ''}\n")
     simulate(command, out, name, [f"+test={run['case']}", f"+seed={run['seed']}", f"+period_ns={period}",
                                   f"+upset_trace={out}/{name}.trace", f"+upset_plan={out}/{name}.plan"])
     trace_path = os.path.join(out, name + ".trace")
     upset = read_trace(trace_path) if os.path.exists(trace_path) else None
+    # A flip that waits for a write-back goes in later than planned, and the bench makes the flips
+    # in plan order, so each takes the cycle of its line in the trace.
+    if waiting and upset is not None:
+        run["flips"] = [(applied[0], flip[1], flip[2], flip[3])
+                        if (applied[1], applied[2]) == (flip[2], flip[3]) else flip
+                        for flip, applied in zip(run["flips"], upset["flips"])] + run["flips"][len(upset["flips"]):]
     golden = goldens[(run["case"], run["seed"])]
     effects = set()
     faults = judge(run, golden, golden["inputs"], upset, by_index, status_ok, effects)
@@ -599,6 +688,8 @@ def main():
     targets = read_targets(args.inventory)
     by_index = {t["index"]: t for t in targets}
     status_ok = status_known(args.inventory)
+    probes_ok = probes_known(args.inventory)
+    voted = any(".g_replica[" in t["name"] for t in targets)
     command = shlex.split(args.simulator) + [f"+incdir+{args.inventory}"] + args.files
     failures = []
 
@@ -606,6 +697,12 @@ def main():
     seeds = SEEDS[:1] if args.short else SEEDS
     cases = CASES_C
     keys = [(case, seed) for case in cases for seed in seeds]
+    # The injection run is judged on its own and does not stop the campaign.
+    injection = []
+    if voted and not probes_ok:
+        injection.append("the write-back and copy flip probes are not in this RTL, so their runs cannot be made")
+    if probes_ok:
+        keys.append((INJECTION_CASE, seeds[0]))
     goldens = {}
 
     def golden_run(key):
@@ -621,8 +718,20 @@ def main():
             name = f"golden_{key[0]}_{key[1]}"
             trace = read_trace(os.path.join(args.out, name + ".trace")) if status == 0 else None
             passed = trace is not None and any(line.startswith("BENCH PASS") for line in open(log))
+            found = injection if key[0] == INJECTION_CASE else failures
+            kind = "injection run" if key[0] == INJECTION_CASE else "golden run"
             if not passed:
-                failures.append(f"golden run {key[0]} seed {key[1]} did not pass the testbench, see {log}")
+                found.append(f"{kind} {key[0]} seed {key[1]} did not pass the testbench, see {log}")
+                continue
+            for cycle, copy, missed in trace["copy_flips"]:
+                if missed:
+                    found.append(f"{kind} {key[0]} seed {key[1]}: cycle {cycle}: a flip request of copy "
+                                 f"{copy} left {', '.join(missed)} unflipped")
+            if key[0] == INJECTION_CASE:
+                checked = collections.Counter(copy for _, copy, _ in trace["copy_flips"])
+                print(f"copy flips checked in {key[0]}: " + ", ".join(f"copy {k} {checked[k]}" for k in range(3)))
+                injection.extend(f"{kind} {key[0]}: no flip request of copy {k} was checked"
+                                 for k in range(3) if not checked[k])
                 continue
             inputs = read_inputs(os.path.join(args.out, name + ".inputs"), trace["end"])
             pools, starts, writes = scenario_pools(trace, inputs)
@@ -633,6 +742,7 @@ def main():
             print(line)
         print("UPSET BENCH FAIL: golden runs")
         return 1
+    failures.extend(injection)
 
     # plan
     if args.strikes:
@@ -647,6 +757,8 @@ def main():
         runs += plan_protected(targets, ab_goldens, count_of, rng, "S", "status")
     if not args.strikes:
         runs += plan_double(targets, goldens, rng, 2 if args.short else 6)
+        if probes_ok:
+            runs += plan_writeback(targets, ab_goldens, random.Random(args.seed), args.short)
         # a share of the class C bits is still unknown when struck, so more are planned
         runs += plan_unprotected(targets, goldens, rng, 200 if args.short else args.unprotected * 13 // 10)
     for run in runs:
@@ -741,7 +853,7 @@ def main():
     for upset_class in "ABSC":
         total = sum(v for k, v in flips_by.items() if k[0] == upset_class)
         failed = sum(v for k, v in failed_by.items() if k[0] == upset_class)
-        scenarios = ", ".join(f"{s} {flips_by_scenario[(upset_class, s)]}" for s in SCENARIOS + ("double", "mixed", "strike")
+        scenarios = ", ".join(f"{s} {flips_by_scenario[(upset_class, s)]}" for s in SCENARIOS + ("writeback", "double", "mixed", "strike")
                               if flips_by_scenario[(upset_class, s)])
         report.append(f"class {upset_class}: {total} flips, {failed} failed, {changed_by[upset_class]} changed an output, "
                       f"{unknown_by[upset_class]} more on unknown bits ({scenarios})")

@@ -20,12 +20,17 @@ REGISTER_CELLS = ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adff
 
 
 STATUS_FIELDS = (("address", 7), ("uncorrectable", 1), ("mismatches", 8), ("corrected", 8))
+PROBES = ("writeback", "copy_flip", "reset")
+COPY = re.compile(r"(.+\.g_(?:\w+_)?replica)\[([0-2])\]\.bits")
+TABLE_WORD = re.compile(r"u_config_store\.g_entry\[(\d+)\]\.value")
 
 
 def read_rules(path):
-    """Class rules, and the registers of the status word's fields (status FIELD NAME)."""
+    """Class rules, the registers of the status word's fields (status FIELD NAME), and the nets
+    that the bench watches (probe NAME NET)."""
     rules = []
     status = {}
+    probes = {}
     for number, line in enumerate(open(path), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -34,12 +39,17 @@ def read_rules(path):
         if fields[0] == "status" and len(fields) == 3 and fields[1] in dict(STATUS_FIELDS):
             status[fields[1]] = fields[2]
             continue
+        if fields[0] == "probe" and len(fields) == 3 and fields[1] in PROBES:
+            probes[fields[1]] = fields[2]
+            continue
         if len(fields) != 3 or fields[0] not in "ABC":
             sys.exit(f"{path}:{number}: expected a class, a group and a pattern")
         rules.append((fields[0], fields[1], re.compile(fields[2] + r"$"), number))
     if status and len(status) != len(STATUS_FIELDS):
         sys.exit(f"{path}: give every status field or none")
-    return rules, status
+    if probes and len(probes) != len(PROBES):
+        sys.exit(f"{path}: give every probe or none")
+    return rules, status, probes
 
 
 def classify(rules, name):
@@ -73,10 +83,12 @@ def hierarchical(attributes, fallback):
 def collect(module):
     """Registers as {name: [bit positions]} and gate instances, from the flattened module."""
     bit_names = {}
+    nets = set()
     for name, net in module["netnames"].items():
         if net.get("hide_name"):
             continue
         public = hierarchical(net.get("attributes", {}), name)
+        nets.add(public)
         for position, bit in enumerate(net["bits"]):
             if isinstance(bit, int):
                 bit_names.setdefault(bit, []).append((public, position, len(net["bits"])))
@@ -104,7 +116,7 @@ def collect(module):
                 name, position, width = sorted(names, key=lambda item: (item[0].count("."), len(item[0])))[0]
                 registers[name].add(position)
                 widths[name] = width
-    return registers, widths, sorted(gates), problems
+    return registers, widths, sorted(gates), problems, nets
 
 
 def sv_flip(path, width, latch):
@@ -114,7 +126,56 @@ def sv_flip(path, width, latch):
     return f"{target} = {target} ^ ({width}'(1) << position);"
 
 
-def write_outputs(args, targets, level, status):
+def copy_groups(targets):
+    """Registers kept in three copies that a flip request inverts, as {group: (width, [names])}."""
+    copies = {}
+    for target in targets:
+        match = COPY.fullmatch(target["name"])
+        if target["kind"] == "flop" and match:
+            copies.setdefault(match[1], {})[int(match[2])] = target
+    return {group: (found[0]["width"], [found[k]["name"] for k in range(3)])
+            for group, found in sorted(copies.items()) if len(found) == 3}
+
+
+def write_probes(out, targets, probes):
+    """Nets and generated helpers of the write-back and copy flip checks, only where the RTL has
+    them, so the bench compiles on any RTL."""
+    if not probes:
+        return
+    out.write("\n")
+    for name, net in sorted(probes.items()):
+        out.write(f"`define UPSET_{name.upper()} {BENCH_ROOT}.{net}\n")
+
+    # copy flips
+    groups = copy_groups(targets)
+    width = sum(group_width for group_width, _ in groups.values())
+    out.write(f"\nlocalparam int COPY_BITS = {width};\n\n")
+    out.write("function automatic logic [COPY_BITS-1:0] copy_state(input int copy);\n")
+    out.write("  case (copy)\n")
+    for copy in range(3):
+        parts = ", ".join(f"{BENCH_ROOT}.{names[copy]}" for _, names in groups.values())
+        out.write(f"    {copy}: return {{{parts}}};\n")
+    out.write("    default: return 'x;\n")
+    out.write("  endcase\n")
+    out.write("endfunction\n\n")
+    out.write("function automatic string copy_group(input int position);\n")
+    low = width
+    for group, (group_width, _) in groups.items():
+        low -= group_width
+        out.write(f"  if (position >= {low}) return \"{group.removesuffix('.g_replica')}\";\n")
+    out.write("  return \"none\";\n")
+    out.write("endfunction\n")
+
+    # stored table words, for the end of a run
+    words = sorted((int(TABLE_WORD.fullmatch(t["name"])[1]), t["name"]) for t in targets
+                   if t["kind"] == "flop" and TABLE_WORD.fullmatch(t["name"]))
+    out.write("\ntask automatic dump_table(input int file);\n")
+    for entry, name in words:
+        out.write(f"  $fdisplay(file, \"TABLE {entry} %h\", {BENCH_ROOT}.{name});\n")
+    out.write("endtask\n")
+
+
+def write_outputs(args, targets, level, status, probes):
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "targets.tsv"), "w") as out:
         out.write("# generated by seu/upset/inventory.py\n")
@@ -152,10 +213,15 @@ def write_outputs(args, targets, level, status):
         else:
             out.write("  return '1;\n")
         out.write("endfunction\n")
+        write_probes(out, targets, probes)
     with open(os.path.join(args.out, "status.txt"), "w") as out:
         out.write("# generated by seu/upset/inventory.py\n")
         for field, _ in STATUS_FIELDS:
             out.write(f"{field} {status.get(field, 'none')}\n")
+    with open(os.path.join(args.out, "probes.txt"), "w") as out:
+        out.write("# generated by seu/upset/inventory.py\n")
+        for name in PROBES:
+            out.write(f"{name} {probes.get(name, 'none')}\n")
 
     totals = collections.OrderedDict()
     for target in targets:
@@ -202,14 +268,18 @@ def main():
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
-    rules, status = read_rules(args.rules)
+    rules, status, probes = read_rules(args.rules)
     with tempfile.TemporaryDirectory(dir="/tmp") as work:
         module = elaborate([os.path.abspath(f) for f in args.files], work)
-    registers, widths, gates, problems = collect(module)
+    registers, widths, gates, problems, nets = collect(module)
     absent = [name for name in status.values() if name not in registers]
     if absent:
         print(f"status registers not in this RTL: {', '.join(absent)}")
         status = {}
+    absent = [name for name in probes.values() if name not in nets]
+    if absent:
+        print(f"probes not in this RTL: {', '.join(absent)}")
+        probes = {}
 
     targets = []
     unclassified = []
@@ -228,7 +298,7 @@ def main():
         targets.append({"kind": "latch", "class": found[0], "group": found[1], "name": gate + "." + GATE_INSTANCE,
                         "width": 1, "positions": [0]})
 
-    by_class, latches_by_class, totals = write_outputs(args, targets, args.level, status)
+    by_class, latches_by_class, totals = write_outputs(args, targets, args.level, status, probes)
     for upset_class in "ABC":
         print(f"class {upset_class}: {by_class[upset_class]} register bits, {latches_by_class[upset_class]} gate latches, "
               f"{sum(1 for key in totals if key[0] == upset_class)} groups")

@@ -10,11 +10,13 @@ module upset_bench;
   int trace_file;
   int inputs_file;
 
-  // planned flips: cycle, fraction of the period new_bit the falling edge, target, bit
+  // planned flips: cycle, fraction of the period new_bit the falling edge, target, bit, and
+  // whether the flip waits for a write-back cycle from its cycle on
   int flip_cycle [$];
   real flip_fraction [$];
   int flip_index [$];
   int flip_position [$];
+  bit flip_on_writeback [$];
 
   logic [82:0] last_outputs;
   logic [23:0] last_status;
@@ -51,6 +53,14 @@ module upset_bench;
     end
   endtask
 
+  function automatic bit writeback_cycle();
+`ifdef UPSET_WRITEBACK
+    return `UPSET_WRITEBACK === 1'b1;
+`else
+    return 1'b0;
+`endif
+  endfunction
+
   task automatic read_plan();
     int file;
     int fields;
@@ -58,6 +68,7 @@ module upset_bench;
     real fraction;
     int index;
     int position;
+    string condition;
     string line;
     file = $fopen(plan_path, "r");
     if (file == 0)
@@ -65,13 +76,19 @@ module upset_bench;
     while ($fgets(line, file) != 0) begin
       if (line.len() < 2 || line[0] == "#")
         continue;
-      fields = $sscanf(line, "%d %f %d %d", cycle, fraction, index, position);
-      if (fields != 4)
+      condition = "";
+      fields = $sscanf(line, "%d %f %d %d %s", cycle, fraction, index, position, condition);
+      if (fields < 4 || (fields == 5 && condition != "writeback"))
         $fatal(1, "UPSET BENCH FAIL: unreadable plan line: %s", line);
+`ifndef UPSET_WRITEBACK
+      if (fields == 5)
+        $fatal(1, "UPSET BENCH FAIL: a flip waits for a write-back, which this RTL does not have");
+`endif
       flip_cycle.push_back(cycle);
       flip_fraction.push_back(fraction);
       flip_index.push_back(index);
       flip_position.push_back(position);
+      flip_on_writeback.push_back(fields == 5);
     end
     $fclose(file);
   endtask
@@ -121,7 +138,7 @@ module upset_bench;
       forever begin
         @(negedge met_tb.clk);
         #(period_ns / 100.0);
-        if (met_tb.cycle >= flip_cycle[i])
+        if (met_tb.cycle >= flip_cycle[i] && (!flip_on_writeback[i] || writeback_cycle()))
           break;
       end
       #(period_ns * (flip_fraction[i] - 0.01));
@@ -132,7 +149,44 @@ module upset_bench;
     end
   end
 
+`ifdef UPSET_COPY_FLIP
+  // A flip request must invert its copy of every group at the next rising edge. The copies are
+  // read after the flips of the cycle, which go in at 0.3 of the period, and compared just after
+  // the edge. Bits still unknown are left out. A line gives the copy and the groups that missed.
+  always @(negedge met_tb.clk) begin
+    logic [COPY_BITS-1:0] saved;
+    logic [COPY_BITS-1:0] now;
+    logic [2:0] request;
+    int copy;
+    int cycle;
+    string missed;
+    string group;
+    #(period_ns * 0.45);
+    request = `UPSET_COPY_FLIP;
+    if (met_tb.rst_n === 1'b1 && `UPSET_RESET === 1'b0 && !$isunknown(request) && $onehot(request)) begin
+      copy = request[0] ? 0 : request[1] ? 1 : 2;
+      cycle = met_tb.cycle;
+      saved = copy_state(copy);
+      @(posedge met_tb.clk);
+      #(period_ns / 100.0);
+      now = copy_state(copy);
+      missed = "";
+      group = "";
+      for (int position = COPY_BITS - 1; position >= 0; position--) begin
+        if (!$isunknown(saved[position]) && now[position] !== !saved[position] && copy_group(position) != group) begin
+          group = copy_group(position);
+          missed = {missed, missed == "" ? "" : ",", group};
+        end
+      end
+      $fdisplay(trace_file, "COPYFLIP %0d %0d %s", cycle, copy, missed == "" ? "-" : missed);
+    end
+  end
+`endif
+
   final begin
+`ifdef UPSET_COPY_FLIP
+    dump_table(trace_file);
+`endif
     $fdisplay(trace_file, "END %0d %0d", met_tb.cycle, met_tb.errors);
     $fclose(trace_file);
     if (inputs_file != 0)

@@ -25,8 +25,15 @@ SEQUENCER_CUT = ["u_stream_input.tower_ready", "u_stream_input.advance", "u_stre
                  "u_stream_input.header1_load", "u_stream_input.config_write",
                  "u_stream_input.config_read"]
 
+# Nets at the boundary of the derivative's reset registers
+RESET_CUT = ["u_freeze_control.reset_active", "u_freeze_control.port_reset", "u_freeze_control.copies_differ"]
+PORT_RESET_FLIP = "u_freeze_control.u_port_reset.g_replica[0].bits"
+RESET_ACTIVE_FLIP = "u_freeze_control.u_reset_active.g_replica[0].bits"
+
 # The surviving mutants of sign-off's draw, each as its line and change, and how the two
-# copies are compared (see compare_reads and compare_cut).
+# copies are compared (see compare_reads and compare_cut). A mutant of the derivative names its
+# design file and changes the elaborated netlist, because its module serves every copied group
+# and the mutant lies in one instance: the input of one inverter tied to a constant.
 MUTANTS = {
     "bank_load_advance": {
         "file": "rtl/column_history.sv", "line": 142,
@@ -42,6 +49,12 @@ MUTANTS = {
         "file": "rtl/stream_input.sv", "line": 262,
         "old": "take_header1 | (header1_token & !(step & heading1))", "new": "1'b1",
         "compare": "cut", "scope": r"u_stream_input\..*", "cut": SEQUENCER_CUT,
+    },
+    # the flip of the port reset's copy 0 loads 0 in place of the copy's inverse
+    "port_reset_flip": {
+        "design": "met_ihp_seu", "file": "seu/rtl/triple_register.sv", "line": 50,
+        "old": "~bits", "inverted": [PORT_RESET_FLIP], "tie": "1",
+        "compare": "cut", "scope": r"u_freeze_control\..*", "cut": RESET_CUT, "lemmas": False,
     },
 }
 
@@ -67,6 +80,18 @@ CONTROLS = {
         "old": "!run & (take_column | column_stalled)", "new": "1'b0",
         "compare": "cut", "scope": r"u_stream_input\..*", "cut": SEQUENCER_CUT,
     },
+    # the same change in both reset registers, so that no copy 0 of theirs differs after a flip
+    "reset_flips": {
+        "design": "met_ihp_seu", "file": "seu/rtl/triple_register.sv", "line": 50,
+        "old": "~bits", "inverted": [PORT_RESET_FLIP, RESET_ACTIVE_FLIP], "tie": "1",
+        "compare": "cut", "scope": r"u_freeze_control\..*", "cut": RESET_CUT, "lemmas": False,
+    },
+    # the port reset's copy 0 flip loads 1, which differs while the copy holds 1 after a reset
+    "port_reset_flip_one": {
+        "design": "met_ihp_seu", "file": "seu/rtl/triple_register.sv", "line": 50,
+        "old": "~bits", "inverted": [PORT_RESET_FLIP], "tie": "0",
+        "compare": "cut", "scope": r"u_freeze_control\..*", "cut": RESET_CUT, "lemmas": False,
+    },
 }
 
 
@@ -75,8 +100,15 @@ def fail(message):
     sys.exit(1)
 
 
-def rtl_files():
-    """The design's files without the kit's clock gate wrapper, the same for both levels."""
+def rtl_files(design=None):
+    """The design's files without the kit's clock gate wrapper, the same for both levels, or those
+    of one design file."""
+    if design:
+        files = json.loads((ROOT / "designs" / f"{design}.json").read_text())["files"]
+        missing = [name for name in files if not (ROOT / name).exists()]
+        if missing:
+            fail(f"{', '.join(missing)} of designs/{design}.json missing (make eco-source)")
+        return [name for name in files if Path(name).name != "clock_gate.sv"]
     lists = []
     for level in LEVELS:
         design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
@@ -100,6 +132,23 @@ def mutate(mutant, work):
     return copy
 
 
+def tie_inverters(design, name, mutant):
+    """The mutant of the derivative: the input of the inverter on each named register, in the
+    mutant's file and line, tied to the mutant's constant."""
+    module = design["modules"][name]
+    source = f"{Path(mutant['file']).name}:{mutant['line']}."
+    for register in mutant["inverted"]:
+        bits = module["netnames"].get(register, {}).get("bits")
+        if not bits:
+            fail(f"no net {register}")
+        found = [cell for cell in module["cells"].values()
+                 if cell["type"] == "$not" and cell["connections"]["A"] == bits
+                 and source in cell["attributes"].get("src", "")]
+        if len(found) != 1:
+            fail(f"{len(found)} inverters of {register} at {source[:-1]}, not one")
+        found[0]["connections"]["A"] = [mutant["tie"]] * len(bits)
+
+
 def yosys(script, log):
     result = subprocess.run(["yosys", "-q", "-l", str(log), "-p", script],
                             stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
@@ -107,11 +156,13 @@ def yosys(script, log):
         fail(f"yosys failed, see {log}")
 
 
-def elaborate(files, name, work, top=TOP):
-    """Flat netlist of one copy, with the clock gates left as boxes."""
+def elaborate(files, name, work, top=TOP, assertions=False):
+    """Flat netlist of one copy, with the clock gates left as boxes. The RTL's own assertions
+    (the derivative has one) are left out unless asked for, because the proofs compare outputs."""
     netlist = work / f"{name}_rtl.json"
     sources = " ".join(str(path) for path in [HERE / "clock_gate_box.sv"] + files)
-    yosys(f"read_slang {sources} --top {top}; hierarchy -top {top}; proc; flatten; opt_clean; "
+    keep = "" if assertions else "chformal -remove; "
+    yosys(f"read_slang {sources} --top {top}; hierarchy -top {top}; proc; flatten; {keep}opt_clean; "
           f"rename {top} {name}; write_json {netlist}", work / f"elaborate_{name}.log")
     design = json.loads(netlist.read_text())
     design["modules"].pop("clock_gate", None)
@@ -180,12 +231,19 @@ class Netlist:
         clock_bit = ports["clk"]["bits"][0]
         held_low = {bit for port in held for bit in ports[port]["bits"]}
         enables = {}
-        for cell_name in [key for key, cell in self.cells.items() if cell["type"] == "clock_gate"]:
-            gate = self.cells.pop(cell_name)["connections"]
-            if gate["clk"] != [clock_bit]:
-                fail(f"{cell_name} is not on clk")
-            enables[gate["gated_clk"][0]] = self.add_cell(
-                f"{cell_name}.enable", "$or", {"A": gate["enable"], "B": gate["test_enable"]})[0]
+        gates = {key: self.cells.pop(key)["connections"] for key, cell in list(self.cells.items())
+                 if cell["type"] == "clock_gate"}
+        # A gate on another gate's clock (two gates in series) passes an edge when both do.
+        while gates:
+            ready = [key for key, gate in gates.items() if gate["clk"] == [clock_bit] or gate["clk"][0] in enables]
+            if not ready:
+                fail(f"{sorted(gates)[0]} is not on clk or on another gate's clock")
+            for cell_name in ready:
+                gate = gates.pop(cell_name)
+                enable = self.add_cell(f"{cell_name}.enable", "$or", {"A": gate["enable"], "B": gate["test_enable"]})
+                if gate["clk"] != [clock_bit]:
+                    enable = self.add_cell(f"{cell_name}.both", "$and", {"A": [enables[gate["clk"][0]]], "B": enable})
+                enables[gate["gated_clk"][0]] = enable[0]
 
         for cell_name, cell in self.cells.items():
             connections = cell["connections"]
@@ -488,11 +546,16 @@ def prepare(mutant, work):
     """The product of the two copies, with the compared bits and the registers that may differ
     listed beside it."""
     work.mkdir(parents=True)
-    files = rtl_files()
-    copy = mutate(mutant, work)
+    files = rtl_files(mutant.get("design"))
     original = Netlist(elaborate([ROOT / path for path in files], "original", work)[0], "original")
-    changed = Netlist(elaborate([copy if path == mutant["file"] else ROOT / path for path in files],
-                                "mutant", work)[0], "mutant")
+    if "inverted" in mutant:
+        design = elaborate([ROOT / path for path in files], "mutant", work)[0]
+        tie_inverters(design, "mutant", mutant)
+        changed = Netlist(design, "mutant")
+    else:
+        copy = mutate(mutant, work)
+        changed = Netlist(elaborate([copy if path == mutant["file"] else ROOT / path for path in files],
+                                    "mutant", work)[0], "mutant")
     gates = original.enable_registers()
     changed.enable_registers()
 
@@ -510,7 +573,8 @@ def prepare(mutant, work):
     if labels[0] != labels[1] or differ_names[0] != differ_names[1]:
         fail("the two copies do not have the same registers that may differ and compared bits")
     cells = product(original, changed, compared)
-    attach_lemmas(original, work)
+    if mutant.get("lemmas", True):
+        attach_lemmas(original, work)
     (work / "product.json").write_text(json.dumps(original.design))
     (work / "compared.txt").write_text("".join(f"{label}\n" for label in labels[0]))
     (work / "differ.txt").write_text("".join(f"{label}\n" for label in differ_names[0]))
