@@ -992,8 +992,10 @@ read-back word with the reference model.
      - None in the design: the entry stores the intended word, and a single
        first latch on the root clock had the same case. The specification
        states it.
-     - Upset bench, latch flips of the table's group gates in
-       configuration-write and write-back cycles.
+     - Upset bench: every group gate's latch flipped in running, idle,
+       held-configuration-write and read-back runs, in either phase of the
+       clock. A flip timed into a write cycle of its own group is not
+       planned, so that case rests on the argument.
    * - 84
      - The new gates were named in no rule of the upset classes and in no
        group of the power breakdown, so ``make upset-inventory`` and ``make

@@ -115,7 +115,13 @@ Still open
   procedures moved to ``eco/patch_procs.tcl``, with every generated patch
   written again and found equal).
 - The upset bench's latch model cannot miss a load, so the case of design
-  review row 90 is answered in the RTL and not simulated.
+  review row 90 is answered in the RTL and not simulated, and no flip of a
+  table group gate is timed into a write cycle of its own group (design
+  review row 83).
+- The seven mutants that survive the main bench are answered outside it:
+  the upset bench catches 6, 9, 14 and 103, and 16, 91 and 107 are proved
+  to change no output (``make mutant-proofs``). ``make seu-proofs`` proves
+  the SECDED code and the triple register.
 - Setup has 9.8 ps over its goal, and the second job's layouts moved by up
   to 0.1 ns with small changes of the spare centres.
 

@@ -3043,6 +3043,23 @@ class A and B upsets on the final netlist (``make check-upsets-netlist``),
 after it has mapped every protected bit and latch to a cell of its own and
 each voted bit to three cells, and it flips every register within 10 um of a
 random cell of the final layout in one cycle (``make check-upsets-layout``).
+The bench also strikes each copy of the write-back request and index in the
+cycle that writes a corrected word back, and after every injection it checks
+that the chosen copy of every group was flipped, which the sign-off's
+surviving mutants 6 and 103 fail (``make check-upsets-demo`` plants both).
+
+Two proofs stand under the protection (``make seu-proofs``). The SECDED
+encoder and decoder correct every single error of every data word, flag every
+double error and pass it uncorrected, and leave a clean word as it is. The
+triple register with its vote equals a plain register with the same enable
+and reset for all time, by induction, in each of the eight settings of its
+parameters, while no copy is struck. Six bad inputs (a repeated or even
+column of the code, a flag on every syndrome, a gate that ignores its enable,
+a copy reset to the inverse, copies that start unequal) must each fail.
+``make mutant-proofs`` shows that the surviving mutant 91, a flip of the port
+reset's copy 0 that loads 1, changes no output. ``make seu-block-proof``
+compares the whole block with no upset and no injection against release
+1.3's patched RTL at every output from reset.
 
 Power budget
 ------------

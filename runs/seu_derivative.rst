@@ -480,3 +480,28 @@ change of the spare centres moves the whole placement. U44 takes the lanes'
 change on U41's settings: it draws 1.38 mW less than U41 and its farthest
 logic cell stands 144.43 um from a cluster. Runs whose power is n/a were not
 taken through the power check.
+
+Tests and proofs
+~~~~~~~~~~~~~~~~
+
+The seven mutants that survive the sign-off's main bench on U44 are those
+of U27. Each now has an answer. The upset bench strikes every bit of every
+copy of the write-back request and index in the cycle that writes a
+corrected word back, which catches mutant 6 (the write-back vote's term
+stuck at 0): planted in a copy of the RTL, the struck copy and the mutant
+together write the corrected word into another entry, and table word 7
+ends with the wrong value. After every injection the bench checks that the
+chosen copy of every group flipped, which catches mutant 103 (mask copy 1's
+gate not opened by a flip request): "a flip request of copy 1 left
+u_config_store.g_mask_replica unflipped". Mutants 9 and 14 were caught by
+the bench before. ``make mutant-proofs`` proves mutant 91 (the port reset
+copy's flip loading 1) to change no output, as it did 16 and 107 on the
+product's RTL, and its two controls fail.
+
+``make seu-proofs`` passes on the RTL of U44: the SECDED code corrects every
+single error and flags every double error (8 s), and the triple register
+equals a plain register for all time in each of its eight parameter
+settings, 18 instances using five of them. Its six controls end FAIL. The
+full upset bench on the same RTL struck 3,048 of 3,048 protected bits and
+latches with 6,984 flips (48 of class A and 48 of class B in write-back
+cycles), none failed.

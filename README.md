@@ -134,7 +134,14 @@ not run.
   should be judged on a whole run.
 - The upset bench's latch model cannot miss a load: a flip while the latch
   is open is overwritten. The case of design review row 90 is therefore
-  answered in the RTL and not simulated.
+  answered in the RTL and not simulated. The bench flips each of the
+  table's group gates in every scenario, but does not time a flip into a
+  write cycle of its own group, so design review row 83 rests on its
+  argument.
+- The seven mutants that survive the main bench are answered outside it:
+  the upset bench catches 6, 9, 14 and 103, and 16, 91 and 107 are proved to
+  change no output. The sign-off still counts them as survivors; its bars
+  are met.
 - Release 1.8's `--release` runs of the ten configurations and the clean
   rebuild (`make signoff` in a fresh clone) were not run.
 
