@@ -107,6 +107,9 @@ Still open
 
 - The power goal, 35.275 mW against 34.0 mW, in ``signoff/pending`` after
   three attempts (runs record, section Changes after the freeze).
+- ``make seu-block-proof`` proves the handshake outputs equal to release
+  1.3's for all time but the result word only for 12 cycles from reset; it
+  stands in ``signoff/pending``.
 - Release 1.8's ``--release`` runs of the ten configurations and the clean
   rebuild in a fresh clone were not run, so release 1.8 is not cut and the
   released levels' layouts were not rebuilt against release 1.7's in this

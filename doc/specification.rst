@@ -3059,7 +3059,9 @@ a copy reset to the inverse, copies that start unequal) must each fail.
 ``make mutant-proofs`` shows that the surviving mutant 91, a flip of the port
 reset's copy 0 that loads 1, changes no output. ``make seu-block-proof``
 compares the whole block with no upset and no injection against release
-1.3's patched RTL at every output from reset.
+1.3's patched RTL at every output from reset. The handshake outputs are
+proved equal for all time and the result word for 12 cycles, which leaves
+that proof open (runs record Derivative with upset protection).
 
 Power budget
 ------------

@@ -505,3 +505,31 @@ settings, 18 instances using five of them. Its six controls end FAIL. The
 full upset bench on the same RTL struck 3,048 of 3,048 protected bits and
 latches with 6,984 flips (48 of class A and 48 of class B in write-back
 cycles), none failed.
+
+``make seu-block-proof`` compares the derivative with no upset and no
+injection against release 1.3's patched RTL from reset, with every register
+at zero and scan enable low, and the injection write tied low for a stream
+that never writes address 75 with its key. It fails unless every output is
+proved without a bound, and on the RTL of U44 it is a listed miss
+(``signoff/pending``):
+
+=================================================  =============================  ==============================
+Outputs                                            Result                         Engine and time
+=================================================  =============================  ==============================
+tower_ready, result_valid, result_readback,        equal for all time             dprove, under 1 s
+scan_out
+result_data                                        equal for 12 cycles from       dprove undecided after 545 s;
+                                                   reset, not proved beyond       scorr and bmc3, 705 s
+=================================================  =============================  ==============================
+
+An unbounded proof of the result word needs two invariants that are not
+written: every table entry is a codeword, and the read steps hold what the
+table holds while a column is read, as the gating proof has its lemmas.
+Each further frame of the bounded run costs five to ten times the last. Four
+bad inputs fail as they must: the injection left free (frame 9) and a write
+in reset (frame 10) on the result word, and a ready without reset (frame 1)
+and a late stall (frame 3) on the handshake outputs. One counterexample of
+the proof of mutant 91 also showed the first job's argument incomplete: a
+reset of one cycle that takes a flip request leaves the pulse for the next
+cycle while the reset copies hold 1, where the mutant changes nothing
+either, because the flip of a copy holding 1 loads 0 in both forms.

@@ -102,7 +102,8 @@ freeze for power and setup, each change reviewed (specification, section
 Changes after the freeze; design review rows 81 to 90). Its layout of record
 is run U44 (runs record Derivative with upset protection). The whole
 sign-off of U44 with `--record` gives SIGNOFF OPEN with one open goal, the
-workload power, which stands in `signoff/pending` after three attempts.
+workload power, which stands in `signoff/pending` after three attempts,
+with the bounded part of the block proof.
 Every other check and goal passes, and so do the project's own checks on
 U44. Release 1.8 is not cut: its release runs and the clean rebuild were
 not run.
@@ -142,6 +143,10 @@ not run.
   the upset bench catches 6, 9, 14 and 103, and 16, 91 and 107 are proved to
   change no output. The sign-off still counts them as survivors; its bars
   are met.
+- The proof of the derivative against release 1.3's RTL (`make
+  seu-block-proof`) proves the handshake outputs for all time but the
+  result word only for 12 cycles from reset, and stands in
+  `signoff/pending`.
 - Release 1.8's `--release` runs of the ten configurations and the clean
   rebuild (`make signoff` in a fresh clone) were not run.
 
@@ -256,6 +261,8 @@ passes. It runs outside CI. Most other targets take a level
     make check-upsets-layout LEVEL=met_ihp_seu   # strikes on neighbours of the final DEF
     make check-separation LEVEL=met_ihp_seu      # 20 um between registers that one strike must not upset together
     make check-locked-bench LEVEL=met_ihp_seu    # release 1.3's testbench, unchanged, on the derivative
+    make seu-proofs                   # proofs of the derivative's code and triple register, with controls
+    make seu-block-proof              # the derivative without upsets against release 1.3's RTL
 
 ## Tools
 
