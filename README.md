@@ -102,8 +102,9 @@ freeze for power and setup, each change reviewed (specification, section
 Changes after the freeze; design review rows 81 to 90). Its layout of record
 is run U44 (runs record Derivative with upset protection). The whole
 sign-off of U44 with `--record` gives SIGNOFF OPEN with one open goal, the
-workload power, which stands in `signoff/pending` after three attempts,
-with the bounded part of the block proof.
+workload power, which stands in `signoff/pending` after three attempts.
+The block proof against release 1.3's RTL, bounded for the result word,
+stands there too.
 Every other check and goal passes, and so do the project's own checks on
 U44. Release 1.8 is not cut: its release runs and the clean rebuild were
 not run.
