@@ -6,10 +6,8 @@ import json
 import os
 import re
 import shutil
-import signal
 import subprocess
 import sys
-import time
 from pathlib import Path
 
 import mutant_equivalence as common
@@ -147,17 +145,11 @@ def prepare(work, control):
 def abc(work, name, commands, timeout):
     """One ABC run on a group's AIGER file; its log, or None after the time-out."""
     log = work / f"{name}.log"
-    with log.open("w") as handle:
-        process = subprocess.Popen(["yosys-abc", "-c", commands], cwd=work, stdout=handle, stderr=subprocess.STDOUT,
-                                   start_new_session=True, env=dict(os.environ, TMPDIR="/tmp"))
-    started = time.monotonic()
-    try:
-        process.wait(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGTERM)
-        process.wait()
-        return None, time.monotonic() - started
-    return log.read_text(), time.monotonic() - started
+    ended, seconds = common.run_logged(["yosys-abc", "-c", commands], work, log, timeout,
+                                       env=dict(os.environ, TMPDIR="/tmp"))
+    if not ended:
+        return None, seconds
+    return log.read_text(), seconds
 
 
 def unbounded(work, group, timeout):

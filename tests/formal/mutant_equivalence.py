@@ -156,6 +156,22 @@ def yosys(script, log):
         fail(f"yosys failed, see {log}")
 
 
+def run_logged(command, cwd, log, timeout, env=None):
+    """A prover in a session of its own, its output in log: whether it ended in time, and the
+    seconds it ran. A time-out stops the whole session."""
+    with log.open("w") as handle:
+        process = subprocess.Popen(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True, env=env)
+    started = time.monotonic()
+    try:
+        process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.wait()
+        return False, time.monotonic() - started
+    return True, time.monotonic() - started
+
+
 def elaborate(files, name, work, top=TOP, assertions=False):
     """Flat netlist of one copy, with the clock gates left as boxes. The RTL's own assertions
     (the derivative has one) are left out unless asked for, because the proofs compare outputs."""

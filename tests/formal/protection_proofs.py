@@ -4,13 +4,9 @@
 import argparse
 import itertools
 import json
-import os
 import re
 import shutil
-import signal
-import subprocess
 import sys
-import time
 from pathlib import Path
 
 import mutant_equivalence as common
@@ -83,18 +79,11 @@ def run_sby(work, script, files, engine, timeout, depth=None):
     job = work / "proof.sby"
     job.write_text("[options]\nmode prove\n" + (f"depth {depth}\n" if depth else "") + "\n"
                    f"[engines]\n{engine}\n\n[script]\n{script}\n\n[files]\n" + "".join(f"{path}\n" for path in files))
-    with (work / "sby.log").open("w") as handle:
-        process = subprocess.Popen(["sby", "-f", "-d", str(work / "job"), str(job)], cwd=work,
-                                   stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
-    started = time.monotonic()
-    try:
-        process.wait(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGTERM)
-        process.wait()
-        return "TIMEOUT", time.monotonic() - started
+    ended, seconds = common.run_logged(["sby", "-f", "-d", str(work / "job"), str(job)], work, work / "sby.log", timeout)
+    if not ended:
+        return "TIMEOUT", seconds
     status = work / "job" / "status"
-    return (status.read_text().split()[0] if status.exists() else "ERROR"), time.monotonic() - started
+    return (status.read_text().split()[0] if status.exists() else "ERROR"), seconds
 
 
 # table word code
