@@ -867,10 +867,29 @@ def framing():
     case.finish()
 
 
+def saturated_tower():
+    """One tower of 1023 whose block sum stays below the threshold takes the soft weight."""
+    case = Case("saturated_tower", 41)
+    table = [0] * COLUMNS
+    table[40] = pack_entry(1024, 0)
+    case.load(table)
+    hard = [0] * ROWS
+    soft = [0] * ROWS
+    hard[5] = 128
+    soft[5] = 64
+    grid = empty_grid()
+    grid[40][5] = MAX_ET
+    h0 = met_model.pack_header0(hard, 1024, 0x5A)
+    h1 = met_model.pack_header1(soft)
+    result = case.event(h0, h1, grid_columns(grid))
+    assert met_model.unpack_result(result) == {"met_x": -1023, "met_y": 0, "hard_et": 0, "soft_et": 1023, "tag": 0x5A}
+    case.finish()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for run in (directed, threshold, random_events, random_stalls, random_gaps, workload, stalls, stall_patterns,
-                config, reset, reset_stall, framing):
+                config, reset, reset_stall, framing, saturated_tower):
         run()
 
 
