@@ -38,7 +38,7 @@ CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-views ch
 # its protected registers and the upset benches on the RTL and on the netlist.
 CHECKS_met_ihp_seu = check-locked-bench check-separation check-upsets check-upsets-netlist
 
-.PHONY: checks check-locked-bench check-separation separation-demo check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-views check-lef checks-demo random-start-demo \
+.PHONY: checks check-locked-bench check-saturated-tower check-separation separation-demo check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-views check-lef checks-demo random-start-demo \
   check-reset-stall reset-stall-demo reset-stall-demo-run check-spares spare-inputs spares-demo
 
 # Every check of the level runs before the verdict.
@@ -182,6 +182,19 @@ check-locked-bench:
 	  else echo "$$run: fail, see $$log"; failed="$$failed $$run"; fi; done; \
 	if [ -n "$$failed" ]; then echo "LOCKED BENCH FAIL:$$failed"; exit 1; fi; \
 	echo "LOCKED BENCH PASS: $(words $(LOCKED_BENCH_RUNS)) runs of $(LOCKED_BENCH)"
+
+# The directed event of a tower of 1023 below the threshold, which takes the soft weight, through
+# the level's own bench and RTL (make check-saturated-tower LEVEL=met_asap7_wide)
+SATURATED_TOWER_BENCH = $(call design_field," ".join(d["bench"]["files"]))
+
+check-saturated-tower: $(RTL_FILES)
+	@mkdir -p $(CHECKS_DIR)/saturated_tower
+	@log=$(CHECKS_DIR)/saturated_tower/run.log; \
+	$(POPPY) sim --threads $(CHECK_THREADS) -nospecify --top met_tb $(RTL_FILES) $(CELL_MODELS) $(SATURATED_TOWER_BENCH) \
+	  +test=saturated_tower +period_ns=$(LOCKED_BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  echo "SATURATED TOWER PASS: $(SATURATED_TOWER_BENCH) +test=saturated_tower"; \
+	else grep -h -A2 "result mismatch" $$log; echo "SATURATED TOWER FAIL: see $$log"; exit 1; fi
 
 # Separation of the registers and latches that one strike must not upset together, on the final
 # DEF once it exists and on the placed one until then; the demonstration moves one copy next to
