@@ -34,9 +34,12 @@ SLVT_LIMIT_PERCENT = 25
 CHECKS_asap7 = check-scan check-xcheck check-random-start check-slvt check-views check-lef check-hold-buffers check-reset-stall \
   check-spares
 CHECKS_ihp = check-scan check-xcheck check-random-start check-tm2 check-views check-lef check-reset-stall check-spares
-# The derivative with upset protection adds release 1.3's bench on its RTL, the separation of
-# its protected registers and the upset benches on the RTL and on the netlist.
-CHECKS_met_ihp_seu = check-locked-bench check-separation check-upsets check-upsets-netlist
+# The derivative with upset protection adds the product's bench on its RTL, the separation of
+# its protected registers and the upset benches on the RTL and on the netlist. The levels that
+# once classified a tower of 1023 as hard run the directed event of such a tower.
+CHECKS_met_ihp_seu = check-locked-bench check-separation check-upsets check-upsets-netlist check-saturated-tower
+CHECKS_met_asap7_1120 = check-saturated-tower
+CHECKS_met_asap7_wide = check-saturated-tower
 
 .PHONY: checks check-locked-bench check-saturated-tower check-separation separation-demo check-scan check-eco-scan check-xcheck check-random-start check-slvt check-tm2 check-views check-lef checks-demo random-start-demo \
   check-reset-stall reset-stall-demo reset-stall-demo-run check-spares spare-inputs spares-demo
@@ -162,17 +165,16 @@ endef
 check-reset-stall:
 	$(call reset_stall_runs,$(RTL_FILES),$(CHECKS_DIR)/reset_stall)
 
-# Release 1.3's testbench and cases, unchanged, on a level with a patched copy of its own
-# (make check-locked-bench LEVEL=met_ihp_seu): the copy build/saturated_hard must exist
-# (make eco-source ECO=saturated_hard), and every run must end on BENCH PASS. The sign-off runs
+# The product's testbench and cases, unchanged, on a level with a patched copy of its own
+# (make check-locked-bench LEVEL=met_ihp_seu): every run must end on BENCH PASS. The sign-off runs
 # this bench only for coverage and mutants, so its verdict is the project's.
-LOCKED_BENCH = build/saturated_hard/tb/met_tb.sv
+LOCKED_BENCH = tb/met_tb.sv
 LOCKED_BENCH_RUNS = directed threshold random random_stalls random_gaps workload stalls stall_patterns config \
   reset reset_stall framing
 LOCKED_BENCH_PERIOD = $(call design_field,d["clocks"][0]["period_ns"])
 
 check-locked-bench:
-	@test -f $(LOCKED_BENCH) || { echo "LOCKED BENCH FAIL: no $(LOCKED_BENCH) (make eco-source ECO=saturated_hard)"; exit 1; }
+	@test -f $(LOCKED_BENCH) || { echo "LOCKED BENCH FAIL: no $(LOCKED_BENCH)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/locked_bench
 	@failed=""; for run in $(LOCKED_BENCH_RUNS); do \
 	  log=$(CHECKS_DIR)/locked_bench/$$run.log; \
@@ -474,24 +476,24 @@ check-upsets: $(UPSET_RTL)
 	@test -f designs/$(LEVEL).json || { echo "UPSET BENCH FAIL: no design file designs/$(LEVEL).json"; exit 1; }
 	$(call upset_bench,$(UPSET_RTL),$(UPSET_DIR)$(if $(UPSET_SHORT),_short),$(UPSET_TABLE))
 
-# Seen to fail: the short bench on the product's saturated RTL, whose control registers have no
+# Seen to fail: the short bench on the product's RTL, whose control registers have no
 # copies, on a copy of the level's RTL whose vote returns copy 0, and on copies with a surviving
 # mutant of the sign-off planted (seu/upset/plant.py). Each must end on its FAIL line, and a planted
 # mutant must be caught by the run made for it: a strike in a write-back cycle for the write-back
 # vote, and the copy flip check of the injection case for mask copy 1's gate.
 UPSET_DEMO_DIR = build/upset/demo
-saturated_field = $(shell python3 -c 'import json; d = json.load(open("designs/met_ihp_saturated_hard.json")); print($(1))')
-UPSET_SATURATED_RTL = $(call saturated_field," ".join(d["files"]))
-UPSET_SATURATED_TESTBENCH = $(call saturated_field," ".join(d["bench"]["files"]))
+product_field = $(shell python3 -c 'import json; d = json.load(open("designs/met_ihp.json")); print($(1))')
+UPSET_PRODUCT_RTL = $(call product_field," ".join(d["files"]))
+UPSET_PRODUCT_TESTBENCH = $(call product_field," ".join(d["bench"]["files"]))
 
 check-upsets-demo:
 	@mkdir -p $(UPSET_DEMO_DIR)
-	@echo "Upsets: the saturated RTL, without copies"
-	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-upsets LEVEL=met_ihp_saturated_hard UPSET_SHORT=1 \
-	  UPSET_RTL="$(UPSET_SATURATED_RTL)" UPSET_TESTBENCH="$(UPSET_SATURATED_TESTBENCH)" > $(UPSET_DEMO_DIR)/saturated.log 2>&1
-	@grep -h "^upset_.*(protected, .*): .*: cycle [0-9]*: " $(UPSET_DEMO_DIR)/saturated.log | head -3 | grep . \
-	  || { echo "$(UPSET_DEMO_DIR)/saturated.log: no protected flip was caught by the trace"; exit 1; }
-	@$(call expect_fail,$(UPSET_DEMO_DIR)/saturated.log)
+	@echo "Upsets: the product's RTL, without copies"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-upsets LEVEL=met_ihp UPSET_SHORT=1 \
+	  UPSET_RTL="$(UPSET_PRODUCT_RTL)" UPSET_TESTBENCH="$(UPSET_PRODUCT_TESTBENCH)" > $(UPSET_DEMO_DIR)/product.log 2>&1
+	@grep -h "^upset_.*(protected, .*): .*: cycle [0-9]*: " $(UPSET_DEMO_DIR)/product.log | head -3 | grep . \
+	  || { echo "$(UPSET_DEMO_DIR)/product.log: no protected flip was caught by the trace"; exit 1; }
+	@$(call expect_fail,$(UPSET_DEMO_DIR)/product.log)
 ifneq ($(filter %majority_vote.sv,$(UPSET_RTL)),)
 	@echo "Upsets: the vote of every copied register taken from copy 0"
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) upset-demo-vote UPSET_SHORT=1 > $(UPSET_DEMO_DIR)/vote.log 2>&1

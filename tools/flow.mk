@@ -29,10 +29,8 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-ifeq ($(NETLIST_BASE),)
 $(STAMPS)/synth.sha: $(SYNTH_SDC) $(RTL_FILES) FORCE
 	$(call write_stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,$(subst NUM_CORES=$(NUM_CORES),,$(SYNTH_COMMAND)))
-endif
 
 $(STAMPS)/floorplan.sha: FORCE
 	$(call write_stamp,$(FLOW_CONFIG) $(filter-out $(FLOW_CONFIG),$(wildcard $(dir $(FLOW_CONFIG))config.mk)) $(wildcard flow/$(KIT)/pdn.tcl flow/$(KIT)/tracks.tcl \
@@ -75,31 +73,11 @@ synth_command = KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(TOP) NUM_C
   $(GATESYN) --run-record $(2)/run.json tools/synth.tcl
 SYNTH_COMMAND = $(call synth_command,$(RTL_FILES),$(SYNTH_DIR))
 
-ifeq ($(NETLIST_BASE),)
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
 	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
-else
-
-# A level with NETLIST_BASE = LEVEL takes that level's synthesized netlist with the gates of
-# NETLIST_GATES added, and that level's synthesis stages as the equivalence check's hints. Its
-# RTL files are still made first, since the layout, the checks and the sign-off read them.
-BASE_NETLIST = build/$(NETLIST_BASE)/synth/$(TOP).v
-
-$(BASE_NETLIST): FORCE
-	$(MAKE) --no-print-directory synth LEVEL=$(NETLIST_BASE) NUM_CORES=$(NUM_CORES)
-
-$(STAMPS)/synth.sha: $(BASE_NETLIST) $(RTL_FILES) FORCE
-	$(call write_stamp,$(BASE_NETLIST) $(NETLIST_GATES),)
-
-$(NETLIST): $(STAMPS)/synth.sha
-	@mkdir -p $(SYNTH_DIR)
-	@rm -rf $(SYNTH_DIR)/stages
-	python3 $(NETLIST_GATES) --base $(BASE_NETLIST) --out $@ | tee $(SYNTH_DIR)/synth.log
-	cp -r build/$(NETLIST_BASE)/synth/stages $(SYNTH_DIR)/stages
-endif
 
 # OpenROAD-flow-scripts, stage by stage, on laypnr
 # The netlist and the SDC are copied in here, and only when their content changed, rather than
@@ -172,7 +150,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_SPEFS_ihp = $(TOP)_rcmax.spef $(TOP)_rcmin.spef
 ECO_EXTRACTION_SETTINGS = $(EXTRACTION_RULES_$(KIT)) $(SPEF_SCALES_$(KIT)) $(ECO_SPEFS_$(KIT))
 
-ifeq ($(START_VARIANT),)
+ifeq ($(START_LEVEL),)
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	@mkdir -p $(@D)
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ROUTED_DB=$< \
@@ -183,38 +161,22 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	@grep "^ECO " $(ECO_LOGS)/5_4_eco.log
 else
 
-# Timing ECO of another level's routed variant
-# A level with START_VARIANT = LEVEL:NAME is not laid out itself. Its ECO stage starts from that
-# level's metal-only ECO variant, once the start's base database is shown to be the one that the
-# variant's patch was written on: the patch written again from it must equal the committed one.
-# The start's scan chains, spare record and spare table are the level's.
-START_LEVEL = $(word 1,$(subst :, ,$(START_VARIANT)))
-START_NAME = $(word 2,$(subst :, ,$(START_VARIANT)))
-START_DIR = build/$(START_LEVEL)/eco/$(START_NAME)
-START_CHECK = $(BUILD)/start/check.txt
+# Timing ECO of another level's routed layout
+# A level with START_LEVEL = LEVEL is not laid out itself. Its ECO stage starts from that level's
+# final layout, whose scan chains and spare record are the level's.
+START_DIR = build/$(START_LEVEL)/final
 TIMING_ECO_CHANGES = $(ECO_RESULTS)/changes.txt
 
-$(START_CHECK): build/$(START_LEVEL)/final/$(TOP).odb $(START_DIR)/$(TOP).odb
-	@test -f $(START_DIR)/$(TOP).def -a -f $(START_DIR)/chains.txt -a -f $(START_DIR)/spares.txt \
-	  || { echo "make: the start $(START_DIR) is not built (make eco LEVEL=$(START_LEVEL) ECO=$(START_NAME))"; exit 1; }
-	@test $(START_DIR)/$(TOP).odb -nt build/$(START_LEVEL)/final/$(TOP).odb \
-	  || { echo "make: $(START_DIR) is older than the base layout of $(START_LEVEL)"; exit 1; }
-	@rm -rf $(@D) && mkdir -p $(@D)/patch
-	$(MAKE) --no-print-directory eco-patch LEVEL=$(START_LEVEL) ECO=$(START_NAME) PATCH_DIR=$(abspath $(@D)/patch) \
-	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
-	@for file in $(@D)/patch/*; do \
-	  cmp $$file eco/$(START_NAME)/$${file##*/} || { echo "make: the base layout of $(START_LEVEL) is not the one that eco/$(START_NAME) was written on"; exit 1; }; done
-	@{ echo "Start of $(LEVEL): $(START_DIR), on build/$(START_LEVEL)/final/$(TOP).odb"; \
-	  for file in $(@D)/patch/*; do echo "written again and equal to eco/$(START_NAME)/$${file##*/}"; done; } | tee $@
+$(START_DIR)/$(TOP).odb:
+	@echo "make: the start $(START_DIR) is not built (make final LEVEL=$(START_LEVEL))"; exit 1
 
 $(STAMPS)/timing_eco.sha: $(FLOW_SDC) FORCE
 	$(call write_stamp,$(FLOW_SDC) $(FLOW_CONFIG) flow/eco/timing_eco.tcl $(START_DIR)/$(TOP).def $(START_DIR)/$(TOP).spef,)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(START_CHECK) $(STAMPS)/timing_eco.sha
+$(ECO_RESULTS)/6_1_fill.odb: $(START_DIR)/$(TOP).odb $(STAMPS)/timing_eco.sha
 	@mkdir -p $(@D) $(BUILD)/scan $(BUILD)/spares
-	cp $(START_DIR)/chains.txt $(SCAN_CHAINS)
+	cp build/$(START_LEVEL)/scan/chains.txt $(SCAN_CHAINS)
 	cp build/$(START_LEVEL)/spares/inserted.txt $(SPARES_RECORD)
-	cp $(START_DIR)/spares.txt $(ECO_RESULTS)/spares.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco/timing_eco.tcl) RUN_LOG_NAME_STEM=5_4_timing_eco \
 	  BASE_DB=$(abspath $(START_DIR)/$(TOP).odb) BASE_SPEF=$(abspath $(START_DIR)/$(TOP).spef) \
 	  ECO_CHANGES=$(abspath $(TIMING_ECO_CHANGES)) \
@@ -232,7 +194,7 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 $(FINAL_DEF): $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	for view in $(FINAL_VIEWS); do cp $(ECO_RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
-	$(if $(START_VARIANT),cp $(TIMING_ECO_CHANGES) $(ECO_RESULTS)/spares.txt $(FINAL_DIR)/)
+	$(if $(START_LEVEL),cp $(TIMING_ECO_CHANGES) $(FINAL_DIR)/)
 
 # Setup and hold of the final layout, one session for each mode, both corners in each
 MODE_SDCS = $(wildcard $(dir $(FLOW_SDC_SOURCE))func.sdc $(dir $(FLOW_SDC_SOURCE))shift.sdc)
