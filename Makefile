@@ -26,18 +26,10 @@ FLOW_SDC := $(if $(shell grep -l "info script" $(FLOW_SDC_SOURCE)),$(BUILD)/cons
 SYNTH_SDC_met_asap7_1120 = constraints/asap7/flow.sdc
 SYNTH_SDC := $(or $(SYNTH_SDC_$(LEVEL)),$(FLOW_SDC))
 
-# The derivative for a wider link receiver keeps the product's netlist, with the saturated-tower
-# term added to each lane as ordinary cells (specification, section Derivative for a wider link
-# receiver).
-NETLIST_BASE_met_asap7_wide = met_asap7
-NETLIST_BASE := $(NETLIST_BASE_$(LEVEL))
-NETLIST_GATES = flow/asap7/saturation_gates.py
-
-# The speed grade is not laid out itself: release 1.3's ASAP7 database, the product's
-# saturated-tower variant, is closed again at its period by a timing ECO (specification, section
-# Speed grade). START_VARIANT names the start as LEVEL:NAME.
-START_VARIANT_met_asap7_1120 = met_asap7:saturated_hard
-START_VARIANT := $(START_VARIANT_$(LEVEL))
+# The speed grade is not laid out itself: the ASAP7 product's routed database is closed again at
+# its period by a timing ECO (specification, section Speed grade).
+START_LEVEL_met_asap7_1120 = met_asap7
+START_LEVEL := $(START_LEVEL_$(LEVEL))
 
 # A level on a patched copy of the sources (build/NAME/rtl) has that copy built first.
 SOURCE_COPY := $(patsubst build/%/rtl/,%,$(filter build/%/rtl/,$(dir $(firstword $(RTL_FILES)))))
@@ -79,9 +71,8 @@ $(BUILD)/constraints/flow.sdc: FORCE
 source_inputs_hash = find $(call source_patches,$(1)) rtl tb model tests/gen_cases.py tests/cases -type f | sort | xargs sha256sum | sha256sum
 
 # A copy takes the patches of eco/NAME, or of each folder that SOURCE_PATCHES_NAME lists, in
-# that order. The IHP derivative with upset protection is built on release 1.3's function, so
-# the saturated-tower patches go in first.
-SOURCE_PATCHES_seu = eco/saturated_hard seu
+# that order.
+SOURCE_PATCHES_seu = seu
 source_patches = $(or $(SOURCE_PATCHES_$(1)),eco/$(1))
 
 # The hash goes to a file of this make's own, since CI checks one copy from several makes at once.
@@ -97,7 +88,7 @@ endif
 
 # Pictures
 # A level built by a timing ECO has no placement of its own, and a picture of its swaps.
-images: $(if $(START_VARIANT),doc/images/$(LEVEL)_swaps.png,doc/images/$(LEVEL)_placed.png) \
+images: $(if $(START_LEVEL),doc/images/$(LEVEL)_swaps.png,doc/images/$(LEVEL)_placed.png) \
   doc/images/$(LEVEL)_routed.png doc/images/$(LEVEL)_clock.png doc/images/$(LEVEL)_spares.png
 
 $(STAMPS)/images.sha: FORCE
@@ -190,7 +181,7 @@ power-breakdown:
 # GDS layers of a level built by a timing ECO that differ from its start's (make masks
 # LEVEL=met_asap7_1120), each by a flat XOR, with the kit's layer names
 masks:
-	@test -n "$(START_VARIANT)" -a -f $(FINAL_DIR)/$(TOP).gds || { echo "make masks: $(LEVEL) has no start or no final GDS"; exit 1; }
+	@test -n "$(START_LEVEL)" -a -f $(FINAL_DIR)/$(TOP).gds || { echo "make masks: $(LEVEL) has no start or no final GDS"; exit 1; }
 	$(PYTHON_EXE) flow/eco/changed_masks.py --start $(START_DIR)/$(TOP).gds --layout $(FINAL_DIR)/$(TOP).gds \
 	  --layer-properties $(PLATFORM_DIR)/KLayout/$(PLATFORM).lyp --out $(FINAL_DIR)/masks.txt
 
@@ -266,7 +257,7 @@ seu-proofs:
 	python3 tests/formal/protection_proofs.py
 	python3 tests/formal/protection_proofs.py --controls
 
-# The derivative with no upset and no injection against release 1.3's patched RTL at every output
+# The derivative with no upset and no injection against the product's RTL at every output
 # from reset: the bad inputs that the bounded runs must reject, then for the handshake outputs and
 # for the result word the unbounded proof, and where that does not close a bounded run to
 # SEU_BLOCK_DEPTH cycles. The target fails unless every output is proved without a bound.
@@ -274,7 +265,6 @@ SEU_BLOCK_DEPTH ?= 12
 
 seu-block-proof:
 	$(MAKE) --no-print-directory build/stamps/source_seu.sha LEVEL=met_ihp_seu
-	$(MAKE) --no-print-directory build/stamps/source_saturated_hard.sha LEVEL=met_ihp_saturated_hard
 	python3 tests/formal/derivative_equivalence.py --controls
 	python3 tests/formal/derivative_equivalence.py --depth $(SEU_BLOCK_DEPTH)
 
@@ -370,7 +360,7 @@ SLOT ?=
 
 compare-slot:
 	@test -n "$(SLOT)" -a -d build/$(SLOT) || { echo "make compare-slot: give SLOT=LEVEL/HANDOFF, a built hand-off folder"; exit 1; }
-	python3 checks/compare_handoff.py --base build/$(SLOT) --variant $(BUILD)/handoff --top $(TOP) $(if $(START_VARIANT),,--fresh-layout) \
+	python3 checks/compare_handoff.py --base build/$(SLOT) --variant $(BUILD)/handoff --top $(TOP) $(if $(START_LEVEL),,--fresh-layout) \
 	  > $(BUILD)/handoff_slot_comparison.txt; status=$$?; cat $(BUILD)/handoff_slot_comparison.txt; exit $$status
 
 # Checks of every landing: bench, mutants and coverage, the flow through placement with
@@ -389,7 +379,7 @@ ci:
 # patches of the RTL or its tests gets its patched copy and that copy's synthesis first, and the
 # frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a release's variant, whose hand-off
 # views are built, checked and compared with the base's. The levels in ECO_LEVELS start from such
-# a variant (START_VARIANT), so they come last; the speed grade's hand-off is then compared with
+# a variant (START_LEVEL), so they come last; the speed grade's hand-off is then compared with
 # the ASAP7 product's release 1.3 set, whose slot it takes. Every step runs; the target fails
 # unless each level and ECO ends with SIGNOFF PASS and every check and proof passes.
 LEVELS := met_asap7 met_ihp met_asap7_wide met_ihp_seu

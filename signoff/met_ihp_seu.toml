@@ -1,6 +1,6 @@
-# IHP SG13G2 derivative with upset protection: release 1.3's function with a voted control path and
+# IHP SG13G2 derivative with upset protection: the product's function with a voted control path and
 # a corrected table, on the copy of the RTL, testbench, model and cases that make eco-source ECO=seu
-# builds from the saturated-tower patches and the patches in seu/
+# builds from the patches in seu/
 include = "signoff/met_ihp_seu.limits.toml"
 design = "designs/met_ihp_seu.json"
 
@@ -75,14 +75,21 @@ reason = "the flow swaps the registers for scan registers after the floorplan an
 [power]
 workload = "test=workload"
 
-# The release 1.3 testbench and cases, unchanged: the ports and every result and read-back stay as
+# The product's testbench and cases, unchanged: the ports and every result and read-back stay as
 # the product's, with addresses 74 and 75 reading zero while nothing is injected.
 [[extra_bench]]
 top = "met_tb"
-files = ["build/saturated_hard/tb/met_tb.sv"]
+files = ["tb/met_tb.sv"]
 plusargs = ["+test=directed", "+test=threshold", "+test=random", "+test=random_stalls", "+test=random_gaps",
   "+test=workload", "+test=stalls", "+test=stall_patterns", "+test=config", "+test=reset", "+test=reset_stall",
   "+test=framing"]
+timescale = "1ns/1ps"
+
+# a tower of 1023 whose block sum is below the threshold, through the main bench
+[[extra_bench]]
+top = "met_tb"
+files = ["build/seu/tb/met_tb.sv"]
+plusargs = ["+test=saturated_tower"]
 timescale = "1ns/1ps"
 
 # resets under a held stall, from the interface alone
@@ -92,7 +99,7 @@ files = ["tests/cases/reset_stall_vectors.sv", "tests/reset_stall_tb.sv"]
 plusargs = ["+case=read", "+case=read +release=1", "+case=result", "+case=result +release=1"]
 timescale = "1ns/1ps"
 
-# design hazards of release 1.3, planted in the derivative's copy
+# design hazards of the product, planted in the derivative's copy
 [[fault]]
 patch = "seu/faults/late_stall.patch"
 fails = "bench"
@@ -113,13 +120,12 @@ fails = "bench"
 patch = "seu/faults/write_in_reset.patch"
 fails = "bench"
 
+# A tower of 1023 below the threshold made hard, as release 1.3 did: the directed event fails
 [[fault]]
-patch = "seu/faults/saturation_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "seu/faults/saturation_detects_1022.patch"
-fails = "bench"
+name = "saturated_tower_hard"
+build = "sed -i -e 's/stage2_hard <= stage1_hard;/stage2_hard <= stage1_hard | (\\&stage1_energy);/' -e 's/stage2_weight <= stage1_hard ?/stage2_weight <= stage1_hard | (\\&stage1_energy) ?/' build/seu/rtl/window_lane.sv"
+command = "make check-saturated-tower LEVEL=met_ihp_seu CHECK_THREADS=1"
+says = "SATURATED TOWER FAIL"
 
 # The input state is one voted register whose reset sets every field, so the lost reset of
 # held_valid becomes an undefined reset value. Only the reset runs from random start states see it.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Comparison of the derivative's RTL, with no upset and no injection, against release 1.3's patched RTL at every output."""
+"""Comparison of the derivative's RTL, with no upset and no injection, against the product's RTL at every output."""
 
 import argparse
 import json
@@ -15,7 +15,7 @@ import gating_equivalence as gating
 
 ROOT = common.ROOT
 DERIVATIVE = "met_ihp_seu"
-PRODUCT = "met_ihp_saturated_hard"
+PRODUCT = "met_ihp"
 INJECTION = "u_config_store.inject_write"
 DEPTH = 12
 CONTROL_DEPTH = 16
@@ -238,7 +238,7 @@ def main():
     if misses:
         print(f"DERIVATIVE PROOF MISS: {'; '.join(misses)}" + (f"; the {', '.join(proved)} outputs proved equal" if proved else ""))
         sys.exit(1)
-    print("DERIVATIVE PROOF PASS: the derivative without upsets and injection equals release 1.3's RTL at every output")
+    print("DERIVATIVE PROOF PASS: the derivative without upsets and injection equals the product's RTL at every output")
 
 
 if __name__ == "__main__":
