@@ -1,18 +1,18 @@
 {
   "top": "bruchsal_met",
   "files": [
-    "build/saturated_hard/rtl/met_pkg.sv",
-    "build/saturated_hard/rtl/bruchsal_met.sv",
-    "build/saturated_hard/rtl/stream_input.sv",
-    "build/saturated_hard/rtl/column_history.sv",
-    "build/saturated_hard/rtl/event_header.sv",
-    "build/saturated_hard/rtl/window_lane.sv",
-    "build/saturated_hard/rtl/column_reduce.sv",
-    "build/saturated_hard/rtl/projection.sv",
-    "build/saturated_hard/rtl/config_store.sv",
-    "build/saturated_hard/rtl/result_output.sv",
-    "build/saturated_hard/rtl/freeze_control.sv",
-    "build/saturated_hard/rtl/asap7/clock_gate.sv"
+    "rtl/met_pkg.sv",
+    "rtl/bruchsal_met.sv",
+    "rtl/stream_input.sv",
+    "rtl/column_history.sv",
+    "rtl/event_header.sv",
+    "rtl/window_lane.sv",
+    "rtl/column_reduce.sv",
+    "rtl/projection.sv",
+    "rtl/config_store.sv",
+    "rtl/result_output.sv",
+    "rtl/freeze_control.sv",
+    "rtl/asap7/clock_gate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,11 +30,11 @@
   "bench": {
     "top": "met_tb",
     "files": [
-      "build/saturated_hard/tb/met_tb.sv"
+      "tb/met_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/saturated_hard/tests/cases"
+      "tests/cases"
     ],
     "seconds": 30,
     "plusargs": [
@@ -54,7 +54,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/saturated_hard/model/met_model.py",
+  "model": "model/met_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

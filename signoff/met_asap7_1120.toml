@@ -1,6 +1,5 @@
-# ASAP7 speed grade at 1.12 GHz: release 1.3's ASAP7 database closed again at the level's period by a
-# timing ECO, on the patched copy of the RTL, testbench, model and cases that make eco-source
-# ECO=saturated_hard builds
+# ASAP7 speed grade at 1.12 GHz: the ASAP7 product's database closed again at the level's period by
+# a timing ECO
 include = "signoff/met_asap7_1120.limits.toml"
 design = "designs/met_asap7_1120.json"
 
@@ -72,9 +71,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the registers for scan registers after the floorplan and stitches the chains after global placement"
 
-# Only threshold-voltage swaps of logic cells, in place, against release 1.3's ASAP7 database
+# Only threshold-voltage swaps of logic cells, in place, against the ASAP7 product's database
 [frozen]
-start = "build/met_asap7/eco/saturated_hard/bruchsal_met.def"
+start = "build/met_asap7/final/bruchsal_met.def"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline", "placement"]
 
 # Goals of the speed grade, the ASAP7 product's since release 1.2: setup for a spare's detour,
@@ -99,6 +98,13 @@ min = 0.00755
 [power]
 workload = "test=workload"
 
+# a tower of 1023 whose block sum is below the threshold
+[[extra_bench]]
+top = "met_tb"
+files = ["tb/met_tb.sv"]
+plusargs = ["+test=saturated_tower"]
+timescale = "1ns/1ps"
+
 # resets under a held stall, from the interface alone
 [[extra_bench]]
 top = "reset_stall_tb"
@@ -106,41 +112,37 @@ files = ["tests/cases/reset_stall_vectors.sv", "tests/reset_stall_tb.sv"]
 plusargs = ["+case=read", "+case=read +release=1", "+case=result", "+case=result +release=1"]
 timescale = "1ns/1ps"
 
-# design hazards, each caught by the testbench, planted in the patched copy
+# design hazards, each caught by the testbench
 [[fault]]
-patch = "eco/saturated_hard/faults/late_stall.patch"
+patch = "tests/faults/late_stall.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/ready_without_reset.patch"
+patch = "tests/faults/ready_without_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/stale_lane_bank.patch"
+patch = "tests/faults/stale_lane_bank.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/next_event_tag.patch"
+patch = "tests/faults/next_event_tag.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/write_in_reset.patch"
+patch = "tests/faults/write_in_reset.patch"
 fails = "bench"
 
-# The saturation term of stage 2, which the mutants, drawn by expression, may miss
+# A tower of 1023 below the threshold made hard, as release 1.3 did: the directed event fails
 [[fault]]
-patch = "eco/saturated_hard/faults/saturation_dropped.patch"
-fails = "bench"
+name = "saturated_tower_hard"
+build = "patch -p1 --batch --no-backup-if-mismatch < eco/saturated_hard/rtl.patch"
+command = "make check-saturated-tower LEVEL=met_asap7_1120 CHECK_THREADS=1"
+says = "SATURATED TOWER FAIL"
 
-[[fault]]
-patch = "eco/saturated_hard/faults/saturation_detects_1022.patch"
-fails = "bench"
-
-# The reset runs from random start states use the frozen testbench and cases on the copy's RTL.
-# Their expected results are the same under the release 1.3 model.
 [[fault]]
 name = "lost_valid_reset"
-build = "sed -i \"/held_valid <= 1'b0;/d\" build/saturated_hard/rtl/stream_input.sv"
+build = "sed -i \"/held_valid <= 1'b0;/d\" rtl/stream_input.sv"
 command = "make check-random-start LEVEL=met_asap7_1120 CHECK_THREADS=1"
 says = "RANDOM START FAIL"
 
@@ -192,4 +194,4 @@ name = "dropped_spare_cluster"
 build = "sh tests/faults/drop_spare_cluster.sh met_asap7_1120"
 command = "make check-spares LEVEL=met_asap7_1120 CHECK_THREADS=1"
 says = "SPARES FAIL"
-needs = ["build/met_asap7_1120/final/bruchsal_met.def", "build/met_asap7_1120/final/bruchsal_met.odb", "build/met_asap7_1120/final/spares.txt", "build/met_asap7_1120/spares/inserted.txt", "build/met_asap7_1120/scan/chains.txt"]
+needs = ["build/met_asap7_1120/final/bruchsal_met.def", "build/met_asap7_1120/final/bruchsal_met.odb", "build/met_asap7_1120/spares/inserted.txt", "build/met_asap7_1120/scan/chains.txt"]

@@ -1,6 +1,5 @@
-# ASAP7 derivative for a wider link receiver: release 1.3's function laid out afresh in a box of
-# 100.872 x 89.316 um with a notch of two thirds of its width, on the patched copy of the RTL,
-# testbench, model and cases that make eco-source ECO=saturated_hard builds
+# ASAP7 derivative for a wider link receiver: the product's RTL laid out afresh in a box of
+# 100.872 x 89.316 um with a notch of two thirds of its width
 include = "signoff/met_asap7_wide.limits.toml"
 design = "designs/met_asap7_wide.json"
 
@@ -93,6 +92,13 @@ min = 0.00755
 [power]
 workload = "test=workload"
 
+# a tower of 1023 whose block sum is below the threshold
+[[extra_bench]]
+top = "met_tb"
+files = ["tb/met_tb.sv"]
+plusargs = ["+test=saturated_tower"]
+timescale = "1ns/1ps"
+
 # resets under a held stall, from the interface alone
 [[extra_bench]]
 top = "reset_stall_tb"
@@ -100,41 +106,37 @@ files = ["tests/cases/reset_stall_vectors.sv", "tests/reset_stall_tb.sv"]
 plusargs = ["+case=read", "+case=read +release=1", "+case=result", "+case=result +release=1"]
 timescale = "1ns/1ps"
 
-# design hazards, each caught by the testbench, planted in the patched copy
+# design hazards, each caught by the testbench
 [[fault]]
-patch = "eco/saturated_hard/faults/late_stall.patch"
+patch = "tests/faults/late_stall.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/ready_without_reset.patch"
+patch = "tests/faults/ready_without_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/stale_lane_bank.patch"
+patch = "tests/faults/stale_lane_bank.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/next_event_tag.patch"
+patch = "tests/faults/next_event_tag.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/write_in_reset.patch"
+patch = "tests/faults/write_in_reset.patch"
 fails = "bench"
 
-# The saturation term of stage 2, which the mutants, drawn by expression, may miss
+# A tower of 1023 below the threshold made hard, as release 1.3 did: the directed event fails
 [[fault]]
-patch = "eco/saturated_hard/faults/saturation_dropped.patch"
-fails = "bench"
+name = "saturated_tower_hard"
+build = "patch -p1 --batch --no-backup-if-mismatch < eco/saturated_hard/rtl.patch"
+command = "make check-saturated-tower LEVEL=met_asap7_wide CHECK_THREADS=1"
+says = "SATURATED TOWER FAIL"
 
-[[fault]]
-patch = "eco/saturated_hard/faults/saturation_detects_1022.patch"
-fails = "bench"
-
-# The reset runs from random start states use the frozen testbench and cases on the copy's RTL.
-# Their expected results are the same under the release 1.3 model.
 [[fault]]
 name = "lost_valid_reset"
-build = "sed -i \"/held_valid <= 1'b0;/d\" build/saturated_hard/rtl/stream_input.sv"
+build = "sed -i \"/held_valid <= 1'b0;/d\" rtl/stream_input.sv"
 command = "make check-random-start LEVEL=met_asap7_wide CHECK_THREADS=1"
 says = "RANDOM START FAIL"
 
