@@ -296,7 +296,7 @@ and ``tower_ready`` are the exceptions (see Schedule).
 
 ``result_data`` and ``result_readback`` come from registers. They are zero
 after reset, and they keep the last word offered while ``result_valid`` is
-low.
+low outside reset.
 
 Result word
 -----------
@@ -417,8 +417,10 @@ Latency
 
 With ``tower_valid`` high from H0 until column 71 is taken, an event's result
 word is taken in a cycle t_r with t_r - t0 - s <= 240, where t0 is the cycle
-of its H0 and s counts the stalled cycles from t0 to t_r - 1. Results and
-read-back words leave in the order of their requests on the tower stream.
+of its H0 and s counts the stalled cycles from t0 to t_r - 1. With a late
+source the result word is offered 20 unstalled cycles after column 71 is
+taken. Results and read-back words leave in the order of their requests on
+the tower stream.
 
 Reset
 =====
@@ -440,7 +442,8 @@ same whether or not ``result_stall`` is high.
        read taken here gives no word.
    * - a+1 to b+1
      - The block is in reset. ``tower_ready`` and ``result_valid`` are low,
-       so neither stream accepts or offers a word.
+       so neither stream accepts or offers a word. ``result_data`` and
+       ``result_readback`` are zero from a+2.
    * - b+2
      - The first cycle after reset. Both streams are still idle.
        ``result_data`` and ``result_readback`` are zero.
@@ -547,10 +550,10 @@ word. A write to 74 clears it, whatever its data, and so does a reset.
    * - ``23 : 17``
      - Address of the first such word since the last clear.
 
-With no upset and no injection the status reads zero from the end of the
-reset on. A read of 74 waits, as every read does, until the results of
-earlier events have been taken, so it counts every correction that those
-events made. A count that falls into the cycle of a clear is lost with it.
+After every reset the status reads zero until a later upset or injection. A
+read of 74 waits, as every read does, until the results of earlier events have
+been taken, so it counts every correction that those events made. A count that
+falls into the cycle of a clear is lost with it.
 
 A write to address 75 whose data bits 23 to 16 hold the key ``0xA7`` is an
 injection request. A write without the key is ignored, and a read of 75
@@ -581,11 +584,11 @@ returns data zero.
    * - ``10``
      - Kind 2: use the second bit.
 
-The errors go into the next write of a table entry (addresses 0 to 71) from
-the tower stream and are then dropped. A new injection request replaces an
-unused one, and a reset drops it. A word with one error reads back
-corrected, counts once in bits 7:0 on its first read, and is written back
-corrected in the next cycle, so later reads count nothing. A word with two
-errors reads back as stored, its data bits inverted where the errors lie,
-sets bit 16 with its address on every read, and stays so until it is written
-again. Events that use such a word project its stored data.
+The errors go into the next write of a table entry (addresses 0 to 71) from the
+tower stream and are then dropped. A new kind-2 request replaces an unused one,
+and a reset drops it. Requests of other kinds and writes to 74 leave it. A word
+with one error reads back corrected, counts once in bits 7:0 on its first read,
+and is written back corrected in the next cycle, so later reads count nothing.
+A word with two errors reads back as stored, its data bits inverted where the
+errors lie, sets bit 16 with its address on every read, and stays so until it
+is written again. Events that use such a word project its stored data.
