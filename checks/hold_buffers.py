@@ -23,7 +23,7 @@ def main():
         macros = layout.read_lefs(arguments.lef)
         components, ports, nets = layout.read_def(arguments.def_file)
         design = layout.Design(components, ports, nets, macros)
-        _, _, gate_of_register, _ = layout.trace_clock(design, arguments.clock)
+        _, _, gate_of_register, _, _ = layout.trace_clock(design, arguments.clock)
         counts = collections.Counter()
         for name in design.role:
             if layout.HOLD_NAME.match(name):
