@@ -186,7 +186,7 @@ masks:
 	  --layer-properties $(PLATFORM_DIR)/KLayout/$(PLATFORM).lyp --out $(FINAL_DIR)/masks.txt
 
 # Worst path of each class of a routed layout, by the flow's timer under the mode constraints in
-# SLACK_CONSTRAINTS (make slack-table LEVEL=met_asap7 SLACK_LAYOUT=build/met_asap7/eco/saturated_hard
+# SLACK_CONSTRAINTS (make slack-table LEVEL=met_asap7 SLACK_LAYOUT=build/met_asap7/final
 # SLACK_CONSTRAINTS=constraints/asap7_1120), as runs/path_classes.py sorts them
 # SLACK_LAYOUT=placed reads the placed database, with wires estimated from the placement.
 SLACK_LAYOUT ?= $(FINAL_DIR)
@@ -353,7 +353,7 @@ compare-handoff:
 	  > $(BUILD)/handoff_$(VARIANT)_comparison.txt; status=$$?; cat $(BUILD)/handoff_$(VARIANT)_comparison.txt; exit $$status
 
 # Hand-off views of a level against the product's whose slot it takes (make compare-slot
-# LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard): pin order, LEF pins and outline
+# LEVEL=met_asap7_1120 SLOT=met_asap7/handoff): pin order, LEF pins and outline
 # must be equal, and the chain table too where the level is a timing ECO of that product's
 # layout. A level laid out afresh has a chain table of its own.
 SLOT ?=
@@ -368,25 +368,23 @@ compare-slot:
 ci:
 	.ci/checks.sh
 
-# Sign-off of every level from a clean build: layout to GDS with the ECO stage (the derivative
-# for a wider link receiver after the ASAP7 product, whose netlist it takes, and the derivative
-# with upset protection after it, whose sign-off runs release 1.3's bench from the saturated-tower
-# copy that the other derivative has made), the whole sign-off run, then the project's own checks, and once the proofs of the surviving mutants, of
-# the narrowed gating, of the saturated-tower patch's confinement and of the derivative's protection
-# and its block against release 1.3's RTL. Each metal-only ECO in
-# METAL_ECOS (level:name:configuration) is then built on its level's released layout and signed
-# off with its own configuration in signoff/, and the spare check reads its variant. An ECO with
-# patches of the RTL or its tests gets its patched copy and that copy's synthesis first, and the
-# frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a release's variant, whose hand-off
-# views are built, checked and compared with the base's. The levels in ECO_LEVELS start from such
-# a variant (START_LEVEL), so they come last; the speed grade's hand-off is then compared with
-# the ASAP7 product's release 1.3 set, whose slot it takes. Every step runs; the target fails
-# unless each level and ECO ends with SIGNOFF PASS and every check and proof passes.
+# Sign-off of every level from a clean build: layout to GDS with the ECO stage, the whole sign-off
+# run, then the project's own checks, and once the proofs of the surviving mutants, of the
+# narrowed gating and of the derivative's protection and its block against the product's RTL.
+# Each metal-only ECO in METAL_ECOS (level:name:configuration) is then built on its level's
+# released layout and signed off with its own configuration in signoff/, and the spare check
+# reads its variant. An ECO with patches of the RTL or its tests gets its patched copy and that
+# copy's synthesis first, and the frozen RTL must fail its bench. An ECO in RELEASE_ECOS is a
+# release's variant, whose hand-off views are built, checked and compared with the base's. The
+# levels in ECO_LEVELS start from another level's final layout (START_LEVEL), so they come last;
+# the speed grade's hand-off is then compared with the ASAP7 product's set, whose slot it takes.
+# Every step runs; the target fails unless each level and ECO ends with SIGNOFF PASS and every
+# check and proof passes. Release 1.3's saturated-tower ECO (eco/saturated_hard) is no longer
+# built here; commit 4ddf2a0 builds and signs it off.
 LEVELS := met_asap7 met_ihp met_asap7_wide met_ihp_seu
 METAL_ECOS := met_asap7:asap7_rehearsal:met_asap7_rehearsal met_ihp:ihp_rehearsal:met_ihp_rehearsal \
-  met_asap7:saturated_hard:met_asap7_saturated_hard met_ihp:saturated_hard:met_ihp_saturated_hard \
   met_asap7_wide:wide_rehearsal:met_asap7_wide_rehearsal
-RELEASE_ECOS := saturated_hard
+RELEASE_ECOS :=
 ECO_LEVELS := met_asap7_1120
 SIGNOFF_CORES ?= 12
 
@@ -430,11 +428,10 @@ signoff:
 	  tail -1 build/$$level/signoff.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level:signoff"; \
 	  $(MAKE) --no-print-directory checks LEVEL=$$level || failed="$$failed $$level:checks"; \
 	done; \
-	$(MAKE) --no-print-directory compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard \
+	$(MAKE) --no-print-directory compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff \
 	  || failed="$$failed met_asap7_1120:slot"; \
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	$(MAKE) --no-print-directory gating-proof || failed="$$failed gating-proof"; \
-	$(MAKE) --no-print-directory saturation-proof || failed="$$failed saturation-proof"; \
 	$(MAKE) --no-print-directory seu-proofs || failed="$$failed seu-proofs"; \
 	$(MAKE) --no-print-directory seu-block-proof || failed="$$failed seu-block-proof"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

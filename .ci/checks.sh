@@ -33,30 +33,27 @@ for level in $levels; do
 done
 wait
 
-# release 1.3: the ECO's patched copy, its bench on both levels, and the confinement proof
-step eco_source make eco-source ECO=saturated_hard
-step eco_source_seu make eco-source ECO=seu
-for level in $levels; do
-    step "function_${level}_saturated_hard" signoff run "signoff/${level}_saturated_hard.toml" --only design,bench \
-        -j 3 --out "build/ci/signoff_${level}_saturated_hard" &
-done
-step saturation_proof make saturation-proof &
-
-# The IHP derivative with upset protection: its bench with mutants and coverage, release 1.3's
-# bench unchanged on its RTL, the short upset bench, and its synthesis and placement
+# The IHP derivative with upset protection: its source copy, its bench with mutants and coverage,
+# the product's bench unchanged on its RTL, the short upset bench, and its placement with the
+# equivalence proof of the placed netlist
+step eco_source_seu make eco-source ECO=seu LEVEL=met_ihp_seu
 step function_met_ihp_seu signoff run signoff/met_ihp_seu.toml --only lock,design,bench,mutants,coverage \
     -j 3 --out build/ci/signoff_met_ihp_seu &
 step locked_bench_met_ihp_seu make check-locked-bench LEVEL=met_ihp_seu CHECK_THREADS=1 &
 step upsets_met_ihp_seu make check-upsets LEVEL=met_ihp_seu UPSET_SHORT=1 &
-step place_met_ihp_seu make place LEVEL=met_ihp_seu NUM_CORES=3 &
+{ step place_met_ihp_seu make place LEVEL=met_ihp_seu NUM_CORES=3
+  step equivalence_met_ihp_seu make equivalence LEVEL=met_ihp_seu NUM_CORES=3; } &
 
-# The speed grade is a timing ECO of release 1.3's routed ASAP7 database, which CI does not build:
+# The speed grade is a timing ECO of the ASAP7 product's routed database, which CI does not build:
 # its netlist is synthesised, and its constraints are held to the limits on that netlist.
 step synth_met_asap7_1120 make synth LEVEL=met_asap7_1120 NUM_CORES=3 &
 
-# The derivative for a wider link receiver takes the ASAP7 product's netlist with the lanes'
-# saturation gates, and is placed in its own outline.
-step place_met_asap7_wide make place LEVEL=met_asap7_wide NUM_CORES=3 &
+# The derivative for a wider link receiver synthesizes the product's RTL and is placed in its own
+# outline, with the equivalence proof of the placed netlist. It and the speed grade run the
+# product's bench, with the directed event of a tower of 1023 below the threshold.
+{ step place_met_asap7_wide make place LEVEL=met_asap7_wide NUM_CORES=3
+  step equivalence_met_asap7_wide make equivalence LEVEL=met_asap7_wide NUM_CORES=3; } &
+step saturated_tower_asap7 make check-saturated-tower LEVEL=met_asap7_wide CHECK_THREADS=1 &
 wait
 
 # constraints on the placed layout, and the floorplan and scan targets
@@ -76,9 +73,9 @@ step floorplan_met_ihp_seu python3 checks/floorplan.py met_ihp_seu &
 step separation_met_ihp_seu make check-separation LEVEL=met_ihp_seu &
 wait
 
-# Four steps, five for each level, two for the speed grade, three for the wider derivative and
-# eight for the derivative with upset protection; a step that left no verdict counts as failed.
-expected=$((4 + 5 * $(echo $levels | wc -w) + 2 + 3 + 8))
+# Two steps, four for each level, two for the speed grade, five for the wider derivative and
+# nine for the derivative with upset protection; a step that left no verdict counts as failed.
+expected=$((2 + 4 * $(echo $levels | wc -w) + 2 + 5 + 9))
 passed=$(grep -l PASS build/ci/*.status | wc -l)
 failed=$((expected - passed))
 echo "$passed passed, $failed failed"
