@@ -93,4 +93,7 @@ export SEU_STEP2_GATE_BUFFERS = 2
 # The first read step's gate takes one.
 export SEU_STEP1_GATE = u_config_store.u_group_gate.u_cell
 export SEU_STEP1_GATE_BUFFERS = 1
+# Each read group's gate takes one, for the kept word's write-back into the entries.
+export SEU_GROUP_GATES = u_config_store.g_table_group*.u_gate.u_cell
+export SEU_GROUP_GATE_BUFFERS = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/ihp/seu_post_cts.tcl

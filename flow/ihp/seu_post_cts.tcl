@@ -1,5 +1,5 @@
-# After the clock tree: the status gate's and the read steps' clocks made later, then the
-# product's repair
+# After the clock tree: the status gate's, the read steps' and the read groups' clocks made
+# later, then the product's repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,5 +47,18 @@ delay_gate $::env(SEU_STEP2_GATE) $::env(SEU_STEP2_GATE_BUFFERS) step2
 # spare at the slow corner in run U40. A buffer in front of it takes the gate and the step later;
 # the paths out of the step had +0.416 ns.
 delay_gate $::env(SEU_STEP1_GATE) $::env(SEU_STEP1_GATE_BUFFERS) step1
+
+# Read groups
+# The kept word's write-back reaches the first gate of every entry, whose gating check is taken at
+# the gate's clock pin. That pin hangs behind its group's gate about 1 ns ahead of the kept word's
+# registers, which sit behind a gate of their own, and the path fell to +0.012 ns at the slow
+# corner in run U45. A buffer in front of each group's gate takes the entries' gates and values
+# later by its delay (+0.203 ns on that path in run U46). The paths out of the values into the
+# first read step had 2.8 ns to spare, and hold repair below covers the paths into them.
+foreach gate [get_cells $::env(SEU_GROUP_GATES)] {
+  set name [get_full_name $gate]
+  regexp {g_table_group\[([0-9]+)\]} $name -> group
+  delay_gate $name $::env(SEU_GROUP_GATE_BUFFERS) group$group
+}
 
 source $::env(FLOW_SCRIPTS)/common/post_cts.tcl
