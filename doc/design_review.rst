@@ -379,7 +379,8 @@ read-back word with the reference model.
        With the assumption on the loaded value, the proof also passed
        without the one-hot and from an equal free start (trials in the run
        record).
-     - ``make saturation-proof``, run by ``make signoff``.
+     - ``make saturation-proof``, run by ``make signoff`` up to commit
+       4ddf2a0.
    * - 33
      - The specification buffered a detour only below 0.4 ns of slack,
        counted from zero. A path at +0.45 ns keeps about 0.08 ns after a
@@ -450,7 +451,7 @@ read-back word with the reference model.
        where the projection is worst at -11.1 ps, so about 41 ps must be
        recovered on internal paths.
      - The level's goals in its whole sign-off; run H1 timed at 892.8 ps
-       by path class (specification, section Speed grade).
+       by path class (runs record Timing ECO of the ASAP7 speed grade).
    * - 39
      - The floorplan check holds the synthesized netlist to 58% of the L
        core within one point. Synthesis aimed at 0.8 of 892.8 ps grows the
@@ -469,10 +470,9 @@ read-back word with the reference model.
        simulates the saturated-tower copy, so a planted fault never reaches
        the testbench and the sign-off's fault item fails.
      - serious
-     - The level carries the release 1.3 variant's faults rebased on the
-       copy, with the two saturation faults and the random-start reset
-       fault, and the faults of ``met_asap7``'s own checks pointed at the
-       level's build.
+     - The level simulates ``rtl/`` and carries the product's faults from
+       ``tests/faults``, the random-start reset fault, and the faults of
+       ``met_asap7``'s own checks pointed at the level's build.
      - Every fault caught in the level's whole sign-off.
    * - 41
      - At 1.12 GHz an event keeps no spare cycle, and the integration notes
@@ -549,11 +549,10 @@ read-back word with the reference model.
        failed in ``make signoff``.
      - serious
      - The spare check judges the free spares and reads the used ones from
-       the variant's spare table, which make copies into the level. The
-       level's spares are the 1.3 product's 32 clusters.
-     - ``make check-spares`` on H1 (``VARIANT=saturated_hard``) and on the
-       level: SPARES PASS with 88 used; ``make spares-demo`` on H1 fails a
-       freed used spare; the fault caught in the level's whole sign-off.
+       a variant's spare table. The level's spares are the product's 32
+       clusters, all free, whose record make copies into the level.
+     - ``make check-spares`` on the level; the fault
+       ``dropped_spare_cluster`` caught in the level's whole sign-off.
    * - 48
      - A fresh layout judged at the clock tree removes at most the tree's
        share of G11's excess over H1 at 1.12 GHz, about 0.09 mW, while the
@@ -577,12 +576,12 @@ read-back word with the reference model.
      - serious
      - Swaps first. Sizing, if needed, with every unchanged cell LOCKED
        around detailed placement and every net of a moved cell routed
-       again. A [frozen] table from H1's database keeps ``logic``,
+       again. A [frozen] table from the start's database keeps ``logic``,
        ``clock_tree``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
        ``placement``.
-     - The ``frozen`` item of the level's whole sign-off (173 cells
-       resized, none added, removed or moved, no net rerouted); clock
-       arrival 223, 155 and 117 ps and port skew 12.0 ps, as H1's.
+     - The ``frozen`` item of the level's whole sign-off (cells resized
+       only, none added, removed or moved, no net rerouted); clock arrival
+       and port skew equal to the start's.
    * - 50
      - Release 1.3's patch names run 8's cells and nets. A timing ECO in the
        shared ECO script, or SLVT in the product's list of threshold
@@ -593,12 +592,11 @@ read-back word with the reference model.
      - serious
      - The stage in a script of its own (``flow/eco/timing_eco.tcl``); the
        SLVT libraries in the level's flow file alone; ``met_asap7``'s files
-       and stamps unchanged; make writes release 1.3's patch again from
-       run 8's database and requires it to equal the committed one before
-       the stage runs.
+       and stamps unchanged, so run 8 rebuilds as released and the stage
+       starts from it.
      - ``make signoff`` from a clean clone, with ``met_asap7``'s DEF equal
-       to release 1.3's; the level's GDS merge, views and leakage with
-       SLVT cells.
+       to run 8's; the level's GDS merge, views and leakage with SLVT
+       cells.
    * - 51
      - H1's hold is +9.1 ps against +7.55 ps, and on ASAP7 the router's
        extraction reads up to 3 ps from the sign-off's. A move kept at
@@ -648,11 +646,10 @@ read-back word with the reference model.
        route.
      - serious
      - Baseline corrected. Both known excesses are removed first (run 8's
-       netlist with the saturation term as ordinary cells, and a planned
-       root tree), and the level's netlist is also laid out in the
-       product's L as a control (run K2) for the outline's own cost. Every
-       attempt is judged on the routed sign-off figure, and the
-       three-attempt rule and the release path for a miss are stated.
+       netlist and a planned root tree), and the level's netlist is also
+       laid out in the product's L as a control (run K2) for the outline's
+       own cost. Every attempt is judged on the routed sign-off figure, and
+       the three-attempt rule and the release path for a miss are stated.
      - The level's run record with the derivative's layouts and K2 side
        by side (power and its parts, slack, clocks), then the power goal
        in the level's whole sign-off.
@@ -682,11 +679,10 @@ read-back word with the reference model.
        netlist or DEF stops release 1.3's patch, which names their cells
        and nets.
      - serious
-     - The level has its own floorplan and pin hooks and its own netlist
-       rule, hashed in its own stamps alone, and the floorplan check
-       learns the general L.
+     - The level has its own floorplan and pin hooks, hashed in its own
+       stamps alone, and the floorplan check learns the general L.
      - ``make signoff`` from a clean clone, with the DEF files of the
-       product, its variants and the speed grade equal to release 1.5's.
+       product and its rehearsal variant equal to release 1.5's.
        The floorplan check passes on the derivative and still catches the
        moved result pin (fault ``result_pin_west``).
    * - 58
@@ -750,7 +746,8 @@ read-back word with the reference model.
        derivative out without it, and its sign-off and three own checks
        then failed on the missing files.
      - serious
-     - The netlist rule makes the level's RTL files first.
+     - The level synthesises ``rtl/`` from the checkout, so no copy has to
+       be made first.
      - The derivative's steps of ``make signoff`` in a clean clone of the
        fix: SIGNOFF PASS and CHECKS PASS, with the DEF equal to W14's.
    * - 64
@@ -871,10 +868,10 @@ read-back word with the reference model.
        level stand on run 8's names. The locked saturated-tower patches may
        also stop applying.
      - serious
-     - ``rtl/`` stays as released. The derivative's source is the
-       saturated-tower copy with a protection patch that ``make`` applies,
-       and modules of its own that only its design file names. Its
-       synthesis and placement settings sit in its own files and stamps.
+     - ``rtl/`` stays as released. The derivative's source is a copy of it
+       with the protection patches that ``make`` applies, and modules of
+       its own that only its design file names. Its synthesis and placement
+       settings sit in its own files and stamps.
      - The lock check, and the released levels' netlists and layouts
        rebuilt equal.
    * - 73
@@ -952,8 +949,8 @@ read-back word with the reference model.
      - ``make check-locked-bench`` runs the twelve locked runs on the
        derivative. The main bench keeps eleven of them and runs
        ``protection``, whose script begins with all of ``config``'s.
-     - ``make check-locked-bench`` (12 of 12), seen to fail on the product's
-       RTL without the saturated-tower patch.
+     - ``make check-locked-bench``, the product's twelve runs on the
+       derivative.
    * - 80
      - A configuration word executes only with no result owed, so an
        injection through address 75 lands between events. The main bench
@@ -1096,6 +1093,8 @@ Findings 30 to 34 come from the review of the plan for release 1.3
 (saturated towers always hard, as a metal-only ECO on release 1.2), made
 before the patches were written. Findings 35 to 37 were found while the
 patches were written, and each was fixed before the first ECO database.
+Those variants build and sign off up to commit 4ddf2a0, where the checks
+that findings 30 to 37 name last ran.
 Findings 38 to 42 come from the review of the plan for release 1.4 (the
 ASAP7 speed grade at 1.12 GHz), read against the requirements and the
 release 1.3 records before the level was set up. Findings 43 to 45 were
@@ -1146,9 +1145,9 @@ Five of the design's hazards are also planted as faults in the sign-off
 configuration of each level (``[[fault]]`` in ``signoff/``). Each is a patch
 in ``tests/faults/`` that the sign-off applies to a copy of the project, and
 each must fail the testbench there. The runs below failed when each patch
-was tried on the RTL alone, with the same result on both kits. The release
-1.3 variants and the speed grade plant the same hazards in their patched
-copy of the RTL (finding 40).
+was tried on the RTL alone, with the same result on both kits. The speed
+grade and the wider derivative plant the same patches, and the derivative
+with upset protection plants them rebased on its own copy of the RTL.
 
 .. list-table::
    :header-rows: 1

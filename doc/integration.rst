@@ -261,10 +261,7 @@ for release 1.0, layout run 7 for release 1.1 and layout run 8 for release
 The port paths of both modes were timed again against the new arrival by
 the sign-offs of layout runs 7 and 8, with the budgets of the next section.
 A metal-only ECO keeps the tree but may move a spare register onto a leaf
-net, and its own sign-off times the port paths again. Release 1.3 keeps the
-tree of release 1.2 without change, and the sign-off of its variants read
-the same mean arrival at every corner (223.0 ps and 1.387 ns at the slow
-corner), with the port registers within 12.0 ps and 69 ps of it.
+net, and its own sign-off times the port paths again.
 
 Port budgets
 ============
@@ -613,81 +610,11 @@ front-end layers do not change. A small ECO routes its nets again whole, so
 it usually changes every signal layer from the lowest up to the highest
 that its nets reach.
 
-Release 1.3
------------
-
-Release 1.3 is the first ECO that changes the function: a saturated tower
-is hard at every threshold (specification, section Saturated towers). It is
-made on release 1.2's base layers of both products, as the variant
-``saturated_hard``, and its hand-off set is built from that variant by
-``make handoff VARIANT=saturated_hard`` into
-``build/LEVEL/handoff_saturated_hard/``, with the same files as above.
-
-Nothing changes at the ports. The pins, the pin order, the LEF's pins and
-outline, the chain table and both mode constraints equal release 1.2's
-(``make compare-handoff``), and the ECO adds no register and keeps the
-clock tree, so the mean clock arrival and the port budgets stay as in
-section Clock. The sign-off of each variant timed the port paths again in
-both modes.
-
-The masks to be made again are every signal layer up to the highest that
-the ECO's wires reach, since a net whose pins change is routed again whole:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - Kit
-     - Masks
-     - Highest layer reached by
-   * - ASAP7
-     - M1 to M7 and V1 to V6 (13); V0 and the supply layers M8 and M9 keep
-       their shapes
-     - 17 nets, among them ``stage1_hard``'s QN in lanes 0, 1 and 4 and the
-       energy bits of lanes 2 and 5, whose clusters lie farthest
-   * - IHP
-     - Metal1 to Metal5 and Via1 to Via4 (9); TopMetal1 and TopMetal2 keep
-       their shapes
-     - 16 nets, among them ``stage1_hard`` in lanes 0, 1, 3, 5 and 6 and the
-       class nets of lanes 0 and 1
-
-The LEF's obstructions are drawn from the routed shapes, so they change on
-the layers where the ECO's wires run above the cells: M3 to M7 on ASAP7
-and Metal2 to Metal5 on IHP. They stay inside the block's outline and away
-from the notch, and the chip's routing over the block must treat them as
-new. ``make compare-handoff`` lists them shape by shape.
-
-The ECO takes 9 spares in each lane on ASAP7 and 10 on IHP, all from one
-cluster a lane. Spare cells still free after it, by unit:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 16 16 46
-
-   * - Unit
-     - ASAP7 free
-     - IHP free
-     - Left without
-   * - Lanes
-     - 49 of 112
-     - 96 of 176
-     - ASAP7: every nand2, nor2, and2, or2, maj, aoi21 and AO22 of the 7
-       lane clusters. IHP: 8 of the 11 lane clusters have no nand2, nor2,
-       aoi22, aoi21, oai21, and2, mux or inverter left.
-   * - Column history
-     - 103 of 112
-     - 144 of 144
-     - ASAP7 cluster c13 (lane 0's) as the lane clusters
-   * - Other units
-     - all 288
-     - all 368
-     -
-
-A later fix in the ASAP7 lanes therefore has only xor, xnor, oai21, the
-inverter, the buffer, the register and the clock gate of each lane cluster,
-and takes NAND, NOR, AND, OR and AO22 cells from the column-history
-clusters, 6 of which are untouched. On
-IHP the lane clusters c04, c06 and c09 are untouched.
+Both products are delivered as release 1.2's layouts, and every delivered
+level classifies a tower by its block sum alone (specification, section
+Saturated towers). No variant that changes the function is delivered. The
+metal-only variants whose patches stand in ``eco/saturated_hard`` are not
+built, and commit 4ddf2a0 is the last at which they build and sign off.
 
 The README's table of targets against measured results states whether
 each kit is signed off.
@@ -695,33 +622,32 @@ each kit is signed off.
 Speed grade 1.12 GHz
 ====================
 
-``met_asap7_1120`` is the ASAP7 product at 1.12 GHz (28 x 40 MHz), for a
-chip of eight instances (section Products). It has the function of release
-1.3 and is release 1.3's ASAP7 layout, closed again at 892.8 ps by a timing
-ECO that changed the threshold voltage of 173 logic cells in place and
-nothing else (specification, section Speed grade). The outline, pins, pin
-order, layers, power grid, placement, clock tree and scan chains therefore
-equal those of ``met_asap7`` release 1.3, so the block drops into the same
-slot on the chip, the chip's test program takes the product's chain file for
-either grade, and the tables of sections Outline and neighbours and Power
-hold for it apart from the figures below.
+``met_asap7_1120`` is the ASAP7 product at 1.12 GHz (28 x 40 MHz), for a chip
+of eight instances (section Products). It has the product's function and is
+the product's layout (layout run 8), closed again at 892.8 ps by a timing ECO
+that changes the threshold voltage of logic cells in place and nothing else
+(specification, section Speed grade). The outline, pins, pin order, layers,
+power grid, placement, clock tree and scan chains therefore equal those of
+``met_asap7``, so the block drops into the same slot on the chip, the chip's
+test program takes the product's chain file for either grade, and the tables
+of sections Outline and neighbours and Power hold for it apart from the
+figures below.
 
 Masks
 -----
 
-Against ``met_asap7`` release 1.3, only the threshold-voltage implants
-differ: the LVT layer (98/0) has 163 shapes more and 10 fewer, and the SLVT
-layer (97/0) 10 shapes more (``make masks``). Every base layer, metal and
-via is equal, so a chip that carries both grades needs two implant masks
-of its own and shares the rest of the block's set.
+Against ``met_asap7``, only the threshold-voltage implants differ, on the LVT
+layer (98/0) and, where a cell went to SLVT, the SLVT layer (97/0), and ``make
+masks`` counts their changed shapes. Every base layer, metal and via is equal,
+so a chip that carries both grades shares the block's set but for the speed
+grade's implant masks.
 
 Spares
 ------
 
-The level's spares are the 1.3 product's, with the same 72 logic spares
-and 16 tie cells used by the saturated-tower ECO (section ECOs). The timing
-ECO used none. The lane clusters' logic spares are spent on both grades, so
-a later lane fix on either draws on the column-history clusters.
+The level's spares are the product's 32 clusters, all free, and the timing
+ECO uses none. A later fix on either grade therefore draws on the same
+spares.
 
 Clock arrival
 -------------
@@ -732,7 +658,7 @@ Clock arrival
 
    * -
      - ``met_asap7_1120``
-     - ``met_asap7``, release 1.3
+     - ``met_asap7``
    * - ``func``
      - 1.12 GHz, 892.8 ps in the constraints
      - 1.0 GHz
@@ -752,8 +678,8 @@ Clock arrival
      - 117 ps
      - 117 ps
    * - Port registers from the mean, slow corner (limit)
-     - 12.0 ps (44.6 ps)
-     - 12.0 ps (50 ps)
+     - 12 ps (44.6 ps)
+     - 12 ps (50 ps)
 
 The port budgets count from the mean arrival, as on the product. The limit
 on the port registers is 5% of the period or 30 ps, whichever is larger.
@@ -813,10 +739,10 @@ port keeps its share of 10 ns, as on ``met_asap7``.
 Power of eight instances
 ------------------------
 
-The workload run at the typical corner, with the testbench's clock at the
-constraints' period, draws 5.697 mW (run T1). Eight instances therefore
-draw 45.58 mW, within the 46.08 mW of nine at release 1.3's goal and
-0.12 mW under nine at its measured power.
+The goal for one instance is 5.76 mW on the workload run at the typical
+corner, with the testbench's clock at the constraints' period, so that eight
+instances stay within the 46.08 mW that the chip allows for nine instances
+at 1.0 GHz. The level's sign-off gives the measured power.
 
 .. list-table::
    :header-rows: 1
@@ -826,52 +752,47 @@ draw 45.58 mW, within the 46.08 mW of nine at release 1.3's goal and
      - One instance
      - Instances
      - All instances
-   * - Release 1.3 at 1.0 GHz, measured
-     - 5.078 mW
+   * - ``met_asap7`` at 1.0 GHz, measured
+     - 5.070 mW
      - 9
-     - 45.70 mW
-   * - Release 1.3 at 1.0 GHz, goal
+     - 45.63 mW
+   * - Chip's budget at 1.0 GHz
      - 5.12 mW
      - 9
      - 46.08 mW
-   * - ``met_asap7_1120``, measured
-     - 5.697 mW
-     - 8
-     - 45.58 mW
    * - ``met_asap7_1120``, goal
      - 5.76 mW
      - 8
      - 46.08 mW
 
-The block's own static drop on its worse rail is
-2.24 mV (0.32% of 0.70 V),
-and the chip's grid may use the rest of the 21.0 mV.
+The chip's grid may use what the block's own static drop on its worse rail
+leaves of the 21.0 mV (3% of 0.70 V).
 
 Hand-off files
 --------------
 
 The level's hand-off set is built in ``build/met_asap7_1120/handoff/``, with
-the same file names as the product's (section Hand-off set). The LEF's
-pins and outline, the pin order and the chain table equal those of
-``met_asap7`` release 1.3 (``make compare-slot``). The LEF's obstructions
-differ only on the threshold-voltage layers of the technology LEF (RVTN,
-RVTP, LVTN, LVTP, SLVTN and SLVTP), where the swapped cells lie, and are
-equal on every metal. The netlist names the swapped cells' LVT and SLVT
-masters, and the Liberty views, the SPEF and both SDC files are the
-level's. The SDC files count the port budgets from a register clock pin of
-the level, and ``bruchsal_met_func.sdc`` carries the period of 892.8 ps.
+the same file names as the product's (section Hand-off set). The LEF's pins
+and outline, the pin order and the chain table equal those of ``met_asap7``
+(``make compare-slot``). The LEF's obstructions differ only on the
+threshold-voltage layers of the technology LEF (RVTN, RVTP, LVTN, LVTP, SLVTN
+and SLVTP), where the swapped cells lie, and are equal on every metal. The
+netlist names the swapped cells' LVT and SLVT masters, and the Liberty views,
+the SPEF and both SDC files are the level's. The SDC files count the port
+budgets from a register clock pin of the level, and ``bruchsal_met_func.sdc``
+carries the period of 892.8 ps.
 
 Derivative for a wider link receiver
 ====================================
 
-``met_asap7_wide`` is the ASAP7 product's function of release 1.3 at
-1.0 GHz in another outline, for a chip whose link receiver takes two thirds
-of the block's box in width and half in height (specification, section
-Derivative for a wider link receiver). It is a layout of its own, with its
-own base layers, chain table and spares. Its ports, names, constraints,
-clock, modes and port budgets are the product's, so sections Port budgets,
-Reset, Scan and Link receiver hold for it as they stand, and the chip's test
-program takes its own chain file.
+``met_asap7_wide`` is the ASAP7 product's RTL and netlist at 1.0 GHz in
+another outline, for a chip whose link receiver takes two thirds of the
+block's box in width and half in height (specification, section Derivative for
+a wider link receiver). It is a layout of its own, with its own base layers,
+chain table and spares. Its ports, names, constraints, clock, modes and port
+budgets are the product's, so sections Port budgets, Reset, Scan and Link
+receiver hold for it as they stand, and the chip's test program takes its own
+chain file.
 
 Outline
 -------
@@ -929,7 +850,7 @@ others.
    * -
      - ``met_asap7_wide`` release 1.7
      - ``met_asap7_wide`` release 1.6
-     - ``met_asap7`` release 1.3
+     - ``met_asap7``
    * - Mean arrival, slow corner
      - 238.8 ps
      - 238.3 ps
@@ -966,9 +887,8 @@ Power of nine instances
 
 The workload run at the typical corner, with the testbench's clock at
 1.0 GHz, draws 5.063 mW (run W16, release 1.7; release 1.6's W14 drew
-5.036 mW). Nine instances draw 45.57 mW, within the chip's 46.08 mW at
-release 1.3's goal of 5.12 mW, and 0.13 mW under nine of the product at its
-measured 5.078 mW.
+5.036 mW). Nine instances draw 45.57 mW, within the chip's 46.08 mW, and
+0.06 mW under nine of the product at its measured 5.070 mW.
 
 .. list-table::
    :header-rows: 1
@@ -978,10 +898,10 @@ measured 5.078 mW.
      - One instance
      - Instances
      - All instances
-   * - ``met_asap7`` release 1.3, measured
-     - 5.078 mW
+   * - ``met_asap7``, measured
+     - 5.070 mW
      - 9
-     - 45.70 mW
+     - 45.63 mW
    * - ``met_asap7_wide`` release 1.7, measured
      - 5.063 mW
      - 9
@@ -1019,8 +939,8 @@ Derivative with upset protection
 ================================
 
 ``met_ihp_seu`` is the IHP product for the radiation-tolerant trigger
-processor, hardened against single-event upsets. It has the function of
-release 1.3, with the configuration table under a SECDED code and the
+processor, hardened against single-event upsets. It has the product's
+function, with the configuration table under a SECDED code and the
 control and framing state in three copies with a vote (specification,
 section Derivative with upset protection on IHP). It is a layout of its own
 on IHP SG13G2 at 200 MHz, with its own outline, base layers, chain table and
@@ -1208,7 +1128,7 @@ Power
    * - Power of the workload run, typical corner
      - 35.275 mW (29.4 mA), over the budget
      - 34.0 mW
-     - 29.30 mW, with release 1.3's ECO
+     - 29.275 mW
    * - Static drop, ``VDD``
      - 1.07 mV (0.089%)
      - 36.0 mV (3% of 1.20 V)

@@ -144,8 +144,7 @@ in 2^-18 GeV, and rounding by 2^16 brings it to 0.25 GeV.
 2. The block sum B of a tower is the sum of the 3x3 towers around it, with
    rows outside 0 to 23 taken as zero and φ taken modulo 72.
 3. The threshold T is the header's 16-bit value, limited to 16,383. A tower
-   is hard when B >= T, or when e is 1023 (from release 1.3, see Saturated
-   towers).
+   is hard when B >= T and soft otherwise.
 4. The weighted tower p = e x w, where w is the row's hard weight for a hard
    tower and its soft weight otherwise. The product is exact.
 5. For each column, W is the sum of p, H the sum of e over hard towers and S
@@ -222,37 +221,16 @@ B - T, which needs 15 bits.
 Saturated towers
 ----------------
 
-A tower whose ET field is 1023 is saturated. The link receiver clips it
-there, so its true ET is anywhere from 511.5 GeV up. From release 1.3 such a
-tower takes its row's hard weight at every threshold, and its ET counts in
-``hard_et``, whatever its block sum. In release 1.2 it was hard only when
-its block sum reached the threshold.
-
-The rule reads the tower's value as the lanes see it, after the row mask and
-the tower floor. A masked saturated tower is zero and is classified like any
-other zero tower. The floor is a 10-bit value, so it never exceeds 1023 and
-never cuts a saturated tower. Only the tower's own class changes. Its block
-sum, and the block sums and classes of its neighbours, stay as they were.
-
-A saturated tower's block sum holds the tower itself, so it is at least
-1023, and the two releases differ only at thresholds of 1,024 and above.
-From 9,208 up no block sum reaches the threshold, so there every tower is
-soft but the saturated ones. A stream without a tower of 1023 gives exactly
-release 1.2's results, cycle for cycle.
-
-For example, take an event whose only tower above zero is a 1023 in row 5,
-with hard weight 128 (1.0) and soft weight 64 (0.5) in that row, and a
-threshold of 1,024. The block sum is 1,023, below the threshold. Release 1.2
-weights the tower soft, so its column's W is 1,023 x 64 = 65,472 and
-``soft_et`` is 1,023 with ``hard_et`` 0. Release 1.3 weights it hard, so W is
-130,944 and ``hard_et`` is 1,023 with ``soft_et`` 0. ``met_x`` and ``met_y``
-double, apart from rounding.
-
-In the lanes the rule joins stage 2. Lane stage 1 keeps the sign of the
-block sum minus the threshold as before, and stage 2 takes a tower whose
-stage 1 ET is 1023 as hard, both for the weight it selects and for the class
-that goes on with the tower. The rule is made as a metal-only ECO on
-release 1.2's base layers (Bruchsal-MET integration notes, section ECOs).
+A tower whose ET field is 1023 is saturated, because the link receiver clips
+it there. It is classified like any other tower, by its block sum alone, as
+the lanes see it after the row mask and the tower floor. Its block sum holds
+the tower itself and is at least 1,023, so at thresholds up to 1,023 it is
+always hard, and from 9,208 up it is soft like every other tower. Between
+those its neighbours decide. For example, a tower of 1023 with no other
+tower above zero around it has a block sum of 1,023 and is soft at a
+threshold of 1,024, so its ET counts in ``soft_et`` and it takes its row's
+soft weight. The directed run ``saturated_tower`` sends that event (see
+Test plan).
 
 Rounding and saturation
 -----------------------
@@ -384,7 +362,7 @@ in front of it. The budget for them is derived in Latency, below.
    * - 3
      - Lane stage 2
      - 227
-     - Hard or soft weight, a saturated tower hard (release 1.3)
+     - Hard or soft weight
    * - 4
      - Lane stage 3
      - 228
@@ -1072,13 +1050,12 @@ checks are hand-worked cases in ``model/test_met_model.py``.
 Test plan
 =========
 
-The self-checking testbench (``tb/met_tb.sv``) has twelve runs, each played
-from a script that ``tests/gen_cases.py`` writes with the reference model.
-In every run the testbench compares each result and read-back word with the
-model, checks ``tower_ready`` against the schedule after every word taken,
-checks that a word offered under a stall is offered again unchanged, and
-fails an event sent without gaps whose latency, net of stalls, exceeds 240
-cycles.
+The self-checking testbench (``tb/met_tb.sv``) has twelve main runs, each
+played from a script that ``tests/gen_cases.py`` writes with the reference
+model. In every run the testbench compares each result and read-back word with
+the model, checks ``tower_ready`` against the schedule after every word taken,
+checks that a word offered under a stall is offered again unchanged, and fails
+an event sent without gaps whose latency, net of stalls, exceeds 240 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1123,17 +1100,20 @@ simulator's initial values, and on the synthesized and the final netlist
 from three random start states and from all ones. Each run begins with the
 testbench's own reset of four cycles.
 
-Release 1.3 keeps the runs and their stimulus, and its expected results
-come from the model with the rule of section Saturated towers. Its
-``directed`` run also sends 51 events with saturated towers under random
-stalls: one in each of the 24 rows, at the η edges and in φ columns 0, 1,
-70 and 71, at thresholds of 1,022, 1,023, 1,024, 9,207, 9,208, 16,383 and
-65,535, masked, beside a floor of 1,023, beside a tower of 1,022, two side
-by side, and with the threshold changed across an event boundary. The
-``threshold`` run's all-1023 ring is now hard at 9,207 and 9,208. The
-release 1.2 testbench and cases stay as they were, and a patched copy of
-them serves release 1.3 (Metal-only ECOs, section Changes of the RTL and
-its tests).
+A thirteenth run, ``saturated_tower``, is one directed event with a
+saturated tower below the threshold (see Saturated towers). Table entry 40
+holds cosine 1,024 and sine 0, every other entry is zero, and so are the
+mask and the floor. H0 gives row 5 a hard weight of 128, the threshold
+1,024 and the tag 0x5A, and H1 gives row 5 a soft weight of 64. Every other
+weight is zero, and every tower is zero but row 5 of column 40, which is
+1023. The block sum of 1,023 is below the threshold, so the tower is soft.
+W is 1,023 x 64 = 65,472, which the cosine of 1.0 turns into exactly 1,023
+steps of 0.25 GeV. The result word, offered 235 cycles after H0, holds
+``met_x`` = -1,023, ``met_y`` = 0, ``hard_et`` = 0, ``soft_et`` = 1,023 and
+the tag 0x5A. The sign-offs of the speed grade, the wider derivative and
+the derivative with upset protection run it as an extra bench, and ``make
+check-saturated-tower LEVEL=NAME`` runs it through a level's own testbench
+and RTL in the simulator.
 
 Reset cases
 -----------
@@ -1484,17 +1464,16 @@ event's 224 cycles take 224 ns, longer than eight crossings of 25 ns. At
 1.12 GHz, 28 times the 40 MHz machine clock, the same 224 cycles take
 200.0 ns, exactly eight crossings, so a chip built with this speed grade
 needs eight instances. The speed grade is a separate level of the ASAP7
-product, ``met_asap7_1120``. From release 1.5 on it is not laid out itself:
-it is release 1.3's ASAP7 database, closed again at 892.8 ps by a timing
-ECO. It therefore keeps the product's outline, pins, pin order, layers,
-power grid, placement, clock tree and scan chains, and drops into the same
-slot on the chip. The 1.0 GHz level and the IHP product stay as they are.
+product, ``met_asap7_1120``. It is not laid out itself. It is the ASAP7
+product's routed database (layout run 8), closed again at 892.8 ps by a
+timing ECO that changes threshold voltages only. It therefore keeps the
+product's outline, pins, pin order, layers, power grid, placement, clock
+tree and scan chains, and drops into the same slot on the chip. The 1.0 GHz
+level and the IHP product stay as they are.
 
-The function is that of release 1.3, in which a saturated tower is always
-hard (see Saturated towers). The level's RTL, testbench, model and cases are
-the frozen ones with the saturated-tower patches applied by make to a copy
-in ``build/saturated_hard``, as for the release 1.3 variants. Nothing else
-in them changes.
+The function is the product's. The level uses the frozen RTL, testbench,
+model and cases in ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1510,8 +1489,8 @@ in them changes.
    * - Design file
      - ``designs/met_asap7_1120.json``
    * - Start
-     - the routed database of ``met_asap7_saturated_hard``, release 1.3's
-       ASAP7 product (run H1), which make rebuilds from committed files
+     - the routed database of ``met_asap7`` (layout run 8), which make
+       rebuilds from committed files
    * - ECO stage
      - ``flow/eco/timing_eco.tcl``
    * - Flow configuration
@@ -1531,12 +1510,10 @@ kept here.
 Timing ECO
 ----------
 
-The ECO starts from release 1.3's ASAP7 database, as make rebuilds it. make
-first shows that run 8's database under it is the one that release 1.3's
-patch was written on: the patch and its lane table are written again from
-it and must equal the committed ones. The stage then reads the level's flow
-constraints at 892.8 ps with the built tree, and closes setup by changing
-cells in this order:
+The ECO starts from the ASAP7 product's routed database, as make rebuilds
+it, with its scan chains and its spare record. The stage reads the level's
+flow constraints at 892.8 ps with the built tree, and closes setup by
+changing cells in this order:
 
 1. The threshold voltage of logic cells in place, RVT to LVT first, and to
    SLVT only where no RVT cell is left on the failing path.
@@ -1573,15 +1550,15 @@ class of the path and the endpoint that asked for it
 class after each round. It runs with the flow's pinned thread count and
 gives the same list each time.
 
-Swaps alone closed the level (run T1): 163 cells went from RVT to LVT and
-10 from LVT to SLVT, and steps 2 and 3 had nothing to do. The masks that
-differ from ``met_asap7`` release 1.3 are therefore the threshold-voltage
-implant layers alone. The integration notes name them.
+Swaps alone close the level, so steps 2 and 3 have nothing to do, and the
+masks that differ from ``met_asap7`` are the threshold-voltage implant
+layers alone. The integration notes name them.
 
 The sign-off configuration holds the level to its start with a [frozen]
-table: start H1's DEF and keep ``logic``, ``clock_tree``, ``ports``,
-``pins``, ``pin_order``, ``outline`` and ``placement``. A sized cell that
-moved would have to be listed under ``except`` with its reason. T1 has none.
+table: start the product's final DEF and keep ``logic``, ``clock_tree``,
+``ports``, ``pins``, ``pin_order``, ``outline`` and ``placement``. A sized
+cell that moved would have to be listed under ``except`` with its reason. A
+swap moves no cell, so the list is empty.
 
 Clock and constraints
 ---------------------
@@ -1650,10 +1627,10 @@ period.
 
 In ``shift`` every port keeps its share of 10 ns, as on the 1.0 GHz level.
 
-The clock tree is release 1.3's, so the mean arrival at the slow corner is
-its 223 ps (run T1). The registers on port paths must lie within 44.6 ps of
-the mean, since the limit is 5% of the period or 30 ps, whichever is larger,
-and they lie within 12.0 ps as on release 1.3.
+The clock tree is the product's, so the mean arrival at the slow corner is
+its 223 ps. The registers on port paths must lie within 44.6 ps of the
+mean, since the limit is 5% of the period or 30 ps, whichever is larger,
+and on the product's tree they lie within 12 ps.
 The arrival at every corner is given in the Bruchsal-MET integration notes,
 section Speed grade 1.12 GHz.
 
@@ -1691,19 +1668,17 @@ must stay at most 240. A result is offered 235 cycles after its H0, which is
 Synthesis and layout
 --------------------
 
-The level's netlist is its start's: run 8's netlist with release 1.3's
-metal-only ECO, which rebuilt the saturation term of each lane from spares
-(see Saturated towers), and the swaps above. make still synthesises the
-patched copy at the product's period with the frozen script, as release 1.3's
-variants do (18,429 cells, 6,762 registers, 187 clock gates). That netlist
-is the one that the equivalence check compares the final layout with, and
-the one whose constraints CI holds to the limits, since CI does not build
-run 8 and its ECO.
+The level's netlist is its start's, run 8's, with the swaps above. make
+still synthesises ``rtl/`` at the product's period with the product's script
+and constraints, which gives the product's netlist (18,198 cells, 6,762
+registers, 187 clock gates). That netlist is the one that the equivalence
+check compares the final layout with, and the one whose constraints CI
+holds to the limits, since CI does not build run 8.
 
 The outline, placement and utilization are run 8's. Its routed layout places
 cells on 73.2% of the L-shaped core (fill and decap cells aside, taps
 included), and the level's starting utilization, from the synthesised
-netlist, is 58.12%, inside the product's 58% within one point. Release 1.4's
+netlist, is the product's 57.78%, inside 58% within one point. Release 1.4's
 ceilings for a fresh layout in the fixed outline no longer apply.
 
 Threshold voltages
@@ -1718,23 +1693,20 @@ and an SLVT cell about 15 to 30% and 7%. An SLVT cell also leaks about
 10 nW at the typical corner, a hundred times an RVT one. At about 0.1 uW of
 workload power per logic cell, a thousand SLVT swaps would cost about
 0.03 mW, and at the slow corner their leakage (23 to 82 nW each) would about
-double release 1.3's 59.3 uW.
+double the product's.
 
-T1 has 2,098 LVT cells (9.8% of 21,438 placed cells) and 10 SLVT cells
-(0.05%), far under the limit of 25%. Its leakage is 4.9 uW at the typical
-corner and 60.8 uW at the slow one (``make leakage``), against 4.7 and
-59.3 uW for release 1.3's database.
+``checks/slvt_share.tcl`` holds the level's SLVT share to the limit of 25%
+of its placed cells, and ``make leakage`` gives its leakage at the typical
+and slow corners beside the product's.
 
 Spare cells
 -----------
 
-The spares are the 1.3 product's 32 clusters (736 cells). Release 1.3's ECO
-used 72 logic spares and 16 tie cells of them, all in the lane clusters and
-``c13``, and the timing ECO uses none. The spare check judges the free
-spares as on the product and reads the used ones from the variant's spare
-table, which make copies into the level's final folder. A later fix on
-either grade therefore draws on the same free spares, and a lane fix on
-the column-history clusters (see Spare cells and ECOs).
+The spares are the product's 32 clusters (736 cells), all free, and the
+timing ECO uses none. make copies the product's spare record into the
+level's build, and the spare check judges the spares as on the product. A
+later fix on either grade therefore draws on the same spares (see Spare
+cells and ECOs).
 
 Goals
 -----
@@ -1758,7 +1730,7 @@ locked limits.
      - The chip's flat timing reads a block's hold a few ps worse.
    * - Workload power, typical corner, testbench clock at 892.8 ps
      - at most 5.76 mW
-     - Eight instances stay within nine of release 1.3's goal.
+     - Eight instances stay within the chip's budget for nine.
    * - Die area, the bounding box
      - 7,977 to 7,978 um²
      - The ASAP7 outline, 89.316 um square (7,977.35 um²), as locked.
@@ -1772,95 +1744,37 @@ locked limits.
      - at most 240 cycles
      - The trigger's latency budget.
 
-Nine instances of release 1.3 at its goal of 5.12 mW draw 9 x 5.12 =
-46.08 mW, and eight instances within that draw 46.08 / 8 = 5.76 mW each.
-Release 1.3's database reads 5.078 mW at 1.0 GHz, of which 0.005 mW is
+The chip's budget for the block is 46.08 mW, nine instances at 5.12 mW
+each, and eight instances within it draw 46.08 / 8 = 5.76 mW each. The
+product's database reads 5.070 mW at 1.0 GHz, of which about 0.005 mW is
 leakage. At the same energy per cycle its dynamic power scales with the
-clock, (5.078 - 0.005) x 1.12 + 0.005 = 5.687 mW, which leaves about
-0.07 mW for the swaps. T1 reads 5.697 mW: the swaps and the scaling's
-error took 0.010 mW of the 0.07 mW.
+clock, (5.070 - 0.005) x 1.12 + 0.005 = 5.678 mW, which leaves about
+0.08 mW for the swaps.
 
 Release 1.4 laid the level out afresh and missed this goal at 5.961 mW (run
-G11), because a fresh layout of release 1.3's function drew 5.359 mW at
-1.0 GHz (run G5), 5.5% more than release 1.3's database. Its clock tree
-took 0.16 mW of that, after one more spare cluster than the product's
-changed how the tree builder grouped the clock gates, and the patched
-netlist took 0.13 mW in logic that synthesis mapped afresh (runs record
-Power of the ASAP7 speed grade, section Cause of the fresh layout's extra
-power). Starting from release 1.3's database keeps its tree and its
-netlist, so the level pays only for the faster clock and the swaps.
+G11). A fresh layout drew more power than the product's database at
+1.0 GHz, in a clock tree that one more spare cluster had regrouped and in
+logic that synthesis had mapped afresh (runs record Power of the ASAP7 speed
+grade, section Cause of the fresh layout's extra power). Starting from the
+product's database keeps its tree and its netlist, so the level pays only
+for the faster clock and the swaps.
 
-Release 1.3's database, timed at 892.8 ps by the flow's timer on its
-extracted parasitics, shows where the ECO starts. The worst path of each
-class in ``func`` at the slow corner is listed below, as
-``runs/path_classes.py`` sorts them, beside the same after the ECO.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 12 12 14
-
-   * - Class
-     - Worst endpoint at the start
-     - Start
-     - T1, flow's timer
-     - T1, sign-off
-   * - Stall to clock-gate enable
-     - Enable of ``u_config_store.u_group_gate``
-     - +55.6 ps
-     - +55.6 ps
-     - +56.8 ps
-   * - Port input or output
-     - ``u_stream_input.g_slice[4].cut_q[2]``, from ``tower_data[141]``
-     - +28.8 ps
-     - +33.1 ps
-     - +40.0 ps
-   * - Scan
-     - Scan input of ``u_column_history.row_phase[2]``
-     - +523 ps
-     - +523 ps
-     - +527 ps
-   * - Lane adder
-     - ``g_lane[4].u_window_lane.stage1_hard``
-     - -4.2 ps
-     - +33.0 ps
-     - +39.2 ps
-   * - Weight multiply
-     - ``g_lane[7].u_window_lane.stage3_high[12]``
-     - 0.0 ps
-     - +34.4 ps
-     - +40.0 ps
-   * - Column reduction
-     - ``u_column_reduce.partial_soft[23]``
-     - -2.7 ps
-     - +37.6 ps
-     - +42.1 ps
-   * - Projection
-     - ``u_projection.slice[122]``
-     - -11.1 ps
-     - +33.2 ps
-     - +36.3 ps
-   * - Control and configuration
-     - ``u_config_store.group_entry[14]``
-     - +54.9 ps
-     - +54.9 ps
-     - +64.6 ps
-
-The swaps by class: 59 on the projection and 63 on the lane adder, of
-which 4 and 6 took LVT cells of run 8 to SLVT, 26 on the weight multiply,
-19 on the column reduction and 6 on the tower ports. Registers are not cloned, because the equivalence
-checks pair registers by name. Hold is unchanged, +9.1 ps at worst on a
-scan link, which meets +7.55 ps, and no swap was taken back for hold.
+The product's database, timed at 892.8 ps by the flow's timer on its
+extracted parasitics, shows where the ECO starts. The level's run record
+lists the worst path of each class in ``func`` at the slow corner, as
+``runs/path_classes.py`` sorts them, at the start and after the ECO, with
+the swaps by class. Registers are not cloned, because the equivalence checks
+pair registers by name.
 
 What the chip gains and loses
 -----------------------------
 
 The speed grade's clock tree, clock arrival (223 ps at the slow corner),
-chain table and pin order equal the 1.0 GHz product's of release 1.3, so one
-test program and one timing interface, scaled to the period, serve both
-grades. Its masks differ from release 1.3's only in the LVT and SLVT
-implants. Its free spares are the 1.3 product's, so the lane clusters'
-logic spares are spent on both grades. Eight instances draw 45.6 mW, against
-46.08 mW for nine at release 1.3's goal and 45.70 mW at its measured power.
+chain table and pin order equal the 1.0 GHz product's, so one test program
+and one timing interface, scaled to the period, serve both grades. Its masks
+differ from the product's only in the threshold-voltage implants, and its
+spares are the product's. Eight instances stay within the 46.08 mW that
+the chip allows for nine (see Goals).
 
 Derivative for a wider link receiver
 ====================================
@@ -1869,13 +1783,10 @@ The next global-trigger ASIC keeps nine ASAP7 instances at 1.0 GHz, but its
 link receiver is wider. It takes two thirds of the block's bounding box in
 width and half of it in height, where the product leaves it a quarter of the
 box. The block therefore gets a derivative with another L-shaped outline,
-level ``met_asap7_wide``. It has release 1.3's function, in which a
-saturated tower is always hard (see Saturated towers), and it keeps the
-product's constraints, clock, port budgets and modes. Its top module, clock,
-modes and ports carry the product's names. The derivative is a new set of
-base layers, laid out afresh, and not an ECO. The product, its variants and
-the speed grade are unchanged, and their DEF files stay those of release
-1.5.
+level ``met_asap7_wide``. It has the product's RTL, netlist, constraints,
+clock, port budgets and modes, and its top module, clock, modes and ports
+carry the product's names. The derivative is a new set of base layers, laid
+out afresh, and not an ECO. No other level changes with it.
 
 .. list-table::
    :header-rows: 1
@@ -1889,11 +1800,10 @@ the speed grade are unchanged, and their DEF files stay those of release
      - ``signoff/met_asap7_wide.toml``, with the locked limits in
        ``signoff/met_asap7_wide.limits.toml``
    * - Design file
-     - ``designs/met_asap7_wide.json``, on the patched copy of the RTL,
-       testbench, model and cases in ``build/saturated_hard``
+     - ``designs/met_asap7_wide.json``, on the product's RTL, testbench,
+       model and cases
    * - Netlist
-     - the product's synthesized netlist, with the gates that
-       ``flow/asap7/saturation_gates.py`` adds
+     - synthesis of ``rtl/`` with the product's script and constraints
    * - Flow configuration
      - ``flow/asap7/wide.mk``, which includes the product's
        ``flow/asap7/config.mk``
@@ -1907,42 +1817,29 @@ the speed grade are unchanged, and their DEF files stay those of release
    * - Build folder
      - ``build/met_asap7_wide``
 
-The flow configuration includes the product's, so the power grid, the
-layers, the threshold voltages, the scan chains and the spare mix are the
-product's. The level's own are the outline, the pins, the netlist, the
-clock root, the weight on the clock gates' nets in placement and the ECO's
-hold aim. Its hooks enter only its own stamps. Release 1.3's patch names run 8's cells
-and nets, so run 8's netlist and DEF must not change, and the product's
-scripts are not touched. The grid script draws its rails, straps and mesh over the core
-polygon that the floorplan gives, so it fits the new L without a change:
-the rails on M1 and M2, the straps on M5 to M7 and the M8 and M9 mesh with
-nine supply pins of each rail on M9. In run W14 the sign-off's grid check
-found each supply net in one piece and its static drop read 0.34% on VDD
-and 0.30% on VSS, against 3%.
+The flow configuration includes the product's, so the power grid, the layers,
+the threshold voltages, the scan chains and the spare mix are the product's.
+The level's own are the outline, the pins, the clock root, the weight on the
+clock gates' nets in placement and the ECO's hold aim. Its hooks enter only
+its own stamps. The speed grade and the product's rehearsal ECO stand on run
+8's cells and nets, so run 8's netlist and DEF must not change, and the
+product's scripts are not touched. The grid script draws its rails, straps and
+mesh over the core polygon that the floorplan gives, so it fits the new L
+without a change: the rails on M1 and M2, the straps on M5 to M7 and the M8
+and M9 mesh with nine supply pins of each rail on M9. In run W14 the
+sign-off's grid check found each supply net in one piece and its static drop
+read 0.34% on VDD and 0.30% on VSS, against 3%.
 
 Netlist
 -------
 
-The level does not synthesise the patched RTL. It takes the product's
-synthesized netlist, which is run 8's, and adds the saturated-tower term of
-stage 2 to every lane as ordinary cells (``flow/asap7/saturation_gates.py``).
-The stage 1 registers drive only their inverted outputs, so the gates work
-on complements. In each lane five NOR2 gates pair the ten inverted energy
-bits, a NAND3 and a NAND2 combine the pairs, and an OA21 forms
-NOT (hard OR saturated), which replaces the output of ``stage1_hard`` at
-every one of its loads. That is 8 cells a lane and 64 in all, and 72 loads
-move to the new term. The netlist thus has 18,262 cells, run 8's 18,198 and
-the 64. The flow swaps in the scan registers and stitches the chains after
-this, so the scan links still take each register's own output.
-
-We keep run 8's mapping because the patched RTL, synthesised afresh, maps
-the stage 3 products of lanes 1, 2, 6 and 7 with 15 to 20 fewer full adders,
-and its logic draws about 0.12 mW more power than run 8's netlist (runs
-record Power of the ASAP7 speed grade, section Cause of the fresh layout's
-extra power). The added cells leave every other cell as synthesis mapped it.
-The design file names the patched copy of the RTL, so the sign-off's
-``equiv`` and ``rtl`` checks prove the level's netlist against the patched
-RTL, and the testbench runs with release 1.3's expected results.
+The level synthesises ``rtl/`` with the product's script and constraints,
+so its netlist is the product's, run 8's, with 18,198 cells. The flow swaps
+in the scan registers and stitches the chains after synthesis, as on the
+product. The design file names the product's RTL, testbench, model and
+cases, so the sign-off's ``equiv`` and ``rtl`` checks prove the level's
+netlist against ``rtl/``, and the testbench runs with the product's
+expected results.
 
 Outline
 -------
@@ -1995,8 +1892,6 @@ notch's west edge is W/3 rounded down again.
      - 5,584.5 um²
    * - Starting utilization, cell area A
      - 57.97%
-   * - Starting utilization, the level's netlist (3,234.7 um²)
-     - 57.92%
    * - Bounding box, W x H
      - 9,009.48 um²
    * - Die, the L
@@ -2312,7 +2207,6 @@ Goals
 -----
 
 The goals stand in ``signoff/met_asap7_wide.toml`` and its locked limits.
-They are release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -2352,51 +2246,32 @@ They are release 1.3's.
 Power budget
 ------------
 
-Only two fresh layouts of release 1.3's function exist, both in the
-product's L and both over 5.12 mW. Fresh layouts of run 8's netlist, with
-release 1.2's function and the lanes mapped with their full adders, come in
-under it. H1 is not a fresh layout. It is run 8 with release 1.3's
-metal-only ECO, which kept run 8's netlist and tree. All read at 1.0 GHz
-(runs record Power of the ASAP7 speed grade):
+Fresh layouts of run 8's netlist in the product's L come in under 5.12 mW
+at 1.0 GHz (runs record Power of the ASAP7 speed grade):
 
 .. list-table::
    :header-rows: 1
    :widths: 12 58 14 16
 
    * - Run
-     - Netlist and layout
+     - Layout
      - Power
      - Against 5.12 mW
    * - run 8
-     - run 8's netlist, fresh layout
+     - fresh layout
      - 5.070 mW
      - 0.050 mW under
    * - G17
-     - run 8's netlist, fresh layout with 33 clusters
+     - fresh layout with 33 clusters
      - 5.103 mW
      - 0.017 mW under
-   * - H1
-     - run 8's database with the metal-only ECO
-     - 5.078 mW
-     - 0.042 mW under
-   * - G15
-     - patched RTL synthesised afresh, fresh layout
-     - 5.184 mW
-     - 0.064 mW over
-   * - G16
-     - as G15, with 33 clusters
-     - 5.359 mW
-     - 0.239 mW over
 
-In the product's L, a fresh layout of run 8's netlist thus leaves 0.017 to
-0.050 mW for all that the new L adds: the longer lane chain, lanes up to
-about 60 um from the inner corner, and more repair after global route. The
-two known excesses are removed first. Run 8's mapping removes the
-netlist's 0.12 mW of logic power (see Netlist), and the planned root the
-tree's 0.16 to 0.17 mW of clock power (see Clock tree). The level's
-netlist is also laid out through routing in the product's L with the same
-flow, as a control (run K2), so the record gives the outline's own cost
-apart from the netlist's and the tree's.
+A fresh layout of run 8's netlist thus leaves 0.017 to 0.050 mW for all
+that the new L adds: the longer lane chain, lanes up to about 60 um from the
+inner corner, and more repair after global route. The planned root removes
+the tree's known excess of 0.16 to 0.17 mW of clock power first (see Clock
+tree). A control laid out through routing in the product's L with the same
+flow (run K2) gives the outline's own cost apart from the tree's.
 
 Every attempt is judged on the routed sign-off figure (power, slack and
 clocks), with its parts from ``make power-breakdown``. Repair adds hold
@@ -2410,64 +2285,50 @@ and give its measured power for the chip's budget. Release 1.6 is then cut
 with ``signoff run --release`` passing on every other configuration and the
 derivative's run SIGNOFF OPEN on that row alone.
 
-The routed figures at 1.0 GHz, from the sign-off and ``make
-power-breakdown``, beside G15's (runs record Derivative for a wider link
-receiver):
+The routed figures at 1.0 GHz of the layouts of releases 1.7 (W16) and 1.6
+(W14) and of the control K2, from the sign-off and ``make
+power-breakdown`` (runs record Derivative for a wider link receiver):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 25 25 25 25
 
    * - Figure
      - W16
      - W14
      - K2
-     - G15
-   * - Netlist
-     - the level's
-     - the level's
-     - the level's
-     - patched RTL synthesised afresh
    * - Outline
      - the derivative's
      - the derivative's
-     - the product's L
      - the product's L
    * - Clock buffers and clock gates
      - 1.289 mW
      - 1.287 mW
      - 1.311 mW
-     - 1.359 mW
    * - Registers
      - 2.532 mW
      - 2.529 mW
      - 2.542 mW
-     - 2.543 mW
    * - Hold buffers
      - 0.118 mW
      - 0.096 mW
      - 0.113 mW
-     - 0.055 mW
    * - Other logic
      - 1.124 mW
      - 1.125 mW
      - 1.092 mW
-     - 1.228 mW
    * - Total
      - 5.063 mW
      - 5.036 mW
      - 5.058 mW
-     - 5.184 mW
    * - Setup, slow corner
      - +62.8 ps
      - +52.3 ps
      - +52.6 ps
-     - +52.1 ps
    * - Hold, fast corner
      - +12.9 ps
      - +10.7 ps
      - +13.2 ps
-     - +10.3 ps
 
 W14, release 1.6's layout, met the goal with 0.084 mW to spare. W16,
 release 1.7's, meets it with 0.057 mW to spare, and nine instances draw
@@ -2478,8 +2339,7 @@ Hand-off (release 1.7)
 ----------------------
 
 Release 1.6 signed the derivative off with run W14. Release 1.7 finishes
-its hand-off in three ways, and the product, its variants and the speed
-grade keep their layouts.
+its hand-off in three ways.
 
 First, the port registers' clock arrival. W14 met the sign-off's bar of
 50 ps at 38.8 ps, against the product's 12.0 ps, and the cause was not
@@ -2531,15 +2391,14 @@ Derivative with upset protection on IHP
 
 The IHP product goes into a radiation-tolerant trigger processor. Its table,
 mask and floor are written once and then hold the calibration for hours, so a
-single-event upset there would corrupt every later event until the next
-write, and an upset in the framing state could misframe every later event
-until a reset. The derivative ``met_ihp_seu`` answers both. It has release
-1.3's function (see Saturated towers) with its configuration memory under a
-SECDED code and its control and framing state in three copies with a vote,
-and it is laid out on IHP SG13G2 at the product's clock, port budgets,
-layers and goals. Its top module, clock, modes and ports carry the product's
-names, and no port is added. The ASAP7 products and every released level
-keep their layouts.
+single-event upset there would corrupt every later event until the next write,
+and an upset in the framing state could misframe every later event until a
+reset. The derivative ``met_ihp_seu`` answers both. It has the product's
+function, with its configuration memory under a SECDED code and its control
+and framing state in three copies with a vote, and it is laid out on IHP
+SG13G2 at the product's clock, port budgets, layers and goals. Its top module,
+clock, modes and ports carry the product's names, and no port is added. No
+other level changes with it.
 
 .. list-table::
    :header-rows: 1
@@ -2555,9 +2414,8 @@ keep their layouts.
    * - Design file
      - ``designs/met_ihp_seu.json``
    * - Source
-     - ``build/seu``: the RTL, testbench, model and cases with the
-       saturated-tower patches and then ``seu/*.patch`` applied, and the new
-       modules in ``seu/rtl``
+     - ``build/seu``: the RTL, testbench, model and cases with
+       ``seu/*.patch`` applied, and the new modules in ``seu/rtl``
    * - Flow configuration
      - ``flow/ihp/seu.mk``, which includes the product's
        ``flow/ihp/config.mk``
@@ -2567,13 +2425,13 @@ keep their layouts.
    * - Build folder
      - ``build/met_ihp_seu``
 
-The released RTL in ``rtl/`` is not edited, because release 1.3's layout
-patch and every ECO level name run 8's cells and nets (design review row 72).
-``make`` builds the derivative's source copy the way it builds the
-saturated-tower copy, and then applies the protection patch
-``seu/rtl.patch``. The vote, the copies and the SECDED encoder and decoder
-are modules in files of their own under ``seu/rtl``, named only by the
-derivative's design file.
+The released RTL in ``rtl/`` is not edited, because the speed grade and the
+rehearsal ECOs stand on run 8's cells and nets (design review row 72). ``make
+eco-source ECO=seu`` copies ``rtl/``, ``tb/``, ``model/``, the case generator
+and ``tests/cases/`` into ``build/seu`` and applies the patches in ``seu/``
+there, the protection patch ``seu/rtl.patch`` among them. The vote, the copies
+and the SECDED encoder and decoder are modules in files of their own under
+``seu/rtl``, named only by the derivative's design file.
 
 Upset model
 -----------
@@ -2831,7 +2689,7 @@ The RTL frozen at commit 2902481 missed the setup and power goals in its
 first full pass (run U27), and four changes followed, each with a reason
 from a report and a review of its own (design review rows 81 to 90). None
 changes a port, the function cycle by cycle, the latency or a register's
-class, and release 1.3's testbench passes on each unchanged.
+class.
 
 .. list-table::
    :header-rows: 1
@@ -2894,10 +2752,10 @@ product's script, which keeps every register as written and so never joins
 the copies, the RTL of the layout of record (run U44) gives 31,467 cells,
 7,808 registers, 323 clock gates and 617,225 um² (``make synth
 LEVEL=met_ihp_seu``), where the frozen RTL gave 31,171 cells, 7,754
-registers, 310 clock gates and 612,878 um². The saturated-tower product,
-synthesized the same way (``make eco-synth LEVEL=met_ihp ECO=saturated_hard``),
-has 24,780 cells, 6,762 registers and 506,506 um², so the protection costs
-6,687 cells, 1,046 registers and 110,719 um² (22%).
+registers, 310 clock gates and 612,878 um². The IHP product, synthesized
+the same way (``make synth LEVEL=met_ihp``), has 24,852 cells, 6,762
+registers and 506,808 um², so the protection adds 1,046 registers and
+about a fifth of the product's cell area.
 ``runs/seu_synth_classes.py`` splits the netlist by class and the protection
 by item. Inside ``u_config_store`` the split follows the cones of the check
 bits and the read steps, so it is an estimate there.
@@ -3016,7 +2874,7 @@ freeze (see Changes after the freeze) keep this outline.
 Verification
 ------------
 
-Four benches judge the derivative. Release 1.3's testbench and its cases run
+Four benches judge the derivative. The product's testbench and its cases run
 on it unchanged (``make check-locked-bench``, twelve runs), which shows that
 the ports, every result and read-back, and the zero status and the ignored
 injection writes of the locked cases stay as the product's. The level's own
@@ -3058,16 +2916,17 @@ column of the code, a flag on every syndrome, a gate that ignores its enable,
 a copy reset to the inverse, copies that start unequal) must each fail.
 ``make mutant-proofs`` shows that the surviving mutant 91, a flip of the port
 reset's copy 0 that loads 1, changes no output. ``make seu-block-proof``
-compares the whole block with no upset and no injection against release
-1.3's patched RTL at every output from reset. The handshake outputs are
-proved equal for all time and the result word for 12 cycles, which leaves
-that proof open (runs record Derivative with upset protection).
+compares the whole block with no upset and no injection against the IHP
+product's RTL at every output from reset. An output that the unbounded
+proof does not close is run to 12 cycles and stays open, and the target
+fails unless every output is proved without a bound (runs record Derivative
+with upset protection).
 
 Power budget
 ------------
 
 The budget is 34.0 mW on the workload run at the typical corner, against the
-product's 29.30 mW (run 8 with release 1.3's ECO). The plan put the
+product's 29.275 mW (run 8). The plan put the
 protection at about 4.1 mW: about 110 added registers clocked in every cycle
 at 17 uW a sink (1.9 mW), about 60 more at a third of the cycles (0.3 mW),
 28 added gates of the class B copies on the free clock (0.48 mW), read steps
