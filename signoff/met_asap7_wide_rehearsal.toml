@@ -1,5 +1,5 @@
-# Rehearsal ECO on the derivative: the result stall's input buffer and the two gates it drives
-# rebuilt from spares where they lie farthest from the logic (eco/wide_rehearsal)
+# Rehearsal ECO on the derivative: the cell farthest from a spare cluster and the cells it drives
+# rebuilt from spares (eco/wide_rehearsal)
 include = "signoff/met_asap7_wide.limits.toml"
 design = "designs/met_asap7_wide.json"
 
@@ -74,42 +74,37 @@ reason = "the flow swaps the registers for scan registers after the floorplan an
 [power]
 workload = "test=workload"
 
-# design hazards, each caught by the testbench, planted in the patched copy that the
-# derivative is built from, as on the saturated-tower variants
+# a tower of 1023 whose block sum is below the threshold
+[[extra_bench]]
+top = "met_tb"
+files = ["tb/met_tb.sv"]
+plusargs = ["+test=saturated_tower"]
+timescale = "1ns/1ps"
+
+# design hazards, each caught by the testbench
 [[fault]]
-patch = "eco/saturated_hard/faults/late_stall.patch"
+patch = "tests/faults/late_stall.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/ready_without_reset.patch"
+patch = "tests/faults/ready_without_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/stale_lane_bank.patch"
+patch = "tests/faults/stale_lane_bank.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/next_event_tag.patch"
+patch = "tests/faults/next_event_tag.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/saturated_hard/faults/write_in_reset.patch"
+patch = "tests/faults/write_in_reset.patch"
 fails = "bench"
 
-# The saturation term of stage 2, which the mutants, drawn by expression, may miss
-[[fault]]
-patch = "eco/saturated_hard/faults/saturation_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/saturated_hard/faults/saturation_detects_1022.patch"
-fails = "bench"
-
-# The reset runs from random start states use the frozen testbench and cases on the copy's RTL.
-# Their expected results are the same under the release 1.3 model.
 [[fault]]
 name = "lost_valid_reset"
-build = "sed -i \"/held_valid <= 1'b0;/d\" build/saturated_hard/rtl/stream_input.sv"
+build = "sed -i \"/held_valid <= 1'b0;/d\" rtl/stream_input.sv"
 command = "make check-random-start LEVEL=met_asap7_wide CHECK_THREADS=1"
 says = "RANDOM START FAIL"
 

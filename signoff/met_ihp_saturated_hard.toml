@@ -1,5 +1,7 @@
 # Release 1.3 on IHP SG13G2: a saturated tower is hard at every threshold (eco/saturated_hard), on the
 # patched copy of the RTL, testbench, model and cases that make eco-source ECO=saturated_hard builds
+# Kept outside the build and CI, since a tower of 1023 below the threshold must take the soft
+# weight; make signoff at commit 4ddf2a0 builds and signs off this variant.
 include = "signoff/met_ihp.limits.toml"
 design = "designs/met_ihp_saturated_hard.json"
 

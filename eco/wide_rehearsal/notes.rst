@@ -6,12 +6,13 @@ with the function unchanged, at the place where the spares lie farthest from
 the logic. The derivative's 32 clusters had carried no ECO before.
 
 The place is the cell that the spare check names first under its farthest
-logic cells on the derivative's final layout. On W16 (release 1.7) that is
-``input27``, the input buffer of ``result_stall``, at (99.41, 43.34) um on
-the east edge just under the notch, 14.69 um from the centre of cluster
-c07. The stall has no port register (it drives the clock-gate enables
-through buffers alone), so the cone is the buffer and the two gates on its
-output net:
+logic cells on the derivative's final layout. On W17 that is ``input185``,
+the input buffer of ``tower_data[239]``, at (99.20, 42.93) um on the east
+edge just under the notch, 14.60 um from the centre of cluster c07. It
+drives two gates of the input unit and the first buffer of a hold chain on
+the way to the port register. The gates (an OA222 and an AO32) have no
+spare of their function, so the cone is the input buffer and the hold
+buffer:
 
 .. list-table::
    :header-rows: 1
@@ -22,37 +23,27 @@ output net:
      - Spare
      - Label
      - Distance (um)
-   * - ``input27``
-     - ``BUFx6f`` (LVT)
+   * - ``input185``
+     - ``BUFx2`` (RVT)
      - ``spare_c07_buf_0``
      - ``anchor_buf``
-     - 19.2
-   * - ``rebuffer1424``
-     - ``INVx6`` (LVT)
-     - ``spare_c30_inv_0``
-     - ``load1_inv``
-     - 7.3
-   * - ``_3092_``
-     - ``NOR2x2`` (LVT)
-     - ``spare_c30_nor2_0``
-     - ``load2_nor2``
-     - 5.8
+     - 20.5
+   * - ``hold1851``
+     - ``BUFx2`` (RVT)
+     - ``spare_c00_buf_0``
+     - ``load1_buf``
+     - 20.0
 
 Distances run from the old cell's centre to the spare's, along x plus y, as
-the ECO stage measures them. The other cells round ``input27`` are the
-input and hold buffers of the last tower rows, each on the way to its own
-port register, so a cone with a register would leave the stall. We kept to
-the stall's own net, so the rehearsal is one cone, needs no register and
-leaves the clock tree and the scan chains as they were.
+the ECO stage measures them. The cone needs no register and leaves the clock
+tree and the scan chains as they were.
 
-The stall is also the block's most sensitive net, and the cone shows what
-the far spares cost it. The RVT spares are weaker than the LVT cells they
-replace, and ``input27``'s spare sits 19 um away, so the stall's paths to the
-clock-gate enables become the block's worst setup paths. The flow's timer
-reads the slow corner's worst setup at +42.5 ps against W16's +55.5 ps, and
-the sign-off at +43.9 ps against +62.8 ps, which leaves 13.9 ps above the
-goal. Hold stays at +12.9 ps in both modes and power at 5.063 mW. The first
-run of the rehearsal, on W14, took the same three cells (R2, with +49.9 ps).
+The spares are BUFx4f cells, stronger than the buffers they replace, and the
+input path has its port budget to spare, so the worst setup stays where it
+was. The sign-off reads +61.5 ps at the slow corner as on W17, hold +12.5 ps
+and power 5.054 mW (run R4, SIGNOFF PASS). Earlier layouts of the derivative
+gave other cones: on W16 the result stall's input buffer and two gates (R3,
++43.9 ps), on W14 the same three cells (R2).
 
 Patch
 -----
