@@ -334,8 +334,12 @@ foreach unit $units {
 # Distance bound
 # k-means leaves the sparse edges of the die farthest from a centre. While a logic cell lies
 # beyond the bound, the centre nearest to it, of whichever unit, moves straight towards it
-# until the cell is at 97% of the bound.
-set bound [expr { $::env(SPARE_MAX_DISTANCE_UM) * $dbu }]
+# until the cell is at 97% of the bound. Repair and legalisation move cells after this step,
+# so a level may aim SPARE_PLAN_MARGIN_UM inside the bound; where the moves run out first, the
+# bound itself must still hold.
+set limit [expr { $::env(SPARE_MAX_DISTANCE_UM) * $dbu }]
+set plan_margin [expr { [info exists ::env(SPARE_PLAN_MARGIN_UM)] ? $::env(SPARE_PLAN_MARGIN_UM) : 0 }]
+set bound [expr { $limit - $plan_margin * $dbu }]
 set moves 0
 set moved 0.0
 while { 1 } {
@@ -351,7 +355,7 @@ while { 1 } {
   set moved [expr { $moved + $farthest - 0.97 * $bound }]
 }
 set farthest_cell [string map {\\ {}} [lindex $logic_points $cell 2]]
-if { $farthest > $bound } {
+if { $farthest > $limit } {
   utl::error FLW 935 [format "Spare cells: %s lies %.1f um from every cluster centre, beyond %s um." \
                         $farthest_cell [expr { $farthest / $dbu }] $::env(SPARE_MAX_DISTANCE_UM)]
 }
@@ -586,8 +590,8 @@ puts "Spare cells: [join [lmap unit $units { string cat $unit " " [dict get $uni
 puts [format "Spare cells: %d clusters, %d cells, %.2f um2, %.2f%% of the placed logic area of %.1f um2" \
         $cluster_count $spare_count [expr { $spare_area / $dbu / $dbu }] \
         [expr { 100.0 * $spare_area / $logic_area }] [expr { $logic_area / $dbu / $dbu }]]
-puts [format "Spare cells: farthest logic cell %s, %.1f um from a cluster centre (bound %s um)" \
-        $farthest_cell [expr { $farthest / $dbu }] $::env(SPARE_MAX_DISTANCE_UM)]
+puts [format "Spare cells: farthest logic cell %s, %.1f um from a cluster centre (bound %s um, aim %.1f um)" \
+        $farthest_cell [expr { $farthest / $dbu }] $::env(SPARE_MAX_DISTANCE_UM) [expr { $bound / $dbu }]]
 puts [format "Spare cells: %d of the centres moved by %.1f um in all to meet the bound" $moves \
         [expr { $moved / $dbu }]]
 puts "Spare cells: record in $spares_file"

@@ -70,6 +70,9 @@ export SCAN_CHAIN_LENGTHS = 488 488 488 488 488 488 488 488 488 488 488 488 488 
 # the second job 55 left a cell of the input unit 152.1 um away (run U39), so the level keeps 56
 # (16,867 um2, about 2.07% of the 815,000 um2 that runs U32 to U38 placed).
 export SPARE_CLUSTERS = 56
+# The repair after the tree pushed three cells of the input unit under the notch 2.9 um past
+# the bound (run U46), so the centres aim 5 um inside it.
+export SPARE_PLAN_MARGIN_UM = 5
 # Gates open at most two cycles in an event, under their names in this netlist: the second gate
 # of each table entry, the copies of the mask, floor, read requests and configuration word
 export SPARE_CLOCK_GATES = u_config_store.g_entry*.u_second_gate.u_cell u_config_store.g_mask_replica*.u_gate.u_cell \
