@@ -12,10 +12,9 @@ LAYOUTS = [
     "met_ihp/final",
     "met_asap7_wide/final",
     "met_asap7_1120/final",
+    "met_ihp_seu/final",
     "met_asap7/eco/asap7_rehearsal",
-    "met_asap7/eco/saturated_hard",
     "met_ihp/eco/ihp_rehearsal",
-    "met_ihp/eco/saturated_hard",
     "met_asap7_wide/eco/wide_rehearsal",
 ]
 
