@@ -636,11 +636,11 @@ figures below.
 Masks
 -----
 
-Against ``met_asap7``, only the threshold-voltage implants differ, on the LVT
-layer (98/0) and, where a cell went to SLVT, the SLVT layer (97/0), and ``make
-masks`` counts their changed shapes. Every base layer, metal and via is equal,
-so a chip that carries both grades shares the block's set but for the speed
-grade's implant masks.
+Against ``met_asap7``, only the threshold-voltage implants differ: the LVT
+layer (98/0) has 162 shapes more and 10 fewer, and the SLVT layer (97/0) 10
+shapes more (``make masks``, run T2). Every base layer, metal and via is
+equal, so a chip that carries both grades shares the block's set but for
+the speed grade's two implant masks.
 
 Spares
 ------
@@ -742,7 +742,7 @@ Power of eight instances
 The goal for one instance is 5.76 mW on the workload run at the typical
 corner, with the testbench's clock at the constraints' period, so that eight
 instances stay within the 46.08 mW that the chip allows for nine instances
-at 1.0 GHz. The level's sign-off gives the measured power.
+at 1.0 GHz. One instance draws 5.687 mW (run T2), so eight draw 45.50 mW.
 
 .. list-table::
    :header-rows: 1
@@ -764,9 +764,13 @@ at 1.0 GHz. The level's sign-off gives the measured power.
      - 5.76 mW
      - 8
      - 46.08 mW
+   * - ``met_asap7_1120``, measured (T2)
+     - 5.687 mW
+     - 8
+     - 45.50 mW
 
-The chip's grid may use what the block's own static drop on its worse rail
-leaves of the 21.0 mV (3% of 0.70 V).
+The block's own static drop is 0.33% on its worse rail (T2), and the chip's
+grid may use what that leaves of the 21.0 mV (3% of 0.70 V).
 
 Hand-off files
 --------------
@@ -946,17 +950,16 @@ section Derivative with upset protection on IHP). It is a layout of its own
 on IHP SG13G2 at 200 MHz, with its own outline, base layers, chain table and
 spares. Its ports, names, constraints, clock, modes and port budgets are the
 product's, and it takes 224 cycles an event and offers each result 235
-cycles after its H0, as the product does (U44's sign-off bench). Sections
+cycles after its H0, as the product does (U49's sign-off bench). Sections
 Port budgets, Reset, Scan, Link receiver and Configuration therefore hold
 for it as they stand, apart from the chain lengths, and the chip's test
 program takes the derivative's own chain file.
 
-The figures of this section come from run U44, the derivative's layout of
+The figures of this section come from run U49, the derivative's layout of
 record, and from the hand-off set that ``make handoff`` built from it, unless
-a figure names another run. U44 is not signed off. Its whole sign-off gives
+a figure names another run. U49 is not signed off. Its whole sign-off gives
 SIGNOFF OPEN, and the power goal is the only item open (section Power below,
-and runs record Derivative with upset protection, section Changes after the
-freeze).
+and runs record Saturated towers classified by the block sum).
 
 Outline and pins
 ----------------
@@ -981,21 +984,21 @@ notch and the LEF's OVERLAP polygon follow the product's rules.
    * - Notch for the link receiver, from the box centre to its north-east
        corner
      - 608.16 x 608.16 um
-   * - Placed cells without fill, 1,344 spares included (U44)
-     - 43,035
+   * - Placed cells without fill, 1,344 spares included (U49)
+     - 42,844
 
 The pins keep the product's edges, layers and order, and the pins on the
 notch's edges stand back from it as on the product (0.84 um on Metal3,
 0.96 um on Metal2). Their places differ from the product's, so the
 receiver's and the merger's wiring must follow the derivative's own pin
 file. The 362 signal pins were written to ``bruchsal_met_pins.tcl`` and read
-back in place (U44).
+back in place (U49).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Edge (U44)
+   * - Edge (U49)
      - Pins (centre of the pin shape, um)
    * - Notch's west edge, x = 606.96, Metal3
      - ``tower_data[0]`` at y = 1,212.96 down to ``[119]`` at 612.78, then
@@ -1017,7 +1020,7 @@ back in place (U44).
 The tower pins lie 5.04 um apart on average on both notch edges, and the
 result pins 7.30 um. The supply pins are 16 vertical straps of ``VDD`` and
 16 of ``VSS`` on TopMetal1, 2.2 um wide and every 75.6 um for each net
-(U44). U44 draws nothing on TopMetal2, so section TopMetal2 holds.
+(U49). U49 draws nothing on TopMetal2, so section TopMetal2 holds.
 
 Clock and port timing
 ---------------------
@@ -1025,94 +1028,93 @@ Clock and port timing
 The derivative's tree spans the larger box and drives more clock gates, so
 it reaches the registers later than the product's. A chip tree balanced to
 ``met_ihp`` must take the registers of the link receiver and the merger
-later by the difference of the means, 1.035 ns at the slow corner, or take
+later by the difference of the means, 0.800 ns at the slow corner, or take
 it out of the port budgets. The port budgets count from the mean arrival,
 as on the product, and the sign-off's clock check gives the mean and the
 port registers' distance from it. The derivative has 960 port registers,
 the copies of its protected port registers among them, against the
-product's 431 (U44, run 8).
+product's 431 (U49, run 8).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * -
-     - ``met_ihp_seu``, U44
+     - ``met_ihp_seu``, U49
      - ``met_ihp``, run 8
    * - Mean arrival, slow corner
-     - 2.422 ns
+     - 2.187 ns
      - 1.387 ns
    * - Mean arrival, typical corner
-     - 1.495 ns
+     - 1.374 ns
      - 0.873 ns
    * - Mean arrival, fast corner
-     - 0.971 ns
+     - 0.911 ns
      - 0.583 ns
    * - Port registers from the mean, slow corner (limit 0.3 ns)
-     - 0.163 ns
+     - 0.181 ns
      - 0.071 ns
    * - Port registers from the mean, typical corner
-     - 0.100 ns
+     - 0.106 ns
      - 0.047 ns
    * - Port registers from the mean, fast corner
      - 0.064 ns
      - 0.035 ns
 
-At the slow and typical corners the farthest port register is a register of
-the first read step (``u_config_store.group_entry[241]``), 0.163 ns after the
-mean at the slow corner. At the fast corner it is a copy of the projection's
-stage flags, 0.064 ns before the mean. The hand-off's SDC files count the
-budgets from the register clock pin nearest the mean over the three corners
-(``u_column_reduce.column_weighted[1]$_DFF_P_/CLK`` in U44).
+At every corner the farthest port register is a register of the first read
+step (``u_config_store.group_entry[124]``), 0.181 ns after the mean at the
+slow corner. The hand-off's SDC files count the budgets from the register
+clock pin nearest the mean over the three corners
+(``u_column_history.g_lane[3].energy_centre_q[6]$_DFF_P_/CLK`` in U49).
 
 The Liberty views give the port arcs against the block's ``clk`` pin, with
 the tree inside. The table gives the worst arc of each group of ports in the
-views built from U44. ``make check-views`` timed all 1,308 arcs of each view
+views built from U49. ``make check-views`` timed all 1,308 arcs of each view
 against the flat layout and found every one within its bar, 2% of the
 layout's value or 20 ps, whichever is larger. The largest differences were
-on setup arcs of the tower inputs: +6.27 ps at the slow corner, +7.46 ps at
-the typical corner and +7.09 ps at the fast corner (U44).
+on setup arcs of the tower inputs: +6.73 ps at the slow corner, +6.86 ps at
+the typical corner and +7.23 ps at the fast corner (U49).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Arc at the ``clk`` pin (U44)
+   * - Arc at the ``clk`` pin (U49)
      - Slow
      - Typical
      - Fast
    * - ``tower_*`` inputs, setup
-     - 0.241 ns
-     - 0.139 ns
-     - 0.043 ns
+     - 0.356 ns
+     - 0.191 ns
+     - 0.066 ns
    * - ``tower_*`` inputs, hold
-     - 1.857 ns
-     - 1.157 ns
-     - 0.771 ns
+     - 1.777 ns
+     - 1.117 ns
+     - 0.746 ns
    * - ``result_stall``, setup
-     - -0.325 ns
-     - -0.178 ns
-     - -0.087 ns
+     - -0.193 ns
+     - -0.110 ns
+     - -0.063 ns
    * - ``result_stall``, hold
-     - 1.402 ns
-     - 0.838 ns
-     - 0.530 ns
+     - 1.241 ns
+     - 0.767 ns
+     - 0.511 ns
    * - ``tower_ready``, clock to output, latest and earliest
-     - 4.017, 3.271 ns
-     - 2.434, 2.009 ns
-     - 1.565, 1.303 ns
+     - 3.969, 3.062 ns
+     - 2.449, 1.914 ns
+     - 1.583, 1.264 ns
    * - ``result_valid``, ``result_readback``, ``result_data``, clock to
        output, latest and earliest
-     - 4.017, 2.661 ns
-     - 2.444, 1.665 ns
-     - 1.580, 1.101 ns
+     - 3.759, 2.538 ns
+     - 2.331, 1.593 ns
+     - 1.518, 1.060 ns
 
 The hold arcs are long because the block's tree delays its own edge, and
 for the same reason the setup arcs of ``result_stall`` are negative, since
 the stall's path inside the block is shorter than the tree. For example, at
-the slow corner a receiver register whose clock arrives at the mean, 2.422 ns
+the slow corner a receiver register whose clock arrives at the mean, 2.187 ns
 after the edge at the block's ``clk`` pin, changes its output well after the
-1.857 ns that the tower inputs must hold.
+1.777 ns that the tower inputs must hold.
 
 Power
 -----
@@ -1122,15 +1124,15 @@ Power
    :widths: 31 27 19 23
 
    * -
-     - ``met_ihp_seu``, U44
+     - ``met_ihp_seu``, U49
      - Limit
      - ``met_ihp``, run 8
    * - Power of the workload run, typical corner
-     - 35.275 mW (29.4 mA), over the budget
+     - 35.526 mW (29.6 mA), over the budget
      - 34.0 mW
      - 29.275 mW
    * - Static drop, ``VDD``
-     - 1.07 mV (0.089%)
+     - 1.20 mV (0.100%)
      - 36.0 mV (3% of 1.20 V)
      - 1.2 mV (0.10%)
    * - Static drop, ``VSS``
@@ -1138,15 +1140,15 @@ Power
      - 36.0 mV
      - 1.1 mV (0.09%)
    * - Left to the chip's grid, worst rail
-     - 34.93 mV (2.91%)
+     - 34.80 mV (2.90%)
      -
      - 34.8 mV (2.90%)
 
-The derivative does not meet its power budget. U44 draws 35.275 mW on the
-workload run, 1.275 mW over the 34.0 mW budget, and this is the one goal
-that keeps its sign-off at SIGNOFF OPEN. The power breakdown of U44 puts
-2.45 mW in the clock root tree, 1.57 mW in copies 1 and 2 of the class B
-registers and 0.46 mW in the gates of those copies with their clock buffers.
+The derivative does not meet its power budget. U49 draws 35.526 mW on the
+workload run, 1.526 mW over the 34.0 mW budget, and this is the one goal
+that keeps its sign-off at SIGNOFF OPEN. The power breakdown of U49 puts
+2.38 mW in the clock root tree, 1.59 mW in copies 1 and 2 of the class B
+registers and 0.47 mW in the gates of those copies with their clock buffers.
 Most of what stays above the product is in the copies of the class B groups
 whose gates open in 80 to 90% of cycles (runs record Derivative with upset
 protection, section Changes after the freeze). The specification compares
@@ -1192,7 +1194,7 @@ Separation
 One strike can upset neighbouring registers together, so the layout keeps
 the registers and latches that one strike must not upset together at least
 20 um apart, centre to centre. ``make check-separation`` measured the
-closest pair of each kind on U44's final DEF.
+closest pair of each kind on U49's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1200,16 +1202,16 @@ closest pair of each kind on U44's final DEF.
 
    * - Pair
      - Limit
-     - Closest, U44
+     - Closest, U49
    * - Two copies of one voted bit
      - 20 um
      - 20.51 um
    * - Gates of two copies of one group
      - 20 um
-     - 20.63 um
+     - 20.59 um
    * - Gate of one copy and a bit of another copy
      - 20 um
-     - 20.51 um
+     - 20.55 um
    * - The two gates of one table word
      - 20 um
      - 21.12 um
@@ -1221,15 +1223,15 @@ closest pair of each kind on U44's final DEF.
      - 20 um
      - 20.88 um
 
-The project's strike check on U44 (``make check-upsets-layout``) flipped
+The project's strike check on U49 (``make check-upsets-layout``) flipped
 every register within 10 um of a random cell in one cycle. Its 300 strikes
-made 1,076 flips (418 of class A, 55 of class B, 4 of the status and 599 of
+made 1,058 flips (417 of class A, 46 of class B, 4 of the status and 591 of
 class C), and none failed, so no port word changed beyond the two words that
 a struck register of event data may change. The sample of 406 single class A
-and B upsets on U44's final netlist (``make check-upsets-netlist``) failed
+and B upsets on U49's final netlist (``make check-upsets-netlist``) failed
 none, and the upset bench on the RTL (``make check-upsets``) struck 3,048 of
 the 3,048 protected bits and latches without a failure (runs record
-Derivative with upset protection).
+Saturated towers classified by the block sum).
 
 Operation
 ---------
@@ -1271,7 +1273,7 @@ Hand-off set): GDS, LEF with its L as an OVERLAP obstruction, netlist,
 Liberty at the slow, typical and fast corners, SPEF for each extraction
 corner, SDC for ``func`` and ``shift``, pin order, chain table and spare
 table. ``make check-views`` and ``check-lef`` pass on the set built from
-U44, and ``check-spares`` passes on U44's final DEF.
+U49, and ``check-spares`` passes on U49's final DEF.
 
 The netlist holds the three copies of every protected register as cells of
 their own, and the separation depends on them, so a chip flow must take the
@@ -1281,7 +1283,7 @@ block as it is and never merge or retime its registers.
    :header-rows: 1
    :widths: 50 50
 
-   * - Scan (U44)
+   * - Scan (U49)
      - ``met_ihp_seu``
    * - Chains of 488 registers, 7,808 in all
      - 0 to 15
@@ -1290,6 +1292,6 @@ block as it is and never merge or retime its registers.
    * - Shift clock, one load
      - 50 MHz, 9.76 us
 
-The 56 spare clusters of 24 cells (1,344 spares) are all free in U44, and
+The 56 spare clusters of 24 cells (1,344 spares) are all free in U49, and
 ``bruchsal_met_spares.txt`` gives their places and pins. Every logic cell
-lies within 144.43 um of a full cluster (U44).
+lies within 147.41 um of a full cluster (U49).

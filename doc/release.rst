@@ -16,10 +16,22 @@ framing state are kept in three copies with a vote, each copy behind a clock
 gate of its own that opens while the copies differ. Address 74 reads the
 upset status and address 75 takes keyed injection requests (interface,
 section Upset status and injection). The released ``rtl/`` is untouched:
-the derivative's source is the saturated-tower copy with ``seu/rtl.patch``
-applied and four modules of its own in ``seu/rtl`` (specification, section
-Derivative with upset protection on IHP). The product, its variants, the
-speed grade and the wider derivative are unchanged.
+the derivative's source is a copy of it with ``seu/rtl.patch`` applied and
+four modules of its own in ``seu/rtl`` (specification, section Derivative
+with upset protection on IHP).
+
+Release 1.8 also withdraws the rule of release 1.3, by which a tower of
+1023 was hard at every threshold. The requirements classify a tower by its
+block sum alone, and the products of release 1.2 (run 8) always did. The
+speed grade is now a timing ECO of the ASAP7 product's database (run T2),
+the wider derivative a layout of the product's netlist (run W17, with its
+rehearsal R4), and the derivative with upset protection is built on the
+product's RTL. T2, W17 and R4 give SIGNOFF PASS in their whole sign-offs.
+The saturated-tower variants are no longer built or delivered, and commit
+4ddf2a0 builds and signs them off. A directed event checks the rule on
+every level that carried it (run ``saturated_tower``). The products are
+unchanged: their final DEF and netlists rebuild equal to commit 4ddf2a0's
+(runs record Saturated towers classified by the block sum).
 
 The level had two jobs. The first took it from specification to RTL freeze
 (commit 2902481) and a first full pass, run U27, which missed its setup and
@@ -31,15 +43,17 @@ section Changes after the freeze; design review rows 81 to 90): nine read
 group gates in front of the table's first gates, the column source on
 change-only gates, the first read step taking whole 30-bit words, the kept
 word on a gate of its own and cleared after its write-back, and the lanes'
-nibble products written as AND rows. Its layout of record is run U44
-(runs record Derivative with upset protection, section Changes after the
-freeze).
+nibble products written as AND rows. On the product's RTL the same
+settings gave +0.012 ns of setup (run U45), so a buffer went in front of
+each read group's gate, and the spare clusters now aim 5 um inside their
+bound. The layout of record is run U49 (runs record Saturated towers
+classified by the block sum).
 
 Figures
 -------
 
-Whole sign-off of U44 with ``--record`` and the project's own checks on
-U44. The goals are the derivative's.
+Whole sign-offs with ``--record`` and the project's own checks. The goals
+are each level's.
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +61,16 @@ U44. The goals are the derivative's.
 
    * - Figure
      - Goal
-     - ``met_ihp_seu``, U44
+     - ``met_ihp_seu``, U49
    * - Setup at the slow corner, ``func``
      - at least +0.15 ns
-     - +0.1598 ns (U27: +0.1297 ns)
+     - +0.1627 ns (U27: +0.1297 ns)
    * - Hold at the fast corner, ``func`` and ``shift``
      - at least +0.0403 ns
-     - +0.0769 ns
+     - +0.0557 ns
    * - Workload power at the typical corner
      - at most 34.0 mW
-     - 35.275 mW, open (U27: 35.739 mW)
+     - 35.526 mW, open (U27: 35.739 mW)
    * - Die area
      - 1,479,100 to 1,479,800 um²
      - 1,479,434 um²
@@ -65,68 +79,89 @@ U44. The goals are the derivative's.
      - 224, 235
    * - Port registers from the mean clock arrival, slow, typical, fast
      - at most 0.3 ns
-     - 0.163, 0.100, 0.064 ns
+     - 0.181, 0.106, 0.064 ns
    * - Static IR drop
      - at most 3% per rail
-     - 0.089%
+     - 0.100%
    * - Synthesized cells, registers, area
      - cells setting 36,000
-     - 31,467, 7,808, 617,225 um²
+     - 31,539, 7,808, 617,930 um²
    * - Upset bench on the RTL
      - every protected bit and latch, exact
-     - 3,048 of 3,048 struck, 6,888 flips, none failed
+     - 3,048 of 3,048 struck, 6,984 flips, none failed
    * - Upset sample on the final netlist
      - at least 200 class A and B upsets
      - 406, none failed
    * - Strikes on neighbours of the final layout
      - every register within 10 um flipped together, exact
-     - 300 strikes, 1,076 flips, none failed
-   * - Separation of protected pairs, placed and final
+     - 300 strikes, 1,058 flips, none failed
+   * - Separation of protected pairs, final
      - at least 20 um
      - 20.51 um at the closest
-   * - Release 1.3's bench on the derivative
+   * - The product's bench on the derivative
      - 12 runs pass
      - 12 of 12
    * - Scan shift, four-state, random start, resets under a stall,
-       TopMetal2, spares, views, LEF
+       TopMetal2, spares, views, LEF, saturated-tower event
      - pass
      - pass; 16 chains of 488, 56 clusters with the farthest cell at
-       144.43 um, views within 7.5 ps
+       147.41 um, views within 7.23 ps
    * - Whole sign-off
      - SIGNOFF PASS
      - SIGNOFF OPEN: 28 checks passed, goals open on power alone
 
-Global routing of U44 ends with no overflow after the repair's incremental
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``met_asap7_1120``, T2
+     - ``met_asap7_wide``, W17
+     - ``met_asap7_wide_rehearsal``, R4
+   * - Setup at the slow corner, ``func``
+     - +36.3 ps (goal +30 ps)
+     - +61.5 ps (goal +30 ps)
+     - +61.5 ps
+   * - Hold at the fast corner
+     - +9.1 ps
+     - +12.5 ps
+     - +12.5 ps
+   * - Workload power at the typical corner
+     - 5.687 mW (goal 5.76 mW)
+     - 5.054 mW (goal 5.12 mW)
+     - 5.054 mW
+   * - Whole sign-off
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 30 passed
+
+Global routing of U49 ends with no overflow after the repair's incremental
 routes, and the detailed router with no violation. The three watched path
-classes are, placed and final: floor to the input cut +0.780 and +0.208 ns,
-stall to the gate enables +0.525 and +0.165 ns, header banks to the lanes
-+1.889 and +1.649 ns.
+classes are, placed and final: floor to the input cut +0.573 and +0.542 ns,
+stall to the gate enables +0.546 and +0.206 ns, header banks to the lanes
++1.624 and +1.616 ns.
 
 Still open
 ----------
 
-- The power goal, 35.275 mW against 34.0 mW, in ``signoff/pending`` after
-  three attempts (runs record, section Changes after the freeze).
-- ``make seu-block-proof`` proves the handshake outputs equal to release
-  1.3's for all time but the result word only for 12 cycles from reset; it
-  stands in ``signoff/pending``.
-- Release 1.8's ``--release`` runs of the ten configurations and the clean
-  rebuild in a fresh clone were not run, so release 1.8 is not cut and the
-  released levels' layouts were not rebuilt against release 1.7's in this
-  job. The flow's shared scripts changed in ways that leave the released
-  levels' inputs as they were, except ``eco/*/write_patch.tcl`` (its
-  procedures moved to ``eco/patch_procs.tcl``, with every generated patch
-  written again and found equal).
+- The power goal of ``met_ihp_seu``, 35.526 mW against 34.0 mW, in
+  ``signoff/pending`` after three attempts (runs record Derivative with
+  upset protection, section Changes after the freeze).
+- ``make seu-block-proof`` proves the handshake outputs equal to the IHP
+  product's for all time but the result word only for 12 cycles from reset;
+  it stands in ``signoff/pending``.
+- Release 1.8's ``--release`` runs and the clean rebuild in a fresh clone
+  were not run, so release 1.8 is not cut.
 - The upset bench's latch model cannot miss a load, so the case of design
   review row 90 is answered in the RTL and not simulated, and no flip of a
   table group gate is timed into a write cycle of its own group (design
   review row 83).
-- The seven mutants that survive the main bench are answered outside it:
-  the upset bench catches 6, 9, 14 and 103, and 16, 91 and 107 are proved
-  to change no output (``make mutant-proofs``). ``make seu-proofs`` proves
-  the SECDED code and the triple register.
-- Setup has 9.8 ps over its goal, and the second job's layouts moved by up
-  to 0.1 ns with small changes of the spare centres.
+- The seven mutants that survive the derivative's main bench are answered
+  outside it: the upset bench catches 6, 9, 14 and 103, and 16, 91 and 107
+  are proved to change no output (``make mutant-proofs``). ``make
+  seu-proofs`` proves the SECDED code and the triple register.
+- The derivative's setup has 12.7 ps over its goal, and its layouts moved by
+  up to 0.15 ns with a new netlist or small changes of the spare centres.
 
 Release 1.7
 ===========

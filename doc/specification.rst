@@ -1550,9 +1550,10 @@ class of the path and the endpoint that asked for it
 class after each round. It runs with the flow's pinned thread count and
 gives the same list each time.
 
-Swaps alone close the level, so steps 2 and 3 have nothing to do, and the
-masks that differ from ``met_asap7`` are the threshold-voltage implant
-layers alone. The integration notes name them.
+Swaps alone close the level (run T2): 162 cells went from RVT to LVT and
+10 from LVT to SLVT, and steps 2 and 3 had nothing to do. The masks that
+differ from ``met_asap7`` are therefore the threshold-voltage implant layers
+alone. The integration notes name them.
 
 The sign-off configuration holds the level to its start with a [frozen]
 table: start the product's final DEF and keep ``logic``, ``clock_tree``,
@@ -1696,8 +1697,9 @@ workload power per logic cell, a thousand SLVT swaps would cost about
 double the product's.
 
 ``checks/slvt_share.tcl`` holds the level's SLVT share to the limit of 25%
-of its placed cells, and ``make leakage`` gives its leakage at the typical
-and slow corners beside the product's.
+of its placed cells (T2: 10 cells, 0.05%), and ``make leakage`` gives its
+leakage at the typical and slow corners beside the product's (T2: 4.92 and
+60.80 uW, the product 4.73 and 59.30 uW).
 
 Spare cells
 -----------
@@ -1749,7 +1751,7 @@ each, and eight instances within it draw 46.08 / 8 = 5.76 mW each. The
 product's database reads 5.070 mW at 1.0 GHz, of which about 0.005 mW is
 leakage. At the same energy per cycle its dynamic power scales with the
 clock, (5.070 - 0.005) x 1.12 + 0.005 = 5.678 mW, which leaves about
-0.08 mW for the swaps.
+0.08 mW for the swaps. Run T2 draws 5.687 mW.
 
 Release 1.4 laid the level out afresh and missed this goal at 5.961 mW (run
 G11). A fresh layout drew more power than the product's database at
@@ -2749,8 +2751,8 @@ Synthesis and sizes
 The derivative's RTL was frozen at commit 2902481 and changed after the
 freeze as section Changes after the freeze gives. Synthesized with the
 product's script, which keeps every register as written and so never joins
-the copies, the RTL of the layout of record (run U44) gives 31,467 cells,
-7,808 registers, 323 clock gates and 617,225 um² (``make synth
+the copies, the RTL of the layout of record (run U49) gives 31,539 cells,
+7,808 registers, 323 clock gates and 617,930 um² (``make synth
 LEVEL=met_ihp_seu``), where the frozen RTL gave 31,171 cells, 7,754
 registers, 310 clock gates and 612,878 um². The IHP product, synthesized
 the same way (``make synth LEVEL=met_ihp``), has 24,852 cells, 6,762
@@ -2989,9 +2991,9 @@ write-back or a configuration write.
      - 35.74 mW
      - 35.28 mW
 
-The changes after the freeze took the layout of record, run U44, to
-35.28 mW, still 1.28 mW over the budget, which therefore stays open in
-``signoff/pending``. Three attempts went at the causes that the breakdown
+The changes after the freeze took run U44 to 35.28 mW, and the layout of
+record on the product's RTL, run U49, draws 35.53 mW, still 1.53 mW over the
+budget, which therefore stays open in ``signoff/pending``. Three attempts went at the causes that the breakdown
 showed: the lanes' nibble products written as AND rows, which took the lane
 stages from 13.54 to 12.78 mW; one gate for each read group in front of the
 table's first gates, which took the root tree from 2.72 to 2.45 mW; and the

@@ -9,149 +9,162 @@ placement estimates after the clock tree otherwise. Area is the cell area
 without fill and taps, and n/a marks a stage that was not reached. Runs that
 decided something have a record of their own.
 
-===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
-Run  Level                     Stage reached           Setup       TNS     Hold        Overflow  Router DRC             Area (um2)    Record
-===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
-P1   met_ihp                   detailed placement      -2.11 ns    -224    n/a         n/a       n/a                    n/a           placement_guides.rst
-P2   met_ihp                   detailed placement      +0.13 ns    0       n/a         n/a       n/a                    n/a           placement_guides.rst
-P3   met_asap7                 detailed placement      +72.4 ps    0       +13.4 ps    n/a       n/a                    n/a           placement_guides.rst
-1    met_asap7                 clock tree; global      +41.8 ps    0       +10.0 ps    n/a       n/a                    3,893         route_pins.rst
-                               route stopped at pins
-1    met_ihp                   detailed route          +0.31 ns    0       +0.05 ns    0         1,836                  653,396       route_pins.rst
-2    met_asap7                 final views             +46.7 ps    0       +6.7 ps     0         0                      4,082         route_clean.rst
-2    met_ihp                   final views             +0.464 ns   0       +0.055 ns   0         0                      654,810       route_clean.rst
-3    met_asap7                 final views             +52.0 ps    0       +8.6 ps     0         0                      4,074         asap7_grid.rst
-T    met_asap7                 ECO trial on run 2      +46.6 ps    0       +12.0 ps    0         0                      4,164         eco_trial.rst
-4    met_asap7                 final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run4.rst
-4    met_ihp                   final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run4.rst
-5    met_asap7                 final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run5.rst
-5    met_ihp                   final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run5.rst
-P4   met_ihp                   detailed placement      +0.44 ns    0       n/a         n/a       n/a                    n/a           ihp_clock_tree.rst
-C1   met_ihp                   clock tree              +0.25 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C2   met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C3   met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C4   met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C5   met_ihp                   clock tree              +0.33 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C6   met_ihp                   final views             +0.395 ns   0       +0.065 ns   0         0                      647,857       ihp_clock_tree.rst
-C7   met_ihp                   clock tree              +0.28 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C9   met_ihp                   clock tree              +0.32 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C10  met_ihp                   clock tree              +0.20 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C11  met_ihp                   clock tree              +0.38 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-C12  met_ihp                   clock tree              +0.29 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
-6    met_asap7                 final views             +60.4 ps    0       +10.2 ps    0         0                      3,986         scan_order.rst
-6    met_ihp                   final views             +0.299 ns   0       +0.051 ns   0         0                      639,772       ihp_clock_tree.rst
-7    met_asap7                 final views             +63.5 ps    0       +10.5 ps    0         0                      3,963         release_1_1.rst
-E1   met_ihp                   final views             +0.317 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
-E2   met_ihp                   final views             +0.444 ns   0       +0.065 ns   0         0                      n/a           release_1_1.rst
-E3   met_ihp                   final views             +0.445 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
-7a   met_ihp                   final views             +0.496 ns   0       +0.055 ns   0         0                      647,209       release_1_1.rst
-7    met_ihp                   final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
-E4   met_ihp                   final views             +0.392 ns   0       +0.057 ns   0         0                      642,934       eco_extraction.rst
-E5   met_ihp                   ECO trial on run 7      +0.390 ns   0       +0.062 ns   n/a       0                      643,061       eco_extraction.rst
-S1   met_ihp                   final views             +0.528 ns   0       +0.058 ns   0         0                      663,671       spare_cells.rst
-S2   met_ihp                   global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-                               spare bound missed
-S3   met_ihp                   global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-                               spare bound missed
-S4   met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-S5   met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-S6   met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
-R0   met_asap7                 metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
-R0   met_ihp                   metal-only ECO on S1    +0.522 ns   0       +0.058 ns   n/a       0                      663,671       eco_rehearsal.rst
-8    met_asap7                 final views             +94.1 ps    0       +9.2 ps     0         0                      4,064         spare_cells.rst
-8    met_ihp                   final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
-R1   met_asap7                 metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
-R1   met_ihp                   metal-only ECO on 8     +0.304 ns   0       +0.062 ns   n/a       0                      656,290       eco_rehearsal.rst
-H0   met_asap7                 ECO patch stopped at     n/a         n/a     n/a         n/a       n/a                    n/a           saturated_hard_eco.rst
-                               line 107
-H1   met_asap7                 metal-only ECO on 8     +93.1 ps    0       +9.1 ps     n/a       0                      4,064         saturated_hard_eco.rst
-H1   met_ihp                   metal-only ECO on 8     +0.426 ns   0       +0.062 ns   n/a       0                      656,290       saturated_hard_eco.rst
-G1   met_asap7_1120            final views             +42.1 ps    0       +8.9 ps     1         n/k                    4,131         speed_grade_power.rst
-G2   met_asap7_1120            final views             +29.5 ps    0       +8.3 ps     n/k       n/k                    4,099         speed_grade_power.rst
-G3   met_asap7_1120            final views             +29.5 ps    0       +8.3 ps     n/k       n/k                    4,099         speed_grade_power.rst
-G4   met_asap7_1120            final views             +26.5 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G5   met_asap7_1120            final views at 1.0 ns   +43.5 ps    0       n/k         n/k       n/k                    n/k           speed_grade_power.rst
-G6   met_asap7_1120            final views             +34.0 ps    0       +9.7 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G7   met_asap7_1120            final views             +36.0 ps    0       +10.9 ps    n/k       n/k                    n/k           speed_grade_power.rst
-G8   met_asap7_1120            final views             +37.2 ps    0       +8.1 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G9   met_asap7_1120            final views             +19.8 ps    0       +10.8 ps    n/k       n/k                    n/k           speed_grade_power.rst
-G10  met_asap7_1120            final views             +19.3 ps    0       +10.5 ps    n/k       n/k                    n/k           speed_grade_power.rst
-G11  met_asap7_1120            final views             +32.1 ps    0       +10.6 ps    4         0                      4,097         speed_grade.rst
-G12  met_asap7_1120            final views             +33.5 ps    0       +10.2 ps    4         n/k                    n/k           speed_grade_power.rst
-G13  met_asap7_1120            final views             +27.3 ps    0       +9.3 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G14  met_asap7_1120            final views             +36.9 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
-G15  met_asap7_saturated_hard  final views at 1.0 ns   +46.8 ps    0       +10.3 ps    1         0                      4,076         speed_grade_power.rst
-G16  met_asap7_saturated_hard  final views at 1.0 ns   +43.5 ps    0       +9.9 ps     7         0                      4,090         speed_grade_power.rst
-G17  met_asap7                 final views at 1.0 ns   +41.7 ps    0       +9.7 ps     1         0                      4,059         speed_grade_power.rst
-T0a  met_asap7_1120            ECO trial, no SLVT      +7.6 ps     0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
-T0b  met_asap7_1120            ECO trial               +32.9 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
-T1   met_asap7_1120            timing ECO on H1        +33.0 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
-W1   met_asap7_wide            final views             +41.6 ps    0       +9.8 ps     0         0                      4,070         wide_derivative.rst
-W2   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    n/k           wide_derivative.rst
-W3   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,127         wide_derivative.rst
-W4   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,110         wide_derivative.rst
-W5   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,087         wide_derivative.rst
-W6   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,096         wide_derivative.rst
-W7   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,093         wide_derivative.rst
-W8   met_asap7_wide            final views             +63.6 ps    0       +13.1 ps    0         0                      4,118         wide_derivative.rst
-W9   met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,123         wide_derivative.rst
-W10  met_asap7_wide            final views             +52.0 ps    0       +5.0 ps     0         0                      4,078         wide_derivative.rst
-W11  met_asap7_wide            final views             +51.7 ps    0       +13.2 ps    0         0                      4,103         wide_derivative.rst
-W12  met_asap7_wide            final views             +36.7 ps    0       +11.0 ps    0         0                      4,078         wide_derivative.rst
-W13  met_asap7_wide            final views             +41.5 ps    0       +13.7 ps    0         0                      4,103         wide_derivative.rst
-W14  met_asap7_wide            final views             +36.7 ps    0       +11.0 ps    0         0                      4,078         wide_derivative.rst
-W15  met_asap7_wide            final views             +41.5 ps    0       +13.7 ps    0         0                      4,103         wide_derivative.rst
-K1   met_asap7_wide            final views, product L  +77.9 ps    0       +9.6 ps     0         0                      4,068         wide_derivative.rst
-K2   met_asap7_wide            final views, product L  +38.7 ps    0       +13.7 ps    0         0                      4,095         wide_derivative.rst
-W16  met_asap7_wide            final views             +55.5 ps    0       +12.8 ps    0         0                      4,106         wide_derivative.rst
-R2   met_asap7_wide            metal-only ECO on W14   +36.7 ps    0       +11.0 ps    n/a       0                      4,078         wide_derivative.rst
-R3   met_asap7_wide            metal-only ECO on W16   +42.5 ps    0       +12.8 ps    n/a       0                      4,106         wide_derivative.rst
-U1   met_ihp_seu               global placement,       n/a         n/a     n/a         0.100     n/a                    817,616       seu_derivative.rst
-                               stopped by its hook
-U3   met_ihp_seu               detailed placement      -5.0 ns     -3276   +0.3 ns     0.098     n/a                    777,296       seu_derivative.rst
-U4   met_ihp_seu               detailed placement      -0.6 ns     -18.6   +0.3 ns     0.100     n/a                    778,251       seu_derivative.rst
-U5   met_ihp_seu               detailed placement      -0.6 ns     -43.4   +0.3 ns     0.100     n/a                    787,491       seu_derivative.rst
-U6   met_ihp_seu               detailed placement      -0.8 ns     -412    +0.3 ns     0.099     n/a                    778,608       seu_derivative.rst
-U7   met_ihp_seu               detailed placement      -1.2 ns     -407    +0.3 ns     0.099     n/a                    784,062       seu_derivative.rst
-U8   met_ihp_seu               detailed placement      -0.5 ns     -84.7   +0.3 ns     0.099     n/a                    784,071       seu_derivative.rst
-U9   met_ihp_seu               detailed placement      -0.5 ns     -127    +0.3 ns     0.099     n/a                    784,737       seu_derivative.rst
-U10  met_ihp_seu               detailed placement      -1.6 ns     -723    +0.3 ns     0.099     n/a                    785,797       seu_derivative.rst
-U11  met_ihp_seu               detailed placement      -2.4 ns     -3834   +0.3 ns     0.099     n/a                    787,069       seu_derivative.rst
-U12  met_ihp_seu               detailed placement      -1.2 ns     -1647   +0.3 ns     0.099     n/a                    797,144       seu_derivative.rst
-U13  met_ihp_seu               detailed placement      -0.2 ns     -102    +0.3 ns     0.099     n/a                    796,523       seu_derivative.rst
-U14  met_ihp_seu               detailed placement      -0.2 ns     -91.2   +0.3 ns     0.099     n/a                    796,928       seu_derivative.rst
-U15  met_ihp_seu               detailed placement      -0.1 ns     -20.2   +0.3 ns     0.100     n/a                    798,421       seu_derivative.rst
-U16  met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
-U17  met_ihp_seu               final views             -0.987 ns   -1509   +0.067 ns   67        0                      813,022       seu_derivative.rst
-U18  met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
-U19  met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
-U20  met_ihp_seu               final views             -0.365 ns   -11.1   +0.057 ns   47        0                      808,201       seu_derivative.rst
-U21  met_ihp_seu               final views             -0.064 ns   -0.338  +0.065 ns   61        0                      813,005       seu_derivative.rst
-U22  met_ihp_seu               final views             -0.156 ns   -2.25   +0.040 ns   52        0                      811,603       seu_derivative.rst
-U23  met_ihp_seu               final views             -0.046 ns   -0.182  +0.057 ns   44        0                      808,488       seu_derivative.rst
-U24  met_ihp_seu               final views             -0.028 ns   -0.058  +0.083 ns   34        0                      811,258       seu_derivative.rst
-U25  met_ihp_seu               final views             +0.161 ns   0       +0.072 ns   46        0                      813,992       seu_derivative.rst
-U26  met_ihp_seu               final views             +0.160 ns   0       +0.076 ns   21        0                      819,619       seu_derivative.rst
-U27  met_ihp_seu               final views             +0.130 ns   0       +0.077 ns   38        0                      817,979       seu_derivative.rst
-U28  met_ihp_seu               final views             -0.021 ns   -0.021  +0.072 ns   24        0                      816,017       seu_derivative.rst
-U29  met_ihp_seu               global route            n/a         n/a     n/a         27        n/a                    not kept      seu_derivative.rst
-U30  met_ihp_seu               final views             +0.063 ns   0       +0.076 ns   0         0                      816,164       seu_derivative.rst
-U31  met_ihp_seu               final views             +0.063 ns   0       +0.076 ns   0         0                      816,164       seu_derivative.rst
-U32  met_ihp_seu               final views             +0.073 ns   0       +0.066 ns   2         0                      812,659       seu_derivative.rst
-U33  met_ihp_seu               final views             +0.020 ns   0       +0.073 ns   12        0                      not kept      seu_derivative.rst
-U34  met_ihp_seu               final views             +0.078 ns   0       +0.079 ns   1         0                      818,329       seu_derivative.rst
-U35  met_ihp_seu               final views             +0.088 ns   0       +0.056 ns   2         0                      818,240       seu_derivative.rst
-U36  met_ihp_seu               final views             +0.140 ns   0       +0.053 ns   0         0                      812,630       seu_derivative.rst
-U37  met_ihp_seu               final views             +0.140 ns   0       +0.054 ns   0         0                      812,643       seu_derivative.rst
-U38  met_ihp_seu               final views             +0.087 ns   0       +0.068 ns   0         0                      821,172       seu_derivative.rst
-U39  met_ihp_seu               global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           seu_derivative.rst
-                               stopped by its hook
-U40  met_ihp_seu               final views             +0.103 ns   0       +0.088 ns   0         0                      826,376       seu_derivative.rst
-U41  met_ihp_seu               final views             +0.164 ns   0       +0.090 ns   0         0                      829,985       seu_derivative.rst
-U42  met_ihp_seu               final views             +0.102 ns   0       +0.084 ns   0         0                      not kept      seu_derivative.rst
-U43  met_ihp_seu               final views             +0.062 ns   0       +0.076 ns   0         0                      not kept      seu_derivative.rst
-U44  met_ihp_seu               final views             +0.160 ns   0       +0.077 ns   0         0                      829,261       seu_derivative.rst
-===  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+====  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+Run   Level                     Stage reached           Setup       TNS     Hold        Overflow  Router DRC             Area (um2)    Record
+====  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
+P1    met_ihp                   detailed placement      -2.11 ns    -224    n/a         n/a       n/a                    n/a           placement_guides.rst
+P2    met_ihp                   detailed placement      +0.13 ns    0       n/a         n/a       n/a                    n/a           placement_guides.rst
+P3    met_asap7                 detailed placement      +72.4 ps    0       +13.4 ps    n/a       n/a                    n/a           placement_guides.rst
+1     met_asap7                 clock tree; global      +41.8 ps    0       +10.0 ps    n/a       n/a                    3,893         route_pins.rst
+                                route stopped at pins
+1     met_ihp                   detailed route          +0.31 ns    0       +0.05 ns    0         1,836                  653,396       route_pins.rst
+2     met_asap7                 final views             +46.7 ps    0       +6.7 ps     0         0                      4,082         route_clean.rst
+2     met_ihp                   final views             +0.464 ns   0       +0.055 ns   0         0                      654,810       route_clean.rst
+3     met_asap7                 final views             +52.0 ps    0       +8.6 ps     0         0                      4,074         asap7_grid.rst
+T     met_asap7                 ECO trial on run 2      +46.6 ps    0       +12.0 ps    0         0                      4,164         eco_trial.rst
+4     met_asap7                 final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run4.rst
+4     met_ihp                   final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run4.rst
+5     met_asap7                 final views             +39.5 ps    0       +8.0 ps     0         0                      4,094         signoff_run5.rst
+5     met_ihp                   final views             +0.291 ns   0       +0.048 ns   0         0                      651,987       signoff_run5.rst
+P4    met_ihp                   detailed placement      +0.44 ns    0       n/a         n/a       n/a                    n/a           ihp_clock_tree.rst
+C1    met_ihp                   clock tree              +0.25 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C2    met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C3    met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C4    met_ihp                   clock tree              +0.22 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C5    met_ihp                   clock tree              +0.33 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C6    met_ihp                   final views             +0.395 ns   0       +0.065 ns   0         0                      647,857       ihp_clock_tree.rst
+C7    met_ihp                   clock tree              +0.28 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C9    met_ihp                   clock tree              +0.32 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C10   met_ihp                   clock tree              +0.20 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C11   met_ihp                   clock tree              +0.38 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+C12   met_ihp                   clock tree              +0.29 ns    0       +0.05 ns    n/a       n/a                    n/a           ihp_clock_tree.rst
+6     met_asap7                 final views             +60.4 ps    0       +10.2 ps    0         0                      3,986         scan_order.rst
+6     met_ihp                   final views             +0.299 ns   0       +0.051 ns   0         0                      639,772       ihp_clock_tree.rst
+7     met_asap7                 final views             +63.5 ps    0       +10.5 ps    0         0                      3,963         release_1_1.rst
+E1    met_ihp                   final views             +0.317 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
+E2    met_ihp                   final views             +0.444 ns   0       +0.065 ns   0         0                      n/a           release_1_1.rst
+E3    met_ihp                   final views             +0.445 ns   0       +0.051 ns   0         0                      n/a           release_1_1.rst
+7a    met_ihp                   final views             +0.496 ns   0       +0.055 ns   0         0                      647,209       release_1_1.rst
+7     met_ihp                   final views             +0.441 ns   0       +0.066 ns   0         0                      643,081       release_1_1.rst
+E4    met_ihp                   final views             +0.392 ns   0       +0.057 ns   0         0                      642,934       eco_extraction.rst
+E5    met_ihp                   ECO trial on run 7      +0.390 ns   0       +0.062 ns   n/a       0                      643,061       eco_extraction.rst
+S1    met_ihp                   final views             +0.528 ns   0       +0.058 ns   0         0                      663,671       spare_cells.rst
+S2    met_ihp                   global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+                                spare bound missed
+S3    met_ihp                   global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+                                spare bound missed
+S4    met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+S5    met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+S6    met_asap7                 final views             n/a         n/a     n/a         n/a       n/a                    n/a           spare_cells.rst
+R0    met_asap7                 metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
+R0    met_ihp                   metal-only ECO on S1    +0.522 ns   0       +0.058 ns   n/a       0                      663,671       eco_rehearsal.rst
+8     met_asap7                 final views             +94.1 ps    0       +9.2 ps     0         0                      4,064         spare_cells.rst
+8     met_ihp                   final views             +0.426 ns   0       +0.062 ns   0         0                      656,290       spare_cells.rst
+R1    met_asap7                 metal-only ECO on 8     +94.1 ps    0       +9.2 ps     n/a       0                      4,064         eco_rehearsal.rst
+R1    met_ihp                   metal-only ECO on 8     +0.304 ns   0       +0.062 ns   n/a       0                      656,290       eco_rehearsal.rst
+H0    met_asap7                 ECO patch stopped at     n/a         n/a     n/a         n/a       n/a                    n/a           saturated_hard_eco.rst
+                                line 107
+H1    met_asap7                 metal-only ECO on 8     +93.1 ps    0       +9.1 ps     n/a       0                      4,064         saturated_hard_eco.rst
+H1    met_ihp                   metal-only ECO on 8     +0.426 ns   0       +0.062 ns   n/a       0                      656,290       saturated_hard_eco.rst
+G1    met_asap7_1120            final views             +42.1 ps    0       +8.9 ps     1         n/k                    4,131         speed_grade_power.rst
+G2    met_asap7_1120            final views             +29.5 ps    0       +8.3 ps     n/k       n/k                    4,099         speed_grade_power.rst
+G3    met_asap7_1120            final views             +29.5 ps    0       +8.3 ps     n/k       n/k                    4,099         speed_grade_power.rst
+G4    met_asap7_1120            final views             +26.5 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G5    met_asap7_1120            final views at 1.0 ns   +43.5 ps    0       n/k         n/k       n/k                    n/k           speed_grade_power.rst
+G6    met_asap7_1120            final views             +34.0 ps    0       +9.7 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G7    met_asap7_1120            final views             +36.0 ps    0       +10.9 ps    n/k       n/k                    n/k           speed_grade_power.rst
+G8    met_asap7_1120            final views             +37.2 ps    0       +8.1 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G9    met_asap7_1120            final views             +19.8 ps    0       +10.8 ps    n/k       n/k                    n/k           speed_grade_power.rst
+G10   met_asap7_1120            final views             +19.3 ps    0       +10.5 ps    n/k       n/k                    n/k           speed_grade_power.rst
+G11   met_asap7_1120            final views             +32.1 ps    0       +10.6 ps    4         0                      4,097         speed_grade.rst
+G12   met_asap7_1120            final views             +33.5 ps    0       +10.2 ps    4         n/k                    n/k           speed_grade_power.rst
+G13   met_asap7_1120            final views             +27.3 ps    0       +9.3 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G14   met_asap7_1120            final views             +36.9 ps    0       +8.6 ps     n/k       n/k                    n/k           speed_grade_power.rst
+G15   met_asap7_saturated_hard  final views at 1.0 ns   +46.8 ps    0       +10.3 ps    1         0                      4,076         speed_grade_power.rst
+G16   met_asap7_saturated_hard  final views at 1.0 ns   +43.5 ps    0       +9.9 ps     7         0                      4,090         speed_grade_power.rst
+G17   met_asap7                 final views at 1.0 ns   +41.7 ps    0       +9.7 ps     1         0                      4,059         speed_grade_power.rst
+T0a   met_asap7_1120            ECO trial, no SLVT      +7.6 ps     0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
+T0b   met_asap7_1120            ECO trial               +32.9 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
+T1    met_asap7_1120            timing ECO on H1        +33.0 ps    0       +9.1 ps     n/a       n/a                    4,064         speed_grade_eco.rst
+T2    met_asap7_1120            timing ECO on 8         +33.1 ps    0       +9.2 ps     n/a       n/a                    4,064         saturated_tower_rule.rst
+W1    met_asap7_wide            final views             +41.6 ps    0       +9.8 ps     0         0                      4,070         wide_derivative.rst
+W2    met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    n/k           wide_derivative.rst
+W3    met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,127         wide_derivative.rst
+W4    met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,110         wide_derivative.rst
+W5    met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,087         wide_derivative.rst
+W6    met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,096         wide_derivative.rst
+W7    met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,093         wide_derivative.rst
+W8    met_asap7_wide            final views             +63.6 ps    0       +13.1 ps    0         0                      4,118         wide_derivative.rst
+W9    met_asap7_wide            final views             n/k         n/k     n/k         n/k       n/k                    4,123         wide_derivative.rst
+W10   met_asap7_wide            final views             +52.0 ps    0       +5.0 ps     0         0                      4,078         wide_derivative.rst
+W11   met_asap7_wide            final views             +51.7 ps    0       +13.2 ps    0         0                      4,103         wide_derivative.rst
+W12   met_asap7_wide            final views             +36.7 ps    0       +11.0 ps    0         0                      4,078         wide_derivative.rst
+W13   met_asap7_wide            final views             +41.5 ps    0       +13.7 ps    0         0                      4,103         wide_derivative.rst
+W14   met_asap7_wide            final views             +36.7 ps    0       +11.0 ps    0         0                      4,078         wide_derivative.rst
+W15   met_asap7_wide            final views             +41.5 ps    0       +13.7 ps    0         0                      4,103         wide_derivative.rst
+K1    met_asap7_wide            final views, product L  +77.9 ps    0       +9.6 ps     0         0                      4,068         wide_derivative.rst
+K2    met_asap7_wide            final views, product L  +38.7 ps    0       +13.7 ps    0         0                      4,095         wide_derivative.rst
+W16   met_asap7_wide            final views             +55.5 ps    0       +12.8 ps    0         0                      4,106         wide_derivative.rst
+W17   met_asap7_wide            final views             +50.1 ps    0       +13.3 ps    0         0                      4,107         saturated_tower_rule.rst
+R2    met_asap7_wide            metal-only ECO on W14   +36.7 ps    0       +11.0 ps    n/a       0                      4,078         wide_derivative.rst
+R3    met_asap7_wide            metal-only ECO on W16   +42.5 ps    0       +12.8 ps    n/a       0                      4,106         wide_derivative.rst
+R4    met_asap7_wide            metal-only ECO on W17   +50.1 ps    0       +13.3 ps    n/a       0                      4,107         saturated_tower_rule.rst
+U1    met_ihp_seu               global placement,       n/a         n/a     n/a         0.100     n/a                    817,616       seu_derivative.rst
+                                stopped by its hook
+U3    met_ihp_seu               detailed placement      -5.0 ns     -3276   +0.3 ns     0.098     n/a                    777,296       seu_derivative.rst
+U4    met_ihp_seu               detailed placement      -0.6 ns     -18.6   +0.3 ns     0.100     n/a                    778,251       seu_derivative.rst
+U5    met_ihp_seu               detailed placement      -0.6 ns     -43.4   +0.3 ns     0.100     n/a                    787,491       seu_derivative.rst
+U6    met_ihp_seu               detailed placement      -0.8 ns     -412    +0.3 ns     0.099     n/a                    778,608       seu_derivative.rst
+U7    met_ihp_seu               detailed placement      -1.2 ns     -407    +0.3 ns     0.099     n/a                    784,062       seu_derivative.rst
+U8    met_ihp_seu               detailed placement      -0.5 ns     -84.7   +0.3 ns     0.099     n/a                    784,071       seu_derivative.rst
+U9    met_ihp_seu               detailed placement      -0.5 ns     -127    +0.3 ns     0.099     n/a                    784,737       seu_derivative.rst
+U10   met_ihp_seu               detailed placement      -1.6 ns     -723    +0.3 ns     0.099     n/a                    785,797       seu_derivative.rst
+U11   met_ihp_seu               detailed placement      -2.4 ns     -3834   +0.3 ns     0.099     n/a                    787,069       seu_derivative.rst
+U12   met_ihp_seu               detailed placement      -1.2 ns     -1647   +0.3 ns     0.099     n/a                    797,144       seu_derivative.rst
+U13   met_ihp_seu               detailed placement      -0.2 ns     -102    +0.3 ns     0.099     n/a                    796,523       seu_derivative.rst
+U14   met_ihp_seu               detailed placement      -0.2 ns     -91.2   +0.3 ns     0.099     n/a                    796,928       seu_derivative.rst
+U15   met_ihp_seu               detailed placement      -0.1 ns     -20.2   +0.3 ns     0.100     n/a                    798,421       seu_derivative.rst
+U16   met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
+U17   met_ihp_seu               final views             -0.987 ns   -1509   +0.067 ns   67        0                      813,022       seu_derivative.rst
+U18   met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
+U19   met_ihp_seu               final views             -0.600 ns   -547    +0.035 ns   104       0                      817,966       seu_derivative.rst
+U20   met_ihp_seu               final views             -0.365 ns   -11.1   +0.057 ns   47        0                      808,201       seu_derivative.rst
+U21   met_ihp_seu               final views             -0.064 ns   -0.338  +0.065 ns   61        0                      813,005       seu_derivative.rst
+U22   met_ihp_seu               final views             -0.156 ns   -2.25   +0.040 ns   52        0                      811,603       seu_derivative.rst
+U23   met_ihp_seu               final views             -0.046 ns   -0.182  +0.057 ns   44        0                      808,488       seu_derivative.rst
+U24   met_ihp_seu               final views             -0.028 ns   -0.058  +0.083 ns   34        0                      811,258       seu_derivative.rst
+U25   met_ihp_seu               final views             +0.161 ns   0       +0.072 ns   46        0                      813,992       seu_derivative.rst
+U26   met_ihp_seu               final views             +0.160 ns   0       +0.076 ns   21        0                      819,619       seu_derivative.rst
+U27   met_ihp_seu               final views             +0.130 ns   0       +0.077 ns   38        0                      817,979       seu_derivative.rst
+U28   met_ihp_seu               final views             -0.021 ns   -0.021  +0.072 ns   24        0                      816,017       seu_derivative.rst
+U29   met_ihp_seu               global route            n/a         n/a     n/a         27        n/a                    not kept      seu_derivative.rst
+U30   met_ihp_seu               final views             +0.063 ns   0       +0.076 ns   0         0                      816,164       seu_derivative.rst
+U31   met_ihp_seu               final views             +0.063 ns   0       +0.076 ns   0         0                      816,164       seu_derivative.rst
+U32   met_ihp_seu               final views             +0.073 ns   0       +0.066 ns   2         0                      812,659       seu_derivative.rst
+U33   met_ihp_seu               final views             +0.020 ns   0       +0.073 ns   12        0                      not kept      seu_derivative.rst
+U34   met_ihp_seu               final views             +0.078 ns   0       +0.079 ns   1         0                      818,329       seu_derivative.rst
+U35   met_ihp_seu               final views             +0.088 ns   0       +0.056 ns   2         0                      818,240       seu_derivative.rst
+U36   met_ihp_seu               final views             +0.140 ns   0       +0.053 ns   0         0                      812,630       seu_derivative.rst
+U37   met_ihp_seu               final views             +0.140 ns   0       +0.054 ns   0         0                      812,643       seu_derivative.rst
+U38   met_ihp_seu               final views             +0.087 ns   0       +0.068 ns   0         0                      821,172       seu_derivative.rst
+U39   met_ihp_seu               global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           seu_derivative.rst
+                                stopped by its hook
+U40   met_ihp_seu               final views             +0.103 ns   0       +0.088 ns   0         0                      826,376       seu_derivative.rst
+U41   met_ihp_seu               final views             +0.164 ns   0       +0.090 ns   0         0                      829,985       seu_derivative.rst
+U42   met_ihp_seu               final views             +0.102 ns   0       +0.084 ns   0         0                      not kept      seu_derivative.rst
+U43   met_ihp_seu               final views             +0.062 ns   0       +0.076 ns   0         0                      not kept      seu_derivative.rst
+U44   met_ihp_seu               final views             +0.160 ns   0       +0.077 ns   0         0                      829,261       seu_derivative.rst
+U45   met_ihp_seu               final views             +0.012 ns   0       +0.075 ns   0         0                      not kept      saturated_tower_rule.rst
+U45a  met_ihp_seu               ECO of four rounds      +0.005 ns   0       +0.074 ns   0         0                      not kept      saturated_tower_rule.rst
+U46   met_ihp_seu               final views             +0.165 ns   0       +0.071 ns   0         0                      not kept      saturated_tower_rule.rst
+U46a  met_ihp_seu               global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           saturated_tower_rule.rst
+                                stopped by its hook
+U46b  met_ihp_seu               global placement,       n/a         n/a     n/a         n/a       n/a                    n/a           saturated_tower_rule.rst
+                                stopped by its hook
+U47   met_ihp_seu               final views             +0.145 ns   0       +0.066 ns   0         0                      not kept      saturated_tower_rule.rst
+U48   met_ihp_seu               final views             +0.032 ns   0       +0.070 ns   0         0                      not kept      saturated_tower_rule.rst
+U49   met_ihp_seu               final views             +0.163 ns   0       +0.056 ns   0         0                      828,206       saturated_tower_rule.rst
+====  ========================  ======================  ==========  ======  ==========  ========  =====================  ============  =================
 
 U1 to U44 are layouts of the IHP derivative with upset protection (record
 seu_derivative.rst). U1 to U15 are placement trials, timed with ideal clocks
@@ -168,6 +181,15 @@ global placement on the spare bound. The cell areas of U29, U33, U42 and U43
 were not kept: their logs were overwritten by the next run before they were
 read. Trials 2 and 11 of the first placements are not listed, since one was
 never timed and the other left no log.
+
+T2, W17, R4 and U45 to U49 are the levels built again on the product's RTL,
+without release 1.3's saturated-tower term (record
+saturated_tower_rule.rst). U45 to U49 were laid out at 4 to 6 threads.
+U45's setup and hold come from the sign-off's slack check, U46's and U47's
+too, U45a's and U48's from the ECO's timer, and U49's from its whole
+sign-off. U45a is U45's layout through four ECO rounds. U46a and U46b
+stopped in global placement with the spare centres aimed at 140 and 145 um
+as a hard bound. The cell areas of U45 to U48 were not kept.
 
 Runs C1 to C12 are trials of the IHP clock network on run 5's floorplan, and
 P4 a placement trial for them, timed before the tree. Run 6 is C8 on IHP,

@@ -20,37 +20,38 @@ height.
 ## Targets and results
 
 Each column names the run whose whole sign-off gave its figures, as recorded
-in `runs/signoff.csv`: the release 1.3 variants of run H1, the speed grade's
-run T1 and the derivative's run W16. Floorplan, placement and spare figures
-of `met_asap7`, `met_asap7_1120` and `met_ihp` are those of layout run 8
-(release 1.2), which the ECOs keep. The speed grade has the targets of ASAP7
-with its own period and power goal (specification, section Speed grade).
+in `runs/signoff.csv`: the products' layout run 8, the speed grade's run T2
+and the derivative's run W17. Floorplan, placement and spare figures of
+`met_asap7`, `met_asap7_1120` and `met_ihp` are those of layout run 8
+(release 1.2), which the speed grade's ECO keeps. The speed grade has the
+targets of ASAP7 with its own period and power goal (specification, section
+Speed grade).
 
-| Target | Specification | `met_asap7` H1 | `met_asap7_1120` T1 | `met_asap7_wide` W16 | `met_ihp` H1 | Measured by |
+| Target | Specification | `met_asap7` 8 | `met_asap7_1120` T2 | `met_asap7_wide` W17 | `met_ihp` 8 | Measured by |
 |---|---|---|---|---|---|---|
-| Setup at the slow corner, func | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +100.2 ps | 1.12 GHz: +36.3 ps | +62.8 ps | +0.294 ns | sign-off slack |
-| Hold at the fast corner, func | not negative | +9.1 ps | +9.1 ps | +12.9 ps | +0.056 ns | sign-off slack |
-| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +9.1 ps | +4.20 ns / +12.9 ps | +7.59 ns / +0.056 ns | sign-off slack |
+| Setup at the slow corner, func | 1.0 GHz at SS 0.63 V 100 C; 200 MHz at slow 1.08 V 125 C | +102.6 ps | 1.12 GHz: +36.3 ps | +61.5 ps | +0.294 ns | sign-off slack |
+| Hold at the fast corner, func | not negative | +9.1 ps | +9.1 ps | +12.5 ps | +0.056 ns | sign-off slack |
+| Scan shift, setup at slow / hold at fast | 100 MHz / 50 MHz | +4.25 ns / +9.1 ps | +4.25 ns / +9.1 ps | +4.23 ns / +12.5 ps | +7.59 ns / +0.056 ns | sign-off slack |
 | Uncertainty, OCV, port budgets | 30/10 ps, 150/50 ps; 5%; 40/45/50/55% | met | met, at 892.8 ps | met | met | sign-off sdc |
 | Cycles an event, random stall on a tenth of cycles | 224 plus stalls | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | 224 min, 224 max | bench, workload run |
 | Latency, H0 to result, net of stalls | at most 240 cycles | 235 | 235 | 235 | 235 | bench, every run |
-| Static IR drop, each rail | at most 3% | 0.30% | 0.33% | 0.34% | 0.10% | sign-off ir, block pins as sources |
+| Static IR drop, each rail | at most 3% | 0.30% | 0.33% | 0.32% | 0.10% | sign-off ir, block pins as sources |
 | SLVT share | at most 25% of cells | 0% | 0.05% (10 cells) | 0% | not applicable | `checks/slvt_share.tcl` |
-| Starting utilization of the L core | 58% at RTL freeze | 57.78% | 58.12% | 57.92% | 58.12% | floorplan script, `checks/floorplan.py` |
+| Starting utilization of the L core | 58% at RTL freeze | 57.78% | the product's | 57.81% | 58.12% | floorplan script, `checks/floorplan.py` |
 | Outline, bounding box of the L | 7,977 to 7,978 um²; 1,227,000 to 1,227,600 um² | 89.316 um square, 7,977.35 um² | the ASAP7 product's | 100.872 x 89.316 um box, notch 67.284 x 44.658 um, 9,009.48 um² (goal 8,999 to 9,020) | 1,107.84 um square, 1,227,309 um² | sign-off goals |
 | Pins | tower stream on the notch edges, result stream on the east edge below it | met | met, the product's order | met, 9 rows on the notch's west edge and 15 on its south edge | met | `checks/floorplan.py` |
 | Signal layers | M1 to M7; Metal1 to Metal5, TopMetal2 empty | met | met | met | met | sign-off routing, `checks/tm2_spacing.py` |
-| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 12.0 ps | 17.9 ps | 69 ps | sign-off clocks |
-| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,429 synthesized, 21,438 placed | 18,429 synthesized, 21,438 placed | 18,262 synthesized, 22,133 placed | 24,780 synthesized, 30,528 placed | sign-off size, placement |
-| Workload power, typical corner | release 1.3: at most 5.12 mW; 29.47 mW | 5.08 mW | 5.70 mW, goal 5.76 mW | 5.06 mW | 29.3 mW | sign-off power and goals |
-| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 83 | 100 | not applicable | `checks/hold_buffers.py` |
-| Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | the product's 32 clusters, 88 used by release 1.3, 14.55 um | 32 clusters, 2.01%, 14.69 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
-| Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | not run | SIGNOFF PASS | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
-| Saturated towers hard, metal only | release 1.3: on release 1.2's base layers, ports and timing interface unchanged | 72 spares, M1 to M7 | 72 spares, in release 1.3's database | in the netlist, 64 cells | 80 spares, Metal1 to Metal5 | `signoff/LEVEL_saturated_hard.toml`, `make compare-handoff` |
+| Port-register clock skew | 5% or 30 ps; 2% or 300 ps | 12.0 ps | 12.0 ps | 13.6 ps | 69 ps | sign-off clocks |
+| Size | planned 24,400 and 33,000 cells; synthesis at most 1.5 times that, buffers and ties aside | 18,198 synthesized, 21,438 placed | 18,198 synthesized, 21,438 placed | 18,198 synthesized, 22,008 placed | 24,852 synthesized, 30,528 placed | sign-off size, placement |
+| Workload power, typical corner | 5.12 mW; 29.47 mW | 5.07 mW | 5.69 mW, goal 5.76 mW | 5.05 mW | 29.3 mW | sign-off power and goals |
+| Hold buffers on scan links (ASAP7) | at most 370 | 83 | 83 | 88 | not applicable | `checks/hold_buffers.py` |
+| Spare cells | release 1.2: about 2% of the placed cell area, every logic cell within 15 um; 150 um of a cluster | 32 clusters, 2.03%, 14.55 um | the product's 32 clusters, all free, 14.55 um | 32 clusters, 2.10%, 14.60 um | 43 clusters, 2.01%, 149.04 um | `checks/spares.py` |
+| Rehearsal ECO, metal only | release 1.2: signed off with the base layers frozen | SIGNOFF PASS | not run | SIGNOFF PASS (R4) | SIGNOFF PASS | `signoff/LEVEL_rehearsal.toml` |
+| Tower of 1023 below the threshold | soft, by its block sum | soft | soft | soft | soft | bench `saturated_tower`, `make check-saturated-tower` |
 | DRC and LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
 | Scan | 16 chains, full scan, clock gating | 16 chains shift | 16 chains shift | 16 chains shift | 16 chains shift | scan shift simulation in `checks/` |
-| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 0.5 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl`, on the 1.3 views |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, base and variant | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, base and variant | `signoff run --release` |
+| Liberty views against the layout | 2% or 5 ps; 2% or 20 ps | 0.5 ps | 0.5 ps | 0.5 ps | 6.9 ps | `checks/view_timing.tcl` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
 
 The requirements' sizes of 45,000 and 33,000 placed cells were estimates.
 Trial synthesis gave 18,282 cells on ASAP7 and 24,722 on IHP, with 6,762
@@ -63,34 +64,35 @@ and margins).
 
 ## Status
 
-Status at commit 9776229. Release 1.7 (release commit 49667e1) is closed.
-Both products, the speed grade and the wider derivative sign off at every
-target of the specification, in the whole sign-off run and in the release
-run, with the design's hazards and the own checks' broken inputs planted as
-faults and caught. They are unchanged since: the released `met_ihp` and
-`met_asap7` netlists synthesize equal to release 1.7's at commit b55b68b.
-The hand-off set of each kit (GDS, LEF with the L outline, netlist, Liberty
-for three corners, SPEF for each extraction corner, SDC for `func` and
-`shift`, pin order, scan chain table and spare table) is built by `make
-handoff` and checked against the layout (`check-views`, `check-lef`). The
-spare cells are held to their plan and insertion record by `check-spares`,
-and the metal-only ECO path is rehearsed and signed off on each level.
-Release 1.3's variants sign off at the same targets with the base layers of
-release 1.2 frozen, and their hand-off sets pass the same checks and equal
-release 1.2's at the ports (`make compare-handoff`). The speed grade signs
-off as a timing ECO of release 1.3's ASAP7 database with a [frozen] table
-that keeps its placement, tree and logic, and its hand-off set equals
-release 1.3's ASAP7 set in pin order, chain table, LEF pins and outline
-(`make compare-slot`).
+Status at commit 4270419. Every delivered level classifies a tower by
+its block sum alone, as the requirements say: a tower of 1023 below the
+threshold is soft (run `saturated_tower` of the bench). Both products are
+release 1.2's layouts (run 8), unchanged, and they signed off at every
+target in release 1.7's whole and release runs. The speed grade (run T2, a
+timing ECO of run 8), the wider derivative (run W17) and its rehearsal ECO
+(run R4) were built again on the product's RTL and each gives SIGNOFF PASS
+in its whole sign-off, with the design's hazards and the own checks' broken
+inputs planted as faults and caught (runs record Saturated towers classified
+by the block sum). The hand-off set of each level (GDS, LEF with the L
+outline, netlist, Liberty for three corners, SPEF for each extraction
+corner, SDC for `func` and `shift`, pin order, scan chain table and spare
+table) is built by `make handoff` and checked against the layout
+(`check-views`, `check-lef`), and the speed grade's equals the ASAP7
+product's in pin order, chain table, LEF pins and outline (`make
+compare-slot`).
+
+Release 1.3's variants, whose rule made a tower of 1023 hard at every
+threshold, are no longer built or delivered. Their patches and scripts
+(`eco/saturated_hard/`, `flow/asap7/saturation_gates.py`, `make
+saturation-proof`) stay in the tree outside the build and CI, and commit
+4ddf2a0 builds and signs them off.
 
 The RTL was frozen at commit a38516e. Release 1.1 changed it once, to
 narrow the clock gating, with the power breakdown of release 1.0 as its
 reason, a review of the new gate table before the change, and a proof that
 the new RTL equals the frozen one at every output. Release 1.2's RTL is
-frozen too. Release 1.3 changes it only as a patch in `eco/saturated_hard/`,
-reviewed before it was written (design review rows 30 to 37), and proved to
-change no lane output unless stage 2 loads a tower of 1023 (`make
-saturation-proof`).
+frozen too, and every level but the derivative with upset protection uses
+it unchanged.
 
 The release notes (`doc/release.rst`) hold every release with its runs,
 figures and what it left open.
@@ -99,43 +101,46 @@ figures and what it left open.
 
 The derivative's RTL was frozen at commit 2902481 and changed after the
 freeze for power and setup, each change reviewed (specification, section
-Changes after the freeze; design review rows 81 to 90). Its layout of record
-is run U44 (runs record Derivative with upset protection). The whole
-sign-off of U44 with `--record` gives SIGNOFF OPEN with one open goal, the
-workload power, which stands in `signoff/pending` after three attempts.
-The block proof against release 1.3's RTL, bounded for the result word,
-stands there too.
-Every other check and goal passes, and so do the project's own checks on
-U44. Release 1.8 is not cut: its release runs and the clean rebuild were
-not run. CI (`.ci/run` in a fresh clone with an empty environment) passed 27
-of 27 steps on commit 7b4179c in 7 minutes, and a fresh clone rebuilds U44's
-final DEF byte for byte at 6 and at 8 threads.
+Changes after the freeze; design review rows 81 to 90). Its source is the
+product's RTL with the patches in `seu/`, so it classifies as the product
+does. Its layout of record is run U49 (runs record Saturated towers
+classified by the block sum). The whole sign-off of U49 with `--record`
+gives SIGNOFF OPEN with one open goal, the workload power, which stands in
+`signoff/pending` after three attempts. The block proof against the
+product's RTL, bounded for the result word, stands there too. Every other
+check and goal passes, and so do the project's own checks on U49. Release
+1.8 is not cut: its release runs and the clean rebuild were not run. A
+second checkout rebuilt U49's final DEF byte for byte.
 
-| Goal | Limit | U44 |
+| Goal | Limit | U49 |
 |---|---|---|
-| Setup at the slow corner, func | at least +0.15 ns | +0.1598 ns |
-| Workload power at the typical corner | at most 34.0 mW | 35.275 mW, open |
+| Setup at the slow corner, func | at least +0.15 ns | +0.1627 ns |
+| Workload power at the typical corner | at most 34.0 mW | 35.526 mW, open |
 | Die area | 1,479,100 to 1,479,800 um², locked | 1,479,434 um² (box side 1,216.32 um) |
-| Hold at the fast corner, func and shift | at least +0.0403 ns | +0.0769 ns |
+| Hold at the fast corner, func and shift | at least +0.0403 ns | +0.0557 ns |
 | Cycles an event under random stalls, latency | 224, at most 240 | 224, 235 |
-| Static IR drop | at most 3% per rail | 0.089% |
+| Static IR drop | at most 3% per rail | 0.100% |
 | Separation of protected pairs (own check) | at least 20 um | 20.51 um |
+| Spare cells (own check) | every logic cell within 150 um of a cluster | 56 clusters, 147.41 um |
 | Upset bench on the RTL, sample on the final netlist (own checks) | every protected bit and latch; at least 200 | 3,048 of 3,048; 406, none failed |
 
 ## Open items
 
 `met_ihp_seu`:
 
-- Workload power is 35.275 mW against 34.0 mW (U44). The three attempts
-  (the lanes' products as AND rows, one gate for each read group in front
-  of the table, the column source on change-only gates) took 1.40 mW off
-  the items they aimed at, and the setup fixes added about 0.45 mW. What
-  stays over the product is mostly the copies of the class B groups whose
-  gates open in 80 to 90% of cycles.
-- Setup has 9.8 ps over its goal. The layouts of this job moved the worst
-  setup by up to 0.1 ns from one run to the next with small changes of the
-  spare centres (runs U41 to U43), so any later change of the placement
-  should be judged on a whole run.
+- Workload power is 35.526 mW against 34.0 mW (U49; U44 drew 35.275 mW).
+  The three attempts (the lanes' products as AND rows, one gate for each
+  read group in front of the table, the column source on change-only
+  gates) took 1.40 mW off the items they aimed at, and the setup fixes
+  added about 0.45 mW. What stays over the product is mostly the copies of
+  the class B groups whose gates open in 80 to 90% of cycles.
+- Setup has 12.7 ps over its goal. A new netlist through the same settings
+  fell to +0.012 ns (U45), and small changes of the spare centres moved the
+  worst setup by up to 0.1 ns (U41 to U43), so any later change of the
+  netlist or the placement should be judged on a whole run.
+- The sign-off's RTL-to-netlist comparison of U49 rests 64 of its 23,507
+  compare points on random cycles instead of a proof. Its equivalence check
+  of the final netlist against synthesis passes in full.
 - The upset bench's latch model cannot miss a load: a flip while the latch
   is open is overwritten. The case of design review row 90 is therefore
   answered in the RTL and not simulated. The bench flips each of the
@@ -146,7 +151,7 @@ final DEF byte for byte at 6 and at 8 threads.
   the upset bench catches 6, 9, 14 and 103, and 16, 91 and 107 are proved to
   change no output. The sign-off still counts them as survivors; its bars
   are met.
-- The proof of the derivative against release 1.3's RTL (`make
+- The proof of the derivative against the product's RTL (`make
   seu-block-proof`) proves the handshake outputs for all time but the
   result word only for 12 cycles from reset, and stands in
   `signoff/pending`.
@@ -155,7 +160,7 @@ final DEF byte for byte at 6 and at 8 threads.
 
 Released levels:
 
-- `met_asap7_wide` keeps its port registers within 17.9 ps of the mean
+- `met_asap7_wide` keeps its port registers within 13.6 ps of the mean
   clock arrival at the slow corner (the product 12.0 ps). In W14's trace
   four header-bank gates of 62 to 64 registers, which the clock root counts
   as large but the tree builder drove in one level, arrive 21 to 24 ps
@@ -166,18 +171,19 @@ Released levels:
   floorplan and pin scripts, which stay as they are so that the released
   levels' stamps and DEF files hold. The two metal-only patch generators
   share their common procedures in `eco/patch_procs.tcl`.
-- The wider derivative's rehearsal takes the result stall's buffer and
-  gates from RVT spares up to 19 um away, so the stall's setup falls to
-  +43.9 ps (goal +30 ps). A real fix should use the cluster's buffer.
+- The wider derivative's rehearsal (R4) rebuilds an input buffer and a hold
+  buffer from spares about 20 um away. The cone is chosen on the layout, so
+  a new layout of the derivative needs `make eco-patch` and a review of the
+  new cone before `make eco`.
 - The speed grade's timing ECO was timed on the router's extraction (aims
   +33 ps and +10.6 ps), not on the sign-off's. Its sizing and buffering
   steps are specified but not written, because swaps closed the level. The
   chip's rule of zero spare cycles at 1.12 GHz (no merger stall and no gap
   from the link receiver during a run) is tested only on the block's side,
   and flat timing of a chip with eight speed-grade instances was not run.
-- CI does not build the speed grade, whose start is release 1.3's routed
-  database. It synthesizes the level and runs the early sign-off on that
-  netlist, and `make signoff` builds and signs off the rest.
+- CI does not build the speed grade, whose start is the ASAP7 product's
+  routed database. It synthesizes the level and runs the early sign-off on
+  that netlist, and `make signoff` builds and signs off the rest.
 - Three mutants survive the bench on each level. A proof shows that none
   changes an output in functional operation (run record Mutants that
   survive the bench, `make mutant-proofs`), but the sign-off command still
@@ -199,13 +205,10 @@ Released levels:
   setup goal plus the detour and the new gates, about 0.6 to 0.7 ns (80 ps
   on ASAP7). A bound of 100 um could not be met within 3% of spares
   (specification, section Spare cells and ECOs).
-- Release 1.3 spent the ASAP7 lanes' NAND, NOR, AND, OR, majority, AOI21
-  and AO22 spares, and lane cluster c13 of the column history, so a later
-  fix there takes them from the other column-history clusters. On IHP 8 of
-  the 11 lane clusters lost the same and their inverter.
-- `make eco` starts from the released layout, so a later ECO of release 1.3
-  must carry this ECO's edits in its own patch. Each changed net is routed
-  again whole, so release 1.3 needs new masks up to M7 on ASAP7.
+- Release 1.7's speed grade, wider derivative and saturated-tower variants
+  classified a tower of 1023 as hard below the threshold. Parts made from
+  those layouts give other results on such towers than the levels of this
+  commit.
 - IHP's power depends on how the tree builder clusters the registers. A
   skewed tree of the same RTL drew 1.4 mW more (run record Release 1.1), and
   release 1.2's placement draws 0.38 mW more than release 1.1's, 0.19 mW
@@ -228,13 +231,15 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's checks, the bench with mutants and coverage
 under the sign-off command, the flow through placement with an equivalence
 proof of the placed netlist, the early sign-off on the placed layout and the
-floorplan and scan targets, on both products. Both derivatives are placed
-and get the early sign-off and the floorplan check, and the derivative with
-upset protection also runs release 1.3's bench, the short upset bench and
-the separation check. For release 1.3 it builds the ECO's patched copy,
-runs its bench on both levels and runs the confinement proof, and for the
-speed grade it synthesizes the level and runs the early sign-off on that
-netlist. It ends with a count of passed and failed steps.
+floorplan and scan targets, on both products. Both derivatives are placed,
+each placed netlist is proved equal to the RTL it is built from in a step of
+its own, and both get the early sign-off and the floorplan check. The
+derivative with upset protection also runs its bench with mutants and
+coverage, the product's bench unchanged, the short upset bench and the
+separation check, and the directed saturated-tower event runs through the
+ASAP7 derivatives' bench. For the speed grade it synthesizes the level and
+runs the early sign-off on that netlist. It ends with a count of passed and
+failed steps (26).
 
 `make signoff` rebuilds every level and the ECOs from a clean checkout to
 GDS, runs the whole sign-off, the project's own checks and the proofs, and
@@ -249,23 +254,20 @@ passes. It runs outside CI. Most other targets take a level
     make checks LEVEL=met_asap7       # the own checks on the final layout and hand-off set
     make eco LEVEL=met_asap7 ECO=asap7_rehearsal   # a metal-only ECO from eco/NAME/patch.txt or patch_KIT.txt
     make eco-patch LEVEL=met_asap7_wide ECO=wide_rehearsal   # a generated patch, written from the released database
-    make eco-source ECO=saturated_hard             # the ECO's patched copy of RTL, model, testbench and cases
-    make eco-synth LEVEL=met_asap7 ECO=saturated_hard   # the copy's RTL through the frozen synthesis script
-    make handoff LEVEL=met_asap7 VARIANT=saturated_hard # release 1.3 hand-off set from the ECO's variant
-    make place LEVEL=met_asap7_1120   # the speed grade, on the patched copy that make builds first
-    make compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff_saturated_hard  # its pins and outline against the product's
+    make final LEVEL=met_asap7_1120   # the speed grade: the timing ECO on the product's final layout
+    make compare-slot LEVEL=met_asap7_1120 SLOT=met_asap7/handoff  # its pins and outline against the product's
+    make check-saturated-tower LEVEL=met_asap7_wide  # the directed event of a tower of 1023 below the threshold
     make mutant-proofs                # proofs that the surviving mutants change no output
     make gating-proof                 # proof that the RTL equals the frozen RTL of commit a38516e
-    make saturation-proof             # proof that the release 1.3 lane changes nothing but saturated towers
-    make eco-source ECO=seu           # the derivative's copy: the saturated-tower and protection patches
+    make eco-source ECO=seu           # the derivative's copy: the product's sources and its protection patches
     make final LEVEL=met_ihp_seu      # the derivative with upset protection, to GDS
     make check-upsets LEVEL=met_ihp_seu          # upset bench on the RTL (UPSET_SHORT=1 for CI's form)
     make check-upsets-netlist LEVEL=met_ihp_seu  # upset sample on the final netlist
     make check-upsets-layout LEVEL=met_ihp_seu   # strikes on neighbours of the final DEF
     make check-separation LEVEL=met_ihp_seu      # 20 um between registers that one strike must not upset together
-    make check-locked-bench LEVEL=met_ihp_seu    # release 1.3's testbench, unchanged, on the derivative
+    make check-locked-bench LEVEL=met_ihp_seu    # the product's testbench, unchanged, on the derivative
     make seu-proofs                   # proofs of the derivative's code and triple register, with controls
-    make seu-block-proof              # the derivative without upsets against release 1.3's RTL
+    make seu-block-proof              # the derivative without upsets against the product's RTL
 
 ## Tools
 
