@@ -22,13 +22,13 @@ met_asap7_1120,core_area_um2,7577.34
 met_asap7_1120,die_area_um2,7977.35
 met_asap7_1120,excepted_endpoints,0
 met_asap7_1120,exceptions,2
-met_asap7_1120,hold_slack_ns,0.009054
+met_asap7_1120,hold_slack_ns,0.00914
 met_asap7_1120,period_ns,0.8928
-met_asap7_1120,power_mw,5.69675
+met_asap7_1120,power_mw,5.68724
 met_asap7_1120,setup_slack_ns,0.036337
-met_asap7_1120,synth_cells,18429
+met_asap7_1120,synth_cells,18198
 met_asap7_1120,timed_endpoints,27608
-met_asap7_1120,wire_length_um,104580
+met_asap7_1120,wire_length_um,103252
 met_asap7_rehearsal,bench_event_cycles_max,224
 met_asap7_rehearsal,bench_event_cycles_min,224
 met_asap7_rehearsal,bench_latency_cycles,235
@@ -62,18 +62,18 @@ met_asap7_saturated_hard,wire_length_um,104580
 met_asap7_wide,bench_event_cycles_max,224
 met_asap7_wide,bench_event_cycles_min,224
 met_asap7_wide,bench_latency_cycles,235
-met_asap7_wide,cell_area_um2,4106.19
+met_asap7_wide,cell_area_um2,4106.62
 met_asap7_wide,core_area_um2,8582.02
 met_asap7_wide,die_area_um2,9009.48
 met_asap7_wide,excepted_endpoints,0
 met_asap7_wide,exceptions,2
-met_asap7_wide,hold_slack_ns,0.012908
+met_asap7_wide,hold_slack_ns,0.012509
 met_asap7_wide,period_ns,1
-met_asap7_wide,power_mw,5.06338
-met_asap7_wide,setup_slack_ns,0.062758
-met_asap7_wide,synth_cells,18262
+met_asap7_wide,power_mw,5.05414
+met_asap7_wide,setup_slack_ns,0.061527
+met_asap7_wide,synth_cells,18198
 met_asap7_wide,timed_endpoints,27608
-met_asap7_wide,wire_length_um,105140
+met_asap7_wide,wire_length_um,105291
 met_asap7_wide_rehearsal,bench_event_cycles_max,224
 met_asap7_wide_rehearsal,bench_event_cycles_min,224
 met_asap7_wide_rehearsal,bench_latency_cycles,235
@@ -137,15 +137,15 @@ met_ihp_saturated_hard,wire_length_um,1.47914e+06
 met_ihp_seu,bench_event_cycles_max,224
 met_ihp_seu,bench_event_cycles_min,224
 met_ihp_seu,bench_latency_cycles,235
-met_ihp_seu,cell_area_um2,829261
+met_ihp_seu,cell_area_um2,828206
 met_ihp_seu,core_area_um2,1.42879e+06
 met_ihp_seu,die_area_um2,1.47943e+06
 met_ihp_seu,excepted_endpoints,0
 met_ihp_seu,exceptions,2
-met_ihp_seu,hold_slack_ns,0.076933
+met_ihp_seu,hold_slack_ns,0.055674
 met_ihp_seu,period_ns,5
-met_ihp_seu,power_mw,35.2752
-met_ihp_seu,setup_slack_ns,0.159812
-met_ihp_seu,synth_cells,31467
+met_ihp_seu,power_mw,35.5262
+met_ihp_seu,setup_slack_ns,0.162728
+met_ihp_seu,synth_cells,31539
 met_ihp_seu,timed_endpoints,32064
-met_ihp_seu,wire_length_um,2.35258e+06
+met_ihp_seu,wire_length_um,2.3763e+06

@@ -67,8 +67,9 @@ and margins).
 Status at commit 4270419. Every delivered level classifies a tower by
 its block sum alone, as the requirements say: a tower of 1023 below the
 threshold is soft (run `saturated_tower` of the bench). Both products are
-release 1.2's layouts (run 8), unchanged, and they signed off at every
-target in release 1.7's whole and release runs. The speed grade (run T2, a
+release 1.2's layouts (run 8), unchanged: they rebuild to the final DEF of
+commit 4ddf2a0, and their whole sign-offs at commit 4270419 give SIGNOFF
+PASS with the figures that `runs/signoff.csv` held for release 1.7. The speed grade (run T2, a
 timing ECO of run 8), the wider derivative (run W17) and its rehearsal ECO
 (run R4) were built again on the product's RTL and each gives SIGNOFF PASS
 in its whole sign-off, with the design's hazards and the own checks' broken
@@ -110,7 +111,9 @@ gives SIGNOFF OPEN with one open goal, the workload power, which stands in
 product's RTL, bounded for the result word, stands there too. Every other
 check and goal passes, and so do the project's own checks on U49. Release
 1.8 is not cut: its release runs and the clean rebuild were not run. A
-second checkout rebuilt U49's final DEF byte for byte.
+second checkout rebuilt U49's final DEF byte for byte, and CI (`.ci/run` in
+a fresh clone with an empty environment) passed 26 of 26 steps on commit
+d06e3f2 in 10 minutes.
 
 | Goal | Limit | U49 |
 |---|---|---|
@@ -155,10 +158,10 @@ second checkout rebuilt U49's final DEF byte for byte.
   seu-block-proof`) proves the handshake outputs for all time but the
   result word only for 12 cycles from reset, and stands in
   `signoff/pending`.
-- Release 1.8's `--release` runs of the ten configurations and the clean
+- Release 1.8's `--release` runs of the eight configurations and the clean
   rebuild (`make signoff` in a fresh clone) were not run.
 
-Released levels:
+The other levels:
 
 - `met_asap7_wide` keeps its port registers within 13.6 ps of the mean
   clock arrival at the slow corner (the product 12.0 ps). In W14's trace
