@@ -211,11 +211,13 @@ left out.
        its cone rebuilt from the spares of cluster c04, function unchanged
    * - ``wide_rehearsal``
      - ``met_asap7_wide``
-     - The result stall's input buffer and the two gates it drives rebuilt
-       from the spares of clusters c07 and c30, where the spare check finds
-       the logic farthest from a cluster, function unchanged
+     - The cell that the spare check finds farthest from a cluster and the
+       cells it drives, rebuilt from spares with the function unchanged (on
+       run W17 the input buffer of ``tower_data[239]`` and a hold buffer,
+       from clusters c07 and c00)
    * - ``saturated_hard``
      - both
      - A tower of 1023 is hard at every threshold (release 1.3): a detect
        and a join in stage 2 of each lane, 9 spares a lane on ASAP7 and 10
-       on IHP
+       on IHP. The requirements classify by the block sum alone, so this
+       ECO is kept outside the build and CI; commit 4ddf2a0 builds it

@@ -1,5 +1,5 @@
-# Layout settings for the ASAP7 speed grade at 1.12 GHz: release 1.3's routed database, closed again
-# at the level's period by a timing ECO (specification, section Speed grade)
+# Layout settings for the ASAP7 speed grade at 1.12 GHz: the ASAP7 product's routed database, closed
+# again at the level's period by a timing ECO (specification, section Speed grade)
 
 include $(dir $(DESIGN_CONFIG))config.mk
 

@@ -1,5 +1,5 @@
-# Timing ECO of the speed grade on release 1.3's routed database: threshold-voltage swaps of logic
-# cells in place, LVT before SLVT, each kept only if hold at the fast corner stays clear
+# Timing ECO of the speed grade on the ASAP7 product's routed database: threshold-voltage swaps of
+# logic cells in place, LVT before SLVT, each kept only if hold at the fast corner stays clear
 
 # Libraries of every corner, SLVT included
 define_corners {*}$::env(CORNERS)
