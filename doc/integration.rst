@@ -841,58 +841,57 @@ Clock arrival
 -------------
 
 The sign-off's clock check gives the mean arrival at the registers and the
-port registers' distance from it at each corner. Release 1.7's layout
-(run W16) replaces release 1.6's (W14), whose input slot registers arrived
-a tree level late. A chip tree balanced to release 1.6 must move by the
-difference of the means, 0.5 ps at the slow corner and 0.2 ps at the
-others.
+port registers' distance from it at each corner. The layout of record, run
+W17, replaces release 1.7's W16, and a chip tree balanced to W16 must move
+by the difference of the means, 2.3 ps earlier at the slow corner, 1.1 ps
+at the typical and 0.3 ps at the fast one.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * -
-     - ``met_asap7_wide`` release 1.7
-     - ``met_asap7_wide`` release 1.6
+     - ``met_asap7_wide``, W17
+     - ``met_asap7_wide``, W16
      - ``met_asap7``
    * - Mean arrival, slow corner
+     - 236.5 ps
      - 238.8 ps
-     - 238.3 ps
      - 223 ps
    * - Mean arrival, typical corner
+     - 163.1 ps
      - 164.2 ps
-     - 164.0 ps
      - 155 ps
    * - Mean arrival, fast corner
+     - 122.4 ps
      - 122.7 ps
-     - 122.5 ps
      - 117 ps
    * - Port registers from the mean, slow corner (limit 50 ps)
+     - 13.6 ps
      - 17.9 ps
-     - 38.8 ps
      - 12.0 ps
    * - Port registers from the mean, typical corner
+     - 9.8 ps
      - 12.4 ps
-     - 26.7 ps
      - 9.1 ps
    * - Port registers from the mean, fast corner
+     - 8.3 ps
      - 9.5 ps
-     - 20.3 ps
      - 7.2 ps
 
 The port budgets count from the mean arrival, as on the product. The
 derivative's tree has a root that the project plans (specification, section
 Derivative for a wider link receiver, Clock tree), so its insertion delay is
-16 ps longer than the product's at the slow corner, and a chip tree must
+14 ps longer than the product's at the slow corner, and a chip tree must
 balance it on its own.
 
 Power of nine instances
 -----------------------
 
 The workload run at the typical corner, with the testbench's clock at
-1.0 GHz, draws 5.063 mW (run W16, release 1.7; release 1.6's W14 drew
-5.036 mW). Nine instances draw 45.57 mW, within the chip's 46.08 mW, and
-0.06 mW under nine of the product at its measured 5.070 mW.
+1.0 GHz, draws 5.054 mW (run W17). Nine instances draw 45.49 mW, within the
+chip's 46.08 mW, and 0.14 mW under nine of the product at its measured
+5.070 mW.
 
 .. list-table::
    :header-rows: 1
@@ -906,17 +905,17 @@ The workload run at the typical corner, with the testbench's clock at
      - 5.070 mW
      - 9
      - 45.63 mW
-   * - ``met_asap7_wide`` release 1.7, measured
-     - 5.063 mW
+   * - ``met_asap7_wide``, W17, measured
+     - 5.054 mW
      - 9
-     - 45.57 mW
+     - 45.49 mW
    * - Goal
      - 5.12 mW
      - 9
      - 46.08 mW
 
-The block's own static drop on its worse rail is 2.38 mV (0.34% of
-0.70 V), and the chip's grid may use the rest of the 21.0 mV.
+The block's own static drop on its worse rail is 2.22 mV (0.32% of
+0.70 V, W17), and the chip's grid may use the rest of the 21.0 mV.
 
 Spares
 ------
@@ -924,10 +923,10 @@ Spares
 The derivative has 32 spare clusters of its own (736 cells), placed by the
 product's rule, and none is used in the handed-off layout. Their places and
 pins stand in ``bruchsal_met_spares.txt`` of its hand-off set. The
-rehearsal variant ``met_asap7_wide_rehearsal`` rebuilt the result stall's
-input buffer and the two gates behind it from three spares of clusters c07
-and c30, metal and vias only, and passed its sign-off (``eco/wide_rehearsal``).
-It is not handed off.
+rehearsal variant ``met_asap7_wide_rehearsal`` rebuilt the input buffer of
+``tower_data[239]`` and the hold buffer behind it from two spares of
+clusters c07 and c00, metal and vias only, and passed its sign-off (run R4,
+``eco/wide_rehearsal``). It is not handed off.
 
 Hand-off files
 --------------

@@ -2176,6 +2176,14 @@ shortened the root by a setting, had left the port registers 58.6 ps away.
      - Slow corner
      - Typical corner
      - Fast corner
+   * - Mean arrival, W17
+     - 236.5 ps
+     - 163.1 ps
+     - 122.4 ps
+   * - Port registers from the mean, W17
+     - 13.6 ps
+     - 9.8 ps
+     - 8.3 ps
    * - Mean arrival, W16
      - 238.8 ps
      - 164.2 ps
@@ -2287,55 +2295,67 @@ and give its measured power for the chip's budget. Release 1.6 is then cut
 with ``signoff run --release`` passing on every other configuration and the
 derivative's run SIGNOFF OPEN on that row alone.
 
-The routed figures at 1.0 GHz of the layouts of releases 1.7 (W16) and 1.6
-(W14) and of the control K2, from the sign-off and ``make
-power-breakdown`` (runs record Derivative for a wider link receiver):
+The routed figures at 1.0 GHz of the layout of record (W17, the product's
+netlist), of the layouts of releases 1.7 (W16) and 1.6 (W14), which carried
+64 cells more, and of the control K2, from the sign-off and ``make
+power-breakdown`` (runs records Derivative for a wider link receiver and
+Saturated towers classified by the block sum):
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Figure
+     - W17
      - W16
      - W14
      - K2
    * - Outline
      - the derivative's
      - the derivative's
+     - the derivative's
      - the product's L
    * - Clock buffers and clock gates
+     - 1.288 mW
      - 1.289 mW
      - 1.287 mW
      - 1.311 mW
    * - Registers
+     - 2.544 mW
      - 2.532 mW
      - 2.529 mW
      - 2.542 mW
    * - Hold buffers
+     - 0.105 mW
      - 0.118 mW
      - 0.096 mW
      - 0.113 mW
    * - Other logic
+     - 1.118 mW
      - 1.124 mW
      - 1.125 mW
      - 1.092 mW
    * - Total
+     - 5.054 mW
      - 5.063 mW
      - 5.036 mW
      - 5.058 mW
    * - Setup, slow corner
+     - +61.5 ps
      - +62.8 ps
      - +52.3 ps
      - +52.6 ps
    * - Hold, fast corner
+     - +12.5 ps
      - +12.9 ps
      - +10.7 ps
      - +13.2 ps
 
-W14, release 1.6's layout, met the goal with 0.084 mW to spare. W16,
-release 1.7's, meets it with 0.057 mW to spare, and nine instances draw
-45.57 mW of the chip's 46.08 mW. W16's extra power is in its hold buffers
-(1,691 against 1,287), which follow the new root's arrivals.
+W17 meets the goal with 0.066 mW to spare, and nine instances draw
+45.49 mW of the chip's 46.08 mW. W14, release 1.6's layout, met it with
+0.084 mW to spare and W16, release 1.7's, with 0.057 mW. W16's extra power
+was in its hold buffers (1,691 against 1,287), which followed the new root's
+arrivals; W17 has 1,596.
 
 Hand-off (release 1.7)
 ----------------------
@@ -2365,14 +2385,14 @@ Second, the spares. The derivative's 32 clusters had carried no ECO. The
 variant ``met_asap7_wide_rehearsal`` rebuilds one cone from spares with
 the function unchanged, at the place where the spares lie farthest from
 the logic. That place is the cell that ``check-spares`` names first on the
-derivative's final layout, ``input27``, the input buffer of
-``result_stall`` under the notch on the east edge, 14.69 um from the
-nearest cluster's centre. The stall has no port register, so the cone is
-the buffer and the two gates that it drives (an inverter and a NOR2),
-taken from clusters c07 and c30. This tests the farthest spares on the
-block's most sensitive net, keeps every register, the scan chains and the
-clock tree, and shows what a repair there costs the stall's setup slack
-(from +62.8 to +43.9 ps at the sign-off). The patch is written by
+derivative's final layout. On W17 it is ``input185``, the input buffer of
+``tower_data[239]`` under the notch on the east edge, 14.60 um from the
+nearest cluster's centre, and the cone is that buffer and the hold buffer
+that it drives, taken from clusters c07 and c00 (run R4, setup unchanged
+at +61.5 ps). On W16 it was the input buffer of ``result_stall`` and the
+two gates that it drives, which cost the stall's setup slack 18.9 ps. The
+cone keeps every register, the scan chains and the clock tree. The patch is
+written by
 ``eco/wide_rehearsal/write_patch.tcl`` from the derivative's final database,
 its spare record and the spare check's report, and ``make eco`` writes it
 again and stops on any difference, so a patch that names an older layout's
