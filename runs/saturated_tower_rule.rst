@@ -192,8 +192,19 @@ random cycles, the lanes' ``stage1_hard`` among them (U46: 8), and passes;
 its equivalence check of the final netlist against synthesis passes in
 full.
 
+Rebuild and the other configurations
+------------------------------------
+
+A fresh clone of commit 6140c06 rebuilt the final layouts of the five
+levels and of R4 at 4 threads, and ``runs/compare_layouts.py`` found every
+DEF, and every GDS but its write times, equal to those signed off. The
+products' rehearsal ECOs, on unchanged layouts, gave SIGNOFF PASS again (29
+and 30 passed), and the products' whole sign-offs wrote the figures that
+``runs/signoff.csv`` held for release 1.7.
+
 Not run
 -------
 
-The ``--release`` runs, a clean rebuild by ``make signoff`` in a fresh
-clone, and a power breakdown of U49 against U44 item by item were not run.
+The ``--release`` runs, a whole ``make signoff`` in a fresh clone (about
+four hours by the stage times of this work) and a power breakdown of U49
+against U44 item by item were not run.

@@ -74,7 +74,10 @@ timing ECO of run 8), the wider derivative (run W17) and its rehearsal ECO
 (run R4) were built again on the product's RTL and each gives SIGNOFF PASS
 in its whole sign-off, with the design's hazards and the own checks' broken
 inputs planted as faults and caught (runs record Saturated towers classified
-by the block sum). The hand-off set of each level (GDS, LEF with the L
+by the block sum). The products' rehearsal ECOs pass their sign-offs again
+too. A fresh clone of commit 6140c06 rebuilt the final DEF and GDS of the
+five levels and of R4 equal to those signed off (`runs/compare_layouts.py`,
+GDS without their write times). The hand-off set of each level (GDS, LEF with the L
 outline, netlist, Liberty for three corners, SPEF for each extraction
 corner, SDC for `func` and `shift`, pin order, scan chain table and spare
 table) is built by `make handoff` and checked against the layout
