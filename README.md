@@ -115,8 +115,8 @@ product's RTL, bounded for the result word, stands there too. Every other
 check and goal passes, and so do the project's own checks on U49. Release
 1.8 is not cut: its release runs and the clean rebuild were not run. A
 second checkout rebuilt U49's final DEF byte for byte, and CI (`.ci/run` in
-a fresh clone with an empty environment) passed 26 of 26 steps on commit
-d06e3f2 in 10 minutes.
+a fresh clone with an empty environment) passed 26 of 26 steps on commits
+d06e3f2 and 923ba7c in 9 to 10 minutes.
 
 | Goal | Limit | U49 |
 |---|---|---|
