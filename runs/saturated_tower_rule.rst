@@ -127,7 +127,7 @@ ASAP7 level since the power breakdown's clock trace began to return the
 derivative's gates in series. It now takes the fifth value and passes (83
 of 1,251 on the product, 88 of 1,596 on W17).
 
-Derivative with upset protection, runs U45 to U48
+Derivative with upset protection, runs U45 to U49
 -------------------------------------------------
 
 U45 is the new copy through the layout settings of U44. The sign-off's
@@ -153,9 +153,18 @@ notch, at 149.4 um from their cluster after global placement, had been
 pushed 2.9 um past the specification's 150 um by the repair after the tree.
 Planning the clusters for 140 or 145 um stopped in global placement, since
 56 clusters could not reach either bound (as 55 could not reach 150 um in
-U39). Pulling the far cells back after the tree (U47) was undone by the
-later repairs. U48 pulls them back on the routed layout, after the ECO's
-repair, and routes their nets again.
+U39). Pulling the far cells back after the tree (U47, 13 cells moved to
+147 um) was undone by the later repairs: three other cells of the same
+place ended 0.2 to 2.2 um past the bound, and setup fell to +0.145 ns. Two
+first builds of that hook moved no cell and gave U46 again, since the
+script did not find the cluster centres; the third read them from the spare
+record. U48 pulled the cells back on the routed layout, after the ECO's
+repair, and routed their nets again, but the legaliser put 10 of them back
+beyond the bound and setup fell to +0.032 ns by the ECO's timer. U49 keeps
+the bound as it was and lets the centres aim 5 um inside it, falling back to
+the bound where the moves run out: the clusters then stand within 145.5 um
+of every logic cell after global placement and 147.41 um on the final
+layout, and the spare check passes.
 
 =========================  ==============  ==============
 Figure                     U44             U49
